@@ -1,0 +1,341 @@
+NANDED-PBUF microarchitecture
+=============================
+
+This document fixes the units inside ``nanded_pbuf`` and the signals between them. The ports and
+registers are in doc/interface.rst, and the floorplan, clocking and budgets in
+doc/specification.rst. Every signal below is on ``core_clk`` unless its table says otherwise.
+Active-high synchronous resets are called ``reset``; each unit takes the one of its domain from a
+``pbuf_reset_sync``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 58
+
+   * - module
+     - clock
+     - count
+     - function
+   * - ``nanded_pbuf``
+     -
+     - 1
+     - top: instances and wiring only
+   * - ``pbuf_rx_capture``
+     - rx_fclk<i>
+     - 4
+     - pin capture flops, FIFO write side, Gray write pointer, overflow flag
+   * - ``pbuf_rx_fifo``
+     - both
+     - 4
+     - six ``pbuf_rf_32x46``, read side with show-ahead output, pointer synchronizers
+   * - ``pbuf_ingress``
+     - core
+     - 4
+     - framing, parity, header capture, MPS check, realignment, SEC-DED encode, chunk use, bank
+       writes, TLP records
+   * - ``pbuf_bank``
+     - core
+     - NUM_BANKS
+     - eight request slots, arbiter, ``pbuf_sram_256x256`` and ``pbuf_sram_256x32``, output
+       register, clock gate
+   * - ``pbuf_buffer_manager``
+     - core
+     - 1
+     - chunk and header free lists, header RAM, link RAM, egress queues, credits
+   * - ``pbuf_egress``
+     - core
+     - 4
+     - pop, chain walk, read requests, landing registers, SEC-DED decode, header insertion,
+       realignment, ECRC check, output skid buffer
+   * - ``pbuf_ecrc``
+     - core
+     - 4
+     - CRC-32 contribution of a beat and one-cycle residue update for 0 to 8 DWs
+   * - ``pbuf_csr``
+     - cfg, core
+     - 1
+     - AXI4-Lite slave and registers (cfg_clk); counters and interrupt status (core_clk)
+   * - ``pbuf_clock_div``
+     - core
+     - 1
+     - cfg_clk divider, test multiplexer, ``cfg_phase``
+   * - ``pbuf_sram_256x256``, ``pbuf_sram_256x32``, ``pbuf_rf_32x46``, ``pbuf_rf_128x64``
+     -
+     -
+     - macro wrappers; each asserts that a read and a write never meet on one address in one
+       cycle
+   * - ``pbuf_clock_gate``
+     -
+     -
+     - wrapper of the kit's integrated clock gate, test enable on ``scan_en``
+   * - ``pbuf_sync``, ``pbuf_reset_sync``
+     -
+     -
+     - two-flop synchronizer; reset synchronizer (two flops cleared asynchronously, then two
+       plain flops, so that both edges of the reset reach the logic through timed paths)
+
+Memory wrappers
+---------------
+
+Each wrapper has the macro's function with plain names and the macro's timing: a read address
+taken at a rising edge gives its data after that edge, held until the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - wrapper
+     - ports
+   * - ``pbuf_sram_256x256``
+     - ``clock``, ``enable``, ``write``, ``address[7:0]``, ``write_data[255:0]``,
+       ``read_data[255:0]`` (single port, fakeram7_256x256)
+   * - ``pbuf_sram_256x32``
+     - same with 32 bits (fakeram7_256x32)
+   * - ``pbuf_rf_32x46``
+     - ``write_clock``, ``write_enable``, ``write_address[4:0]``, ``write_data[45:0]``,
+       ``read_clock``, ``read_enable``, ``read_address[4:0]``, ``read_data[45:0]``
+       (fakeregfile_32x46; mask tied to all ones)
+   * - ``pbuf_rf_128x64``
+     - ``clock``, ``write_enable``, ``write_address[6:0]``, ``write_mask[63:0]``,
+       ``write_data[63:0]``, ``read_enable``, ``read_address[6:0]``, ``read_data[63:0]``
+       (fakeregfile_128x64, both clocks tied to ``clock``)
+
+The behavioural models of the four macros are in ``tb/macros/``, one file a macro, with the
+macro's own module and port names.
+
+Ingress FIFO word
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 255:0
+     - data
+   * - 258:256
+     - end_dw
+   * - 260:259
+     - dest
+   * - 263:261
+     - user
+   * - 267:264
+     - par
+   * - 268, 269, 270
+     - sop, eop, abort
+   * - 271
+     - lost: the write side dropped one or more beats before this one (FIFO full)
+   * - 275:272
+     - unused, written 0
+
+Only beats with valid set are written. The FIFO is 32 words deep.
+
+``pbuf_rx_capture`` and ``pbuf_rx_fifo``
+----------------------------------------
+
+The write side registers the pins, then writes the word at its write pointer when valid is set
+and the channel is accepting. It accepts once its own reset has ended and it sees
+``core_ready`` (synchronized from the core side). On a full FIFO (by its view of the read
+pointer) it drops the beat and sets lost in the next word it writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - ``pbuf_rx_fifo`` core-side port
+     - dir
+     - meaning
+   * - ``out_valid``, ``out_word[271:0]``
+     - out
+     - head word, show-ahead
+   * - ``out_pop``
+     - in
+     - take the head word
+   * - ``level[5:0]``
+     - out
+     - words in the FIFO as the read side sees them
+   * - ``flush``
+     - in
+     - hold the read pointer at 0 and ``out_valid`` low
+   * - ``core_ready``
+     - in
+     - core side flushed and out of reset; passed to the write side
+
+Reset order: a channel reset reaches the write side (which zeroes its pointer and stops
+accepting) and, through ``pbuf_reset_sync`` in the core, the ingress, which raises ``flush``
+and drops ``core_ready`` before the zeroed write pointer can reach the read side. The read
+side pops nothing until both are out of reset and ``core_ready`` has been raised again.
+
+Bank write and read requests
+----------------------------
+
+Each ingress *i* and each egress *j* drives one request bus to all banks from registers, and
+each bank answers every requester from registers. A bank loads slot *i* when the bus is valid and
+its bit of the one-hot bank select is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``wr_valid``, ``wr_bank_select[NUM_BANKS-1:0]``, ``wr_row[7:0]``, ``wr_data[255:0]``,
+       ``wr_check[31:0]``
+     - ingress to banks: a beat for one bank's slot
+   * - ``wr_urgent``
+     - ingress to banks: the writer's FIFO is above its watermark (level, not per beat)
+   * - ``wr_done[i]``
+     - bank to ingress *i*: slot *i* was granted in the previous cycle, so it is free
+   * - ``rd_valid``, ``rd_bank_select[NUM_BANKS-1:0]``, ``rd_row[7:0]``
+     - egress to banks: a read for one bank's slot
+   * - ``rd_done[j]``
+     - bank to egress *j*: slot 4+*j* was granted in the previous cycle, so it is free
+   * - ``out_valid``, ``out_egress[1:0]``, ``out_data[255:0]``, ``out_check[31:0]``
+     - bank to all egresses: a read beat for one egress, from the bank output register
+
+A requester may load a slot again in the cycle after it sees ``wr_done`` or ``rd_done``. The
+arbiter grants one valid slot per cycle: among urgent writers by rotating priority if any is
+valid, else among all eight by rotating priority. The rotation starts after the last granted
+slot. The read timing is the one of doc/specification.rst: grant in cycle G, SRAM address and
+command in G+1, read data into the output register at the end of G+2, ``out_*`` valid in G+3.
+An egress has at most one read outstanding at each bank, so it knows which beat each
+``out_valid`` brings.
+
+Ingress and buffer manager
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - signal (per ingress)
+     - dir
+     - meaning
+   * - ``chunk_valid``, ``chunk_id``
+     - BM to I
+     - a free chunk offered to this ingress
+   * - ``chunk_take``
+     - I to BM
+     - the offered chunk is taken; the offer is renewed in a later cycle
+   * - ``charge_valid``, ``charge_class[1:0]``, ``charge_chunks[4:0]``
+     - I to BM
+     - a TLP of this channel was charged (at its sop; one header and this many chunks)
+   * - ``link_valid``, ``link_chunk``, ``link_next``, ``link_poison``, ``link_last``;
+       ``link_ready``
+     - I to BM; BM to I
+     - a link entry: chunk ``link_chunk`` is followed by ``link_next`` (ignored when
+       ``link_last``)
+   * - ``free_valid``, ``free_chunk``; ``free_ready``
+     - I to BM; BM to I
+     - a chunk of a dropped TLP goes back to the free list
+   * - ``tlp_valid``, ``tlp_store``, ``tlp_return``, ``tlp_class``, ``tlp_chunks``,
+       ``tlp_dest``, ``tlp_header[127:0]``, ``tlp_meta[63:0]``; ``tlp_ready``
+     - I to BM; BM to I
+     - a TLP record. ``tlp_store``: write the header entry and queue the TLP. Otherwise a drop:
+       return the charge when ``tlp_return``
+   * - ``flush_done``
+     - I to BM
+     - the channel's reset has ended and it is flushed: set *outstanding* and start grants
+
+A store record comes only after all link entries of the TLP were taken and all its bank writes
+were granted, and records come in arrival order. A drop record comes after all frees of the TLP.
+The chunks of a dropped TLP are freed only once every write it deposited has been granted, so a
+reused chunk is never overwritten by a late write.
+
+Header entry metadata (``tlp_meta``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 8:0
+     - first chunk (unused high bits 0)
+   * - 19:9
+     - payload DWs (0 to 1024)
+   * - 20
+     - 4-DW header
+   * - 21
+     - TD (digest present)
+   * - 22
+     - poisoned (EP to set at egress)
+   * - 24:23
+     - source channel
+   * - 27:25
+     - user bits
+   * - 31:28
+     - unused, 0
+   * - 63:32
+     - digest DW as received
+
+``tlp_header`` holds DW0 in bits 31:0 up to DW3 in bits 127:96 (0 for a 3-DW header), as
+received.
+
+Egress and buffer manager
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - signal (per egress)
+     - dir
+     - meaning
+   * - ``pop_request``, ``pop_np_allowed``
+     - E to BM
+     - the egress can start a TLP; it may take a non-posted one
+   * - ``pop_valid``, ``pop_header[127:0]``, ``pop_meta[63:0]``, ``pop_np``
+     - BM to E
+     - a TLP taken from the egress's queues (one cycle); its header entry is already free
+   * - ``lrd_valid``, ``lrd_chunk``; ``lrd_ready``
+     - E to BM; BM to E
+     - a link read
+   * - ``lrd_resp_valid``, ``lrd_next``, ``lrd_poison``, ``lrd_last``
+     - BM to E
+     - the answer, in request order
+   * - ``free_valid``, ``free_chunk``; ``free_ready``
+     - E to BM; BM to E
+     - a chunk whose last read was granted, or of a TLP dropped at the egress
+   * - ``done_valid``, ``done_src``, ``done_class``, ``done_chunks``; ``done_ready``
+     - E to BM; BM to E
+     - the TLP's space is all freed: return its charge to channel ``done_src``
+
+Queue selection (which queue the BM pops) follows doc/interface.rst. The BM pops at most one TLP
+per cycle over all egresses. When a link read and a link write meet on one row of the link RAM in
+one cycle, the read waits a cycle.
+
+Configuration and events
+------------------------
+
+``pbuf_csr`` drives the register fields to the core from ``cfg_clk`` flops (``mps``,
+``hdr_allot``, ``chunk_allot``, ``ecc_inject``); the core reads them as ordinary synchronous
+signals. Events come from the core as one-cycle pulses on ``core_clk`` and are counted there.
+Clears and W1C writes from the cfg side act once, in the core cycle in which ``cfg_phase`` is
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - event
+     - source
+   * - ``in_event[i][5:0]``
+     - ingress *i*: stored, MPS drop, malformed drop, abort, poisoned, halt
+   * - ``out_event[j][4:0]``
+     - egress *j*: sent, MPS drop, corrected beat, nullified, ECRC error
+   * - ``halted[i]``, ``accepting[i]``
+     - ingress *i* status levels
+   * - ``inject_taken``
+     - ingress: the armed error was applied; the csr clears ``ECC_INJECT[1:0]``
+
+Clock gates
+-----------
+
+Each bank, each ingress and each egress runs on its own gated clock from ``pbuf_clock_gate``.
+The enable is registered a cycle ahead and forced on while the core is in reset. A bank's clock
+runs while any slot is valid, a request is arriving, or its pipeline holds a read. An ingress or
+egress clock runs while it has work or a request in flight, with a few cycles of margin.
