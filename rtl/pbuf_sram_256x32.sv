@@ -1,0 +1,24 @@
+// Single-port 256x32 SRAM
+module pbuf_sram_256x32 (
+  input  logic         clock,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [31:0]  write_data,
+  output logic [31:0]  read_data
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+  // A single port cannot meet itself, so only the command is checked
+  command_known: assert property (@(posedge clock) enable |-> !$isunknown({write, address}))
+    else $error("pbuf_sram_256x32: unknown command or address");
+
+endmodule
