@@ -1,0 +1,372 @@
+NANDED-PBUF specification
+=========================
+
+NANDED-PBUF is the store-and-forward payload buffer of one four-port station of a 128-lane PCIe
+Gen5 switch. It takes TLPs from four ingress channels on their forwarded clocks, stores each TLP
+whole in a buffer of ``NUM_BANKS`` single-port SRAM banks (eight as built), and sends it on one of
+four egress channels once its last beat is stored. It is one flat block in ASAP7 of about 85,000
+cells and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C, with hold also at FF.
+
+What the ports and registers do is specified in doc/interface.rst, and the units and the signals
+between them in doc/microarchitecture.rst. This document gives the structure, the clocking, the
+floorplan and the budgets, and derives the main sizes and margins.
+
+Data flow
+---------
+
+A beat of 256 data bits and 16 frame bits lands in the channel's capture flops at the west pins on
+``rx_fclk<i>``, is written into the channel's 32-beat FIFO, and is read on ``core_clk`` by the
+channel's ingress unit. The ingress checks parity and framing, separates the header, checks the
+payload against the destination's max payload size, realigns the payload so that chunk beat 0
+starts at payload DW0, adds SEC-DED check bits per 64-bit word and deposits each beat into its
+request slot at its bank. When the last beat's write has been granted, the header and 64 bits of
+metadata go into the header RAM and the TLP joins a queue of its egress.
+
+Each egress pops a TLP, checks it against its own max payload size, walks the chunk chain through
+the link RAM, requests each beat from its bank, puts the beats back in order, corrects single-bit
+errors, inserts the header, realigns the payload behind it, rechecks the ECRC and sends the TLP on
+valid/ready.
+
+As an example, take a 512-byte memory write with a 4-DW header and a digest on channel 1 to
+egress 2. It is 4 + 128 + 1 = 133 DWs, so 17 beats. It is charged one posted header and two
+posted chunks. Its payload starts at DW4 of the sop beat, and each stored beat is DW4 to DW7 of
+one input beat followed by DW0 to DW3 of the next. If the buffer manager gives it chunks 43 and 7,
+beat *b* of chunk 43 goes to bank (*b* + 43) mod 8 at row 43, so its first beat is in bank 3. The
+digest is the last DW of input beat 16 and goes into the metadata.
+
+Buffer organisation
+~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 32 × ``NUM_BANKS`` chunks of 256 bytes (256 chunks, 64 KB, at eight banks) and
+128 headers. With *N* banks, beat *b* of chunk *c* has the index *g* = 8*c* + *b* and is kept at
+row *r* = *g* div *N* of bank (*g* + *r*) mod *N*. For *N* = 8 that is row *c* of bank
+(*b* + *c*) mod 8. Every beat has its own place, and consecutive beats of a chunk and across a
+chunk boundary lie in different banks for every *N* from 4 to 10, so a TLP is striped over all
+banks and chunks starting together are spread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - ingress FIFO
+     - fakeregfile_32x46
+     - 24
+     - six per channel: 32 × 276 bits (256 data, 15 frame, 1 lost flag, 4 unused)
+   * - bank data
+     - fakeram7_256x256
+     - 8
+     - one beat per row
+   * - bank check bits
+     - fakeram7_256x32
+     - 8
+     - 4 × 8 Hsiao SEC-DED (72,64) check bits per row
+   * - headers
+     - fakeregfile_128x64
+     - 3
+     - 128 entries × 192 bits: 128 header, 64 metadata
+   * - links
+     - fakeregfile_128x64
+     - 1
+     - four 16-bit entries per row (next chunk, poison, last), written under the bit mask
+
+Every macro sits behind a wrapper of our own (``pbuf_sram_*``, ``pbuf_rf_*``) with its own
+behavioural model in ``tb/macros``, since the shipped register-file models have other ports. All
+SRAM views are typical-only, so every figure that depends on them is an estimate and is timed with
+the 10% typical-view derate.
+
+Throughput
+~~~~~~~~~~
+
+Each bank moves one 32-byte beat per core cycle, 48 GB/s. At line rate the station writes
+4 × 32 GB/s and reads as much, which is 4 × 2 × (1.0 GHz / 1.5 GHz) = 5.33 beat accesses per core
+cycle against eight available, a bank load of 67%. Each ingress and each egress moves at most one
+beat per core cycle, 1.5 times its line rate, which leaves room to catch up after bank conflicts.
+
+The header RAM has one write and one read port, so the station stores and sends at most one TLP
+per core cycle in each direction. This matters only for very short TLPs and sets the header
+allotment (Appendix A).
+
+Pipelines
+---------
+
+Every wire that crosses the outline (writer to bank slot, bank output to landing register, buffer
+manager to its users) starts and ends on a register with nothing else in the cycle. The read path
+from the bank grant to the egress pins is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - read path
+   * - G
+     - bank arbitration: request decode, rotating priority over eight slots, grant register
+   * - G+1
+     - address and command multiplexers to the SRAM, which samples at the end of the cycle
+   * - G+2
+     - SRAM read (218 ps typical, 240 ps with the 10% derate) into the bank output register
+   * - G+3
+     - read crossbar to the egress landing register beside the egress pins
+   * - G+4
+     - selection of the next beat in order and SEC-DED decode and correction
+   * - G+5
+     - header insertion, realignment, EP merge, ECRC contribution of the beat
+   * - G+6
+     - residue update, ECRC compare on eop, output register and skid buffer
+   * - G+7
+     - data at the egress pins
+
+This gives the three latencies fixed for the block: the grant in one cycle, the residue update in
+one cycle, and seven cycles from grant to pin without contention. The ECRC residue is held during
+bank-conflict stalls and across chunks.
+
+The write path is FIFO read, parity and frame decode, realignment and header capture, SEC-DED
+encode, the write-bus register, the slot register at the bank, the grant, and the SRAM write at
+the end of the next cycle.
+
+Cycle budget: 666.7 ps less 20 ps of setup uncertainty and 5% on-chip variation (about 33 ps)
+leaves about 613 ps of logic and wire per stage, and about 330 ps after an SRAM read.
+
+Second review rules
+-------------------
+
+The following rules settle cases that the first plan left open. Each is also stated where the
+behaviour is seen, in doc/interface.rst, and has its test (doc/design_review.rst).
+
+* A dropped or flushed TLP's chunks return to the free list only after every write that it
+  deposited has been granted at its bank. A reused chunk is therefore never overwritten by an old
+  write still waiting in a slot.
+* After a channel reset the block grants the allotment less the charges that the channel's stored
+  TLPs still hold, and grants those back as they are freed, so the channel never holds more than its
+  allotment.
+* An aborted TLP frees its space and returns no credits, since PCIe replays it without new credits
+  and its stored replay returns them. A drop for MPS or a malformed length returns its charge only
+  at an eop without abort.
+* The egress takes a non-posted TLP only while fewer than two non-posted TLPs are taken and not yet
+  sent, and only with ``np_stall`` low. So at most two non-posted TLPs start after ``np_stall``
+  rises, and the port raises it while it can still take two.
+* Each reset synchronizer clears two flops asynchronously and passes their output through two more
+  plain flops, whose output is the synchronous reset of the domain's logic. Both the assertion and
+  the release of a reset are then timed, and no flop of a running domain sees a reset change inside
+  its setup window.
+* A TLP whose header is corrupt (header parity error) or lost (FIFO overflow) cannot have its charge
+  computed. It returns no credits, raises the channel-halted interrupt, and the channel discards
+  every beat until its reset. The credit restart after that reset gives the right counts.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 20 10 10
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - insertion
+     - skew
+   * - ``core_clk``
+     - pin, station PLL
+     - 666.7 ps
+     - 20 / 8 ps
+     - ≤ 380 ps
+     - ≤ 60 ps
+   * - ``cfg_clk``
+     - core_clk ÷ 2 on the block
+     - 1333.3 ps
+     - 40 / 8 ps
+     - ≤ 450 ps
+     - ≤ 60 ps
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - pin, forwarded with its channel
+     - 1000 ps
+     - 30 / 8 ps
+     - ≤ 380 ps
+     - ≤ 60 ps
+   * - every clock, mode ``shift``
+     - pins
+     - 5.0 ns
+     - as above
+     -
+     -
+
+The rx clocks are asynchronous to each other and to ``core_clk``. ``cfg_clk`` rises on every
+second ``core_clk`` edge. Its divider is held only while both ``core_rst_n`` and ``cfg_rst_n`` are
+asserted, as at power-up, so ``cfg_clk`` keeps running through either reset alone and every
+synchronous reset gets its clock edges. The divider is clocked from an early tap of the
+``core_clk`` tree ahead of the balanced trunk, so that the ``cfg_clk`` subtree lands on the core
+mean arrival, and ``cfg_phase`` comes from a flop on the balanced core tree. ``cfg_clk`` is defined
+on the output of a cell after the divider flop. In mode ``shift`` a test multiplexer replaces
+``cfg_clk`` by ``core_clk``.
+
+Every domain has its own reset pin, asserted asynchronously and passed through a reset
+synchronizer of its own clock (two asynchronously cleared flops and two plain ones). Logic flops
+use the result synchronously, since ASAP7 has no scan flop with an asynchronous reset, and every
+clock-gate enable is forced on while its domain is in reset, so gated registers see the reset. A
+channel's write side takes the AND of ``rx<i>_rst_n`` and ``core_rst_n``. The core side of a
+channel is flushed by a synchronized request rather than by resetting its registers, because those
+registers hold the chunks that the partial TLP owns. Both FIFO pointers stay at zero until both
+sides are out of reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - crossing
+     - scheme
+     - bound
+   * - FIFO write pointer (Gray) rx to core, read pointer core to rx
+     - two-flop synchronizer
+     - max delay of one destination period, ignoring clock latency, no hold check
+   * - FIFO words in the register files
+     - qualified by the pointers
+     - the register files are written on rx_fclk and read on core_clk
+   * - ``core_ready`` core to rx
+     - two-flop synchronizer
+     - as the pointers
+   * - reset pins
+     - reset synchronizer
+     - asynchronous inputs
+   * - cfg_clk and core_clk
+     - synchronous
+     - timed as one clock family
+
+Modes, scan and clock gating
+----------------------------
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis. Mode ``shift`` holds both
+at 1 and clocks ``core_clk`` and every ``rx_fclk`` from its pin at 5.0 ns. There are 32 chains.
+Chains 0 to 3 each hold one rx domain's flops, and chains 4 to 31 hold the core and configuration
+flops (configuration flops shift on ``core_clk`` through the test multiplexer), balanced within
+10%. No chain ends on a synchronizer's first stage, and reset synchronizer flops are not on
+chains. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched
+by location after the first placement.
+
+Clock gates (``pbuf_clock_gate``, the kit's integrated clock gate with its test enable on
+``scan_en``) gate each bank, each ingress unit and each egress unit. Enables are registered a cycle
+ahead. Capture flops are never gated.
+
+Floorplan
+---------
+
+Utilization is (standard-cell area + macro area) / (core area − keep-out area), measured at the
+floorplan on the synthesized netlist, and starts at 58%. The first estimate was 16,300 um² of
+cells and 28,700 um² of macros, so a core of about 228 × 364 um (1.6:1) with a keep-out of about
+73 × 73 um at the north-east corner. The outline is recomputed from each synthesis until RTL
+freeze, and the flow derives it by script.
+
+The keep-out holds no cell, pin or metal of the block on any layer, since the chip places its
+process and thermal monitor there. Signals route on M1 to M7, and M8 and M9 carry power. The east
+edge below the keep-out carries the 1,100 egress pins, the west edge about 1,120 ingress, reset
+and credit pins (each channel's pins grouped around its ``rx_fclk`` pin, channel 0 to the south),
+and the south edge the AXI4-Lite, clock, reset, test and scan pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - contents
+   * - west band
+     - four channel bands, channel 0 to the south; per channel the capture flops against the pins,
+       six FIFO register files in two columns of three with their pins facing east, then the
+       ingress unit
+   * - middle
+     - two rows of four banks; each pair of bank columns faces a shared logic channel (west column
+       mirrored so its pins face east, east column at R0), each 256x32 stacked on its bank at the
+       same pin edge; the channels hold the banks' slots, arbiters, multiplexers, output registers
+       and SRAM hold buffers
+   * - north strip
+     - buffer manager, header and link RAMs, west of the keep-out
+   * - east band
+     - each egress unit whole (landing registers, decode, header insertion, realignment, ECRC,
+       output registers) beside its pins
+
+Macros keep R0 or MY, with pins on M4 at their west or east edge, lie on the placement grid with
+halos, and leave no row shorter than 14 um beside them. Ingress and egress buses cross the bank
+rows on M5 to M7 over the macros, which block only M1 to M4.
+
+Power and clock trees
+---------------------
+
+M1 rails and M2 follow-pins, M5/M6 straps over cells and macros, and a wide M8/M9 mesh; the block's
+supply pins are its M9 straps. The station feeds them through bumps on a 50 um pitch, so the drop
+analysis takes as sources the points on the M9 straps under each bump's pad footprint. The static
+drop limit is 2% per rail, with 5 mW per 256x256, 1.5 mW per 128x64, 1.2 mW per 256x32 and
+0.6 mW per 32x46. The macros alone draw 70 mW, and the block about 150 mW in all.
+
+``core_clk`` enters at the south pin and a balanced trunk carries it north to the tap points of
+each region. Each gated group is a subtree under its gate. SRAM clock pins join the register tree
+and are clocked early by about their hold requirement, which the write paths can afford, so that
+most of the roughly 4,300 SRAM data inputs need no hold buffers. Each ``rx_fclk`` tree is local to
+its channel band and kept shallow, so that each data bit's pin-to-capture-flop delay is within
+±120 ps of its clock's at SS and FF. SLVT cells are at most 28% of the cells.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - budget
+     - figure
+   * - core cycle
+     - 666.7 ps: about 613 ps of logic and wire per stage after uncertainty and OCV, 330 ps after
+       an SRAM read
+   * - placed timing target
+     - at SS with scan flops, clock gates, OCV and uncertainty, within 5% of the period (−33 ps)
+       before routing starts
+   * - SRAM hold
+     - 50 ps at every corner (55 with derate), met by early SRAM clocks and buffers in the logic
+       channels
+   * - egress pins
+     - 300 ps output delay and 330 ps input delay on ready, to ``core_clk``, from the mean clock
+       arrival
+   * - AXI4-Lite pins
+     - 600 ps each way to ``cfg_clk``
+   * - ingress pins
+     - data stable 330 ps before to 330 ps after the ``rx_fclk`` edge at the pin
+   * - IR drop
+     - 2% per rail
+
+Appendix A: credit allotments
+-----------------------------
+
+Headers. Back-to-back two-beat TLPs on all four channels arrive at 4 × 0.5 TLPs per rx cycle, or
+1.33 TLPs per core cycle, against one header write per core cycle. Each channel is then drained
+at 0.25 TLP per core cycle and the backlog sits in its FIFO. Every TLP in a FIFO holds a header
+credit, and it keeps that credit until it has been stored and sent, which takes far longer than
+the two or three cycles by which the write side's view of the read pointer lags. With at most
+15 header credits a channel's FIFO holds at most 30 beats, and its write side sees at most 30, so
+it never overflows. One-beat TLPs give 15 beats. From three beats on, four channels give at most
+4 × (1/3) × (2/3) = 0.89 TLPs per core cycle, under the header RAM's rate, so there is no backlog
+and a channel may be given up to 32 headers.
+
+The default split is 7 posted, 3 non-posted and 5 completion headers per channel, 60 of the 128
+entries in all. Seven posted headers of 512-byte TLPs cover 7 × 17 = 119 beats, about 119 ns of
+link time, against an estimated loop of about 45 ns from the first beat at the pin through
+storing, sending and the credit grant.
+
+Chunks. Each channel gets 8 × ``NUM_BANKS`` chunks, so that the allotments share the buffer exactly
+(64 each at eight banks). Non-posted TLPs carry at most one chunk of data (I/O and configuration
+writes, AtomicOps), so 4 chunks serve three non-posted headers with one to spare. The rest is
+split evenly between posted and completion TLPs (30 and 30 at eight banks), which covers seven
+posted 512-byte TLPs (14 chunks) twice over.
+
+Verification
+------------
+
+The reference model (``model/``) works at the level of TLPs. The self-checking testbench (``tb/``)
+drives the ports as the link layer and the egress ports would, and checks every egress TLP against
+the model; order is checked per ingress-egress pair and is free between ingress channels. Its runs
+are listed in doc/design_review.rst against the findings that each covers. The sustained workload
+run prints ``FIGURE line_rate_pct`` and gives the activity for power.
