@@ -22,7 +22,7 @@ module pbuf_rf_128x64 (
     .rdata_out (read_data)
   );
 
-  read_meets_write: assert property (@(posedge clock) !(read_enable && write_enable && read_address == write_address))
+  read_meets_write: assert property (@(posedge clock) read_enable && write_enable |-> read_address != write_address)
     else $error("pbuf_rf_128x64: read meets a write at address %0d", read_address);
 
   command_known: assert property (@(posedge clock) write_enable |-> !$isunknown(write_address))

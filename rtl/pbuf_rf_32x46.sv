@@ -23,10 +23,10 @@ module pbuf_rf_32x46 (
   );
 
   // The clocks are unrelated, so each edge checks the other port's command as it stands then.
-  read_meets_write: assert property (@(posedge read_clock) !(read_enable && write_enable && read_address == write_address))
+  read_meets_write: assert property (@(posedge read_clock) read_enable && write_enable |-> read_address != write_address)
     else $error("pbuf_rf_32x46: read meets a write at address %0d", read_address);
 
-  write_meets_read: assert property (@(posedge write_clock) !(read_enable && write_enable && read_address == write_address))
+  write_meets_read: assert property (@(posedge write_clock) read_enable && write_enable |-> read_address != write_address)
     else $error("pbuf_rf_32x46: write meets a read at address %0d", write_address);
 
   command_known: assert property (@(posedge write_clock) write_enable |-> !$isunknown(write_address))
