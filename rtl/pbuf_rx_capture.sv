@@ -11,7 +11,7 @@ module pbuf_rx_capture
   input  logic [255:0] rx_data,
   input  logic [15:0]  rx_frame,
   input  logic [5:0]   read_pointer,
-  input  logic         core_ready,
+  input  logic         reader_ready,
   output logic         write_enable,
   output logic [4:0]   write_address,
   output logic [275:0] write_word,
@@ -60,23 +60,23 @@ module pbuf_rx_capture
   // accepted. It stays up through this side's own reset, so a reset that outlasts the flush
   // holds acceptance back without a second handshake.
   always_ff @(posedge clock) begin
-    if (!core_ready) begin
+    if (!reader_ready) begin
       write_count <= '0;
       write_pointer <= '0;
     end else if (write_enable) begin
       write_count <= write_count + 6'd1;
       write_pointer <= (write_count + 6'd1) ^ ((write_count + 6'd1) >> 1);
     end
-    cleared <= (!core_ready || (reset && !accepting)) && write_count == '0;
+    cleared <= (!reader_ready || (reset && !accepting)) && write_count == '0;
   end
 
   // Accept once out of reset and after a full ready handshake with the core side
   always_ff @(posedge clock) begin
-    accepting <= !reset && core_ready && (accepting || cleared);
+    accepting <= !reset && reader_ready && (accepting || cleared);
   end
 
   always_ff @(posedge clock) begin
-    if (reset || !core_ready)
+    if (reset || !reader_ready)
       lost <= 1'b0;
     else if (accepting && capture_frame[IF_VALID] && full)
       lost <= 1'b1;

@@ -51,7 +51,7 @@ module pbuf_rx_fifo (
     .rx_data       (rx_data),
     .rx_frame      (rx_frame),
     .read_pointer  (read_pointer_rx),
-    .core_ready    (ready_rx),
+    .reader_ready  (ready_rx),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_word    (write_word),

@@ -337,11 +337,10 @@ module pbuf_rx_fifo_tb;
           link_up = 1'b0;
           epoch = epoch + 1;
           sequence_number = 0;
-          @(posedge core_clock);
-          extra_flush <= 1'b1;
-          repeat (1 + $urandom_range(20)) @(posedge core_clock);
-          extra_flush <= 1'b0;
-          @(posedge core_clock);
+          @(negedge core_clock);
+          extra_flush = 1'b1;
+          repeat (1 + $urandom_range(20)) @(negedge core_clock);
+          extra_flush = 1'b0;
           resets_done = resets_done + 1;
           wait_accepting("a flush");
         end
