@@ -54,6 +54,8 @@ package pbuf_pkg;
   parameter int DW0_LENGTH = 0;
 
   // Credit class of a header from its Fmt and Type fields
+  // Fmt bits 2 and 0 do not change the class
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] credit_class(input logic [2:0] fmt, input logic [4:0] tlp_type);
     if (tlp_type[4:3] == 2'b10)
       return 2'(CLASS_POSTED);
@@ -63,8 +65,10 @@ package pbuf_pkg;
       return 2'(CLASS_COMPLETION);
     return 2'(CLASS_NONPOSTED);
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Payload length in DWs, 0 for a TLP without data
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [10:0] payload_dws(input logic [2:0] fmt, input logic [9:0] length);
     if (!fmt[1])
       return 11'd0;
@@ -72,6 +76,7 @@ package pbuf_pkg;
       return 11'd1024;
     return {1'b0, length};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Chunks charged for a payload of the given DW count
   function automatic logic [4:0] chunk_charge(input logic [10:0] dws);
@@ -91,15 +96,17 @@ package pbuf_pkg;
   endfunction
 
   // Bank and row of beat b of chunk c
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [BANK_W+ROW_W-1:0] beat_place(input logic [CHUNK_W-1:0] chunk, input logic [2:0] beat);
     int unsigned index;
     int unsigned row;
     int unsigned bank;
-    index = 8 * chunk + beat;
+    index = 8 * int'(chunk) + int'(beat);
     row = index / NUM_BANKS;
     bank = (index + row) % NUM_BANKS;
     return {BANK_W'(bank), ROW_W'(row)};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // One DW step of the ECRC register: bytes 31:24 first, bit 0 of each byte first
   function automatic logic [31:0] ecrc_step(input logic [31:0] crc, input logic [31:0] dw);
