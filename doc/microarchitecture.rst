@@ -163,11 +163,18 @@ pointer) it drops the beat and sets lost in the next word it writes.
    * - ``core_ready``
      - in
      - core side flushed and out of reset; passed to the write side
+   * - ``accepting``
+     - out
+     - the write side takes beats again (seen through its synchronized acknowledgement)
 
-Reset order: a channel reset reaches the write side (which zeroes its pointer and stops
-accepting) and, through ``pbuf_reset_sync`` in the core, the ingress, which raises ``flush``
-and drops ``core_ready`` before the zeroed write pointer can reach the read side. The read
-side pops nothing until both are out of reset and ``core_ready`` has been raised again.
+Reset order: a channel reset reaches the write side, which stops accepting, and, through
+``pbuf_reset_sync`` in the core, the ingress, which raises ``flush`` and drops ``core_ready``.
+The write side clears its pointer only after it has seen the read side's ready go low, and
+acknowledges with a synchronized ``cleared``. The read side ignores that acknowledgement for 15 core
+cycles after its reset or flush ends, so that a cleared pointer can never meet a read side that is
+still taking words. ``accepting`` rises once the write side takes beats again, and the ingress sends
+``flush_done`` (which starts the credit grants) only after it, so that no beat sent on the first
+grant can be lost.
 
 Bank write and read requests
 ----------------------------
