@@ -1,0 +1,418 @@
+// One egress channel: queue pop, chain walk, bank reads, reorder, decode, header insertion, ECRC
+// check and the output skid buffer
+//
+// A popped TLP is walked through the link RAM, its beats are read from the banks in order with one
+// read in flight per bank, and they come back into one landing register per bank. From the grant
+// the beat takes seven cycles to the pins: landing (G+3), select and decode (G+4), header
+// insertion and ECRC contribution (G+5), residue update and output register (G+6). The unit runs
+// on its own gated clock, except for the pop side, which must follow the buffer manager and
+// np_stall at any time.
+module pbuf_egress
+  import pbuf_pkg::*;
+#(
+  parameter int EGRESS = 0
+) (
+  input  logic                                clock,
+  input  logic                                reset,
+  input  logic                                scan_enable,
+
+  // Configuration and events
+  input  logic [2:0]                          mps,
+  output logic [4:0]                          out_event,
+
+  // Pins
+  output logic [DATA_W-1:0]                   eg_data,
+  output logic [FRAME_W-1:0]                  eg_frame,
+  output logic                                eg_valid,
+  input  logic                                eg_ready,
+  input  logic                                eg_np_stall,
+
+  // Buffer manager: queue pop
+  output logic                                pop_request,
+  output logic                                pop_np_allowed,
+  input  logic                                pop_valid,
+  input  logic [127:0]                        pop_header,
+  input  logic [63:0]                         pop_meta,
+  input  logic                                pop_np,
+
+  // Buffer manager: link reads
+  output logic                                lrd_valid,
+  output logic [CHUNK_W-1:0]                  lrd_chunk,
+  input  logic                                lrd_ready,
+  input  logic                                lrd_resp_valid,
+  input  logic [CHUNK_W-1:0]                  lrd_next,
+  input  logic                                lrd_poison,
+  input  logic                                lrd_last,
+
+  // Buffer manager: frees and charge returns
+  output logic                                free_valid,
+  output logic [CHUNK_W-1:0]                  free_chunk,
+  input  logic                                free_ready,
+  output logic                                done_valid,
+  output logic [CHANNEL_W-1:0]                done_src,
+  output logic [1:0]                          done_class,
+  output logic [4:0]                          done_chunks,
+  input  logic                                done_ready,
+
+  // Banks
+  output logic                                rd_valid,
+  output logic [NUM_BANKS-1:0]                rd_bank_select,
+  output logic [ROW_W-1:0]                    rd_row,
+  input  logic [NUM_BANKS-1:0]                rd_done,
+  input  logic [NUM_BANKS-1:0]                out_valid,
+  input  logic [NUM_BANKS-1:0][CHANNEL_W-1:0] out_egress,
+  input  logic [NUM_BANKS-1:0][DATA_W-1:0]    out_data,
+  input  logic [NUM_BANKS-1:0][CHECK_W-1:0]   out_check
+);
+
+  logic gated_clock;
+  logic clock_enable;
+
+  logic walk_valid;
+  logic [CHUNK_W-1:0] walk_first;
+  logic [4:0] walk_chunks;
+  logic walk_drop;
+  logic [CHANNEL_W-1:0] walk_src;
+  logic [1:0] walk_class;
+  logic walk_take;
+
+  logic [7:0] tlp_beats;
+  logic [7:0] tlp_last_beat;
+  logic tlp_spill;
+  logic [3:0] tlp_last_words;
+  logic tlp_issued;
+
+  logic [127:0] format_header;
+  logic [31:0] format_digest;
+  logic format_four_dw;
+  logic format_digest_present;
+  logic format_poisoned;
+  logic [CHANNEL_W-1:0] format_src;
+  logic [2:0] format_user;
+  logic format_np;
+  logic [2:0] format_end_dw;
+  logic tlp_formatted;
+
+  logic item_valid;
+  logic [CHUNK_W-1:0] item_chunk;
+  logic item_has_chunk;
+  logic item_poison;
+  logic item_last;
+  logic item_drop;
+  logic [CHANNEL_W-1:0] item_src;
+  logic [1:0] item_class;
+  logic [4:0] item_charge;
+  logic [BANK_W-1:0] item_bank;
+  logic [ROW_W-1:0] item_row;
+  logic [BANK_W-1:0] item_column;
+  logic item_take;
+
+  logic slot_push;
+  logic slot_read;
+  logic [BANK_W-1:0] slot_bank;
+  logic slot_sop;
+  logic slot_eop;
+  logic slot_poison;
+  logic slot_tail;
+  logic [3:0] slot_words;
+  logic slot_room;
+
+  logic open;
+  logic [CHUNK_W-1:0] open_chunk;
+  logic open_has_chunk;
+  logic open_closed;
+  logic open_last;
+  logic [CHANNEL_W-1:0] open_src;
+  logic [1:0] open_class;
+  logic [4:0] open_charge;
+  logic open_room;
+  logic close;
+  logic [NUM_BANKS-1:0] read_issued;
+  logic [NUM_BANKS-1:0] granted;
+  logic [NUM_BANKS-1:0] consumed;
+
+  logic beat_valid;
+  logic beat_read;
+  logic [DATA_W-1:0] beat_data;
+  logic beat_corrected;
+  logic beat_uncorrectable;
+  logic beat_sop;
+  logic beat_eop;
+  logic beat_poison;
+  logic beat_tail;
+
+  logic send_valid;
+  logic [DATA_W-1:0] send_data;
+  logic [FRAME_W-1:0] send_frame;
+  logic send_np;
+  logic credit_return;
+
+  logic sent;
+  logic np_sent;
+  logic mps_drop;
+  logic corrected_event;
+  logic nullified_event;
+  logic ecrc_event;
+
+  logic pop_busy;
+  logic walk_busy;
+  logic issue_busy;
+  logic release_busy;
+  logic land_busy;
+  logic format_busy;
+  logic output_busy;
+
+  // Clock gate, enabled a cycle ahead while anything is in flight or a pop arrives
+  always_ff @(posedge clock) begin
+    if (reset)
+      clock_enable <= 1'b1;
+    else
+      clock_enable <= pop_valid | pop_busy | walk_busy | issue_busy | release_busy | land_busy
+                      | format_busy | output_busy;
+  end
+
+  pbuf_clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_enable),
+    .gated_clock (gated_clock)
+  );
+
+  pbuf_egress_pop u_pop (
+    .clock                 (clock),
+    .gated_clock           (gated_clock),
+    .reset                 (reset),
+    .mps                   (mps),
+    .np_stall              (eg_np_stall),
+    .pop_request           (pop_request),
+    .pop_np_allowed        (pop_np_allowed),
+    .pop_valid             (pop_valid),
+    .pop_header            (pop_header),
+    .pop_meta              (pop_meta),
+    .pop_np                (pop_np),
+    .walk_valid            (walk_valid),
+    .walk_first            (walk_first),
+    .walk_chunks           (walk_chunks),
+    .walk_drop             (walk_drop),
+    .walk_src              (walk_src),
+    .walk_class            (walk_class),
+    .walk_take             (walk_take),
+    .issue_beats           (tlp_beats),
+    .issue_last_beat       (tlp_last_beat),
+    .issue_spill           (tlp_spill),
+    .issue_last_words      (tlp_last_words),
+    .issue_done            (tlp_issued),
+    .format_header         (format_header),
+    .format_digest         (format_digest),
+    .format_four_dw        (format_four_dw),
+    .format_digest_present (format_digest_present),
+    .format_poisoned       (format_poisoned),
+    .format_src            (format_src),
+    .format_user           (format_user),
+    .format_np             (format_np),
+    .format_end_dw         (format_end_dw),
+    .format_done           (tlp_formatted),
+    .np_sent               (np_sent),
+    .mps_drop              (mps_drop),
+    .busy                  (pop_busy)
+  );
+
+  pbuf_egress_walk u_walk (
+    .clock          (gated_clock),
+    .reset          (reset),
+    .walk_valid     (walk_valid),
+    .walk_first     (walk_first),
+    .walk_chunks    (walk_chunks),
+    .walk_drop      (walk_drop),
+    .walk_src       (walk_src),
+    .walk_class     (walk_class),
+    .walk_take      (walk_take),
+    .lrd_valid      (lrd_valid),
+    .lrd_chunk      (lrd_chunk),
+    .lrd_ready      (lrd_ready),
+    .lrd_resp_valid (lrd_resp_valid),
+    .lrd_next       (lrd_next),
+    .lrd_poison     (lrd_poison),
+    .lrd_last       (lrd_last),
+    .item_valid     (item_valid),
+    .item_chunk     (item_chunk),
+    .item_has_chunk (item_has_chunk),
+    .item_poison    (item_poison),
+    .item_last      (item_last),
+    .item_drop      (item_drop),
+    .item_src       (item_src),
+    .item_class     (item_class),
+    .item_charge    (item_charge),
+    .item_bank      (item_bank),
+    .item_row       (item_row),
+    .item_column    (item_column),
+    .item_take      (item_take),
+    .busy           (walk_busy)
+  );
+
+  pbuf_egress_issue u_issue (
+    .clock          (gated_clock),
+    .reset          (reset),
+    .item_valid     (item_valid),
+    .item_chunk     (item_chunk),
+    .item_has_chunk (item_has_chunk),
+    .item_poison    (item_poison),
+    .item_last      (item_last),
+    .item_drop      (item_drop),
+    .item_src       (item_src),
+    .item_class     (item_class),
+    .item_charge    (item_charge),
+    .item_bank      (item_bank),
+    .item_row       (item_row),
+    .item_column    (item_column),
+    .item_take      (item_take),
+    .tlp_beats      (tlp_beats),
+    .tlp_last_beat  (tlp_last_beat),
+    .tlp_spill      (tlp_spill),
+    .tlp_last_words (tlp_last_words),
+    .tlp_issued     (tlp_issued),
+    .rd_valid       (rd_valid),
+    .rd_bank_select (rd_bank_select),
+    .rd_row         (rd_row),
+    .consumed       (consumed),
+    .slot_push      (slot_push),
+    .slot_read      (slot_read),
+    .slot_bank      (slot_bank),
+    .slot_sop       (slot_sop),
+    .slot_eop       (slot_eop),
+    .slot_poison    (slot_poison),
+    .slot_tail      (slot_tail),
+    .slot_words     (slot_words),
+    .slot_room      (slot_room),
+    .open           (open),
+    .open_chunk     (open_chunk),
+    .open_has_chunk (open_has_chunk),
+    .open_closed    (open_closed),
+    .open_last      (open_last),
+    .open_src       (open_src),
+    .open_class     (open_class),
+    .open_charge    (open_charge),
+    .open_room      (open_room),
+    .close          (close),
+    .read_issued    (read_issued),
+    .busy           (issue_busy)
+  );
+
+  pbuf_egress_release u_release (
+    .clock          (gated_clock),
+    .reset          (reset),
+    .open           (open),
+    .open_chunk     (open_chunk),
+    .open_has_chunk (open_has_chunk),
+    .open_closed    (open_closed),
+    .open_last      (open_last),
+    .open_src       (open_src),
+    .open_class     (open_class),
+    .open_charge    (open_charge),
+    .open_room      (open_room),
+    .close          (close),
+    .read_issued    (read_issued),
+    .granted        (granted),
+    .free_valid     (free_valid),
+    .free_chunk     (free_chunk),
+    .free_ready     (free_ready),
+    .done_valid     (done_valid),
+    .done_src       (done_src),
+    .done_class     (done_class),
+    .done_chunks    (done_chunks),
+    .done_ready     (done_ready),
+    .busy           (release_busy)
+  );
+
+  pbuf_egress_land #(
+    .EGRESS (EGRESS)
+  ) u_land (
+    .clock              (gated_clock),
+    .reset              (reset),
+    .rd_done            (rd_done),
+    .out_valid          (out_valid),
+    .out_egress         (out_egress),
+    .out_data           (out_data),
+    .out_check          (out_check),
+    .granted            (granted),
+    .consumed           (consumed),
+    .slot_push          (slot_push),
+    .slot_read          (slot_read),
+    .slot_bank          (slot_bank),
+    .slot_sop           (slot_sop),
+    .slot_eop           (slot_eop),
+    .slot_poison        (slot_poison),
+    .slot_tail          (slot_tail),
+    .slot_words         (slot_words),
+    .slot_room          (slot_room),
+    .credit_return      (credit_return),
+    .beat_valid         (beat_valid),
+    .beat_read          (beat_read),
+    .beat_data          (beat_data),
+    .beat_corrected     (beat_corrected),
+    .beat_uncorrectable (beat_uncorrectable),
+    .beat_sop           (beat_sop),
+    .beat_eop           (beat_eop),
+    .beat_poison        (beat_poison),
+    .beat_tail          (beat_tail),
+    .busy               (land_busy)
+  );
+
+  pbuf_egress_format u_format (
+    .clock              (gated_clock),
+    .reset              (reset),
+    .beat_valid         (beat_valid),
+    .beat_read          (beat_read),
+    .beat_data          (beat_data),
+    .beat_corrected     (beat_corrected),
+    .beat_uncorrectable (beat_uncorrectable),
+    .beat_sop           (beat_sop),
+    .beat_eop           (beat_eop),
+    .beat_poison        (beat_poison),
+    .beat_tail          (beat_tail),
+    .header             (format_header),
+    .digest             (format_digest),
+    .four_dw            (format_four_dw),
+    .digest_present     (format_digest_present),
+    .poisoned           (format_poisoned),
+    .src                (format_src),
+    .user               (format_user),
+    .np                 (format_np),
+    .end_dw             (format_end_dw),
+    .tlp_formatted      (tlp_formatted),
+    .send_valid         (send_valid),
+    .send_data          (send_data),
+    .send_frame         (send_frame),
+    .send_np            (send_np),
+    .corrected_event    (corrected_event),
+    .nullified_event    (nullified_event),
+    .ecrc_event         (ecrc_event),
+    .busy               (format_busy)
+  );
+
+  pbuf_egress_output u_output (
+    .clock         (gated_clock),
+    .reset         (reset),
+    .send_valid    (send_valid),
+    .send_data     (send_data),
+    .send_frame    (send_frame),
+    .send_np       (send_np),
+    .credit_return (credit_return),
+    .eg_valid      (eg_valid),
+    .eg_data       (eg_data),
+    .eg_frame      (eg_frame),
+    .eg_ready      (eg_ready),
+    .sent          (sent),
+    .np_sent       (np_sent),
+    .busy          (output_busy)
+  );
+
+  // Events: sent, MPS drop, corrected beat, nullified, ECRC error
+  always_ff @(posedge gated_clock) begin
+    if (reset)
+      out_event <= '0;
+    else
+      out_event <= {ecrc_event, nullified_event, corrected_event, mps_drop, sent};
+  end
+
+endmodule

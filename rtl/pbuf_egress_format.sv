@@ -1,0 +1,208 @@
+// Header insertion, realignment and ECRC check of one egress
+//
+// Each output beat takes the header (sop beat) or the last three or four DWs of the previous
+// payload beat, then the first DWs of the current one, so the tail of every payload beat is kept
+// for the next. EP is merged into the header, the digest goes after the payload, and DWs past the
+// end are sent as zeros. The ECRC runs over the beat with EP and Type bit 0 forced to 1 and the
+// digest left out, and the residue is compared on the eop beat in the next stage.
+module pbuf_egress_format
+  import pbuf_pkg::*;
+(
+  input  logic                 clock,
+  input  logic                 reset,
+
+  // Decoded beat
+  input  logic                 beat_valid,
+  input  logic                 beat_read,
+  input  logic [DATA_W-1:0]    beat_data,
+  input  logic                 beat_corrected,
+  input  logic                 beat_uncorrectable,
+  input  logic                 beat_sop,
+  input  logic                 beat_eop,
+  input  logic                 beat_poison,
+  input  logic                 beat_tail,
+
+  // Context of the TLP
+  input  logic [127:0]         header,
+  input  logic [31:0]          digest,
+  input  logic                 four_dw,
+  input  logic                 digest_present,
+  input  logic                 poisoned,
+  input  logic [CHANNEL_W-1:0] src,
+  input  logic [2:0]           user,
+  input  logic                 np,
+  input  logic [2:0]           end_dw,
+  output logic                 tlp_formatted,
+
+  // Output beat
+  output logic                 send_valid,
+  output logic [DATA_W-1:0]    send_data,
+  output logic [FRAME_W-1:0]   send_frame,
+  output logic                 send_np,
+
+  output logic                 corrected_event,
+  output logic                 nullified_event,
+  output logic                 ecrc_event,
+  output logic                 busy
+);
+
+  localparam int DWS = DATA_W / 32;
+  localparam int WORDS = DATA_W / 64;
+
+  logic [3:0][31:0] tail;
+  logic tail_poison;
+  logic error_seen;
+
+  logic [DWS-1:0][31:0] payload;
+  logic [3:0][31:0] header_words;
+  logic [DWS-1:0][31:0] assembled;
+  logic [DATA_W-1:0] covered;
+  logic [3:0] covered_dws;
+  logic nullify;
+  logic invert;
+
+  logic stage_valid;
+  logic [DATA_W-1:0] stage_data;
+  logic stage_sop;
+  logic stage_eop;
+  logic [2:0] stage_end_dw;
+  logic [CHANNEL_W-1:0] stage_src;
+  logic [2:0] stage_user;
+  logic stage_nullify;
+  logic stage_invert;
+  logic stage_np;
+  logic stage_check;
+  logic [31:0] stage_digest;
+
+  logic [31:0] residue_next;
+  logic ecrc_error;
+  logic [WORDS-1:0] parity;
+
+  // Header with EP merged
+  always_comb begin
+    header_words = header;
+    header_words[0][DW0_EP] = header[DW0_EP] | poisoned;
+  end
+
+  assign payload = beat_data;
+
+  // Output beat
+  always_comb begin
+    for (int k = 0; k < DWS; k++) begin
+      if (k < 3 || (k == 3 && four_dw)) begin
+        if (beat_sop)
+          assembled[k] = header_words[k];
+        else if (four_dw)
+          assembled[k] = tail[k];
+        else
+          assembled[k] = tail[k + 1];
+      end else if (four_dw) begin
+        assembled[k] = payload[k - 4];
+      end else begin
+        assembled[k] = payload[k - 3];
+      end
+      if (beat_eop && digest_present && 3'(k) == end_dw)
+        assembled[k] = digest;
+      if (beat_eop && 3'(k) > end_dw)
+        assembled[k] = '0;
+    end
+  end
+
+  // ECRC view: forced header bits, covered DWs only
+  always_comb begin
+    covered = assembled;
+    if (beat_sop) begin
+      covered[DW0_EP] = 1'b1;
+      covered[DW0_TYPE] = 1'b1;
+    end
+    if (!beat_eop)
+      covered_dws = 4'd8;
+    else if (digest_present)
+      covered_dws = {1'b0, end_dw};
+    else
+      covered_dws = {1'b0, end_dw} + 4'd1;
+  end
+
+  pbuf_ecrc u_ecrc (
+    .clock        (clock),
+    .reset        (reset),
+    .beat_valid   (beat_valid),
+    .beat_first   (beat_sop),
+    .beat_dws     (covered_dws),
+    .beat_data    (covered),
+    .residue_next (residue_next)
+  );
+
+  // Poison and uncorrectable errors of the TLP
+  assign nullify = beat_eop && (error_seen || (beat_read && beat_uncorrectable));
+  assign invert = (beat_read && beat_poison) || (beat_tail && tail_poison);
+
+  always_ff @(posedge clock) begin
+    if (beat_valid && beat_read) begin
+      tail <= payload[DWS-1:DWS-4];
+      tail_poison <= beat_poison;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      error_seen <= 1'b0;
+    else if (beat_valid)
+      error_seen <= !beat_eop && (error_seen || (beat_read && beat_uncorrectable));
+  end
+
+  assign tlp_formatted = beat_valid && beat_eop;
+  assign corrected_event = beat_valid && beat_read && beat_corrected;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= beat_valid;
+  end
+
+  always_ff @(posedge clock) begin
+    if (beat_valid) begin
+      stage_data <= assembled;
+      stage_sop <= beat_sop;
+      stage_eop <= beat_eop;
+      stage_end_dw <= beat_eop ? end_dw : '0;
+      stage_src <= src;
+      stage_user <= beat_sop ? user : '0;
+      stage_nullify <= nullify;
+      stage_invert <= invert;
+      stage_np <= np;
+      stage_check <= beat_eop && digest_present && !nullify;
+      stage_digest <= digest;
+    end
+  end
+
+  // Residue compare and parity
+  assign ecrc_error = stage_check && ecrc_digest(residue_next) != stage_digest;
+
+  always_comb begin
+    for (int w = 0; w < WORDS; w++)
+      parity[w] = ^stage_data[64 * w +: 64] ^ stage_invert;
+  end
+
+  always_comb begin
+    send_frame = '0;
+    send_frame[EF_SOP] = stage_sop;
+    send_frame[EF_EOP] = stage_eop;
+    send_frame[EF_NULLIFY] = stage_nullify;
+    send_frame[EF_ECRC_ERR] = ecrc_error;
+    send_frame[EF_END_DW +: 3] = stage_end_dw;
+    send_frame[EF_SRC +: CHANNEL_W] = stage_src;
+    send_frame[EF_USER +: 3] = stage_user;
+    send_frame[EF_PAR +: WORDS] = parity;
+  end
+
+  assign send_valid = stage_valid;
+  assign send_data = stage_data;
+  assign send_np = stage_np;
+
+  assign nullified_event = stage_valid && stage_eop && stage_nullify;
+  assign ecrc_event = stage_valid && ecrc_error;
+  assign busy = stage_valid;
+
+endmodule

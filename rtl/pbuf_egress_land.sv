@@ -1,0 +1,215 @@
+// Landing registers, reorder and SEC-DED decode of one egress
+//
+// Each bank's read beat for this egress lands in that bank's own register two cycles after its
+// grant is reported, so the crossbar wire ends on a register whose enable is local. The beat
+// slots wait in issue order, and the head slot takes the landing register of its bank, which puts
+// the beats back in order, then goes through the decoder. A slot is only taken while the stages
+// behind have room for every beat in flight, so nothing there ever needs to stall.
+module pbuf_egress_land
+  import pbuf_pkg::*;
+#(
+  parameter int EGRESS = 0
+) (
+  input  logic                                 clock,
+  input  logic                                 reset,
+
+  // Banks
+  input  logic [NUM_BANKS-1:0]                 rd_done,
+  input  logic [NUM_BANKS-1:0]                 out_valid,
+  input  logic [NUM_BANKS-1:0][CHANNEL_W-1:0]  out_egress,
+  input  logic [NUM_BANKS-1:0][DATA_W-1:0]     out_data,
+  input  logic [NUM_BANKS-1:0][CHECK_W-1:0]    out_check,
+  output logic [NUM_BANKS-1:0]                 granted,
+  output logic [NUM_BANKS-1:0]                 consumed,
+
+  // Beat slots
+  input  logic                                 slot_push,
+  input  logic                                 slot_read,
+  input  logic [BANK_W-1:0]                    slot_bank,
+  input  logic                                 slot_sop,
+  input  logic                                 slot_eop,
+  input  logic                                 slot_poison,
+  input  logic                                 slot_tail,
+  input  logic [3:0]                           slot_words,
+  output logic                                 slot_room,
+
+  // Room behind the decoder
+  input  logic                                 credit_return,
+
+  // Decoded beat
+  output logic                                 beat_valid,
+  output logic                                 beat_read,
+  output logic [DATA_W-1:0]                    beat_data,
+  output logic                                 beat_corrected,
+  output logic                                 beat_uncorrectable,
+  output logic                                 beat_sop,
+  output logic                                 beat_eop,
+  output logic                                 beat_poison,
+  output logic                                 beat_tail,
+
+  output logic                                 busy
+);
+
+  localparam int SLOTS = 8;
+  localparam int SLOT_W = 9 + NUM_BANKS;
+  localparam int CREDITS = 3;
+  localparam int WORDS = DATA_W / 64;
+
+  logic [NUM_BANKS-1:0] arrival;
+  logic [NUM_BANKS-1:0] matching;
+  logic [NUM_BANKS-1:0] landing_valid;
+  logic [NUM_BANKS-1:0][DATA_W-1:0] landing_data;
+  logic [NUM_BANKS-1:0][CHECK_W-1:0] landing_check;
+
+  logic [SLOT_W-1:0] incoming;
+  logic [SLOT_W-1:0] slot_entry [SLOTS];
+  logic [3:0] slot_count;
+  logic [2:0] slot_write;
+  logic [2:0] slot_read_index;
+  logic head_valid;
+  logic [SLOT_W-1:0] head;
+  logic load_head;
+  logic store;
+
+  logic head_read;
+  logic [NUM_BANKS-1:0] head_bank;
+  logic head_sop;
+  logic head_eop;
+  logic head_poison;
+  logic head_tail;
+  logic [3:0] head_words;
+
+  logic [1:0] credits_used;
+  logic consume;
+  logic [DATA_W-1:0] selected_data;
+  logic [CHECK_W-1:0] selected_check;
+  logic [DATA_W-1:0] corrected_data;
+  logic [WORDS-1:0] corrected;
+  logic [WORDS-1:0] uncorrectable;
+
+  // Grant reports, then the landing enable two cycles after the grant
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      granted <= '0;
+      arrival <= '0;
+    end else begin
+      granted <= rd_done;
+      arrival <= granted;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (arrival[b]) begin
+        landing_data[b] <= out_data[b];
+        landing_check[b] <= out_check[b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++)
+      matching[b] = out_valid[b] && out_egress[b] == CHANNEL_W'(EGRESS);
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      landing_valid <= '0;
+    else
+      landing_valid <= (landing_valid & ~consumed) | (arrival & matching);
+  end
+
+  // Slot queue with the head in a register of its own
+  always_comb begin
+    incoming = '0;
+    incoming[NUM_BANKS-1:0] = slot_read ? NUM_BANKS'(1) << slot_bank : '0;
+    incoming[NUM_BANKS +: 9] = {slot_words, slot_tail, slot_poison, slot_eop, slot_sop, slot_read};
+  end
+
+  assign {head_words, head_tail, head_poison, head_eop, head_sop, head_read} = head[NUM_BANKS +: 9];
+  assign head_bank = head[NUM_BANKS-1:0];
+
+  assign slot_room = slot_count < 4'(SLOTS);
+  assign load_head = (!head_valid || consume) && (slot_count != 4'd0 || slot_push);
+  assign store = slot_push && !(load_head && slot_count == 4'd0);
+
+  always_ff @(posedge clock) begin
+    if (store)
+      slot_entry[slot_write] <= incoming;
+    if (load_head)
+      head <= slot_count != 4'd0 ? slot_entry[slot_read_index] : incoming;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      slot_count <= '0;
+      slot_write <= '0;
+      slot_read_index <= '0;
+    end else begin
+      head_valid <= load_head | (head_valid & !consume);
+      slot_count <= slot_count + 4'(store) - 4'(load_head && slot_count != 4'd0);
+      slot_write <= slot_write + 3'(store);
+      slot_read_index <= slot_read_index + 3'(load_head && slot_count != 4'd0);
+    end
+  end
+
+  // Take the head when its beat has landed and the stages behind have room
+  assign consume = head_valid && credits_used < 2'(CREDITS) && (!head_read || |(head_bank & landing_valid));
+  assign consumed = consume && head_read ? head_bank : '0;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      credits_used <= '0;
+    else
+      credits_used <= credits_used + 2'(consume) - 2'(credit_return);
+  end
+
+  // Select and decode
+  always_comb begin
+    selected_data = '0;
+    selected_check = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      selected_data = selected_data | ({DATA_W{head_bank[b]}} & landing_data[b]);
+      selected_check = selected_check | ({CHECK_W{head_bank[b]}} & landing_check[b]);
+    end
+  end
+
+  pbuf_secded_decode u_decode (
+    .data           (selected_data),
+    .check          (selected_check),
+    .corrected_data (corrected_data),
+    .corrected      (corrected),
+    .uncorrectable  (uncorrectable)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= consume;
+  end
+
+  always_ff @(posedge clock) begin
+    if (consume) begin
+      beat_read <= head_read;
+      beat_data <= corrected_data;
+      beat_corrected <= head_read && |(corrected & head_words);
+      beat_uncorrectable <= head_read && |(uncorrectable & head_words);
+      beat_sop <= head_sop;
+      beat_eop <= head_eop;
+      beat_poison <= head_poison;
+      beat_tail <= head_tail;
+    end
+  end
+
+  assign busy = head_valid | (slot_count != 4'd0) | (|granted) | (|arrival) | (|landing_valid)
+                | beat_valid;
+
+  // Checks
+  assert property (@(posedge clock) disable iff (reset) arrival == matching);
+  assert property (@(posedge clock) disable iff (reset) |(arrival & landing_valid) == 1'b0);
+  assert property (@(posedge clock) disable iff (reset) slot_push |-> slot_room);
+  assert property (@(posedge clock) disable iff (reset) credit_return |-> credits_used != 2'd0);
+
+endmodule
