@@ -1,0 +1,690 @@
+// Ingress unit of one channel: FIFO words in, striped payload beats and TLP records out
+//
+// Each FIFO word is registered, checked for parity and framing, then realigned so that payload DW0
+// is DW0 of chunk beat 0, given its SEC-DED check bits and deposited into the write slot of its
+// bank. The header and metadata wait in a record until the TLP's writes are granted; records leave
+// in arrival order. A channel reset drops the TLP in progress and frees its chunks once its writes
+// are granted, and the unit runs on a clock that is gated while it has nothing to do.
+module pbuf_ingress
+  import pbuf_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic                         clock,
+  input  logic                         reset,
+  input  logic                         rx_reset,
+  input  logic                         scan_enable,
+
+  // FIFO read side
+  input  logic                         fifo_valid,
+  input  logic [271:0]                 fifo_word,
+  output logic                         fifo_pop,
+  input  logic [5:0]                   fifo_level,
+  output logic                         flush,
+  output logic                         core_ready,
+
+  // Registers
+  input  logic [NUM_CHANNELS-1:0][2:0] mps,
+  input  logic [3:0]                   ecc_inject,
+  output logic                         inject_taken,
+
+  // Bank write bus
+  output logic                         wr_valid,
+  output logic [NUM_BANKS-1:0]         wr_bank_select,
+  output logic [ROW_W-1:0]             wr_row,
+  output logic [DATA_W-1:0]            wr_data,
+  output logic [CHECK_W-1:0]           wr_check,
+  output logic                         wr_urgent,
+  input  logic [NUM_BANKS-1:0]         wr_done,
+
+  // Buffer manager
+  input  logic                         chunk_valid,
+  input  logic [CHUNK_W-1:0]           chunk_id,
+  output logic                         chunk_take,
+  output logic                         charge_valid,
+  output logic [1:0]                   charge_class,
+  output logic [4:0]                   charge_chunks,
+  output logic                         link_valid,
+  output logic [CHUNK_W-1:0]           link_chunk,
+  output logic [CHUNK_W-1:0]           link_next,
+  output logic                         link_poison,
+  output logic                         link_last,
+  input  logic                         link_ready,
+  output logic                         free_valid,
+  output logic [CHUNK_W-1:0]           free_chunk,
+  input  logic                         free_ready,
+  output logic                         tlp_valid,
+  output logic                         tlp_store,
+  output logic                         tlp_return,
+  output logic [1:0]                   tlp_class,
+  output logic [4:0]                   tlp_chunks,
+  output logic [CHANNEL_W-1:0]         tlp_dest,
+  output logic [127:0]                 tlp_header,
+  output logic [63:0]                  tlp_meta,
+  input  logic                         tlp_ready,
+  output logic                         flush_done,
+
+  // Events and status
+  output logic [5:0]                   in_event,
+  output logic                         halted,
+  output logic                         accepting
+);
+
+  // Half the FIFO: at one beat per rx_fclk cycle the other 16 words last 24 core cycles, time
+  // enough for urgent priority at the banks to drain it before the write side fills it.
+  localparam int URGENT_LEVEL = 16;
+
+  // core_ready crosses to the write side through two rx_fclk flops, about three core cycles, before
+  // the buffer manager is told to grant credits.
+  localparam int RESTART_DELAY = 4;
+
+  localparam int LIST_COUNT_W = $clog2(MAX_TLP_CHUNKS + 1);
+
+  typedef enum logic [1:0] {
+    STATE_RUN,
+    STATE_FLUSH,
+    STATE_RESTART
+  } state_t;
+
+  // Clock gate
+  logic gated_clock;
+  logic gate_enable;
+  logic wake;
+  logic working;
+
+  // Entry registers
+  logic [NUM_CHANNELS-1:0][2:0] mps_q;
+  logic [3:0] inject_q;
+  logic [NUM_BANKS-1:0] done_q;
+  logic offer_valid;
+  logic [CHUNK_W-1:0] offer_id;
+
+  // Reset and flush
+  state_t state;
+  logic [1:0] restart_count;
+  logic flushing;
+  logic pipeline_idle;
+
+  // Stage A: FIFO word
+  logic a_valid;
+  logic [DATA_W-1:0] a_data;
+  logic [2:0] a_end_dw;
+  logic [CHANNEL_W-1:0] a_dest;
+  logic [2:0] a_user;
+  logic [3:0] a_parity;
+  logic a_sop;
+  logic a_eop;
+  logic a_abort;
+  logic a_lost;
+  logic [3:0] a_error;
+  logic a_taken;
+  logic a_free;
+
+  // Frame decisions
+  logic token_valid;
+  logic token_sop;
+  logic token_data;
+  logic token_close;
+  logic token_store;
+  logic token_return;
+  logic token_poisoned;
+
+  // Stage B: decoded beat
+  logic b_valid;
+  logic b_phase;
+  logic b_sop;
+  logic b_store_data;
+  logic b_close;
+  logic b_store;
+  logic b_return;
+  logic b_poisoned;
+  logic [7:0][31:0] b_data;
+  logic [3:0] b_error;
+  logic [2:0] b_end_dw;
+  logic [CHANNEL_W-1:0] b_dest;
+  logic [2:0] b_user;
+  logic b_accept;
+  logic b_done;
+
+  // Header of the sop beat in stage B
+  logic [2:0] sop_fmt;
+  logic [10:0] sop_payload;
+  logic [7:0] sop_beats;
+  logic [7:0] sop_last_mask;
+  logic [4:0] sop_charge;
+  logic [1:0] sop_class;
+
+  // TLP at realignment
+  logic tlp_storing;
+  logic tlp_header4;
+  logic [7:0] tlp_beats;
+  logic [7:0] tlp_count;
+  logic [7:0] tlp_last_mask;
+  logic [4:0] tlp_charge;
+  logic [4:0] tlp_taken;
+  logic [4:0] tlp_entries;
+  logic [CHUNK_W-1:0] tlp_chunk;
+  logic [127:0] record_header;
+  logic [1:0] record_class;
+  logic [CHANNEL_W-1:0] record_dest;
+  logic [2:0] record_user;
+  logic record_digest_present;
+  logic [10:0] record_payload;
+  logic [CHUNK_W-1:0] record_first_chunk;
+
+  // Realignment step
+  logic sop_step;
+  logic emit_body;
+  logic emit_drain;
+  logic emit;
+  logic need_second;
+  logic close_now;
+  logic new_chunk;
+  logic chunk_ready;
+  logic [CHUNK_W-1:0] beat_chunk;
+  logic [BANK_W-1:0] beat_bank;
+  logic [ROW_W-1:0] beat_row;
+  logic close_ready;
+  logic step_ok;
+  logic header4_now;
+  logic [4:0][31:0] hold;
+  logic [4:0] hold_error;
+  logic [7:0] b_dw_error;
+  logic [7:0][31:0] beat;
+  logic [7:0] beat_error;
+  logic [7:0] beat_mask;
+  logic beat_poison;
+  logic [31:0] digest;
+
+  // Chunk allocation
+  logic take_check;
+  logic take_decide;
+  logic allocation_open;
+  logic [4:0] allocation_charge;
+  logic [4:0] allocation_taken;
+  logic got_chunk;
+  logic next_valid;
+  logic [CHUNK_W-1:0] next_id;
+  logic list_push;
+  logic [CHUNK_W-1:0] list_push_chunk;
+  logic list_push_poison;
+  logic list_mark_poison;
+  logic [LIST_COUNT_W-1:0] list_count;
+  logic record_push;
+  logic record_room;
+  logic record_idle;
+
+  // Stage C: realigned beat
+  logic c_valid;
+  logic c_beat;
+  logic c_close;
+  logic [DATA_W-1:0] c_data;
+  logic [BANK_W-1:0] c_bank;
+  logic [ROW_W-1:0] c_row;
+  logic c_go;
+  logic c_accept;
+  logic [CHECK_W-1:0] c_check;
+
+  // Write slots
+  logic [NUM_BANKS-1:0] busy;
+  logic [NUM_BANKS-1:0] slot_free;
+  logic [NUM_BANKS-1:0] bank_bit;
+  logic [NUM_BANKS-1:0] busy_after;
+  logic deposit;
+  logic bus_close;
+  logic inject_wait;
+  logic inject_apply;
+  logic [1:0] inject_bits;
+
+  // Clock gate, enabled a cycle ahead. The registered enable gives one more edge after the last
+  // activity, which ends every output pulse, so no further margin is kept.
+  assign wake = reset | rx_reset | fifo_valid | working;
+
+  always_ff @(posedge clock)
+    gate_enable <= wake;
+
+  pbuf_clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (gate_enable),
+    .test_enable (scan_enable),
+    .gated_clock (gated_clock)
+  );
+
+  // Entry registers
+  always_ff @(posedge gated_clock) begin
+    mps_q <= mps;
+    inject_q <= ecc_inject;
+    offer_id <= chunk_id;
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      done_q <= '0;
+      offer_valid <= 1'b0;
+      wr_urgent <= 1'b0;
+    end else begin
+      done_q <= wr_done;
+      offer_valid <= chunk_valid;
+      wr_urgent <= fifo_level >= 6'(URGENT_LEVEL);
+    end
+  end
+
+  // Stage A
+  assign flushing = rx_reset | state == STATE_FLUSH;
+  assign a_free = !a_valid || a_taken;
+
+  // A pop must land on an edge that reaches stage A
+  assign fifo_pop = fifo_valid && a_free && gate_enable && !flushing;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset)
+      a_valid <= 1'b0;
+    else if (a_free)
+      a_valid <= fifo_pop;
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (fifo_pop) begin
+      a_data <= fifo_word[255:0];
+      a_end_dw <= fifo_word[258:256];
+      a_dest <= fifo_word[260:259];
+      a_user <= fifo_word[263:261];
+      a_parity <= fifo_word[267:264];
+      a_sop <= fifo_word[268];
+      a_eop <= fifo_word[269];
+      a_abort <= fifo_word[270];
+      a_lost <= fifo_word[271];
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++)
+      a_error[w] = ^a_data[64 * w +: 64] ^ a_parity[w];
+  end
+
+  pbuf_ingress_frame u_frame (
+    .clock          (gated_clock),
+    .reset          (reset),
+    .flushing       (flushing),
+    .rx_reset       (rx_reset),
+    .mps            (mps_q),
+    .word_valid     (a_valid),
+    .word_dw0       (a_data[31:0]),
+    .word_error     (a_error),
+    .word_sop       (a_sop),
+    .word_eop       (a_eop),
+    .word_abort     (a_abort),
+    .word_lost      (a_lost),
+    .word_end_dw    (a_end_dw),
+    .word_dest      (a_dest),
+    .word_taken     (a_taken),
+    .token_ready    (b_accept),
+    .token_valid    (token_valid),
+    .token_sop      (token_sop),
+    .token_data     (token_data),
+    .token_close    (token_close),
+    .token_store    (token_store),
+    .token_return   (token_return),
+    .token_poisoned (token_poisoned),
+    .halted         (halted),
+    .events         (in_event)
+  );
+
+  // Stage B
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      b_valid <= 1'b0;
+      b_phase <= 1'b0;
+    end else if (b_accept) begin
+      b_valid <= token_valid;
+      b_phase <= 1'b0;
+    end else if (step_ok) begin
+      b_phase <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (b_accept && token_valid) begin
+      b_sop <= token_sop;
+      b_store_data <= token_data;
+      b_close <= token_close;
+      b_store <= token_store;
+      b_return <= token_return;
+      b_poisoned <= token_poisoned;
+      b_data <= a_data;
+      b_error <= a_error;
+      b_end_dw <= a_end_dw;
+      b_dest <= a_dest;
+      b_user <= a_user;
+    end
+  end
+
+  // Header of the sop beat
+  assign sop_fmt = b_data[0][DW0_FMT +: 3];
+  assign sop_payload = payload_dws(sop_fmt, b_data[0][DW0_LENGTH +: 10]);
+  assign sop_beats = 8'((sop_payload + 11'd7) >> 3);
+  assign sop_charge = chunk_charge(sop_payload);
+  assign sop_class = credit_class(sop_fmt, b_data[0][DW0_TYPE +: 5]);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      sop_last_mask[k] = 3'(k) <= 3'(sop_payload - 11'd1);
+  end
+
+  // One step of the realignment stage. A token takes a second step when its TLP opens and ends in
+  // the same beat, or when its eop beat still holds a whole stored beat after the first step.
+  assign sop_step = b_valid && b_sop && !b_phase;
+  assign emit_body = b_valid && !b_phase && b_store_data && !b_sop && tlp_count < tlp_beats;
+  assign emit_drain = b_valid && b_phase && b_store && tlp_count < tlp_beats;
+  assign emit = emit_body || emit_drain;
+  assign need_second = b_close && (b_sop || (b_store && tlp_count + 8'(emit_body) < tlp_beats));
+  assign close_now = b_valid && b_close && (b_phase || !need_second);
+
+  assign new_chunk = emit && tlp_count[2:0] == 3'd0;
+  assign chunk_ready = next_valid || got_chunk;
+  assign beat_chunk = !new_chunk ? tlp_chunk : next_valid ? next_id : offer_id;
+  assign close_ready = record_room && !chunk_take && (!take_check || new_chunk);
+
+  assign step_ok = (!(emit || close_now) || c_accept) && (!new_chunk || chunk_ready)
+                   && (!close_now || close_ready);
+  assign b_done = b_valid && step_ok && (b_phase || !need_second);
+  assign b_accept = !b_valid || b_done;
+
+  // Realignment: a stored beat is the tail of one input beat and the head of the next
+  assign header4_now = sop_step ? b_data[0][DW0_FMT] : tlp_header4;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      b_dw_error[k] = b_error[k / 2];
+    for (int k = 0; k < 4; k++) begin
+      beat[k] = hold[k];
+      beat_error[k] = hold_error[k];
+    end
+    beat[4] = tlp_header4 ? b_data[0] : hold[4];
+    beat_error[4] = tlp_header4 ? b_dw_error[0] : hold_error[4];
+    for (int k = 5; k < 8; k++) begin
+      beat[k] = tlp_header4 ? b_data[k - 4] : b_data[k - 5];
+      beat_error[k] = tlp_header4 ? b_dw_error[k - 4] : b_dw_error[k - 5];
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (b_valid && !b_phase && b_store_data && step_ok) begin
+      for (int k = 0; k < 4; k++) begin
+        hold[k] <= header4_now ? b_data[k + 4] : b_data[k + 3];
+        hold_error[k] <= header4_now ? b_dw_error[k + 4] : b_dw_error[k + 3];
+      end
+      hold[4] <= b_data[7];
+      hold_error[4] <= b_dw_error[7];
+    end
+  end
+
+  assign beat_mask = tlp_count == tlp_beats - 8'd1 ? tlp_last_mask : 8'hff;
+  assign beat_poison = |(beat_error & beat_mask);
+  assign {beat_bank, beat_row} = beat_place(beat_chunk, tlp_count[2:0]);
+  assign digest = b_store && record_digest_present ? b_data[b_end_dw] : 32'd0;
+
+  // TLP state and record fields
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      tlp_storing <= 1'b0;
+    end else if (sop_step) begin
+      tlp_storing <= b_store_data;
+    end else if (close_now && step_ok) begin
+      tlp_storing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (sop_step) begin
+      tlp_header4 <= b_data[0][DW0_FMT];
+      tlp_beats <= sop_beats;
+      tlp_last_mask <= sop_last_mask;
+      tlp_charge <= sop_charge;
+      record_header <= {b_data[3] & {32{b_data[0][DW0_FMT]}}, b_data[2], b_data[1], b_data[0]};
+      record_class <= sop_class;
+      record_dest <= b_dest;
+      record_user <= b_user;
+      record_digest_present <= b_data[0][DW0_TD];
+      record_payload <= sop_payload;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (sop_step) begin
+      tlp_count <= '0;
+      tlp_entries <= '0;
+      record_first_chunk <= '0;
+    end else if (step_ok) begin
+      if (emit)
+        tlp_count <= tlp_count + 8'd1;
+      if (list_push)
+        tlp_entries <= tlp_entries + 5'd1;
+      if (new_chunk)
+        tlp_chunk <= beat_chunk;
+      if (new_chunk && tlp_count == '0)
+        record_first_chunk <= beat_chunk;
+    end
+  end
+
+  // Charge at sop
+  always_ff @(posedge gated_clock) begin
+    if (reset)
+      charge_valid <= 1'b0;
+    else
+      charge_valid <= sop_step;
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (sop_step) begin
+      charge_class <= sop_class;
+      charge_chunks <= sop_charge;
+    end
+  end
+
+  // Chunk allocation, at most one chunk ahead of use and never past the charge. The offer is seen
+  // through an entry register, so a take is confirmed by the offer as it stood in the take cycle.
+  assign allocation_open = sop_step ? b_store_data : tlp_storing && !(b_valid && b_close && !b_store);
+  assign allocation_charge = sop_step ? sop_charge : tlp_charge;
+  assign allocation_taken = sop_step ? 5'd0 : tlp_taken;
+  assign take_decide = allocation_open && allocation_taken < allocation_charge && !next_valid
+                       && !chunk_take && !take_check && offer_valid
+                       && list_count < LIST_COUNT_W'(MAX_TLP_CHUNKS);
+  assign got_chunk = take_check && offer_valid;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      chunk_take <= 1'b0;
+      take_check <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      chunk_take <= take_decide;
+      take_check <= chunk_take;
+      if (step_ok && (new_chunk || close_now))
+        next_valid <= 1'b0;
+      else if (got_chunk)
+        next_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (got_chunk)
+      next_id <= offer_id;
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (sop_step)
+      tlp_taken <= 5'd0;
+    else if (got_chunk)
+      tlp_taken <= tlp_taken + 5'd1;
+  end
+
+  // A dropped TLP hands its spare chunk to the list, to be freed with the others
+  assign list_push = step_ok && (new_chunk || (close_now && next_valid));
+  assign list_push_chunk = new_chunk ? beat_chunk : next_id;
+  assign list_push_poison = new_chunk && beat_poison;
+  assign list_mark_poison = step_ok && emit && !new_chunk && beat_poison;
+  assign record_push = close_now && step_ok;
+
+  pbuf_ingress_record #(
+    .CHANNEL (CHANNEL)
+  ) u_record (
+    .clock               (gated_clock),
+    .reset               (reset),
+    .list_push           (list_push),
+    .list_push_chunk     (list_push_chunk),
+    .list_push_poison    (list_push_poison),
+    .list_mark_poison    (list_mark_poison),
+    .list_count          (list_count),
+    .push_valid          (record_push),
+    .push_store          (b_store),
+    .push_return         (b_return),
+    .push_class          (record_class),
+    .push_chunks         (tlp_charge),
+    .push_dest           (record_dest),
+    .push_header         (record_header),
+    .push_first_chunk    (new_chunk && tlp_count == '0 ? beat_chunk : record_first_chunk),
+    .push_payload        (record_payload),
+    .push_header4        (tlp_header4),
+    .push_digest_present (record_digest_present),
+    .push_poisoned       (b_poisoned),
+    .push_user           (record_user),
+    .push_digest         (digest),
+    .push_entries        (tlp_entries + 5'(list_push)),
+    .push_room           (record_room),
+    .bus_close           (bus_close),
+    .bus_busy            (busy_after),
+    .bank_done           (done_q),
+    .link_valid          (link_valid),
+    .link_chunk          (link_chunk),
+    .link_next           (link_next),
+    .link_poison         (link_poison),
+    .link_last           (link_last),
+    .link_ready          (link_ready),
+    .free_valid          (free_valid),
+    .free_chunk          (free_chunk),
+    .free_ready          (free_ready),
+    .tlp_valid           (tlp_valid),
+    .tlp_store           (tlp_store),
+    .tlp_return          (tlp_return),
+    .tlp_class           (tlp_class),
+    .tlp_chunks          (tlp_chunks),
+    .tlp_dest            (tlp_dest),
+    .tlp_header          (tlp_header),
+    .tlp_meta            (tlp_meta),
+    .tlp_ready           (tlp_ready),
+    .idle                (record_idle)
+  );
+
+  // Stage C
+  assign slot_free = ~busy | done_q;
+  assign c_go = !c_beat || slot_free[c_bank];
+  assign c_accept = !c_valid || c_go;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset)
+      c_valid <= 1'b0;
+    else if (c_accept)
+      c_valid <= b_valid && step_ok && (emit || close_now);
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (c_accept && b_valid && step_ok && (emit || close_now)) begin
+      c_beat <= emit;
+      c_close <= close_now;
+      c_data <= beat;
+      c_bank <= beat_bank;
+      c_row <= beat_row;
+    end
+  end
+
+  pbuf_secded_encode u_encode (
+    .data  (c_data),
+    .check (c_check)
+  );
+
+  // Write bus. A slot is busy from its deposit until its done pulse has been registered here.
+  assign deposit = c_valid && c_beat && slot_free[c_bank];
+  assign bus_close = c_valid && c_close && c_go;
+  assign bank_bit = NUM_BANKS'(1) << c_bank;
+  assign busy_after = (busy & ~done_q) | (deposit ? bank_bit : '0);
+
+  assign inject_apply = deposit && !inject_wait && inject_q[1:0] != 2'b00
+                        && inject_q[3:2] == CHANNEL_W'(CHANNEL);
+  assign inject_bits = {inject_apply && inject_q[1], inject_apply};
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      busy <= '0;
+      wr_valid <= 1'b0;
+      inject_taken <= 1'b0;
+      inject_wait <= 1'b0;
+    end else begin
+      busy <= busy_after;
+      wr_valid <= deposit;
+      inject_taken <= inject_apply;
+      inject_wait <= inject_apply || (inject_wait && inject_q[1:0] != 2'b00);
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (deposit) begin
+      wr_bank_select <= bank_bit;
+      wr_row <= c_row;
+      wr_data <= {c_data[DATA_W-1:2], c_data[1:0] ^ inject_bits};
+      wr_check <= c_check;
+    end
+  end
+
+  // Reset and flush
+  // A spare chunk or a take in flight belongs to a storing TLP, and a busy slot to a storing TLP or
+  // a waiting record
+  assign pipeline_idle = !a_valid && !b_valid && !c_valid && !tlp_storing && record_idle;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      state <= STATE_FLUSH;
+      core_ready <= 1'b0;
+      flush_done <= 1'b0;
+      restart_count <= '0;
+    end else begin
+      flush_done <= 1'b0;
+      case (state)
+        STATE_RUN: begin
+          if (rx_reset) begin
+            state <= STATE_FLUSH;
+            core_ready <= 1'b0;
+          end
+        end
+        // The frame stage ends the TLP in progress on the edge at which stage B is free, so an
+        // idle pipeline has no TLP open
+        STATE_FLUSH: begin
+          if (!rx_reset && pipeline_idle) begin
+            state <= STATE_RESTART;
+            core_ready <= 1'b1;
+            restart_count <= '0;
+          end
+        end
+        default: begin
+          if (rx_reset) begin
+            state <= STATE_FLUSH;
+            core_ready <= 1'b0;
+          end else if (restart_count == 2'(RESTART_DELAY - 1)) begin
+            state <= STATE_RUN;
+            flush_done <= 1'b1;
+          end else begin
+            restart_count <= restart_count + 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign flush = flushing;
+  assign accepting = core_ready && !halted;
+
+  // A TLP waiting for its next beat needs no clock: the beat wakes the unit. An applied error waits
+  // here until the register block has cleared it, however long that takes.
+  assign working = !pipeline_idle || inject_wait || state != STATE_RUN;
+
+endmodule
