@@ -80,6 +80,8 @@ module pbuf_egress
   logic [7:0] tlp_last_beat;
   logic tlp_spill;
   logic [3:0] tlp_last_words;
+  logic [7:0] tlp_end_keep;
+  logic [7:0] tlp_digest_slot;
   logic tlp_issued;
 
   logic [127:0] format_header;
@@ -115,6 +117,8 @@ module pbuf_egress
   logic slot_poison;
   logic slot_tail;
   logic [3:0] slot_words;
+  logic [7:0] slot_zero_dws;
+  logic [7:0] slot_digest_dws;
   logic slot_room;
 
   logic open;
@@ -134,12 +138,15 @@ module pbuf_egress
   logic beat_valid;
   logic beat_read;
   logic [DATA_W-1:0] beat_data;
-  logic beat_corrected;
-  logic beat_uncorrectable;
+  logic [DATA_W/64-1:0] beat_corrected;
+  logic [DATA_W/64-1:0] beat_uncorrectable;
+  logic [DATA_W/64-1:0] beat_words;
   logic beat_sop;
   logic beat_eop;
   logic beat_poison;
   logic beat_tail;
+  logic [7:0] beat_zero_dws;
+  logic [7:0] beat_digest_dws;
 
   logic send_valid;
   logic [DATA_W-1:0] send_data;
@@ -201,6 +208,8 @@ module pbuf_egress
     .issue_last_beat       (tlp_last_beat),
     .issue_spill           (tlp_spill),
     .issue_last_words      (tlp_last_words),
+    .issue_end_keep        (tlp_end_keep),
+    .issue_digest_slot     (tlp_digest_slot),
     .issue_done            (tlp_issued),
     .format_header         (format_header),
     .format_digest         (format_digest),
@@ -270,6 +279,8 @@ module pbuf_egress
     .tlp_last_beat  (tlp_last_beat),
     .tlp_spill      (tlp_spill),
     .tlp_last_words (tlp_last_words),
+    .tlp_end_keep   (tlp_end_keep),
+    .tlp_digest_slot (tlp_digest_slot),
     .tlp_issued     (tlp_issued),
     .rd_valid       (rd_valid),
     .rd_bank_select (rd_bank_select),
@@ -283,6 +294,8 @@ module pbuf_egress
     .slot_poison    (slot_poison),
     .slot_tail      (slot_tail),
     .slot_words     (slot_words),
+    .slot_zero_dws  (slot_zero_dws),
+    .slot_digest_dws (slot_digest_dws),
     .slot_room      (slot_room),
     .open           (open),
     .open_chunk     (open_chunk),
@@ -344,6 +357,8 @@ module pbuf_egress
     .slot_poison        (slot_poison),
     .slot_tail          (slot_tail),
     .slot_words         (slot_words),
+    .slot_zero_dws      (slot_zero_dws),
+    .slot_digest_dws    (slot_digest_dws),
     .slot_room          (slot_room),
     .credit_return      (credit_return),
     .beat_valid         (beat_valid),
@@ -351,10 +366,13 @@ module pbuf_egress
     .beat_data          (beat_data),
     .beat_corrected     (beat_corrected),
     .beat_uncorrectable (beat_uncorrectable),
+    .beat_words         (beat_words),
     .beat_sop           (beat_sop),
     .beat_eop           (beat_eop),
     .beat_poison        (beat_poison),
     .beat_tail          (beat_tail),
+    .beat_zero_dws      (beat_zero_dws),
+    .beat_digest_dws    (beat_digest_dws),
     .busy               (land_busy)
   );
 
@@ -366,10 +384,13 @@ module pbuf_egress
     .beat_data          (beat_data),
     .beat_corrected     (beat_corrected),
     .beat_uncorrectable (beat_uncorrectable),
+    .beat_words         (beat_words),
     .beat_sop           (beat_sop),
     .beat_eop           (beat_eop),
     .beat_poison        (beat_poison),
     .beat_tail          (beat_tail),
+    .beat_zero_dws      (beat_zero_dws),
+    .beat_digest_dws    (beat_digest_dws),
     .header             (format_header),
     .digest             (format_digest),
     .four_dw            (format_four_dw),

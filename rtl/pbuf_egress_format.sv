@@ -3,8 +3,10 @@
 // Each output beat takes the header (sop beat) or the last three or four DWs of the previous
 // payload beat, then the first DWs of the current one, so the tail of every payload beat is kept
 // for the next. EP is merged into the header, the digest goes after the payload, and DWs past the
-// end are sent as zeros. The ECRC runs over the beat with EP and Type bit 0 forced to 1 and the
-// digest left out, and the residue is compared on the eop beat in the next stage.
+// end are sent as zeros. The ECRC takes every output beat whole as eight DWs, digest included, with
+// EP and Type bit 0 forced to 1. Since the digest's complement is the CRC register in data order,
+// the residue after the eop beat is then a constant of the digest's place exactly when the digest
+// matches, so no beat needs realigning.
 module pbuf_egress_format
   import pbuf_pkg::*;
 (
@@ -15,12 +17,15 @@ module pbuf_egress_format
   input  logic                 beat_valid,
   input  logic                 beat_read,
   input  logic [DATA_W-1:0]    beat_data,
-  input  logic                 beat_corrected,
-  input  logic                 beat_uncorrectable,
+  input  logic [DATA_W/64-1:0] beat_corrected,
+  input  logic [DATA_W/64-1:0] beat_uncorrectable,
+  input  logic [DATA_W/64-1:0] beat_words,
   input  logic                 beat_sop,
   input  logic                 beat_eop,
   input  logic                 beat_poison,
   input  logic                 beat_tail,
+  input  logic [7:0]           beat_zero_dws,
+  input  logic [7:0]           beat_digest_dws,
 
   // Context of the TLP
   input  logic [127:0]         header,
@@ -49,6 +54,19 @@ module pbuf_egress_format
   localparam int DWS = DATA_W / 32;
   localparam int WORDS = DATA_W / 64;
 
+  // Residue left by a matching digest at each place: the contribution of an all-ones DW there
+  function automatic logic [DWS-1:0][31:0] matching_residues();
+    logic [DWS-1:0][31:0] residues;
+    for (int p = 0; p < DWS; p++) begin
+      residues[p] = '0;
+      for (int k = 0; k < DWS; k++)
+        residues[p] = ecrc_step(residues[p], k == p ? 32'hFFFF_FFFF : 32'h0);
+    end
+    return residues;
+  endfunction
+
+  localparam logic [DWS-1:0][31:0] MATCHING = matching_residues();
+
   logic [3:0][31:0] tail;
   logic tail_poison;
   logic error_seen;
@@ -56,8 +74,9 @@ module pbuf_egress_format
   logic [DWS-1:0][31:0] payload;
   logic [3:0][31:0] header_words;
   logic [DWS-1:0][31:0] assembled;
-  logic [DATA_W-1:0] covered;
-  logic [3:0] covered_dws;
+  logic [DWS-1:0][31:0] checked;
+  logic corrected;
+  logic uncorrectable;
   logic nullify;
   logic invert;
 
@@ -72,7 +91,6 @@ module pbuf_egress_format
   logic stage_invert;
   logic stage_np;
   logic stage_check;
-  logic [31:0] stage_digest;
 
   logic [31:0] residue_next;
   logic ecrc_error;
@@ -101,26 +119,20 @@ module pbuf_egress_format
       end else begin
         assembled[k] = payload[k - 3];
       end
-      if (beat_eop && digest_present && 3'(k) == end_dw)
+      if (beat_digest_dws[k])
         assembled[k] = digest;
-      if (beat_eop && 3'(k) > end_dw)
+      if (beat_zero_dws[k])
         assembled[k] = '0;
     end
   end
 
-  // ECRC view: forced header bits, covered DWs only
+  // ECRC view of the beat: forced header bits
   always_comb begin
-    covered = assembled;
+    checked = assembled;
     if (beat_sop) begin
-      covered[DW0_EP] = 1'b1;
-      covered[DW0_TYPE] = 1'b1;
+      checked[0][DW0_EP] = 1'b1;
+      checked[0][DW0_TYPE] = 1'b1;
     end
-    if (!beat_eop)
-      covered_dws = 4'd8;
-    else if (digest_present)
-      covered_dws = {1'b0, end_dw};
-    else
-      covered_dws = {1'b0, end_dw} + 4'd1;
   end
 
   pbuf_ecrc u_ecrc (
@@ -128,13 +140,15 @@ module pbuf_egress_format
     .reset        (reset),
     .beat_valid   (beat_valid),
     .beat_first   (beat_sop),
-    .beat_dws     (covered_dws),
-    .beat_data    (covered),
+    .beat_dws     (4'd8),
+    .beat_data    (checked),
     .residue_next (residue_next)
   );
 
-  // Poison and uncorrectable errors of the TLP
-  assign nullify = beat_eop && (error_seen || (beat_read && beat_uncorrectable));
+  // Errors in the payload's words, poison
+  assign corrected = beat_read && |(beat_corrected & beat_words);
+  assign uncorrectable = beat_read && |(beat_uncorrectable & beat_words);
+  assign nullify = beat_eop && (error_seen || uncorrectable);
   assign invert = (beat_read && beat_poison) || (beat_tail && tail_poison);
 
   always_ff @(posedge clock) begin
@@ -148,11 +162,11 @@ module pbuf_egress_format
     if (reset)
       error_seen <= 1'b0;
     else if (beat_valid)
-      error_seen <= !beat_eop && (error_seen || (beat_read && beat_uncorrectable));
+      error_seen <= !beat_eop && (error_seen || uncorrectable);
   end
 
   assign tlp_formatted = beat_valid && beat_eop;
-  assign corrected_event = beat_valid && beat_read && beat_corrected;
+  assign corrected_event = beat_valid && corrected;
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -173,12 +187,11 @@ module pbuf_egress_format
       stage_invert <= invert;
       stage_np <= np;
       stage_check <= beat_eop && digest_present && !nullify;
-      stage_digest <= digest;
     end
   end
 
-  // Residue compare and parity
-  assign ecrc_error = stage_check && ecrc_digest(residue_next) != stage_digest;
+  // Residue check and parity
+  assign ecrc_error = stage_check && residue_next != MATCHING[stage_end_dw];
 
   always_comb begin
     for (int w = 0; w < WORDS; w++)

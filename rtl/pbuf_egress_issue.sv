@@ -31,6 +31,8 @@ module pbuf_egress_issue
   input  logic [7:0]           tlp_last_beat,
   input  logic                 tlp_spill,
   input  logic [3:0]           tlp_last_words,
+  input  logic [7:0]           tlp_end_keep,
+  input  logic [7:0]           tlp_digest_slot,
   output logic                 tlp_issued,
 
   // Bank reads
@@ -48,6 +50,8 @@ module pbuf_egress_issue
   output logic                 slot_poison,
   output logic                 slot_tail,
   output logic [3:0]           slot_words,
+  output logic [7:0]           slot_zero_dws,
+  output logic [7:0]           slot_digest_dws,
   input  logic                 slot_room,
 
   // Release ring
@@ -125,6 +129,8 @@ module pbuf_egress_issue
   assign slot_poison = read_step && poison;
   assign slot_tail = flush_step ? tlp_spill : read_step && tlp_beat != 8'd0;
   assign slot_words = last_read ? tlp_last_words : 4'hF;
+  assign slot_zero_dws = slot_eop ? ~tlp_end_keep : 8'h00;
+  assign slot_digest_dws = slot_eop ? tlp_digest_slot : 8'h00;
 
   // Release ring entry
   assign open = drop_step | empty_step | (read_step && beat == 3'd0);

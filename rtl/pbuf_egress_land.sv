@@ -31,6 +31,8 @@ module pbuf_egress_land
   input  logic                                 slot_poison,
   input  logic                                 slot_tail,
   input  logic [3:0]                           slot_words,
+  input  logic [7:0]                           slot_zero_dws,
+  input  logic [7:0]                           slot_digest_dws,
   output logic                                 slot_room,
 
   // Room behind the decoder
@@ -40,18 +42,21 @@ module pbuf_egress_land
   output logic                                 beat_valid,
   output logic                                 beat_read,
   output logic [DATA_W-1:0]                    beat_data,
-  output logic                                 beat_corrected,
-  output logic                                 beat_uncorrectable,
+  output logic [DATA_W/64-1:0]                 beat_corrected,
+  output logic [DATA_W/64-1:0]                 beat_uncorrectable,
+  output logic [DATA_W/64-1:0]                 beat_words,
   output logic                                 beat_sop,
   output logic                                 beat_eop,
   output logic                                 beat_poison,
   output logic                                 beat_tail,
+  output logic [7:0]                           beat_zero_dws,
+  output logic [7:0]                           beat_digest_dws,
 
   output logic                                 busy
 );
 
   localparam int SLOTS = 8;
-  localparam int SLOT_W = 9 + NUM_BANKS;
+  localparam int SLOT_W = 25 + NUM_BANKS;
   localparam int CREDITS = 3;
   localparam int WORDS = DATA_W / 64;
 
@@ -78,6 +83,8 @@ module pbuf_egress_land
   logic head_poison;
   logic head_tail;
   logic [3:0] head_words;
+  logic [7:0] head_zero_dws;
+  logic [7:0] head_digest_dws;
 
   logic [1:0] credits_used;
   logic consume;
@@ -123,10 +130,12 @@ module pbuf_egress_land
   always_comb begin
     incoming = '0;
     incoming[NUM_BANKS-1:0] = slot_read ? NUM_BANKS'(1) << slot_bank : '0;
-    incoming[NUM_BANKS +: 9] = {slot_words, slot_tail, slot_poison, slot_eop, slot_sop, slot_read};
+    incoming[NUM_BANKS +: 25] = {slot_digest_dws, slot_zero_dws, slot_words, slot_tail, slot_poison,
+                                 slot_eop, slot_sop, slot_read};
   end
 
-  assign {head_words, head_tail, head_poison, head_eop, head_sop, head_read} = head[NUM_BANKS +: 9];
+  assign {head_digest_dws, head_zero_dws, head_words, head_tail, head_poison, head_eop, head_sop,
+          head_read} = head[NUM_BANKS +: 25];
   assign head_bank = head[NUM_BANKS-1:0];
 
   assign slot_room = slot_count < 4'(SLOTS);
@@ -190,16 +199,24 @@ module pbuf_egress_land
       beat_valid <= consume;
   end
 
+  // Data and flags load without an enable, to keep the select and decode in this cycle. The flags
+  // are masked by the payload's words in the next stage.
+  always_ff @(posedge clock) begin
+    beat_data <= corrected_data;
+    beat_corrected <= corrected;
+    beat_uncorrectable <= uncorrectable;
+  end
+
   always_ff @(posedge clock) begin
     if (consume) begin
       beat_read <= head_read;
-      beat_data <= corrected_data;
-      beat_corrected <= head_read && |(corrected & head_words);
-      beat_uncorrectable <= head_read && |(uncorrectable & head_words);
+      beat_words <= head_words;
       beat_sop <= head_sop;
       beat_eop <= head_eop;
       beat_poison <= head_poison;
       beat_tail <= head_tail;
+      beat_zero_dws <= head_zero_dws;
+      beat_digest_dws <= head_digest_dws;
     end
   end
 

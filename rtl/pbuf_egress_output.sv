@@ -96,9 +96,19 @@ module pbuf_egress_output
     if (transfer && eg_valid && !eg_ready)
       skid <= entering;
     if (transfer && (!eg_valid || eg_ready))
-      {eg_np, eg_frame, eg_data} <= entering;
+      {eg_np, eg_data} <= {entering[ENTRY_W-1], entering[DATA_W-1:0]};
     else if (!transfer && eg_ready && skid_valid)
-      {eg_np, eg_frame, eg_data} <= skid;
+      {eg_np, eg_data} <= {skid[ENTRY_W-1], skid[DATA_W-1:0]};
+  end
+
+  // Frame bits are reset, so the pins are known from reset on
+  always_ff @(posedge clock) begin
+    if (reset)
+      eg_frame <= '0;
+    else if (transfer && (!eg_valid || eg_ready))
+      eg_frame <= entering[DATA_W +: FRAME_W];
+    else if (!transfer && eg_ready && skid_valid)
+      eg_frame <= skid[DATA_W +: FRAME_W];
   end
 
   // Departures, a cycle late so that eg_ready stays on the skid pair

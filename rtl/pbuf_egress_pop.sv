@@ -38,9 +38,11 @@ module pbuf_egress_pop
   output logic [7:0]           issue_last_beat,
   output logic                 issue_spill,
   output logic [3:0]           issue_last_words,
+  output logic [7:0]           issue_end_keep,
+  output logic [7:0]           issue_digest_slot,
   input  logic                 issue_done,
 
-  // Context of the TLP at the header insertion
+  // Context of the TLP at the header insertion, from a register
   output logic [127:0]         format_header,
   output logic [31:0]          format_digest,
   output logic                 format_four_dw,
@@ -60,6 +62,7 @@ module pbuf_egress_pop
   localparam int CONTEXTS = 4;
   localparam int WALKS = 4;
   localparam int NP_LIMIT = 2;
+  localparam int FORMAT_W = 172;
 
   // Free-clock capture
   logic popped;
@@ -69,6 +72,7 @@ module pbuf_egress_pop
   logic [31:0] popped_digest;
   logic popped_np;
   logic np_stall_pin;
+  logic [2:0] mps_setting;
   logic request_previous;
   logic np_request_previous;
 
@@ -84,6 +88,10 @@ module pbuf_egress_pop
   logic [3:0] last_words;
   logic drop;
   logic keep;
+  logic [7:0] end_keep;
+  logic [7:0] digest_slot;
+  logic [FORMAT_W-1:0] format_entry;
+  logic [FORMAT_W-1:0] format_word;
 
   // Queues
   logic [2:0] context_count;
@@ -91,19 +99,14 @@ module pbuf_egress_pop
   logic [1:0] context_write;
   logic [1:0] context_issue;
   logic [1:0] context_format;
-  logic [127:0] context_header [CONTEXTS];
-  logic [31:0] context_digest [CONTEXTS];
-  logic [CONTEXTS-1:0] context_four_dw;
-  logic [CONTEXTS-1:0] context_digest_present;
-  logic [CONTEXTS-1:0] context_poisoned;
-  logic [CHANNEL_W-1:0] context_src [CONTEXTS];
-  logic [2:0] context_user [CONTEXTS];
-  logic [CONTEXTS-1:0] context_np;
-  logic [2:0] context_end_dw [CONTEXTS];
+  logic [1:0] context_format_next;
+  logic [FORMAT_W-1:0] context_format_entry [CONTEXTS];
   logic [7:0] context_beats [CONTEXTS];
   logic [7:0] context_last_beat [CONTEXTS];
   logic [CONTEXTS-1:0] context_spill;
   logic [3:0] context_last_words [CONTEXTS];
+  logic [7:0] context_end_keep [CONTEXTS];
+  logic [7:0] context_digest_slot [CONTEXTS];
 
   logic [2:0] walk_count;
   logic [2:0] walk_count_next;
@@ -134,6 +137,7 @@ module pbuf_egress_pop
     popped_digest <= pop_meta[63:32];
     popped_np <= pop_np;
     np_stall_pin <= np_stall;
+    mps_setting <= mps;
   end
 
   // Sizes of the popped TLP
@@ -147,26 +151,33 @@ module pbuf_egress_pop
   assign spill = 11'(header_dws) + payload_length > {beats, 3'b000};
   assign last_words = {last_payload_dw >= 3'd6, last_payload_dw >= 3'd4, last_payload_dw >= 3'd2, 1'b1};
 
-  assign drop = payload_length > mps_dws(mps);
+  assign drop = payload_length > mps_dws(mps_setting);
   assign keep = popped & !drop;
   assign mps_drop = popped & drop;
 
-  // Contexts, written at the pop and read at the issue and the insertion
+  // DWs kept in the eop beat and the digest's place
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      end_keep[k] = 3'(k) <= last_dw[2:0];
+      digest_slot[k] = digest_present && 3'(k) == last_dw[2:0];
+    end
+  end
+
+  assign format_entry = {popped_header, popped_digest, popped_fields[20], digest_present,
+                         popped_fields[22], popped_fields[24:23], popped_fields[27:25], popped_np,
+                         last_dw[2:0]};
+
+  // Contexts, written at every pop and kept by the write pointer only when not dropped, so the
+  // write enables do not wait for the MPS compare
   always_ff @(posedge gated_clock) begin
-    if (keep) begin
-      context_header[context_write] <= popped_header;
-      context_digest[context_write] <= popped_digest;
-      context_four_dw[context_write] <= popped_fields[20];
-      context_digest_present[context_write] <= digest_present;
-      context_poisoned[context_write] <= popped_fields[22];
-      context_src[context_write] <= popped_fields[24:23];
-      context_user[context_write] <= popped_fields[27:25];
-      context_np[context_write] <= popped_np;
-      context_end_dw[context_write] <= last_dw[2:0];
+    if (popped) begin
+      context_format_entry[context_write] <= format_entry;
       context_beats[context_write] <= beats;
       context_last_beat[context_write] <= last_dw[10:3];
       context_spill[context_write] <= spill;
       context_last_words[context_write] <= last_words;
+      context_end_keep[context_write] <= end_keep;
+      context_digest_slot[context_write] <= digest_slot;
     end
   end
 
@@ -182,7 +193,7 @@ module pbuf_egress_pop
       context_count <= context_count_next;
       context_write <= context_write + 2'(keep);
       context_issue <= context_issue + 2'(issue_done);
-      context_format <= context_format + 2'(format_done);
+      context_format <= context_format_next;
     end
   end
 
@@ -190,16 +201,21 @@ module pbuf_egress_pop
   assign issue_last_beat = context_last_beat[context_issue];
   assign issue_spill = context_spill[context_issue];
   assign issue_last_words = context_last_words[context_issue];
+  assign issue_end_keep = context_end_keep[context_issue];
+  assign issue_digest_slot = context_digest_slot[context_issue];
 
-  assign format_header = context_header[context_format];
-  assign format_digest = context_digest[context_format];
-  assign format_four_dw = context_four_dw[context_format];
-  assign format_digest_present = context_digest_present[context_format];
-  assign format_poisoned = context_poisoned[context_format];
-  assign format_src = context_src[context_format];
-  assign format_user = context_user[context_format];
-  assign format_np = context_np[context_format];
-  assign format_end_dw = context_end_dw[context_format];
+  // The insertion stage reads its context from a register that follows the entry at its pointer
+  assign context_format_next = context_format + 2'(format_done);
+
+  always_ff @(posedge gated_clock) begin
+    if (popped && context_write == context_format_next)
+      format_word <= format_entry;
+    else
+      format_word <= context_format_entry[context_format_next];
+  end
+
+  assign {format_header, format_digest, format_four_dw, format_digest_present, format_poisoned,
+          format_src, format_user, format_np, format_end_dw} = format_word;
 
   // Walk queue, every popped TLP
   always_ff @(posedge gated_clock) begin
@@ -270,6 +286,6 @@ module pbuf_egress_pop
   assert property (@(posedge clock) disable iff (reset) pop_valid |-> pop_request || request_previous);
   assert property (@(posedge clock) disable iff (reset) pop_valid && pop_np |-> pop_np_allowed || np_request_previous);
   assert property (@(posedge gated_clock) disable iff (reset) popped |-> walk_count < 3'(WALKS));
-  assert property (@(posedge gated_clock) disable iff (reset) keep |-> context_count < 3'(CONTEXTS));
+  assert property (@(posedge gated_clock) disable iff (reset) popped |-> context_count < 3'(CONTEXTS));
 
 endmodule

@@ -180,6 +180,7 @@ module pbuf_egress_tb;
   longint measure_last;
   int measure_beats;
   bit reset_seen;
+  bit reset_applied;
 
   // Model state
   int failures;
@@ -979,8 +980,13 @@ module pbuf_egress_tb;
     cycle <= cycle + 1;
   end
 
-  // Outputs held low from the first reset edge on
+  // Control outputs known from the first reset edge on, and low in reset
   always @(posedge clock) begin
+    if (reset_applied && $isunknown({eg_valid, eg_frame, pop_request, pop_np_allowed, rd_valid,
+                                     lrd_valid, free_valid, done_valid, out_event}))
+      fail("a control output is unknown");
+    if (reset && reset_seen)
+      reset_applied <= 1'b1;
     if (reset && reset_seen) begin
       if (eg_valid || pop_request || pop_np_allowed || rd_valid || lrd_valid || free_valid
           || done_valid || out_event != '0)
@@ -1101,6 +1107,7 @@ module pbuf_egress_tb;
     measure_last = 0;
     measure_beats = 0;
     reset_seen = 1'b0;
+    reset_applied = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++)
       for (int r = 0; r < BANK_ROWS; r++) begin
         beat_owner[b][r] = null;
