@@ -1155,6 +1155,22 @@ module pbuf_egress_tb;
       if (rate < 0.99)
         fail($sformatf("large TLPs sent at %.3f beats per cycle with no contention", rate));
     end
+
+    // Chunks at random: a chunk bound may find a bank still busy with the beats before it
+    consecutive_chunks = 1'b0;
+    measuring = 1'b1;
+    measure_first = -1;
+    measure_beats = 0;
+    run_until_drained("random chunks", 24);
+    measuring = 1'b0;
+    begin
+      real rate;
+      rate = real'(measure_beats) / real'(measure_last - measure_first + 1);
+      $display("line rate, chunks at random: %0d beats in %0d cycles, %.3f beats per cycle",
+               measure_beats, measure_last - measure_first + 1, rate);
+      if (rate < 0.67)
+        fail($sformatf("large TLPs in random chunks sent at %.3f beats per cycle, under line rate", rate));
+    end
     check_events("no contention");
     check_idle("no contention");
     clear_model();
