@@ -35,6 +35,7 @@ module pbuf_egress_output
   logic [1:0] queue_write;
   logic [1:0] queue_read;
   logic from_queue;
+  logic [ENTRY_W-1:0] queued;
   logic [ENTRY_W-1:0] entering;
   logic transfer;
   logic enqueue;
@@ -54,7 +55,14 @@ module pbuf_egress_output
   assign from_queue = queue_count != 2'd0;
   assign transfer = !skid_valid && (from_queue || send_valid);
   assign enqueue = send_valid && (from_queue || skid_valid);
-  assign entering = from_queue ? queue[queue_read] : {send_np, send_frame, send_data};
+  always_comb begin
+    queued = queue[0];
+    for (int i = 1; i < ENTRIES; i++)
+      if (queue_read == 2'(i))
+        queued = queue[i];
+  end
+
+  assign entering = from_queue ? queued : {send_np, send_frame, send_data};
   assign credit_return = transfer;
 
   always_ff @(posedge clock) begin
