@@ -1,0 +1,151 @@
+// Credit counts and grants per channel, class and kind
+//
+// outstanding counts credits granted and not yet given back, held counts the charges of TLPs that
+// are stored or still being received. A grant is made while outstanding is below the allotment,
+// and only while the ingress reports its channel flushed and out of reset. When that report
+// rises, outstanding restarts from held, so the channel is granted its allotment less what its
+// stored TLPs still hold. A counter sees at most one charge and one return in a cycle.
+module pbuf_bm_credits
+  import pbuf_pkg::*;
+(
+  input  logic clock,
+  input  logic reset,
+
+  input  logic [NUM_CHANNELS-1:0]                charge_valid,
+  input  logic [NUM_CHANNELS-1:0][1:0]           charge_class,
+  input  logic [NUM_CHANNELS-1:0][4:0]           charge_chunks,
+
+  input  logic                                   return_valid,
+  input  logic                                   return_granted,
+  input  logic [CHANNEL_W-1:0]                   return_channel,
+  input  logic [1:0]                             return_class,
+  input  logic [4:0]                             return_chunks,
+
+  input  logic [NUM_CHANNELS-1:0]                flush_done,
+
+  input  logic [NUM_CHANNELS-1:0][2:0][5:0]      hdr_allot,
+  input  logic [NUM_CHANNELS-1:0][2:0][8:0]      chunk_allot,
+  output logic [NUM_CHANNELS-1:0][2:0]           hdr_grant,
+  output logic [NUM_CHANNELS-1:0][2:0]           chunk_grant
+);
+
+  localparam int CLASSES = 3;
+
+  logic [NUM_CHANNELS-1:0] charge_seen;
+  logic [NUM_CHANNELS-1:0][1:0] charge_class_seen;
+  logic [NUM_CHANNELS-1:0][4:0] charge_chunks_seen;
+  logic [NUM_CHANNELS-1:0] flush_seen;
+  logic [NUM_CHANNELS-1:0] flush_last;
+  logic [NUM_CHANNELS-1:0] restart;
+  logic [NUM_CHANNELS-1:0] granting;
+
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] charge_hit;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] return_hit;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] return_back;
+  logic [NUM_CHANNELS-1:0][5:0] charge_less_return;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][5:0] held_change;
+  logic [5:0] return_negative;
+
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][5:0] hdr_outstanding;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][5:0] hdr_held;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][5:0] hdr_outstanding_next;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][5:0] hdr_held_next;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][8:0] chunk_outstanding;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][8:0] chunk_held;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][8:0] chunk_outstanding_next;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0][8:0] chunk_held_next;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] hdr_grant_next;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] chunk_grant_next;
+
+  // Charges and the flush report, registered at the port
+  always_ff @(posedge clock) begin
+    charge_class_seen <= charge_class;
+    charge_chunks_seen <= charge_chunks;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      charge_seen <= '0;
+      flush_seen <= '0;
+      flush_last <= '0;
+    end else begin
+      charge_seen <= charge_valid;
+      flush_seen <= flush_done;
+      flush_last <= flush_seen;
+    end
+  end
+
+  assign restart = flush_seen & ~flush_last;
+  assign granting = flush_seen & flush_last;
+
+  // Counts
+  assign return_negative = -6'(return_chunks);
+
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      charge_less_return[i] = 6'(charge_chunks_seen[i]) - 6'(return_chunks);
+      for (int k = 0; k < CLASSES; k++) begin
+        charge_hit[i][k] = charge_seen[i] && charge_class_seen[i] == 2'(k);
+        return_hit[i][k] = return_valid && return_channel == CHANNEL_W'(i) && return_class == 2'(k);
+        return_back[i][k] = return_hit[i][k] && return_granted;
+
+        case ({return_hit[i][k], charge_hit[i][k]})
+          2'b01: held_change[i][k] = 6'(charge_chunks_seen[i]);
+          2'b10: held_change[i][k] = return_negative;
+          2'b11: held_change[i][k] = charge_less_return[i];
+          default: held_change[i][k] = 6'd0;
+        endcase
+
+        hdr_grant_next[i][k] = granting[i] && hdr_outstanding[i][k] < hdr_allot[i][k];
+        chunk_grant_next[i][k] = granting[i] && chunk_outstanding[i][k] < chunk_allot[i][k];
+
+        hdr_held_next[i][k] = hdr_held[i][k] + 6'(charge_hit[i][k]) - 6'(return_hit[i][k]);
+        chunk_held_next[i][k] = chunk_held[i][k] + {{3{held_change[i][k][5]}}, held_change[i][k]};
+
+        if (restart[i]) begin
+          hdr_outstanding_next[i][k] = hdr_held_next[i][k];
+          chunk_outstanding_next[i][k] = chunk_held_next[i][k];
+        end else begin
+          hdr_outstanding_next[i][k] = hdr_outstanding[i][k] + 6'(hdr_grant_next[i][k]) - 6'(return_back[i][k]);
+          chunk_outstanding_next[i][k] = chunk_outstanding[i][k] + 9'(chunk_grant_next[i][k])
+                                       - (return_back[i][k] ? 9'(return_chunks) : 9'd0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      hdr_outstanding <= '0;
+      hdr_held <= '0;
+      chunk_outstanding <= '0;
+      chunk_held <= '0;
+      hdr_grant <= '0;
+      chunk_grant <= '0;
+    end else begin
+      hdr_outstanding <= hdr_outstanding_next;
+      hdr_held <= hdr_held_next;
+      chunk_outstanding <= chunk_outstanding_next;
+      chunk_held <= chunk_held_next;
+      hdr_grant <= hdr_grant_next;
+      chunk_grant <= chunk_grant_next;
+    end
+  end
+
+  // Returns beyond what was charged or granted
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] shortfall;
+
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      for (int k = 0; k < CLASSES; k++) begin
+        shortfall[i][k] = (return_hit[i][k] && 7'(hdr_held[i][k]) + 7'(charge_hit[i][k]) == 7'd0)
+                       || (return_back[i][k] && 7'(hdr_outstanding[i][k]) + 7'(hdr_grant_next[i][k]) == 7'd0)
+                       || (return_hit[i][k] && 10'(chunk_held[i][k]) + (charge_hit[i][k] ? 10'(charge_chunks_seen[i]) : 10'd0) < 10'(return_chunks))
+                       || (return_back[i][k] && 10'(chunk_outstanding[i][k]) + 10'(chunk_grant_next[i][k]) < 10'(return_chunks));
+      end
+    end
+  end
+
+  return_beyond_charge: assert property (@(posedge clock) disable iff (reset) shortfall == '0);
+
+endmodule
