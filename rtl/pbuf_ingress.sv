@@ -128,6 +128,7 @@ module pbuf_ingress
   logic token_store;
   logic token_return;
   logic token_poisoned;
+  logic token_header4;
 
   // Stage B: decoded beat
   logic b_valid;
@@ -138,6 +139,7 @@ module pbuf_ingress
   logic b_store;
   logic b_return;
   logic b_poisoned;
+  logic b_header4;
   logic [7:0][31:0] b_data;
   logic [3:0] b_error;
   logic [2:0] b_end_dw;
@@ -156,9 +158,10 @@ module pbuf_ingress
 
   // TLP at realignment
   logic tlp_storing;
-  logic tlp_header4;
-  logic [7:0] tlp_beats;
-  logic [7:0] tlp_count;
+  logic [7:0] tlp_remaining;
+  logic remaining_one;
+  logic remaining_two;
+  logic [2:0] tlp_beat;
   logic [7:0] tlp_last_mask;
   logic [4:0] tlp_charge;
   logic [4:0] tlp_taken;
@@ -186,7 +189,6 @@ module pbuf_ingress
   logic [ROW_W-1:0] beat_row;
   logic close_ready;
   logic step_ok;
-  logic header4_now;
   logic [4:0][31:0] hold;
   logic [4:0] hold_error;
   logic [7:0] b_dw_error;
@@ -221,13 +223,15 @@ module pbuf_ingress
   logic [DATA_W-1:0] c_data;
   logic [BANK_W-1:0] c_bank;
   logic [ROW_W-1:0] c_row;
+  logic c_load;
+  logic c_free;
   logic c_go;
   logic c_accept;
   logic [CHECK_W-1:0] c_check;
 
   // Write slots
   logic [NUM_BANKS-1:0] busy;
-  logic [NUM_BANKS-1:0] slot_free;
+  logic [BANK_W-1:0] free_bank;
   logic [NUM_BANKS-1:0] bank_bit;
   logic [NUM_BANKS-1:0] busy_after;
   logic deposit;
@@ -326,6 +330,7 @@ module pbuf_ingress
     .token_store    (token_store),
     .token_return   (token_return),
     .token_poisoned (token_poisoned),
+    .token_header4  (token_header4),
     .halted         (halted),
     .events         (in_event)
   );
@@ -343,14 +348,16 @@ module pbuf_ingress
     end
   end
 
+  // Loaded whenever stage B is free, token or not, so that parity reaches no load enable
   always_ff @(posedge gated_clock) begin
-    if (b_accept && token_valid) begin
+    if (b_accept) begin
       b_sop <= token_sop;
       b_store_data <= token_data;
       b_close <= token_close;
       b_store <= token_store;
       b_return <= token_return;
       b_poisoned <= token_poisoned;
+      b_header4 <= token_header4;
       b_data <= a_data;
       b_error <= a_error;
       b_end_dw <= a_end_dw;
@@ -374,13 +381,13 @@ module pbuf_ingress
   // One step of the realignment stage. A token takes a second step when its TLP opens and ends in
   // the same beat, or when its eop beat still holds a whole stored beat after the first step.
   assign sop_step = b_valid && b_sop && !b_phase;
-  assign emit_body = b_valid && !b_phase && b_store_data && !b_sop && tlp_count < tlp_beats;
-  assign emit_drain = b_valid && b_phase && b_store && tlp_count < tlp_beats;
+  assign emit_body = b_valid && !b_phase && b_store_data && !b_sop && remaining_one;
+  assign emit_drain = b_valid && b_phase && b_store && remaining_one;
   assign emit = emit_body || emit_drain;
-  assign need_second = b_close && (b_sop || (b_store && tlp_count + 8'(emit_body) < tlp_beats));
+  assign need_second = b_close && (b_sop || (b_store && (emit_body ? remaining_two : remaining_one)));
   assign close_now = b_valid && b_close && (b_phase || !need_second);
 
-  assign new_chunk = emit && tlp_count[2:0] == 3'd0;
+  assign new_chunk = emit && tlp_beat == 3'd0;
   assign chunk_ready = next_valid || got_chunk;
   assign beat_chunk = !new_chunk ? tlp_chunk : next_valid ? next_id : offer_id;
   assign close_ready = record_room && !chunk_take && (!take_check || new_chunk);
@@ -391,8 +398,6 @@ module pbuf_ingress
   assign b_accept = !b_valid || b_done;
 
   // Realignment: a stored beat is the tail of one input beat and the head of the next
-  assign header4_now = sop_step ? b_data[0][DW0_FMT] : tlp_header4;
-
   always_comb begin
     for (int k = 0; k < 8; k++)
       b_dw_error[k] = b_error[k / 2];
@@ -400,28 +405,28 @@ module pbuf_ingress
       beat[k] = hold[k];
       beat_error[k] = hold_error[k];
     end
-    beat[4] = tlp_header4 ? b_data[0] : hold[4];
-    beat_error[4] = tlp_header4 ? b_dw_error[0] : hold_error[4];
+    beat[4] = b_header4 ? b_data[0] : hold[4];
+    beat_error[4] = b_header4 ? b_dw_error[0] : hold_error[4];
     for (int k = 5; k < 8; k++) begin
-      beat[k] = tlp_header4 ? b_data[k - 4] : b_data[k - 5];
-      beat_error[k] = tlp_header4 ? b_dw_error[k - 4] : b_dw_error[k - 5];
+      beat[k] = b_header4 ? b_data[k - 4] : b_data[k - 5];
+      beat_error[k] = b_header4 ? b_dw_error[k - 4] : b_dw_error[k - 5];
     end
   end
 
   always_ff @(posedge gated_clock) begin
     if (b_valid && !b_phase && b_store_data && step_ok) begin
       for (int k = 0; k < 4; k++) begin
-        hold[k] <= header4_now ? b_data[k + 4] : b_data[k + 3];
-        hold_error[k] <= header4_now ? b_dw_error[k + 4] : b_dw_error[k + 3];
+        hold[k] <= b_header4 ? b_data[k + 4] : b_data[k + 3];
+        hold_error[k] <= b_header4 ? b_dw_error[k + 4] : b_dw_error[k + 3];
       end
       hold[4] <= b_data[7];
       hold_error[4] <= b_dw_error[7];
     end
   end
 
-  assign beat_mask = tlp_count == tlp_beats - 8'd1 ? tlp_last_mask : 8'hff;
+  assign beat_mask = remaining_two ? 8'hff : tlp_last_mask;
   assign beat_poison = |(beat_error & beat_mask);
-  assign {beat_bank, beat_row} = beat_place(beat_chunk, tlp_count[2:0]);
+  assign {beat_bank, beat_row} = beat_place(beat_chunk, tlp_beat);
   assign digest = b_store && record_digest_present ? b_data[b_end_dw] : 32'd0;
 
   // TLP state and record fields
@@ -437,8 +442,6 @@ module pbuf_ingress
 
   always_ff @(posedge gated_clock) begin
     if (sop_step) begin
-      tlp_header4 <= b_data[0][DW0_FMT];
-      tlp_beats <= sop_beats;
       tlp_last_mask <= sop_last_mask;
       tlp_charge <= sop_charge;
       record_header <= {b_data[3] & {32{b_data[0][DW0_FMT]}}, b_data[2], b_data[1], b_data[0]};
@@ -450,19 +453,27 @@ module pbuf_ingress
     end
   end
 
+  // Stored beats still to come, with flags for one and two left so that no compare sits in a stall
   always_ff @(posedge gated_clock) begin
     if (sop_step) begin
-      tlp_count <= '0;
+      tlp_remaining <= sop_beats;
+      remaining_one <= sop_beats != '0;
+      remaining_two <= sop_beats > 8'd1;
+      tlp_beat <= '0;
       tlp_entries <= '0;
       record_first_chunk <= '0;
     end else if (step_ok) begin
-      if (emit)
-        tlp_count <= tlp_count + 8'd1;
+      if (emit) begin
+        tlp_remaining <= tlp_remaining - 8'd1;
+        remaining_one <= remaining_two;
+        remaining_two <= tlp_remaining > 8'd2;
+        tlp_beat <= tlp_beat + 3'd1;
+      end
       if (list_push)
         tlp_entries <= tlp_entries + 5'd1;
       if (new_chunk)
         tlp_chunk <= beat_chunk;
-      if (new_chunk && tlp_count == '0)
+      if (new_chunk && tlp_entries == '0)
         record_first_chunk <= beat_chunk;
     end
   end
@@ -476,10 +487,8 @@ module pbuf_ingress
   end
 
   always_ff @(posedge gated_clock) begin
-    if (sop_step) begin
-      charge_class <= sop_class;
-      charge_chunks <= sop_charge;
-    end
+    charge_class <= sop_class;
+    charge_chunks <= sop_charge;
   end
 
   // Chunk allocation, at most one chunk ahead of use and never past the charge. The offer is seen
@@ -543,9 +552,9 @@ module pbuf_ingress
     .push_chunks         (tlp_charge),
     .push_dest           (record_dest),
     .push_header         (record_header),
-    .push_first_chunk    (new_chunk && tlp_count == '0 ? beat_chunk : record_first_chunk),
+    .push_first_chunk    (new_chunk && tlp_entries == '0 ? beat_chunk : record_first_chunk),
     .push_payload        (record_payload),
-    .push_header4        (tlp_header4),
+    .push_header4        (b_header4),
     .push_digest_present (record_digest_present),
     .push_poisoned       (b_poisoned),
     .push_user           (record_user),
@@ -553,8 +562,8 @@ module pbuf_ingress
     .push_entries        (tlp_entries + 5'(list_push)),
     .push_room           (record_room),
     .bus_close           (bus_close),
-    .bus_busy            (busy_after),
-    .bank_done           (done_q),
+    .bus_busy            (busy_after & ~wr_done),
+    .bank_done           (wr_done),
     .link_valid          (link_valid),
     .link_chunk          (link_chunk),
     .link_next           (link_next),
@@ -576,20 +585,27 @@ module pbuf_ingress
     .idle                (record_idle)
   );
 
-  // Stage C
-  assign slot_free = ~busy | done_q;
-  assign c_go = !c_beat || slot_free[c_bank];
+  // Stage C. Whether the slot of C's bank is free is registered a cycle ahead, from the slots busy
+  // after this edge, so that the stall starts at a flop. A done pulse therefore frees its slot for
+  // the write bus a cycle after it is registered here.
+  assign c_load = b_valid && step_ok && (emit || close_now);
+  assign c_go = !c_beat || c_free;
   assign c_accept = !c_valid || c_go;
+  assign free_bank = c_accept && c_load ? beat_bank : c_bank;
 
   always_ff @(posedge gated_clock) begin
     if (reset)
       c_valid <= 1'b0;
     else if (c_accept)
-      c_valid <= b_valid && step_ok && (emit || close_now);
+      c_valid <= c_load;
   end
 
+  always_ff @(posedge gated_clock)
+    c_free <= !busy_after[free_bank];
+
+  // Loaded whenever stage C is free; c_valid tells whether the content counts
   always_ff @(posedge gated_clock) begin
-    if (c_accept && b_valid && step_ok && (emit || close_now)) begin
+    if (c_accept) begin
       c_beat <= emit;
       c_close <= close_now;
       c_data <= beat;
@@ -603,8 +619,10 @@ module pbuf_ingress
     .check (c_check)
   );
 
-  // Write bus. A slot is busy from its deposit until its done pulse has been registered here.
-  assign deposit = c_valid && c_beat && slot_free[c_bank];
+  // Write bus. A slot is busy from its deposit until its done pulse has been registered here. The
+  // records take the done pulse as it arrives instead: a record's mask sits two gates behind the
+  // bank's done flop, and a done in the cycle of the snapshot is for the slot's previous write.
+  assign deposit = c_valid && c_beat && c_free;
   assign bus_close = c_valid && c_close && c_go;
   assign bank_bit = NUM_BANKS'(1) << c_bank;
   assign busy_after = (busy & ~done_q) | (deposit ? bank_bit : '0);
@@ -627,13 +645,12 @@ module pbuf_ingress
     end
   end
 
+  // A bank samples the bus only with wr_valid, so the bus follows stage C without a load enable
   always_ff @(posedge gated_clock) begin
-    if (deposit) begin
-      wr_bank_select <= bank_bit;
-      wr_row <= c_row;
-      wr_data <= {c_data[DATA_W-1:2], c_data[1:0] ^ inject_bits};
-      wr_check <= c_check;
-    end
+    wr_bank_select <= bank_bit;
+    wr_row <= c_row;
+    wr_data <= {c_data[DATA_W-1:2], c_data[1:0] ^ inject_bits};
+    wr_check <= c_check;
   end
 
   // Reset and flush

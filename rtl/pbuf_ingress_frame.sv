@@ -32,6 +32,7 @@ module pbuf_ingress_frame
   output logic                         token_store,
   output logic                         token_return,
   output logic                         token_poisoned,
+  output logic                         token_header4,
 
   output logic                         halted,
   output logic [5:0]                   events
@@ -69,6 +70,7 @@ module pbuf_ingress_frame
   logic [2:0] expect_end_next;
   logic poisoned;
   logic poisoned_next;
+  logic header4;
   logic in_tlp_next;
   logic halted_next;
   logic [5:0] events_next;
@@ -80,6 +82,9 @@ module pbuf_ingress_frame
   assign total_beats = 8'((total_dws + 11'd7) >> 3);
   assign last_dw = 3'(total_dws - 11'd1);
   assign oversize = payload > mps_dws(mps[word_dest]);
+
+  // Header size of the TLP that the word belongs to
+  assign token_header4 = word_sop ? fmt[0] : header4;
 
   // Words 0 and 1 of a sop word always hold header DWs
   assign header_error = word_error[0] | word_error[1];
@@ -119,7 +124,7 @@ module pbuf_ingress_frame
       word_taken = 1'b0;
     end else if (halted) begin
       word_taken = 1'b1;
-    end else if (word_lost || (word_sop && header_error)) begin
+    end else if (word_lost) begin
       // Halt: the TLP in progress ends without credit return, this word has no charge
       if (!in_tlp || token_ready) begin
         word_taken = 1'b1;
@@ -130,14 +135,15 @@ module pbuf_ingress_frame
         events_next[EVENT_HALT] = 1'b1;
       end
     end else if (word_sop && in_tlp) begin
-      // Cut: end the TLP in progress now and open the new one from the same word next cycle
+      // A sop inside a TLP ends that TLP first, cut or, before a header parity error, without credit
+      // return; the word is taken in the next cycle. Whether a word is taken never waits for parity.
       if (token_ready) begin
         token_valid = 1'b1;
         token_close = 1'b1;
-        token_return = 1'b1;
+        token_return = !header_error;
         in_tlp_next = 1'b0;
-        events_next[EVENT_MPS] = !malformed_drop;
-        events_next[EVENT_MALFORMED] = malformed_drop;
+        events_next[EVENT_MPS] = !header_error && !malformed_drop;
+        events_next[EVENT_MALFORMED] = !header_error && malformed_drop;
       end
     end else if (word_sop) begin
       if (token_ready) begin
@@ -174,6 +180,15 @@ module pbuf_ingress_frame
             mode_next = MODE_STORE;
             token_data = 1'b1;
           end
+        end
+
+        // A header parity error halts instead; the header cannot be trusted, so the word has no
+        // charge. Applied last, so that parity meets only these few gates.
+        if (header_error) begin
+          token_valid = 1'b0;
+          in_tlp_next = 1'b0;
+          halted_next = 1'b1;
+          events_next = 6'(1) << EVENT_HALT;
         end
       end
     end else if (!in_tlp) begin
@@ -243,6 +258,8 @@ module pbuf_ingress_frame
     beats_left <= beats_left_next;
     expect_end <= expect_end_next;
     poisoned <= poisoned_next;
+    if (word_taken)
+      header4 <= token_header4;
   end
 
 endmodule

@@ -4,7 +4,8 @@
 // two-entry queue whose head is the record output register; when the TLP's end passes the write
 // bus, the record notes which bank slots still hold its writes. A stored TLP's chunks then leave as
 // link entries, a dropped TLP's are freed once its writes are granted, and the record is offered
-// when its writes are granted and every link entry or free was taken.
+// when its writes are granted and every link entry or free was taken. The ready inputs cross the
+// outline, so each drives only its valid flop and a flop that notes the transfer for the next cycle.
 module pbuf_ingress_record
   import pbuf_pkg::*;
 #(
@@ -131,6 +132,7 @@ module pbuf_ingress_record
   logic link_owner;
   logic free_taken;
   logic free_owner;
+  logic present;
 
   // Chunk list
   assign list_second = list_head + LIST_W'(1);
@@ -164,21 +166,19 @@ module pbuf_ingress_record
   assign walk_to_link = entry[walk_index].store;
   assign walk_wanted = occupied[walk_index] && emit_left[walk_index] != '0 && closed[walk_index]
                        && (entry[walk_index].store || busy_mask[walk_index] == '0);
-  assign walk_go = walk_wanted && (walk_to_link ? !link_valid || link_ready : !free_valid || free_ready);
+  assign walk_go = walk_wanted && (walk_to_link ? !link_valid : !free_valid);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       link_valid <= 1'b0;
       free_valid <= 1'b0;
+      link_taken <= 1'b0;
+      free_taken <= 1'b0;
     end else begin
-      if (walk_go && walk_to_link)
-        link_valid <= 1'b1;
-      else if (link_ready)
-        link_valid <= 1'b0;
-      if (walk_go && !walk_to_link)
-        free_valid <= 1'b1;
-      else if (free_ready)
-        free_valid <= 1'b0;
+      link_valid <= link_valid ? !link_ready : walk_go && walk_to_link;
+      free_valid <= free_valid ? !free_ready : walk_go && !walk_to_link;
+      link_taken <= link_valid && link_ready;
+      free_taken <= free_valid && free_ready;
     end
   end
 
@@ -193,9 +193,7 @@ module pbuf_ingress_record
       free_chunk <= list_chunk[list_head];
   end
 
-  // Transfers taken, charged to the oldest record of their kind still waiting for one
-  assign link_taken = link_valid && link_ready;
-  assign free_taken = free_valid && free_ready;
+  // Transfers taken in the previous cycle, charged to the oldest record of their kind still waiting
   assign link_owner = occupied[0] && entry[0].store && ack_left[0] != '0 ? 1'b0 : 1'b1;
   assign free_owner = occupied[0] && !entry[0].store && ack_left[0] != '0 ? 1'b0 : 1'b1;
 
@@ -215,8 +213,13 @@ module pbuf_ingress_record
     end
   end
 
-  // Head leaves, then the pushed record takes the first free entry
-  assign accept = tlp_valid && tlp_ready;
+  // The head taken in the previous cycle leaves, then the pushed record takes the first free entry
+  always_ff @(posedge clock) begin
+    if (reset)
+      accept <= 1'b0;
+    else
+      accept <= tlp_valid && tlp_ready;
+  end
 
   always_comb begin
     occupied_shift = accept ? {1'b0, occupied[1]} : occupied;
@@ -259,7 +262,9 @@ module pbuf_ingress_record
     end
   end
 
-  assign push_room = !occupied[1];
+  assign push_room = !occupied[1] || accept;
+  // A record pushed in this cycle has not passed the write bus yet, so the push never matters here
+  assign present = occupied_shift[0] && closed_shift[0] && mask_shift[0] == '0 && ack_shift[0] == '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -274,7 +279,7 @@ module pbuf_ingress_record
     end else begin
       occupied <= occupied_next;
       closed <= closed_next;
-      tlp_valid <= occupied_next[0] && closed_next[0] && mask_next[0] == '0 && ack_next[0] == '0;
+      tlp_valid <= tlp_valid ? !tlp_ready : present;
       for (int e = 0; e < 2; e++) begin
         busy_mask[e] <= mask_next[e];
         emit_left[e] <= emit_next[e];

@@ -210,6 +210,7 @@ module pbuf_ingress_tb;
   int grant_delay_max;
   int ready_percent;
   int offer_delay_max;
+  int offer_delay_fixed;
   int release_delay_max;
   bit [NUM_CHANNELS-1:0][2:0] mps_setting;
 
@@ -675,7 +676,7 @@ module pbuf_ingress_tb;
       end
       chunk_valid <= 1'b0;
       offered = 1'b0;
-      offer_wait = rand_range(0, offer_delay_max);
+      offer_wait = offer_delay_fixed >= 0 ? offer_delay_fixed : rand_range(0, offer_delay_max);
     end
     if (!offered) begin
       if (offer_wait > 0) begin
@@ -1076,6 +1077,7 @@ module pbuf_ingress_tb;
     int poison_cases [8][4] = '{'{0, 66, 1, 3}, '{1, 64, 1, 2}, '{0, 5, 0, 3}, '{1, 8, 0, 3},
                                 '{1, 67, 1, 3}, '{0, 13, 0, 3}, '{0, 5, 1, 0}, '{1, 9, 1, 3}};
     tlp_item t;
+    logic [271:0] last_word;
     settings(67, 0, 100, 0);
     set_mps(5, 5);
     foreach (sizes[s])
@@ -1095,8 +1097,10 @@ module pbuf_ingress_tb;
     foreach (poison_cases[p]) begin
       t = make_tlp(poison_cases[p][0], poison_cases[p][1], poison_cases[p][2], p % NUM_CHANNELS);
       build_words(t, 0);
-      t.words[t.words.size() - 1][264 + poison_cases[p][3]] ^= 1'b1;
-      t.flips[t.words.size() - 1][poison_cases[p][3]] = 1'b1;
+      last_word = t.words[t.words.size() - 1];
+      last_word[264 + poison_cases[p][3]] = !last_word[264 + poison_cases[p][3]];
+      t.words[t.words.size() - 1] = last_word;
+      t.flips[t.words.size() - 1] = 4'b0001 << poison_cases[p][3];
       expect_outcome(t);
       send(t);
     end
@@ -1289,6 +1293,20 @@ module pbuf_ingress_tb;
       send(t);
     end
     wait_quiet("slow link");
+
+    // Two-beat TLPs on a slow link, the offer renewed one cycle later on each pass, so that some
+    // offer first shows in the cycle in which a sop leaves stage B and the unit then idles
+    settings(10, 0, 100, 0);
+    for (int delay = 0; delay < 32; delay++) begin
+      offer_delay_fixed = delay;
+      for (int n = 0; n < 4; n++) begin
+        t = make_tlp(1, 8, 1'b0, n % NUM_CHANNELS);
+        build_words(t, 0);
+        send(t);
+      end
+      wait_quiet("offer sweep");
+    end
+    offer_delay_fixed = -1;
   endtask
 
   // Core reset in mid-traffic: the books start again
@@ -1434,6 +1452,7 @@ module pbuf_ingress_tb;
     fifo_level = '0;
     release_delay_max = 200;
     inject_clear_delay = 2;
+    offer_delay_fixed = -1;
     settings(67, 0, 100, 0);
     core_reset_books();
 
