@@ -163,7 +163,8 @@ module pbuf_buffer_manager
 
   // Ready arbiters. A record may need a header entry, so ready is given only while one is left
   // for it after the record already given ready in this cycle. Records also pause while the done
-  // queue is full, because a drop record takes the single return path ahead of done records.
+  // queue has no room, because a drop record takes the single return path ahead of done records
+  // and would otherwise keep them waiting.
   assign tlp_allow = headers_free_next > (HEADER_W+1)'(|tlp_ready) && done_allow;
 
   pbuf_bm_ready_arbiter #(
@@ -428,7 +429,7 @@ module pbuf_buffer_manager
     pop_meta <= header_meta;
   end
 
-  // Returns: a drop record goes first, done records wait in their queue
+  // Returns, drop records ahead of done records
   always_comb begin
     done_push_valid = |(done_ready & done_valid);
     done_push_src = '0;
