@@ -40,12 +40,31 @@
   ],
   "bench": {
     "top": "pbuf_tb",
-    "files": ["model/pbuf_model_pkg.sv", "tb/pbuf_tb.sv"],
+    "files": [
+      "model/pbuf_model_pkg.sv",
+      "tb/pbuf_tb_link.sv",
+      "tb/pbuf_tb_egress.sv",
+      "tb/pbuf_tb_axi.sv",
+      "tb/pbuf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=mixed +seed=2",
+      "+test=small +seed=3",
+      "+test=mps +seed=4",
+      "+test=errors +seed=5",
+      "+test=ecc +seed=6",
+      "+test=order +seed=7",
+      "+test=rx_reset +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=cfg_reset +seed=10",
+      "+test=axi +seed=11",
+      "+test=banks +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pbuf_model_pkg.sv",

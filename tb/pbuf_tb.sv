@@ -1,0 +1,1488 @@
+// Top-level testbench of nanded_pbuf
+`timescale 1ns/1ps
+
+module pbuf_tb;
+
+  import pbuf_pkg::*;
+  import pbuf_model_pkg::*;
+
+  localparam int PROFILE_WORKLOAD = 0;
+  localparam int PROFILE_MIXED = 1;
+  localparam int PROFILE_SMALL = 2;
+  localparam int PROFILE_POSTED = 3;
+  localparam int PROFILE_ORDER = 4;
+  localparam int PROFILE_MPS = 5;
+  localparam int PROFILE_ABORT = 6;
+
+  localparam realtime WATCHDOG_NS = 150000.0;
+
+  // Pins
+  logic core_clk;
+  logic rx_fclk [4];
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic rx_rst_n [4];
+  logic [255:0] rx_data [4];
+  logic [15:0] rx_frame [4];
+  logic [2:0] hdr_grant [4];
+  logic [2:0] chunk_grant [4];
+  logic [255:0] eg_data [4];
+  logic [15:0] eg_frame [4];
+  logic eg_valid [4];
+  logic eg_ready [4];
+  logic eg_np_stall [4];
+  logic [11:0] s_axil_awaddr;
+  logic [2:0] s_axil_awprot;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic [2:0] s_axil_arprot;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic irq;
+  logic cfg_phase;
+  logic test_mode;
+  logic scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+
+  string test_name;
+  pbuf_model model;
+  realtime poison_clear;
+  bit stop_traffic;
+  bit stop_background;
+  int chunk_limit_per_tlp;
+
+  function automatic bit [63:0] plusarg_seed();
+    bit [63:0] value;
+    if (!$value$plusargs("seed=%d", value))
+      value = 1;
+    return value;
+  endfunction
+
+  function automatic string plusarg_test();
+    string value;
+    if (!$value$plusargs("test=%s", value))
+      value = "workload";
+    return value;
+  endfunction
+
+  // core_clk from +period_ns
+  initial begin
+    real period_ns;
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.66667;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    core_clk = 1'b0;
+    forever begin
+      #((period_ps - high_ps) / 1000.0) core_clk = 1'b1;
+      #(high_ps / 1000.0) core_clk = 1'b0;
+    end
+  end
+
+  // Forwarded clocks: 1.0 ns each, own phase, a picosecond of wander per cycle
+  for (genvar i = 0; i < 4; i++) begin : gen_rx_clock
+    initial begin
+      pbuf_random wander;
+      int period_ps;
+      bit aligned;
+      wander = new(plusarg_seed() * 64'd31 + 64'(i) + 64'd7);
+      aligned = plusarg_test() == "banks";
+      rx_fclk[i] = 1'b0;
+      #((aligned ? 100 : wander.range(0, 999)) / 1000.0);
+      forever begin
+        period_ps = aligned ? 1000 : wander.range(999, 1001);
+        #((period_ps / 2) / 1000.0) rx_fclk[i] = 1'b1;
+        #((period_ps - period_ps / 2) / 1000.0) rx_fclk[i] = 1'b0;
+      end
+    end
+  end
+
+  nanded_pbuf dut (
+    .rx_fclk0(rx_fclk[0]),
+    .rx_fclk1(rx_fclk[1]),
+    .rx_fclk2(rx_fclk[2]),
+    .rx_fclk3(rx_fclk[3]),
+    .rx0_data(rx_data[0]),
+    .rx0_frame(rx_frame[0]),
+    .rx0_rst_n(rx_rst_n[0]),
+    .rx1_data(rx_data[1]),
+    .rx1_frame(rx_frame[1]),
+    .rx1_rst_n(rx_rst_n[1]),
+    .rx2_data(rx_data[2]),
+    .rx2_frame(rx_frame[2]),
+    .rx2_rst_n(rx_rst_n[2]),
+    .rx3_data(rx_data[3]),
+    .rx3_frame(rx_frame[3]),
+    .rx3_rst_n(rx_rst_n[3]),
+    .fc0_hdr_grant(hdr_grant[0]),
+    .fc0_chunk_grant(chunk_grant[0]),
+    .fc1_hdr_grant(hdr_grant[1]),
+    .fc1_chunk_grant(chunk_grant[1]),
+    .fc2_hdr_grant(hdr_grant[2]),
+    .fc2_chunk_grant(chunk_grant[2]),
+    .fc3_hdr_grant(hdr_grant[3]),
+    .fc3_chunk_grant(chunk_grant[3]),
+    .eg0_data(eg_data[0]),
+    .eg0_frame(eg_frame[0]),
+    .eg0_valid(eg_valid[0]),
+    .eg0_ready(eg_ready[0]),
+    .eg0_np_stall(eg_np_stall[0]),
+    .eg1_data(eg_data[1]),
+    .eg1_frame(eg_frame[1]),
+    .eg1_valid(eg_valid[1]),
+    .eg1_ready(eg_ready[1]),
+    .eg1_np_stall(eg_np_stall[1]),
+    .eg2_data(eg_data[2]),
+    .eg2_frame(eg_frame[2]),
+    .eg2_valid(eg_valid[2]),
+    .eg2_ready(eg_ready[2]),
+    .eg2_np_stall(eg_np_stall[2]),
+    .eg3_data(eg_data[3]),
+    .eg3_frame(eg_frame[3]),
+    .eg3_valid(eg_valid[3]),
+    .eg3_ready(eg_ready[3]),
+    .eg3_np_stall(eg_np_stall[3]),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_phase(cfg_phase),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : gen_port
+    pbuf_tb_link #(
+      .CHANNEL(i)
+    ) link (
+      .rx_clock(rx_fclk[i]),
+      .core_clock(core_clk),
+      .rx_reset_n(rx_rst_n[i]),
+      .core_reset_n(core_rst_n),
+      .rx_data(rx_data[i]),
+      .rx_frame(rx_frame[i]),
+      .hdr_grant(hdr_grant[i]),
+      .chunk_grant(chunk_grant[i])
+    );
+
+    pbuf_tb_egress #(
+      .EGRESS(i)
+    ) egress (
+      .core_clock(core_clk),
+      .core_reset_n(core_rst_n),
+      .eg_data(eg_data[i]),
+      .eg_frame(eg_frame[i]),
+      .eg_valid(eg_valid[i]),
+      .eg_ready(eg_ready[i]),
+      .eg_np_stall(eg_np_stall[i])
+    );
+  end
+
+  pbuf_tb_axi axi (
+    .core_clock(core_clk),
+    .cfg_phase(cfg_phase),
+    .cfg_reset_n(cfg_rst_n),
+    .core_reset_n(core_rst_n),
+    .awaddr(s_axil_awaddr),
+    .awprot(s_axil_awprot),
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .bresp(s_axil_bresp),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .araddr(s_axil_araddr),
+    .arprot(s_axil_arprot),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready),
+    .irq(irq)
+  );
+
+  // Functional mode: scan outputs stay low, cfg_phase alternates
+  always @(negedge core_clk) begin
+    if (model != null)
+      model.now = $realtime;
+    if (model != null && core_rst_n === 1'b1 && cfg_rst_n === 1'b1 && $realtime > 60.0) begin
+      if (scan_out !== 32'h0)
+        model.error($sformatf("scan_out is %h in functional mode", scan_out));
+      if ($isunknown(cfg_phase) || $isunknown(irq))
+        model.error("cfg_phase or irq is unknown");
+    end
+  end
+
+  //------------------------------------------------------------------------
+  // Register access
+
+  task automatic axi_write(bit [11:0] address, bit [31:0] data);
+    realtime taken;
+    axi.write(address, data, taken);
+  endtask
+
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data);
+    realtime taken;
+    axi.read(address, data, taken);
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] want, bit [31:0] mask, string what);
+    bit [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) != (want & mask))
+      model.error($sformatf("%s: register %h reads %h, %h expected", what, address, value & mask, want & mask));
+  endtask
+
+  task automatic set_mps(int egress, bit [2:0] value);
+    axi_write(REG_MPS + 12'(4 * egress), 32'(value));
+    model.now = $realtime;
+    model.mps_change(egress, value, 150.0, 40.0);
+  endtask
+
+  task automatic set_hdr_allot(int channel, int posted, int nonposted, int completion);
+    bit [31:0] value;
+    value = 32'(posted) | (32'(nonposted) << 8) | (32'(completion) << 16);
+    axi_write(REG_HDR_ALLOT + 12'(4 * channel), value);
+    model.set_hdr_allot(channel, value);
+  endtask
+
+  //------------------------------------------------------------------------
+  // Run control
+
+  task automatic conclude();
+    $display("%0d TLPs sent, %0d arrived, %0d beats out, %0d errors", model.history.size(), model.arrived_count,
+             model.arrived_beats, model.errors);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", model.errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Watchdog, progress watch and error limit
+  initial begin
+    realtime start;
+    realtime last_progress;
+    longint last_beats;
+    #1.0;
+    start = $realtime;
+    last_progress = $realtime;
+    while ($realtime - start < WATCHDOG_NS) begin
+      #100.0;
+      if (model == null)
+        continue;
+      if (model.errors >= model.error_limit) begin
+        $display("stopping after %0d errors", model.errors);
+        conclude();
+      end
+      if (model.arrived_beats != last_beats || model.links_idle()) begin
+        last_beats = model.arrived_beats;
+        last_progress = $realtime;
+      end else if ($realtime - last_progress > 5000.0) begin
+        model.error("no TLP has left the block for 5 us while the links have TLPs to send");
+        for (int i = 0; i < 4; i++)
+          model.error(model.credit_text(i));
+        conclude();
+      end
+    end
+    model.error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    conclude();
+  end
+
+  task automatic power_up();
+    int order[4];
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int i = 0; i < 4; i++) begin
+      rx_rst_n[i] = 1'b0;
+      model.link_reset(i);
+    end
+    #(20.0 + model.random.range(0, 3000) / 1000.0);
+    cfg_rst_n = 1'b1;
+    #(model.random.range(0, 2000) / 1000.0);
+    core_rst_n = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      #(model.random.range(0, 2000) / 1000.0);
+      rx_rst_n[i] = 1'b1;
+      model.link_in_reset[i] = 1'b0;
+    end
+    wait_credits(4'hF, 2000.0, "after power-up");
+    model.settle_limits();
+  endtask
+
+  task automatic wait_credits(bit [3:0] channels, realtime timeout, string what);
+    realtime start;
+    bit full;
+    start = $realtime;
+    forever begin
+      full = 1'b1;
+      for (int i = 0; i < 4; i++)
+        if (channels[i] && !model.credits_full(i))
+          full = 1'b0;
+      if (full || $realtime - start > timeout)
+        break;
+      #10.0;
+    end
+    if (!full)
+      for (int i = 0; i < 4; i++)
+        if (channels[i] && !model.credits_full(i))
+          model.error($sformatf("%s: %s", what, model.credit_text(i)));
+  endtask
+
+  // Wait until a channel has seen no grant for a while
+  task automatic wait_grants_quiet(int channel, realtime quiet, realtime timeout);
+    realtime start;
+    realtime last_change;
+    int last_count;
+    start = $realtime;
+    last_change = $realtime;
+    last_count = model.grants_seen[channel];
+    while ($realtime - last_change < quiet && $realtime - start < timeout) begin
+      #10.0;
+      if (model.grants_seen[channel] != last_count) begin
+        last_count = model.grants_seen[channel];
+        last_change = $realtime;
+      end
+    end
+  endtask
+
+  task automatic wait_arrival(pbuf_tlp tlp, realtime timeout);
+    realtime start;
+    start = $realtime;
+    while (!tlp.arrived && $realtime - start < timeout)
+      #5.0;
+    if (!tlp.arrived)
+      model.error($sformatf("%s did not arrive within %0.0f ns", tlp.name(), timeout));
+  endtask
+
+  task automatic wait_link_idle(int channel, realtime timeout);
+    realtime start;
+    start = $realtime;
+    while (model.link_busy[channel] && $realtime - start < timeout)
+      #5.0;
+  endtask
+
+  task automatic wait_sent(int channel, realtime timeout);
+    realtime start;
+    start = $realtime;
+    while ((model.link_queue[channel].size() != 0 || model.link_busy[channel]) && $realtime - start < timeout)
+      #5.0;
+    if (model.link_queue[channel].size() != 0 || model.link_busy[channel])
+      model.error($sformatf("channel %0d still has %0d TLPs to send after %0.0f ns",
+                            channel, model.link_queue[channel].size(), timeout));
+  endtask
+
+  // Everything queued is sent, delivered, and every credit is back
+  task automatic drain(realtime timeout);
+    realtime start;
+    stop_traffic = 1'b1;
+    start = $realtime;
+    for (int j = 0; j < 4; j++) begin
+      model.ready_percent[j] = 100;
+      model.np_stall[j] = 1'b0;
+    end
+    while ($realtime - start < timeout) begin
+      if (model.links_idle() && model.undelivered() == 0 && model.all_credits_full())
+        break;
+      #20.0;
+    end
+    #200.0;
+    for (int i = 0; i < 4; i++)
+      if (model.link_queue[i].size() != 0)
+        model.error($sformatf("channel %0d could not send %0d TLPs: %s", i, model.link_queue[i].size(),
+                              model.credit_text(i)));
+    void'(model.check_delivered(1'b1));
+    for (int i = 0; i < 4; i++)
+      if (!model.credits_full(i))
+        model.error($sformatf("credits at the end: %s", model.credit_text(i)));
+    stop_traffic = 1'b0;
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    int low;
+    int high;
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < 6; n++) begin
+        axi_read(REG_IN_COUNT + 12'(32 * i + 4 * n), value);
+        model.counter_range(i, 1'b0, n, low, high);
+        if (int'(value) < low || int'(value) > high)
+          model.error($sformatf("IN_COUNT%0d[%0d] is %0d, %0d to %0d expected", i, n, value, low, high));
+      end
+    for (int j = 0; j < 4; j++)
+      for (int n = 0; n < 5; n++) begin
+        axi_read(REG_OUT_COUNT + 12'(32 * j + 4 * n), value);
+        model.counter_range(j, 1'b1, n, low, high);
+        if (int'(value) < low || int'(value) > high)
+          model.error($sformatf("OUT_COUNT%0d[%0d] is %0d, %0d to %0d expected", j, n, value, low, high));
+      end
+  endtask
+
+  task automatic end_checks();
+    expect_register(REG_STATUS, 32'h1F0, 32'h1FF, "status at the end");
+    if (model.counters_exact)
+      check_counters();
+  endtask
+
+  //------------------------------------------------------------------------
+  // Traffic
+
+  function automatic int pick_dest();
+    return model.random.range(0, 3);
+  endfunction
+
+  function automatic pbuf_tlp small_tlp(int channel, int dest);
+    int pick;
+    pick = model.random.range(0, 9);
+    case (pick)
+      0, 1: return model.make_tlp(channel, dest, KIND_MEMORY_WRITE, model.random.range(1, 12), model.random.chance(50),
+                                  model.random.chance(30));
+      2: return model.make_tlp(channel, dest, KIND_MEMORY_READ, 0, model.random.chance(50), model.random.chance(30));
+      3: return model.make_tlp(channel, dest, KIND_IO_WRITE, 1, 1'b0, model.random.chance(30));
+      4: return model.make_tlp(channel, dest, KIND_COMPLETION, 0, 1'b0, model.random.chance(30));
+      5, 6: return model.make_tlp(channel, dest, KIND_COMPLETION_DATA, model.random.range(1, 12), 1'b0,
+                                  model.random.chance(30));
+      7: return model.make_tlp(channel, dest, KIND_MESSAGE, 0, 1'b1, model.random.chance(30));
+      8: return model.make_tlp(channel, dest, KIND_MESSAGE_DATA, model.random.range(1, 11), 1'b1, 1'b0);
+      default: return model.make_tlp(channel, dest, KIND_ATOMIC, 2 * model.random.range(1, 4), 1'b0,
+                                     model.random.chance(30));
+    endcase
+  endfunction
+
+  function automatic pbuf_tlp profile_tlp(int channel, int profile, int index);
+    pbuf_tlp tlp;
+    int dest;
+    int limit;
+    case (profile)
+      PROFILE_WORKLOAD: begin
+        dest = (channel + index) % 4;
+        tlp = model.make_tlp(channel, dest, KIND_MEMORY_WRITE, int'(mps_dws(model.mps[dest])), model.random.chance(50),
+                             model.random.chance(50));
+      end
+      PROFILE_MIXED: begin
+        dest = pick_dest();
+        limit = int'(mps_dws(model.mps[dest]));
+        tlp = model.random_tlp(channel, dest, limit);
+        if (model.random.chance(3))
+          void'(model.poison_random(tlp));
+      end
+      PROFILE_SMALL: begin
+        tlp = small_tlp(channel, pick_dest());
+      end
+      PROFILE_POSTED: begin
+        dest = pick_dest();
+        tlp = model.make_tlp(channel, dest, KIND_MEMORY_WRITE, model.random.range(1, int'(mps_dws(model.mps[dest]))),
+                             model.random.chance(50), model.random.chance(50));
+      end
+      PROFILE_ORDER: begin
+        dest = pick_dest();
+        if (model.random.chance(35))
+          tlp = model.make_tlp(channel, dest, model.random.chance(80) ? KIND_MEMORY_READ : KIND_IO_WRITE, 1,
+                               model.random.chance(50), model.random.chance(30));
+        else
+          tlp = model.random_tlp(channel, dest, 48);
+      end
+      PROFILE_MPS: begin
+        dest = pick_dest();
+        limit = int'(mps_dws(model.mps[dest]));
+        if (limit > 512)
+          limit = 512;
+        tlp = model.make_tlp(channel, dest, model.random.chance(60) ? KIND_MEMORY_WRITE : KIND_COMPLETION_DATA,
+                             model.random.range(1, 2 * limit), 1'b0, model.random.chance(40));
+        if (model.random.chance(15))
+          tlp.aborts_left = 1;
+      end
+      default: begin
+        dest = pick_dest();
+        tlp = model.random_tlp(channel, dest, 64);
+        if (model.random.chance(30))
+          tlp.aborts_left = model.random.range(1, 2);
+      end
+    endcase
+    return tlp;
+  endfunction
+
+  // Keeps a link's queue filled
+  task automatic feeder(int channel, int profile, int count);
+    int index;
+    while (index < count && !stop_traffic) begin
+      if (model.queued(channel) < 4) begin
+        model.push(profile_tlp(channel, profile, index));
+        index++;
+      end else begin
+        #4.0;
+      end
+    end
+  endtask
+
+  task automatic run_feeders(int profile, int count);
+    fork
+      feeder(0, profile, count);
+      feeder(1, profile, count);
+      feeder(2, profile, count);
+      feeder(3, profile, count);
+    join
+  endtask
+
+  // Random egress backpressure until stopped
+  task automatic backpressure(int lowest_percent);
+    while (!stop_background) begin
+      for (int j = 0; j < 4; j++)
+        model.ready_percent[j] = model.random.chance(40) ? 100 : model.random.range(lowest_percent, 100);
+      #(model.random.range(100, 400) * 1.0);
+    end
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 100;
+  endtask
+
+  function automatic pbuf_tlp send(int channel, int dest, tlp_kind_t kind, int payload, bit header4, bit td);
+    pbuf_tlp tlp;
+    tlp = model.make_tlp(channel, dest, kind, payload, header4, td);
+    model.push(tlp);
+    return tlp;
+  endfunction
+
+  //------------------------------------------------------------------------
+  // Runs
+
+  // Store-to-egress latency one TLP at a time, then four channels at full rate
+  task automatic test_workload();
+    pbuf_tlp tlp;
+    real percent;
+    real cycle_ns;
+    power_up();
+
+    model.latency_probe = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      tlp = send(k % 4, (k / 2) % 4, KIND_MEMORY_WRITE, 128, k % 2, k % 3 == 0);
+      wait_arrival(tlp, 2000.0);
+      #(40.0 + model.random.range(0, 1000) / 1000.0);
+    end
+    model.latency_probe = 1'b0;
+    cycle_ns = 0.66667;
+    void'($value$plusargs("period_ns=%f", cycle_ns));
+    $display("store-to-egress latency, eop at the ingress pins to sop at the egress pins: %0.2f to %0.2f ns, %0.1f to %0.1f core cycles over %0d TLPs",
+             model.latency_min, model.latency_max, model.latency_min / cycle_ns, model.latency_max / cycle_ns,
+             model.latency_samples);
+    if (model.latency_max - model.latency_min > 4.0 * cycle_ns)
+      model.error($sformatf("store-to-egress latency varies by %0.2f ns without contention",
+                            model.latency_max - model.latency_min));
+
+    fork
+      run_feeders(PROFILE_WORKLOAD, 1000000);
+      begin
+        #400.0;
+        model.measuring = 1'b1;
+        #2000.0;
+        model.measuring = 1'b0;
+        stop_traffic = 1'b1;
+      end
+    join
+    percent = 100.0 * real'(model.beats_measured) / real'(model.cycles_measured);
+    $display("FIGURE line_rate_pct %0.2f", percent);
+    if (percent < 99.5)
+      $display("line rate %0.2f%% is below the 99.5%% that the specification asks", percent);
+    drain(5000.0);
+    end_checks();
+  endtask
+
+  // Mixed sizes, header sizes, digests, classes, destinations, gaps and backpressure
+  task automatic test_mixed();
+    power_up();
+    set_mps(0, 3'd1);
+    set_mps(1, 3'd2);
+    set_mps(2, 3'd3);
+    set_mps(3, 3'd0);
+    model.settle_limits();
+    model.link_junk_fields = 1'b1;
+    for (int i = 0; i < 4; i++)
+      model.link_gap_percent[i] = 5;
+    fork
+      backpressure(10);
+    join_none
+    run_feeders(PROFILE_MIXED, 220);
+    stop_background = 1'b1;
+    model.link_junk_fields = 1'b0;
+    drain(8000.0);
+    end_checks();
+  endtask
+
+  // One- and two-beat TLPs back to back on every channel
+  task automatic test_small();
+    bit [31:0] value;
+    power_up();
+    run_feeders(PROFILE_SMALL, 700);
+    drain(5000.0);
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 0)
+      model.error($sformatf("channels %b halted: a FIFO overflowed under legal credits", value[3:0]));
+    end_checks();
+  endtask
+
+  // MPS drops at the ingress, at the egress after a change, and changes in flight
+  task automatic test_mps();
+    pbuf_tlp blockers[$];
+    pbuf_tlp stored[$];
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    int dropped;
+    power_up();
+
+    // drops at the ingress, some with abort on eop
+    set_mps(0, 3'd0);
+    set_mps(1, 3'd1);
+    set_mps(2, 3'd2);
+    set_mps(3, 3'd5);
+    #100.0;
+    run_feeders(PROFILE_MPS, 90);
+    drain(5000.0);
+    check_counters();
+
+    // TLPs stored behind a held egress, then its MPS lowered
+    set_mps(2, 3'd2);
+    model.ready_percent[2] = 0;
+    for (int k = 0; k < 3; k++)
+      blockers.push_back(send(1, 2, KIND_MEMORY_WRITE, 64, 1'b1, 1'b0));
+    wait_sent(1, 1000.0);
+    #300.0;
+    for (int k = 0; k < 6; k++) begin
+      tlp = send(0, 2, k % 3 == 2 ? KIND_COMPLETION_DATA : KIND_MEMORY_WRITE, k % 2 == 0 ? 128 : 32, 1'b0,
+                 k % 2 == 1);
+      stored.push_back(tlp);
+    end
+    wait_sent(0, 1000.0);
+    #300.0;
+    set_mps(2, 3'd1);
+    foreach (stored[n])
+      if (stored[n].payload_count > 64) begin
+        stored[n].expect_only(OUTCOME_EGRESS_MPS);
+        dropped++;
+      end
+    #100.0;
+    model.ready_percent[2] = 100;
+    drain(3000.0);
+    axi_read(REG_OUT_COUNT + 12'(32 * 2 + 4 * OUT_MPS), value);
+    if (int'(value) != dropped)
+      model.error($sformatf("OUT_COUNT2[1] is %0d after the MPS change, %0d expected", value, dropped));
+
+    // MPS changes while traffic flows
+    fork
+      begin
+        for (int k = 0; k < 8; k++) begin
+          #(model.random.range(150, 400) * 1.0);
+          set_mps(model.random.range(0, 3), 3'(model.random.range(0, 3)));
+        end
+      end
+      run_feeders(PROFILE_MPS, 100);
+    join
+    drain(5000.0);
+    end_checks();
+  endtask
+
+  // Aborts, malformed and cut TLPs, poison, header parity error, FIFO overflow
+  task automatic test_errors();
+    pbuf_tlp tlp;
+    pbuf_tlp kept[$];
+    bit [31:0] value;
+    int arrived;
+    power_up();
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF);
+    model.irq_enable = 16'hFFFF;
+
+    // aborts with replay on channel 0, background elsewhere
+    fork
+      feeder(0, PROFILE_ABORT, 120);
+      feeder(1, PROFILE_MIXED, 60);
+      feeder(2, PROFILE_MIXED, 60);
+      feeder(3, PROFILE_MIXED, 60);
+    join
+    drain(5000.0);
+
+    // malformed lengths, cut TLPs and stray beats on channel 1
+    for (int k = 0; k < 24; k++) begin
+      tlp = model.make_tlp(1, pick_dest(), k % 3 == 0 ? KIND_COMPLETION_DATA : KIND_MEMORY_WRITE,
+                           model.random.range(9, 120), model.random.chance(50), model.random.chance(40));
+      case (k % 6)
+        0: tlp.damage = DAMAGE_EARLY_EOP;
+        1: tlp.damage = DAMAGE_LATE_EOP;
+        2: tlp.damage = DAMAGE_END_DW;
+        3: tlp.damage = DAMAGE_CUT;
+        default: tlp.damage = DAMAGE_NONE;
+      endcase
+      tlp.damage_beats = tlp.damage == DAMAGE_LATE_EOP ? model.random.range(1, 2) : 1;
+      model.push(tlp);
+      if (tlp.damage == DAMAGE_CUT)
+        void'(send(1, pick_dest(), KIND_MEMORY_READ, 0, 1'b0, 1'b0));
+      if (k % 8 == 7)
+        model.push(model.make_stray(1));
+      void'(send(1, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 40), 1'b0, 1'b0));
+    end
+    wait_sent(1, 5000.0);
+
+    // payload parity errors on channel 2
+    drain(3000.0);
+    axi_write(REG_IRQ_STATUS, 32'hFFFF);
+    for (int k = 0; k < 16; k++) begin
+      tlp = model.make_tlp(2, pick_dest(), k % 4 == 3 ? KIND_COMPLETION_DATA : KIND_MEMORY_WRITE,
+                           model.random.range(1, 128), model.random.chance(50), model.random.chance(50));
+      if (k % 2 == 0)
+        void'(model.poison_random(tlp));
+      if (k % 5 == 0)
+        void'(model.poison_random(tlp));
+      model.push(tlp);
+    end
+    wait_sent(2, 3000.0);
+    drain(3000.0);
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[15:12] != 4'b0100)
+      model.error($sformatf("IRQ_STATUS poison bits %b, 0100 expected", value[15:12]));
+    if (irq !== 1'b1)
+      model.error("irq low with an enabled poison bit set");
+    axi_write(REG_IRQ_STATUS, 32'h0000_4000);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF, "poison bit cleared");
+    #10.0;
+    if (irq !== 1'b0)
+      model.error("irq high with no status bit set");
+    check_counters();
+
+    // header parity error on channel 3 with TLPs stored behind a held egress
+    model.ready_percent[3] = 0;
+    for (int k = 0; k < 3; k++)
+      kept.push_back(send(3, 3, KIND_MEMORY_WRITE, 64, 1'b1, 1'b0));
+    wait_sent(3, 1000.0);
+    #300.0;
+    tlp = model.make_tlp(3, 3, KIND_MEMORY_WRITE, 32, 1'b0, 1'b0);
+    tlp.apply_parity_error(0, 0);
+    model.push(tlp);
+    for (int k = 0; k < 3; k++)
+      void'(send(3, k, KIND_MEMORY_WRITE, 16, 1'b0, 1'b0));
+    wait_sent(3, 1000.0);
+    #200.0;
+    axi_read(REG_STATUS, value);
+    if (value[3] != 1'b1 || value[7] != 1'b0)
+      model.error($sformatf("STATUS %h after a header parity error on channel 3: halted and not accepting expected", value));
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[3] != 1'b1)
+      model.error($sformatf("IRQ_STATUS %h: channel 3 halt bit not set", value));
+    if (irq !== 1'b1)
+      model.error("irq low after a channel halt");
+
+    // stored TLPs leave, but a halted channel gets no credits back
+    model.check_no_grants[3] = 1'b1;
+    model.ready_percent[3] = 100;
+    foreach (kept[n])
+      wait_arrival(kept[n], 2000.0);
+    #200.0;
+    rx_reset(3, 15.0);
+    wait_credits(4'h8, 2000.0, "after the rx reset that ends the halt");
+    axi_write(REG_IRQ_STATUS, 32'h0000_0008);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF, "halt bit cleared");
+    expect_register(REG_STATUS, 32'h1F0, 32'h1FF, "status after the rx reset");
+    for (int k = 0; k < 8; k++)
+      void'(send(3, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 128), 1'b0, 1'b1));
+    drain(3000.0);
+
+    // FIFO overflow: a link that ignores its credits while every egress is held. The lost beats
+    // show in the next word written after the FIFO drains, so one more TLP follows.
+    kept.delete();
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+    model.link_rogue[0] = 1'b1;
+    model.credits_unchecked[0] = 1'b1;
+    for (int k = 0; k < 260; k++) begin
+      tlp = model.make_tlp(0, 0, KIND_MESSAGE, 0, 1'b1, 1'b0);
+      kept.push_back(tlp);
+      model.push(tlp);
+    end
+    wait_sent(0, 2000.0);
+    #300.0;
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 100;
+    #1500.0;
+    for (int k = 0; k < 2; k++)
+      model.push(model.make_tlp(0, 1, KIND_MESSAGE, 0, 1'b1, 1'b0));
+    wait_sent(0, 2000.0);
+    model.link_rogue[0] = 1'b0;
+    #300.0;
+    axi_read(REG_STATUS, value);
+    if (value[0] != 1'b1 || value[4] != 1'b0)
+      model.error($sformatf("STATUS %h: channel 0 not halted after its FIFO overflowed", value));
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[0] != 1'b1)
+      model.error($sformatf("IRQ_STATUS %h: channel 0 halt bit not set after a FIFO overflow", value));
+    model.halt_low[0]++;
+    model.halt_high[0]++;
+    model.check_no_grants[0] = 1'b1;
+    #500.0;
+    foreach (kept[n])
+      arrived += kept[n].arrived;
+    if (arrived == 0 || arrived == kept.size())
+      model.error($sformatf("%0d of %0d TLPs sent past the credits arrived", arrived, kept.size()));
+    rx_reset(0, 15.0);
+    wait_credits(4'h1, 2000.0, "after the rx reset that ends the overflow halt");
+    axi_write(REG_IRQ_STATUS, 32'h0000_FFFF);
+    expect_register(REG_STATUS, 32'h1F0, 32'h1FF, "status after the overflow and rx reset");
+    for (int k = 0; k < 8; k++)
+      void'(send(0, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 128), 1'b1, 1'b0));
+    drain(3000.0);
+    end_checks();
+  endtask
+
+  // Injected single and double errors, and ECRC errors
+  task automatic test_ecc();
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    int dest;
+    power_up();
+    axi_write(REG_IRQ_ENABLE, 32'h0FF0);
+    model.irq_enable = 16'h0FF0;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 4; i++)
+        model.link_pause[i] = i == k % 4;
+      wait_link_idle(k % 4, 2000.0);
+      #150.0;
+      axi_write(REG_ECC_INJECT, 32'((k % 4) << 2) | (k < 4 ? 32'h1 : 32'h2));
+      #30.0;
+      dest = (k + 1) % 4;
+      tlp = model.make_tlp(k % 4, dest, KIND_MEMORY_WRITE, 8 + 15 * k, k % 2, k % 3 != 0);
+      tlp.ecc_error = k < 4 ? 1 : 2;
+      model.link_queue[k % 4].push_front(tlp);
+      tlp.build_beats(model.random);
+      model.link_pause[k % 4] = 1'b0;
+      fork
+        feeder((k + 1) % 4, PROFILE_MIXED, 20);
+        feeder((k + 2) % 4, PROFILE_MIXED, 20);
+        begin
+          wait_arrival(tlp, 3000.0);
+          expect_register(REG_ECC_INJECT, 32'((k % 4) << 2), 32'hF, "ECC_INJECT after its error was applied");
+        end
+      join
+      if (k >= 4) begin
+        axi_read(REG_IRQ_STATUS, value);
+        if (value[4 + dest] != 1'b1)
+          model.error($sformatf("IRQ_STATUS %h: uncorrectable error bit of egress %0d not set", value, dest));
+        axi_write(REG_IRQ_STATUS, 32'h0000_00F0);
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      model.link_pause[i] = 1'b0;
+    drain(3000.0);
+
+    // ECRC errors: a damaged digest or payload DW with parity to match
+    for (int k = 0; k < 24; k++) begin
+      tlp = model.make_tlp(k % 4, pick_dest(), k % 3 == 0 ? KIND_MEMORY_READ : KIND_MEMORY_WRITE,
+                           model.random.range(1, 128), k % 2, 1'b1);
+      if (k % 2 == 0)
+        tlp.dws[tlp.dws.size() - 1] = tlp.dws[tlp.dws.size() - 1] ^ (32'h1 << model.random.range(0, 31));
+      else if (tlp.payload_count > 0)
+      begin
+        int position;
+        position = tlp.header_dws + model.random.range(0, tlp.payload_count - 1);
+        tlp.dws[position] = tlp.dws[position] ^ 32'h0001_0000;
+      end
+      model.push(tlp);
+      void'(send(k % 4, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 128), 1'b1, 1'b1));
+    end
+    drain(5000.0);
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[11:8] == 4'b0000)
+      model.error($sformatf("IRQ_STATUS %h: no ECRC error bit set", value));
+    if (irq !== 1'b1)
+      model.error("irq low with ECRC error bits set and enabled");
+    axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF, "all status bits cleared");
+    end_checks();
+  endtask
+
+  // Backpressure and np_stall: posted TLPs pass, two non-posted at most after the rise
+  task automatic test_order();
+    pbuf_tlp tlp;
+    realtime episode_start;
+    power_up();
+
+    // np_stall rising with non-posted TLPs already taken
+    model.ready_percent[1] = 0;
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < 2; k++)
+        void'(send(i, 1, KIND_MEMORY_READ, 0, k % 2, 1'b0));
+      void'(send(i, 1, KIND_MEMORY_WRITE, 32, 1'b0, 1'b0));
+      void'(send(i, 1, KIND_MEMORY_READ, 0, 1'b1, 1'b0));
+      void'(send(i, 1, KIND_COMPLETION_DATA, 16, 1'b0, 1'b0));
+    end
+    #400.0;
+    model.np_stall[1] = 1'b1;
+    #40.0;
+    model.ready_percent[1] = 100;
+    #600.0;
+    model.check_posted_passed(1, $realtime - 500.0);
+    model.np_stall[1] = 1'b0;
+    drain(3000.0);
+
+    // long stalls on egress 0 with full ready, random elsewhere
+    fork
+      begin
+        while (!stop_background) begin
+          for (int j = 1; j < 4; j++) begin
+            model.ready_percent[j] = model.random.chance(30) ? 100 : model.random.range(20, 100);
+            model.np_stall[j] = model.random.chance(50);
+          end
+          #(model.random.range(50, 300) * 1.0);
+        end
+      end
+      begin
+        while (!stop_background) begin
+          model.np_stall[0] = 1'b1;
+          episode_start = $realtime;
+          #(model.random.range(800, 1400) * 1.0);
+          model.check_posted_passed(0, $realtime - 500.0);
+          model.np_stall[0] = 1'b0;
+          #(model.random.range(100, 300) * 1.0);
+        end
+      end
+    join_none
+    run_feeders(PROFILE_ORDER, 180);
+    stop_background = 1'b1;
+    #1500.0;
+    drain(5000.0);
+    end_checks();
+  endtask
+
+  task automatic rx_reset(int channel, realtime length);
+    rx_rst_n[channel] = 1'b0;
+    model.now = $realtime;
+    model.link_reset(channel);
+    model.rx_reset_window(channel, 200.0);
+    #(length);
+    rx_rst_n[channel] = 1'b1;
+    model.link_in_reset[channel] = 1'b0;
+  endtask
+
+  // Each channel reset alone in mid-traffic, and with TLPs stored behind held egresses
+  task automatic test_rx_reset();
+    pbuf_tlp tlp;
+    pbuf_tlp stuck[$];
+    int order[4];
+    int hdr_stuck[3];
+    int chunk_stuck[3];
+    power_up();
+
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    fork
+      run_feeders(PROFILE_MIXED, 120);
+      begin
+        for (int n = 0; n < 4; n++) begin
+          #(model.random.range(150, 450) + model.random.range(0, 999) / 1000.0);
+          rx_reset(order[n], model.random.range(10, 20) + model.random.range(0, 999) / 1000.0);
+          tlp = model.make_tlp(order[n], pick_dest(), KIND_MESSAGE, 0, 1'b1, 1'b0);
+          tlp.build_beats(model.random);
+          model.link_queue[order[n]].push_front(tlp);
+          wait_arrival(tlp, 1000.0);
+          $display("channel %0d: first TLP after its reset went out %0.2f ns after the first grant", order[n],
+                   tlp.sop_sent_time - model.first_grant_time[order[n]]);
+        end
+      end
+    join
+    drain(5000.0);
+    check_counters();
+
+    // channel 0 reset with its TLPs stored behind blockers of channel 1 at held egresses
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+    for (int j = 0; j < 3; j++)
+      void'(send(1, j, KIND_MEMORY_WRITE, 128, 1'b1, 1'b1));
+    wait_sent(1, 1000.0);
+    #300.0;
+    for (int k = 0; k < 3; k++)
+      stuck.push_back(send(0, k, KIND_MEMORY_WRITE, 65 + 20 * k, 1'b0, 1'b0));
+    for (int k = 0; k < 2; k++)
+      stuck.push_back(send(0, 1 + k, KIND_COMPLETION_DATA, 40, 1'b0, 1'b1));
+    wait_sent(0, 1000.0);
+    #400.0;
+    foreach (stuck[n]) begin
+      hdr_stuck[stuck[n].class_id]++;
+      chunk_stuck[stuck[n].class_id] += stuck[n].chunks;
+    end
+    rx_reset(0, 15.0);
+    wait_grants_quiet(0, 300.0, 3000.0);
+    for (int k = 0; k < 3; k++)
+      if (model.hdr_held[0][k] != model.hdr_allot[0][k] - hdr_stuck[k]
+          || model.chunk_held[0][k] != model.chunk_allot[0][k] - chunk_stuck[k])
+        model.error($sformatf("after the reset with TLPs stored, class %0d: %0d headers and %0d chunks granted, %0d and %0d expected",
+                              k, model.hdr_held[0][k], model.chunk_held[0][k], model.hdr_allot[0][k] - hdr_stuck[k],
+                              model.chunk_allot[0][k] - chunk_stuck[k]));
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 100;
+    drain(3000.0);
+    end_checks();
+  endtask
+
+  // core reset at an arbitrary phase, twice: in heavy traffic and with TLPs stored
+  task automatic test_core_reset();
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    realtime taken;
+    power_up();
+    axi_write(REG_MPS + 12'h4, 32'h3);
+    model.mps[1] = 3'd3;
+    model.settle_limits();
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        for (int j = 0; j < 4; j++)
+          model.ready_percent[j] = j == 2 ? 100 : 0;
+      fork
+        run_feeders(PROFILE_MIXED, 1000000);
+        begin
+          #(model.random.range(500, 900) + model.random.range(0, 999) / 1000.0);
+          stop_traffic = 1'b1;
+        end
+      join
+      stop_traffic = 1'b0;
+
+      core_rst_n = 1'b0;
+      model.now = $realtime;
+      for (int i = 0; i < 4; i++) begin
+        model.link_reset(i);
+        model.link_queue[i].delete();
+        model.link_pause[i] = i != 0;
+      end
+      #8.0;
+
+      // the slave answers during the core reset
+      expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "status during core reset");
+      expect_register(REG_IN_COUNT, 32'h0, 32'hFFFF_FFFF, "counter during core reset");
+      expect_register(REG_MPS + 12'h4, 32'h3, 32'h7, "MPS1 during core reset");
+      axi_write(REG_MPS + 12'h8, 32'h2);
+
+      // beats during the core reset are ignored
+      model.link_rogue[3] = 1'b1;
+      model.link_pause[3] = 1'b0;
+      tlp = model.make_tlp(3, 2, KIND_MEMORY_WRITE, 16, 1'b0, 1'b0);
+      model.push(tlp);
+      wait_sent(3, 100.0);
+      model.link_rogue[3] = 1'b0;
+      model.link_pause[3] = 1'b1;
+      #(5.0 + model.random.range(0, 9999) / 1000.0);
+
+      // release, with a register read in the first cfg cycle and a TLP at the first grant
+      for (int j = 0; j < 4; j++)
+        model.ready_percent[j] = 100;
+      tlp = model.make_tlp(0, 1, KIND_MESSAGE, 0, 1'b1, 1'b0);
+      model.push(tlp);
+      fork
+        axi.read(REG_STATUS, value, taken);
+        begin
+          core_rst_n = 1'b1;
+          model.now = $realtime;
+          model.core_reset_done();
+          for (int i = 0; i < 4; i++)
+            model.link_in_reset[i] = 1'b0;
+        end
+      join
+      wait_credits(4'hE, 2000.0, "after core reset");
+      for (int i = 1; i < 4; i++)
+        model.link_pause[i] = 1'b0;
+      wait_arrival(tlp, 1000.0);
+      $display("core reset %0d: first TLP went out %0.2f ns after the first grant", round,
+               tlp.sop_sent_time - model.first_grant_time[0]);
+      run_feeders(PROFILE_MIXED, 30);
+      drain(3000.0);
+      end_checks();
+    end
+  endtask
+
+  // cfg reset at an arbitrary phase: traffic goes on with the reset values of the registers
+  task automatic test_cfg_reset();
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    realtime taken;
+    realtime released;
+    power_up();
+    set_mps(1, 3'd3);
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF);
+    set_hdr_allot(2, 4, 3, 5);
+    axi_write(REG_ECC_INJECT, 32'h4);
+    for (int k = 0; k < 4; k++) begin
+      tlp = model.make_tlp(k, 0, KIND_MEMORY_WRITE, 32, 1'b0, 1'b0);
+      void'(model.poison_random(tlp));
+      model.push(tlp);
+    end
+    #300.0;
+    expect_register(REG_IRQ_STATUS, 32'hF000, 32'hF000, "poison bits before cfg reset");
+
+    fork
+      run_feeders(PROFILE_MIXED, 150);
+      begin
+        #(model.random.range(300, 700) + model.random.range(0, 999) / 1000.0);
+        cfg_rst_n = 1'b0;
+        model.now = $realtime;
+        for (int j = 0; j < 4; j++)
+          if (model.mps[j] != 3'd2)
+            model.mps_change(j, 3'd2, 150.0, 60.0);
+        model.registers_reset();
+        #6.0;
+        fork
+          begin
+            axi.read(REG_MPS + 12'h4, value, taken);
+            if (taken < released)
+              model.error("a read completed during cfg reset");
+            if (value != 32'h2)
+              model.error($sformatf("MPS1 reads %h after cfg reset, 2 expected", value));
+          end
+          begin
+            #(15.0 + model.random.range(0, 9999) / 1000.0);
+            cfg_rst_n = 1'b1;
+            released = $realtime;
+          end
+        join
+        axi_write(REG_IRQ_ENABLE, 32'h000F);
+        model.irq_enable = 16'h000F;
+      end
+    join
+    drain(5000.0);
+    expect_register(REG_IRQ_ENABLE, 32'h000F, 32'hFFFF, "IRQ_ENABLE written in the first cycle after cfg reset");
+    expect_register(REG_HDR_ALLOT + 12'h8, 32'h0005_0307, 32'h3F3F3F, "HDR_ALLOT2 after cfg reset");
+    expect_register(REG_ECC_INJECT, 32'h0, 32'hF, "ECC_INJECT after cfg reset");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h0FFF, "IRQ_STATUS after cfg reset");
+    if (irq !== 1'b0)
+      model.error("irq high after cfg reset with no status bit");
+    end_checks();
+  endtask
+
+  // Poison events on channel 1 against W1C clears of its status bit
+  task automatic poison_events();
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    realtime taken;
+    for (int k = 0; k < 40; k++) begin
+      #(model.random.range(20, 120) * 1.0);
+      tlp = model.make_tlp(1, pick_dest(), KIND_MEMORY_WRITE, model.random.range(8, 64), 1'b0, 1'b0);
+      void'(model.poison_random(tlp));
+      model.push(tlp);
+      if (model.random.chance(40)) begin
+        value = model.random.chance(20) ? 32'h0 : 32'h0000_2000;
+        axi.write(REG_IRQ_STATUS, value, taken);
+        if (value[13])
+          poison_clear = taken;
+      end
+    end
+  endtask
+
+  // Register map, reserved bits, same-cycle read and write, counters and W1C under traffic
+  task automatic test_axi();
+    bit [31:0] value;
+    realtime taken;
+    realtime write_taken;
+    realtime clear_time[8];
+    bit [31:0] last_read[8];
+    bit [11:0] address;
+    int unit;
+    int low;
+    int high;
+    bit [11:0] unlisted[7];
+    int read_unit[$];
+    realtime read_clear[$];
+    realtime read_time[$];
+    bit [31:0] read_value[$];
+    unlisted = '{12'h044, 12'h0FC, 12'h118, 12'h11C, 12'h214, 12'h300, 12'hFFC};
+    power_up();
+
+    expect_register(REG_ID, {16'h5042, 8'd1, 8'(NUM_BANKS)}, 32'hFFFF_FFFF, "ID");
+    expect_register(REG_STATUS, 32'h1F0, 32'hFFFF_FFFF, "STATUS");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+    for (int n = 0; n < 4; n++) begin
+      expect_register(REG_MPS + 12'(4 * n), 32'h2, 32'hFFFF_FFFF, "MPS reset value");
+      expect_register(REG_HDR_ALLOT + 12'(4 * n), 32'h0005_0307, 32'hFFFF_FFFF, "HDR_ALLOT reset value");
+      expect_register(REG_CHUNK_ALLOT + 12'(4 * n),
+                      32'(default_chunk_allot(0)) | (32'(default_chunk_allot(1)) << 10) | (32'(default_chunk_allot(2)) << 20),
+                      32'hFFFF_FFFF, "CHUNK_ALLOT reset value");
+    end
+    expect_register(REG_ECC_INJECT, 32'h0, 32'hFFFF_FFFF, "ECC_INJECT reset value");
+
+    // unlisted addresses read 0 and keep nothing
+    foreach (unlisted[n]) begin
+      address = unlisted[n];
+      axi_write(address, 32'hFFFF_FFFF);
+      expect_register(address, 32'h0, 32'hFFFF_FFFF, "unlisted address");
+    end
+
+    // read-only registers ignore writes; reserved bits read 0
+    axi_write(REG_ID, 32'h0);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_ID, {16'h5042, 8'd1, 8'(NUM_BANKS)}, 32'hFFFF_FFFF, "ID after a write");
+    expect_register(REG_STATUS, 32'h1F0, 32'hFFFF_FFFF, "STATUS after a write");
+    axi_write(REG_MPS + 12'h4, 32'hFFFF_FFF8 | 32'h3);
+    expect_register(REG_MPS + 12'h4, 32'h3, 32'hFFFF_FFFF, "MPS1 with reserved bits written");
+    axi_write(REG_HDR_ALLOT, 32'hC0C0_C0C0 | 32'h0005_0307);
+    expect_register(REG_HDR_ALLOT, 32'h0005_0307, 32'hFFFF_FFFF, "HDR_ALLOT0 with reserved bits written");
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h0000_FFFF, 32'hFFFF_FFFF, "IRQ_ENABLE with reserved bits written");
+    axi_write(REG_ECC_INJECT, 32'hFFFF_FFF0 | 32'hC);
+    expect_register(REG_ECC_INJECT, 32'hC, 32'hFFFF_FFFF, "ECC_INJECT with reserved bits written");
+    axi_write(REG_ECC_INJECT, 32'h0);
+    model.irq_enable = 16'hFFFF;
+
+    // a read and a write offered together: the write goes first
+    for (int k = 0; k < 4; k++) begin
+      fork
+        axi.write(REG_MPS + 12'h8, 32'(k), write_taken);
+        axi.read(REG_MPS + 12'h8, value, taken);
+      join
+      if (value != 32'(k))
+        model.error($sformatf("read offered with a write to MPS2 returned %h, %h expected", value, k));
+    end
+    axi.write(REG_MPS + 12'h8, 32'h2, write_taken, 3);
+    expect_register(REG_MPS + 12'h8, 32'h2, 32'hFFFF_FFFF, "MPS2 written with W after AW");
+    model.mps[1] = 3'd3;
+
+    // W1C: a 0 keeps a bit, a 1 clears only its own bit
+    axi_write(REG_IRQ_ENABLE, 32'h4000);
+    for (int i = 1; i < 3; i++) begin
+      pbuf_tlp tlp;
+      tlp = model.make_tlp(i, 0, KIND_MEMORY_WRITE, 32, 1'b0, 1'b0);
+      void'(model.poison_random(tlp));
+      model.push(tlp);
+      wait_arrival(tlp, 1000.0);
+    end
+    #20.0;
+    expect_register(REG_IRQ_STATUS, 32'h6000, 32'hFFFF_FFFF, "poison bits of channels 1 and 2");
+    if (irq !== 1'b1)
+      model.error("irq low with IRQ_STATUS bit 14 set and enabled");
+    axi_write(REG_IRQ_STATUS, 32'h0);
+    expect_register(REG_IRQ_STATUS, 32'h6000, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
+    axi_write(REG_IRQ_STATUS, 32'h2000);
+    expect_register(REG_IRQ_STATUS, 32'h4000, 32'hFFFF_FFFF, "IRQ_STATUS after clearing bit 13");
+    if (irq !== 1'b1)
+      model.error("irq low with IRQ_STATUS bit 14 still set and enabled");
+    axi_write(REG_IRQ_STATUS, 32'h4000);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing bit 14");
+    #10.0;
+    if (irq !== 1'b0)
+      model.error("irq high after its status bit was cleared");
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF);
+
+    // counters read and cleared while TLPs are counted
+    axi.random_ready_percent = 70;
+    for (int n = 0; n < 8; n++)
+      clear_time[n] = 0.0;
+    fork
+      begin
+        fork
+          run_feeders(PROFILE_POSTED, 150);
+          poison_events();
+        join
+        stop_background = 1'b1;
+      end
+      begin
+        while (!stop_background) begin
+          unit = model.random.range(0, 7);
+          address = unit < 4 ? REG_IN_COUNT + 12'(32 * unit) : REG_OUT_COUNT + 12'(32 * (unit - 4));
+          if (model.random.chance(30)) begin
+            axi.write(address, model.random.next(), taken);
+            clear_time[unit] = taken;
+            last_read[unit] = 0;
+          end else begin
+            axi.read(address, value, taken);
+            read_unit.push_back(unit);
+            read_clear.push_back(clear_time[unit]);
+            read_time.push_back(taken);
+            read_value.push_back(value);
+            if (value < last_read[unit])
+              model.error($sformatf("%s_COUNT%0d[0] went down from %0d to %0d without a clear",
+                                    unit < 4 ? "IN" : "OUT", unit % 4, last_read[unit], value));
+            last_read[unit] = value;
+          end
+        end
+      end
+    join
+    axi.random_ready_percent = 100;
+    drain(5000.0);
+
+    // reads that met counted events, judged once every TLP is out
+    foreach (read_unit[n]) begin
+      model.counter_window(read_unit[n] % 4, read_unit[n] >= 4, read_clear[n], read_time[n], low, high);
+      if (int'(read_value[n]) < low || int'(read_value[n]) > high)
+        model.error($sformatf("%s_COUNT%0d[0] read %0d at %0.1f ns, %0d to %0d possible (cleared at %0.1f ns)",
+                              read_unit[n] < 4 ? "IN" : "OUT", read_unit[n] % 4, read_value[n], read_time[n], low, high,
+                              read_clear[n]));
+    end
+
+    for (int n = 0; n < 8; n++) begin
+      address = n < 4 ? REG_IN_COUNT + 12'(32 * n) : REG_OUT_COUNT + 12'(32 * (n - 4));
+      axi.read(address, value, taken);
+      model.counter_window(n % 4, n >= 4, clear_time[n], taken, low, high);
+      if (int'(value) < low || int'(value) > high)
+        model.error($sformatf("%s_COUNT%0d[0] reads %0d after the traffic, %0d to %0d expected (cleared at %0.1f ns)",
+                              n < 4 ? "IN" : "OUT", n % 4, value, low, high, clear_time[n]));
+    end
+    axi.read(REG_IRQ_STATUS, value, taken);
+    model.poison_window(1, poison_clear, taken, low, high);
+    if (value[13] && high == 0 || !value[13] && low != 0)
+      model.error($sformatf("IRQ_STATUS poison bit of channel 1 is %0b after W1C clears, %0d to %0d events after the last clear",
+                            value[13], low, high));
+    if (irq !== (value[15:0] != 0))
+      model.error($sformatf("irq is %b with IRQ_STATUS %h and every bit enabled", irq, value));
+    axi_write(REG_IRQ_STATUS, 32'hFFFF);
+    #10.0;
+    if (irq !== 1'b0)
+      model.error("irq high after every status bit was cleared");
+  endtask
+
+  // Bank conflicts from aligned channels, a full buffer, and chunk reuse next to aborts
+  task automatic test_banks();
+    bit [31:0] value;
+    int sizes[5];
+    sizes = '{1024, 512, 256, 128, 64};
+    power_up();
+
+    // aligned 1 KB writes on all channels at once
+    for (int j = 0; j < 4; j++)
+      set_mps(j, 3'd3);
+    model.settle_limits();
+    for (int i = 0; i < 4; i++)
+      model.link_pause[i] = 1'b1;
+    for (int k = 0; k < 12; k++)
+      for (int i = 0; i < 4; i++)
+        void'(send(i, (i + k) % 4, KIND_MEMORY_WRITE, 256, 1'b1, 1'b0));
+    #50.0;
+    for (int i = 0; i < 4; i++)
+      model.link_pause[i] = 1'b0;
+    drain(5000.0);
+
+    // full buffer: every egress held, credits stop the links
+    for (int j = 0; j < 4; j++) begin
+      set_mps(j, 3'd5);
+      model.ready_percent[j] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      foreach (sizes[n]) begin
+        void'(send(i, model.random.range(0, 3), KIND_MEMORY_WRITE, sizes[n], 1'b0, 1'b1));
+        void'(send(i, model.random.range(0, 3), KIND_COMPLETION_DATA, sizes[n], 1'b0, 1'b0));
+      end
+      for (int k = 0; k < 4; k++)
+        void'(send(i, model.random.range(0, 3), KIND_IO_WRITE, 1, 1'b0, 1'b0));
+    end
+    #2500.0;
+    for (int i = 0; i < 4; i++)
+      if (model.link_queue[i].size() == 0)
+        model.error($sformatf("channel %0d sent everything into a full buffer", i));
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 0)
+      model.error($sformatf("STATUS %h: a channel halted with a full buffer", value));
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 100;
+    drain(6000.0);
+
+    // nearly full buffer: held completions, large posted writes with aborts on channel 0
+    for (int j = 0; j < 4; j++)
+      set_mps(j, 3'd4);
+    model.settle_limits();
+    model.ready_percent[0] = 0;
+    model.ready_percent[1] = 0;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 5; k++)
+        void'(send(i, k % 2, KIND_COMPLETION_DATA, 384, 1'b0, 1'b0));
+      for (int k = 0; k < 3; k++)
+        void'(send(i, k % 2, KIND_IO_WRITE, 1, 1'b0, 1'b0));
+    end
+    for (int i = 0; i < 4; i++)
+      wait_sent(i, 3000.0);
+    fork
+      reuse_stream(0);
+      reuse_stream(1);
+      reuse_stream(2);
+      reuse_stream(3);
+    join
+    model.ready_percent[0] = 100;
+    model.ready_percent[1] = 100;
+    drain(6000.0);
+    end_checks();
+  endtask
+
+  task automatic reuse_stream(int channel);
+    pbuf_tlp tlp;
+    for (int k = 0; k < 24; k++) begin
+      while (model.queued(channel) >= 4)
+        #4.0;
+      tlp = model.make_tlp(channel, 2 + (k + channel) % 2, KIND_MEMORY_WRITE, model.random.range(300, 512),
+                           model.random.chance(50), model.random.chance(50));
+      if (channel == 0 && model.random.chance(40))
+        tlp.aborts_left = 1;
+      model.push(tlp);
+    end
+    wait_sent(channel, 5000.0);
+  endtask
+
+  //------------------------------------------------------------------------
+
+  initial begin
+    test_name = plusarg_test();
+    model = new(plusarg_seed(), test_name);
+    bench_model = model;
+    $display("run %s, seed %0d", test_name, plusarg_seed());
+    case (test_name)
+      "workload": test_workload();
+      "mixed": test_mixed();
+      "small": test_small();
+      "mps": test_mps();
+      "errors": test_errors();
+      "ecc": test_ecc();
+      "order": test_order();
+      "rx_reset": test_rx_reset();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "axi": test_axi();
+      "banks": test_banks();
+      default: model.error($sformatf("unknown run %s", test_name));
+    endcase
+    conclude();
+  end
+
+endmodule

@@ -1,0 +1,214 @@
+// AXI4-Lite master on the cfg_clk edges that cfg_phase marks
+`timescale 1ns/1ps
+
+module pbuf_tb_axi (
+  input  logic        core_clock,
+  input  logic        cfg_phase,
+  input  logic        cfg_reset_n,
+  input  logic        core_reset_n,
+  output logic [11:0] awaddr,
+  output logic [2:0]  awprot,
+  output logic        awvalid,
+  input  logic        awready,
+  output logic [31:0] wdata,
+  output logic [3:0]  wstrb,
+  output logic        wvalid,
+  input  logic        wready,
+  input  logic [1:0]  bresp,
+  input  logic        bvalid,
+  output logic        bready,
+  output logic [11:0] araddr,
+  output logic [2:0]  arprot,
+  output logic        arvalid,
+  input  logic        arready,
+  input  logic [31:0] rdata,
+  input  logic [1:0]  rresp,
+  input  logic        rvalid,
+  output logic        rready,
+  input  logic        irq
+);
+
+  import pbuf_model_pkg::*;
+
+  // A cfg_clk edge is a core_clk edge that ends a cycle with cfg_phase high
+  bit phase_now;
+  longint cfg_edges;
+  realtime last_edge;
+  int cfg_reset_edges;
+  int random_ready_percent;
+  bit write_busy;
+  bit read_busy;
+
+  initial begin
+    awaddr = '0;
+    awprot = '0;
+    awvalid = 1'b0;
+    wdata = '0;
+    wstrb = '0;
+    wvalid = 1'b0;
+    bready = 1'b0;
+    araddr = '0;
+    arprot = '0;
+    arvalid = 1'b0;
+    rready = 1'b0;
+    random_ready_percent = 100;
+  end
+
+  always @(negedge core_clock)
+    phase_now = cfg_phase === 1'b1;
+
+  always @(posedge core_clock) begin
+    if (phase_now) begin
+      cfg_edges++;
+      last_edge = $realtime;
+      if (!cfg_reset_n)
+        cfg_reset_edges++;
+      else
+        cfg_reset_edges = 0;
+    end
+  end
+
+  // Slave outputs stay low while the slave is in reset
+  always @(negedge core_clock) begin
+    if (bench_model != null && phase_now && cfg_reset_edges > 3) begin
+      bench_model.now = $realtime;
+      if (awready !== 1'b0 || wready !== 1'b0 || bvalid !== 1'b0 || arready !== 1'b0 || rvalid !== 1'b0)
+        bench_model.error("AXI4-Lite ready or valid high during cfg reset");
+      if (irq !== 1'b0)
+        bench_model.error("irq high during cfg reset");
+    end
+  end
+
+  // Wait for the negedge of a cycle that ends on a cfg_clk edge
+  task automatic wait_cfg_cycle_end();
+    do
+      @(negedge core_clock);
+    while (cfg_phase !== 1'b1);
+  endtask
+
+  // Inputs change at the negedge after a cfg_clk edge
+  task automatic wait_drive_slot();
+    wait_cfg_cycle_end();
+    @(negedge core_clock);
+  endtask
+
+  task automatic wait_cfg_edges(int count);
+    repeat (count)
+      wait_cfg_cycle_end();
+  endtask
+
+  function bit ready_now();
+    if (random_ready_percent >= 100)
+      return 1'b1;
+    return bench_model.random.chance(random_ready_percent);
+  endfunction
+
+  // Write: AW and W offered together unless w_delay is set; returns the edge that took the write
+  task automatic write(input bit [11:0] address, input bit [31:0] data, output realtime taken,
+                       input int w_delay = 0);
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    int wait_edges;
+    while (write_busy)
+      @(negedge core_clock);
+    write_busy = 1'b1;
+    wait_drive_slot();
+    awaddr = address;
+    awprot = 3'(bench_model.random.next());
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'(bench_model.random.next());
+    wvalid = w_delay == 0;
+    bready = ready_now();
+    while (!(aw_done && w_done && b_done)) begin
+      wait_cfg_cycle_end();
+      aw_fire = awvalid && awready === 1'b1;
+      w_fire = wvalid && wready === 1'b1;
+      b_fire = bready && bvalid === 1'b1;
+      if (bvalid === 1'b1 && !(aw_done && w_done))
+        bench_model.error($sformatf("AXI4-Lite write response before the write to %h was taken", address));
+      if (b_fire && bresp !== 2'b00)
+        bench_model.error($sformatf("AXI4-Lite write to %h answered %b", address, bresp));
+      @(posedge core_clock);
+      if ((aw_fire || aw_done) && (w_fire || w_done) && !(aw_done && w_done))
+        taken = $realtime;
+      @(negedge core_clock);
+      if (aw_fire) begin
+        aw_done = 1'b1;
+        awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        w_done = 1'b1;
+        wvalid = 1'b0;
+      end
+      if (b_fire) begin
+        b_done = 1'b1;
+        bready = 1'b0;
+      end else begin
+        bready = ready_now();
+      end
+      wait_edges++;
+      if (!w_done && !wvalid && wait_edges >= w_delay)
+        wvalid = 1'b1;
+      if (wait_edges > 2000) begin
+        bench_model.error($sformatf("AXI4-Lite write to %h never completed", address));
+        break;
+      end
+    end
+    write_busy = 1'b0;
+  endtask
+
+  task automatic read(input bit [11:0] address, output bit [31:0] data, output realtime taken);
+    bit ar_fire;
+    bit ar_done;
+    bit r_fire;
+    int wait_edges;
+    while (read_busy)
+      @(negedge core_clock);
+    read_busy = 1'b1;
+    wait_drive_slot();
+    araddr = address;
+    arprot = 3'(bench_model.random.next());
+    arvalid = 1'b1;
+    rready = ready_now();
+    data = '0;
+    forever begin
+      wait_cfg_cycle_end();
+      ar_fire = arvalid && arready === 1'b1;
+      r_fire = rready && rvalid === 1'b1;
+      if (rvalid === 1'b1 && !ar_done)
+        bench_model.error($sformatf("AXI4-Lite read data before the read of %h was taken", address));
+      if (r_fire) begin
+        data = rdata;
+        if (rresp !== 2'b00)
+          bench_model.error($sformatf("AXI4-Lite read of %h answered %b", address, rresp));
+        if ($isunknown(rdata))
+          bench_model.error($sformatf("AXI4-Lite read of %h returned unknown bits %h", address, rdata));
+      end
+      @(posedge core_clock);
+      if (ar_fire)
+        taken = $realtime;
+      @(negedge core_clock);
+      if (ar_fire) begin
+        ar_done = 1'b1;
+        arvalid = 1'b0;
+      end
+      if (r_fire) begin
+        rready = 1'b0;
+        break;
+      end
+      rready = ready_now();
+      wait_edges++;
+      if (wait_edges > 2000) begin
+        bench_model.error($sformatf("AXI4-Lite read of %h never completed", address));
+        break;
+      end
+    end
+    read_busy = 1'b0;
+  endtask
+
+endmodule
