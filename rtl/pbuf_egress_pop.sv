@@ -62,6 +62,7 @@ module pbuf_egress_pop
   localparam int CONTEXTS = 4;
   localparam int WALKS = 4;
   localparam int NP_LIMIT = 2;
+  localparam int ANSWER_CYCLES = 4;
   localparam int FORMAT_W = 172;
 
   // Free-clock capture
@@ -73,8 +74,8 @@ module pbuf_egress_pop
   logic popped_np;
   logic np_stall_pin;
   logic [2:0] mps_setting;
-  logic request_previous;
-  logic np_request_previous;
+  logic [ANSWER_CYCLES-1:0] requests_before;
+  logic [ANSWER_CYCLES-1:0] np_requests_before;
 
   // Popped TLP
   logic [10:0] payload_length;
@@ -120,8 +121,8 @@ module pbuf_egress_pop
 
   logic [1:0] np_taken;
   logic [1:0] np_taken_next;
-  logic [1:0] pops_pending;
-  logic [1:0] np_pending;
+  logic [2:0] pops_pending;
+  logic [2:0] np_pending;
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -259,32 +260,38 @@ module pbuf_egress_pop
       np_taken <= np_taken_next;
   end
 
-  // Requests on the free clock. The buffer manager answers a request with a pop in the next
-  // cycle, so a request of this cycle and of the one before may still bring a TLP, and both are
-  // counted against the free entries and the non-posted limit.
-  assign pops_pending = 2'(pop_request) + 2'(request_previous);
-  assign np_pending = 2'(pop_request & pop_np_allowed) + 2'(np_request_previous);
+  // Requests on the free clock. The buffer manager answers a request with a pop up to four cycles
+  // later, or not at all, so every request of this cycle and the four before that has not been
+  // seen as a pop yet is counted against the free entries and the non-posted limit.
+  always_comb begin
+    pops_pending = 3'(pop_request);
+    np_pending = 3'(pop_request & pop_np_allowed);
+    for (int k = 0; k < ANSWER_CYCLES; k++) begin
+      pops_pending = pops_pending + 3'(requests_before[k]);
+      np_pending = np_pending + 3'(np_requests_before[k]);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       pop_request <= 1'b0;
       pop_np_allowed <= 1'b0;
-      request_previous <= 1'b0;
-      np_request_previous <= 1'b0;
+      requests_before <= '0;
+      np_requests_before <= '0;
     end else begin
-      pop_request <= context_count_next + 3'(pops_pending) < 3'(CONTEXTS)
-                     && walk_count_next + 3'(pops_pending) < 3'(WALKS);
-      pop_np_allowed <= !np_stall_pin && 3'(np_taken_next) + 3'(np_pending) < 3'(NP_LIMIT);
-      request_previous <= pop_request;
-      np_request_previous <= pop_request & pop_np_allowed;
+      pop_request <= 4'(context_count_next) + 4'(pops_pending) < 4'(CONTEXTS)
+                     && 4'(walk_count_next) + 4'(pops_pending) < 4'(WALKS);
+      pop_np_allowed <= !np_stall_pin && 4'(np_taken_next) + 4'(np_pending) < 4'(NP_LIMIT);
+      requests_before <= {requests_before[ANSWER_CYCLES-2:0], pop_request};
+      np_requests_before <= {np_requests_before[ANSWER_CYCLES-2:0], pop_request & pop_np_allowed};
     end
   end
 
   assign busy = popped | (context_count != 3'd0) | (walk_count != 3'd0);
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) pop_valid |-> pop_request || request_previous);
-  assert property (@(posedge clock) disable iff (reset) pop_valid && pop_np |-> pop_np_allowed || np_request_previous);
+  assert property (@(posedge clock) disable iff (reset) pop_valid |-> |requests_before);
+  assert property (@(posedge clock) disable iff (reset) pop_valid && pop_np |-> |np_requests_before);
   assert property (@(posedge gated_clock) disable iff (reset) popped |-> walk_count < 3'(WALKS));
   assert property (@(posedge gated_clock) disable iff (reset) popped |-> context_count < 3'(CONTEXTS));
 

@@ -36,6 +36,7 @@ module pbuf_egress_tb;
     logic [FRAME_W-1:0] out_frame [$];
     int frees_left;
     longint last_free_cycle;
+    longint pop_due;
   endclass
 
   class link_answer;
@@ -173,6 +174,9 @@ module pbuf_egress_tb;
   int wrong_digest_percent;
   int mps_change_percent;
   bit consecutive_chunks;
+  int pop_latency;
+  bit pick_lockout;
+  int pick_wait;
   bit strict_latency;
   int pop_pause;
   bit measuring;
@@ -189,6 +193,7 @@ module pbuf_egress_tb;
   tlp_record posted_queue [$];
   tlp_record nonposted_queue [$];
   tlp_record expected [$];
+  tlp_record picked [$];
   tlp_record awaiting_done [$];
   link_answer answers [$];
   int free_list [$];
@@ -739,21 +744,35 @@ module pbuf_egress_tb;
     done_ready <= chance(done_ready_percent) != 0;
   endtask
 
-  // Queue pop: the non-posted head when older and allowed, else the posted/completion head
+  // Queue pop: the non-posted head when older and allowed, else the posted/completion head. The
+  // choice is made on a request and the TLP comes pop_latency cycles later; with pick_lockout no
+  // choice is made in the two cycles after one, as in the buffer manager.
   task automatic model_pop();
     tlp_record t;
-    pop_valid <= 1'b0;
-    pop_header <= {$urandom, $urandom, $urandom, $urandom};
-    pop_meta <= {$urandom, $urandom};
-    pop_np <= 1'($urandom);
     t = null;
-    if (pop_request && pop_pause == 0 && chance(pop_percent) != 0) begin
+    if (pick_wait > 0)
+      pick_wait--;
+    else if (pop_request && pop_pause == 0 && chance(pop_percent) != 0) begin
       if (nonposted_queue.size() != 0 && pop_np_allowed
           && (posted_queue.size() == 0 || nonposted_queue[0].age < posted_queue[0].age))
         t = nonposted_queue.pop_front();
       else if (posted_queue.size() != 0)
         t = posted_queue.pop_front();
     end
+    if (t != null) begin
+      t.pop_due = cycle + longint'(pop_latency);
+      picked.push_back(t);
+      if (pick_lockout)
+        pick_wait = 2;
+    end
+
+    pop_valid <= 1'b0;
+    pop_header <= {$urandom, $urandom, $urandom, $urandom};
+    pop_meta <= {$urandom, $urandom};
+    pop_np <= 1'($urandom);
+    t = null;
+    if (picked.size() != 0 && picked[0].pop_due == cycle + 1)
+      t = picked.pop_front();
     if (t != null) begin
       logic [63:0] meta;
       meta = '0;
@@ -903,7 +922,8 @@ module pbuf_egress_tb;
 
     // MPS changes only once the last pop has been checked against it, two cycles after the pop
     if (pop_pause > 1) begin
-      pop_pause--;
+      if (picked.size() == 0)
+        pop_pause--;
     end else if (pop_pause == 1) begin
       mps <= 3'($urandom_range(0, 5));
       pop_pause = 0;
@@ -929,6 +949,8 @@ module pbuf_egress_tb;
     posted_queue.delete();
     nonposted_queue.delete();
     expected.delete();
+    picked.delete();
+    pick_wait = 0;
     awaiting_done.delete();
     answers.delete();
     free_list.delete();
@@ -1016,6 +1038,8 @@ module pbuf_egress_tb;
     mps_change_percent = 1;
     consecutive_chunks = 1'b0;
     strict_latency = 1'b0;
+    pop_latency = $urandom_range(1, 4);
+    pick_lockout = 1'($urandom);
   endtask
 
   task automatic set_no_contention();
@@ -1031,6 +1055,8 @@ module pbuf_egress_tb;
     np_stall_mode = 0;
     mps_change_percent = 0;
     pop_pause = 0;
+    pop_latency = 4;
+    pick_lockout = 1'b1;
     mps <= 3'd5;
     consecutive_chunks = 1'b1;
     strict_latency = 1'b1;
@@ -1038,6 +1064,7 @@ module pbuf_egress_tb;
 
   function automatic bit drained();
     return generate_quota == 0 && posted_queue.size() == 0 && nonposted_queue.size() == 0
+           && picked.size() == 0
            && expected.size() == 0 && awaiting_done.size() == 0 && !eg_valid && !free_valid
            && !done_valid;
   endfunction
@@ -1048,8 +1075,9 @@ module pbuf_egress_tb;
     while (!drained())
       @(posedge clock);
     repeat (4) @(posedge clock);
-    $display("phase %s, cycle %0d: %0d popped, %0d sent, %0d dropped", phase, cycle,
-             tlps_popped, tlps_sent, tlps_dropped);
+    $display("phase %s, cycle %0d: %0d popped, %0d sent, %0d dropped (pop latency %0d%s)", phase,
+             cycle, tlps_popped, tlps_sent, tlps_dropped, pop_latency,
+             pick_lockout ? ", lockout" : "");
   endtask
 
   // Event counts against the TLPs sent since the counts were cleared
@@ -1073,12 +1101,17 @@ module pbuf_egress_tb;
   // The gated clock stops once the unit is idle, while the pop side keeps asking
   task automatic check_idle(input string phase);
     longint edges;
+    int requests;
     repeat (6) @(posedge clock);
     edges = gated_edges;
-    repeat (20) @(posedge clock);
+    requests = 0;
+    repeat (20) begin
+      @(posedge clock);
+      requests += int'(pop_request);
+    end
     if (gated_edges != edges)
       fail($sformatf("%s: gated clock ran %0d edges while idle", phase, gated_edges - edges));
-    if (!pop_request)
+    if (requests == 0)
       fail($sformatf("%s: no pop request while idle", phase));
   endtask
 
@@ -1198,7 +1231,7 @@ module pbuf_egress_tb;
     generate_quota = 80;
     @(posedge clock);
     while ((generate_quota != 0 && posted_queue.size() + nonposted_queue.size() < QUEUED_LIMIT)
-           || posted_queue.size() != 0 || expected.size() != 0)
+           || posted_queue.size() != 0 || picked.size() != 0 || expected.size() != 0)
       @(posedge clock);
     repeat (20) @(posedge clock);
     $display("np_stall held at cycle %0d: %0d posted or completion TLPs passed, %0d non-posted waiting",
