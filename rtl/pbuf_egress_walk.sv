@@ -105,10 +105,11 @@ module pbuf_egress_walk
   assign start_empty = start && walk_chunks == 5'd0;
   assign walk_take = start;
 
-  // Next read, once the last answer is in and its item has room
+  // Next read, once the last answer is in and its item has room. Room is judged without this
+  // cycle's take, which keeps the read issue's decision out of the path to the link read.
   assign launch_chunk = answer_valid ? answer_next : next_chunk;
   assign launch = active && (!waiting || answer_valid) && remaining != 5'd0
-                  && item_count + 3'(answer_valid) - 3'(item_take) < 3'(ITEMS);
+                  && item_count + 3'(answer_valid) < 3'(ITEMS);
 
   always_ff @(posedge clock) begin
     if (reset) begin
