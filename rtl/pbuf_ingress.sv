@@ -167,16 +167,10 @@ module pbuf_ingress
   logic [4:0] tlp_taken;
   logic [4:0] tlp_entries;
   logic [CHUNK_W-1:0] tlp_chunk;
-  logic [127:0] record_header;
-  logic [1:0] record_class;
-  logic [CHANNEL_W-1:0] record_dest;
-  logic [2:0] record_user;
-  logic record_digest_present;
-  logic [10:0] record_payload;
-  logic [CHUNK_W-1:0] record_first_chunk;
 
   // Realignment step
   logic sop_step;
+  logic sop_done;
   logic emit_body;
   logic emit_drain;
   logic emit;
@@ -196,14 +190,11 @@ module pbuf_ingress
   logic [7:0] beat_error;
   logic [7:0] beat_mask;
   logic beat_poison;
-  logic [31:0] digest;
 
   // Chunk allocation
   logic take_check;
   logic take_decide;
   logic allocation_open;
-  logic [4:0] allocation_charge;
-  logic [4:0] allocation_taken;
   logic got_chunk;
   logic next_valid;
   logic [CHUNK_W-1:0] next_id;
@@ -212,7 +203,6 @@ module pbuf_ingress
   logic list_push_poison;
   logic list_mark_poison;
   logic [LIST_COUNT_W-1:0] list_count;
-  logic record_push;
   logic record_room;
   logic record_idle;
 
@@ -231,7 +221,6 @@ module pbuf_ingress
 
   // Write slots
   logic [NUM_BANKS-1:0] busy;
-  logic [BANK_W-1:0] free_bank;
   logic [NUM_BANKS-1:0] bank_bit;
   logic [NUM_BANKS-1:0] busy_after;
   logic deposit;
@@ -287,8 +276,9 @@ module pbuf_ingress
       a_valid <= fifo_pop;
   end
 
+  // Loaded whenever stage A is free, so that the pop output drives no load enable
   always_ff @(posedge gated_clock) begin
-    if (fifo_pop) begin
+    if (a_free) begin
       a_data <= fifo_word[255:0];
       a_end_dw <= fifo_word[258:256];
       a_dest <= fifo_word[260:259];
@@ -390,10 +380,11 @@ module pbuf_ingress
   assign new_chunk = emit && tlp_beat == 3'd0;
   assign chunk_ready = next_valid || got_chunk;
   assign beat_chunk = !new_chunk ? tlp_chunk : next_valid ? next_id : offer_id;
-  assign close_ready = record_room && !chunk_take && (!take_check || new_chunk);
+  assign close_ready = !chunk_take && (!take_check || new_chunk);
 
   assign step_ok = (!(emit || close_now) || c_accept) && (!new_chunk || chunk_ready)
-                   && (!close_now || close_ready);
+                   && (!close_now || close_ready) && (!sop_step || record_room);
+  assign sop_done = sop_step && step_ok;
   assign b_done = b_valid && step_ok && (b_phase || !need_second);
   assign b_accept = !b_valid || b_done;
 
@@ -427,13 +418,12 @@ module pbuf_ingress
   assign beat_mask = remaining_two ? 8'hff : tlp_last_mask;
   assign beat_poison = |(beat_error & beat_mask);
   assign {beat_bank, beat_row} = beat_place(beat_chunk, tlp_beat);
-  assign digest = b_store && record_digest_present ? b_data[b_end_dw] : 32'd0;
 
-  // TLP state and record fields
+  // TLP state
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       tlp_storing <= 1'b0;
-    end else if (sop_step) begin
+    end else if (sop_done) begin
       tlp_storing <= b_store_data;
     end else if (close_now && step_ok) begin
       tlp_storing <= 1'b0;
@@ -441,27 +431,20 @@ module pbuf_ingress
   end
 
   always_ff @(posedge gated_clock) begin
-    if (sop_step) begin
+    if (sop_done) begin
       tlp_last_mask <= sop_last_mask;
       tlp_charge <= sop_charge;
-      record_header <= {b_data[3] & {32{b_data[0][DW0_FMT]}}, b_data[2], b_data[1], b_data[0]};
-      record_class <= sop_class;
-      record_dest <= b_dest;
-      record_user <= b_user;
-      record_digest_present <= b_data[0][DW0_TD];
-      record_payload <= sop_payload;
     end
   end
 
   // Stored beats still to come, with flags for one and two left so that no compare sits in a stall
   always_ff @(posedge gated_clock) begin
-    if (sop_step) begin
+    if (sop_done) begin
       tlp_remaining <= sop_beats;
       remaining_one <= sop_beats != '0;
       remaining_two <= sop_beats > 8'd1;
       tlp_beat <= '0;
       tlp_entries <= '0;
-      record_first_chunk <= '0;
     end else if (step_ok) begin
       if (emit) begin
         tlp_remaining <= tlp_remaining - 8'd1;
@@ -473,8 +456,6 @@ module pbuf_ingress
         tlp_entries <= tlp_entries + 5'd1;
       if (new_chunk)
         tlp_chunk <= beat_chunk;
-      if (new_chunk && tlp_entries == '0)
-        record_first_chunk <= beat_chunk;
     end
   end
 
@@ -483,7 +464,7 @@ module pbuf_ingress
     if (reset)
       charge_valid <= 1'b0;
     else
-      charge_valid <= sop_step;
+      charge_valid <= sop_done;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -491,12 +472,11 @@ module pbuf_ingress
     charge_chunks <= sop_charge;
   end
 
-  // Chunk allocation, at most one chunk ahead of use and never past the charge. The offer is seen
-  // through an entry register, so a take is confirmed by the offer as it stood in the take cycle.
-  assign allocation_open = sop_step ? b_store_data : tlp_storing && !(b_valid && b_close && !b_store);
-  assign allocation_charge = sop_step ? sop_charge : tlp_charge;
-  assign allocation_taken = sop_step ? 5'd0 : tlp_taken;
-  assign take_decide = allocation_open && allocation_taken < allocation_charge && !next_valid
+  // Chunk allocation, from the cycle after the sop step, at most one chunk ahead of use and never
+  // past the charge. The offer is seen through an entry register, so a take is confirmed by the
+  // offer as it stood in the take cycle.
+  assign allocation_open = tlp_storing && !(b_valid && b_close && !b_store);
+  assign take_decide = allocation_open && tlp_taken < tlp_charge && !next_valid
                        && !chunk_take && !take_check && offer_valid
                        && list_count < LIST_COUNT_W'(MAX_TLP_CHUNKS);
   assign got_chunk = take_check && offer_valid;
@@ -522,7 +502,7 @@ module pbuf_ingress
   end
 
   always_ff @(posedge gated_clock) begin
-    if (sop_step)
+    if (sop_done)
       tlp_taken <= 5'd0;
     else if (got_chunk)
       tlp_taken <= tlp_taken + 5'd1;
@@ -533,7 +513,6 @@ module pbuf_ingress
   assign list_push_chunk = new_chunk ? beat_chunk : next_id;
   assign list_push_poison = new_chunk && beat_poison;
   assign list_mark_poison = step_ok && emit && !new_chunk && beat_poison;
-  assign record_push = close_now && step_ok;
 
   pbuf_ingress_record #(
     .CHANNEL (CHANNEL)
@@ -545,22 +524,24 @@ module pbuf_ingress
     .list_push_poison    (list_push_poison),
     .list_mark_poison    (list_mark_poison),
     .list_count          (list_count),
-    .push_valid          (record_push),
-    .push_store          (b_store),
-    .push_return         (b_return),
-    .push_class          (record_class),
-    .push_chunks         (tlp_charge),
-    .push_dest           (record_dest),
-    .push_header         (record_header),
-    .push_first_chunk    (new_chunk && tlp_entries == '0 ? beat_chunk : record_first_chunk),
-    .push_payload        (record_payload),
-    .push_header4        (b_header4),
-    .push_digest_present (record_digest_present),
-    .push_poisoned       (b_poisoned),
-    .push_user           (record_user),
-    .push_digest         (digest),
-    .push_entries        (tlp_entries + 5'(list_push)),
-    .push_room           (record_room),
+    .open_valid          (sop_done),
+    .open_class          (sop_class),
+    .open_chunks         (sop_charge),
+    .open_dest           (b_dest),
+    .open_header         ({b_data[3] & {32{b_header4}}, b_data[2], b_data[1], b_data[0]}),
+    .open_payload        (sop_payload),
+    .open_header4        (b_header4),
+    .open_digest_present (b_data[0][DW0_TD]),
+    .open_user           (b_user),
+    .open_room           (record_room),
+    .first_valid         (step_ok && new_chunk && tlp_entries == '0),
+    .first_chunk         (beat_chunk),
+    .close_valid         (close_now && step_ok),
+    .close_store         (b_store),
+    .close_return        (b_return),
+    .close_poisoned      (b_poisoned),
+    .close_digest        (b_data[b_end_dw]),
+    .close_entries       (tlp_entries + 5'(list_push)),
     .bus_close           (bus_close),
     .bus_busy            (busy_after & ~wr_done),
     .bank_done           (wr_done),
@@ -591,7 +572,6 @@ module pbuf_ingress
   assign c_load = b_valid && step_ok && (emit || close_now);
   assign c_go = !c_beat || c_free;
   assign c_accept = !c_valid || c_go;
-  assign free_bank = c_accept && c_load ? beat_bank : c_bank;
 
   always_ff @(posedge gated_clock) begin
     if (reset)
@@ -600,8 +580,9 @@ module pbuf_ingress
       c_valid <= c_load;
   end
 
+  // Both candidates are looked up before the late step decision picks one
   always_ff @(posedge gated_clock)
-    c_free <= !busy_after[free_bank];
+    c_free <= c_accept && c_load ? !busy_after[beat_bank] : !busy_after[c_bank];
 
   // Loaded whenever stage C is free; c_valid tells whether the content counts
   always_ff @(posedge gated_clock) begin
@@ -654,9 +635,8 @@ module pbuf_ingress
   end
 
   // Reset and flush
-  // A spare chunk or a take in flight belongs to a storing TLP, and a busy slot to a storing TLP or
-  // a waiting record
-  assign pipeline_idle = !a_valid && !b_valid && !c_valid && !tlp_storing && record_idle;
+  // A storing TLP, with its spare chunk, its take in flight and its busy slots, owns an open record
+  assign pipeline_idle = !a_valid && !b_valid && !c_valid && record_idle;
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin

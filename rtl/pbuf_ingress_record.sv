@@ -1,11 +1,12 @@
 // TLP records of one ingress channel and the list of chunks that they own
 //
-// Chunks are listed in the order the realignment stage uses them. An ended TLP's record joins a
-// two-entry queue whose head is the record output register; when the TLP's end passes the write
-// bus, the record notes which bank slots still hold its writes. A stored TLP's chunks then leave as
-// link entries, a dropped TLP's are freed once its writes are granted, and the record is offered
-// when its writes are granted and every link entry or free was taken. The ready inputs cross the
-// outline, so each drives only its valid flop and a flop that notes the transfer for the next cycle.
+// A record is opened at its TLP's sop in the youngest free entry of a three-entry queue, whose
+// oldest entry is the record output register, and is closed when the TLP ends at the realignment
+// stage. When the TLP's end passes the write bus, the record notes which bank slots still hold its
+// writes. A stored TLP's chunks leave as link entries, a dropped TLP's are freed once its writes
+// are granted, and the record is offered when its writes are granted and every link entry or free
+// was taken. The ready inputs cross the outline, so each drives only its valid flop and a flop
+// that notes the transfer for the next cycle.
 module pbuf_ingress_record
   import pbuf_pkg::*;
 #(
@@ -21,23 +22,25 @@ module pbuf_ingress_record
   input  logic                                  list_mark_poison,
   output logic [$clog2(MAX_TLP_CHUNKS + 1)-1:0] list_count,
 
-  // Record of a TLP that ends at the realignment stage
-  input  logic                                  push_valid,
-  input  logic                                  push_store,
-  input  logic                                  push_return,
-  input  logic [1:0]                            push_class,
-  input  logic [4:0]                            push_chunks,
-  input  logic [CHANNEL_W-1:0]                  push_dest,
-  input  logic [127:0]                          push_header,
-  input  logic [CHUNK_W-1:0]                    push_first_chunk,
-  input  logic [10:0]                           push_payload,
-  input  logic                                  push_header4,
-  input  logic                                  push_digest_present,
-  input  logic                                  push_poisoned,
-  input  logic [2:0]                            push_user,
-  input  logic [31:0]                           push_digest,
-  input  logic [4:0]                            push_entries,
-  output logic                                  push_room,
+  // Record of the TLP at the realignment stage: opened at its sop, closed at its end
+  input  logic                                  open_valid,
+  input  logic [1:0]                            open_class,
+  input  logic [4:0]                            open_chunks,
+  input  logic [CHANNEL_W-1:0]                  open_dest,
+  input  logic [127:0]                          open_header,
+  input  logic [10:0]                           open_payload,
+  input  logic                                  open_header4,
+  input  logic                                  open_digest_present,
+  input  logic [2:0]                            open_user,
+  output logic                                  open_room,
+  input  logic                                  first_valid,
+  input  logic [CHUNK_W-1:0]                    first_chunk,
+  input  logic                                  close_valid,
+  input  logic                                  close_store,
+  input  logic                                  close_return,
+  input  logic                                  close_poisoned,
+  input  logic [31:0]                           close_digest,
+  input  logic [4:0]                            close_entries,
 
   // End of a TLP on the write bus, with the slots busy after that edge
   input  logic                                  bus_close,
@@ -67,6 +70,8 @@ module pbuf_ingress_record
   output logic                                  idle
 );
 
+  localparam int SLOTS = 3;
+  localparam int SLOT_W = $clog2(SLOTS);
   localparam int LIST_W = $clog2(MAX_TLP_CHUNKS);
   localparam int COUNT_W = $clog2(MAX_TLP_CHUNKS + 1);
 
@@ -95,44 +100,50 @@ module pbuf_ingress_record
   logic [LIST_W-1:0] list_youngest;
 
   // Record queue, entry 0 oldest
-  record_t entry [2];
-  logic [1:0] occupied;
-  logic [1:0] closed;
-  logic [NUM_BANKS-1:0] busy_mask [2];
-  logic [4:0] emit_left [2];
-  logic [4:0] ack_left [2];
+  record_t entry [SLOTS];
+  logic [SLOTS-1:0] occupied;
+  logic [SLOTS-1:0] building;
+  logic [SLOTS-1:0] closed;
+  logic [NUM_BANKS-1:0] busy_mask [SLOTS];
+  logic [4:0] emit_left [SLOTS];
+  logic [4:0] ack_left [SLOTS];
 
-  logic [1:0] closed_update;
-  logic [NUM_BANKS-1:0] mask_update [2];
-  logic [4:0] emit_update [2];
-  logic [4:0] ack_update [2];
+  record_t entry_update [SLOTS];
+  logic [SLOTS-1:0] building_update;
+  logic [SLOTS-1:0] closed_update;
+  logic [NUM_BANKS-1:0] mask_update [SLOTS];
+  logic [4:0] emit_update [SLOTS];
+  logic [4:0] ack_update [SLOTS];
 
   logic accept;
-  logic [1:0] occupied_shift;
-  record_t entry_shift;
-  logic [1:0] closed_shift;
-  logic [NUM_BANKS-1:0] mask_shift [2];
-  logic [4:0] emit_shift [2];
-  logic [4:0] ack_shift [2];
-  logic [1:0] push_at;
-  record_t pushed;
+  record_t entry_shift [SLOTS];
+  logic [SLOTS-1:0] occupied_shift;
+  logic [SLOTS-1:0] building_shift;
+  logic [SLOTS-1:0] closed_shift;
+  logic [NUM_BANKS-1:0] mask_shift [SLOTS];
+  logic [4:0] emit_shift [SLOTS];
+  logic [4:0] ack_shift [SLOTS];
+  logic [SLOTS-1:0] older_occupied;
+  logic [SLOTS-1:0] open_at;
+  record_t opened;
 
-  logic [1:0] occupied_next;
-  logic [1:0] closed_next;
-  logic [NUM_BANKS-1:0] mask_next [2];
-  logic [4:0] emit_next [2];
-  logic [4:0] ack_next [2];
-
-  logic close_index;
-  logic walk_index;
+  logic [SLOT_W-1:0] close_index;
+  logic [SLOT_W-1:0] walk_index;
   logic walk_wanted;
   logic walk_to_link;
   logic walk_go;
   logic link_taken;
-  logic link_owner;
+  logic [SLOT_W-1:0] link_owner;
   logic free_taken;
-  logic free_owner;
+  logic [SLOT_W-1:0] free_owner;
   logic present;
+
+  function automatic logic [SLOT_W-1:0] first_set(input logic [SLOTS-1:0] bits);
+    for (int e = 0; e < SLOTS; e++)
+      if (bits[e])
+        return SLOT_W'(e);
+    return SLOT_W'(SLOTS - 1);
+  endfunction
 
   // Chunk list
   assign list_second = list_head + LIST_W'(1);
@@ -161,11 +172,18 @@ module pbuf_ingress_record
     end
   end
 
-  // Walk of the oldest record with chunks left
-  assign walk_index = occupied[0] && emit_left[0] != '0 ? 1'b0 : 1'b1;
+  // Walk of the oldest record with chunks left. A stored TLP's links need no grant, so they leave
+  // as soon as its record is closed; a dropped TLP's frees wait for its grants.
+  always_comb begin
+    logic [SLOTS-1:0] left;
+    for (int e = 0; e < SLOTS; e++)
+      left[e] = occupied[e] && emit_left[e] != '0;
+    walk_index = first_set(left);
+  end
+
   assign walk_to_link = entry[walk_index].store;
-  assign walk_wanted = occupied[walk_index] && emit_left[walk_index] != '0 && closed[walk_index]
-                       && (entry[walk_index].store || busy_mask[walk_index] == '0);
+  assign walk_wanted = occupied[walk_index] && emit_left[walk_index] != '0
+                       && (entry[walk_index].store || (closed[walk_index] && busy_mask[walk_index] == '0));
   assign walk_go = walk_wanted && (walk_to_link ? !link_valid : !free_valid);
 
   always_ff @(posedge clock) begin
@@ -194,26 +212,54 @@ module pbuf_ingress_record
   end
 
   // Transfers taken in the previous cycle, charged to the oldest record of their kind still waiting
-  assign link_owner = occupied[0] && entry[0].store && ack_left[0] != '0 ? 1'b0 : 1'b1;
-  assign free_owner = occupied[0] && !entry[0].store && ack_left[0] != '0 ? 1'b0 : 1'b1;
+  always_comb begin
+    logic [SLOTS-1:0] link_waiting;
+    logic [SLOTS-1:0] free_waiting;
+    for (int e = 0; e < SLOTS; e++) begin
+      link_waiting[e] = occupied[e] && entry[e].store && ack_left[e] != '0;
+      free_waiting[e] = occupied[e] && !entry[e].store && ack_left[e] != '0;
+    end
+    link_owner = first_set(link_waiting);
+    free_owner = first_set(free_waiting);
+  end
 
-  // The record whose end passes the write bus
-  assign close_index = occupied[0] && !closed[0] ? 1'b0 : 1'b1;
+  // The record whose end passes the write bus: the oldest not yet there. A record still being
+  // built is younger than it.
+  always_comb begin
+    logic [SLOTS-1:0] open_records;
+    for (int e = 0; e < SLOTS; e++)
+      open_records[e] = occupied[e] && !closed[e];
+    close_index = first_set(open_records);
+  end
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < SLOTS; e++) begin
+      entry_update[e] = entry[e];
+      building_update[e] = building[e];
       closed_update[e] = closed[e];
       mask_update[e] = busy_mask[e] & ~bank_done;
-      if (bus_close && close_index == 1'(e)) begin
+      emit_update[e] = emit_left[e] - 5'(walk_go && walk_index == SLOT_W'(e));
+      ack_update[e] = ack_left[e] - 5'((link_taken && link_owner == SLOT_W'(e))
+                                       || (free_taken && free_owner == SLOT_W'(e)));
+      if (bus_close && close_index == SLOT_W'(e)) begin
         closed_update[e] = 1'b1;
         mask_update[e] = bus_busy;
       end
-      emit_update[e] = emit_left[e] - 5'(walk_go && walk_index == 1'(e));
-      ack_update[e] = ack_left[e] - 5'((link_taken && link_owner == 1'(e)) || (free_taken && free_owner == 1'(e)));
+      if (building[e] && first_valid)
+        entry_update[e].first_chunk = first_chunk;
+      if (building[e] && close_valid) begin
+        building_update[e] = 1'b0;
+        entry_update[e].store = close_store;
+        entry_update[e].give_back = close_return;
+        entry_update[e].poisoned = close_poisoned;
+        entry_update[e].digest = entry[e].digest_present ? close_digest : 32'd0;
+        emit_update[e] = close_entries;
+        ack_update[e] = close_entries;
+      end
     end
   end
 
-  // The head taken in the previous cycle leaves, then the pushed record takes the first free entry
+  // The head taken in the previous cycle leaves, then a new record opens in the first free entry
   always_ff @(posedge clock) begin
     if (reset)
       accept <= 1'b0;
@@ -222,79 +268,78 @@ module pbuf_ingress_record
   end
 
   always_comb begin
-    occupied_shift = accept ? {1'b0, occupied[1]} : occupied;
-    entry_shift = accept ? entry[1] : entry[0];
-    closed_shift = accept ? {1'b0, closed_update[1]} : closed_update;
-    mask_shift[0] = accept ? mask_update[1] : mask_update[0];
-    mask_shift[1] = mask_update[1];
-    emit_shift[0] = accept ? emit_update[1] : emit_update[0];
-    emit_shift[1] = emit_update[1];
-    ack_shift[0] = accept ? ack_update[1] : ack_update[0];
-    ack_shift[1] = ack_update[1];
-  end
-
-  assign push_at[0] = push_valid && !occupied_shift[0];
-  assign push_at[1] = push_valid && occupied_shift[0];
-
-  assign pushed = '{
-    store: push_store,
-    give_back: push_return,
-    credit_class: push_class,
-    chunks: push_chunks,
-    dest: push_dest,
-    header: push_header,
-    first_chunk: push_first_chunk,
-    payload: push_payload,
-    header4: push_header4,
-    digest_present: push_digest_present,
-    poisoned: push_poisoned,
-    user: push_user,
-    digest: push_digest
-  };
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      occupied_next[e] = occupied_shift[e] | push_at[e];
-      closed_next[e] = push_at[e] ? 1'b0 : closed_shift[e];
-      mask_next[e] = push_at[e] ? '0 : mask_shift[e];
-      emit_next[e] = push_at[e] ? push_entries : emit_shift[e];
-      ack_next[e] = push_at[e] ? push_entries : ack_shift[e];
+    for (int e = 0; e < SLOTS; e++) begin
+      if (accept && e < SLOTS - 1) begin
+        entry_shift[e] = entry_update[e + 1];
+        occupied_shift[e] = occupied[e + 1];
+        building_shift[e] = building_update[e + 1];
+        closed_shift[e] = closed_update[e + 1];
+        mask_shift[e] = mask_update[e + 1];
+        emit_shift[e] = emit_update[e + 1];
+        ack_shift[e] = ack_update[e + 1];
+      end else begin
+        entry_shift[e] = entry_update[e];
+        occupied_shift[e] = occupied[e] && !(accept && e == SLOTS - 1);
+        building_shift[e] = building_update[e];
+        closed_shift[e] = closed_update[e];
+        mask_shift[e] = mask_update[e];
+        emit_shift[e] = emit_update[e];
+        ack_shift[e] = ack_update[e];
+      end
     end
   end
 
-  assign push_room = !occupied[1] || accept;
-  // A record pushed in this cycle has not passed the write bus yet, so the push never matters here
+  assign older_occupied = {occupied_shift[SLOTS-2:0], 1'b1};
+  assign open_at = {SLOTS{open_valid}} & ~occupied_shift & older_occupied;
+
+  assign opened = '{
+    store: 1'b0,
+    give_back: 1'b0,
+    credit_class: open_class,
+    chunks: open_chunks,
+    dest: open_dest,
+    header: open_header,
+    first_chunk: '0,
+    payload: open_payload,
+    header4: open_header4,
+    digest_present: open_digest_present,
+    poisoned: 1'b0,
+    user: open_user,
+    digest: '0
+  };
+
+  assign open_room = !occupied[SLOTS-1] || accept;
+
+  // A record still open or only now closed has not passed the write bus, so it is never presented
   assign present = occupied_shift[0] && closed_shift[0] && mask_shift[0] == '0 && ack_shift[0] == '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       occupied <= '0;
+      building <= '0;
       closed <= '0;
       tlp_valid <= 1'b0;
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < SLOTS; e++) begin
         busy_mask[e] <= '0;
         emit_left[e] <= '0;
         ack_left[e] <= '0;
       end
     end else begin
-      occupied <= occupied_next;
-      closed <= closed_next;
+      occupied <= occupied_shift | open_at;
+      building <= building_shift | open_at;
+      closed <= closed_shift & ~open_at;
       tlp_valid <= tlp_valid ? !tlp_ready : present;
-      for (int e = 0; e < 2; e++) begin
-        busy_mask[e] <= mask_next[e];
-        emit_left[e] <= emit_next[e];
-        ack_left[e] <= ack_next[e];
+      for (int e = 0; e < SLOTS; e++) begin
+        busy_mask[e] <= open_at[e] ? '0 : mask_shift[e];
+        emit_left[e] <= open_at[e] ? '0 : emit_shift[e];
+        ack_left[e] <= open_at[e] ? '0 : ack_shift[e];
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (push_at[0])
-      entry[0] <= pushed;
-    else if (accept)
-      entry[0] <= entry_shift;
-    if (push_at[1])
-      entry[1] <= pushed;
+    for (int e = 0; e < SLOTS; e++)
+      entry[e] <= open_at[e] ? opened : entry_shift[e];
   end
 
   // Record output
