@@ -2,24 +2,43 @@
   "top": "nanded_pbuf",
   "files": [
     "rtl/pbuf_pkg.sv",
-    "rtl/pbuf_sync.sv",
-    "rtl/pbuf_reset_sync.sv",
-    "rtl/pbuf_clock_gate.sv",
+    "rtl/pbuf_bank.sv",
+    "rtl/pbuf_bm_chunk_list.sv",
+    "rtl/pbuf_bm_credits.sv",
+    "rtl/pbuf_bm_find_first.sv",
+    "rtl/pbuf_bm_header_list.sv",
+    "rtl/pbuf_bm_links.sv",
+    "rtl/pbuf_bm_queues.sv",
+    "rtl/pbuf_bm_ready_arbiter.sv",
+    "rtl/pbuf_bm_rotate.sv",
+    "rtl/pbuf_bm_small_fifo.sv",
+    "rtl/pbuf_buffer_manager.sv",
     "rtl/pbuf_clock_div.sv",
-    "rtl/pbuf_sram_256x256.sv",
-    "rtl/pbuf_sram_256x32.sv",
-    "rtl/pbuf_rf_32x46.sv",
-    "rtl/pbuf_rf_128x64.sv",
-    "rtl/pbuf_secded_encode.sv",
-    "rtl/pbuf_secded_decode.sv",
+    "rtl/pbuf_clock_gate.sv",
+    "rtl/pbuf_csr.sv",
+    "rtl/pbuf_csr_counter.sv",
     "rtl/pbuf_ecrc.sv",
+    "rtl/pbuf_egress.sv",
+    "rtl/pbuf_egress_format.sv",
+    "rtl/pbuf_egress_issue.sv",
+    "rtl/pbuf_egress_land.sv",
+    "rtl/pbuf_egress_output.sv",
+    "rtl/pbuf_egress_pop.sv",
+    "rtl/pbuf_egress_release.sv",
+    "rtl/pbuf_egress_walk.sv",
+    "rtl/pbuf_ingress.sv",
+    "rtl/pbuf_ingress_frame.sv",
+    "rtl/pbuf_ingress_record.sv",
+    "rtl/pbuf_reset_sync.sv",
+    "rtl/pbuf_rf_128x64.sv",
+    "rtl/pbuf_rf_32x46.sv",
     "rtl/pbuf_rx_capture.sv",
     "rtl/pbuf_rx_fifo.sv",
-    "rtl/pbuf_ingress.sv",
-    "rtl/pbuf_bank.sv",
-    "rtl/pbuf_buffer_manager.sv",
-    "rtl/pbuf_egress.sv",
-    "rtl/pbuf_csr.sv",
+    "rtl/pbuf_secded_decode.sv",
+    "rtl/pbuf_secded_encode.sv",
+    "rtl/pbuf_sram_256x256.sv",
+    "rtl/pbuf_sram_256x32.sv",
+    "rtl/pbuf_sync.sv",
     "rtl/nanded_pbuf.sv"
   ],
   "inc": [],

@@ -20,6 +20,7 @@ module pbuf_ingress
   input  logic [271:0]                 fifo_word,
   output logic                         fifo_pop,
   input  logic [5:0]                   fifo_level,
+  input  logic                         fifo_accepting,
   output logic                         flush,
   output logic                         core_ready,
 
@@ -74,10 +75,6 @@ module pbuf_ingress
   // enough for urgent priority at the banks to drain it before the write side fills it.
   localparam int URGENT_LEVEL = 16;
 
-  // core_ready crosses to the write side through two rx_fclk flops, about three core cycles, before
-  // the buffer manager is told to grant credits.
-  localparam int RESTART_DELAY = 4;
-
   localparam int LIST_COUNT_W = $clog2(MAX_TLP_CHUNKS + 1);
 
   typedef enum logic [1:0] {
@@ -101,7 +98,6 @@ module pbuf_ingress
 
   // Reset and flush
   state_t state;
-  logic [1:0] restart_count;
   logic flushing;
   logic pipeline_idle;
 
@@ -638,14 +634,13 @@ module pbuf_ingress
   // A storing TLP, with its spare chunk, its take in flight and its busy slots, owns an open record
   assign pipeline_idle = !a_valid && !b_valid && !c_valid && record_idle;
 
+  // Credits restart only once the write side takes beats again, so that no beat sent on the first
+  // grant can meet a write side that is still clearing its pointer.
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       state <= STATE_FLUSH;
       core_ready <= 1'b0;
-      flush_done <= 1'b0;
-      restart_count <= '0;
     end else begin
-      flush_done <= 1'b0;
       case (state)
         STATE_RUN: begin
           if (rx_reset) begin
@@ -659,23 +654,22 @@ module pbuf_ingress
           if (!rx_reset && pipeline_idle) begin
             state <= STATE_RESTART;
             core_ready <= 1'b1;
-            restart_count <= '0;
           end
         end
         default: begin
           if (rx_reset) begin
             state <= STATE_FLUSH;
             core_ready <= 1'b0;
-          end else if (restart_count == 2'(RESTART_DELAY - 1)) begin
+          end else if (fifo_accepting) begin
             state <= STATE_RUN;
-            flush_done <= 1'b1;
-          end else begin
-            restart_count <= restart_count + 2'd1;
           end
         end
       endcase
     end
   end
+
+  // A halted channel returns no credits until its reset
+  assign flush_done = state == STATE_RUN && !halted;
 
   assign flush = flushing;
   assign accepting = core_ready && !halted;

@@ -116,6 +116,9 @@ module pbuf_ingress_tb;
   logic [63:0] tlp_meta;
   logic tlp_ready;
   logic flush_done;
+  logic flush_done_q;
+  logic fifo_accepting;
+  logic [3:0] accepting_delay;
   logic [5:0] in_event;
   logic halted;
   logic accepting;
@@ -131,6 +134,7 @@ module pbuf_ingress_tb;
     .fifo_word      (fifo_word),
     .fifo_pop       (fifo_pop),
     .fifo_level     (fifo_level),
+    .fifo_accepting (fifo_accepting),
     .flush          (flush),
     .core_ready     (core_ready),
     .mps            (mps),
@@ -551,6 +555,12 @@ module pbuf_ingress_tb;
   always @(posedge dut.gated_clock)
     gated_edges++;
 
+  // Write side model: it takes beats a few cycles after core_ready rises
+  always @(posedge clock) begin
+    accepting_delay <= {accepting_delay[2:0], core_ready};
+    fifo_accepting <= core_ready && &accepting_delay;
+  end
+
   always @(posedge clock) begin
     cycle++;
     if (cycle > CYCLE_LIMIT) begin
@@ -959,13 +969,16 @@ module pbuf_ingress_tb;
       ecc_inject[1:0] <= 2'b00;
       inject_clear_at = 0;
     end
-    if (flush_done) begin
+    if (flush_done && !flush_done_q) begin
       flush_done_count++;
       if (rx_reset)
         fail("flush_done during the channel reset");
       if (!core_ready)
         fail("flush_done before core_ready");
+      if (!fifo_accepting)
+        fail("flush_done before the write side accepts");
     end
+    flush_done_q = flush_done;
     if (rx_reset) begin
       rx_reset_cycles++;
       if (!flush)
