@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again after the first
+specification. Each row gives the failing case that was shown, its severity, the fix or the reason
+for none, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg
+(``tb/pbuf_tb.sv``); unit benches are in ``tb/unit``. The last column says where the covering
+test stands; results are those of the runs recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 24 18 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - The landing buffer and decode sat north of the banks, so the crossing to the east band needed
+       a cycle of its own and grant to pin took eight cycles.
+     - serious
+     - Each egress unit is placed whole beside its pins; bank output to landing register is the only
+       crossing on the read path.
+     - egress unit bench assertion (every beat at G+7 without contention); placed timing of G+3 and
+       G+4
+     - unit bench passes; placed timing open
+   * - R2
+     - A chain-walk read and an eop link write met on one link RAM row about once every 700 cycles
+       with 512-byte TLPs; the register file returns an undefined row.
+     - serious
+     - The buffer manager holds the read for a cycle.
+     - wrapper assertion on every macro; buffer manager unit bench (counts held reads); runs
+       ``workload`` and ``mixed``
+     - unit bench passes
+   * - R3
+     - Back-to-back two-beat TLPs on four channels overflow a FIFO after about 190 cycles with 32
+       header credits.
+     - serious
+     - Header allotment of 15 per channel by default (specification, Appendix A).
+     - run ``small``, with the bench's no-overflow assertion in every run
+     - open
+   * - R4
+     - A TLP whose last write waited at a busy bank was queued after a later, shorter TLP of the
+       same channel.
+     - serious
+     - Records are issued in arrival order, each after its own writes were granted.
+     - scoreboard order check in every run; run ``banks``
+     - open
+   * - R5
+     - With one queue per egress, a blocked memory read stops every posted TLP behind it.
+     - serious
+     - Two queues per egress, ``np_stall``, typed credits.
+     - run ``order``
+     - open
+   * - R6
+     - Header and link RAMs did not fit between the bank rows and the keep-out.
+     - serious
+     - Buffer manager and its RAMs in the north strip west of the keep-out.
+     - floorplan check script; placement run
+     - open
+   * - R7
+     - One source point per bump gave 2.7% of static drop at 1.6 W/mm².
+     - serious
+     - Sources under each bump's pad footprint on the M9 straps; M8/M9 mesh sized from a drop
+       analysis.
+     - sign-off ``ir`` with the bump sources
+     - not run yet
+   * - R8
+     - The divider on the balanced tree put ``cfg_clk`` insertion at about 510 ps against 450.
+     - serious
+     - Divider on an early tap; ``cfg_phase`` from a flop on the balanced tree.
+     - insertion and skew script per domain at SS and FF
+     - not run yet
+   * - R9
+     - The bank-count rule could pick five banks, which cannot carry line rate.
+     - serious
+     - The count is chosen among those whose workload run reaches line rate (six banks or more).
+     - trial synthesis per bank count and workload run at the chosen count (runs/)
+     - open
+   * - R10
+     - With four banks the buffer never fills, so credits never slow the link and the FIFO
+       overflows.
+     - serious
+     - A writer above the FIFO watermark is served ahead of readers.
+     - run ``banks`` (full buffer); bank unit bench (urgent priority)
+     - unit bench passes
+   * - R11
+     - A TLP dropped at sop for MPS returned no chunk credit; a TLP past its Length took chunks it
+       was not charged for.
+     - serious
+     - Every drop returns exactly the charge from the header; allocation stops at the Length.
+     - runs ``mps`` and ``errors`` with the credit check at the end
+     - open
+   * - R12
+     - Credit counts were wrong after ``core_rst_n`` or an ``rx<i>_rst_n`` alone.
+     - serious
+     - The link layer zeroes the counts; the block grants from the held charges up to the
+       allotment.
+     - runs ``core_reset`` and ``rx_reset`` with the credit check
+     - open
+   * - R13
+     - The divider stopped during core reset, so the AXI4-Lite slave was frozen mid-handshake.
+     - serious
+     - The divider is held only while both resets are asserted; clock-gate enables are forced on
+       in reset.
+     - runs ``core_reset`` and ``cfg_reset``, with an access in mid-reset and in the first cycle
+       after
+     - open
+   * - R14
+     - TLPs stored under a 512-byte MPS left a port whose MPS was then lowered to 256.
+     - serious
+     - The egress rechecks the stored length against its MPS at pop.
+     - run ``mps``; egress unit bench (MPS changes mid-run)
+     - unit bench passes
+   * - R15
+     - SRAM hold would take about 21,000 buffers.
+     - minor
+     - SRAM clock pins clocked early; remaining buffers in the logic channels.
+     - hold buffer count and fast-corner hold slack in runs/
+     - not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 24 18 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - A dropped TLP's chunk was reused at once while its old write still waited in a bank slot,
+       and the late write overwrote the new owner's data without an ECC error.
+     - serious
+     - A dropped or flushed TLP's chunks are freed only after all its deposited writes were
+       granted.
+     - run ``errors`` (abort behind a held bank write with immediate reuse); ingress unit bench
+     - open
+   * - S2
+     - After an ``rx<i>_rst_n`` the block granted the full allotment although stored TLPs still
+       held part of it.
+     - serious
+     - Grants restart from the charges still held.
+     - run ``rx_reset`` with egresses held; buffer manager unit bench
+     - unit bench passes
+   * - S3
+     - An aborted TLP returned its credits and its replay returned them again.
+     - serious
+     - An aborted TLP frees its space and returns nothing; other drops return at an eop without
+       abort.
+     - run ``errors``
+     - open
+   * - S4
+     - ``np_stall`` rose after the egress had already taken a second non-posted TLP, which then
+       blocked posted TLPs.
+     - serious
+     - At most two non-posted TLPs taken and not sent; the port raises ``np_stall`` while it can
+       still take two.
+     - run ``order``; egress unit bench
+     - unit bench passes
+   * - S5
+     - An asynchronously asserted reset changed synchronous reset inputs inside their setup
+       window.
+     - serious
+     - Two plain flops after each reset synchronizer, so assertion is timed too.
+     - reset synchronizer unit bench; runs ``core_reset``, ``cfg_reset``, ``rx_reset``; timing of
+       the reset paths in sign-off
+     - unit bench passes
+   * - S6
+     - A TLP with a corrupt or lost header cannot have its charge computed.
+     - serious
+     - It returns nothing, raises the halt interrupt and the channel discards beats until its
+       reset.
+     - run ``errors``
+     - open
