@@ -1,10 +1,11 @@
 // Ingress unit of one channel: FIFO words in, striped payload beats and TLP records out
 //
-// Each FIFO word is registered, checked for parity and framing, then realigned so that payload DW0
-// is DW0 of chunk beat 0, given its SEC-DED check bits and deposited into the write slot of its
-// bank. The header and metadata wait in a record until the TLP's writes are granted; records leave
-// in arrival order. A channel reset drops the TLP in progress and frees its chunks once its writes
-// are granted, and the unit runs on a clock that is gated while it has nothing to do.
+// The FIFO's head word is checked for parity and framing where the FIFO holds it, then realigned so
+// that payload DW0 is DW0 of chunk beat 0, given its SEC-DED check bits and deposited into the
+// write slot of its bank. The header and metadata wait in a record until the TLP's writes are
+// granted; records leave in arrival order. A channel reset drops the TLP in progress and frees its
+// chunks once its writes are granted, and the unit runs on a clock that is gated while it has
+// nothing to do.
 module pbuf_ingress
   import pbuf_pkg::*;
 #(
@@ -101,20 +102,18 @@ module pbuf_ingress
   logic flushing;
   logic pipeline_idle;
 
-  // Stage A: FIFO word
-  logic a_valid;
-  logic [DATA_W-1:0] a_data;
-  logic [2:0] a_end_dw;
-  logic [CHANNEL_W-1:0] a_dest;
-  logic [2:0] a_user;
-  logic [3:0] a_parity;
-  logic a_sop;
-  logic a_eop;
-  logic a_abort;
-  logic a_lost;
-  logic [3:0] a_error;
-  logic a_taken;
-  logic a_free;
+  // FIFO head word
+  logic [DATA_W-1:0] word_data;
+  logic [2:0] word_end_dw;
+  logic [CHANNEL_W-1:0] word_dest;
+  logic [2:0] word_user;
+  logic [3:0] word_parity;
+  logic word_sop;
+  logic word_eop;
+  logic word_abort;
+  logic word_lost;
+  logic [3:0] word_error;
+  logic word_taken;
 
   // Frame decisions
   logic token_valid;
@@ -239,9 +238,12 @@ module pbuf_ingress
     .gated_clock (gated_clock)
   );
 
-  // Entry registers
-  always_ff @(posedge gated_clock) begin
+  // Entry registers. The frame stage checks a head word in the first cycle after the clock wakes,
+  // so MPS is sampled on the free clock to be current then.
+  always_ff @(posedge clock)
     mps_q <= mps;
+
+  always_ff @(posedge gated_clock) begin
     inject_q <= ecc_inject;
     offer_id <= chunk_id;
   end
@@ -258,39 +260,27 @@ module pbuf_ingress
     end
   end
 
-  // Stage A
+  // FIFO head word. The FIFO reads its register files only at a pop, so the head word holds until
+  // it is taken and needs no register here.
   assign flushing = rx_reset | state == STATE_FLUSH;
-  assign a_free = !a_valid || a_taken;
 
-  // A pop must land on an edge that reaches stage A
-  assign fifo_pop = fifo_valid && a_free && gate_enable && !flushing;
-
-  always_ff @(posedge gated_clock) begin
-    if (reset)
-      a_valid <= 1'b0;
-    else if (a_free)
-      a_valid <= fifo_pop;
-  end
-
-  // Loaded whenever stage A is free, so that the pop output drives no load enable
-  always_ff @(posedge gated_clock) begin
-    if (a_free) begin
-      a_data <= fifo_word[255:0];
-      a_end_dw <= fifo_word[258:256];
-      a_dest <= fifo_word[260:259];
-      a_user <= fifo_word[263:261];
-      a_parity <= fifo_word[267:264];
-      a_sop <= fifo_word[268];
-      a_eop <= fifo_word[269];
-      a_abort <= fifo_word[270];
-      a_lost <= fifo_word[271];
-    end
-  end
+  assign word_data = fifo_word[255:0];
+  assign word_end_dw = fifo_word[258:256];
+  assign word_dest = fifo_word[260:259];
+  assign word_user = fifo_word[263:261];
+  assign word_parity = fifo_word[267:264];
+  assign word_sop = fifo_word[268];
+  assign word_eop = fifo_word[269];
+  assign word_abort = fifo_word[270];
+  assign word_lost = fifo_word[271];
 
   always_comb begin
     for (int w = 0; w < 4; w++)
-      a_error[w] = ^a_data[64 * w +: 64] ^ a_parity[w];
+      word_error[w] = ^word_data[64 * w +: 64] ^ word_parity[w];
   end
+
+  // A pop must land on an edge that reaches the frame stage
+  assign fifo_pop = word_taken && gate_enable;
 
   pbuf_ingress_frame u_frame (
     .clock          (gated_clock),
@@ -298,16 +288,16 @@ module pbuf_ingress
     .flushing       (flushing),
     .rx_reset       (rx_reset),
     .mps            (mps_q),
-    .word_valid     (a_valid),
-    .word_dw0       (a_data[31:0]),
-    .word_error     (a_error),
-    .word_sop       (a_sop),
-    .word_eop       (a_eop),
-    .word_abort     (a_abort),
-    .word_lost      (a_lost),
-    .word_end_dw    (a_end_dw),
-    .word_dest      (a_dest),
-    .word_taken     (a_taken),
+    .word_valid     (fifo_valid),
+    .word_dw0       (word_data[31:0]),
+    .word_error     (word_error),
+    .word_sop       (word_sop),
+    .word_eop       (word_eop),
+    .word_abort     (word_abort),
+    .word_lost      (word_lost),
+    .word_end_dw    (word_end_dw),
+    .word_dest      (word_dest),
+    .word_taken     (word_taken),
     .token_ready    (b_accept),
     .token_valid    (token_valid),
     .token_sop      (token_sop),
@@ -344,11 +334,11 @@ module pbuf_ingress
       b_return <= token_return;
       b_poisoned <= token_poisoned;
       b_header4 <= token_header4;
-      b_data <= a_data;
-      b_error <= a_error;
-      b_end_dw <= a_end_dw;
-      b_dest <= a_dest;
-      b_user <= a_user;
+      b_data <= word_data;
+      b_error <= word_error;
+      b_end_dw <= word_end_dw;
+      b_dest <= word_dest;
+      b_user <= word_user;
     end
   end
 
@@ -632,7 +622,7 @@ module pbuf_ingress
 
   // Reset and flush
   // A storing TLP, with its spare chunk, its take in flight and its busy slots, owns an open record
-  assign pipeline_idle = !a_valid && !b_valid && !c_valid && record_idle;
+  assign pipeline_idle = !b_valid && !c_valid && record_idle;
 
   // Credits restart only once the write side takes beats again, so that no beat sent on the first
   // grant can meet a write side that is still clearing its pointer.

@@ -111,8 +111,8 @@ module pbuf_ingress_frame
     events_next = '0;
 
     if (flushing) begin
-      // Channel reset: the TLP in progress ends without credit return
-      word_taken = word_valid;
+      // Channel reset: the TLP in progress ends without credit return, and the flush empties the
+      // FIFO without pops
       if (rx_reset)
         halted_next = 1'b0;
       if (in_tlp && token_ready) begin

@@ -1434,6 +1434,15 @@ module pbuf_ingress_tb;
     if (gated_edges != edges)
       fail($sformatf("gating: %0d gated edges after the TLP", gated_edges - edges));
 
+    // An MPS change while the clock is stopped holds for the next TLP
+    set_mps(0, 0);
+    wait_cycles(20);
+    t = make_tlp(1, 100, 1'b0, 3);
+    build_words(t, 0);
+    send(t);
+    wait_quiet("MPS change while gated");
+    set_mps(5, 5);
+
     // A slow clear of the applied error, long after the unit went idle, then a second error
     inject_clear_delay = 60;
     for (int n = 0; n < 2; n++) begin
