@@ -396,6 +396,7 @@ package pbuf_model_pkg;
     int chunk_limit[4][3];
     pbuf_tlp link_queue[4][$];
     bit link_rogue[4];
+    bit link_lossy[4];
     bit link_pause[4];
     int link_gap_percent[4];
     bit link_junk_fields;
@@ -821,7 +822,7 @@ package pbuf_model_pkg;
       end else if (now < mps_uncertain_until[tlp.dest] && tlp.payload_count > int'(mps_dws(mps_previous[tlp.dest]))) begin
         tlp.expect_also(OUTCOME_INGRESS_MPS);
       end
-      if (tlp.rogue)
+      if (tlp.rogue || link_lossy[tlp.channel])
         tlp.expect_also(OUTCOME_UNCOUNTED);
       sent[tlp.channel][tlp.number] = tlp;
       pair_list[4 * tlp.channel + tlp.dest].push_back(tlp);

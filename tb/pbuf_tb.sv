@@ -98,10 +98,16 @@ module pbuf_tb;
   for (genvar i = 0; i < 4; i++) begin : gen_rx_clock
     initial begin
       pbuf_random wander;
+      bit [63:0] seed;
+      string test;
       int period_ps;
       bit aligned;
-      wander = new(plusarg_seed() * 64'd31 + 64'(i) + 64'd7);
-      aligned = plusarg_test() == "banks";
+
+      // The seed goes through a variable: one simulator folds a plusarg call in a constructor argument
+      seed = plusarg_seed() * 64'd31 + 64'(i) + 64'd7;
+      wander = new(seed);
+      test = plusarg_test();
+      aligned = test == "banks";
       rx_fclk[i] = 1'b0;
       #((aligned ? 100 : wander.range(0, 999)) / 1000.0);
       forever begin
@@ -282,8 +288,8 @@ module pbuf_tb;
   task automatic set_hdr_allot(int channel, int posted, int nonposted, int completion);
     bit [31:0] value;
     value = 32'(posted) | (32'(nonposted) << 8) | (32'(completion) << 16);
-    axi_write(REG_HDR_ALLOT + 12'(4 * channel), value);
     model.set_hdr_allot(channel, value);
+    axi_write(REG_HDR_ALLOT + 12'(4 * channel), value);
   endtask
 
   //------------------------------------------------------------------------
@@ -590,6 +596,11 @@ module pbuf_tb;
   //------------------------------------------------------------------------
   // Runs
 
+  task automatic phase(string text);
+    model.now = $realtime;
+    model.note(text);
+  endtask
+
   // Store-to-egress latency one TLP at a time, then four channels at full rate
   task automatic test_workload();
     pbuf_tlp tlp;
@@ -597,6 +608,7 @@ module pbuf_tb;
     real cycle_ns;
     power_up();
 
+    phase("one TLP at a time for the store-to-egress latency");
     model.latency_probe = 1'b1;
     for (int k = 0; k < 8; k++) begin
       tlp = send(k % 4, (k / 2) % 4, KIND_MEMORY_WRITE, 128, k % 2, k % 3 == 0);
@@ -613,6 +625,7 @@ module pbuf_tb;
       model.error($sformatf("store-to-egress latency varies by %0.2f ns without contention",
                             model.latency_max - model.latency_min));
 
+    phase("four channels at full rate");
     fork
       run_feeders(PROFILE_WORKLOAD, 1000000);
       begin
@@ -674,6 +687,7 @@ module pbuf_tb;
     power_up();
 
     // drops at the ingress, some with abort on eop
+    phase("drops at the ingress, some with abort on eop");
     set_mps(0, 3'd0);
     set_mps(1, 3'd1);
     set_mps(2, 3'd2);
@@ -684,11 +698,17 @@ module pbuf_tb;
     check_counters();
 
     // TLPs stored behind a held egress, then its MPS lowered
+    phase("TLPs stored behind a held egress, then its MPS lowered");
     set_mps(2, 3'd2);
     model.ready_percent[2] = 0;
-    for (int k = 0; k < 3; k++)
+    // The egress may take TLPs ahead of a held port (four to six seen), and the specification
+    // bounds none, so eight TLPs from other channels stand before the ones that are checked.
+    for (int k = 0; k < 4; k++) begin
       blockers.push_back(send(1, 2, KIND_MEMORY_WRITE, 64, 1'b1, 1'b0));
+      blockers.push_back(send(3, 2, KIND_COMPLETION_DATA, 64, 1'b0, 1'b1));
+    end
     wait_sent(1, 1000.0);
+    wait_sent(3, 1000.0);
     #300.0;
     for (int k = 0; k < 6; k++) begin
       tlp = send(0, 2, k % 3 == 2 ? KIND_COMPLETION_DATA : KIND_MEMORY_WRITE, k % 2 == 0 ? 128 : 32, 1'b0,
@@ -711,6 +731,7 @@ module pbuf_tb;
       model.error($sformatf("OUT_COUNT2[1] is %0d after the MPS change, %0d expected", value, dropped));
 
     // MPS changes while traffic flows
+    phase("MPS changes while traffic flows");
     fork
       begin
         for (int k = 0; k < 8; k++) begin
@@ -730,11 +751,13 @@ module pbuf_tb;
     pbuf_tlp kept[$];
     bit [31:0] value;
     int arrived;
+    int started;
     power_up();
     axi_write(REG_IRQ_ENABLE, 32'hFFFF);
     model.irq_enable = 16'hFFFF;
 
     // aborts with replay on channel 0, background elsewhere
+    phase("aborts with replay on channel 0, background elsewhere");
     fork
       feeder(0, PROFILE_ABORT, 120);
       feeder(1, PROFILE_MIXED, 60);
@@ -744,6 +767,7 @@ module pbuf_tb;
     drain(5000.0);
 
     // malformed lengths, cut TLPs and stray beats on channel 1
+    phase("malformed lengths, cut TLPs and stray beats on channel 1");
     for (int k = 0; k < 24; k++) begin
       tlp = model.make_tlp(1, pick_dest(), k % 3 == 0 ? KIND_COMPLETION_DATA : KIND_MEMORY_WRITE,
                            model.random.range(9, 120), model.random.chance(50), model.random.chance(40));
@@ -765,6 +789,7 @@ module pbuf_tb;
     wait_sent(1, 5000.0);
 
     // payload parity errors on channel 2
+    phase("payload parity errors on channel 2");
     drain(3000.0);
     axi_write(REG_IRQ_STATUS, 32'hFFFF);
     for (int k = 0; k < 16; k++) begin
@@ -791,6 +816,7 @@ module pbuf_tb;
     check_counters();
 
     // header parity error on channel 3 with TLPs stored behind a held egress
+    phase("header parity error on channel 3 with TLPs stored behind a held egress");
     model.ready_percent[3] = 0;
     for (int k = 0; k < 3; k++)
       kept.push_back(send(3, 3, KIND_MEMORY_WRITE, 64, 1'b1, 1'b0));
@@ -813,6 +839,7 @@ module pbuf_tb;
       model.error("irq low after a channel halt");
 
     // stored TLPs leave, but a halted channel gets no credits back
+    phase("stored TLPs leave, but a halted channel gets no credits back");
     model.check_no_grants[3] = 1'b1;
     model.ready_percent[3] = 100;
     foreach (kept[n])
@@ -827,27 +854,24 @@ module pbuf_tb;
       void'(send(3, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 128), 1'b0, 1'b1));
     drain(3000.0);
 
-    // FIFO overflow: a link that ignores its credits while every egress is held. The lost beats
-    // show in the next word written after the FIFO drains, so one more TLP follows.
+    // FIFO overflow: channel 0 given 63 posted headers, against the allotment rule, and sent
+    // one-beat TLPs back to back
+    phase("FIFO overflow under an allotment of 63 posted headers with one-beat TLPs");
     kept.delete();
-    for (int j = 0; j < 4; j++)
-      model.ready_percent[j] = 0;
-    model.link_rogue[0] = 1'b1;
-    model.credits_unchecked[0] = 1'b1;
-    for (int k = 0; k < 260; k++) begin
-      tlp = model.make_tlp(0, 0, KIND_MESSAGE, 0, 1'b1, 1'b0);
+    set_hdr_allot(0, 63, 3, 5);
+    wait_credits(4'h1, 2000.0, "after raising the header allotment");
+    model.link_lossy[0] = 1'b1;
+    for (int k = 0; k < 200; k++) begin
+      tlp = model.make_tlp(0, k % 4, KIND_MESSAGE, 0, 1'b1, 1'b0);
       kept.push_back(tlp);
       model.push(tlp);
     end
-    wait_sent(0, 2000.0);
-    #300.0;
-    for (int j = 0; j < 4; j++)
-      model.ready_percent[j] = 100;
-    #1500.0;
-    for (int k = 0; k < 2; k++)
-      model.push(model.make_tlp(0, 1, KIND_MESSAGE, 0, 1'b1, 1'b0));
-    wait_sent(0, 2000.0);
-    model.link_rogue[0] = 1'b0;
+
+    // once the channel halts its credits stop coming back, so the rest is never sent
+    #1000.0;
+    wait_link_idle(0, 500.0);
+    model.link_queue[0].delete();
+    model.link_lossy[0] = 1'b0;
     #300.0;
     axi_read(REG_STATUS, value);
     if (value[0] != 1'b1 || value[4] != 1'b0)
@@ -859,12 +883,16 @@ module pbuf_tb;
     model.halt_high[0]++;
     model.check_no_grants[0] = 1'b1;
     #500.0;
-    foreach (kept[n])
+    foreach (kept[n]) begin
       arrived += kept[n].arrived;
-    if (arrived == 0 || arrived == kept.size())
-      model.error($sformatf("%0d of %0d TLPs sent past the credits arrived", arrived, kept.size()));
+      started += kept[n].started;
+    end
+    if (arrived == 0 || arrived == started)
+      model.error($sformatf("%0d of %0d TLPs arrived from the overflowing channel", arrived, started));
+    set_hdr_allot(0, 7, 3, 5);
     rx_reset(0, 15.0);
     wait_credits(4'h1, 2000.0, "after the rx reset that ends the overflow halt");
+    model.settle_limits();
     axi_write(REG_IRQ_STATUS, 32'h0000_FFFF);
     expect_register(REG_STATUS, 32'h1F0, 32'h1FF, "status after the overflow and rx reset");
     for (int k = 0; k < 8; k++)
@@ -881,6 +909,7 @@ module pbuf_tb;
     power_up();
     axi_write(REG_IRQ_ENABLE, 32'h0FF0);
     model.irq_enable = 16'h0FF0;
+    phase("single and double errors injected on each channel");
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < 4; i++)
         model.link_pause[i] = i == k % 4;
@@ -914,6 +943,7 @@ module pbuf_tb;
     drain(3000.0);
 
     // ECRC errors: a damaged digest or payload DW with parity to match
+    phase("ECRC errors: a damaged digest or payload DW with parity to match");
     for (int k = 0; k < 24; k++) begin
       tlp = model.make_tlp(k % 4, pick_dest(), k % 3 == 0 ? KIND_MEMORY_READ : KIND_MEMORY_WRITE,
                            model.random.range(1, 128), k % 2, 1'b1);
@@ -946,6 +976,7 @@ module pbuf_tb;
     power_up();
 
     // np_stall rising with non-posted TLPs already taken
+    phase("np_stall rising with non-posted TLPs already taken");
     model.ready_percent[1] = 0;
     for (int i = 0; i < 3; i++) begin
       for (int k = 0; k < 2; k++)
@@ -964,6 +995,7 @@ module pbuf_tb;
     drain(3000.0);
 
     // long stalls on egress 0 with full ready, random elsewhere
+    phase("long stalls on egress 0 with full ready, random elsewhere");
     fork
       begin
         while (!stop_background) begin
@@ -1011,6 +1043,7 @@ module pbuf_tb;
     int chunk_stuck[3];
     power_up();
 
+    phase("each channel reset alone in mid-traffic");
     order = '{0, 1, 2, 3};
     order.shuffle();
     fork
@@ -1032,10 +1065,11 @@ module pbuf_tb;
     check_counters();
 
     // channel 0 reset with its TLPs stored behind blockers of channel 1 at held egresses
+    phase("channel 0 reset with its TLPs stored behind blockers of channel 1 at held egresses");
     for (int j = 0; j < 4; j++)
       model.ready_percent[j] = 0;
-    for (int j = 0; j < 3; j++)
-      void'(send(1, j, KIND_MEMORY_WRITE, 128, 1'b1, 1'b1));
+    for (int j = 0; j < 6; j++)
+      void'(send(1, j % 3, KIND_MEMORY_WRITE, 128, 1'b1, 1'b1));
     wait_sent(1, 1000.0);
     #300.0;
     for (int k = 0; k < 3; k++)
@@ -1073,6 +1107,7 @@ module pbuf_tb;
     model.settle_limits();
 
     for (int round = 0; round < 2; round++) begin
+      phase(round == 0 ? "core reset in mid-traffic" : "core reset with TLPs stored behind held egresses");
       if (round == 1)
         for (int j = 0; j < 4; j++)
           model.ready_percent[j] = j == 2 ? 100 : 0;
@@ -1155,6 +1190,7 @@ module pbuf_tb;
     end
     #300.0;
     expect_register(REG_IRQ_STATUS, 32'hF000, 32'hF000, "poison bits before cfg reset");
+    phase("cfg reset in mid-traffic");
 
     fork
       run_feeders(PROFILE_MIXED, 150);
@@ -1247,6 +1283,7 @@ module pbuf_tb;
     expect_register(REG_ECC_INJECT, 32'h0, 32'hFFFF_FFFF, "ECC_INJECT reset value");
 
     // unlisted addresses read 0 and keep nothing
+    phase("unlisted addresses read 0 and keep nothing");
     foreach (unlisted[n]) begin
       address = unlisted[n];
       axi_write(address, 32'hFFFF_FFFF);
@@ -1254,6 +1291,7 @@ module pbuf_tb;
     end
 
     // read-only registers ignore writes; reserved bits read 0
+    phase("read-only registers ignore writes; reserved bits read 0");
     axi_write(REG_ID, 32'h0);
     axi_write(REG_STATUS, 32'hFFFF_FFFF);
     expect_register(REG_ID, {16'h5042, 8'd1, 8'(NUM_BANKS)}, 32'hFFFF_FFFF, "ID after a write");
@@ -1270,6 +1308,7 @@ module pbuf_tb;
     model.irq_enable = 16'hFFFF;
 
     // a read and a write offered together: the write goes first
+    phase("a read and a write offered together: the write goes first");
     for (int k = 0; k < 4; k++) begin
       fork
         axi.write(REG_MPS + 12'h8, 32'(k), write_taken);
@@ -1283,6 +1322,7 @@ module pbuf_tb;
     model.mps[1] = 3'd3;
 
     // W1C: a 0 keeps a bit, a 1 clears only its own bit
+    phase("W1C: a 0 keeps a bit, a 1 clears only its own bit");
     axi_write(REG_IRQ_ENABLE, 32'h4000);
     for (int i = 1; i < 3; i++) begin
       pbuf_tlp tlp;
@@ -1309,6 +1349,7 @@ module pbuf_tb;
     axi_write(REG_IRQ_ENABLE, 32'hFFFF);
 
     // counters read and cleared while TLPs are counted
+    phase("counters read and cleared while TLPs are counted");
     axi.random_ready_percent = 70;
     for (int n = 0; n < 8; n++)
       clear_time[n] = 0.0;
@@ -1346,6 +1387,7 @@ module pbuf_tb;
     drain(5000.0);
 
     // reads that met counted events, judged once every TLP is out
+    phase("reads that met counted events, judged once every TLP is out");
     foreach (read_unit[n]) begin
       model.counter_window(read_unit[n] % 4, read_unit[n] >= 4, read_clear[n], read_time[n], low, high);
       if (int'(read_value[n]) < low || int'(read_value[n]) > high)
@@ -1383,6 +1425,7 @@ module pbuf_tb;
     power_up();
 
     // aligned 1 KB writes on all channels at once
+    phase("aligned 1 KB writes on all channels at once");
     for (int j = 0; j < 4; j++)
       set_mps(j, 3'd3);
     model.settle_limits();
@@ -1397,6 +1440,7 @@ module pbuf_tb;
     drain(5000.0);
 
     // full buffer: every egress held, credits stop the links
+    phase("full buffer: every egress held, credits stop the links");
     for (int j = 0; j < 4; j++) begin
       set_mps(j, 3'd5);
       model.ready_percent[j] = 0;
@@ -1421,6 +1465,7 @@ module pbuf_tb;
     drain(6000.0);
 
     // nearly full buffer: held completions, large posted writes with aborts on channel 0
+    phase("nearly full buffer: held completions, large posted writes with aborts on channel 0");
     for (int j = 0; j < 4; j++)
       set_mps(j, 3'd4);
     model.settle_limits();
@@ -1463,8 +1508,10 @@ module pbuf_tb;
   //------------------------------------------------------------------------
 
   initial begin
+    bit [63:0] seed;
     test_name = plusarg_test();
-    model = new(plusarg_seed(), test_name);
+    seed = plusarg_seed();
+    model = new(seed, test_name);
     bench_model = model;
     $display("run %s, seed %0d", test_name, plusarg_seed());
     case (test_name)
