@@ -3,7 +3,8 @@
 // The first stage folds the covered DWs of a beat into a 32-bit contribution. The DWs are moved to
 // the end of an eight-DW block with zeros in front, so the contribution is one fixed XOR matrix.
 // The second stage advances the residue by as many DWs as the beat covered and adds the
-// contribution. The residue only moves on a beat, so it is held across stalls and chunk bounds.
+// contribution, once the beat is taken from there. The residue only moves on a beat, so it is held
+// across stalls and chunk bounds.
 module pbuf_ecrc
   import pbuf_pkg::*;
 (
@@ -15,6 +16,7 @@ module pbuf_ecrc
   input  logic [3:0]        beat_dws,
   input  logic [DATA_W-1:0] beat_data,
 
+  input  logic              advance,
   output logic [31:0]       residue_next
 );
 
@@ -59,7 +61,6 @@ module pbuf_ecrc
   logic [DATA_W-1:0] aligned;
   logic [31:0] contribution;
 
-  logic contribution_valid;
   logic contribution_first;
   logic [3:0] contribution_dws;
   logic [31:0] contribution_value;
@@ -74,13 +75,6 @@ module pbuf_ecrc
   always_comb begin
     for (int i = 0; i < 32; i++)
       contribution[i] = ^(aligned & CONTRIBUTION[i]);
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset)
-      contribution_valid <= 1'b0;
-    else
-      contribution_valid <= beat_valid;
   end
 
   always_ff @(posedge clock) begin
@@ -110,7 +104,7 @@ module pbuf_ecrc
   always_ff @(posedge clock) begin
     if (reset)
       residue <= 32'hFFFF_FFFF;
-    else if (contribution_valid)
+    else if (advance)
       residue <= residue_next;
   end
 

@@ -152,7 +152,8 @@ module pbuf_egress
   logic [DATA_W-1:0] send_data;
   logic [FRAME_W-1:0] send_frame;
   logic send_np;
-  logic credit_return;
+  logic send_ready;
+  logic beat_ready;
 
   logic sent;
   logic np_sent;
@@ -360,7 +361,6 @@ module pbuf_egress
     .slot_zero_dws      (slot_zero_dws),
     .slot_digest_dws    (slot_digest_dws),
     .slot_room          (slot_room),
-    .credit_return      (credit_return),
     .beat_valid         (beat_valid),
     .beat_read          (beat_read),
     .beat_data          (beat_data),
@@ -373,6 +373,7 @@ module pbuf_egress
     .beat_tail          (beat_tail),
     .beat_zero_dws      (beat_zero_dws),
     .beat_digest_dws    (beat_digest_dws),
+    .beat_ready         (beat_ready),
     .busy               (land_busy)
   );
 
@@ -391,6 +392,7 @@ module pbuf_egress
     .beat_tail          (beat_tail),
     .beat_zero_dws      (beat_zero_dws),
     .beat_digest_dws    (beat_digest_dws),
+    .beat_ready         (beat_ready),
     .header             (format_header),
     .digest             (format_digest),
     .four_dw            (format_four_dw),
@@ -405,6 +407,7 @@ module pbuf_egress
     .send_data          (send_data),
     .send_frame         (send_frame),
     .send_np            (send_np),
+    .send_ready         (send_ready),
     .corrected_event    (corrected_event),
     .nullified_event    (nullified_event),
     .ecrc_event         (ecrc_event),
@@ -418,7 +421,7 @@ module pbuf_egress
     .send_data     (send_data),
     .send_frame    (send_frame),
     .send_np       (send_np),
-    .credit_return (credit_return),
+    .send_ready    (send_ready),
     .eg_valid      (eg_valid),
     .eg_data       (eg_data),
     .eg_frame      (eg_frame),

@@ -26,6 +26,7 @@ module pbuf_egress_format
   input  logic                 beat_tail,
   input  logic [7:0]           beat_zero_dws,
   input  logic [7:0]           beat_digest_dws,
+  output logic                 beat_ready,
 
   // Context of the TLP
   input  logic [127:0]         header,
@@ -44,6 +45,7 @@ module pbuf_egress_format
   output logic [DATA_W-1:0]    send_data,
   output logic [FRAME_W-1:0]   send_frame,
   output logic                 send_np,
+  input  logic                 send_ready,
 
   output logic                 corrected_event,
   output logic                 nullified_event,
@@ -79,6 +81,9 @@ module pbuf_egress_format
   logic uncorrectable;
   logic nullify;
   logic invert;
+
+  logic beat_move;
+  logic stage_move;
 
   logic stage_valid;
   logic [DATA_W-1:0] stage_data;
@@ -135,13 +140,19 @@ module pbuf_egress_format
     end
   end
 
+  // The stage moves whenever the output can take a beat, and the decoded beat follows it
+  assign stage_move = stage_valid && send_ready;
+  assign beat_ready = !stage_valid || send_ready;
+  assign beat_move = beat_valid && beat_ready;
+
   pbuf_ecrc u_ecrc (
     .clock        (clock),
     .reset        (reset),
-    .beat_valid   (beat_valid),
+    .beat_valid   (beat_move),
     .beat_first   (beat_sop),
     .beat_dws     (4'd8),
     .beat_data    (checked),
+    .advance      (stage_move),
     .residue_next (residue_next)
   );
 
@@ -152,7 +163,7 @@ module pbuf_egress_format
   assign invert = (beat_read && beat_poison) || (beat_tail && tail_poison);
 
   always_ff @(posedge clock) begin
-    if (beat_valid && beat_read) begin
+    if (beat_move && beat_read) begin
       tail <= payload[DWS-1:DWS-4];
       tail_poison <= beat_poison;
     end
@@ -161,22 +172,22 @@ module pbuf_egress_format
   always_ff @(posedge clock) begin
     if (reset)
       error_seen <= 1'b0;
-    else if (beat_valid)
+    else if (beat_move)
       error_seen <= !beat_eop && (error_seen || uncorrectable);
   end
 
-  assign tlp_formatted = beat_valid && beat_eop;
-  assign corrected_event = beat_valid && corrected;
+  assign tlp_formatted = beat_move && beat_eop;
+  assign corrected_event = beat_move && corrected;
 
   always_ff @(posedge clock) begin
     if (reset)
       stage_valid <= 1'b0;
     else
-      stage_valid <= beat_valid;
+      stage_valid <= beat_move || (stage_valid && !send_ready);
   end
 
   always_ff @(posedge clock) begin
-    if (beat_valid) begin
+    if (beat_move) begin
       stage_data <= assembled;
       stage_sop <= beat_sop;
       stage_eop <= beat_eop;
@@ -214,8 +225,8 @@ module pbuf_egress_format
   assign send_data = stage_data;
   assign send_np = stage_np;
 
-  assign nullified_event = stage_valid && stage_eop && stage_nullify;
-  assign ecrc_event = stage_valid && ecrc_error;
+  assign nullified_event = stage_move && stage_eop && stage_nullify;
+  assign ecrc_event = stage_move && ecrc_error;
   assign busy = stage_valid;
 
 endmodule

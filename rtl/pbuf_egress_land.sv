@@ -3,8 +3,8 @@
 // Each bank's read beat for this egress lands in that bank's own register two cycles after its
 // grant is reported, so the crossbar wire ends on a register whose enable is local. The beat
 // slots wait in issue order, and the head slot takes the landing register of its bank, which puts
-// the beats back in order, then goes through the decoder. A slot is only taken while the stages
-// behind have room for every beat in flight, so nothing there ever needs to stall.
+// the beats back in order, then goes through the decoder. While the decoded beat cannot move on, the
+// head waits and its landing register holds the beat, so the bank takes no new read.
 module pbuf_egress_land
   import pbuf_pkg::*;
 #(
@@ -35,9 +35,6 @@ module pbuf_egress_land
   input  logic [7:0]                           slot_digest_dws,
   output logic                                 slot_room,
 
-  // Room behind the decoder
-  input  logic                                 credit_return,
-
   // Decoded beat
   output logic                                 beat_valid,
   output logic                                 beat_read,
@@ -51,28 +48,36 @@ module pbuf_egress_land
   output logic                                 beat_tail,
   output logic [7:0]                           beat_zero_dws,
   output logic [7:0]                           beat_digest_dws,
+  input  logic                                 beat_ready,
 
   output logic                                 busy
 );
 
   localparam int SLOTS = 8;
   localparam int SLOT_W = 25 + NUM_BANKS;
-  localparam int CREDITS = 3;
   localparam int WORDS = DATA_W / 64;
 
   logic [NUM_BANKS-1:0] arrival;
   logic [NUM_BANKS-1:0] matching;
   logic [NUM_BANKS-1:0] landing_valid;
+  logic [NUM_BANKS-1:0] landing_next;
   logic [NUM_BANKS-1:0][DATA_W-1:0] landing_data;
   logic [NUM_BANKS-1:0][CHECK_W-1:0] landing_check;
 
   logic [SLOT_W-1:0] incoming;
   logic [SLOT_W-1:0] slot_entry [SLOTS];
   logic [3:0] slot_count;
+  logic [3:0] slot_count_next;
+  logic slots_empty;
+  logic head_open;
+  logic slot_take;
   logic [2:0] slot_write;
   logic [2:0] slot_read_index;
   logic head_valid;
+  logic head_landed;
   logic [SLOT_W-1:0] head;
+  logic [SLOT_W-1:0] head_next;
+  logic head_next_landed;
   logic load_head;
   logic store;
 
@@ -86,7 +91,7 @@ module pbuf_egress_land
   logic [7:0] head_zero_dws;
   logic [7:0] head_digest_dws;
 
-  logic [1:0] credits_used;
+  logic beat_open;
   logic consume;
   logic [DATA_W-1:0] selected_data;
   logic [CHECK_W-1:0] selected_check;
@@ -114,16 +119,19 @@ module pbuf_egress_land
     end
   end
 
+  // A beat lands exactly two cycles after its grant report, as the checks below hold
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++)
       matching[b] = out_valid[b] && out_egress[b] == CHANNEL_W'(EGRESS);
   end
 
+  assign landing_next = landing_valid | arrival;
+
   always_ff @(posedge clock) begin
     if (reset)
       landing_valid <= '0;
     else
-      landing_valid <= (landing_valid & ~consumed) | (arrival & matching);
+      landing_valid <= landing_next & ~consumed;
   end
 
   // Slot queue with the head in a register of its own
@@ -139,14 +147,38 @@ module pbuf_egress_land
   assign head_bank = head[NUM_BANKS-1:0];
 
   assign slot_room = slot_count < 4'(SLOTS);
-  assign load_head = (!head_valid || consume) && (slot_count != 4'd0 || slot_push);
-  assign store = slot_push && !(load_head && slot_count == 4'd0);
+  assign slots_empty = slot_count == 4'd0;
+  assign head_open = !head_valid || consume;
+  assign slot_take = head_open && !slots_empty;
+  assign load_head = head_open && (!slots_empty || slot_push);
+  assign store = slot_push && !(head_open && slots_empty);
+
+  // Count steps worked out ahead of the late take
+  always_comb begin
+    case ({store, slot_take})
+      2'b10: slot_count_next = slot_count + 4'd1;
+      2'b01: slot_count_next = slot_count - 4'd1;
+      default: slot_count_next = slot_count;
+    endcase
+  end
+
+  // Whether the head's beat has landed is kept in a register, so the take waits on no select. A
+  // new head's bank was not taken this cycle, since a bank is read again only after its take.
+  assign head_next = slots_empty ? incoming : slot_entry[slot_read_index];
+  assign head_next_landed = !head_next[NUM_BANKS] || |(head_next[NUM_BANKS-1:0] & landing_next);
 
   always_ff @(posedge clock) begin
     if (store)
       slot_entry[slot_write] <= incoming;
     if (load_head)
-      head <= slot_count != 4'd0 ? slot_entry[slot_read_index] : incoming;
+      head <= head_next;
+  end
+
+  always_ff @(posedge clock) begin
+    if (load_head)
+      head_landed <= head_next_landed;
+    else
+      head_landed <= head_landed | (|(head_bank & arrival));
   end
 
   always_ff @(posedge clock) begin
@@ -157,22 +189,16 @@ module pbuf_egress_land
       slot_read_index <= '0;
     end else begin
       head_valid <= load_head | (head_valid & !consume);
-      slot_count <= slot_count + 4'(store) - 4'(load_head && slot_count != 4'd0);
+      slot_count <= slot_count_next;
       slot_write <= slot_write + 3'(store);
-      slot_read_index <= slot_read_index + 3'(load_head && slot_count != 4'd0);
+      slot_read_index <= slot_read_index + 3'(slot_take);
     end
   end
 
-  // Take the head when its beat has landed and the stages behind have room
-  assign consume = head_valid && credits_used < 2'(CREDITS) && (!head_read || |(head_bank & landing_valid));
+  // Take the head when its beat has landed and the decoded beat register is free or moving on
+  assign beat_open = !beat_valid || beat_ready;
+  assign consume = head_valid && head_landed && beat_open;
   assign consumed = consume && head_read ? head_bank : '0;
-
-  always_ff @(posedge clock) begin
-    if (reset)
-      credits_used <= '0;
-    else
-      credits_used <= credits_used + 2'(consume) - 2'(credit_return);
-  end
 
   // Select and decode
   always_comb begin
@@ -196,19 +222,16 @@ module pbuf_egress_land
     if (reset)
       beat_valid <= 1'b0;
     else
-      beat_valid <= consume;
+      beat_valid <= consume || (beat_valid && !beat_ready);
   end
 
-  // Data and flags load without an enable, to keep the select and decode in this cycle. The flags
-  // are masked by the payload's words in the next stage.
+  // The decoded beat register loads whenever it is free, taken or not, which keeps the take off its
+  // enables. The flags are masked by the payload's words in the next stage.
   always_ff @(posedge clock) begin
-    beat_data <= corrected_data;
-    beat_corrected <= corrected;
-    beat_uncorrectable <= uncorrectable;
-  end
-
-  always_ff @(posedge clock) begin
-    if (consume) begin
+    if (beat_open) begin
+      beat_data <= corrected_data;
+      beat_corrected <= corrected;
+      beat_uncorrectable <= uncorrectable;
       beat_read <= head_read;
       beat_words <= head_words;
       beat_sop <= head_sop;
@@ -220,13 +243,13 @@ module pbuf_egress_land
     end
   end
 
-  assign busy = head_valid | (slot_count != 4'd0) | (|granted) | (|arrival) | (|landing_valid)
+  assign busy = head_valid | !slots_empty | (|granted) | (|arrival) | (|landing_valid)
                 | beat_valid;
 
   // Checks
   assert property (@(posedge clock) disable iff (reset) arrival == matching);
+  assert property (@(posedge clock) disable iff (reset) head_valid |-> head_landed == (!head_read || |(head_bank & landing_valid)));
   assert property (@(posedge clock) disable iff (reset) |(arrival & landing_valid) == 1'b0);
   assert property (@(posedge clock) disable iff (reset) slot_push |-> slot_room);
-  assert property (@(posedge clock) disable iff (reset) credit_return |-> credits_used != 2'd0);
 
 endmodule

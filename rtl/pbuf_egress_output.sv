@@ -1,9 +1,9 @@
-// Output queue and skid buffer of one egress
+// Output register and skid buffer of one egress
 //
 // The pins are driven by the output register, with a skid register behind it, so eg_ready only
-// steers these two and their valid bits. Beats from the formatter go straight to them while the
-// skid register is empty, and otherwise wait in a three-entry queue, which is as deep as the
-// number of beats the decoder stage may have in flight.
+// steers these two and their valid bits. The formatter may pass a beat whenever the skid register
+// is empty, a registered state, so the one beat that is passed in a cycle in which the pins do not
+// take the output register lands in the skid register, and the formatter holds from then on.
 module pbuf_egress_output
   import pbuf_pkg::*;
 (
@@ -14,7 +14,7 @@ module pbuf_egress_output
   input  logic [DATA_W-1:0]  send_data,
   input  logic [FRAME_W-1:0] send_frame,
   input  logic               send_np,
-  output logic               credit_return,
+  output logic               send_ready,
 
   // Pins
   output logic               eg_valid,
@@ -27,96 +27,57 @@ module pbuf_egress_output
   output logic               busy
 );
 
-  localparam int ENTRIES = 3;
-  localparam int ENTRY_W = DATA_W + FRAME_W + 1;
-
-  logic [ENTRY_W-1:0] queue [ENTRIES];
-  logic [1:0] queue_count;
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic from_queue;
-  logic [ENTRY_W-1:0] queued;
-  logic [ENTRY_W-1:0] entering;
-  logic transfer;
-  logic enqueue;
-
   logic skid_valid;
-  logic [ENTRY_W-1:0] skid;
+  logic [DATA_W-1:0] skid_data;
+  logic [FRAME_W-1:0] skid_frame;
+  logic skid_np;
+  logic transfer;
+  logic output_load;
   logic eg_np;
   logic departed;
   logic departed_eop;
   logic departed_np;
 
-  function automatic logic [1:0] after(input logic [1:0] index);
-    return index == 2'(ENTRIES - 1) ? 2'd0 : index + 2'd1;
-  endfunction
+  assign send_ready = !skid_valid;
+  assign transfer = send_valid && !skid_valid;
+  assign output_load = (!eg_valid || eg_ready) && (skid_valid || transfer);
 
-  // Into the skid pair while the skid register is empty, queue first
-  assign from_queue = queue_count != 2'd0;
-  assign transfer = !skid_valid && (from_queue || send_valid);
-  assign enqueue = send_valid && (from_queue || skid_valid);
-  always_comb begin
-    queued = queue[0];
-    for (int i = 1; i < ENTRIES; i++)
-      if (queue_read == 2'(i))
-        queued = queue[i];
-  end
-
-  assign entering = from_queue ? queued : {send_np, send_frame, send_data};
-  assign credit_return = transfer;
-
-  always_ff @(posedge clock) begin
-    if (enqueue)
-      queue[queue_write] <= {send_np, send_frame, send_data};
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      queue_count <= '0;
-      queue_write <= '0;
-      queue_read <= '0;
-    end else begin
-      queue_count <= queue_count + 2'(enqueue) - 2'(transfer && from_queue);
-      if (enqueue)
-        queue_write <= after(queue_write);
-      if (transfer && from_queue)
-        queue_read <= after(queue_read);
-    end
-  end
-
-  // Skid pair
   always_ff @(posedge clock) begin
     if (reset) begin
       eg_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (transfer) begin
-        eg_valid <= 1'b1;
-        skid_valid <= eg_valid && !eg_ready;
-      end else if (eg_ready) begin
-        eg_valid <= skid_valid;
-        skid_valid <= 1'b0;
-      end
+      if (!eg_valid || eg_ready)
+        eg_valid <= skid_valid || transfer;
+      if (skid_valid)
+        skid_valid <= !eg_ready;
+      else
+        skid_valid <= transfer && eg_valid && !eg_ready;
+    end
+  end
+
+  // The skid register follows the formatter while it is empty, which keeps eg_ready off its enable
+  always_ff @(posedge clock) begin
+    if (!skid_valid) begin
+      skid_data <= send_data;
+      skid_frame <= send_frame;
+      skid_np <= send_np;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (transfer && eg_valid && !eg_ready)
-      skid <= entering;
-    if (transfer && (!eg_valid || eg_ready))
-      {eg_np, eg_data} <= {entering[ENTRY_W-1], entering[DATA_W-1:0]};
-    else if (!transfer && eg_ready && skid_valid)
-      {eg_np, eg_data} <= {skid[ENTRY_W-1], skid[DATA_W-1:0]};
+    if (output_load) begin
+      eg_data <= skid_valid ? skid_data : send_data;
+      eg_np <= skid_valid ? skid_np : send_np;
+    end
   end
 
   // Frame bits are reset, so the pins are known from reset on
   always_ff @(posedge clock) begin
     if (reset)
       eg_frame <= '0;
-    else if (transfer && (!eg_valid || eg_ready))
-      eg_frame <= entering[DATA_W +: FRAME_W];
-    else if (!transfer && eg_ready && skid_valid)
-      eg_frame <= skid[DATA_W +: FRAME_W];
+    else if (output_load)
+      eg_frame <= skid_valid ? skid_frame : send_frame;
   end
 
   // Departures, a cycle late so that eg_ready stays on the skid pair
@@ -134,9 +95,9 @@ module pbuf_egress_output
 
   assign sent = departed && departed_eop;
   assign np_sent = departed && departed_eop && departed_np;
-  assign busy = eg_valid | skid_valid | from_queue | departed;
+  assign busy = eg_valid | skid_valid | departed;
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) enqueue |-> queue_count < 2'(ENTRIES));
+  assert property (@(posedge clock) disable iff (reset) skid_valid |-> eg_valid);
 
 endmodule

@@ -183,6 +183,8 @@ module pbuf_egress_tb;
   longint measure_first;
   longint measure_last;
   int measure_beats;
+  int measure_bubbles;
+  int bubbles_since_beat;
   bit reset_seen;
   bit reset_applied;
 
@@ -829,6 +831,10 @@ module pbuf_egress_tb;
     if (pop_np_allowed && np_stall_history[1])
       fail("pop_np_allowed high two cycles after np_stall");
 
+    // Cycles in which the pins would take a beat and none is offered, counted up to the last beat
+    if (measuring && measure_first >= 0 && eg_ready && !eg_valid)
+      bubbles_since_beat++;
+
     if (eg_valid && eg_ready) begin
       beats_sent++;
       last_progress = cycle;
@@ -842,6 +848,8 @@ module pbuf_egress_tb;
             measure_first = presented_cycle;
           measure_last = cycle;
           measure_beats++;
+          measure_bubbles += bubbles_since_beat;
+          bubbles_since_beat = 0;
         end
         if (eg_data !== t.out_data[out_beat])
           fail($sformatf("TLP %0d beat %0d data\n  got      %h\n  expected %h", t.id, out_beat,
@@ -1139,6 +1147,8 @@ module pbuf_egress_tb;
     measure_first = -1;
     measure_last = 0;
     measure_beats = 0;
+    measure_bubbles = 0;
+    bubbles_since_beat = 0;
     reset_seen = 1'b0;
     reset_applied = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++)
@@ -1188,6 +1198,26 @@ module pbuf_egress_tb;
       if (rate < 0.99)
         fail($sformatf("large TLPs sent at %.3f beats per cycle with no contention", rate));
     end
+
+    // Line rate through backpressure: once the pins take beats again, every cycle with ready high
+    // must move a beat, so a stall costs no more than the cycles it lasts
+    ready_percent = 60;
+    ready_low_run = 12;
+    strict_latency = 1'b0;
+    measuring = 1'b1;
+    measure_first = -1;
+    measure_beats = 0;
+    measure_bubbles = 0;
+    bubbles_since_beat = 0;
+    run_until_drained("backpressure", 24);
+    measuring = 1'b0;
+    $display("backpressure: %0d beats, %0d cycles with ready high and no beat offered",
+             measure_beats, measure_bubbles);
+    if (measure_bubbles != 0)
+      fail($sformatf("%0d cycles with ready high and no beat offered inside a stream of large TLPs",
+                     measure_bubbles));
+    ready_percent = 100;
+    ready_low_run = 0;
 
     // Chunks at random: a chunk bound may find a bank still busy with the beats before it
     consecutive_chunks = 1'b0;
