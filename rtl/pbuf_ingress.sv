@@ -76,8 +76,6 @@ module pbuf_ingress
   // enough for urgent priority at the banks to drain it before the write side fills it.
   localparam int URGENT_LEVEL = 16;
 
-  localparam int LIST_COUNT_W = $clog2(MAX_TLP_CHUNKS + 1);
-
   typedef enum logic [1:0] {
     STATE_RUN,
     STATE_FLUSH,
@@ -197,7 +195,7 @@ module pbuf_ingress
   logic [CHUNK_W-1:0] list_push_chunk;
   logic list_push_poison;
   logic list_mark_poison;
-  logic [LIST_COUNT_W-1:0] list_count;
+  logic list_full;
   logic record_room;
   logic record_idle;
 
@@ -464,7 +462,7 @@ module pbuf_ingress
   assign allocation_open = tlp_storing && !(b_valid && b_close && !b_store);
   assign take_decide = allocation_open && tlp_taken < tlp_charge && !next_valid
                        && !chunk_take && !take_check && offer_valid
-                       && list_count < LIST_COUNT_W'(MAX_TLP_CHUNKS);
+                       && !list_full;
   assign got_chunk = take_check && offer_valid;
 
   always_ff @(posedge gated_clock) begin
@@ -509,15 +507,13 @@ module pbuf_ingress
     .list_push_chunk     (list_push_chunk),
     .list_push_poison    (list_push_poison),
     .list_mark_poison    (list_mark_poison),
-    .list_count          (list_count),
+    .list_full           (list_full),
     .open_valid          (sop_done),
     .open_class          (sop_class),
     .open_chunks         (sop_charge),
     .open_dest           (b_dest),
     .open_header         ({b_data[3] & {32{b_header4}}, b_data[2], b_data[1], b_data[0]}),
     .open_payload        (sop_payload),
-    .open_header4        (b_header4),
-    .open_digest_present (b_data[0][DW0_TD]),
     .open_user           (b_user),
     .open_room           (record_room),
     .first_valid         (step_ok && new_chunk && tlp_entries == '0),

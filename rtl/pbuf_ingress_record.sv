@@ -5,8 +5,9 @@
 // stage. When the TLP's end passes the write bus, the record notes which bank slots still hold its
 // writes. A stored TLP's chunks leave as link entries, a dropped TLP's are freed once its writes
 // are granted, and the record is offered when its writes are granted and every link entry or free
-// was taken. The ready inputs cross the outline, so each drives only its valid flop and a flop
-// that notes the transfer for the next cycle.
+// was taken. Class, charge and payload length follow from the header, so only the oldest entry
+// holds them, loaded as a record moves into it. The ready inputs cross the outline, so each drives
+// only its valid flop and a flop that notes the transfer for the next cycle.
 module pbuf_ingress_record
   import pbuf_pkg::*;
 #(
@@ -20,7 +21,7 @@ module pbuf_ingress_record
   input  logic [CHUNK_W-1:0]                    list_push_chunk,
   input  logic                                  list_push_poison,
   input  logic                                  list_mark_poison,
-  output logic [$clog2(MAX_TLP_CHUNKS + 1)-1:0] list_count,
+  output logic                                  list_full,
 
   // Record of the TLP at the realignment stage: opened at its sop, closed at its end
   input  logic                                  open_valid,
@@ -29,8 +30,6 @@ module pbuf_ingress_record
   input  logic [CHANNEL_W-1:0]                  open_dest,
   input  logic [127:0]                          open_header,
   input  logic [10:0]                           open_payload,
-  input  logic                                  open_header4,
-  input  logic                                  open_digest_present,
   input  logic [2:0]                            open_user,
   output logic                                  open_room,
   input  logic                                  first_valid,
@@ -73,29 +72,23 @@ module pbuf_ingress_record
   localparam int SLOTS = 3;
   localparam int SLOT_W = $clog2(SLOTS);
   localparam int LIST_W = $clog2(MAX_TLP_CHUNKS);
-  localparam int COUNT_W = $clog2(MAX_TLP_CHUNKS + 1);
 
   typedef struct packed {
     logic                 store;
     logic                 give_back;
-    logic [1:0]           credit_class;
-    logic [4:0]           chunks;
     logic [CHANNEL_W-1:0] dest;
     logic [127:0]         header;
     logic [CHUNK_W-1:0]   first_chunk;
-    logic [10:0]          payload;
-    logic                 header4;
-    logic                 digest_present;
     logic                 poisoned;
     logic [2:0]           user;
     logic [31:0]          digest;
   } record_t;
 
-  // Chunk list
+  // Chunk list, with a wrap bit on each pointer to tell full from empty
   logic [CHUNK_W-1:0] list_chunk [MAX_TLP_CHUNKS];
   logic [MAX_TLP_CHUNKS-1:0] list_poisoned;
-  logic [LIST_W-1:0] list_head;
-  logic [LIST_W-1:0] list_tail;
+  logic [LIST_W:0] list_head;
+  logic [LIST_W:0] list_tail;
   logic [LIST_W-1:0] list_second;
   logic [LIST_W-1:0] list_youngest;
 
@@ -106,14 +99,20 @@ module pbuf_ingress_record
   logic [SLOTS-1:0] closed;
   logic [NUM_BANKS-1:0] busy_mask [SLOTS];
   logic [4:0] emit_left [SLOTS];
-  logic [4:0] ack_left [SLOTS];
+  logic [SLOTS-1:0] last_out;
+
+  // Fields of the oldest entry that follow from its header
+  logic [1:0] head_class;
+  logic [4:0] head_chunks;
+  logic [10:0] head_payload;
+  logic [10:0] next_payload;
 
   record_t entry_update [SLOTS];
   logic [SLOTS-1:0] building_update;
   logic [SLOTS-1:0] closed_update;
   logic [NUM_BANKS-1:0] mask_update [SLOTS];
   logic [4:0] emit_update [SLOTS];
-  logic [4:0] ack_update [SLOTS];
+  logic [SLOTS-1:0] last_update;
 
   logic accept;
   record_t entry_shift [SLOTS];
@@ -122,7 +121,7 @@ module pbuf_ingress_record
   logic [SLOTS-1:0] closed_shift;
   logic [NUM_BANKS-1:0] mask_shift [SLOTS];
   logic [4:0] emit_shift [SLOTS];
-  logic [4:0] ack_shift [SLOTS];
+  logic [SLOTS-1:0] last_shift;
   logic [SLOTS-1:0] older_occupied;
   logic [SLOTS-1:0] open_at;
   record_t opened;
@@ -132,10 +131,11 @@ module pbuf_ingress_record
   logic walk_wanted;
   logic walk_to_link;
   logic walk_go;
+  logic walk_last;
   logic link_taken;
-  logic [SLOT_W-1:0] link_owner;
+  logic [SLOTS-1:0] link_owner;
   logic free_taken;
-  logic [SLOT_W-1:0] free_owner;
+  logic [SLOTS-1:0] free_owner;
   logic present;
 
   function automatic logic [SLOT_W-1:0] first_set(input logic [SLOTS-1:0] bits);
@@ -146,13 +146,14 @@ module pbuf_ingress_record
   endfunction
 
   // Chunk list
-  assign list_second = list_head + LIST_W'(1);
-  assign list_youngest = list_tail - LIST_W'(1);
+  assign list_second = list_head[LIST_W-1:0] + LIST_W'(1);
+  assign list_youngest = list_tail[LIST_W-1:0] - LIST_W'(1);
+  assign list_full = list_tail == (list_head ^ {1'b1, LIST_W'(0)});
 
   always_ff @(posedge clock) begin
     if (list_push) begin
-      list_chunk[list_tail] <= list_push_chunk;
-      list_poisoned[list_tail] <= list_push_poison;
+      list_chunk[list_tail[LIST_W-1:0]] <= list_push_chunk;
+      list_poisoned[list_tail[LIST_W-1:0]] <= list_push_poison;
     end
     if (list_mark_poison)
       list_poisoned[list_youngest] <= 1'b1;
@@ -162,13 +163,11 @@ module pbuf_ingress_record
     if (reset) begin
       list_head <= '0;
       list_tail <= '0;
-      list_count <= '0;
     end else begin
       if (list_push)
-        list_tail <= list_tail + LIST_W'(1);
+        list_tail <= list_tail + (LIST_W + 1)'(1);
       if (walk_go)
-        list_head <= list_second;
-      list_count <= list_count + COUNT_W'(list_push) - COUNT_W'(walk_go);
+        list_head <= list_head + (LIST_W + 1)'(1);
     end
   end
 
@@ -182,6 +181,7 @@ module pbuf_ingress_record
   end
 
   assign walk_to_link = entry[walk_index].store;
+  assign walk_last = emit_left[walk_index] == 5'd1;
   assign walk_wanted = occupied[walk_index] && emit_left[walk_index] != '0
                        && (entry[walk_index].store || (closed[walk_index] && busy_mask[walk_index] == '0));
   assign walk_go = walk_wanted && (walk_to_link ? !link_valid : !free_valid);
@@ -202,25 +202,27 @@ module pbuf_ingress_record
 
   always_ff @(posedge clock) begin
     if (walk_go && walk_to_link) begin
-      link_chunk <= list_chunk[list_head];
+      link_chunk <= list_chunk[list_head[LIST_W-1:0]];
       link_next <= list_chunk[list_second];
-      link_poison <= list_poisoned[list_head];
-      link_last <= emit_left[walk_index] == 5'd1;
+      link_poison <= list_poisoned[list_head[LIST_W-1:0]];
+      link_last <= walk_last;
     end
     if (walk_go && !walk_to_link)
-      free_chunk <= list_chunk[list_head];
+      free_chunk <= list_chunk[list_head[LIST_W-1:0]];
   end
 
-  // Transfers taken in the previous cycle, charged to the oldest record of their kind still waiting
+  // Each kind has one transfer in flight, and the next walk of a kind comes no earlier than the
+  // cycle in which the previous transfer is noted as taken. So a noted transfer is the last one of
+  // the oldest record of its kind whose last transfer is out, if there is such a record.
   always_comb begin
-    logic [SLOTS-1:0] link_waiting;
-    logic [SLOTS-1:0] free_waiting;
+    logic [SLOTS-1:0] link_out;
+    logic [SLOTS-1:0] free_out;
     for (int e = 0; e < SLOTS; e++) begin
-      link_waiting[e] = occupied[e] && entry[e].store && ack_left[e] != '0;
-      free_waiting[e] = occupied[e] && !entry[e].store && ack_left[e] != '0;
+      link_out[e] = last_out[e] && entry[e].store;
+      free_out[e] = last_out[e] && !entry[e].store;
     end
-    link_owner = first_set(link_waiting);
-    free_owner = first_set(free_waiting);
+    link_owner = link_out & ~(link_out - SLOTS'(1));
+    free_owner = free_out & ~(free_out - SLOTS'(1));
   end
 
   // The record whose end passes the write bus: the oldest not yet there. A record still being
@@ -239,8 +241,10 @@ module pbuf_ingress_record
       closed_update[e] = closed[e];
       mask_update[e] = busy_mask[e] & ~bank_done;
       emit_update[e] = emit_left[e] - 5'(walk_go && walk_index == SLOT_W'(e));
-      ack_update[e] = ack_left[e] - 5'((link_taken && link_owner == SLOT_W'(e))
-                                       || (free_taken && free_owner == SLOT_W'(e)));
+      last_update[e] = last_out[e] && !(link_taken && link_owner[e])
+                       && !(free_taken && free_owner[e]);
+      if (walk_go && walk_last && walk_index == SLOT_W'(e))
+        last_update[e] = 1'b1;
       if (bus_close && close_index == SLOT_W'(e)) begin
         closed_update[e] = 1'b1;
         mask_update[e] = bus_busy;
@@ -252,9 +256,8 @@ module pbuf_ingress_record
         entry_update[e].store = close_store;
         entry_update[e].give_back = close_return;
         entry_update[e].poisoned = close_poisoned;
-        entry_update[e].digest = entry[e].digest_present ? close_digest : 32'd0;
+        entry_update[e].digest = entry[e].header[DW0_TD] ? close_digest : 32'd0;
         emit_update[e] = close_entries;
-        ack_update[e] = close_entries;
       end
     end
   end
@@ -276,7 +279,7 @@ module pbuf_ingress_record
         closed_shift[e] = closed_update[e + 1];
         mask_shift[e] = mask_update[e + 1];
         emit_shift[e] = emit_update[e + 1];
-        ack_shift[e] = ack_update[e + 1];
+        last_shift[e] = last_update[e + 1];
       end else begin
         entry_shift[e] = entry_update[e];
         occupied_shift[e] = occupied[e] && !(accept && e == SLOTS - 1);
@@ -284,7 +287,7 @@ module pbuf_ingress_record
         closed_shift[e] = closed_update[e];
         mask_shift[e] = mask_update[e];
         emit_shift[e] = emit_update[e];
-        ack_shift[e] = ack_update[e];
+        last_shift[e] = last_update[e];
       end
     end
   end
@@ -295,14 +298,9 @@ module pbuf_ingress_record
   assign opened = '{
     store: 1'b0,
     give_back: 1'b0,
-    credit_class: open_class,
-    chunks: open_chunks,
     dest: open_dest,
     header: open_header,
     first_chunk: '0,
-    payload: open_payload,
-    header4: open_header4,
-    digest_present: open_digest_present,
     poisoned: 1'b0,
     user: open_user,
     digest: '0
@@ -311,7 +309,8 @@ module pbuf_ingress_record
   assign open_room = !occupied[SLOTS-1] || accept;
 
   // A record still open or only now closed has not passed the write bus, so it is never presented
-  assign present = occupied_shift[0] && closed_shift[0] && mask_shift[0] == '0 && ack_shift[0] == '0;
+  assign present = occupied_shift[0] && closed_shift[0] && mask_shift[0] == '0
+                   && emit_shift[0] == '0 && !last_shift[0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -319,20 +318,20 @@ module pbuf_ingress_record
       building <= '0;
       closed <= '0;
       tlp_valid <= 1'b0;
+      last_out <= '0;
       for (int e = 0; e < SLOTS; e++) begin
         busy_mask[e] <= '0;
         emit_left[e] <= '0;
-        ack_left[e] <= '0;
       end
     end else begin
       occupied <= occupied_shift | open_at;
       building <= building_shift | open_at;
       closed <= closed_shift & ~open_at;
       tlp_valid <= tlp_valid ? !tlp_ready : present;
+      last_out <= last_shift & ~open_at;
       for (int e = 0; e < SLOTS; e++) begin
         busy_mask[e] <= open_at[e] ? '0 : mask_shift[e];
         emit_left[e] <= open_at[e] ? '0 : emit_shift[e];
-        ack_left[e] <= open_at[e] ? '0 : ack_shift[e];
       end
     end
   end
@@ -342,17 +341,33 @@ module pbuf_ingress_record
       entry[e] <= open_at[e] ? opened : entry_shift[e];
   end
 
+  // Derived fields of the oldest entry
+  assign next_payload = payload_dws(entry[1].header[DW0_FMT +: 3],
+                                    entry[1].header[DW0_LENGTH +: 10]);
+
+  always_ff @(posedge clock) begin
+    if (open_at[0]) begin
+      head_class <= open_class;
+      head_chunks <= open_chunks;
+      head_payload <= open_payload;
+    end else if (accept) begin
+      head_class <= credit_class(entry[1].header[DW0_FMT +: 3], entry[1].header[DW0_TYPE +: 5]);
+      head_chunks <= chunk_charge(next_payload);
+      head_payload <= next_payload;
+    end
+  end
+
   // Record output
   assign tlp_store = entry[0].store;
   assign tlp_return = entry[0].give_back;
-  assign tlp_class = entry[0].credit_class;
-  assign tlp_chunks = entry[0].chunks;
+  assign tlp_class = head_class;
+  assign tlp_chunks = head_chunks;
   assign tlp_dest = entry[0].dest;
   assign tlp_header = entry[0].header;
   assign tlp_meta = {entry[0].digest, 4'd0, entry[0].user, CHANNEL_W'(CHANNEL), entry[0].poisoned,
-                     entry[0].digest_present, entry[0].header4, entry[0].payload,
+                     entry[0].header[DW0_TD], entry[0].header[DW0_FMT], head_payload,
                      9'(entry[0].first_chunk)};
 
-  assign idle = !occupied[0] && list_count == '0 && !link_valid && !free_valid;
+  assign idle = !occupied[0] && list_head == list_tail && !link_valid && !free_valid;
 
 endmodule
