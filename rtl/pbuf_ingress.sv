@@ -156,9 +156,7 @@ module pbuf_ingress
   logic remaining_two;
   logic [2:0] tlp_beat;
   logic [7:0] tlp_last_mask;
-  logic [4:0] tlp_charge;
   logic [4:0] tlp_taken;
-  logic [4:0] tlp_entries;
   logic [CHUNK_W-1:0] tlp_chunk;
 
   // Realignment step
@@ -180,6 +178,7 @@ module pbuf_ingress
   logic [4:0] hold_error;
   logic [7:0] b_dw_error;
   logic [7:0][31:0] beat;
+  logic [DATA_W-1:0] beat_bits;
   logic [7:0] beat_error;
   logic [7:0] beat_mask;
   logic beat_poison;
@@ -199,24 +198,22 @@ module pbuf_ingress
   logic record_room;
   logic record_idle;
 
-  // Stage C: realigned beat
+  // Stage C: realigned beat on the write bus
   logic c_valid;
   logic c_beat;
   logic c_close;
-  logic [DATA_W-1:0] c_data;
-  logic [BANK_W-1:0] c_bank;
-  logic [ROW_W-1:0] c_row;
   logic c_load;
-  logic c_free;
   logic c_go;
   logic c_accept;
-  logic [CHECK_W-1:0] c_check;
+  logic [CHECK_W-1:0] beat_check;
+  logic [NUM_BANKS-1:0] beat_select;
+  logic beat_free;
+  logic held_free;
+  logic deposit_next;
 
   // Write slots
   logic [NUM_BANKS-1:0] busy;
-  logic [NUM_BANKS-1:0] bank_bit;
   logic [NUM_BANKS-1:0] busy_after;
-  logic deposit;
   logic bus_close;
   logic inject_wait;
   logic inject_apply;
@@ -415,10 +412,8 @@ module pbuf_ingress
   end
 
   always_ff @(posedge gated_clock) begin
-    if (sop_done) begin
+    if (sop_done)
       tlp_last_mask <= sop_last_mask;
-      tlp_charge <= sop_charge;
-    end
   end
 
   // Stored beats still to come, with flags for one and two left so that no compare sits in a stall
@@ -428,7 +423,6 @@ module pbuf_ingress
       remaining_one <= sop_beats != '0;
       remaining_two <= sop_beats > 8'd1;
       tlp_beat <= '0;
-      tlp_entries <= '0;
     end else if (step_ok) begin
       if (emit) begin
         tlp_remaining <= tlp_remaining - 8'd1;
@@ -436,14 +430,12 @@ module pbuf_ingress
         remaining_two <= tlp_remaining > 8'd2;
         tlp_beat <= tlp_beat + 3'd1;
       end
-      if (list_push)
-        tlp_entries <= tlp_entries + 5'd1;
       if (new_chunk)
         tlp_chunk <= beat_chunk;
     end
   end
 
-  // Charge at sop
+  // Charge at sop, which also bounds the chunks that the TLP takes
   always_ff @(posedge gated_clock) begin
     if (reset)
       charge_valid <= 1'b0;
@@ -452,15 +444,17 @@ module pbuf_ingress
   end
 
   always_ff @(posedge gated_clock) begin
-    charge_class <= sop_class;
-    charge_chunks <= sop_charge;
+    if (sop_done) begin
+      charge_class <= sop_class;
+      charge_chunks <= sop_charge;
+    end
   end
 
   // Chunk allocation, from the cycle after the sop step, at most one chunk ahead of use and never
   // past the charge. The offer is seen through an entry register, so a take is confirmed by the
   // offer as it stood in the take cycle.
   assign allocation_open = tlp_storing && !(b_valid && b_close && !b_store);
-  assign take_decide = allocation_open && tlp_taken < tlp_charge && !next_valid
+  assign take_decide = allocation_open && tlp_taken < charge_chunks && !next_valid
                        && !chunk_take && !take_check && offer_valid
                        && !list_full;
   assign got_chunk = take_check && offer_valid;
@@ -492,7 +486,8 @@ module pbuf_ingress
       tlp_taken <= tlp_taken + 5'd1;
   end
 
-  // A dropped TLP hands its spare chunk to the list, to be freed with the others
+  // A dropped TLP hands its spare chunk to the list, to be freed with the others. Every chunk taken
+  // is in the list or held as the next one, so the list holds tlp_taken less next_valid of them.
   assign list_push = step_ok && (new_chunk || (close_now && next_valid));
   assign list_push_chunk = new_chunk ? beat_chunk : next_id;
   assign list_push_poison = new_chunk && beat_poison;
@@ -516,14 +511,14 @@ module pbuf_ingress
     .open_payload        (sop_payload),
     .open_user           (b_user),
     .open_room           (record_room),
-    .first_valid         (step_ok && new_chunk && tlp_entries == '0),
+    .first_valid         (step_ok && new_chunk && tlp_taken == 5'(next_valid)),
     .first_chunk         (beat_chunk),
     .close_valid         (close_now && step_ok),
     .close_store         (b_store),
     .close_return        (b_return),
     .close_poisoned      (b_poisoned),
     .close_digest        (b_data[b_end_dw]),
-    .close_entries       (tlp_entries + 5'(list_push)),
+    .close_entries       (tlp_taken + 5'(got_chunk)),
     .bus_close           (bus_close),
     .bus_busy            (busy_after & ~wr_done),
     .bank_done           (wr_done),
@@ -548,73 +543,69 @@ module pbuf_ingress
     .idle                (record_idle)
   );
 
-  // Stage C. Whether the slot of C's bank is free is registered a cycle ahead, from the slots busy
-  // after this edge, so that the stall starts at a flop. A done pulse therefore frees its slot for
+  // Stage C holds the realigned beat on the write bus. A beat is deposited in the cycle in which
+  // wr_valid is high, and wr_valid is registered from whether the slot of the beat's bank is free
+  // after the edge, so that the stall starts at a flop. A done pulse therefore frees its slot for
   // the write bus a cycle after it is registered here.
   assign c_load = b_valid && step_ok && (emit || close_now);
-  assign c_go = !c_beat || c_free;
+  assign c_go = !c_beat || wr_valid;
   assign c_accept = !c_valid || c_go;
 
-  always_ff @(posedge gated_clock) begin
-    if (reset)
-      c_valid <= 1'b0;
-    else if (c_accept)
-      c_valid <= c_load;
-  end
+  assign beat_bits = beat;
+  assign beat_select = NUM_BANKS'(1) << beat_bank;
+  assign beat_free = (busy_after & beat_select) == '0;
+  assign held_free = (busy_after & wr_bank_select) == '0;
 
   // Both candidates are looked up before the late step decision picks one
-  always_ff @(posedge gated_clock)
-    c_free <= c_accept && c_load ? !busy_after[beat_bank] : !busy_after[c_bank];
+  assign deposit_next = c_accept ? c_load && emit && beat_free : held_free;
+
+  pbuf_secded_encode u_encode (
+    .data  (beat_bits),
+    .check (beat_check)
+  );
+
+  // A slot is busy from its deposit until its done pulse has been registered here. The records
+  // take the done pulse as it arrives instead: a record's mask sits two gates behind the bank's
+  // done flop, and a done in the cycle of the snapshot is for the slot's previous write.
+  assign bus_close = c_valid && c_close && c_go;
+  assign busy_after = (busy & ~done_q) | (wr_valid ? wr_bank_select : '0);
+
+  assign inject_apply = deposit_next && !inject_wait && inject_q[1:0] != 2'b00
+                        && inject_q[3:2] == CHANNEL_W'(CHANNEL);
+  assign inject_bits = {inject_apply && inject_q[1], inject_apply};
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      c_valid <= 1'b0;
+      wr_valid <= 1'b0;
+      busy <= '0;
+      inject_taken <= 1'b0;
+      inject_wait <= 1'b0;
+    end else begin
+      if (c_accept)
+        c_valid <= c_load;
+      wr_valid <= deposit_next;
+      busy <= busy_after;
+      inject_taken <= inject_apply;
+      inject_wait <= inject_apply || (inject_wait && inject_q[1:0] != 2'b00);
+    end
+  end
 
   // Loaded whenever stage C is free; c_valid tells whether the content counts
   always_ff @(posedge gated_clock) begin
     if (c_accept) begin
       c_beat <= emit;
       c_close <= close_now;
-      c_data <= beat;
-      c_bank <= beat_bank;
-      c_row <= beat_row;
+      wr_bank_select <= beat_select;
+      wr_row <= beat_row;
+      wr_data[DATA_W-1:2] <= beat_bits[DATA_W-1:2];
+      wr_check <= beat_check;
     end
   end
 
-  pbuf_secded_encode u_encode (
-    .data  (c_data),
-    .check (c_check)
-  );
-
-  // Write bus. A slot is busy from its deposit until its done pulse has been registered here. The
-  // records take the done pulse as it arrives instead: a record's mask sits two gates behind the
-  // bank's done flop, and a done in the cycle of the snapshot is for the slot's previous write.
-  assign deposit = c_valid && c_beat && c_free;
-  assign bus_close = c_valid && c_close && c_go;
-  assign bank_bit = NUM_BANKS'(1) << c_bank;
-  assign busy_after = (busy & ~done_q) | (deposit ? bank_bit : '0);
-
-  assign inject_apply = deposit && !inject_wait && inject_q[1:0] != 2'b00
-                        && inject_q[3:2] == CHANNEL_W'(CHANNEL);
-  assign inject_bits = {inject_apply && inject_q[1], inject_apply};
-
-  always_ff @(posedge gated_clock) begin
-    if (reset) begin
-      busy <= '0;
-      wr_valid <= 1'b0;
-      inject_taken <= 1'b0;
-      inject_wait <= 1'b0;
-    end else begin
-      busy <= busy_after;
-      wr_valid <= deposit;
-      inject_taken <= inject_apply;
-      inject_wait <= inject_apply || (inject_wait && inject_q[1:0] != 2'b00);
-    end
-  end
-
-  // A bank samples the bus only with wr_valid, so the bus follows stage C without a load enable
-  always_ff @(posedge gated_clock) begin
-    wr_bank_select <= bank_bit;
-    wr_row <= c_row;
-    wr_data <= {c_data[DATA_W-1:2], c_data[1:0] ^ inject_bits};
-    wr_check <= c_check;
-  end
+  // The armed error inverts data bits on the edge that raises wr_valid, after their check bits
+  always_ff @(posedge gated_clock)
+    wr_data[1:0] <= (c_accept ? beat_bits[1:0] : wr_data[1:0]) ^ inject_bits;
 
   // Reset and flush
   // A storing TLP, with its spare chunk, its take in flight and its busy slots, owns an open record

@@ -60,6 +60,7 @@ module pbuf_ingress_frame
   logic header_error;
   logic word_poison;
   logic malformed_drop;
+  logic body_free;
 
   logic in_tlp;
   mode_t mode;
@@ -93,8 +94,25 @@ module pbuf_ingress_frame
   // Count of a TLP that was already being dropped
   assign malformed_drop = mode != MODE_MPS;
 
+  // Whether the head word is taken. Its control bits come late from the FIFO's register files and
+  // reach the FIFO's read address through fifo_pop, so here they only select among terms of the
+  // registered state.
+  assign body_free = !word_eop && (mode != MODE_STORE || beats_left == 8'd1);
+
   always_comb begin
-    word_taken = 1'b0;
+    if (flushing || !word_valid)
+      word_taken = 1'b0;
+    else if (halted)
+      word_taken = 1'b1;
+    else if (word_lost)
+      word_taken = !in_tlp || token_ready;
+    else if (word_sop)
+      word_taken = !in_tlp && token_ready;
+    else
+      word_taken = !in_tlp || body_free || token_ready;
+  end
+
+  always_comb begin
     token_valid = 1'b0;
     token_sop = 1'b0;
     token_data = 1'b0;
@@ -120,42 +138,92 @@ module pbuf_ingress_frame
         token_close = 1'b1;
         in_tlp_next = 1'b0;
       end
-    end else if (!word_valid) begin
-      word_taken = 1'b0;
-    end else if (halted) begin
-      word_taken = 1'b1;
-    end else if (word_lost) begin
-      // Halt: the TLP in progress ends without credit return, this word has no charge
-      if (!in_tlp || token_ready) begin
-        word_taken = 1'b1;
-        token_valid = in_tlp;
-        token_close = in_tlp;
-        in_tlp_next = 1'b0;
-        halted_next = 1'b1;
-        events_next[EVENT_HALT] = 1'b1;
-      end
-    end else if (word_sop && in_tlp) begin
-      // A sop inside a TLP ends that TLP first, cut or, before a header parity error, without credit
-      // return; the word is taken in the next cycle. Whether a word is taken never waits for parity.
-      if (token_ready) begin
-        token_valid = 1'b1;
-        token_close = 1'b1;
-        token_return = !header_error;
-        in_tlp_next = 1'b0;
-        events_next[EVENT_MPS] = !header_error && !malformed_drop;
-        events_next[EVENT_MALFORMED] = !header_error && malformed_drop;
-      end
-    end else if (word_sop) begin
-      if (token_ready) begin
-        word_taken = 1'b1;
-        token_valid = 1'b1;
-        token_sop = 1'b1;
-        if (word_eop) begin
+    end else if (word_valid && !halted) begin
+      if (word_lost) begin
+        // Halt: the TLP in progress ends without credit return, this word has no charge
+        if (!in_tlp || token_ready) begin
+          token_valid = in_tlp;
+          token_close = in_tlp;
+          in_tlp_next = 1'b0;
+          halted_next = 1'b1;
+          events_next[EVENT_HALT] = 1'b1;
+        end
+      end else if (word_sop && in_tlp) begin
+        // A sop inside a TLP ends that TLP first, cut or, before a header parity error, without
+        // credit return; the word is taken in the next cycle. Whether a word is taken never waits
+        // for parity.
+        if (token_ready) begin
+          token_valid = 1'b1;
           token_close = 1'b1;
-          if (oversize) begin
-            token_return = !word_abort;
-            events_next[EVENT_MPS] = 1'b1;
-          end else if (total_beats != 8'd1 || word_end_dw != last_dw) begin
+          token_return = !header_error;
+          in_tlp_next = 1'b0;
+          events_next[EVENT_MPS] = !header_error && !malformed_drop;
+          events_next[EVENT_MALFORMED] = !header_error && malformed_drop;
+        end
+      end else if (word_sop) begin
+        if (token_ready) begin
+          token_valid = 1'b1;
+          token_sop = 1'b1;
+          if (word_eop) begin
+            token_close = 1'b1;
+            if (oversize) begin
+              token_return = !word_abort;
+              events_next[EVENT_MPS] = 1'b1;
+            end else if (total_beats != 8'd1 || word_end_dw != last_dw) begin
+              token_return = !word_abort;
+              events_next[EVENT_MALFORMED] = 1'b1;
+            end else if (word_abort) begin
+              events_next[EVENT_ABORT] = 1'b1;
+            end else begin
+              token_data = 1'b1;
+              token_store = 1'b1;
+              token_poisoned = word_poison;
+              events_next[EVENT_STORED] = 1'b1;
+              events_next[EVENT_POISONED] = word_poison;
+            end
+          end else begin
+            in_tlp_next = 1'b1;
+            beats_left_next = total_beats - 8'd1;
+            expect_end_next = last_dw;
+            poisoned_next = word_poison;
+            if (oversize) begin
+              mode_next = MODE_MPS;
+            end else if (total_beats == 8'd1) begin
+              mode_next = MODE_MALFORMED;
+            end else begin
+              mode_next = MODE_STORE;
+              token_data = 1'b1;
+            end
+          end
+
+          // A header parity error halts instead; the header cannot be trusted, so the word has no
+          // charge. Applied last, so that parity meets only these few gates.
+          if (header_error) begin
+            token_valid = 1'b0;
+            in_tlp_next = 1'b0;
+            halted_next = 1'b1;
+            events_next = 6'(1) << EVENT_HALT;
+          end
+        end
+      end else if (!in_tlp) begin
+        // Stray beat
+        events_next[EVENT_MALFORMED] = 1'b1;
+      end else if (mode != MODE_STORE) begin
+        // Dropped TLP: discard up to its eop, which ends it
+        if (word_eop && token_ready) begin
+          token_valid = 1'b1;
+          token_close = 1'b1;
+          token_return = !word_abort;
+          in_tlp_next = 1'b0;
+          events_next[EVENT_MPS] = !malformed_drop;
+          events_next[EVENT_MALFORMED] = malformed_drop;
+        end
+      end else if (word_eop) begin
+        if (token_ready) begin
+          token_valid = 1'b1;
+          token_close = 1'b1;
+          in_tlp_next = 1'b0;
+          if (beats_left != 8'd1 || word_end_dw != expect_end) begin
             token_return = !word_abort;
             events_next[EVENT_MALFORMED] = 1'b1;
           end else if (word_abort) begin
@@ -163,80 +231,20 @@ module pbuf_ingress_frame
           end else begin
             token_data = 1'b1;
             token_store = 1'b1;
-            token_poisoned = word_poison;
+            token_poisoned = poisoned | word_poison;
             events_next[EVENT_STORED] = 1'b1;
-            events_next[EVENT_POISONED] = word_poison;
-          end
-        end else begin
-          in_tlp_next = 1'b1;
-          beats_left_next = total_beats - 8'd1;
-          expect_end_next = last_dw;
-          poisoned_next = word_poison;
-          if (oversize) begin
-            mode_next = MODE_MPS;
-          end else if (total_beats == 8'd1) begin
-            mode_next = MODE_MALFORMED;
-          end else begin
-            mode_next = MODE_STORE;
-            token_data = 1'b1;
+            events_next[EVENT_POISONED] = poisoned | word_poison;
           end
         end
-
-        // A header parity error halts instead; the header cannot be trusted, so the word has no
-        // charge. Applied last, so that parity meets only these few gates.
-        if (header_error) begin
-          token_valid = 1'b0;
-          in_tlp_next = 1'b0;
-          halted_next = 1'b1;
-          events_next = 6'(1) << EVENT_HALT;
-        end
-      end
-    end else if (!in_tlp) begin
-      // Stray beat
-      word_taken = 1'b1;
-      events_next[EVENT_MALFORMED] = 1'b1;
-    end else if (mode != MODE_STORE) begin
-      // Dropped TLP: discard up to its eop, which ends it
-      if (!word_eop) begin
-        word_taken = 1'b1;
+      end else if (beats_left == 8'd1) begin
+        // Longer than its Length: store nothing more, drop at its end
+        mode_next = MODE_MALFORMED;
       end else if (token_ready) begin
-        word_taken = 1'b1;
         token_valid = 1'b1;
-        token_close = 1'b1;
-        token_return = !word_abort;
-        in_tlp_next = 1'b0;
-        events_next[EVENT_MPS] = !malformed_drop;
-        events_next[EVENT_MALFORMED] = malformed_drop;
+        token_data = 1'b1;
+        beats_left_next = beats_left - 8'd1;
+        poisoned_next = poisoned | word_poison;
       end
-    end else if (word_eop) begin
-      if (token_ready) begin
-        word_taken = 1'b1;
-        token_valid = 1'b1;
-        token_close = 1'b1;
-        in_tlp_next = 1'b0;
-        if (beats_left != 8'd1 || word_end_dw != expect_end) begin
-          token_return = !word_abort;
-          events_next[EVENT_MALFORMED] = 1'b1;
-        end else if (word_abort) begin
-          events_next[EVENT_ABORT] = 1'b1;
-        end else begin
-          token_data = 1'b1;
-          token_store = 1'b1;
-          token_poisoned = poisoned | word_poison;
-          events_next[EVENT_STORED] = 1'b1;
-          events_next[EVENT_POISONED] = poisoned | word_poison;
-        end
-      end
-    end else if (beats_left == 8'd1) begin
-      // Longer than its Length: store nothing more, drop at its end
-      word_taken = 1'b1;
-      mode_next = MODE_MALFORMED;
-    end else if (token_ready) begin
-      word_taken = 1'b1;
-      token_valid = 1'b1;
-      token_data = 1'b1;
-      beats_left_next = beats_left - 8'd1;
-      poisoned_next = poisoned | word_poison;
     end
   end
 
