@@ -76,23 +76,20 @@ module pbuf_egress
   logic [1:0] walk_class;
   logic walk_take;
 
-  logic [7:0] tlp_beats;
+  logic [7:0] tlp_final_beat;
   logic [7:0] tlp_last_beat;
-  logic tlp_spill;
+  logic [2:0] tlp_end_dw;
+  logic tlp_digest_present;
   logic [3:0] tlp_last_words;
-  logic [7:0] tlp_end_keep;
-  logic [7:0] tlp_digest_slot;
   logic tlp_issued;
 
   logic [127:0] format_header;
   logic [31:0] format_digest;
   logic format_four_dw;
-  logic format_digest_present;
   logic format_poisoned;
   logic [CHANNEL_W-1:0] format_src;
   logic [2:0] format_user;
   logic format_np;
-  logic [2:0] format_end_dw;
   logic tlp_formatted;
 
   logic item_valid;
@@ -104,9 +101,6 @@ module pbuf_egress
   logic [CHANNEL_W-1:0] item_src;
   logic [1:0] item_class;
   logic [4:0] item_charge;
-  logic [BANK_W-1:0] item_bank;
-  logic [ROW_W-1:0] item_row;
-  logic [BANK_W-1:0] item_column;
   logic item_take;
 
   logic slot_push;
@@ -117,8 +111,8 @@ module pbuf_egress
   logic slot_poison;
   logic slot_tail;
   logic [3:0] slot_words;
-  logic [7:0] slot_zero_dws;
-  logic [7:0] slot_digest_dws;
+  logic [2:0] slot_end_dw;
+  logic slot_digest;
   logic slot_room;
 
   logic open;
@@ -145,8 +139,8 @@ module pbuf_egress
   logic beat_eop;
   logic beat_poison;
   logic beat_tail;
-  logic [7:0] beat_zero_dws;
-  logic [7:0] beat_digest_dws;
+  logic [2:0] beat_end_dw;
+  logic beat_digest;
 
   logic send_valid;
   logic [DATA_W-1:0] send_data;
@@ -205,22 +199,19 @@ module pbuf_egress
     .walk_src              (walk_src),
     .walk_class            (walk_class),
     .walk_take             (walk_take),
-    .issue_beats           (tlp_beats),
+    .issue_final_beat      (tlp_final_beat),
     .issue_last_beat       (tlp_last_beat),
-    .issue_spill           (tlp_spill),
+    .issue_end_dw          (tlp_end_dw),
+    .issue_digest_present  (tlp_digest_present),
     .issue_last_words      (tlp_last_words),
-    .issue_end_keep        (tlp_end_keep),
-    .issue_digest_slot     (tlp_digest_slot),
     .issue_done            (tlp_issued),
     .format_header         (format_header),
     .format_digest         (format_digest),
     .format_four_dw        (format_four_dw),
-    .format_digest_present (format_digest_present),
     .format_poisoned       (format_poisoned),
     .format_src            (format_src),
     .format_user           (format_user),
     .format_np             (format_np),
-    .format_end_dw         (format_end_dw),
     .format_done           (tlp_formatted),
     .np_sent               (np_sent),
     .mps_drop              (mps_drop),
@@ -253,9 +244,6 @@ module pbuf_egress
     .item_src       (item_src),
     .item_class     (item_class),
     .item_charge    (item_charge),
-    .item_bank      (item_bank),
-    .item_row       (item_row),
-    .item_column    (item_column),
     .item_take      (item_take),
     .busy           (walk_busy)
   );
@@ -272,16 +260,12 @@ module pbuf_egress
     .item_src       (item_src),
     .item_class     (item_class),
     .item_charge    (item_charge),
-    .item_bank      (item_bank),
-    .item_row       (item_row),
-    .item_column    (item_column),
     .item_take      (item_take),
-    .tlp_beats      (tlp_beats),
+    .tlp_final_beat (tlp_final_beat),
     .tlp_last_beat  (tlp_last_beat),
-    .tlp_spill      (tlp_spill),
+    .tlp_end_dw     (tlp_end_dw),
+    .tlp_digest_present (tlp_digest_present),
     .tlp_last_words (tlp_last_words),
-    .tlp_end_keep   (tlp_end_keep),
-    .tlp_digest_slot (tlp_digest_slot),
     .tlp_issued     (tlp_issued),
     .rd_valid       (rd_valid),
     .rd_bank_select (rd_bank_select),
@@ -295,8 +279,8 @@ module pbuf_egress
     .slot_poison    (slot_poison),
     .slot_tail      (slot_tail),
     .slot_words     (slot_words),
-    .slot_zero_dws  (slot_zero_dws),
-    .slot_digest_dws (slot_digest_dws),
+    .slot_end_dw    (slot_end_dw),
+    .slot_digest    (slot_digest),
     .slot_room      (slot_room),
     .open           (open),
     .open_chunk     (open_chunk),
@@ -358,8 +342,8 @@ module pbuf_egress
     .slot_poison        (slot_poison),
     .slot_tail          (slot_tail),
     .slot_words         (slot_words),
-    .slot_zero_dws      (slot_zero_dws),
-    .slot_digest_dws    (slot_digest_dws),
+    .slot_end_dw        (slot_end_dw),
+    .slot_digest        (slot_digest),
     .slot_room          (slot_room),
     .beat_valid         (beat_valid),
     .beat_read          (beat_read),
@@ -371,8 +355,8 @@ module pbuf_egress
     .beat_eop           (beat_eop),
     .beat_poison        (beat_poison),
     .beat_tail          (beat_tail),
-    .beat_zero_dws      (beat_zero_dws),
-    .beat_digest_dws    (beat_digest_dws),
+    .beat_end_dw        (beat_end_dw),
+    .beat_digest        (beat_digest),
     .beat_ready         (beat_ready),
     .busy               (land_busy)
   );
@@ -390,18 +374,16 @@ module pbuf_egress
     .beat_eop           (beat_eop),
     .beat_poison        (beat_poison),
     .beat_tail          (beat_tail),
-    .beat_zero_dws      (beat_zero_dws),
-    .beat_digest_dws    (beat_digest_dws),
+    .beat_end_dw        (beat_end_dw),
+    .beat_digest        (beat_digest),
     .beat_ready         (beat_ready),
     .header             (format_header),
     .digest             (format_digest),
     .four_dw            (format_four_dw),
-    .digest_present     (format_digest_present),
     .poisoned           (format_poisoned),
     .src                (format_src),
     .user               (format_user),
     .np                 (format_np),
-    .end_dw             (format_end_dw),
     .tlp_formatted      (tlp_formatted),
     .send_valid         (send_valid),
     .send_data          (send_data),

@@ -24,20 +24,18 @@ module pbuf_egress_format
   input  logic                 beat_eop,
   input  logic                 beat_poison,
   input  logic                 beat_tail,
-  input  logic [7:0]           beat_zero_dws,
-  input  logic [7:0]           beat_digest_dws,
+  input  logic [2:0]           beat_end_dw,
+  input  logic                 beat_digest,
   output logic                 beat_ready,
 
   // Context of the TLP
   input  logic [127:0]         header,
   input  logic [31:0]          digest,
   input  logic                 four_dw,
-  input  logic                 digest_present,
   input  logic                 poisoned,
   input  logic [CHANNEL_W-1:0] src,
   input  logic [2:0]           user,
   input  logic                 np,
-  input  logic [2:0]           end_dw,
   output logic                 tlp_formatted,
 
   // Output beat
@@ -73,6 +71,8 @@ module pbuf_egress_format
   logic tail_poison;
   logic error_seen;
 
+  logic [DWS-1:0] zero_dws;
+  logic [DWS-1:0] digest_dws;
   logic [DWS-1:0][31:0] payload;
   logic [3:0][31:0] header_words;
   logic [DWS-1:0][31:0] assembled;
@@ -109,6 +109,14 @@ module pbuf_egress_format
 
   assign payload = beat_data;
 
+  // DWs past the end of the eop beat, and the digest's place
+  always_comb begin
+    for (int k = 0; k < DWS; k++) begin
+      zero_dws[k] = beat_eop && 3'(k) > beat_end_dw;
+      digest_dws[k] = beat_eop && beat_digest && 3'(k) == beat_end_dw;
+    end
+  end
+
   // Output beat
   always_comb begin
     for (int k = 0; k < DWS; k++) begin
@@ -124,9 +132,9 @@ module pbuf_egress_format
       end else begin
         assembled[k] = payload[k - 3];
       end
-      if (beat_digest_dws[k])
+      if (digest_dws[k])
         assembled[k] = digest;
-      if (beat_zero_dws[k])
+      if (zero_dws[k])
         assembled[k] = '0;
     end
   end
@@ -191,13 +199,13 @@ module pbuf_egress_format
       stage_data <= assembled;
       stage_sop <= beat_sop;
       stage_eop <= beat_eop;
-      stage_end_dw <= beat_eop ? end_dw : '0;
+      stage_end_dw <= beat_eop ? beat_end_dw : '0;
       stage_src <= src;
       stage_user <= beat_sop ? user : '0;
       stage_nullify <= nullify;
       stage_invert <= invert;
       stage_np <= np;
-      stage_check <= beat_eop && digest_present && !nullify;
+      stage_check <= beat_eop && beat_digest && !nullify;
     end
   end
 

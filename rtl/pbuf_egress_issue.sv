@@ -21,18 +21,14 @@ module pbuf_egress_issue
   input  logic [CHANNEL_W-1:0] item_src,
   input  logic [1:0]           item_class,
   input  logic [4:0]           item_charge,
-  input  logic [BANK_W-1:0]    item_bank,
-  input  logic [ROW_W-1:0]     item_row,
-  input  logic [BANK_W-1:0]    item_column,
   output logic                 item_take,
 
   // Context of the TLP
-  input  logic [7:0]           tlp_beats,
+  input  logic [7:0]           tlp_final_beat,
   input  logic [7:0]           tlp_last_beat,
-  input  logic                 tlp_spill,
+  input  logic [2:0]           tlp_end_dw,
+  input  logic                 tlp_digest_present,
   input  logic [3:0]           tlp_last_words,
-  input  logic [7:0]           tlp_end_keep,
-  input  logic [7:0]           tlp_digest_slot,
   output logic                 tlp_issued,
 
   // Bank reads
@@ -50,8 +46,8 @@ module pbuf_egress_issue
   output logic                 slot_poison,
   output logic                 slot_tail,
   output logic [3:0]           slot_words,
-  output logic [7:0]           slot_zero_dws,
-  output logic [7:0]           slot_digest_dws,
+  output logic [2:0]           slot_end_dw,
+  output logic                 slot_digest,
   input  logic                 slot_room,
 
   // Release ring
@@ -88,6 +84,8 @@ module pbuf_egress_issue
 
   logic [NUM_BANKS-1:0] bank_busy;
   logic [NUM_BANKS-1:0] bank_select;
+  logic [BANK_W+ROW_W-1:0] item_place;
+  logic spill;
   logic last_read;
   logic chunk_end;
   logic needs_flush;
@@ -104,9 +102,12 @@ module pbuf_egress_issue
     bank_select[bank] = 1'b1;
   end
 
-  assign last_read = tlp_beat == tlp_beats - 8'd1;
+  assign last_read = tlp_beat == tlp_final_beat;
   assign chunk_end = beat == 3'd7 || last_read;
-  assign needs_flush = tlp_last_beat == tlp_beats;
+  assign needs_flush = tlp_last_beat != tlp_final_beat;
+
+  // The payload spills into the flush beat unless that beat holds the digest alone
+  assign spill = !(tlp_digest_present && tlp_end_dw == 3'd0);
 
   // One step a cycle
   assign drop_step = current && drop && open_room;
@@ -127,10 +128,10 @@ module pbuf_egress_issue
   assign slot_sop = empty_step || (read_step && tlp_beat == 8'd0);
   assign slot_eop = empty_step || flush_step || (read_step && tlp_beat == tlp_last_beat);
   assign slot_poison = read_step && poison;
-  assign slot_tail = flush_step ? tlp_spill : read_step && tlp_beat != 8'd0;
+  assign slot_tail = flush_step ? spill : read_step && tlp_beat != 8'd0;
   assign slot_words = last_read ? tlp_last_words : 4'hF;
-  assign slot_zero_dws = slot_eop ? ~tlp_end_keep : 8'h00;
-  assign slot_digest_dws = slot_eop ? tlp_digest_slot : 8'h00;
+  assign slot_end_dw = tlp_end_dw;
+  assign slot_digest = tlp_digest_present;
 
   // Release ring entry
   assign open = drop_step | empty_step | (read_step && beat == 3'd0);
@@ -145,6 +146,7 @@ module pbuf_egress_issue
   assign read_issued = read_step ? bank_select : '0;
 
   // Place of the next beat: column and row of its index, bank from both
+  assign item_place = beat_place(item_chunk, 3'd0);
   assign wrap = column == BANK_W'(NUM_BANKS - 1);
   assign bank_advanced = (BANK_W + 1)'(bank) + (BANK_W + 1)'(1) + (BANK_W + 1)'(wrap);
 
@@ -180,9 +182,9 @@ module pbuf_egress_issue
       tlp_class <= item_class;
       charge <= item_charge;
       beat <= '0;
-      bank <= item_bank;
-      row <= item_row;
-      column <= item_column;
+      bank <= item_place[BANK_W+ROW_W-1:ROW_W];
+      row <= item_place[ROW_W-1:0];
+      column <= BANK_W'((8 * int'(item_chunk)) % NUM_BANKS);
     end else if (read_step) begin
       beat <= beat + 3'd1;
       column <= wrap ? '0 : column + BANK_W'(1);

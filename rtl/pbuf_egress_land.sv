@@ -31,8 +31,8 @@ module pbuf_egress_land
   input  logic                                 slot_poison,
   input  logic                                 slot_tail,
   input  logic [3:0]                           slot_words,
-  input  logic [7:0]                           slot_zero_dws,
-  input  logic [7:0]                           slot_digest_dws,
+  input  logic [2:0]                           slot_end_dw,
+  input  logic                                 slot_digest,
   output logic                                 slot_room,
 
   // Decoded beat
@@ -46,15 +46,16 @@ module pbuf_egress_land
   output logic                                 beat_eop,
   output logic                                 beat_poison,
   output logic                                 beat_tail,
-  output logic [7:0]                           beat_zero_dws,
-  output logic [7:0]                           beat_digest_dws,
+  output logic [2:0]                           beat_end_dw,
+  output logic                                 beat_digest,
   input  logic                                 beat_ready,
 
   output logic                                 busy
 );
 
   localparam int SLOTS = 8;
-  localparam int SLOT_W = 25 + NUM_BANKS;
+  localparam int FIELD_W = 13;
+  localparam int SLOT_W = FIELD_W + BANK_W;
   localparam int WORDS = DATA_W / 64;
 
   logic [NUM_BANKS-1:0] arrival;
@@ -70,16 +71,15 @@ module pbuf_egress_land
   logic [3:0] slot_count_next;
   logic slots_empty;
   logic head_open;
-  logic slot_take;
   logic [2:0] slot_write;
   logic [2:0] slot_read_index;
   logic head_valid;
   logic head_landed;
-  logic [SLOT_W-1:0] head;
+  logic [FIELD_W-1:0] head;
   logic [SLOT_W-1:0] head_next;
+  logic [NUM_BANKS-1:0] head_next_bank;
   logic head_next_landed;
   logic load_head;
-  logic store;
 
   logic head_read;
   logic [NUM_BANKS-1:0] head_bank;
@@ -88,8 +88,8 @@ module pbuf_egress_land
   logic head_poison;
   logic head_tail;
   logic [3:0] head_words;
-  logic [7:0] head_zero_dws;
-  logic [7:0] head_digest_dws;
+  logic [2:0] head_end_dw;
+  logic head_digest;
 
   logic beat_open;
   logic consume;
@@ -134,28 +134,21 @@ module pbuf_egress_land
       landing_valid <= landing_next & ~consumed;
   end
 
-  // Slot queue with the head in a register of its own
-  always_comb begin
-    incoming = '0;
-    incoming[NUM_BANKS-1:0] = slot_read ? NUM_BANKS'(1) << slot_bank : '0;
-    incoming[NUM_BANKS +: 25] = {slot_digest_dws, slot_zero_dws, slot_words, slot_tail, slot_poison,
-                                 slot_eop, slot_sop, slot_read};
-  end
+  // Slot queue with the head in a register of its own, which holds its bank one-hot for the select
+  assign incoming = {slot_digest, slot_end_dw, slot_words, slot_tail, slot_poison, slot_eop, slot_sop,
+                     slot_read, slot_bank};
 
-  assign {head_digest_dws, head_zero_dws, head_words, head_tail, head_poison, head_eop, head_sop,
-          head_read} = head[NUM_BANKS +: 25];
-  assign head_bank = head[NUM_BANKS-1:0];
+  assign {head_digest, head_end_dw, head_words, head_tail, head_poison, head_eop, head_sop,
+          head_read} = head;
 
   assign slot_room = slot_count < 4'(SLOTS);
   assign slots_empty = slot_count == 4'd0;
   assign head_open = !head_valid || consume;
-  assign slot_take = head_open && !slots_empty;
-  assign load_head = head_open && (!slots_empty || slot_push);
-  assign store = slot_push && !(head_open && slots_empty);
+  assign load_head = head_open && !slots_empty;
 
   // Count steps worked out ahead of the late take
   always_comb begin
-    case ({store, slot_take})
+    case ({slot_push, load_head})
       2'b10: slot_count_next = slot_count + 4'd1;
       2'b01: slot_count_next = slot_count - 4'd1;
       default: slot_count_next = slot_count;
@@ -164,14 +157,24 @@ module pbuf_egress_land
 
   // Whether the head's beat has landed is kept in a register, so the take waits on no select. A
   // new head's bank was not taken this cycle, since a bank is read again only after its take.
-  assign head_next = slots_empty ? incoming : slot_entry[slot_read_index];
-  assign head_next_landed = !head_next[NUM_BANKS] || |(head_next[NUM_BANKS-1:0] & landing_next);
+  // Slots always pass through the queue, which costs no latency since a read is granted two cycles
+  // after its slot is written at the earliest.
+  assign head_next = slot_entry[slot_read_index];
+
+  always_comb begin
+    head_next_bank = '0;
+    head_next_bank[head_next[BANK_W-1:0]] = head_next[BANK_W];
+  end
+
+  assign head_next_landed = !head_next[BANK_W] || |(head_next_bank & landing_next);
 
   always_ff @(posedge clock) begin
-    if (store)
+    if (slot_push)
       slot_entry[slot_write] <= incoming;
-    if (load_head)
-      head <= head_next;
+    if (load_head) begin
+      head <= head_next[SLOT_W-1:BANK_W];
+      head_bank <= head_next_bank;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -190,8 +193,8 @@ module pbuf_egress_land
     end else begin
       head_valid <= load_head | (head_valid & !consume);
       slot_count <= slot_count_next;
-      slot_write <= slot_write + 3'(store);
-      slot_read_index <= slot_read_index + 3'(slot_take);
+      slot_write <= slot_write + 3'(slot_push);
+      slot_read_index <= slot_read_index + 3'(load_head);
     end
   end
 
@@ -238,8 +241,8 @@ module pbuf_egress_land
       beat_eop <= head_eop;
       beat_poison <= head_poison;
       beat_tail <= head_tail;
-      beat_zero_dws <= head_zero_dws;
-      beat_digest_dws <= head_digest_dws;
+      beat_end_dw <= head_end_dw;
+      beat_digest <= head_digest;
     end
   end
 

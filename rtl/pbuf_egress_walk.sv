@@ -2,8 +2,8 @@
 //
 // Each TLP's chain is followed through the link RAM, one read at a time since the next chunk is
 // only known from the answer. Every answered chunk becomes an item for the read issue, with its
-// poison bit and the bank, row and column of its beat 0. A read is sent only when the item queue
-// has room for its answer, because answers cannot be held back.
+// poison bit. A read is sent only when the item queue has room for its answer, because answers
+// cannot be held back.
 module pbuf_egress_walk
   import pbuf_pkg::*;
 (
@@ -38,21 +38,17 @@ module pbuf_egress_walk
   output logic [CHANNEL_W-1:0] item_src,
   output logic [1:0]           item_class,
   output logic [4:0]           item_charge,
-  output logic [BANK_W-1:0]    item_bank,
-  output logic [ROW_W-1:0]     item_row,
-  output logic [BANK_W-1:0]    item_column,
   input  logic                 item_take,
 
   output logic                 busy
 );
 
-  localparam int ITEMS = 4;
+  localparam int ITEMS = 2;
 
   logic active;
   logic waiting;
   logic [4:0] remaining;
   logic [CHUNK_W-1:0] next_chunk;
-  logic [CHUNK_W-1:0] requested;
   logic tlp_drop;
   logic [CHANNEL_W-1:0] tlp_src;
   logic [1:0] tlp_class;
@@ -68,12 +64,11 @@ module pbuf_egress_walk
   logic launch;
   logic [CHUNK_W-1:0] launch_chunk;
   logic push;
-  logic [BANK_W+ROW_W-1:0] place;
 
-  logic [2:0] item_count;
-  logic [2:0] item_count_next;
-  logic [1:0] item_write;
-  logic [1:0] item_read;
+  logic [1:0] item_count;
+  logic [1:0] item_count_next;
+  logic item_write;
+  logic item_read;
   logic [CHUNK_W-1:0] entry_chunk [ITEMS];
   logic [ITEMS-1:0] entry_has_chunk;
   logic [ITEMS-1:0] entry_poison;
@@ -82,9 +77,6 @@ module pbuf_egress_walk
   logic [CHANNEL_W-1:0] entry_src [ITEMS];
   logic [1:0] entry_class [ITEMS];
   logic [4:0] entry_charge [ITEMS];
-  logic [BANK_W-1:0] entry_bank [ITEMS];
-  logic [ROW_W-1:0] entry_row [ITEMS];
-  logic [BANK_W-1:0] entry_column [ITEMS];
 
   // Answers land in registers first
   always_ff @(posedge clock) begin
@@ -101,7 +93,7 @@ module pbuf_egress_walk
   end
 
   // Start of a TLP; one without payload goes straight to an item
-  assign start = !active && walk_valid && (walk_chunks != 5'd0 || item_count < 3'(ITEMS));
+  assign start = !active && walk_valid && (walk_chunks != 5'd0 || item_count < 2'(ITEMS));
   assign start_empty = start && walk_chunks == 5'd0;
   assign walk_take = start;
 
@@ -109,7 +101,7 @@ module pbuf_egress_walk
   // cycle's take, which keeps the read issue's decision out of the path to the link read.
   assign launch_chunk = answer_valid ? answer_next : next_chunk;
   assign launch = active && (!waiting || answer_valid) && remaining != 5'd0
-                  && item_count + 3'(answer_valid) < 3'(ITEMS);
+                  && item_count + 2'(answer_valid) < 2'(ITEMS);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -143,20 +135,17 @@ module pbuf_egress_walk
       if (launch)
         remaining <= remaining - 5'd1;
     end
-    if (launch) begin
+    if (launch)
       lrd_chunk <= launch_chunk;
-      requested <= launch_chunk;
-    end
   end
 
-  // Items
+  // Items; the chunk of the last read is still in its request register
   assign push = answer_valid | start_empty;
-  assign place = beat_place(requested, 3'd0);
-  assign item_count_next = item_count + 3'(push) - 3'(item_take);
+  assign item_count_next = item_count + 2'(push) - 2'(item_take);
 
   always_ff @(posedge clock) begin
     if (push) begin
-      entry_chunk[item_write] <= requested;
+      entry_chunk[item_write] <= lrd_chunk;
       entry_has_chunk[item_write] <= answer_valid;
       entry_poison[item_write] <= answer_poison;
       entry_last[item_write] <= start_empty || remaining == 5'd0;
@@ -164,9 +153,6 @@ module pbuf_egress_walk
       entry_src[item_write] <= start_empty ? walk_src : tlp_src;
       entry_class[item_write] <= start_empty ? walk_class : tlp_class;
       entry_charge[item_write] <= start_empty ? 5'd0 : tlp_charge;
-      entry_bank[item_write] <= place[BANK_W+ROW_W-1:ROW_W];
-      entry_row[item_write] <= place[ROW_W-1:0];
-      entry_column[item_write] <= BANK_W'((8 * int'(requested)) % NUM_BANKS);
     end
   end
 
@@ -177,12 +163,12 @@ module pbuf_egress_walk
       item_read <= '0;
     end else begin
       item_count <= item_count_next;
-      item_write <= item_write + 2'(push);
-      item_read <= item_read + 2'(item_take);
+      item_write <= item_write ^ push;
+      item_read <= item_read ^ item_take;
     end
   end
 
-  assign item_valid = item_count != 3'd0;
+  assign item_valid = item_count != 2'd0;
   assign item_chunk = entry_chunk[item_read];
   assign item_has_chunk = entry_has_chunk[item_read];
   assign item_poison = entry_poison[item_read];
@@ -191,11 +177,8 @@ module pbuf_egress_walk
   assign item_src = entry_src[item_read];
   assign item_class = entry_class[item_read];
   assign item_charge = entry_charge[item_read];
-  assign item_bank = entry_bank[item_read];
-  assign item_row = entry_row[item_read];
-  assign item_column = entry_column[item_read];
 
-  assign busy = active | waiting | lrd_valid | answer_valid | (item_count != 3'd0);
+  assign busy = active | waiting | lrd_valid | answer_valid | (item_count != 2'd0);
 
   // Checks
   assert property (@(posedge clock) disable iff (reset) lrd_resp_valid |-> waiting);

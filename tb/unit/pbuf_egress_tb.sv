@@ -1199,6 +1199,26 @@ module pbuf_egress_tb;
         fail($sformatf("large TLPs sent at %.3f beats per cycle with no contention", rate));
     end
 
+    // One- and two-beat TLPs back to back: the contexts, not the beats, set the rate. The floor is
+    // under the rate measured at three contexts (about 0.145 TLPs per cycle); two give about 0.1.
+    size_mode = 2;
+    measuring = 1'b1;
+    measure_first = -1;
+    measure_beats = 0;
+    begin
+      int sent_before;
+      real rate;
+      sent_before = tlps_sent;
+      run_until_drained("small", 200);
+      rate = real'(tlps_sent - sent_before) / real'(measure_last - measure_first + 1);
+      $display("small TLPs: %0d TLPs, %0d beats in %0d cycles, %.3f TLPs per cycle",
+               tlps_sent - sent_before, measure_beats, measure_last - measure_first + 1, rate);
+      if (rate < 0.125)
+        fail($sformatf("one- and two-beat TLPs sent at %.3f TLPs per cycle", rate));
+    end
+    measuring = 1'b0;
+    size_mode = 1;
+
     // Line rate through backpressure: once the pins take beats again, every cycle with ready high
     // must move a beat, so a stall costs no more than the cycles it lasts
     ready_percent = 60;
@@ -1285,9 +1305,12 @@ module pbuf_egress_tb;
     reset <= 1'b0;
     set_defaults();
     pop_percent = 100;
-    repeat (3) @(posedge clock);
+
+    // Sampled between edges, so the check does not depend on the order of processes at an edge
+    @(posedge clock);
+    @(negedge clock);
     if (!pop_request)
-      fail("no pop request in the second cycle after reset");
+      fail("no pop request in the first cycle after reset");
     run_until_drained("after reset", 300);
     check_events("after reset");
     check_idle("end");
