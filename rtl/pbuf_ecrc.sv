@@ -1,28 +1,26 @@
-// ECRC residue of one TLP, taking 0 to 8 DWs per cycle
+// ECRC residue of one TLP over whole eight-DW beats
 //
-// The first stage folds the covered DWs of a beat into a 32-bit contribution. The DWs are moved to
-// the end of an eight-DW block with zeros in front, so the contribution is one fixed XOR matrix.
-// The second stage advances the residue by as many DWs as the beat covered and adds the
-// contribution, once the beat is taken from there. The residue only moves on a beat, so it is held
-// across stalls and chunk bounds.
+// The first stage folds a beat into a 32-bit contribution with one fixed XOR matrix. The second
+// stage advances the residue by eight DWs and adds the contribution, once the beat is taken from
+// there, so the residue is held across stalls and chunk bounds. A digest DW fed in complemented
+// leaves a zero residue exactly when it matches, and zero DWs after it keep the residue at zero,
+// so the check is one compare against the contribution, worked out beside the update.
 module pbuf_ecrc
   import pbuf_pkg::*;
 (
   input  logic              clock,
-  input  logic              reset,
 
   input  logic              beat_valid,
   input  logic              beat_first,
-  input  logic [3:0]        beat_dws,
   input  logic [DATA_W-1:0] beat_data,
 
   input  logic              advance,
-  output logic [31:0]       residue_next
+  output logic              residue_zero
 );
 
   localparam int DWS = DATA_W / 32;
 
-  // Contribution of each block bit, the block entering from DW0 with a zero register
+  // Contribution of each beat bit, the beat entering from DW0 with a zero register
   function automatic logic [31:0][DATA_W-1:0] contribution_rows();
     logic [31:0][DATA_W-1:0] rows;
     logic [DWS-1:0][31:0] block;
@@ -39,73 +37,66 @@ module pbuf_ecrc
     return rows;
   endfunction
 
-  // Register advanced by n zero DWs
-  function automatic logic [DWS:0][31:0][31:0] advance_rows();
-    logic [DWS:0][31:0][31:0] rows;
+  // Register advanced by one beat of zero DWs
+  function automatic logic [31:0][31:0] advance_rows();
+    logic [31:0][31:0] rows;
     logic [31:0] crc;
-    for (int n = 0; n <= DWS; n++) begin
-      for (int j = 0; j < 32; j++) begin
-        crc = 32'(1) << j;
-        for (int k = 0; k < n; k++)
-          crc = ecrc_step(crc, 32'h0);
-        for (int i = 0; i < 32; i++)
-          rows[n][i][j] = crc[i];
-      end
+    for (int j = 0; j < 32; j++) begin
+      crc = 32'(1) << j;
+      for (int k = 0; k < DWS; k++)
+        crc = ecrc_step(crc, 32'h0);
+      for (int i = 0; i < 32; i++)
+        rows[i][j] = crc[i];
     end
     return rows;
   endfunction
 
+  function automatic logic [31:0] start_advanced();
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int k = 0; k < DWS; k++)
+      crc = ecrc_step(crc, 32'h0);
+    return crc;
+  endfunction
+
   localparam logic [31:0][DATA_W-1:0] CONTRIBUTION = contribution_rows();
-  localparam logic [DWS:0][31:0][31:0] ADVANCE = advance_rows();
+  localparam logic [31:0][31:0] ADVANCE = advance_rows();
+  localparam logic [31:0] START = start_advanced();
 
-  logic [DATA_W-1:0] aligned;
   logic [31:0] contribution;
-
   logic contribution_first;
-  logic [3:0] contribution_dws;
   logic [31:0] contribution_value;
 
   logic [31:0] residue;
-  logic [31:0] base;
-  logic [DWS:0][31:0] advanced;
-
-  // Covered DWs to the end of the block
-  assign aligned = beat_data << (32 * (DWS - int'(beat_dws)));
+  logic [31:0] advanced;
+  logic [31:0] residue_next;
 
   always_comb begin
     for (int i = 0; i < 32; i++)
-      contribution[i] = ^(aligned & CONTRIBUTION[i]);
+      contribution[i] = ^(beat_data & CONTRIBUTION[i]);
   end
 
   always_ff @(posedge clock) begin
     if (beat_valid) begin
       contribution_first <= beat_first;
-      contribution_dws <= beat_dws;
       contribution_value <= contribution;
     end
   end
 
-  // Residue update
-  assign base = contribution_first ? 32'hFFFF_FFFF : residue;
-
+  // Residue update; a TLP's first beat starts from all ones, whose advance is a constant
   always_comb begin
-    for (int n = 0; n <= DWS; n++)
-      for (int i = 0; i < 32; i++)
-        advanced[n][i] = ^(base & ADVANCE[n][i]);
+    for (int i = 0; i < 32; i++)
+      advanced[i] = ^(residue & ADVANCE[i]);
   end
 
-  always_comb begin
-    residue_next = contribution_value;
-    for (int n = 0; n <= DWS; n++)
-      if (int'(contribution_dws) == n)
-        residue_next = advanced[n] ^ contribution_value;
-  end
+  assign residue_next = (contribution_first ? START : advanced) ^ contribution_value;
 
   always_ff @(posedge clock) begin
-    if (reset)
-      residue <= 32'hFFFF_FFFF;
-    else if (advance)
+    if (advance)
       residue <= residue_next;
   end
+
+  // Zero residue, with the start choice after the compares
+  assign residue_zero = contribution_first ? contribution_value == START : contribution_value == advanced;
 
 endmodule

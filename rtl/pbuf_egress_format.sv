@@ -3,10 +3,10 @@
 // Each output beat takes the header (sop beat) or the last three or four DWs of the previous
 // payload beat, then the first DWs of the current one, so the tail of every payload beat is kept
 // for the next. EP is merged into the header, the digest goes after the payload, and DWs past the
-// end are sent as zeros. The ECRC takes every output beat whole as eight DWs, digest included, with
-// EP and Type bit 0 forced to 1. Since the digest's complement is the CRC register in data order,
-// the residue after the eop beat is then a constant of the digest's place exactly when the digest
-// matches, so no beat needs realigning.
+// end are sent as zeros. The ECRC takes every output beat whole as eight DWs, with EP and Type bit 0
+// forced to 1 and the digest complemented. Since the digest's complement is the CRC register in
+// data order, the residue after the eop beat is then zero exactly when the digest matches, wherever
+// the digest lies, so no beat needs realigning.
 module pbuf_egress_format
   import pbuf_pkg::*;
 (
@@ -54,19 +54,6 @@ module pbuf_egress_format
   localparam int DWS = DATA_W / 32;
   localparam int WORDS = DATA_W / 64;
 
-  // Residue left by a matching digest at each place: the contribution of an all-ones DW there
-  function automatic logic [DWS-1:0][31:0] matching_residues();
-    logic [DWS-1:0][31:0] residues;
-    for (int p = 0; p < DWS; p++) begin
-      residues[p] = '0;
-      for (int k = 0; k < DWS; k++)
-        residues[p] = ecrc_step(residues[p], k == p ? 32'hFFFF_FFFF : 32'h0);
-    end
-    return residues;
-  endfunction
-
-  localparam logic [DWS-1:0][31:0] MATCHING = matching_residues();
-
   logic [3:0][31:0] tail;
   logic tail_poison;
   logic error_seen;
@@ -97,7 +84,7 @@ module pbuf_egress_format
   logic stage_np;
   logic stage_check;
 
-  logic [31:0] residue_next;
+  logic residue_zero;
   logic ecrc_error;
   logic [WORDS-1:0] parity;
 
@@ -139,13 +126,16 @@ module pbuf_egress_format
     end
   end
 
-  // ECRC view of the beat: forced header bits
+  // ECRC view of the beat: forced header bits, digest complemented
   always_comb begin
     checked = assembled;
     if (beat_sop) begin
       checked[0][DW0_EP] = 1'b1;
       checked[0][DW0_TYPE] = 1'b1;
     end
+    for (int k = 0; k < DWS; k++)
+      if (digest_dws[k])
+        checked[k] = ~digest;
   end
 
   // The stage moves whenever the output can take a beat, and the decoded beat follows it
@@ -155,13 +145,11 @@ module pbuf_egress_format
 
   pbuf_ecrc u_ecrc (
     .clock        (clock),
-    .reset        (reset),
     .beat_valid   (beat_move),
     .beat_first   (beat_sop),
-    .beat_dws     (4'd8),
     .beat_data    (checked),
     .advance      (stage_move),
-    .residue_next (residue_next)
+    .residue_zero (residue_zero)
   );
 
   // Errors in the payload's words, poison
@@ -210,7 +198,7 @@ module pbuf_egress_format
   end
 
   // Residue check and parity
-  assign ecrc_error = stage_check && residue_next != MATCHING[stage_end_dw];
+  assign ecrc_error = stage_check && !residue_zero;
 
   always_comb begin
     for (int w = 0; w < WORDS; w++)

@@ -67,12 +67,11 @@ module pbuf_egress_land
 
   logic [SLOT_W-1:0] incoming;
   logic [SLOT_W-1:0] slot_entry [SLOTS];
-  logic [3:0] slot_count;
-  logic [3:0] slot_count_next;
+  logic [3:0] slot_used;
   logic slots_empty;
   logic head_open;
-  logic [2:0] slot_write;
-  logic [2:0] slot_read_index;
+  logic [3:0] slot_write;
+  logic [3:0] slot_read_index;
   logic head_valid;
   logic head_landed;
   logic [FIELD_W-1:0] head;
@@ -141,25 +140,18 @@ module pbuf_egress_land
   assign {head_digest, head_end_dw, head_words, head_tail, head_poison, head_eop, head_sop,
           head_read} = head;
 
-  assign slot_room = slot_count < 4'(SLOTS);
-  assign slots_empty = slot_count == 4'd0;
+  // Queue pointers with a wrap bit, so the late take only steps the read pointer
+  assign slot_used = slot_write - slot_read_index;
+  assign slot_room = slot_used != 4'(SLOTS);
+  assign slots_empty = slot_write == slot_read_index;
   assign head_open = !head_valid || consume;
   assign load_head = head_open && !slots_empty;
-
-  // Count steps worked out ahead of the late take
-  always_comb begin
-    case ({slot_push, load_head})
-      2'b10: slot_count_next = slot_count + 4'd1;
-      2'b01: slot_count_next = slot_count - 4'd1;
-      default: slot_count_next = slot_count;
-    endcase
-  end
 
   // Whether the head's beat has landed is kept in a register, so the take waits on no select. A
   // new head's bank was not taken this cycle, since a bank is read again only after its take.
   // Slots always pass through the queue, which costs no latency since a read is granted two cycles
   // after its slot is written at the earliest.
-  assign head_next = slot_entry[slot_read_index];
+  assign head_next = slot_entry[slot_read_index[2:0]];
 
   always_comb begin
     head_next_bank = '0;
@@ -170,7 +162,7 @@ module pbuf_egress_land
 
   always_ff @(posedge clock) begin
     if (slot_push)
-      slot_entry[slot_write] <= incoming;
+      slot_entry[slot_write[2:0]] <= incoming;
     if (load_head) begin
       head <= head_next[SLOT_W-1:BANK_W];
       head_bank <= head_next_bank;
@@ -187,14 +179,12 @@ module pbuf_egress_land
   always_ff @(posedge clock) begin
     if (reset) begin
       head_valid <= 1'b0;
-      slot_count <= '0;
       slot_write <= '0;
       slot_read_index <= '0;
     end else begin
       head_valid <= load_head | (head_valid & !consume);
-      slot_count <= slot_count_next;
-      slot_write <= slot_write + 3'(slot_push);
-      slot_read_index <= slot_read_index + 3'(load_head);
+      slot_write <= slot_write + 4'(slot_push);
+      slot_read_index <= slot_read_index + 4'(load_head);
     end
   end
 

@@ -121,6 +121,10 @@ module pbuf_egress_pop
   logic [1:0] np_taken_next;
   logic [2:0] pops_pending;
   logic [2:0] np_pending;
+  logic [3:0] contexts_claimed;
+  logic [3:0] walks_claimed;
+  logic context_room;
+  logic walk_room;
 
   function automatic logic [1:0] after(input logic [1:0] index);
     return index == 2'(CONTEXTS - 1) ? 2'd0 : index + 2'd1;
@@ -209,7 +213,16 @@ module pbuf_egress_pop
 
   assign format_header = context_header[context_format];
   assign format_digest = context_digest[context_format];
-  assign format_four_dw = context_four_dw[context_format];
+
+  // Header size from a register of its own, since it steers every DW of the insertion. It follows
+  // its context a cycle after the pop, long before the TLP's first beat is decoded.
+  always_ff @(posedge gated_clock) begin
+    if (format_done)
+      format_four_dw <= context_four_dw[after(context_format)];
+    else
+      format_four_dw <= context_four_dw[context_format];
+  end
+
   assign format_poisoned = context_poisoned[context_format];
   assign format_src = context_src[context_format];
   assign format_user = context_user[context_format];
@@ -269,6 +282,12 @@ module pbuf_egress_pop
     end
   end
 
+  // Claims before this cycle's releases, which come late and only decide the last compare
+  assign contexts_claimed = 4'(context_count) + 4'(keep) + 4'(pops_pending);
+  assign walks_claimed = 4'(walk_count) + 4'(popped) + 4'(pops_pending);
+  assign context_room = contexts_claimed < 4'(CONTEXTS) || (format_done && contexts_claimed == 4'(CONTEXTS));
+  assign walk_room = walks_claimed < 4'(WALKS) || (walk_take && walks_claimed == 4'(WALKS));
+
   always_ff @(posedge clock) begin
     if (reset) begin
       pop_request <= 1'b0;
@@ -276,8 +295,7 @@ module pbuf_egress_pop
       requests_before <= '0;
       np_requests_before <= '0;
     end else begin
-      pop_request <= 4'(context_count_next) + 4'(pops_pending) < 4'(CONTEXTS)
-                     && 4'(walk_count_next) + 4'(pops_pending) < 4'(WALKS);
+      pop_request <= context_room && walk_room;
       pop_np_allowed <= !np_stall_pin && 4'(np_taken_next) + 4'(np_pending) < 4'(NP_LIMIT);
       requests_before <= {requests_before[ANSWER_CYCLES-2:0], pop_request};
       np_requests_before <= {np_requests_before[ANSWER_CYCLES-2:0], pop_request & pop_np_allowed};

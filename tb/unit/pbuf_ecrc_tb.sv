@@ -6,38 +6,36 @@ module pbuf_ecrc_tb;
 
   typedef struct {
     bit first;
-    logic [3:0] dws;
     logic [DATA_W-1:0] data;
-    logic [31:0] residue;
+    bit zero;
   } beat_item;
 
   logic clock;
-  logic reset;
   logic beat_valid;
   logic beat_first;
-  logic [3:0] beat_dws;
   logic [DATA_W-1:0] beat_data;
   logic advance;
-  logic [31:0] residue_next;
+  logic residue_zero;
 
   beat_item offered[$];
-  logic [31:0] expected[$];
+  bit expected[$];
   bit held;
+  bit started;
   int gap_percent;
   int take_percent;
+  int wrong_percent;
   int failures;
   int checks;
+  int zero_checks;
   int streams;
 
   pbuf_ecrc dut (
     .clock        (clock),
-    .reset        (reset),
     .beat_valid   (beat_valid),
     .beat_first   (beat_first),
-    .beat_dws     (beat_dws),
     .beat_data    (beat_data),
     .advance      (advance),
-    .residue_next (residue_next)
+    .residue_zero (residue_zero)
   );
 
   initial begin
@@ -52,9 +50,9 @@ module pbuf_ecrc_tb;
     return beat;
   endfunction
 
-  // Residue check when the held beat is taken; a new beat enters only when the held one is taken
+  // Zero check when the held beat is taken; a new beat enters only when the held one is taken
   always @(posedge clock) begin
-    if (reset) begin
+    if (!started) begin
       held <= 1'b0;
       beat_valid <= 1'b0;
       advance <= 1'b0;
@@ -67,11 +65,13 @@ module pbuf_ecrc_tb;
           failures++;
           $display("FAIL residue with no beat expected");
         end else begin
-          if (residue_next !== expected[0]) begin
+          if (residue_zero !== expected[0]) begin
             failures++;
             if (failures <= 20)
-              $display("FAIL check %0d: residue %h, expected %h", checks, residue_next, expected[0]);
+              $display("FAIL check %0d: zero residue %b, expected %b", checks, residue_zero,
+                       expected[0]);
           end
+          zero_checks += int'(expected[0]);
           void'(expected.pop_front());
         end
       end
@@ -81,52 +81,47 @@ module pbuf_ecrc_tb;
       advance <= take_next;
       beat_valid <= 1'b0;
       beat_data <= random_beat();
-      beat_dws <= 4'($urandom_range(0, 8));
       beat_first <= 1'($urandom);
       if ((!held_next || take_next) && offered.size() != 0 && $urandom_range(0, 99) >= gap_percent) begin
         beat_item item;
         item = offered.pop_front();
         beat_valid <= 1'b1;
         beat_first <= item.first;
-        beat_dws <= item.dws;
         beat_data <= item.data;
-        expected.push_back(item.residue);
+        expected.push_back(item.zero);
       end
     end
   end
 
-  // One DW stream in beats of random size, junk above the covered DWs
+  // One TLP's DWs with its digest complemented, right or wrong, then zeros to the end of the beat;
+  // the residue is zero after a beat exactly when the serial register is
   task automatic stream(input int length);
     logic [31:0] words[$];
     logic [31:0] crc;
+    logic [31:0] digest;
     beat_item item;
-    int index;
-    int count;
-    bit first;
 
-    for (int k = 0; k < length; k++)
-      words.push_back($urandom);
     crc = 32'hFFFF_FFFF;
-    index = 0;
-    first = 1'b1;
-    while (first || index < length) begin
-      if ($urandom_range(0, 9) == 0)
-        count = 0;
-      else
-        count = $urandom_range(1, DWS);
-      if (count > length - index)
-        count = length - index;
-      item.data = random_beat();
-      for (int k = 0; k < count; k++) begin
-        item.data[32 * k +: 32] = words[index + k];
-        crc = ecrc_step(crc, words[index + k]);
+    for (int k = 0; k < length; k++) begin
+      words.push_back($urandom);
+      crc = ecrc_step(crc, words[k]);
+    end
+    digest = ecrc_digest(crc);
+    if ($urandom_range(0, 99) < wrong_percent)
+      digest ^= 32'h1 << $urandom_range(0, 31);
+    words.push_back(~digest);
+    while (words.size() % DWS != 0)
+      words.push_back(32'h0);
+
+    crc = 32'hFFFF_FFFF;
+    for (int b = 0; b < words.size() / DWS; b++) begin
+      item.first = b == 0;
+      for (int k = 0; k < DWS; k++) begin
+        item.data[32 * k +: 32] = words[DWS * b + k];
+        crc = ecrc_step(crc, words[DWS * b + k]);
       end
-      item.first = first;
-      item.dws = 4'(count);
-      item.residue = crc;
+      item.zero = crc == 32'h0;
       offered.push_back(item);
-      index += count;
-      first = 1'b0;
     end
     streams++;
   endtask
@@ -139,38 +134,42 @@ module pbuf_ecrc_tb;
   initial begin
     failures = 0;
     checks = 0;
+    zero_checks = 0;
     streams = 0;
     gap_percent = 0;
     take_percent = 100;
-    reset = 1'b1;
+    wrong_percent = 30;
+    started = 1'b0;
     beat_valid = 1'b0;
     beat_first = 1'b0;
-    beat_dws = '0;
     beat_data = '0;
     advance = 1'b0;
     repeat (4) @(posedge clock);
-    reset <= 1'b0;
+    started <= 1'b1;
 
-    // Full beats, then every size, then random sizes back to back
-    stream(64);
-    for (int size = 0; size <= DWS; size++)
-      stream(size);
+    // Every digest place in one and two beats, then random lengths back to back
+    for (int length = 0; length < 2 * DWS; length++)
+      stream(length);
     for (int t = 0; t < 400; t++)
-      stream($urandom_range(0, 40));
+      stream($urandom_range(3, 40));
     drain();
 
     // Gaps before beats and beats held before they are taken
     gap_percent = 30;
     take_percent = 60;
     for (int t = 0; t < 400; t++)
-      stream($urandom_range(0, 300));
+      stream($urandom_range(3, 300));
     for (int t = 0; t < 40; t++)
       stream(1029);
     drain();
     repeat (4) @(posedge clock);
 
-    $display("pbuf_ecrc_tb: %0d streams, %0d residues checked, %0d failures", streams, checks,
-             failures);
+    $display("pbuf_ecrc_tb: %0d streams, %0d residues checked, %0d of them zero, %0d failures",
+             streams, checks, zero_checks, failures);
+    if (zero_checks == 0 || zero_checks == checks) begin
+      failures++;
+      $display("FAIL zero and nonzero residues were not both checked");
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
