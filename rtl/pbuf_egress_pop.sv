@@ -58,8 +58,8 @@ module pbuf_egress_pop
   output logic                 busy
 );
 
-  localparam int CONTEXTS = 3;
-  localparam int WALKS = 2;
+  localparam int CONTEXTS = 4;
+  localparam int WALKS = 4;
   localparam int NP_LIMIT = 2;
   localparam int ANSWER_CYCLES = 4;
 
@@ -88,8 +88,8 @@ module pbuf_egress_pop
   logic keep;
 
   // Contexts
-  logic [1:0] context_count;
-  logic [1:0] context_count_next;
+  logic [2:0] context_count;
+  logic [2:0] context_count_next;
   logic [1:0] context_write;
   logic [1:0] context_fill;
   logic [1:0] context_issue;
@@ -107,10 +107,10 @@ module pbuf_egress_pop
   logic [3:0] context_last_words [CONTEXTS];
 
   // Walk queue
-  logic [1:0] walk_count;
-  logic [1:0] walk_count_next;
-  logic walk_write;
-  logic walk_read;
+  logic [2:0] walk_count;
+  logic [2:0] walk_count_next;
+  logic [1:0] walk_write;
+  logic [1:0] walk_read;
   logic [CHUNK_W-1:0] walk_entry_first [WALKS];
   logic [4:0] walk_entry_chunks [WALKS];
   logic [WALKS-1:0] walk_entry_drop;
@@ -125,10 +125,6 @@ module pbuf_egress_pop
   logic [3:0] walks_claimed;
   logic context_room;
   logic walk_room;
-
-  function automatic logic [1:0] after(input logic [1:0] index);
-    return index == 2'(CONTEXTS - 1) ? 2'd0 : index + 2'd1;
-  endfunction
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -163,7 +159,7 @@ module pbuf_egress_pop
 
   // The pop lands in the context after the one the TLP popped a cycle earlier keeps, so the write
   // address waits only for that TLP's MPS check. Request counting keeps the context free.
-  assign context_fill = keep ? after(context_write) : context_write;
+  assign context_fill = context_write + 2'(keep);
 
   always_ff @(posedge clock) begin
     if (pop_valid) begin
@@ -186,7 +182,7 @@ module pbuf_egress_pop
     end
   end
 
-  assign context_count_next = context_count + 2'(keep) - 2'(format_done);
+  assign context_count_next = context_count + 3'(keep) - 3'(format_done);
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin
@@ -196,12 +192,9 @@ module pbuf_egress_pop
       context_format <= '0;
     end else begin
       context_count <= context_count_next;
-      if (keep)
-        context_write <= after(context_write);
-      if (issue_done)
-        context_issue <= after(context_issue);
-      if (format_done)
-        context_format <= after(context_format);
+      context_write <= context_write + 2'(keep);
+      context_issue <= context_issue + 2'(issue_done);
+      context_format <= context_format + 2'(format_done);
     end
   end
 
@@ -218,7 +211,7 @@ module pbuf_egress_pop
   // its context a cycle after the pop, long before the TLP's first beat is decoded.
   always_ff @(posedge gated_clock) begin
     if (format_done)
-      format_four_dw <= context_four_dw[after(context_format)];
+      format_four_dw <= context_four_dw[context_format + 2'd1];
     else
       format_four_dw <= context_four_dw[context_format];
   end
@@ -239,7 +232,7 @@ module pbuf_egress_pop
     end
   end
 
-  assign walk_count_next = walk_count + 2'(popped) - 2'(walk_take);
+  assign walk_count_next = walk_count + 3'(popped) - 3'(walk_take);
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin
@@ -248,12 +241,12 @@ module pbuf_egress_pop
       walk_read <= '0;
     end else begin
       walk_count <= walk_count_next;
-      walk_write <= walk_write ^ popped;
-      walk_read <= walk_read ^ walk_take;
+      walk_write <= walk_write + 2'(popped);
+      walk_read <= walk_read + 2'(walk_take);
     end
   end
 
-  assign walk_valid = walk_count != 2'd0;
+  assign walk_valid = walk_count != 3'd0;
   assign walk_first = walk_entry_first[walk_read];
   assign walk_chunks = walk_entry_chunks[walk_read];
   assign walk_drop = walk_entry_drop[walk_read];
@@ -302,12 +295,12 @@ module pbuf_egress_pop
     end
   end
 
-  assign busy = popped | (context_count != 2'd0) | (walk_count != 2'd0);
+  assign busy = popped | (context_count != 3'd0) | (walk_count != 3'd0);
 
   // Checks
   assert property (@(posedge clock) disable iff (reset) pop_valid |-> |requests_before);
   assert property (@(posedge clock) disable iff (reset) pop_valid && pop_np |-> |np_requests_before);
-  assert property (@(posedge gated_clock) disable iff (reset) popped |-> walk_count < 2'(WALKS));
-  assert property (@(posedge gated_clock) disable iff (reset) popped |-> context_count < 2'(CONTEXTS));
+  assert property (@(posedge gated_clock) disable iff (reset) popped |-> walk_count < 3'(WALKS));
+  assert property (@(posedge gated_clock) disable iff (reset) popped |-> context_count < 3'(CONTEXTS));
 
 endmodule

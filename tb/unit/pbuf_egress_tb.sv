@@ -1106,21 +1106,32 @@ module pbuf_egress_tb;
       fail($sformatf("%s: %0d chunks not freed", phase, NUM_CHUNKS - free_list.size()));
   endtask
 
-  // The gated clock stops once the unit is idle, while the pop side keeps asking
+  // The gated clock stops once the unit is idle, while the pop side keeps asking. Requests that
+  // were not answered still hold their room for the answer window, so they pause, but a TLP queued
+  // for an idle egress must never wait more than two cycles for a request.
   task automatic check_idle(input string phase);
     longint edges;
     int requests;
+    int gap;
+    int longest_gap;
     repeat (6) @(posedge clock);
     edges = gated_edges;
     requests = 0;
+    gap = 0;
+    longest_gap = 0;
     repeat (20) begin
       @(posedge clock);
       requests += int'(pop_request);
+      gap = pop_request ? 0 : gap + 1;
+      if (gap > longest_gap)
+        longest_gap = gap;
     end
     if (gated_edges != edges)
       fail($sformatf("%s: gated clock ran %0d edges while idle", phase, gated_edges - edges));
     if (requests == 0)
       fail($sformatf("%s: no pop request while idle", phase));
+    else if (longest_gap > 2)
+      fail($sformatf("%s: %0d cycles in a row without a pop request while idle", phase, longest_gap));
   endtask
 
   initial begin
@@ -1199,8 +1210,8 @@ module pbuf_egress_tb;
         fail($sformatf("large TLPs sent at %.3f beats per cycle with no contention", rate));
     end
 
-    // One- and two-beat TLPs back to back: the contexts, not the beats, set the rate. The floor is
-    // under the rate measured at three contexts (about 0.145 TLPs per cycle); two give about 0.1.
+    // One- and two-beat TLPs back to back: the contexts, not the beats, set the rate. Four contexts
+    // give 0.15 to 0.17 TLPs per cycle over seeds, three about 0.145 and two about 0.1.
     size_mode = 2;
     measuring = 1'b1;
     measure_first = -1;
@@ -1213,7 +1224,7 @@ module pbuf_egress_tb;
       rate = real'(tlps_sent - sent_before) / real'(measure_last - measure_first + 1);
       $display("small TLPs: %0d TLPs, %0d beats in %0d cycles, %.3f TLPs per cycle",
                tlps_sent - sent_before, measure_beats, measure_last - measure_first + 1, rate);
-      if (rate < 0.125)
+      if (rate < 0.14)
         fail($sformatf("one- and two-beat TLPs sent at %.3f TLPs per cycle", rate));
     end
     measuring = 1'b0;
