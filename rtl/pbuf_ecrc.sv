@@ -97,6 +97,7 @@ module pbuf_ecrc
   end
 
   // Zero residue, with the start choice after the compares
-  assign residue_zero = contribution_first ? contribution_value == START : contribution_value == advanced;
+  assign residue_zero = contribution_first ? contribution_value == START
+                                           : contribution_value == advanced;
 
 endmodule

@@ -3,10 +3,10 @@
 // Each output beat takes the header (sop beat) or the last three or four DWs of the previous
 // payload beat, then the first DWs of the current one, so the tail of every payload beat is kept
 // for the next. EP is merged into the header, the digest goes after the payload, and DWs past the
-// end are sent as zeros. The ECRC takes every output beat whole as eight DWs, with EP and Type bit 0
-// forced to 1 and the digest complemented. Since the digest's complement is the CRC register in
-// data order, the residue after the eop beat is then zero exactly when the digest matches, wherever
-// the digest lies, so no beat needs realigning.
+// end are sent as zeros. The ECRC takes every output beat whole as eight DWs, with EP and Type
+// bit 0 forced to 1 and the digest complemented. Since the digest's complement is the CRC register
+// in data order, the residue after the eop beat is then zero exactly when the digest matches,
+// wherever the digest lies, so no beat needs realigning.
 module pbuf_egress_format
   import pbuf_pkg::*;
 (

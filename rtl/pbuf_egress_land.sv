@@ -3,8 +3,8 @@
 // Each bank's read beat for this egress lands in that bank's own register two cycles after its
 // grant is reported, so the crossbar wire ends on a register whose enable is local. The beat
 // slots wait in issue order, and the head slot takes the landing register of its bank, which puts
-// the beats back in order, then goes through the decoder. While the decoded beat cannot move on, the
-// head waits and its landing register holds the beat, so the bank takes no new read.
+// the beats back in order, then goes through the decoder. While the decoded beat cannot move on,
+// the head waits and its landing register holds the beat, so the bank takes no new read.
 module pbuf_egress_land
   import pbuf_pkg::*;
 #(
@@ -134,8 +134,8 @@ module pbuf_egress_land
   end
 
   // Slot queue with the head in a register of its own, which holds its bank one-hot for the select
-  assign incoming = {slot_digest, slot_end_dw, slot_words, slot_tail, slot_poison, slot_eop, slot_sop,
-                     slot_read, slot_bank};
+  assign incoming = {slot_digest, slot_end_dw, slot_words, slot_tail, slot_poison, slot_eop,
+                     slot_sop, slot_read, slot_bank};
 
   assign {head_digest, head_end_dw, head_words, head_tail, head_poison, head_eop, head_sop,
           head_read} = head;
@@ -241,7 +241,8 @@ module pbuf_egress_land
 
   // Checks
   assert property (@(posedge clock) disable iff (reset) arrival == matching);
-  assert property (@(posedge clock) disable iff (reset) head_valid |-> head_landed == (!head_read || |(head_bank & landing_valid)));
+  assert property (@(posedge clock) disable iff (reset)
+                   head_valid |-> head_landed == (!head_read || |(head_bank & landing_valid)));
   assert property (@(posedge clock) disable iff (reset) |(arrival & landing_valid) == 1'b0);
   assert property (@(posedge clock) disable iff (reset) slot_push |-> slot_room);
 

@@ -151,7 +151,8 @@ module pbuf_egress_pop
   assign last_payload = popped_length - 11'd1;
   assign last_payload_dw = last_payload[2:0];
   assign final_beat = last_payload[10:3];
-  assign last_words = {last_payload_dw >= 3'd6, last_payload_dw >= 3'd4, last_payload_dw >= 3'd2, 1'b1};
+  assign last_words = {last_payload_dw >= 3'd6, last_payload_dw >= 3'd4, last_payload_dw >= 3'd2,
+                       1'b1};
 
   assign drop = popped_length > mps_dws(mps_setting);
   assign keep = popped & !drop;
@@ -278,7 +279,8 @@ module pbuf_egress_pop
   // Claims before this cycle's releases, which come late and only decide the last compare
   assign contexts_claimed = 4'(context_count) + 4'(keep) + 4'(pops_pending);
   assign walks_claimed = 4'(walk_count) + 4'(popped) + 4'(pops_pending);
-  assign context_room = contexts_claimed < 4'(CONTEXTS) || (format_done && contexts_claimed == 4'(CONTEXTS));
+  assign context_room = contexts_claimed < 4'(CONTEXTS)
+                        || (format_done && contexts_claimed == 4'(CONTEXTS));
   assign walk_room = walks_claimed < 4'(WALKS) || (walk_take && walks_claimed == 4'(WALKS));
 
   always_ff @(posedge clock) begin
