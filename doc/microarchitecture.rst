@@ -52,7 +52,9 @@ Units
    * - ``pbuf_ecrc``
      - core
      - 4
-     - CRC-32 contribution of a beat and one-cycle residue update for 0 to 8 DWs
+     - CRC-32 contribution of a whole beat and one-cycle residue update; the digest is fed in
+       complemented and the DWs after it as zeros, so a matching digest leaves a zero residue
+       wherever it lies in the beat
    * - ``pbuf_csr``
      - cfg, core
      - 1
