@@ -143,6 +143,7 @@ package pbuf_model_pkg;
     bit [3:0] parity_flips[int];
     int aborts_left;
     int aborts_sent;
+    int aborts_sure;
     bit rogue;
     bit junk_fields;
     bit [255:0] beat_data[$];
@@ -163,6 +164,7 @@ package pbuf_model_pkg;
     bit arrived;
     bit passed_over;
     realtime sop_sent_time;
+    realtime last_sop_time;
     realtime eop_sent_time;
     realtime arrival_sop_time;
     realtime arrival_eop_time;
@@ -797,8 +799,14 @@ package pbuf_model_pkg;
       end
       tlp.rogue = link_rogue[tlp.channel];
       tlp.charged = 1'b1;
-      if (tlp.started)
+      tlp.last_sop_time = now;
+
+      // a replay meets the MPS check again
+      if (tlp.started) begin
+        if (tlp.damage == DAMAGE_NONE && !tlp.header_parity_error && !tlp.allowed[OUTCOME_UNCOUNTED])
+          judge_mps(tlp);
         return;
+      end
       tlp.started = 1'b1;
       tlp.sop_sent_time = now;
       tlp.epoch = epoch;
@@ -813,14 +821,8 @@ package pbuf_model_pkg;
         tlp.expect_only(OUTCOME_UNCOUNTED);
       end else if (tlp.damage != DAMAGE_NONE) begin
         tlp.expect_only(OUTCOME_MALFORMED);
-      end else if (tlp.payload_count > int'(mps_dws(mps[tlp.dest]))) begin
-        tlp.expect_only(OUTCOME_INGRESS_MPS);
-        if (now < mps_uncertain_until[tlp.dest] && tlp.payload_count <= int'(mps_dws(mps_previous[tlp.dest]))) begin
-          tlp.expect_also(OUTCOME_SENT);
-          tlp.expect_also(OUTCOME_EGRESS_MPS);
-        end
-      end else if (now < mps_uncertain_until[tlp.dest] && tlp.payload_count > int'(mps_dws(mps_previous[tlp.dest]))) begin
-        tlp.expect_also(OUTCOME_INGRESS_MPS);
+      end else begin
+        judge_mps(tlp);
       end
       if (tlp.rogue || link_lossy[tlp.channel])
         tlp.expect_also(OUTCOME_UNCOUNTED);
@@ -829,12 +831,32 @@ package pbuf_model_pkg;
       history.push_back(tlp);
     endfunction
 
+    // MPS check at the ingress, with either value near a change
+    function void judge_mps(pbuf_tlp tlp);
+      bit over_now;
+      bit over_before;
+      over_now = tlp.payload_count > int'(mps_dws(mps[tlp.dest]));
+      over_before = tlp.payload_count > int'(mps_dws(mps_previous[tlp.dest]));
+      tlp.expect_only(over_now ? OUTCOME_INGRESS_MPS : OUTCOME_SENT);
+      if (now < mps_uncertain_until[tlp.dest] && over_now != over_before) begin
+        tlp.expect_also(OUTCOME_SENT);
+        tlp.expect_also(OUTCOME_INGRESS_MPS);
+        if (over_now)
+          tlp.expect_also(OUTCOME_EGRESS_MPS);
+      end
+    endfunction
+
     function void on_eop(pbuf_tlp tlp, bit aborted);
       if (tlp.kind == KIND_STRAY)
         return;
       tlp.eop_sent_time = now;
-      if (aborted)
+      if (aborted) begin
         tlp.aborts_sent++;
+
+        // an aborted TLP that also fails the MPS or length check may be counted under either
+        if (!tlp.allowed[OUTCOME_INGRESS_MPS] && !tlp.allowed[OUTCOME_MALFORMED])
+          tlp.aborts_sure++;
+      end
       else
         tlp.finished = 1'b1;
     endfunction
@@ -904,8 +926,11 @@ package pbuf_model_pkg;
       for (int n = 0; n < history.size(); n++) begin
         tlp = history[n];
         payload = tlp.payload_count;
-        if (tlp.dest != egress || tlp.arrived || tlp.epoch != epoch || tlp.sop_sent_time < now - window_before)
+        if (tlp.dest != egress || tlp.arrived || tlp.epoch != epoch
+            || (tlp.last_sop_time < now - window_before && tlp.eop_sent_time < now - window_before))
           continue;
+        if (payload > new_limit || payload > old_limit)
+          tlp.aborts_sure = 0;
         if (tlp.allowed[OUTCOME_SENT] && payload > new_limit && payload <= old_limit)
           tlp.expect_also(OUTCOME_INGRESS_MPS);
         if (tlp.allowed == (5'b00001 << OUTCOME_INGRESS_MPS) && payload <= new_limit && payload > old_limit)
@@ -1063,6 +1088,21 @@ package pbuf_model_pkg;
       return check_delivered(1'b0);
     endfunction
 
+    // The last TLPs of a channel, for a run that stops moving
+    function void dump_channel(int channel, int count);
+      pbuf_tlp tlp;
+      int shown;
+      for (int n = history.size() - 1; n >= 0 && shown < count; n--) begin
+        tlp = history[n];
+        if (tlp.channel != channel)
+          continue;
+        shown++;
+        $display("  %s: outcomes %b, aborts %0d, sop %0.1f ns, eop %0.1f ns, %s", tlp.name(), tlp.allowed,
+                 tlp.aborts_sent, tlp.sop_sent_time, tlp.eop_sent_time,
+                 tlp.arrived ? $sformatf("arrived %0.1f ns", tlp.arrival_sop_time) : "not arrived");
+      end
+    endfunction
+
     // Posted and completion TLPs to one egress that should have passed a blocked non-posted one
     function void check_posted_passed(int egress, realtime cutoff);
       pbuf_tlp tlp;
@@ -1148,15 +1188,13 @@ package pbuf_model_pkg;
           continue;
         if (egress ? tlp.dest != unit : tlp.channel != unit)
           continue;
-        // An aborted TLP that also fails the MPS or length check may be counted under either
         if (!egress && index == IN_ABORT) begin
-          if (!tlp.rogue && !tlp.allowed[OUTCOME_INGRESS_MPS] && !tlp.allowed[OUTCOME_MALFORMED])
-            low += tlp.aborts_sent;
+          low += tlp.rogue ? 0 : tlp.aborts_sure;
           high += tlp.aborts_sent;
           continue;
         end
-        if (!egress && (index == IN_MPS || index == IN_MALFORMED) && tlp.allowed[index == IN_MPS ? OUTCOME_INGRESS_MPS : OUTCOME_MALFORMED])
-          high += tlp.aborts_sent;
+        if (!egress && (index == IN_MPS || index == IN_MALFORMED))
+          high += tlp.aborts_sent - tlp.aborts_sure;
         outcome_low = 1 << 30;
         outcome_high = 0;
         any = 1'b0;

@@ -259,6 +259,18 @@ module pbuf_tb;
     end
   end
 
+  // A channel halt raises irq when its status bit is enabled; no run but the error run expects one
+  bit watch_halts;
+  bit halt_reported;
+  always @(negedge core_clk) begin
+    if (model != null && watch_halts && !halt_reported && irq === 1'b1) begin
+      halt_reported = 1'b1;
+      model.error("irq: a channel halted, with every credit rule kept");
+      for (int i = 0; i < 4; i++)
+        model.dump_channel(i, 6);
+    end
+  end
+
   //------------------------------------------------------------------------
   // Register access
 
@@ -282,6 +294,7 @@ module pbuf_tb;
   task automatic set_mps(int egress, bit [2:0] value);
     axi_write(REG_MPS + 12'(4 * egress), 32'(value));
     model.now = $realtime;
+    model.note($sformatf("MPS%0d set to %0d", egress, value));
     model.mps_change(egress, value, 150.0, 40.0);
   endtask
 
@@ -328,8 +341,13 @@ module pbuf_tb;
         last_progress = $realtime;
       end else if ($realtime - last_progress > 5000.0) begin
         model.error("no TLP has left the block for 5 us while the links have TLPs to send");
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 4; i++) begin
           model.error(model.credit_text(i));
+          if (!model.credits_full(i))
+            model.dump_channel(i, 16);
+        end
+        void'(model.check_delivered(1'b1));
+        report_registers();
         conclude();
       end
     end
@@ -359,6 +377,12 @@ module pbuf_tb;
     end
     wait_credits(4'hF, 2000.0, "after power-up");
     model.settle_limits();
+  endtask
+
+  task automatic enable_halt_watch();
+    axi_write(REG_IRQ_ENABLE, 32'h000F);
+    model.irq_enable = 16'h000F;
+    watch_halts = 1'b1;
   endtask
 
   task automatic wait_credits(bit [3:0] channels, realtime timeout, string what);
@@ -466,6 +490,27 @@ module pbuf_tb;
         model.counter_range(j, 1'b1, n, low, high);
         if (int'(value) < low || int'(value) > high)
           model.error($sformatf("OUT_COUNT%0d[%0d] is %0d, %0d to %0d expected", j, n, value, low, high));
+      end
+  endtask
+
+  // Status and counters against the model, printed for a run that stops moving
+  task automatic report_registers();
+    bit [31:0] value;
+    int low;
+    int high;
+    axi_read(REG_STATUS, value);
+    $display("  STATUS %h", value);
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < 6; n++) begin
+        axi_read(REG_IN_COUNT + 12'(32 * i + 4 * n), value);
+        model.counter_range(i, 1'b0, n, low, high);
+        $display("  IN_COUNT%0d[%0d] %0d, model %0d to %0d", i, n, value, low, high);
+      end
+    for (int j = 0; j < 4; j++)
+      for (int n = 0; n < 5; n++) begin
+        axi_read(REG_OUT_COUNT + 12'(32 * j + 4 * n), value);
+        model.counter_range(j, 1'b1, n, low, high);
+        $display("  OUT_COUNT%0d[%0d] %0d, model %0d to %0d", j, n, value, low, high);
       end
   endtask
 
@@ -607,6 +652,7 @@ module pbuf_tb;
     real percent;
     real cycle_ns;
     power_up();
+    enable_halt_watch();
 
     phase("one TLP at a time for the store-to-egress latency");
     model.latency_probe = 1'b1;
@@ -647,6 +693,7 @@ module pbuf_tb;
   // Mixed sizes, header sizes, digests, classes, destinations, gaps and backpressure
   task automatic test_mixed();
     power_up();
+    enable_halt_watch();
     set_mps(0, 3'd1);
     set_mps(1, 3'd2);
     set_mps(2, 3'd3);
@@ -658,7 +705,7 @@ module pbuf_tb;
     fork
       backpressure(10);
     join_none
-    run_feeders(PROFILE_MIXED, 220);
+    run_feeders(PROFILE_MIXED, 400);
     stop_background = 1'b1;
     model.link_junk_fields = 1'b0;
     drain(8000.0);
@@ -669,7 +716,8 @@ module pbuf_tb;
   task automatic test_small();
     bit [31:0] value;
     power_up();
-    run_feeders(PROFILE_SMALL, 700);
+    enable_halt_watch();
+    run_feeders(PROFILE_SMALL, 1000);
     drain(5000.0);
     axi_read(REG_STATUS, value);
     if (value[3:0] != 0)
@@ -685,6 +733,7 @@ module pbuf_tb;
     bit [31:0] value;
     int dropped;
     power_up();
+    enable_halt_watch();
 
     // drops at the ingress, some with abort on eop
     phase("drops at the ingress, some with abort on eop");
@@ -693,7 +742,7 @@ module pbuf_tb;
     set_mps(2, 3'd2);
     set_mps(3, 3'd5);
     #100.0;
-    run_feeders(PROFILE_MPS, 90);
+    run_feeders(PROFILE_MPS, 150);
     drain(5000.0);
     check_counters();
 
@@ -730,6 +779,24 @@ module pbuf_tb;
     if (int'(value) != dropped)
       model.error($sformatf("OUT_COUNT2[1] is %0d after the MPS change, %0d expected", value, dropped));
 
+    // MPS lowered while a long TLP to that egress is under way
+    phase("MPS lowered while a long TLP to that egress is under way");
+    set_mps(3, 3'd5);
+    #100.0;
+    for (int k = 0; k < 3; k++) begin
+      tlp = send(1, 3, KIND_MEMORY_WRITE, 1000, 1'b0, 1'b1);
+      for (int j = 0; j < 4; j++)
+        void'(send(1, j, KIND_MEMORY_WRITE, 16, 1'b0, 1'b0));
+      while (!tlp.started)
+        #1.0;
+      #(20.0 + 30.0 * k);
+      set_mps(3, 3'd2);
+      wait_sent(1, 2000.0);
+      #300.0;
+      set_mps(3, 3'd5);
+    end
+    drain(3000.0);
+
     // MPS changes while traffic flows
     phase("MPS changes while traffic flows");
     fork
@@ -739,7 +806,7 @@ module pbuf_tb;
           set_mps(model.random.range(0, 3), 3'(model.random.range(0, 3)));
         end
       end
-      run_feeders(PROFILE_MPS, 100);
+      run_feeders(PROFILE_MPS, 150);
     join
     drain(5000.0);
     end_checks();
@@ -759,7 +826,7 @@ module pbuf_tb;
     // aborts with replay on channel 0, background elsewhere
     phase("aborts with replay on channel 0, background elsewhere");
     fork
-      feeder(0, PROFILE_ABORT, 120);
+      feeder(0, PROFILE_ABORT, 200);
       feeder(1, PROFILE_MIXED, 60);
       feeder(2, PROFILE_MIXED, 60);
       feeder(3, PROFILE_MIXED, 60);
@@ -974,6 +1041,7 @@ module pbuf_tb;
     pbuf_tlp tlp;
     realtime episode_start;
     power_up();
+    enable_halt_watch();
 
     // np_stall rising with non-posted TLPs already taken
     phase("np_stall rising with non-posted TLPs already taken");
@@ -1017,7 +1085,7 @@ module pbuf_tb;
         end
       end
     join_none
-    run_feeders(PROFILE_ORDER, 180);
+    run_feeders(PROFILE_ORDER, 300);
     stop_background = 1'b1;
     #1500.0;
     drain(5000.0);
@@ -1042,12 +1110,13 @@ module pbuf_tb;
     int hdr_stuck[3];
     int chunk_stuck[3];
     power_up();
+    enable_halt_watch();
 
     phase("each channel reset alone in mid-traffic");
     order = '{0, 1, 2, 3};
     order.shuffle();
     fork
-      run_feeders(PROFILE_MIXED, 120);
+      run_feeders(PROFILE_MIXED, 200);
       begin
         for (int n = 0; n < 4; n++) begin
           #(model.random.range(150, 450) + model.random.range(0, 999) / 1000.0);
@@ -1348,6 +1417,27 @@ module pbuf_tb;
       model.error("irq high after its status bit was cleared");
     axi_write(REG_IRQ_ENABLE, 32'hFFFF);
 
+    // lowered allotments hold the grants until enough space is freed
+    phase("lowered allotments hold the grants until enough space is freed");
+    set_hdr_allot(2, 3, 1, 2);
+    axi_write(REG_CHUNK_ALLOT + 12'h8, 32'd9 | (32'd1 << 10) | (32'd5 << 20));
+    model.set_chunk_allot(2, 32'd9 | (32'd1 << 10) | (32'd5 << 20));
+    for (int k = 0; k < 20; k++) begin
+      void'(send(2, pick_dest(), KIND_MEMORY_WRITE, model.random.range(65, 128), 1'b0, 1'b0));
+      void'(send(2, pick_dest(), KIND_COMPLETION_DATA, model.random.range(65, 128), 1'b0, 1'b1));
+      void'(send(2, pick_dest(), KIND_IO_WRITE, 1, 1'b0, 1'b0));
+    end
+    drain(4000.0);
+    model.settle_limits();
+    for (int k = 0; k < 40; k++)
+      model.push(model.random_tlp(2, pick_dest(), 64));
+    drain(4000.0);
+    set_hdr_allot(2, 7, 3, 5);
+    model.set_chunk_allot(2, 32'(default_chunk_allot(0)) | (32'(default_chunk_allot(1)) << 10) | (32'(default_chunk_allot(2)) << 20));
+    axi_write(REG_CHUNK_ALLOT + 12'h8, 32'(default_chunk_allot(0)) | (32'(default_chunk_allot(1)) << 10) | (32'(default_chunk_allot(2)) << 20));
+    wait_credits(4'h4, 1000.0, "after restoring the allotments");
+    model.settle_limits();
+
     // counters read and cleared while TLPs are counted
     phase("counters read and cleared while TLPs are counted");
     axi.random_ready_percent = 70;
@@ -1356,7 +1446,7 @@ module pbuf_tb;
     fork
       begin
         fork
-          run_feeders(PROFILE_POSTED, 150);
+          run_feeders(PROFILE_POSTED, 250);
           poison_events();
         join
         stop_background = 1'b1;
@@ -1423,6 +1513,7 @@ module pbuf_tb;
     int sizes[5];
     sizes = '{1024, 512, 256, 128, 64};
     power_up();
+    enable_halt_watch();
 
     // aligned 1 KB writes on all channels at once
     phase("aligned 1 KB writes on all channels at once");
@@ -1442,7 +1533,7 @@ module pbuf_tb;
     // full buffer: every egress held, credits stop the links
     phase("full buffer: every egress held, credits stop the links");
     for (int j = 0; j < 4; j++) begin
-      set_mps(j, 3'd5);
+      set_mps(j, 3'(5 + j % 3));
       model.ready_percent[j] = 0;
     end
     for (int i = 0; i < 4; i++) begin
@@ -1493,7 +1584,7 @@ module pbuf_tb;
 
   task automatic reuse_stream(int channel);
     pbuf_tlp tlp;
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 32; k++) begin
       while (model.queued(channel) >= 4)
         #4.0;
       tlp = model.make_tlp(channel, 2 + (k + channel) % 2, KIND_MEMORY_WRITE, model.random.range(300, 512),
