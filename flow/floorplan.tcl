@@ -1,0 +1,96 @@
+# Floorplan of the payload buffer
+
+source flow/read.tcl
+set db [ord::get_db]
+
+# Cell and macro area
+# Each flop counts at the size of the scan flop that replaces it at the end of this stage.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set name [regsub {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] {SDFHx\1_ASAP7_75t_\2}]
+  set master [$db findMaster $name]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# Utilization is (cell area + macro area) / (core area - keep-out area). The core is 1.6 times as
+# tall as it is wide, and the keep-out is a square of a fifth of the height, so the free area is
+# (1.6 - 0.32^2) W^2.
+set utilization 0.58
+set aspect 1.6
+set keepout_share 0.2
+foreach lib [$db getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_width [expr {double([$found getWidth]) / $dbu}]
+    set row_height [expr {double([$found getHeight]) / $dbu}]
+  }
+}
+set free_share [expr {$aspect - pow($aspect * $keepout_share, 2)}]
+set width [expr {sqrt(($cell_area + $macro_area) / $utilization / $free_share)}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {round($aspect * $width / $row_height) * $row_height}]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
+source $track_script
+
+# Keep-out
+# The chip puts its process and thermal monitor here: no cell, pin or metal of the block.
+set keepout_side [expr {round($height * $keepout_share / $row_height) * $row_height}]
+set keepout [list [expr {$width - $keepout_side}] [expr {$height - $keepout_side}] $width $height]
+set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$keepout_dbu
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$keepout_dbu
+  }
+}
+
+# Rows end at the keep-out
+# The row just below it ends there too, since its upper rail would lie on the keep-out's edge.
+set row_step [expr {round($row_height * $dbu)}]
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  if {[lindex $origin 1] + $row_step < [lindex $keepout_dbu 1]} continue
+  set name [$row getName]
+  set orient [$row getOrient]
+  set sites [expr {([lindex $keepout_dbu 0] - [lindex $origin 0]) / [$row getSpacing]}]
+  set row_site [$row getSite]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+# Taps
+# Row pieces under 14 um beside a macro get no tap, so they are cut away.
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14.04
+
+source flow/power.tcl
+source flow/scan_swap.tcl
+
+# Record
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set free_area [expr {$width * $height - $keepout_side * $keepout_side}]
+set summary [open $out/floorplan.txt w]
+puts $summary [format "core %.3f x %.3f um, aspect %.3f" $width $height [expr {$height / $width}]]
+puts $summary [format "keep-out %.3f um square at %.3f %.3f" $keepout_side {*}[lrange $keepout 0 1]]
+puts $summary [format "cells %.1f um2 (as scan flops), macros %.1f um2" $placed_area $macro_area]
+puts $summary [format "utilization %.2f %%" [expr {100.0 * ($placed_area + $macro_area) / $free_area}]]
+close $summary
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

@@ -1,0 +1,28 @@
+# Placement
+
+source flow/read.tcl
+set db [ord::get_db]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Cells fill about half of the free rows, so a density a little above that keeps the crossbar spread.
+set density 0.62
+
+# A first placement gives the scan flops the places that the chains follow
+global_placement -density $density
+source flow/scan_stitch.tcl
+
+global_placement -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db $out/placed.odb
+write_def $out/placed.def
+source flow/report.tcl
+
+# Congestion for the record, by a global route that is not kept
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
