@@ -74,7 +74,7 @@
       "+test=workload +seed=1",
       "+test=mixed +seed=2",
       "+test=small +seed=3",
-      "+test=mps +seed=4",
+      "+test=mps +seed=16",
       "+test=errors +seed=5",
       "+test=ecc +seed=6",
       "+test=order +seed=7",
