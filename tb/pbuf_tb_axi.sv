@@ -61,7 +61,7 @@ module pbuf_tb_axi (
     if (phase_now) begin
       cfg_edges++;
       last_edge = $realtime;
-      if (!cfg_reset_n)
+      if (cfg_reset_n === 1'b0 && core_reset_n === 1'b1)
         cfg_reset_edges++;
       else
         cfg_reset_edges = 0;
@@ -71,7 +71,7 @@ module pbuf_tb_axi (
   // Slave outputs stay low while the slave alone is in reset. With both resets asserted the
   // divider is held, so the slave's flops see no edge.
   always @(negedge core_clock) begin
-    if (bench_model != null && phase_now && cfg_reset_edges > 3 && core_reset_n === 1'b1) begin
+    if (bench_model != null && phase_now && cfg_reset_edges > 3 && cfg_reset_n === 1'b0) begin
       bench_model.now = $realtime;
       if (awready !== 1'b0 || wready !== 1'b0 || bvalid !== 1'b0 || arready !== 1'b0 || rvalid !== 1'b0)
         bench_model.error("AXI4-Lite ready or valid high during cfg reset");
