@@ -36,6 +36,7 @@
     "rtl/pbuf_rx_fifo.sv",
     "rtl/pbuf_secded_decode.sv",
     "rtl/pbuf_secded_encode.sv",
+    "rtl/pbuf_secded_syndrome.sv",
     "rtl/pbuf_sram_256x256.sv",
     "rtl/pbuf_sram_256x32.sv",
     "rtl/pbuf_sync.sv",

@@ -203,7 +203,7 @@ its bit of the one-hot bank select is set.
    * - ``rd_done[j]``
      - bank to egress *j*: slot 4+*j* was granted in the previous cycle, so it is free
    * - ``out_valid``, ``out_egress[1:0]``, ``out_data[255:0]``, ``out_check[31:0]``
-     - bank to all egresses: a read beat for one egress, from the bank output register
+     - bank to all egresses: a read beat for one egress, with its SEC-DED syndromes in ``out_check``
 
 A requester may load a slot again in the cycle after it sees ``wr_done`` or ``rd_done``. The
 arbiter grants one valid slot per cycle: among urgent writers by rotating priority if any is

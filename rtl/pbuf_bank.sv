@@ -1,9 +1,10 @@
-// One buffer bank: request slots, arbiter, data and check-bit SRAMs, read output register
+// One buffer bank: request slots, arbiter, data and check-bit SRAMs, syndromes, output register
 //
 // Every ingress and egress owns one slot here, loaded from its request bus when the bus selects
 // this bank. Each cycle the arbiter grants one valid slot, urgent writers first, by rotating
 // priority; the grant register drives the SRAM pins in the next cycle, and a read comes out of
-// the output register three cycles after its grant. The SRAM pipeline runs on a gated clock.
+// the output register three cycles after its grant, with the SEC-DED syndromes in place of the
+// stored check bits. The SRAM pipeline runs on a gated clock.
 module pbuf_bank
   import pbuf_pkg::*;
 #(
@@ -65,6 +66,7 @@ module pbuf_bank
   logic [CHECK_W-1:0] sram_write_check;
   logic [DATA_W-1:0] sram_read_data;
   logic [CHECK_W-1:0] sram_read_check;
+  logic [CHECK_W-1:0] read_syndrome;
 
   logic read_pending;
   logic [CHANNEL_W-1:0] granted_egress;
@@ -217,6 +219,13 @@ module pbuf_bank
     .read_data  (sram_read_check)
   );
 
+  // Syndromes beside the SRAM read, which leaves the egress decode only the correction
+  pbuf_secded_syndrome u_syndrome (
+    .data     (sram_read_data),
+    .check    (sram_read_check),
+    .syndrome (read_syndrome)
+  );
+
   // Read pipeline
   always_ff @(posedge gated_clock) begin
     if (reset) begin
@@ -238,7 +247,7 @@ module pbuf_bank
     read_egress <= granted_egress;
     out_egress <= read_egress;
     out_data <= sram_read_data;
-    out_check <= sram_read_check;
+    out_check <= read_syndrome;
   end
 
 endmodule

@@ -3,8 +3,9 @@
 // Each bank's read beat for this egress lands in that bank's own register two cycles after its
 // grant is reported, so the crossbar wire ends on a register whose enable is local. The beat
 // slots wait in issue order, and the head slot takes the landing register of its bank, which puts
-// the beats back in order, then goes through the decoder. While the decoded beat cannot move on,
-// the head waits and its landing register holds the beat, so the bank takes no new read.
+// the beats back in order, then is corrected from the syndromes that the bank sent with it. While
+// the decoded beat cannot move on, the head waits and its landing register holds the beat, so the
+// bank takes no new read.
 module pbuf_egress_land
   import pbuf_pkg::*;
 #(
@@ -63,7 +64,7 @@ module pbuf_egress_land
   logic [NUM_BANKS-1:0] landing_valid;
   logic [NUM_BANKS-1:0] landing_next;
   logic [NUM_BANKS-1:0][DATA_W-1:0] landing_data;
-  logic [NUM_BANKS-1:0][CHECK_W-1:0] landing_check;
+  logic [NUM_BANKS-1:0][CHECK_W-1:0] landing_syndrome;
 
   logic [SLOT_W-1:0] incoming;
   logic [SLOT_W-1:0] slot_entry [SLOTS];
@@ -93,7 +94,7 @@ module pbuf_egress_land
   logic beat_open;
   logic consume;
   logic [DATA_W-1:0] selected_data;
-  logic [CHECK_W-1:0] selected_check;
+  logic [CHECK_W-1:0] selected_syndrome;
   logic [DATA_W-1:0] corrected_data;
   logic [WORDS-1:0] corrected;
   logic [WORDS-1:0] uncorrectable;
@@ -113,7 +114,7 @@ module pbuf_egress_land
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (arrival[b]) begin
         landing_data[b] <= out_data[b];
-        landing_check[b] <= out_check[b];
+        landing_syndrome[b] <= out_check[b];
       end
     end
   end
@@ -193,19 +194,19 @@ module pbuf_egress_land
   assign consume = head_valid && head_landed && beat_open;
   assign consumed = consume && head_read ? head_bank : '0;
 
-  // Select and decode
+  // Select and correct
   always_comb begin
     selected_data = '0;
-    selected_check = '0;
+    selected_syndrome = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       selected_data = selected_data | ({DATA_W{head_bank[b]}} & landing_data[b]);
-      selected_check = selected_check | ({CHECK_W{head_bank[b]}} & landing_check[b]);
+      selected_syndrome = selected_syndrome | ({CHECK_W{head_bank[b]}} & landing_syndrome[b]);
     end
   end
 
   pbuf_secded_decode u_decode (
     .data           (selected_data),
-    .check          (selected_check),
+    .syndrome       (selected_syndrome),
     .corrected_data (corrected_data),
     .corrected      (corrected),
     .uncorrectable  (uncorrectable)

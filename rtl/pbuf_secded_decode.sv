@@ -1,14 +1,15 @@
-// SEC-DED check and correction of a beat, Hsiao (72,64) code per 64-bit word
+// SEC-DED correction of a beat from its syndromes, Hsiao (72,64) code per 64-bit word
 //
-// Each word's syndrome is compared with every data column at once and a match flips that bit, so
-// the data path is the syndrome tree, one 8-input compare and one XOR. The flags are looked up
-// from the syndrome alone in a table of the 72 single-error syndromes, next to the compares. A
-// nonzero syndrome outside that table is a multiple-bit error and leaves the word as read.
+// The syndromes come from the bank, which takes them beside the SRAM read. Each word's syndrome is
+// compared with every data column at once and a match flips that bit, so the data path is one
+// 8-input compare and one XOR. The flags are looked up from the syndrome alone in a table of the 72
+// single-error syndromes. A nonzero syndrome outside that table is a multiple-bit error and leaves
+// the word as read.
 module pbuf_secded_decode
   import pbuf_pkg::*;
 (
   input  logic [DATA_W-1:0]  data,
-  input  logic [CHECK_W-1:0] check,
+  input  logic [CHECK_W-1:0] syndrome,
   output logic [DATA_W-1:0]  corrected_data,
   output logic [DATA_W/64-1:0] corrected,
   output logic [DATA_W/64-1:0] uncorrectable
@@ -36,16 +37,6 @@ module pbuf_secded_decode
     return columns;
   endfunction
 
-  function automatic logic [7:0][63:0] row_masks();
-    logic [63:0][7:0] columns;
-    logic [7:0][63:0] masks;
-    columns = data_columns();
-    for (int r = 0; r < 8; r++)
-      for (int d = 0; d < 64; d++)
-        masks[r][d] = columns[d][r];
-    return masks;
-  endfunction
-
   // Syndromes of single errors, data and check bits
   function automatic logic [255:0] single_syndromes();
     logic [63:0][7:0] columns;
@@ -60,32 +51,26 @@ module pbuf_secded_decode
   endfunction
 
   localparam logic [63:0][7:0] COLUMN = data_columns();
-  localparam logic [7:0][63:0] ROW_MASK = row_masks();
   localparam logic [255:0] SINGLE = single_syndromes();
 
-  logic [WORDS-1:0][7:0] syndrome;
+  logic [WORDS-1:0][7:0] word_syndrome;
   logic [WORDS-1:0][63:0] data_error;
 
-  // Syndrome
-  always_comb begin
-    for (int w = 0; w < WORDS; w++)
-      for (int r = 0; r < 8; r++)
-        syndrome[w][r] = ^(data[64 * w +: 64] & ROW_MASK[r]) ^ check[8 * w + r];
-  end
+  assign word_syndrome = syndrome;
 
   // Error position
   always_comb begin
     for (int w = 0; w < WORDS; w++)
       for (int d = 0; d < 64; d++)
-        data_error[w][d] = syndrome[w] == COLUMN[d];
+        data_error[w][d] = word_syndrome[w] == COLUMN[d];
   end
 
   // Correction and flags
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
       corrected_data[64 * w +: 64] = data[64 * w +: 64] ^ data_error[w];
-      corrected[w] = SINGLE[syndrome[w]];
-      uncorrectable[w] = |syndrome[w] & !SINGLE[syndrome[w]];
+      corrected[w] = SINGLE[word_syndrome[w]];
+      uncorrectable[w] = |word_syndrome[w] & !SINGLE[word_syndrome[w]];
     end
   end
 

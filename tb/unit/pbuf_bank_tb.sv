@@ -28,6 +28,7 @@ module pbuf_bank_tb;
   logic [NUM_BANKS-1:0][CHANNEL_W-1:0] out_egress;
   logic [NUM_BANKS-1:0][DATA_W-1:0] out_data;
   logic [NUM_BANKS-1:0][CHECK_W-1:0] out_check;
+  logic [NUM_BANKS-1:0][CHECK_W-1:0] out_data_check;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
     pbuf_bank #(
@@ -51,6 +52,13 @@ module pbuf_bank_tb;
       .out_egress     (out_egress[b]),
       .out_data       (out_data[b]),
       .out_check      (out_check[b])
+    );
+
+    // Check bits of the beat as read, which the syndrome holds against those stored. out_data
+    // is compared on its own, so a wrong beat cannot pass through here.
+    pbuf_secded_encode u_encode (
+      .data  (out_data[b]),
+      .check (out_data_check[b])
     );
   end
 
@@ -221,9 +229,11 @@ module pbuf_bank_tb;
                        expect_egress[b][index]));
       if (expect_known[b][index]) begin
         reads_compared++;
-        if (out_data[b] !== expect_data[b][index] || out_check[b] !== expect_check[b][index])
+        if (out_data[b] !== expect_data[b][index]
+            || out_check[b] !== (out_data_check[b] ^ expect_check[b][index]))
           fail($sformatf("bank %0d read data %h/%h, expected %h/%h", b, out_data[b][63:0],
-                         out_check[b], expect_data[b][index][63:0], expect_check[b][index]));
+                         out_check[b], expect_data[b][index][63:0],
+                         out_data_check[b] ^ expect_check[b][index]));
       end
       latency = cycle - expect_since[b][index];
       if (latency < latency_low)

@@ -93,6 +93,7 @@ module pbuf_egress_tb;
   logic [NUM_BANKS-1:0][DATA_W-1:0] bank_out_data_flip;
   logic [NUM_BANKS-1:0][CHECK_W-1:0] bank_out_check_flip;
   logic [NUM_BANKS-1:0][CHECK_W-1:0] bank_out_clean_check;
+  logic [NUM_BANKS-1:0][CHECK_W-1:0] bank_out_stored_check;
 
   pbuf_egress #(
     .EGRESS (EGRESS)
@@ -138,14 +139,21 @@ module pbuf_egress_tb;
     .out_check      (out_check)
   );
 
-  // Bank outputs: check bits from the clean data, then the injected errors
+  // Bank outputs: check bits from the clean data, then the injected errors, then the syndromes of
+  // the beat as read, which the bank sends in place of the check bits
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
     pbuf_secded_encode u_encode (
       .data  (bank_out_clean[b]),
       .check (bank_out_clean_check[b])
     );
     assign out_data[b] = bank_out_clean[b] ^ bank_out_data_flip[b];
-    assign out_check[b] = bank_out_clean_check[b] ^ bank_out_check_flip[b];
+    assign bank_out_stored_check[b] = bank_out_clean_check[b] ^ bank_out_check_flip[b];
+
+    pbuf_secded_syndrome u_syndrome (
+      .data     (out_data[b]),
+      .check    (bank_out_stored_check[b]),
+      .syndrome (out_check[b])
+    );
   end
 
   initial begin

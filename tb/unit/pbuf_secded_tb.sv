@@ -1,4 +1,4 @@
-// SEC-DED encoder and decoder unit test
+// SEC-DED encoder, syndrome and correction unit test
 module pbuf_secded_tb;
   import pbuf_pkg::*;
 
@@ -9,9 +9,15 @@ module pbuf_secded_tb;
   logic [CHECK_W-1:0] check;
   logic [DATA_W-1:0] read_data;
   logic [CHECK_W-1:0] read_check;
+  logic [CHECK_W-1:0] syndrome;
+  logic [CHECK_W-1:0] expect_syndrome;
   logic [DATA_W-1:0] corrected_data;
   logic [WORDS-1:0] corrected;
   logic [WORDS-1:0] uncorrectable;
+  logic [CHECK_W-1:0] given_syndrome;
+  logic [DATA_W-1:0] given_corrected_data;
+  logic [WORDS-1:0] given_corrected;
+  logic [WORDS-1:0] given_uncorrectable;
 
   logic [POSITIONS-1:0][7:0] columns;
   int failures;
@@ -22,12 +28,27 @@ module pbuf_secded_tb;
     .check (check)
   );
 
+  pbuf_secded_syndrome u_syndrome (
+    .data     (read_data),
+    .check    (read_check),
+    .syndrome (syndrome)
+  );
+
   pbuf_secded_decode u_decode (
     .data           (read_data),
-    .check          (read_check),
+    .syndrome       (syndrome),
     .corrected_data (corrected_data),
     .corrected      (corrected),
     .uncorrectable  (uncorrectable)
+  );
+
+  // Correction alone, from any syndrome
+  pbuf_secded_decode u_decode_given (
+    .data           (read_data),
+    .syndrome       (given_syndrome),
+    .corrected_data (given_corrected_data),
+    .corrected      (given_corrected),
+    .uncorrectable  (given_uncorrectable)
   );
 
   function automatic logic [DATA_W-1:0] random_beat();
@@ -37,8 +58,10 @@ module pbuf_secded_tb;
     return beat;
   endfunction
 
-  // Position 0 to 63 is a data bit of the word, 64 to 71 a check bit
+  // Position 0 to 63 is a data bit of the word, 64 to 71 a check bit. Each flip adds its column to
+  // the expected syndrome.
   task automatic flip(input int word, input int position);
+    expect_syndrome[8 * word +: 8] ^= columns[position];
     if (position < 64)
       read_data[64 * word + position] = !read_data[64 * word + position];
     else
@@ -57,6 +80,8 @@ module pbuf_secded_tb;
                                input string label);
     #1;
     evaluations++;
+    if (syndrome !== expect_syndrome)
+      fail($sformatf("%s: syndrome %h, expected %h", label, syndrome, expect_syndrome));
     if (corrected !== expect_corrected || uncorrectable !== expect_uncorrectable)
       fail($sformatf("%s: corrected %b uncorrectable %b, expected %b %b", label, corrected,
                      uncorrectable, expect_corrected, expect_uncorrectable));
@@ -76,6 +101,7 @@ module pbuf_secded_tb;
     #1;
     read_data = data;
     read_check = check;
+    expect_syndrome = '0;
   endtask
 
   // Check matrix read back from the encoder, one data bit at a time
@@ -172,6 +198,36 @@ module pbuf_secded_tb;
     return 1'b0;
   endfunction
 
+  // Every syndrome value in each word: zero leaves the word, a column flips its bit, any other value
+  // flags the word and leaves it as read
+  task automatic check_every_syndrome(input logic [DATA_W-1:0] beat);
+    logic [DATA_W-1:0] expect_data;
+    int position;
+    read_data = beat;
+    for (int w = 0; w < WORDS; w++) begin
+      for (int value = 0; value < 256; value++) begin
+        given_syndrome = '0;
+        given_syndrome[8 * w +: 8] = 8'(value);
+        position = -1;
+        for (int p = 0; p < POSITIONS; p++)
+          if (columns[p] == 8'(value))
+            position = p;
+        expect_data = beat;
+        if (position >= 0 && position < 64)
+          expect_data[64 * w + position] = !beat[64 * w + position];
+        #1;
+        evaluations++;
+        if (given_corrected !== (position >= 0 ? WORDS'(1) << w : WORDS'(0))
+            || given_uncorrectable !== (value != 0 && position < 0 ? WORDS'(1) << w : WORDS'(0)))
+          fail($sformatf("syndrome %h in word %0d: corrected %b uncorrectable %b", value, w,
+                         given_corrected, given_uncorrectable));
+        if (given_corrected_data !== expect_data)
+          fail($sformatf("syndrome %h in word %0d: data %h, expected %h", value, w,
+                         given_corrected_data, expect_data));
+      end
+    end
+  endtask
+
   // Three errors whose syndrome is no column must be flagged, not passed as clean
   task automatic check_triple(input int trials);
     int word;
@@ -230,6 +286,9 @@ module pbuf_secded_tb;
 
     check_matrix();
     check_linear(200);
+
+    check_every_syndrome('0);
+    check_every_syndrome(random_beat());
 
     check_single('0);
     check_single('1);
