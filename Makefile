@@ -30,7 +30,7 @@ all: place
 # inputs and of the stage's command line, and is rewritten only when that hash changes.
 define stamp
 	$(file >$(STAMPS)/$(1).words,$(2))
-	@sha256sum $(3) $(STAMPS)/$(1).words > $(STAMPS)/$(1).new
+	@{ sha256sum $(3); sha256sum < $(STAMPS)/$(1).words; } > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; fi
 endef
 

@@ -111,8 +111,13 @@ set checks [macros_of fakeram7_256x32]
 if {[llength $banks] != [llength $checks] || [llength $banks] > 8} {
   error "[llength $banks] data and [llength $checks] check-bit memories do not fill two rows of four"
 }
-set logic_channel [on_sites $row_room]
 set back_gap [on_sites [expr {2 * $halo}]]
+
+# The egress band keeps the plan's 35 um, and the width to spare goes to the two logic channels,
+# where each bank's slots and multiplexers meet its pins.
+set egress_band [expr {round(35.0 * $dbu)}]
+set spare [expr {$core_width - $west_band - 4 * $bank_width - $back_gap - 2 * $row_room - $egress_band}]
+set logic_channel [on_sites [expr {$row_room + max(0, $spare / 2)}]]
 set column_x [list $west_band]
 lappend column_x [on_sites [expr {[lindex $column_x 0] + $bank_width + $logic_channel}]]
 lappend column_x [on_sites [expr {[lindex $column_x 1] + $bank_width + $back_gap}]]
@@ -177,7 +182,8 @@ if {$table_y < $bank_top + $halo} {
   error "the header memories do not fit above the banks"
 }
 set table_pin_gap [on_sites $fifo_pin_gap]
-set table_group [expr {[llength $tables] * $table_width + 2 * $table_pin_gap + $logic_channel}]
+set table_channel [on_sites $row_room]
+set table_group [expr {[llength $tables] * $table_width + 2 * $table_pin_gap + $table_channel}]
 set table_x [on_sites [expr {($west_band + $keepout_x - $table_group) / 2}]]
 foreach inst $tables index {0 1 2 3} {
   if {$inst eq ""} break
@@ -186,10 +192,10 @@ foreach inst $tables index {0 1 2 3} {
     set table_x [on_sites [expr {$table_x + $table_width + $table_pin_gap}]]
   } else {
     put $inst $table_x $table_y R0
-    set table_x [on_sites [expr {$table_x + $table_width + $logic_channel}]]
+    set table_x [on_sites [expr {$table_x + $table_width + $table_channel}]]
   }
 }
-if {$table_x - $logic_channel > $keepout_x - $halo} {
+if {$table_x - $table_channel > $keepout_x - $halo} {
   error "the header memories reach into the keep-out"
 }
 
