@@ -155,7 +155,8 @@ pointer) it drops the beat and sets lost in the next word it writes.
      - head word, show-ahead
    * - ``out_pop``
      - in
-     - take the head word
+     - take the head word (ignored while ``out_valid`` is low). The ingress drives it from a
+       register whenever it has room for a word, so it can be high while no word is shown.
    * - ``level[5:0]``
      - out
      - words in the FIFO as the read side sees them

@@ -2,10 +2,11 @@
 //
 // The FIFO's head word is checked for parity and framing where the FIFO holds it, then realigned so
 // that payload DW0 is DW0 of chunk beat 0, given its SEC-DED check bits and deposited into the
-// write slot of its bank. The header and metadata wait in a record until the TLP's writes are
-// granted; records leave in arrival order. A channel reset drops the TLP in progress and frees its
-// chunks once its writes are granted, and the unit runs on a clock that is gated while it has
-// nothing to do.
+// write slot of its bank. The pop comes from a register, and a word popped while the frame stage
+// is stalled waits in a skid register. The header and metadata wait in a record until the TLP's
+// writes are granted; records leave in arrival order. A channel reset drops the TLP in progress
+// and frees its chunks once its writes are granted, and the unit runs on a clock that is gated
+// while it has nothing to do.
 module pbuf_ingress
   import pbuf_pkg::*;
 #(
@@ -100,12 +101,19 @@ module pbuf_ingress
   logic flushing;
   logic pipeline_idle;
 
-  // FIFO head word
+  // Entry word: the FIFO's head, or the skid register after a pop that the frame stage did not
+  // take. Both carry the parity check results in place of the parity bits.
+  logic [271:0] head_word;
+  logic [3:0] head_error;
+  logic skid_valid;
+  logic skid_next;
+  logic [271:0] skid_word;
+  logic [271:0] word;
+  logic word_valid;
   logic [DATA_W-1:0] word_data;
   logic [2:0] word_end_dw;
   logic [CHANNEL_W-1:0] word_dest;
   logic [2:0] word_user;
-  logic [3:0] word_parity;
   logic word_sop;
   logic word_eop;
   logic word_abort;
@@ -255,27 +263,60 @@ module pbuf_ingress
     end
   end
 
-  // FIFO head word. The FIFO reads its register files only at a pop, so the head word holds until
-  // it is taken and needs no register here.
+  // Entry word
   assign flushing = rx_reset | state == STATE_FLUSH;
-
-  assign word_data = fifo_word[255:0];
-  assign word_end_dw = fifo_word[258:256];
-  assign word_dest = fifo_word[260:259];
-  assign word_user = fifo_word[263:261];
-  assign word_parity = fifo_word[267:264];
-  assign word_sop = fifo_word[268];
-  assign word_eop = fifo_word[269];
-  assign word_abort = fifo_word[270];
-  assign word_lost = fifo_word[271];
 
   always_comb begin
     for (int w = 0; w < 4; w++)
-      word_error[w] = ^word_data[64 * w +: 64] ^ word_parity[w];
+      head_error[w] = ^fifo_word[64 * w +: 64] ^ fifo_word[264 + w];
   end
 
-  // A pop must land on an edge that reaches the frame stage
-  assign fifo_pop = word_taken && gate_enable;
+  assign head_word = {fifo_word[271:268], head_error, fifo_word[263:0]};
+  assign word = skid_valid ? skid_word : head_word;
+  assign word_valid = skid_valid || (fifo_valid && fifo_pop);
+
+  assign word_data = word[255:0];
+  assign word_end_dw = word[258:256];
+  assign word_dest = word[260:259];
+  assign word_user = word[263:261];
+  assign word_error = word[267:264];
+  assign word_sop = word[268];
+  assign word_eop = word[269];
+  assign word_abort = word[270];
+  assign word_lost = word[271];
+
+  // A popped word that the frame stage does not take waits in the skid register, and a flush
+  // empties it with the FIFO
+  assign skid_next = word_valid && !word_taken && !flushing;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= skid_next;
+  end
+
+  // Loaded whenever the skid register is free, so that the pop output drives no load enable
+  always_ff @(posedge gated_clock) begin
+    if (!skid_valid)
+      skid_word <= head_word;
+  end
+
+  // The pop steers the FIFO's read address, so it comes straight from a register on the free
+  // clock. It is raised when the skid register will be free and the next edge reaches the unit,
+  // with or without a word at the FIFO, which ignores a pop while it shows none. Where the gated
+  // clock skipped the last edge the skid register was empty, so skid_next can then only hold back
+  // a pop, never lose a word.
+  always_ff @(posedge clock) begin
+    if (reset)
+      fifo_pop <= 1'b0;
+    else
+      fifo_pop <= wake && !skid_next;
+  end
+
+  pop_over_held_word: assert property (@(posedge clock) disable iff (reset)
+    fifo_pop |-> !skid_valid)
+    else $error("pbuf_ingress: pop while the skid register holds a word");
 
   pbuf_ingress_frame u_frame (
     .clock          (gated_clock),
@@ -283,7 +324,7 @@ module pbuf_ingress
     .flushing       (flushing),
     .rx_reset       (rx_reset),
     .mps            (mps_q),
-    .word_valid     (fifo_valid),
+    .word_valid     (word_valid),
     .word_dw0       (word_data[31:0]),
     .word_error     (word_error),
     .word_sop       (word_sop),
@@ -609,7 +650,7 @@ module pbuf_ingress
 
   // Reset and flush
   // A storing TLP, with its spare chunk, its take in flight and its busy slots, owns an open record
-  assign pipeline_idle = !b_valid && !c_valid && record_idle;
+  assign pipeline_idle = !skid_valid && !b_valid && !c_valid && record_idle;
 
   // Credits restart only once the write side takes beats again, so that no beat sent on the first
   // grant can meet a write side that is still clearing its pointer.

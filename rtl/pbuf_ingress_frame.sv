@@ -94,9 +94,8 @@ module pbuf_ingress_frame
   // Count of a TLP that was already being dropped
   assign malformed_drop = mode != MODE_MPS;
 
-  // Whether the head word is taken. Its control bits come late from the FIFO's register files and
-  // reach the FIFO's read address through fifo_pop, so here they only select among terms of the
-  // registered state.
+  // Whether the word is taken. Its control bits come late from the FIFO's register files, so they
+  // only select among terms of the registered state.
   assign body_free = !word_eop && (mode != MODE_STORE || beats_left == 8'd1);
 
   always_comb begin

@@ -230,6 +230,8 @@ module pbuf_ingress_tb;
   int fill_credit;
   int fifo_peak;
   int popped_words;
+  int first_pop_cycle;
+  int last_pop_cycle;
 
   // Bank slot and memory models
   bit slot_busy [NUM_BANKS];
@@ -274,6 +276,7 @@ module pbuf_ingress_tb;
   int tally_drops_with_chunks;
   int tally_urgent;
   int tally_busy_stalls;
+  int tally_skid_cycles;
   int tally_deposits;
   int reset_cycles;
   int rx_reset_cycles;
@@ -565,6 +568,7 @@ module pbuf_ingress_tb;
     cycle++;
     if (cycle > CYCLE_LIMIT) begin
       fail("watchdog: the test did not finish");
+      $error("watchdog: %0d failures", failures);
       $display("BENCH FAIL");
       $finish;
     end
@@ -997,18 +1001,23 @@ module pbuf_ingress_tb;
     tally_urgent += int'(wr_urgent);
     if (dut.c_valid && dut.c_beat && !dut.c_go)
       tally_busy_stalls++;
+    tally_skid_cycles += int'(dut.skid_valid);
     previous_level[1] = previous_level[0];
     previous_level[0] = fifo.size();
   endtask
 
-  // FIFO: show-ahead head word, filled from the link at most once a cycle
+  // FIFO: show-ahead head word, filled from the link at most once a cycle. A pop while no word is
+  // shown is ignored, as the FIFO does it.
   task automatic on_fifo();
     link_word_t entry;
-    if (fifo_pop) begin
-      if (!fifo_valid || fifo.size() == 0) begin
+    if (fifo_pop && fifo_valid) begin
+      if (fifo.size() == 0) begin
         fail("pop of an empty FIFO");
       end else begin
         entry = fifo.pop_front();
+        if (popped_words == 0)
+          first_pop_cycle = cycle;
+        last_pop_cycle = cycle;
         popped_words++;
         if (entry.word[268])
           last_sop_item = entry.item;
@@ -1375,6 +1384,8 @@ module pbuf_ingress_tb;
     int start;
     int stop;
     int first_record;
+    int stalls;
+    int span;
     settings(67, 0, 100, 0);
     set_mps(2, 2);
     release_delay_max = 20;
@@ -1410,6 +1421,26 @@ module pbuf_ingress_tb;
     $display("one-beat writes: 80 records in %0d cycles at the steady state", stop - start);
     if (80.0 / real'(stop - start) < 0.245)
       fail("one-beat writes: under one TLP per four cycles");
+
+    // A word every core cycle from a link at full rate, but for the two cycles in which the first
+    // payload beat of a TLP waits for its chunk and for each cycle that a busy slot stalls. A
+    // 512-byte TLP with its digest is 17 words, so 19 cycles a TLP.
+    settings(100, 0, 100, 0);
+    popped_words = 0;
+    stalls = tally_busy_stalls;
+    for (int n = 0; n < 40; n++) begin
+      t = make_tlp(1, 128, 1'b1, n % NUM_CHANNELS);
+      build_words(t, 0);
+      send(t);
+    end
+    wait_quiet("full rate");
+    stalls = tally_busy_stalls - stalls;
+    span = last_pop_cycle - first_pop_cycle + 1;
+    $display("full rate: %0d words popped over %0d cycles, %0d of them stalled on a busy slot", popped_words,
+             span, stalls);
+    if (popped_words != 40 * 17 || span > 40 * 19 + stalls)
+      fail($sformatf("full rate: %0d words over %0d cycles, expected %0d over at most %0d", popped_words, span,
+                     40 * 17, 40 * 19 + stalls));
   endtask
 
   // The clock stops when the unit is idle and runs for a TLP
@@ -1509,6 +1540,9 @@ module pbuf_ingress_tb;
              tally_deposits, tally_links, tally_frees, tally_drops_with_chunks, tally_reset_drops);
     $display("tally: %0d injected beats, %0d urgent cycles, %0d cycles stalled on a busy slot",
              injected_count, tally_urgent, tally_busy_stalls);
+    $display("tally: %0d cycles with a word in the skid register", tally_skid_cycles);
+    if (tally_skid_cycles == 0)
+      fail("the skid register never held a word");
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
