@@ -1,10 +1,11 @@
 // ECRC residue of one TLP over whole eight-DW beats
 //
 // The first stage folds a beat into a 32-bit contribution with one fixed XOR matrix. The second
-// stage advances the residue by eight DWs and adds the contribution, once the beat is taken from
-// there, so the residue is held across stalls and chunk bounds. A digest DW fed in complemented
-// leaves a zero residue exactly when it matches, and zero DWs after it keep the residue at zero,
-// so the check is one compare against the contribution, worked out beside the update.
+// stage adds the contribution to the residue once the beat is taken from there, so the residue is
+// held across stalls and chunk bounds. The register holds the residue already advanced by eight
+// DWs, the advance being worked out in the update, so that the check sees no XOR tree. A digest DW
+// fed in complemented leaves a zero residue exactly when it matches, and zero DWs after it keep
+// the residue at zero, so the check is one compare of the contribution with that register.
 module pbuf_ecrc
   import pbuf_pkg::*;
 (
@@ -67,9 +68,9 @@ module pbuf_ecrc
   logic contribution_first;
   logic [31:0] contribution_value;
 
-  logic [31:0] residue;
   logic [31:0] advanced;
   logic [31:0] residue_next;
+  logic [31:0] advanced_next;
 
   always_comb begin
     for (int i = 0; i < 32; i++)
@@ -84,16 +85,16 @@ module pbuf_ecrc
   end
 
   // Residue update; a TLP's first beat starts from all ones, whose advance is a constant
+  assign residue_next = (contribution_first ? START : advanced) ^ contribution_value;
+
   always_comb begin
     for (int i = 0; i < 32; i++)
-      advanced[i] = ^(residue & ADVANCE[i]);
+      advanced_next[i] = ^(residue_next & ADVANCE[i]);
   end
-
-  assign residue_next = (contribution_first ? START : advanced) ^ contribution_value;
 
   always_ff @(posedge clock) begin
     if (advance)
-      residue <= residue_next;
+      advanced <= advanced_next;
   end
 
   // Zero residue, with the start choice after the compares
