@@ -79,7 +79,8 @@ module pbuf_csr
 
   logic [15:0]                         irq_enable;
   logic [3:0]                          ecc_inject_register;
-  logic                                inject_pending;
+  logic                                inject_seen;
+  logic                                inject_passed;
 
   logic                                core_write;
   logic                                in_count_write;
@@ -177,20 +178,27 @@ module pbuf_csr
       ecc_inject_register <= '0;
     else if (write_ready && write_address[11:2] == ADDRESS_ECC_INJECT[11:2])
       ecc_inject_register <= write_data[3:0];
-    else if (inject_taken || inject_pending)
+    else if (inject_passed)
       ecc_inject_register[1:0] <= 2'b00;
   end
 
-  // A take in the first core cycle of a cfg_clock cycle is held here until the register sees it.
-  // It also masks the armed bits at once, so the ingress never takes one injection twice.
+  // A take reaches the cfg side through inject_passed, which changes only on core edges that are not
+  // cfg_clock edges. It is then steady at every cfg_clock edge, also in simulation, where cfg_clock
+  // rises after the core flops of the same edge have taken their new values.
   always_ff @(posedge core_clock) begin
-    if (core_reset)
-      inject_pending <= 1'b0;
-    else
-      inject_pending <= inject_taken && !core_phase;
+    if (core_reset) begin
+      inject_seen <= 1'b0;
+      inject_passed <= 1'b0;
+    end else if (!core_phase) begin
+      inject_passed <= inject_seen || inject_taken;
+      inject_seen <= 1'b0;
+    end else begin
+      inject_seen <= inject_seen || inject_taken;
+    end
   end
 
-  assign ecc_inject = {ecc_inject_register[3:2], ecc_inject_register[1:0] & ~{2{inject_pending}}};
+  // The armed bits are masked at once, so the ingress never takes one injection twice
+  assign ecc_inject = {ecc_inject_register[3:2], ecc_inject_register[1:0] & ~{2{inject_seen || inject_passed}}};
 
   // Write strobe in the core
   // write_taken is high for one cfg_clock cycle, so the phase selects exactly one core cycle, the

@@ -158,7 +158,8 @@ module pbuf_csr_tb;
   logic [5:0] model_hdr_allot [NUM_CHANNELS][3];
   logic [8:0] model_chunk_allot [NUM_CHANNELS][3];
   logic [3:0] model_ecc_inject = '0;
-  logic model_inject_pending = 1'b0;
+  logic model_inject_seen = 1'b0;
+  logic model_inject_passed = 1'b0;
   logic [8:0] model_status = '0;
 
   logic address_taken = 1'b0;
@@ -259,7 +260,7 @@ module pbuf_csr_tb;
     // Outputs held during the cycle that ends here
     // Checks start after the first cfg edge in reset, which gives the registers their values.
     if (started) begin
-      ecc_expected = {model_ecc_inject[3:2], model_ecc_inject[1:0] & ~{2{model_inject_pending}}};
+      ecc_expected = {model_ecc_inject[3:2], model_ecc_inject[1:0] & ~{2{model_inject_seen || model_inject_passed}}};
       checks++;
       if (ecc_inject !== ecc_expected)
         fail($sformatf("ecc_inject %h, expected %h", ecc_inject, ecc_expected));
@@ -412,13 +413,13 @@ module pbuf_csr_tb;
         if (taken_address[11:4] == ADDRESS_CHUNK_ALLOT[11:4])
           model_chunk_allot[taken_address[3:2]] = '{taken_data[8:0], taken_data[18:10], taken_data[28:20]};
         if (taken_address[11:2] == ADDRESS_ECC_INJECT[11:2]) begin
-          if (inject_taken || model_inject_pending)
+          if (model_inject_passed)
             cover_inject_write_collision++;
           model_ecc_inject = taken_data[3:0];
-        end else if (inject_taken || model_inject_pending) begin
+        end else if (model_inject_passed) begin
           model_ecc_inject[1:0] = 2'b00;
         end
-      end else if (inject_taken || model_inject_pending) begin
+      end else if (model_inject_passed) begin
         model_ecc_inject[1:0] = 2'b00;
       end
       model_irq = irq_next;
@@ -428,7 +429,15 @@ module pbuf_csr_tb;
 
     if (inject_taken && !cfg_edge && !core_reset)
       cover_inject_taken_late++;
-    model_inject_pending = core_reset ? 1'b0 : inject_taken && !cfg_edge;
+    if (core_reset) begin
+      model_inject_seen = 1'b0;
+      model_inject_passed = 1'b0;
+    end else if (!cfg_edge) begin
+      model_inject_passed = model_inject_seen || inject_taken;
+      model_inject_seen = 1'b0;
+    end else begin
+      model_inject_seen = model_inject_seen || inject_taken;
+    end
 
     for (int i = 0; i < NUM_CHANNELS; i++) begin
       for (int n = 0; n < 6; n++)
@@ -732,7 +741,7 @@ module pbuf_csr_tb;
       checks++;
       if (ecc_inject[1:0] !== 2'b00 || ecc_inject[3:2] !== data[3:2])
         fail("armed injection not cleared in the core cycle after it was taken");
-      wait_cfg(1);
+      wait_cfg(2);
       expect_register(ADDRESS_ECC_INJECT, {28'b0, data[3:2], 2'b00});
     end
 
