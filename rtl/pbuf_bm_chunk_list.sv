@@ -87,14 +87,14 @@ module pbuf_bm_chunk_list
     end
   end
 
-  take_without_offer: assert property (@(posedge clock) disable iff (reset) (chunk_take & ~chunk_valid) == '0);
+  take_without_offer: assert property (@(posedge clock) disable iff (reset !== 1'b0) (chunk_take & ~chunk_valid) == '0);
 
   for (genvar k = 0; k < 2; k++) begin : gen_free_check
-    free_of_free_chunk: assert property (@(posedge clock) disable iff (reset)
+    free_of_free_chunk: assert property (@(posedge clock) disable iff (reset !== 1'b0)
       free_valid[k] |-> !free_map[free_chunk[k]] && !free_of_offer[k]);
   end
 
-  same_chunk_freed_twice: assert property (@(posedge clock) disable iff (reset)
+  same_chunk_freed_twice: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     &free_valid |-> free_chunk[0] != free_chunk[1]);
 
 endmodule

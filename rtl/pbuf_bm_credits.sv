@@ -146,6 +146,6 @@ module pbuf_bm_credits
     end
   end
 
-  return_beyond_charge: assert property (@(posedge clock) disable iff (reset) shortfall == '0);
+  return_beyond_charge: assert property (@(posedge clock) disable iff (reset !== 1'b0) shortfall == '0);
 
 endmodule

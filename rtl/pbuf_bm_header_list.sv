@@ -64,9 +64,9 @@ module pbuf_bm_header_list
       spare_header <= returned_header;
   end
 
-  allocate_without_spare: assert property (@(posedge clock) disable iff (reset) allocate |-> spare_valid);
+  allocate_without_spare: assert property (@(posedge clock) disable iff (reset !== 1'b0) allocate |-> spare_valid);
 
-  return_of_free_header: assert property (@(posedge clock) disable iff (reset)
+  return_of_free_header: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     returned_valid |-> !free_map[returned_header] && !(spare_valid && spare_header == returned_header));
 
 endmodule

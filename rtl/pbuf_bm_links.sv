@@ -108,7 +108,7 @@ module pbuf_bm_links
     answer_last <= issued_entry[ENTRY_LAST];
   end
 
-  read_meets_write: assert property (@(posedge clock) disable iff (reset)
+  read_meets_write: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     !(issue && write_valid && read_row == write_row));
 
 endmodule

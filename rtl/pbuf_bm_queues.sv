@@ -155,10 +155,10 @@ module pbuf_bm_queues
     end
   end
 
-  step_before_choice: assert property (@(posedge clock) disable iff (reset)
+  step_before_choice: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     run_step |-> picked_before[run_step_queue[QUEUE_W-1:1]]);
 
-  step_meets_enqueue: assert property (@(posedge clock) disable iff (reset)
+  step_meets_enqueue: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     run_step && enqueue_valid |-> !(enqueue_at_head && enqueue_queue == run_step_queue));
 
 endmodule

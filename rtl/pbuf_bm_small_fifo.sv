@@ -41,8 +41,8 @@ module pbuf_bm_small_fifo #(
       entry[count_after_pop[0]] <= push_data;
   end
 
-  pop_when_empty: assert property (@(posedge clock) disable iff (reset) pop |-> head_valid);
+  pop_when_empty: assert property (@(posedge clock) disable iff (reset !== 1'b0) pop |-> head_valid);
 
-  push_when_full: assert property (@(posedge clock) disable iff (reset) push |-> count_after_pop != 2'd2);
+  push_when_full: assert property (@(posedge clock) disable iff (reset !== 1'b0) push |-> count_after_pop != 2'd2);
 
 endmodule

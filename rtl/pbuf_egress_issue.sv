@@ -217,7 +217,7 @@ module pbuf_egress_issue
   assign busy = current | rd_valid | (|bank_busy);
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) read_step |-> beat_place(chunk, beat) == {bank, row});
-  assert property (@(posedge clock) disable iff (reset) |(consumed & ~bank_busy) == 1'b0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) read_step |-> beat_place(chunk, beat) == {bank, row});
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) |(consumed & ~bank_busy) == 1'b0);
 
 endmodule

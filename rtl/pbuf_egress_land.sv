@@ -241,10 +241,10 @@ module pbuf_egress_land
                 | beat_valid;
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) arrival == matching);
-  assert property (@(posedge clock) disable iff (reset)
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) arrival == matching);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0)
                    head_valid |-> head_landed == (!head_read || |(head_bank & landing_valid)));
-  assert property (@(posedge clock) disable iff (reset) |(arrival & landing_valid) == 1'b0);
-  assert property (@(posedge clock) disable iff (reset) slot_push |-> slot_room);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) |(arrival & landing_valid) == 1'b0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) slot_push |-> slot_room);
 
 endmodule

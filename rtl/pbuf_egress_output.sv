@@ -98,6 +98,6 @@ module pbuf_egress_output
   assign busy = eg_valid | skid_valid | departed;
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) skid_valid |-> eg_valid);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) skid_valid |-> eg_valid);
 
 endmodule

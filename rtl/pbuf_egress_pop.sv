@@ -300,9 +300,9 @@ module pbuf_egress_pop
   assign busy = popped | (context_count != 3'd0) | (walk_count != 3'd0);
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) pop_valid |-> |requests_before);
-  assert property (@(posedge clock) disable iff (reset) pop_valid && pop_np |-> |np_requests_before);
-  assert property (@(posedge gated_clock) disable iff (reset) popped |-> walk_count < 3'(WALKS));
-  assert property (@(posedge gated_clock) disable iff (reset) popped |-> context_count < 3'(CONTEXTS));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) pop_valid |-> |requests_before);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) pop_valid && pop_np |-> |np_requests_before);
+  assert property (@(posedge gated_clock) disable iff (reset !== 1'b0) popped |-> walk_count < 3'(WALKS));
+  assert property (@(posedge gated_clock) disable iff (reset !== 1'b0) popped |-> context_count < 3'(CONTEXTS));
 
 endmodule

@@ -156,8 +156,8 @@ module pbuf_egress_release
   assign busy = (count != 3'd0) | free_valid | done_valid | (|ungranted);
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) open |-> open_room);
-  assert property (@(posedge clock) disable iff (reset) |(read_issued & ungranted) == 1'b0);
-  assert property (@(posedge clock) disable iff (reset) |(granted & ~ungranted) == 1'b0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) open |-> open_room);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) |(read_issued & ungranted) == 1'b0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) |(granted & ~ungranted) == 1'b0);
 
 endmodule

@@ -181,8 +181,8 @@ module pbuf_egress_walk
   assign busy = active | waiting | lrd_valid | answer_valid | (item_count != 2'd0);
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset) lrd_resp_valid |-> waiting);
-  assert property (@(posedge clock) disable iff (reset) answer_valid |-> answer_last == (remaining == 5'd0));
-  assert property (@(posedge clock) disable iff (reset) answer_valid |-> !start_empty);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) lrd_resp_valid |-> waiting);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) answer_valid |-> answer_last == (remaining == 5'd0));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) answer_valid |-> !start_empty);
 
 endmodule

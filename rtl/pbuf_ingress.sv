@@ -314,7 +314,7 @@ module pbuf_ingress
       fifo_pop <= wake && !skid_next;
   end
 
-  pop_over_held_word: assert property (@(posedge clock) disable iff (reset)
+  pop_over_held_word: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     fifo_pop |-> !skid_valid)
     else $error("pbuf_ingress: pop while the skid register holds a word");
 
