@@ -18,7 +18,8 @@ and 2w+1.
 All core-side ports are sampled and driven on the rising edge of ``core_clk``. Ingress ports are
 sampled on the rising edge of their own ``rx_fclk<i>``. AXI4-Lite ports and ``irq`` belong to
 ``cfg_clk``, which is ``core_clk`` divided by two inside the block; ``cfg_phase`` tells the
-outside which ``core_clk`` edges are also ``cfg_clk`` edges.
+outside which ``core_clk`` edges are also ``cfg_clk`` edges; it stays high while the divider is
+held at power-up, with both ``core_rst_n`` and ``cfg_rst_n`` asserted.
 
 Ports
 -----
@@ -190,10 +191,11 @@ Egress frame fields
      - on sop: the user bits of the ingress sop beat; 0 on other beats
    * - 15:12
      - par
-     - even parity of each 64-bit word, inverted in every beat that carries a payload DW of a
-       poisoned chunk
+     - even parity of each 64-bit word; all four bits are inverted in every beat that carries a
+       payload DW of a poisoned chunk
 
-nullify, ecrc_err and end_dw are 0 on beats without eop. The TLP leaves with the DWs it arrived
+nullify, ecrc_err and end_dw are 0 on beats without eop, and the DWs after end_dw in an eop
+beat are 0. The TLP leaves with the DWs it arrived
 with, in the same beat layout, except that EP (header DW0 bit 14) is set when the TLP was
 poisoned at the ingress (see Errors). Payload beats that went through a corrected single-bit error
 leave corrected. When nullify is set the payload and ecrc_err of that TLP are undefined.
@@ -269,8 +271,8 @@ drops it. What a drop returns:
 
 The default allotments give each channel 15 headers (7 posted, 3 non-posted, 5 completion) and
 8 × ``NUM_BANKS`` chunks (non-posted 4; the rest split evenly between posted and completion, the
-odd one to posted), so 64 chunks per channel, 30/4/30, at eight banks. Appendix A of
-doc/specification.rst derives them. The allotments of all channels must together stay within
+odd one to posted), so 64 chunks per channel, 30/4/30, at eight banks. Appendix A of the
+specification derives them. The allotments of all channels must together stay within
 128 headers and 32 × ``NUM_BANKS`` chunks, and a channel may be given more than 15 headers only
 if it never carries TLPs of fewer than three beats; otherwise its FIFO can overflow.
 
@@ -278,8 +280,8 @@ Resets and the credit restart
 -----------------------------
 
 Each reset pin is asserted asynchronously. The logic of its domain enters reset at the second
-rising edge of the domain's clock after the pin falls, and leaves it within five edges after the
-pin rises. ``cfg_clk`` keeps running through any one reset, so every domain sees its clock edges.
+rising edge of the domain's clock after the pin falls, so its registered outputs hold their reset
+values from the third edge on, and it leaves reset within five edges after the pin rises. ``cfg_clk`` keeps running through any one reset, so every domain sees its clock edges.
 A reset pin must stay low for at least eight cycles of the slowest clock of the domains it
 resets.
 
@@ -302,7 +304,8 @@ resets.
    * - ``rx<i>_rst_n``
      - channel *i*'s capture flops and FIFO write side; flush of channel *i*'s core side
      - channel *i*'s FIFO is emptied; its TLP in progress is dropped without credit return;
-       TLPs already complete at the ingress are stored and sent normally
+       TLPs whose last beat the ingress had already taken from the FIFO are stored and sent
+       normally, and beats still in the FIFO are lost
 
 The link layer zeroes its credit counts of a channel at any reset that covers the channel. When
 that reset has ended and the channel is flushed, the block sets the channel's *outstanding* count
@@ -312,7 +315,8 @@ accepts ingress beats from its first grant after the reset on; the link partner 
 before it, since it has no credits. Allotment registers are read continuously, so a lowered
 allotment stops grants until *outstanding* falls below it.
 
-A halted channel (header parity error or FIFO overflow) discards every beat and returns no
+A channel's grants stop within four core cycles after its logic enters reset, and restart as
+above. A halted channel (header parity error or FIFO overflow) discards every beat and grants no
 credits until its next ``rx<i>_rst_n`` or ``core_rst_n``.
 
 Storing a TLP
@@ -330,8 +334,14 @@ ingress then checks, in this order:
    TLP is cut and the new sop starts a TLP). A valid beat without sop outside a TLP is discarded
    and counted as malformed.
 #. abort on eop drops the TLP.
-#. Payload parity: a parity error in a word that holds no header DW poisons the TLP and every
-   chunk holding a payload DW of that word. A poisoned TLP leaves with EP set.
+#. Payload parity: a parity error in a word that holds no header DW (the digest and the DWs after
+   end_dw included) poisons the TLP and every chunk holding a payload DW of that word. A poisoned
+   TLP leaves with EP set.
+
+A dropped TLP is counted once, under the first check above that drops it, so an aborted TLP that
+is also over MPS or malformed counts as an MPS or malformed drop. Each valid beat without sop
+outside a TLP counts as one malformed drop. A FIFO overflow is seen, and the channel halts, when
+the ingress reads the first word written after the lost beats.
 
 A TLP that passes is stored whole and queued for its egress. TLPs of one channel are queued in
 arrival order.
@@ -350,8 +360,8 @@ posted/completion head. So:
 * a non-posted TLP never passes an older posted or completion TLP of the same pair;
 * the order between TLPs of different ingress channels is free.
 
-At most two non-posted TLPs that the egress had already taken can start at the pins after
-``eg<j>_np_stall`` rises. The port must therefore raise ``np_stall`` while it can still take two
+An egress takes up to four TLPs ahead of its pins. At most two non-posted TLPs that the egress
+had already taken can start at the pins after ``eg<j>_np_stall`` rises. The port must therefore raise ``np_stall`` while it can still take two
 more non-posted TLPs.
 
 Before a TLP's first read, the egress compares its payload with its own current ``MPS``. A TLP
@@ -366,7 +376,8 @@ Registers
 ---------
 
 Addresses are byte offsets; accesses are 32 bits wide and aligned, and ``wstrb`` and ``*prot``
-are ignored. An address not listed reads 0 and ignores writes; every response is OKAY. A read and
+are ignored. An address not listed, and every bit not listed, reads 0 and ignores writes; every
+response is OKAY. A read and
 a write are handled one at a time; when both are offered in one cycle the write goes first.
 
 .. list-table::
@@ -429,11 +440,17 @@ every later event is counted. A read returns the count at the edge that takes th
 without the events of the two core cycles before that edge.
 
 ``IRQ_STATUS`` bits are set by their event and cleared by writing 1. An event in the cycle of
-the clearing write keeps the bit set.
+the clearing write keeps the bit set. ``cfg_rst_n`` clears ``IRQ_STATUS``; the counters belong
+to the core and keep their counts through it.
+
+Counting at the egress: a TLP counts as sent when its eop beat moves, nullified TLPs included, and
+a nullified TLP is never counted as an ECRC error.
 
 ``ECC_INJECT``: when bit 0 or bit 1 is set, the next payload beat that channel [3:2] writes into
-a bank gets data bit 0 (single) or bits 0 and 1 (double) inverted after its check bits are
-computed, and the block clears bits 1:0. A single error is corrected at the egress and counted
+a bank gets data bit 0 (single) or bits 0 and 1 (double, also when both bits are set) inverted
+after its check bits are computed, and the block clears bits 1:0. A TLP dropped at its sop writes
+no beat, so the error waits for the next one; a new write before the error is applied replaces
+it. A single error is corrected at the egress and counted
 there; a double error makes the egress set nullify on that TLP's eop.
 
 Allotment and MPS changes take effect as described above. ``MPS`` changes apply to TLPs that the

@@ -2,8 +2,8 @@ NANDED-PBUF microarchitecture
 =============================
 
 This document fixes the units inside ``nanded_pbuf`` and the signals between them. The ports and
-registers are in doc/interface.rst, and the floorplan, clocking and budgets in
-doc/specification.rst. Every signal below is on ``core_clk`` unless its table says otherwise.
+registers are in *NANDED-PBUF interface*, and the floorplan, clocking and budgets in
+*NANDED-PBUF specification*. Every signal below is on ``core_clk`` unless its table says otherwise.
 Active-high synchronous resets are called ``reset``; each unit takes the one of its domain from a
 ``pbuf_reset_sync``.
 
@@ -209,7 +209,7 @@ its bit of the one-hot bank select is set.
 A requester may load a slot again in the cycle after it sees ``wr_done`` or ``rd_done``. The
 arbiter grants one valid slot per cycle: among urgent writers by rotating priority if any is
 valid, else among all eight by rotating priority. The rotation starts after the last granted
-slot. The read timing is the one of doc/specification.rst: grant in cycle G, SRAM address and
+slot. The read timing is the one of the specification (Pipelines): grant in cycle G, SRAM address and
 command in G+1, read data into the output register at the end of G+2, ``out_*`` valid in G+3.
 An egress has at most one read outstanding at each bank, so it knows which beat each
 ``out_valid`` brings.
@@ -314,7 +314,7 @@ Egress and buffer manager
      - E to BM; BM to E
      - the TLP's space is all freed: return its charge to channel ``done_src``
 
-Queue selection (which queue the BM pops) follows doc/interface.rst. The BM pops at most one TLP
+Queue selection (which queue the BM pops) follows *NANDED-PBUF interface* (Ordering and egress selection). The BM pops at most one TLP
 per cycle over all egresses. When a link read and a link write meet on one row of the link RAM in
 one cycle, the read waits a cycle.
 

@@ -7,8 +7,8 @@ whole in a buffer of ``NUM_BANKS`` single-port SRAM banks (eight as built), and 
 four egress channels once its last beat is stored. It is one flat block in ASAP7 of about 85,000
 cells and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C, with hold also at FF.
 
-What the ports and registers do is specified in doc/interface.rst, and the units and the signals
-between them in doc/microarchitecture.rst. This document gives the structure, the clocking, the
+What the ports and registers do is specified in *NANDED-PBUF interface*, and the units and the
+signals between them in *NANDED-PBUF microarchitecture*. This document gives the structure, the clocking, the
 floorplan and the budgets, and derives the main sizes and margins.
 
 Data flow
@@ -135,7 +135,7 @@ Second review rules
 -------------------
 
 The following rules settle cases that the first plan left open. Each is also stated where the
-behaviour is seen, in doc/interface.rst, and has its test (doc/design_review.rst).
+behaviour is seen, in *NANDED-PBUF interface*, and has its test in the design review table.
 
 * A dropped or flushed TLP's chunks return to the free list only after every write that it
   deposited has been granted at its bank. A reused chunk is therefore never overwritten by an old
@@ -368,5 +368,5 @@ Verification
 The reference model (``model/``) works at the level of TLPs. The self-checking testbench (``tb/``)
 drives the ports as the link layer and the egress ports would, and checks every egress TLP against
 the model; order is checked per ingress-egress pair and is free between ingress channels. Its runs
-are listed in doc/design_review.rst against the findings that each covers. The sustained workload
+are listed in the design review table against the findings that each covers. The sustained workload
 run prints ``FIGURE line_rate_pct`` and gives the activity for power.
