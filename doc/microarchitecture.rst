@@ -38,8 +38,8 @@ Units
    * - ``pbuf_bank``
      - core
      - NUM_BANKS
-     - eight request slots, arbiter, ``pbuf_sram_256x256`` and ``pbuf_sram_256x32``, output
-       register, clock gate
+     - eight request slots, arbiter, ``pbuf_sram_256x256`` and ``pbuf_sram_256x32``, SEC-DED
+       syndrome, output register, clock gate
    * - ``pbuf_buffer_manager``
      - core
      - 1

@@ -108,11 +108,12 @@ from the bank grant to the egress pins is:
    * - G+1
      - address and command multiplexers to the SRAM, which samples at the end of the cycle
    * - G+2
-     - SRAM read (218 ps typical, 240 ps with the 10% derate) into the bank output register
+     - SRAM read (218 ps typical, 240 ps with the 10% derate) and SEC-DED syndrome into the bank
+       output register
    * - G+3
      - read crossbar to the egress landing register beside the egress pins
    * - G+4
-     - selection of the next beat in order and SEC-DED decode and correction
+     - selection of the next beat in order and SEC-DED correction from its syndrome
    * - G+5
      - header insertion, realignment, EP merge, ECRC contribution of the beat
    * - G+6
