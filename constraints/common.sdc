@@ -1,4 +1,4 @@
-# Margins, port budgets and crossings shared by both modes; func.sdc and shift.sdc set $mode and the clocks first
+# Margins, port budgets and crossings of both modes, after their clocks
 
 set rx_clocks [get_clocks rx_fclk*]
 if {$mode eq "func"} {
@@ -21,7 +21,6 @@ set_timing_derate -late 1.05
 set memory_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32 */fakeregfile_32x46 */fakeregfile_128x64}]
 # The memories have only a typical view, so their own delays carry twice the variation margin.
 set_timing_derate -early 0.90 -cell_delay $memory_cells
-# The memories have only a typical view, so their own delays carry twice the variation margin.
 set_timing_derate -late 1.10 -cell_delay $memory_cells
 
 # Drivers and loads
@@ -104,14 +103,14 @@ set_max_delay 600 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # Crossings
-# Each rx domain meets the core only at synchronizers (the Gray write pointer into the core, the Gray
-# read pointer and the ready flag back). The FIFO words cross inside the register files, which are read
+# Each rx domain meets the core only at synchronizers (the Gray write pointer and the cleared flag into
+# the core, the Gray read pointer and the ready flag back). The FIFO words cross inside the register files, which are read
 # only behind the synchronized write pointer. Each crossing is bounded below one core period, so that the
 # bits of a pointer land in the same capture cycle; its hold is not checked, as the clocks have no phase.
 foreach i {0 1 2 3} {
-  # Write pointer into the core, bounded below one core period
+  # Write pointer and cleared flag into the core, bounded below one core period
   set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_fclk$i] -to [get_clocks core_clk]
-  # Write pointer into the core: unrelated clocks, no hold
+  # Write pointer and cleared flag into the core: unrelated clocks, no hold
   set_false_path -hold -from [get_clocks rx_fclk$i] -to [get_clocks core_clk]
   # Read pointer and ready flag back to the channel, bounded below one core period
   set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk$i]

@@ -137,7 +137,7 @@ def main():
     failures = Failures()
     flow = settings(args.settings)
     lef = read_lef(flow["tech_lef"] + flow["cell_lefs"] + flow["macro_lefs"])
-    tech_layers = [name for name in re.findall(r"^LAYER (M\d+)", open(flow["tech_lef"][0]).read(), re.M)]
+    tech_layers = re.findall(r"^LAYER (M\d+)", open(flow["tech_lef"][0]).read(), re.M)
     sections = statements(args.def_file)
     dbu = int(sections["UNITS"][0][3])
     um = lambda value: value / dbu
@@ -148,7 +148,6 @@ def main():
     rows = []
     for row in sections["ROW"]:
         x, y, count, step = int(row[3]), int(row[4]), int(row[7]), int(row[11])
-        site = lef.get(row[2])
         rows.append((x, y, x + count * step, y + round(ROW_UM * dbu)))
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     width, height = um(core[2] - core[0]), um(core[3] - core[1])
@@ -171,7 +170,7 @@ def main():
             placement_blocked = True
         elif words[1] == "LAYER":
             blocked_layers.add(words[2])
-    metal = [name for name in tech_layers]
+    metal = tech_layers
     failures.check(placement_blocked, f"keep-out {side:.2f} um square at the north-east corner has a placement blockage")
     missing = [name for name in metal if name not in blocked_layers]
     failures.check(not missing, f"keep-out has routing blockages on {', '.join(metal)}" + (f"; missing {missing}" if missing else ""))

@@ -1,0 +1,6 @@
+run,design,stage,core_clk_wns_ps,cfg_clk_wns_ps,rx_wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,core_um,utilization_pct,record
+place-01,stand-in (not committed),place,-147.2,216.9,230.0,-78841,-10.1,,not routed,20649,234.3 x 374.8,60.10,place-01-bring-up.rst
+place-02,RTL 4988e53,place,-150.2,73.0,204.2,-38595,-7.0,32055,not routed,32006,258.3 x 413.4,60.77,place-02-first-placement.rst
+place-03,RTL 441aca1,place,-54.0,119.7,135.3,-5553,-7.3,13205,not routed,31991,260.0 x 416.1,59.96,place-03-logic-channels.rst
+place-04,RTL 441aca1,place,-45.8,117.5,232.8,-3176,-6.9,14534,not routed,32047,260.0 x 416.1,60.01,place-03-logic-channels.rst
+place-05,RTL a1ad018,place,-108.9,60.3,233.2,-14160,-7.2,14757,not routed,31886,259.7 x 415.5,60.02,place-04-current.rst
