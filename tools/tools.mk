@@ -13,7 +13,7 @@ layout = STAGE_IN=$(2) STAGE_OUT=$(3) laypnr -threads $(THREADS) -no_splash -exi
 picture = QT_QPA_PLATFORM=offscreen STAGE_IN=$(1) STAGE_OUT=$(2) openroad -threads $(THREADS) -no_splash -no_init -exit scripts/pictures.tcl > $(2)/pictures.log 2>&1
 
 # Sign-off
-signoff_run = signoff run signoff/$(TOP).toml
+signoff_run = signoff run -j 4 signoff/$(TOP).toml
 
 # Versions, which count as inputs of each stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
