@@ -324,8 +324,8 @@ def main():
                 if level(layer) > TOP_SIGNAL_LAYER:
                     high_wires.add(name)
                 found, _ = points(words, j + 2)
-                for x, y in found:
-                    if keepout[0] < x < keepout[2] and keepout[1] < y < keepout[3]:
+                for (x0, y0), (x1, y1) in zip(found, found[1:] or found):
+                    if overlaps((min(x0, x1), min(y0, y1), max(x0, x1) + 1, max(y0, y1) + 1), keepout):
                         wire_in_keepout.add(name)
     failures.check(not high_wires, "signal wires on M1 to M7" + (f"; not: {sorted(high_wires)[:3]}" if high_wires else ""))
     failures.check(not wire_in_keepout, "no signal wire in the keep-out" + (f"; {sorted(wire_in_keepout)[:3]}" if wire_in_keepout else ""))
