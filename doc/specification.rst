@@ -339,6 +339,49 @@ Budgets
    * - IR drop
      - 2% per rail
 
+Port budgets beyond the interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress, egress and AXI4-Lite budgets above are the specification's. The other ports get
+these, and every port is driven by a BUFx4 and loads its pin with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 42
+
+   * - ports
+     - mode
+     - budget
+     - reason
+   * - ``fc<i>_*_grant``, ``cfg_phase``
+     - both
+     - out 0 to 300 ps, core_clk
+     - core_clk outputs to the link layer beside the egress neighbours, so the egress budget
+   * - ``irq``
+     - both
+     - out 0 to 600 ps, cfg_clk
+     - a registered level read by the same controller as the AXI4-Lite slave
+   * - ``test_mode``, ``scan_en``
+     - both
+     - in 0 to 330 ps
+     - held by case analysis in both modes, so never timed in sign-off
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 0 to 300 ps
+     - to the chain's own clock (rx_fclk for chains 0 to 3, core_clk for the rest)
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 0 to 2.0 ns
+     - 40% of the 5 ns shift period each way
+   * - reset pins
+     - both
+     - max delay 600 ps, no hold
+     - asynchronous; under one core period, so that a domain enters reset at the second edge
+       after the pin falls
+
+In mode ``shift`` the ingress, egress and AXI4-Lite ports keep their functional budgets, with the
+ingress counted from the registers' mean clock arrival.
+
 Appendix A: credit allotments
 -----------------------------
 

@@ -30,8 +30,71 @@ model = ["tb/macros/fakeregfile_32x46.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# Ports that the locked limits leave out; the specification gives their reasons
+[[timing.port]]
+name = ["fc*_grant*", "cfg_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["test_mode"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Shift mode times the functional interfaces to the same budgets
+[[timing.port]]
+name = ["rx*_data*", "rx*_frame*"]
+modes = ["shift"]
+input_ns = [0.33, 0.67]
+
+[[timing.port]]
+name = ["eg*"]
+modes = ["shift"]
+output_ns = [0.0, 0.30]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["s_axil_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["fc*_grant*", "cfg_phase"]
+modes = ["shift"]
+output_ns = [0.0, 0.30]
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; functional mode holds the test inputs at 0"
