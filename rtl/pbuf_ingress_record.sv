@@ -3,11 +3,13 @@
 // A record is opened at its TLP's sop in the youngest free entry of a three-entry queue, whose
 // oldest entry is the record output register, and is closed when the TLP ends at the realignment
 // stage. When the TLP's end passes the write bus, the record notes which bank slots still hold its
-// writes. A stored TLP's chunks leave as link entries, a dropped TLP's are freed once its writes
-// are granted, and the record is offered when its writes are granted and every link entry or free
-// was taken. Class, charge and payload length follow from the header, so only the oldest entry
-// holds them, loaded as a record moves into it. The ready inputs cross the outline, so each drives
-// only its valid flop and a flop that notes the transfer for the next cycle.
+// writes. Every chunk leaves as a link entry as soon as the chunk after it is in the list, so a TLP
+// has only its last link entry left when it ends. A stored TLP's chunks are then released from the
+// list, a dropped TLP's are freed once its writes are granted, and the record is offered when its
+// writes are granted and its link entries and frees were taken. Class, charge and payload length
+// follow from the header, so only the oldest entry holds them, loaded as a record moves into it.
+// The ready inputs cross the outline, so each drives only its valid flop and a flop that notes the
+// transfer for the next cycle.
 module pbuf_ingress_record
   import pbuf_pkg::*;
 #(
@@ -87,10 +89,18 @@ module pbuf_ingress_record
   // Chunk list, with a wrap bit on each pointer to tell full from empty
   logic [CHUNK_W-1:0] list_chunk [MAX_TLP_CHUNKS];
   logic [MAX_TLP_CHUNKS-1:0] list_poisoned;
+  logic [MAX_TLP_CHUNKS-1:0] list_last;
   logic [LIST_W:0] list_head;
   logic [LIST_W:0] list_tail;
-  logic [LIST_W-1:0] list_second;
   logic [LIST_W-1:0] list_youngest;
+  logic list_mark_last;
+
+  // Link walk, between the release pointer and the tail
+  logic [LIST_W:0] link_head;
+  logic [LIST_W:0] link_after;
+  logic [LIST_W:0] link_done;
+  logic [LIST_W:0] linked;
+  logic link_go;
 
   // Record queue, entry 0 oldest
   record_t entry [SLOTS];
@@ -128,12 +138,10 @@ module pbuf_ingress_record
 
   logic [SLOT_W-1:0] close_index;
   logic [SLOT_W-1:0] walk_index;
-  logic walk_wanted;
-  logic walk_to_link;
-  logic walk_go;
   logic walk_last;
+  logic release_store;
+  logic free_go;
   logic link_taken;
-  logic [SLOTS-1:0] link_owner;
   logic free_taken;
   logic [SLOTS-1:0] free_owner;
   logic present;
@@ -145,18 +153,21 @@ module pbuf_ingress_record
     return SLOT_W'(SLOTS - 1);
   endfunction
 
-  // Chunk list
-  assign list_second = list_head[LIST_W-1:0] + LIST_W'(1);
+  // Chunk list. A TLP's last chunk is the one pushed as its record closes, or else the youngest.
   assign list_youngest = list_tail[LIST_W-1:0] - LIST_W'(1);
   assign list_full = list_tail == (list_head ^ {1'b1, LIST_W'(0)});
+  assign list_mark_last = close_valid && !list_push && close_entries != '0;
 
   always_ff @(posedge clock) begin
     if (list_push) begin
       list_chunk[list_tail[LIST_W-1:0]] <= list_push_chunk;
       list_poisoned[list_tail[LIST_W-1:0]] <= list_push_poison;
+      list_last[list_tail[LIST_W-1:0]] <= close_valid;
     end
     if (list_mark_poison)
       list_poisoned[list_youngest] <= 1'b1;
+    if (list_mark_last)
+      list_last[list_youngest] <= 1'b1;
   end
 
   always_ff @(posedge clock) begin
@@ -166,13 +177,36 @@ module pbuf_ingress_record
     end else begin
       if (list_push)
         list_tail <= list_tail + (LIST_W + 1)'(1);
-      if (walk_go)
+      if (release_store)
+        list_head <= list_head + (LIST_W + 1)'(emit_left[walk_index]);
+      else if (free_go)
         list_head <= list_head + (LIST_W + 1)'(1);
     end
   end
 
-  // Walk of the oldest record with chunks left. A stored TLP's links need no grant, so they leave
-  // as soon as its record is closed; a dropped TLP's frees wait for its grants.
+  // Link walk. An entry's poison and successor are known once a younger entry follows it or it is
+  // marked last. A long TLP would otherwise hold its record for all its link entries after its end,
+  // while the TLPs behind it fill the queue and the FIFO fills at line rate. Entries of a TLP that
+  // is dropped later are linked too, which is harmless because each is freed after its entry.
+  assign link_after = link_head + (LIST_W + 1)'(1);
+  assign link_go = link_head != list_tail && (list_last[link_head[LIST_W-1:0]] || link_after != list_tail)
+                   && !link_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_head <= '0;
+      link_done <= '0;
+    end else begin
+      if (link_go)
+        link_head <= link_after;
+      if (link_taken)
+        link_done <= link_done + (LIST_W + 1)'(1);
+    end
+  end
+
+  // Release of the oldest record with chunks left. A stored TLP's chunks go together once all their
+  // link entries are taken. A dropped TLP's are freed one by one after its grants, each only after
+  // its link entry was taken, so that no late link entry reaches a chunk that is in use again.
   always_comb begin
     logic [SLOTS-1:0] left;
     for (int e = 0; e < SLOTS; e++)
@@ -180,11 +214,12 @@ module pbuf_ingress_record
     walk_index = first_set(left);
   end
 
-  assign walk_to_link = entry[walk_index].store;
+  assign linked = link_done + (LIST_W + 1)'(link_taken) - list_head;
   assign walk_last = emit_left[walk_index] == 5'd1;
-  assign walk_wanted = occupied[walk_index] && emit_left[walk_index] != '0
-                       && (entry[walk_index].store || (closed[walk_index] && busy_mask[walk_index] == '0));
-  assign walk_go = walk_wanted && (walk_to_link ? !link_valid : !free_valid);
+  assign release_store = occupied[walk_index] && emit_left[walk_index] != '0 && entry[walk_index].store
+                         && linked >= (LIST_W + 1)'(emit_left[walk_index]);
+  assign free_go = occupied[walk_index] && emit_left[walk_index] != '0 && !entry[walk_index].store
+                   && closed[walk_index] && busy_mask[walk_index] == '0 && linked != '0 && !free_valid;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -193,37 +228,28 @@ module pbuf_ingress_record
       link_taken <= 1'b0;
       free_taken <= 1'b0;
     end else begin
-      link_valid <= link_valid ? !link_ready : walk_go && walk_to_link;
-      free_valid <= free_valid ? !free_ready : walk_go && !walk_to_link;
+      link_valid <= link_valid ? !link_ready : link_go;
+      free_valid <= free_valid ? !free_ready : free_go;
       link_taken <= link_valid && link_ready;
       free_taken <= free_valid && free_ready;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (walk_go && walk_to_link) begin
-      link_chunk <= list_chunk[list_head[LIST_W-1:0]];
-      link_next <= list_chunk[list_second];
-      link_poison <= list_poisoned[list_head[LIST_W-1:0]];
-      link_last <= walk_last;
+    if (link_go) begin
+      link_chunk <= list_chunk[link_head[LIST_W-1:0]];
+      link_next <= list_chunk[link_after[LIST_W-1:0]];
+      link_poison <= list_poisoned[link_head[LIST_W-1:0]];
+      link_last <= list_last[link_head[LIST_W-1:0]];
     end
-    if (walk_go && !walk_to_link)
+    if (free_go)
       free_chunk <= list_chunk[list_head[LIST_W-1:0]];
   end
 
-  // Each kind has one transfer in flight, and the next walk of a kind comes no earlier than the
-  // cycle in which the previous transfer is noted as taken. So a noted transfer is the last one of
-  // the oldest record of its kind whose last transfer is out, if there is such a record.
-  always_comb begin
-    logic [SLOTS-1:0] link_out;
-    logic [SLOTS-1:0] free_out;
-    for (int e = 0; e < SLOTS; e++) begin
-      link_out[e] = last_out[e] && entry[e].store;
-      free_out[e] = last_out[e] && !entry[e].store;
-    end
-    link_owner = link_out & ~(link_out - SLOTS'(1));
-    free_owner = free_out & ~(free_out - SLOTS'(1));
-  end
+  // One free is in flight at a time, and the next free comes no earlier than the cycle in which the
+  // previous one is noted as taken. So a noted free is the last one of the oldest record whose last
+  // free is out, if there is such a record.
+  assign free_owner = last_out & ~(last_out - SLOTS'(1));
 
   // The record whose end passes the write bus: the oldest not yet there. A record still being
   // built is younger than it.
@@ -240,10 +266,11 @@ module pbuf_ingress_record
       building_update[e] = building[e];
       closed_update[e] = closed[e];
       mask_update[e] = busy_mask[e] & ~bank_done;
-      emit_update[e] = emit_left[e] - 5'(walk_go && walk_index == SLOT_W'(e));
-      last_update[e] = last_out[e] && !(link_taken && link_owner[e])
-                       && !(free_taken && free_owner[e]);
-      if (walk_go && walk_last && walk_index == SLOT_W'(e))
+      emit_update[e] = emit_left[e] - 5'(free_go && walk_index == SLOT_W'(e));
+      if (release_store && walk_index == SLOT_W'(e))
+        emit_update[e] = '0;
+      last_update[e] = last_out[e] && !(free_taken && free_owner[e]);
+      if (free_go && walk_last && walk_index == SLOT_W'(e))
         last_update[e] = 1'b1;
       if (bus_close && close_index == SLOT_W'(e)) begin
         closed_update[e] = 1'b1;

@@ -67,6 +67,7 @@ module pbuf_ingress_tb;
     bit recorded;
     int chunks[$];
     int links_seen;
+    bit [15:0] link_poison;
     int frees_seen;
   endclass
 
@@ -828,9 +829,7 @@ module pbuf_ingress_tb;
         if (!link_last && int'(link_next) != t.chunks[k + 1])
           fail($sformatf("TLP %0d: chunk %0d links to %0d, expected %0d", t.index, chunk, link_next,
                          t.chunks[k + 1]));
-        if (link_poison != t.chunk_poison[k])
-          fail($sformatf("TLP %0d: chunk %0d poison %0d, expected %0d", t.index, k, link_poison,
-                         t.chunk_poison[k]));
+        t.link_poison[k] = link_poison;
       end
       t.links_seen++;
       tally_links++;
@@ -846,8 +845,10 @@ module pbuf_ingress_tb;
     end
     if (pending_write(chunk))
       fail($sformatf("chunk %0d freed with a write still waiting for its grant", chunk));
-    if (items[chunk_item[chunk]].links_seen != 0)
-      fail($sformatf("chunk %0d freed after link entries of its TLP", chunk));
+    // A link entry still to come could land on the chunk once it is in use again. One that comes
+    // later is caught as a link entry for a chunk that the ingress does not own.
+    if (link_valid && !link_ready && int'(link_chunk) == chunk)
+      fail($sformatf("chunk %0d freed while its link entry waits", chunk));
     items[chunk_item[chunk]].frees_seen++;
     tally_frees++;
     chunk_state[chunk] = CHUNK_FREE;
@@ -891,8 +892,6 @@ module pbuf_ingress_tb;
     if (t.frees_seen != t.chunks.size())
       fail($sformatf("TLP %0d dropped with %0d of its %0d chunks freed", t.index, t.frees_seen,
                      t.chunks.size()));
-    if (t.links_seen != 0)
-      fail($sformatf("TLP %0d dropped after link entries", t.index));
   endtask
 
   task automatic check_stored(input tlp_item t);
@@ -926,6 +925,12 @@ module pbuf_ingress_tb;
       fail($sformatf("TLP %0d stored in %0d chunks for a charge of %0d", t.index, t.chunks.size(), t.charge));
     if (t.links_seen != t.chunks.size())
       fail($sformatf("TLP %0d stored with %0d of %0d link entries", t.index, t.links_seen, t.chunks.size()));
+
+    // Link entries may leave before the TLP's outcome is known, so their poison is judged here
+    for (int k = 0; k < t.links_seen; k++)
+      if (t.link_poison[k] != t.chunk_poison[k])
+        fail($sformatf("TLP %0d: chunk %0d poison %0d, expected %0d", t.index, k, t.link_poison[k],
+                       t.chunk_poison[k]));
 
     beats = (t.payload + 7) / 8;
     for (int c = 0; c < t.chunks.size(); c++) begin
@@ -1443,6 +1448,34 @@ module pbuf_ingress_tb;
                      40 * 17, 40 * 19 + stalls));
   endtask
 
+  // A long TLP, two one-beat TLPs and the next long TLP, with the buffer manager ready in half the
+  // cycles as under contention. If the first record held its queue entry for its link entries after
+  // its end, the third sop would wait while the FIFO fills at line rate. The write side sees the
+  // read pointer a few cycles late, so we ask for half the FIFO.
+  task automatic phase_long_behind(input int count);
+    tlp_item t;
+    settings(67, 0, 50, 0);
+    set_mps(5, 5);
+    fifo_peak = 0;
+    for (int n = 0; n < count; n++) begin
+      t = make_tlp(1, 1024, 1'b0, n % NUM_CHANNELS);
+      build_words(t, 0);
+      send(t);
+      for (int m = 0; m < 2; m++) begin
+        t = make_tlp(4, rand_range(1, 4), 1'b0, m);
+        build_words(t, 0);
+        send(t);
+      end
+    end
+    t = make_tlp(1, 1024, 1'b0, 0);
+    build_words(t, 0);
+    send(t);
+    wait_quiet("long behind");
+    $display("long behind: FIFO peak %0d", fifo_peak);
+    if (fifo_peak > FIFO_DEPTH / 2)
+      fail($sformatf("long behind: FIFO reached %0d words", fifo_peak));
+  endtask
+
   // The clock stops when the unit is idle and runs for a TLP
   task automatic phase_gating();
     tlp_item t;
@@ -1534,6 +1567,7 @@ module pbuf_ingress_tb;
     phase_slow_link(60);
     phase_core_reset(4);
     phase_workload();
+    phase_long_behind(6);
     phase_gating();
 
     $display("tally: %0d deposits, %0d link entries, %0d frees, %0d drops with chunks, %0d reset drops",
