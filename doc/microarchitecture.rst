@@ -255,6 +255,12 @@ were granted, and records come in arrival order. A drop record comes after all f
 The chunks of a dropped TLP are freed only once every write it deposited has been granted, so a
 reused chunk is never overwritten by a late write.
 
+A chunk's link entry leaves as soon as the next chunk of its TLP is in use, and the last one at the
+TLP's end. A long TLP therefore does not hold its record for all its link entries after its end,
+which would stop the TLPs behind it while its FIFO fills at line rate. Chunks of a TLP that is
+dropped later are linked too. Each is freed only after its link entry was taken, so that no late
+link entry reaches a chunk that is in use again.
+
 Header entry metadata (``tlp_meta``):
 
 .. list-table::
