@@ -395,6 +395,12 @@ it never overflows. One-beat TLPs give 15 beats. From three beats on, four chann
 4 × (1/3) × (2/3) = 0.89 TLPs per core cycle, under the header RAM's rate, so there is no backlog
 and a channel may be given up to 32 headers.
 
+Long TLPs are bounded by no credit: a 4 KB TLP is about 129 beats on one header credit. The FIFO
+stays short only because the ingress takes one beat per core cycle while two arrive every three
+cycles, so the ingress must never wait more than about 40 core cycles during a long TLP. Its link
+entries therefore leave as each chunk fills rather than all at the TLP's end, which once stalled
+the next TLP's record for 52 cycles and overflowed the FIFO under legal credits.
+
 The default split is 7 posted, 3 non-posted and 5 completion headers per channel, 60 of the 128
 entries in all. Seven posted headers of 512-byte TLPs cover 7 × 17 = 119 beats, about 119 ns of
 link time, against an estimated loop of about 45 ns from the first beat at the pin through
