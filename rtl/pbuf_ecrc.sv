@@ -5,18 +5,21 @@
 // held across stalls and chunk bounds. The register holds the residue already advanced by eight
 // DWs, the advance being worked out in the update, so that the check sees no XOR tree. A digest DW
 // fed in complemented leaves a zero residue exactly when it matches, and zero DWs after it keep
-// the residue at zero, so the check is one compare of the contribution with that register.
+// the residue at zero, so the check is one compare of the contribution with that register. A DW
+// can also be fed complemented by its flag, which adds the fixed contribution of a DW of ones at
+// that place after the XOR matrix, so the flag stays off the data's select.
 module pbuf_ecrc
   import pbuf_pkg::*;
 (
-  input  logic              clock,
+  input  logic                 clock,
 
-  input  logic              beat_valid,
-  input  logic              beat_first,
-  input  logic [DATA_W-1:0] beat_data,
+  input  logic                 beat_valid,
+  input  logic                 beat_first,
+  input  logic [DATA_W-1:0]    beat_data,
+  input  logic [DATA_W/32-1:0] beat_complement,
 
-  input  logic              advance,
-  output logic              residue_zero
+  input  logic                 advance,
+  output logic                 residue_zero
 );
 
   localparam int DWS = DATA_W / 32;
@@ -34,6 +37,19 @@ module pbuf_ecrc
         crc = ecrc_step(crc, block[k]);
       for (int i = 0; i < 32; i++)
         rows[i][j] = crc[i];
+    end
+    return rows;
+  endfunction
+
+  // Contribution of a DW of ones at each place
+  function automatic logic [DWS-1:0][31:0] complement_rows();
+    logic [DWS-1:0][31:0] rows;
+    logic [31:0] crc;
+    for (int place = 0; place < DWS; place++) begin
+      crc = '0;
+      for (int k = 0; k < DWS; k++)
+        crc = ecrc_step(crc, k == place ? 32'hFFFF_FFFF : 32'h0);
+      rows[place] = crc;
     end
     return rows;
   endfunction
@@ -61,6 +77,7 @@ module pbuf_ecrc
   endfunction
 
   localparam logic [31:0][DATA_W-1:0] CONTRIBUTION = contribution_rows();
+  localparam logic [DWS-1:0][31:0] COMPLEMENT = complement_rows();
   localparam logic [31:0][31:0] ADVANCE = advance_rows();
   localparam logic [31:0] START = start_advanced();
 
@@ -75,6 +92,9 @@ module pbuf_ecrc
   always_comb begin
     for (int i = 0; i < 32; i++)
       contribution[i] = ^(beat_data & CONTRIBUTION[i]);
+    for (int k = 0; k < DWS; k++)
+      if (beat_complement[k])
+        contribution = contribution ^ COMPLEMENT[k];
   end
 
   always_ff @(posedge clock) begin

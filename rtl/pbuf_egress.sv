@@ -81,12 +81,12 @@ module pbuf_egress
   logic [2:0] tlp_end_dw;
   logic tlp_digest_present;
   logic [3:0] tlp_last_words;
+  logic tlp_four_dw;
   logic tlp_issued;
 
-  logic [127:0] format_header;
+  logic [127:0] next_header;
+  logic next_four_dw;
   logic [31:0] format_digest;
-  logic format_four_dw;
-  logic format_poisoned;
   logic [CHANNEL_W-1:0] format_src;
   logic [2:0] format_user;
   logic format_np;
@@ -113,6 +113,7 @@ module pbuf_egress
   logic [3:0] slot_words;
   logic [2:0] slot_end_dw;
   logic slot_digest;
+  logic slot_four_dw;
   logic slot_room;
 
   logic open;
@@ -141,6 +142,11 @@ module pbuf_egress
   logic beat_tail;
   logic [2:0] beat_end_dw;
   logic beat_digest;
+  logic [1:0][3:0] beat_tail_four;
+  logic [1:0][2:0] beat_tail_three;
+  logic [1:0][3:0] beat_payload_four;
+  logic [1:0][4:0] beat_payload_three;
+  logic [1:0][DATA_W/32-1:0] beat_digest_dws;
 
   logic send_valid;
   logic [DATA_W-1:0] send_data;
@@ -204,11 +210,11 @@ module pbuf_egress
     .issue_end_dw          (tlp_end_dw),
     .issue_digest_present  (tlp_digest_present),
     .issue_last_words      (tlp_last_words),
+    .issue_four_dw         (tlp_four_dw),
     .issue_done            (tlp_issued),
-    .format_header         (format_header),
+    .next_header           (next_header),
+    .next_four_dw          (next_four_dw),
     .format_digest         (format_digest),
-    .format_four_dw        (format_four_dw),
-    .format_poisoned       (format_poisoned),
     .format_src            (format_src),
     .format_user           (format_user),
     .format_np             (format_np),
@@ -266,6 +272,7 @@ module pbuf_egress
     .tlp_end_dw     (tlp_end_dw),
     .tlp_digest_present (tlp_digest_present),
     .tlp_last_words (tlp_last_words),
+    .tlp_four_dw    (tlp_four_dw),
     .tlp_issued     (tlp_issued),
     .rd_valid       (rd_valid),
     .rd_bank_select (rd_bank_select),
@@ -281,6 +288,7 @@ module pbuf_egress
     .slot_words     (slot_words),
     .slot_end_dw    (slot_end_dw),
     .slot_digest    (slot_digest),
+    .slot_four_dw   (slot_four_dw),
     .slot_room      (slot_room),
     .open           (open),
     .open_chunk     (open_chunk),
@@ -344,6 +352,7 @@ module pbuf_egress
     .slot_words         (slot_words),
     .slot_end_dw        (slot_end_dw),
     .slot_digest        (slot_digest),
+    .slot_four_dw       (slot_four_dw),
     .slot_room          (slot_room),
     .beat_valid         (beat_valid),
     .beat_read          (beat_read),
@@ -357,6 +366,11 @@ module pbuf_egress
     .beat_tail          (beat_tail),
     .beat_end_dw        (beat_end_dw),
     .beat_digest        (beat_digest),
+    .beat_tail_four     (beat_tail_four),
+    .beat_tail_three    (beat_tail_three),
+    .beat_payload_four  (beat_payload_four),
+    .beat_payload_three (beat_payload_three),
+    .beat_digest_dws    (beat_digest_dws),
     .beat_ready         (beat_ready),
     .busy               (land_busy)
   );
@@ -376,11 +390,15 @@ module pbuf_egress
     .beat_tail          (beat_tail),
     .beat_end_dw        (beat_end_dw),
     .beat_digest        (beat_digest),
+    .beat_tail_four     (beat_tail_four),
+    .beat_tail_three    (beat_tail_three),
+    .beat_payload_four  (beat_payload_four),
+    .beat_payload_three (beat_payload_three),
+    .beat_digest_dws    (beat_digest_dws),
     .beat_ready         (beat_ready),
-    .header             (format_header),
+    .next_header        (next_header),
+    .next_four_dw       (next_four_dw),
     .digest             (format_digest),
-    .four_dw            (format_four_dw),
-    .poisoned           (format_poisoned),
     .src                (format_src),
     .user               (format_user),
     .np                 (format_np),

@@ -2,11 +2,13 @@
 //
 // Each output beat takes the header (sop beat) or the last three or four DWs of the previous
 // payload beat, then the first DWs of the current one, so the tail of every payload beat is kept
-// for the next. EP is merged into the header, the digest goes after the payload, and DWs past the
-// end are sent as zeros. The ECRC takes every output beat whole as eight DWs, with EP and Type
-// bit 0 forced to 1 and the digest complemented. Since the digest's complement is the CRC register
-// in data order, the residue after the eop beat is then zero exactly when the digest matches,
-// wherever the digest lies, so no beat needs realigning.
+// for the next. Between TLPs the tail register holds the next header, with EP merged, in the
+// places of a tail, so the sop beat needs no select of its own. The digest goes after the payload,
+// and DWs past the end are sent as zeros; the landing stage has worked out each DW's source. The
+// ECRC takes every output beat whole as eight DWs, with EP and Type bit 0 forced to 1 and the
+// digest complemented. Since the digest's complement is the CRC register in data order, the
+// residue after the eop beat is then zero exactly when the digest matches, wherever the digest
+// lies, so no beat needs realigning.
 module pbuf_egress_format
   import pbuf_pkg::*;
 (
@@ -26,13 +28,17 @@ module pbuf_egress_format
   input  logic                 beat_tail,
   input  logic [2:0]           beat_end_dw,
   input  logic                 beat_digest,
+  input  logic [1:0][3:0]      beat_tail_four,
+  input  logic [1:0][2:0]      beat_tail_three,
+  input  logic [1:0][3:0]      beat_payload_four,
+  input  logic [1:0][4:0]      beat_payload_three,
+  input  logic [1:0][DATA_W/32-1:0] beat_digest_dws,
   output logic                 beat_ready,
 
-  // Context of the TLP
-  input  logic [127:0]         header,
+  // Context of the TLP, and the header of the TLP that the next beat to be taken belongs to
+  input  logic [127:0]         next_header,
+  input  logic                 next_four_dw,
   input  logic [31:0]          digest,
-  input  logic                 four_dw,
-  input  logic                 poisoned,
   input  logic [CHANNEL_W-1:0] src,
   input  logic [2:0]           user,
   input  logic                 np,
@@ -55,13 +61,13 @@ module pbuf_egress_format
   localparam int WORDS = DATA_W / 64;
 
   logic [3:0][31:0] tail;
+  logic [3:0][31:0] header_tail;
+  logic between;
+  logic between_next;
   logic tail_poison;
   logic error_seen;
 
-  logic [DWS-1:0] zero_dws;
-  logic [DWS-1:0] digest_dws;
   logic [DWS-1:0][31:0] payload;
-  logic [3:0][31:0] header_words;
   logic [DWS-1:0][31:0] assembled;
   logic [DWS-1:0][31:0] checked;
   logic corrected;
@@ -88,54 +94,33 @@ module pbuf_egress_format
   logic ecrc_error;
   logic [WORDS-1:0] parity;
 
-  // Header with EP merged
-  always_comb begin
-    header_words = header;
-    header_words[0][DW0_EP] = header[DW0_EP] | poisoned;
-  end
-
   assign payload = beat_data;
 
-  // DWs past the end of the eop beat, and the digest's place
+  // Output beat, an AND-OR of registered sources under registered one-hot controls, one copy of
+  // the controls for each half of a DW
   always_comb begin
     for (int k = 0; k < DWS; k++) begin
-      zero_dws[k] = beat_eop && 3'(k) > beat_end_dw;
-      digest_dws[k] = beat_eop && beat_digest && 3'(k) == beat_end_dw;
-    end
-  end
-
-  // Output beat
-  always_comb begin
-    for (int k = 0; k < DWS; k++) begin
-      if (k < 3 || (k == 3 && four_dw)) begin
-        if (beat_sop)
-          assembled[k] = header_words[k];
-        else if (four_dw)
-          assembled[k] = tail[k];
-        else
-          assembled[k] = tail[k + 1];
-      end else if (four_dw) begin
-        assembled[k] = payload[k - 4];
-      end else begin
-        assembled[k] = payload[k - 3];
+      for (int half = 0; half < 2; half++) begin
+        logic [15:0] part;
+        part = {16{beat_digest_dws[half][k]}} & digest[16 * half +: 16];
+        if (k < 4)
+          part = part | ({16{beat_tail_four[half][k]}} & tail[k][16 * half +: 16]);
+        if (k < 3)
+          part = part | ({16{beat_tail_three[half][k]}} & tail[k + 1][16 * half +: 16]);
+        if (k >= 4)
+          part = part | ({16{beat_payload_four[half][k - 4]}} & payload[k - 4][16 * half +: 16]);
+        if (k >= 3)
+          part = part | ({16{beat_payload_three[half][k - 3]}} & payload[k - 3][16 * half +: 16]);
+        assembled[k][16 * half +: 16] = part;
       end
-      if (digest_dws[k])
-        assembled[k] = digest;
-      if (zero_dws[k])
-        assembled[k] = '0;
     end
   end
 
-  // ECRC view of the beat: forced header bits, digest complemented
+  // ECRC view of the beat: forced header bits, and the digest complemented by the ECRC itself
   always_comb begin
     checked = assembled;
-    if (beat_sop) begin
-      checked[0][DW0_EP] = 1'b1;
-      checked[0][DW0_TYPE] = 1'b1;
-    end
-    for (int k = 0; k < DWS; k++)
-      if (digest_dws[k])
-        checked[k] = ~digest;
+    checked[0][DW0_EP] = assembled[0][DW0_EP] | beat_sop;
+    checked[0][DW0_TYPE] = assembled[0][DW0_TYPE] | beat_sop;
   end
 
   // The stage moves whenever the output can take a beat, and the decoded beat follows it
@@ -144,12 +129,13 @@ module pbuf_egress_format
   assign beat_move = beat_valid && beat_ready;
 
   pbuf_ecrc u_ecrc (
-    .clock        (clock),
-    .beat_valid   (beat_move),
-    .beat_first   (beat_sop),
-    .beat_data    (checked),
-    .advance      (stage_move),
-    .residue_zero (residue_zero)
+    .clock           (clock),
+    .beat_valid      (beat_move),
+    .beat_first      (beat_sop),
+    .beat_data       (checked),
+    .beat_complement (beat_digest_dws[0]),
+    .advance         (stage_move),
+    .residue_zero    (residue_zero)
   );
 
   // Errors in the payload's words, poison
@@ -158,11 +144,33 @@ module pbuf_egress_format
   assign nullify = beat_eop && (error_seen || uncorrectable);
   assign invert = (beat_read && beat_poison) || (beat_tail && tail_poison);
 
+  // Tail of each payload beat, or from a TLP's end to its sop beat the header in the tail's places
+  // for its size
+  assign between_next = beat_move ? beat_eop : between;
+
+  always_comb begin
+    header_tail = next_header;
+    if (!next_four_dw)
+      header_tail = {next_header[95:0], 32'h0};
+  end
+
   always_ff @(posedge clock) begin
-    if (beat_move && beat_read) begin
+    if (reset)
+      between <= 1'b1;
+    else
+      between <= between_next;
+  end
+
+  always_ff @(posedge clock) begin
+    if (between_next)
+      tail <= header_tail;
+    else if (beat_move && beat_read)
       tail <= payload[DWS-1:DWS-4];
+  end
+
+  always_ff @(posedge clock) begin
+    if (beat_move && beat_read)
       tail_poison <= beat_poison;
-    end
   end
 
   always_ff @(posedge clock) begin

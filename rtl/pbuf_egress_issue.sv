@@ -29,6 +29,7 @@ module pbuf_egress_issue
   input  logic [2:0]           tlp_end_dw,
   input  logic                 tlp_digest_present,
   input  logic [3:0]           tlp_last_words,
+  input  logic                 tlp_four_dw,
   output logic                 tlp_issued,
 
   // Bank reads
@@ -48,6 +49,7 @@ module pbuf_egress_issue
   output logic [3:0]           slot_words,
   output logic [2:0]           slot_end_dw,
   output logic                 slot_digest,
+  output logic                 slot_four_dw,
   input  logic                 slot_room,
 
   // Release ring
@@ -132,6 +134,7 @@ module pbuf_egress_issue
   assign slot_words = last_read ? tlp_last_words : 4'hF;
   assign slot_end_dw = tlp_end_dw;
   assign slot_digest = tlp_digest_present;
+  assign slot_four_dw = tlp_four_dw;
 
   // Release ring entry
   assign open = drop_step | empty_step | (read_step && beat == 3'd0);

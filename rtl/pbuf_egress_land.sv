@@ -34,6 +34,7 @@ module pbuf_egress_land
   input  logic [3:0]                           slot_words,
   input  logic [2:0]                           slot_end_dw,
   input  logic                                 slot_digest,
+  input  logic                                 slot_four_dw,
   output logic                                 slot_room,
 
   // Decoded beat
@@ -51,13 +52,23 @@ module pbuf_egress_land
   output logic                                 beat_digest,
   input  logic                                 beat_ready,
 
+  // Source of each DW of the output beat: tail (the header in a sop beat) after a four- or
+  // three-DW header, payload behind a four- or three-DW header, or digest; none past the end. Each
+  // control is kept twice, one for each half of its DW.
+  output logic [1:0][3:0]                      beat_tail_four,
+  output logic [1:0][2:0]                      beat_tail_three,
+  output logic [1:0][3:0]                      beat_payload_four,
+  output logic [1:0][4:0]                      beat_payload_three,
+  output logic [1:0][DATA_W/32-1:0]            beat_digest_dws,
+
   output logic                                 busy
 );
 
   localparam int SLOTS = 8;
-  localparam int FIELD_W = 13;
+  localparam int FIELD_W = 14;
   localparam int SLOT_W = FIELD_W + BANK_W;
   localparam int WORDS = DATA_W / 64;
+  localparam int DWS = DATA_W / 32;
 
   logic [NUM_BANKS-1:0] arrival;
   logic [NUM_BANKS-1:0] matching;
@@ -90,6 +101,9 @@ module pbuf_egress_land
   logic [3:0] head_words;
   logic [2:0] head_end_dw;
   logic head_digest;
+  logic head_four_dw;
+  logic [DWS-1:0] head_kept;
+  logic [DWS-1:0] head_digest_dws;
 
   logic beat_open;
   logic consume;
@@ -135,11 +149,11 @@ module pbuf_egress_land
   end
 
   // Slot queue with the head in a register of its own, which holds its bank one-hot for the select
-  assign incoming = {slot_digest, slot_end_dw, slot_words, slot_tail, slot_poison, slot_eop,
-                     slot_sop, slot_read, slot_bank};
+  assign incoming = {slot_four_dw, slot_digest, slot_end_dw, slot_words, slot_tail, slot_poison,
+                     slot_eop, slot_sop, slot_read, slot_bank};
 
-  assign {head_digest, head_end_dw, head_words, head_tail, head_poison, head_eop, head_sop,
-          head_read} = head;
+  assign {head_four_dw, head_digest, head_end_dw, head_words, head_tail, head_poison, head_eop,
+          head_sop, head_read} = head;
 
   // Queue pointers with a wrap bit, so the late take only steps the read pointer
   assign slot_used = slot_write - slot_read_index;
@@ -211,6 +225,32 @@ module pbuf_egress_land
     .corrected      (corrected),
     .uncorrectable  (uncorrectable)
   );
+
+  // DWs of the output beat that stay, and the digest's place. The insertion select is worked out
+  // here from the head slot, so that its controls leave registers with no decode ahead of the
+  // ECRC's XOR tree. Two copies of each control halve the load of its register.
+  always_comb begin
+    for (int k = 0; k < DWS; k++) begin
+      head_kept[k] = !head_eop || 3'(k) < head_end_dw || (3'(k) == head_end_dw && !head_digest);
+      head_digest_dws[k] = head_eop && head_digest && 3'(k) == head_end_dw;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (beat_open) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 0; k < 4; k++) begin
+          beat_tail_four[half][k] <= head_kept[k] && head_four_dw;
+          beat_payload_four[half][k] <= head_kept[k + 4] && head_four_dw;
+        end
+        for (int k = 0; k < 3; k++)
+          beat_tail_three[half][k] <= head_kept[k] && !head_four_dw;
+        for (int k = 0; k < 5; k++)
+          beat_payload_three[half][k] <= head_kept[k + 3] && !head_four_dw;
+        beat_digest_dws[half] <= head_digest_dws;
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset)

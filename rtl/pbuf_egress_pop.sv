@@ -41,13 +41,14 @@ module pbuf_egress_pop
   output logic [2:0]           issue_end_dw,
   output logic                 issue_digest_present,
   output logic [3:0]           issue_last_words,
+  output logic                 issue_four_dw,
   input  logic                 issue_done,
 
-  // Context of the TLP at the header insertion
-  output logic [127:0]         format_header,
+  // Context of the TLP at the header insertion, and the header, with EP merged, and size of the
+  // TLP whose beat is formatted next
+  output logic [127:0]         next_header,
+  output logic                 next_four_dw,
   output logic [31:0]          format_digest,
-  output logic                 format_four_dw,
-  output logic                 format_poisoned,
   output logic [CHANNEL_W-1:0] format_src,
   output logic [2:0]           format_user,
   output logic                 format_np,
@@ -94,6 +95,7 @@ module pbuf_egress_pop
   logic [1:0] context_fill;
   logic [1:0] context_issue;
   logic [1:0] context_format;
+  logic [1:0] format_next;
   logic [127:0] context_header [CONTEXTS];
   logic [31:0] context_digest [CONTEXTS];
   logic [CONTEXTS-1:0] context_four_dw;
@@ -204,20 +206,23 @@ module pbuf_egress_pop
   assign issue_end_dw = context_last_dw[context_issue][2:0];
   assign issue_digest_present = context_digest_present[context_issue];
   assign issue_last_words = context_last_words[context_issue];
+  assign issue_four_dw = context_four_dw[context_issue];
 
-  assign format_header = context_header[context_format];
-  assign format_digest = context_digest[context_format];
+  // The header goes to the insertion's tail register and the digest to a register of its own,
+  // since both feed the ECRC's XOR tree. They follow their context a cycle after the pop, long
+  // before the TLP's first beat is decoded.
+  assign format_next = format_done ? context_format + 2'd1 : context_format;
 
-  // Header size from a register of its own, since it steers every DW of the insertion. It follows
-  // its context a cycle after the pop, long before the TLP's first beat is decoded.
-  always_ff @(posedge gated_clock) begin
-    if (format_done)
-      format_four_dw <= context_four_dw[context_format + 2'd1];
-    else
-      format_four_dw <= context_four_dw[context_format];
+  always_comb begin
+    next_header = context_header[format_next];
+    next_header[DW0_EP] = next_header[DW0_EP] | context_poisoned[format_next];
   end
 
-  assign format_poisoned = context_poisoned[context_format];
+  assign next_four_dw = context_four_dw[format_next];
+
+  always_ff @(posedge gated_clock)
+    format_digest <= context_digest[format_next];
+
   assign format_src = context_src[context_format];
   assign format_user = context_user[context_format];
   assign format_np = context_np[context_format];

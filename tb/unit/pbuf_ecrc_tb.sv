@@ -7,6 +7,7 @@ module pbuf_ecrc_tb;
   typedef struct {
     bit first;
     logic [DATA_W-1:0] data;
+    logic [DWS-1:0] complement;
     bit zero;
   } beat_item;
 
@@ -14,6 +15,7 @@ module pbuf_ecrc_tb;
   logic beat_valid;
   logic beat_first;
   logic [DATA_W-1:0] beat_data;
+  logic [DWS-1:0] beat_complement;
   logic advance;
   logic residue_zero;
 
@@ -28,14 +30,17 @@ module pbuf_ecrc_tb;
   int checks;
   int zero_checks;
   int streams;
+  int complement_percent;
+  int complemented_dws;
 
   pbuf_ecrc dut (
-    .clock        (clock),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .beat_data    (beat_data),
-    .advance      (advance),
-    .residue_zero (residue_zero)
+    .clock           (clock),
+    .beat_valid      (beat_valid),
+    .beat_first      (beat_first),
+    .beat_data       (beat_data),
+    .beat_complement (beat_complement),
+    .advance         (advance),
+    .residue_zero    (residue_zero)
   );
 
   initial begin
@@ -82,19 +87,23 @@ module pbuf_ecrc_tb;
       beat_valid <= 1'b0;
       beat_data <= random_beat();
       beat_first <= 1'($urandom);
+      beat_complement <= DWS'($urandom);
       if ((!held_next || take_next) && offered.size() != 0 && $urandom_range(0, 99) >= gap_percent) begin
         beat_item item;
         item = offered.pop_front();
         beat_valid <= 1'b1;
         beat_first <= item.first;
         beat_data <= item.data;
+        beat_complement <= item.complement;
+        complemented_dws += $countones(item.complement);
         expected.push_back(item.zero);
       end
     end
   end
 
   // One TLP's DWs with its digest complemented, right or wrong, then zeros to the end of the beat;
-  // the residue is zero after a beat exactly when the serial register is
+  // the residue is zero after a beat exactly when the serial register is. Some DWs go in
+  // complemented with their flag set, which must come to the same.
   task automatic stream(input int length);
     logic [31:0] words[$];
     logic [31:0] crc;
@@ -117,7 +126,8 @@ module pbuf_ecrc_tb;
     for (int b = 0; b < words.size() / DWS; b++) begin
       item.first = b == 0;
       for (int k = 0; k < DWS; k++) begin
-        item.data[32 * k +: 32] = words[DWS * b + k];
+        item.complement[k] = $urandom_range(0, 99) < complement_percent;
+        item.data[32 * k +: 32] = words[DWS * b + k] ^ {32{item.complement[k]}};
         crc = ecrc_step(crc, words[DWS * b + k]);
       end
       item.zero = crc == 32'h0;
@@ -136,6 +146,8 @@ module pbuf_ecrc_tb;
     checks = 0;
     zero_checks = 0;
     streams = 0;
+    complemented_dws = 0;
+    complement_percent = 0;
     gap_percent = 0;
     take_percent = 100;
     wrong_percent = 30;
@@ -143,11 +155,20 @@ module pbuf_ecrc_tb;
     beat_valid = 1'b0;
     beat_first = 1'b0;
     beat_data = '0;
+    beat_complement = '0;
     advance = 1'b0;
     repeat (4) @(posedge clock);
     started <= 1'b1;
 
     // Every digest place in one and two beats, then random lengths back to back
+    for (int length = 0; length < 2 * DWS; length++)
+      stream(length);
+    for (int t = 0; t < 400; t++)
+      stream($urandom_range(3, 40));
+    drain();
+
+    // Complemented DWs with their flags
+    complement_percent = 20;
     for (int length = 0; length < 2 * DWS; length++)
       stream(length);
     for (int t = 0; t < 400; t++)
@@ -164,8 +185,14 @@ module pbuf_ecrc_tb;
     drain();
     repeat (4) @(posedge clock);
 
-    $display("pbuf_ecrc_tb: %0d streams, %0d residues checked, %0d of them zero, %0d failures",
-             streams, checks, zero_checks, failures);
+    $display("pbuf_ecrc_tb: %0d streams, %0d residues checked, %0d of them zero", streams, checks,
+             zero_checks);
+    $display("pbuf_ecrc_tb: %0d DWs complemented", complemented_dws);
+    $display("pbuf_ecrc_tb: %0d failures", failures);
+    if (complemented_dws == 0) begin
+      failures++;
+      $display("FAIL no DW was fed complemented");
+    end
     if (zero_checks == 0 || zero_checks == checks) begin
       failures++;
       $display("FAIL zero and nonzero residues were not both checked");
