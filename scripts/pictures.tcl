@@ -23,3 +23,6 @@ proc picture {file resolution args} {
 picture $out/$name.png 0.25
 picture $out/${name}_density.png 0.5 {Heat Maps/Placement Density} true
 picture $out/${name}_congestion.png 0.5 {Heat Maps/Estimated Congestion (RUDY)} true
+
+# A small one for the README
+picture $out/${name}_small.png 1.0 {Heat Maps/Placement Density} true
