@@ -4,8 +4,10 @@ NANDED-PBUF specification
 NANDED-PBUF is the store-and-forward payload buffer of one four-port station of a 128-lane PCIe
 Gen5 switch. It takes TLPs from four ingress channels on their forwarded clocks, stores each TLP
 whole in a buffer of ``NUM_BANKS`` single-port SRAM banks (eight as built), and sends it on one of
-four egress channels once its last beat is stored. It is one flat block in ASAP7 of about 85,000
-cells and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C, with hold also at FF.
+four egress channels once its last beat is stored. It is one flat block in ASAP7 of about 126,000
+synthesized cells and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C, with hold also at
+FF. The plan's 85,000 cells were corrected at the first synthesis, which kept eight banks because
+fewer do not reach line rate (runs, bank count from the first syntheses).
 
 What the ports and registers do is specified in *NANDED-PBUF interface*, and the units and the
 signals between them in *NANDED-PBUF microarchitecture*. This document gives the structure, the clocking, the
@@ -261,8 +263,9 @@ Floorplan
 Utilization is (standard-cell area + macro area) / (core area − keep-out area), measured at the
 floorplan on the synthesized netlist, and starts at 58%. The first estimate was 16,300 um² of
 cells and 28,700 um² of macros, so a core of about 228 × 364 um (1.6:1) with a keep-out of about
-73 × 73 um at the north-east corner. The outline is recomputed from each synthesis until RTL
-freeze, and the flow derives it by script.
+73 × 73 um at the north-east corner. The first synthesized netlist has about 26,500 um² of cells,
+which gives about 260 × 416 um with an 83 um keep-out. The outline is recomputed from each
+synthesis until RTL freeze, and the flow derives it by script.
 
 The keep-out holds no cell, pin or metal of the block on any layer, since the chip places its
 process and thermal monitor there. Signals route on M1 to M7, and M8 and M9 carry power. The east
