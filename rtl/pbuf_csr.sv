@@ -2,7 +2,8 @@
 // takes one access at a time, registering an offered request and raising ready for one cycle, and
 // the access acts at that handshake edge. Registers are cfg_clock flops that the core reads
 // directly, while counters and interrupt status are core_clock flops that a write reaches in the
-// core cycle ending on its handshake edge.
+// core cycle ending on its handshake edge. Whatever goes from core flops to the cfg side changes
+// only on core edges that are not cfg_clock edges.
 module pbuf_csr
   import pbuf_pkg::*;
 (
@@ -89,6 +90,7 @@ module pbuf_csr
   logic [15:0]                         irq_event_last;
   logic [15:0]                         irq_clear;
   logic [15:0]                         irq_status;
+  logic                                irq_request;
   logic [8:0]                          status;
   logic [NUM_CHANNELS-1:0][7:0][15:0]  in_count;
   logic [NUM_CHANNELS-1:0][7:0][15:0]  out_count;
@@ -129,8 +131,13 @@ module pbuf_csr
 
     if (read_start)
       read_address <= s_axil_araddr[11:2];
+  end
 
-    if (read_ready)
+  // The read data is taken on the core edge in the middle of the cycle in which arready is high,
+  // so it is steady at the handshake edge. In simulation cfg_clock rises after the core flops of
+  // a common edge have changed, and a cfg flop would see counts of the wrong cycle.
+  always_ff @(posedge core_clock) begin
+    if (read_ready && !core_phase)
       read_data <= read_value;
   end
 
@@ -257,11 +264,18 @@ module pbuf_csr
       irq_status <= (irq_status & ~irq_clear) | irq_event;
   end
 
+  always_ff @(posedge core_clock) begin
+    if (cfg_reset)
+      irq_request <= 1'b0;
+    else if (!core_phase)
+      irq_request <= |(irq_status & irq_enable);
+  end
+
   always_ff @(posedge cfg_clock) begin
     if (cfg_reset)
       irq <= 1'b0;
     else
-      irq <= |(irq_status & irq_enable);
+      irq <= irq_request;
   end
 
   // Core status

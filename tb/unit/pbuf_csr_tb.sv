@@ -18,19 +18,21 @@ module pbuf_csr_tb;
   localparam logic [11:0] ADDRESS_ECC_INJECT = 12'h040;
 
   // Clocks, phase and resets
-  // Both clocks are driven from here with blocking assignments, so their common rising edges fall
-  // in one time step and no flop of either domain sees the other's update early.
-  logic core_clock = 1'b1;
-  logic cfg_clock = 1'b1;
+  // cfg_clock is divided from core_clock by a flop, as in the block, so at a common edge it rises
+  // after the core flops have changed. Only signals that hold still at cfg_clock edges may cross
+  // from the core flops to the cfg flops.
+  logic core_clock = 1'b0;
+  logic cfg_clock = 1'b0;
   logic core_phase = 1'b0;
   logic core_reset = 1'b1;
   logic cfg_reset = 1'b1;
 
   always #(CORE_HALF_PERIOD) core_clock = ~core_clock;
-  always #(2 * CORE_HALF_PERIOD) cfg_clock = ~cfg_clock;
 
-  always @(posedge core_clock)
+  always @(posedge core_clock) begin
     core_phase <= ~core_phase;
+    cfg_clock <= core_phase;
+  end
 
   // Device under test
   logic [11:0] s_axil_awaddr = '0;
@@ -154,6 +156,8 @@ module pbuf_csr_tb;
   logic [15:0] model_irq_event_last = '0;
   logic [15:0] model_irq_enable = '0;
   logic model_irq = 1'b0;
+  logic model_irq_request = 1'b0;
+  logic [31:0] read_snapshot;
   logic [2:0] model_mps [NUM_CHANNELS];
   logic [5:0] model_hdr_allot [NUM_CHANNELS][3];
   logic [8:0] model_chunk_allot [NUM_CHANNELS][3];
@@ -255,7 +259,16 @@ module pbuf_csr_tb;
 
     cfg_edge = core_phase;
     write_now = 1'b0;
-    irq_next = cfg_reset ? 1'b0 : |(model_irq_status & model_irq_enable);
+    irq_next = cfg_reset ? 1'b0 : model_irq_request;
+
+    // Read data and the interrupt request are taken on the core edge between two cfg edges
+    if (!cfg_edge) begin
+      if (s_axil_arvalid && s_axil_arready)
+        read_snapshot = model_read(s_axil_araddr);
+      model_irq_request = cfg_reset ? 1'b0 : |(model_irq_status & model_irq_enable);
+    end else if (cfg_reset) begin
+      model_irq_request = 1'b0;
+    end
 
     // Outputs held during the cycle that ends here
     // Checks start after the first cfg edge in reset, which gives the registers their values.
@@ -314,7 +327,7 @@ module pbuf_csr_tb;
 
       // Requests taken at this edge
       if (s_axil_arvalid && s_axil_arready) begin
-        expected_reads.push_back(model_read(s_axil_araddr));
+        expected_reads.push_back(read_snapshot);
         reads_open++;
         if (s_axil_awvalid && s_axil_wvalid && !s_axil_awready)
           fail("read taken ahead of an offered write");
@@ -447,9 +460,17 @@ module pbuf_csr_tb;
   end
 
   // The phase must mark exactly the core edges that are cfg edges
+  realtime last_core_edge = 0.0;
+  logic phase_at_last_edge = 1'b0;
+
+  always @(posedge core_clock) begin
+    last_core_edge = $realtime;
+    phase_at_last_edge = core_phase;
+  end
+
   always @(posedge cfg_clock)
-    if (!core_phase)
-      fail("core_phase low at a cfg_clock edge");
+    if ($realtime != last_core_edge || !phase_at_last_edge)
+      fail("cfg_clock edge not on a core edge that ends a high core_phase");
 
   // Stimulus changes a little after the edge, so that no simulator lets a flop take it at the edge
   task automatic wait_cfg(input int cycles);
