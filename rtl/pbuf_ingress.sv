@@ -128,7 +128,6 @@ module pbuf_ingress
   logic token_close;
   logic token_store;
   logic token_return;
-  logic token_poisoned;
   logic token_header4;
 
   // Stage B: decoded beat
@@ -139,7 +138,6 @@ module pbuf_ingress
   logic b_close;
   logic b_store;
   logic b_return;
-  logic b_poisoned;
   logic b_header4;
   logic [7:0][31:0] b_data;
   logic [3:0] b_error;
@@ -148,6 +146,12 @@ module pbuf_ingress
   logic [2:0] b_user;
   logic b_accept;
   logic b_done;
+
+  // Poison of the TLP in stage B, from the registered parity results
+  logic b_word_poison;
+  logic b_poisoned;
+  logic tlp_poisoned;
+  logic poisoned_event;
 
   // Header of the sop beat in stage B
   logic [2:0] sop_fmt;
@@ -326,7 +330,7 @@ module pbuf_ingress
     .mps            (mps_q),
     .word_valid     (word_valid),
     .word_dw0       (word_data[31:0]),
-    .word_error     (word_error),
+    .word_error     (word_error[1:0]),
     .word_sop       (word_sop),
     .word_eop       (word_eop),
     .word_abort     (word_abort),
@@ -341,8 +345,8 @@ module pbuf_ingress
     .token_close    (token_close),
     .token_store    (token_store),
     .token_return   (token_return),
-    .token_poisoned (token_poisoned),
     .token_header4  (token_header4),
+    .poisoned_event (poisoned_event),
     .halted         (halted),
     .events         (in_event)
   );
@@ -368,7 +372,6 @@ module pbuf_ingress
       b_close <= token_close;
       b_store <= token_store;
       b_return <= token_return;
-      b_poisoned <= token_poisoned;
       b_header4 <= token_header4;
       b_data <= word_data;
       b_error <= word_error;
@@ -377,6 +380,20 @@ module pbuf_ingress
       b_user <= word_user;
     end
   end
+
+  // Poison of a stored TLP: a parity error in any word of its beats after the sop beat, or in
+  // words 2 and 3 of the sop beat. It is merged here from the registered parity results rather than
+  // in the frame stage, to keep the FIFO's late outputs off its OR, and the frame stage counts it
+  // when the TLP closes.
+  assign b_word_poison = |(b_error & (b_sop ? 4'b1100 : 4'b1111));
+  assign b_poisoned = b_store && ((tlp_poisoned && !b_sop) || b_word_poison);
+
+  always_ff @(posedge gated_clock) begin
+    if (b_done)
+      tlp_poisoned <= (tlp_poisoned && !b_sop) || b_word_poison;
+  end
+
+  assign poisoned_event = close_now && step_ok && b_poisoned;
 
   // Header of the sop beat
   assign sop_fmt = b_data[0][DW0_FMT +: 3];

@@ -3,7 +3,9 @@
 // A sop word opens a TLP and its header gives the expected beat count and last DW; the TLP then
 // ends at its eop, at a cut by the next sop, at a halt or at a channel reset. Each decision leaves
 // as a token for the realignment stage (open a TLP, store this beat, end the TLP with its outcome)
-// and as an event pulse. A header parity error or a lost word halts the channel.
+// and as an event pulse. A header parity error or a lost word halts the channel. The parity of the
+// other words is merged into the TLP's poison a stage later, where the results are registered, and
+// the poisoned event comes back from there.
 module pbuf_ingress_frame
   import pbuf_pkg::*;
 (
@@ -15,7 +17,8 @@ module pbuf_ingress_frame
 
   input  logic                         word_valid,
   input  logic [31:0]                  word_dw0,
-  input  logic [3:0]                   word_error,
+  // Parity results of words 0 and 1, which hold header DWs in a sop word
+  input  logic [1:0]                   word_error,
   input  logic                         word_sop,
   input  logic                         word_eop,
   input  logic                         word_abort,
@@ -31,9 +34,9 @@ module pbuf_ingress_frame
   output logic                         token_close,
   output logic                         token_store,
   output logic                         token_return,
-  output logic                         token_poisoned,
   output logic                         token_header4,
 
+  input  logic                         poisoned_event,
   output logic                         halted,
   output logic [5:0]                   events
 );
@@ -58,7 +61,6 @@ module pbuf_ingress_frame
   logic [2:0] last_dw;
   logic oversize;
   logic header_error;
-  logic word_poison;
   logic malformed_drop;
   logic body_free;
 
@@ -69,8 +71,6 @@ module pbuf_ingress_frame
   logic [7:0] beats_left_next;
   logic [2:0] expect_end;
   logic [2:0] expect_end_next;
-  logic poisoned;
-  logic poisoned_next;
   logic header4;
   logic in_tlp_next;
   logic halted_next;
@@ -87,9 +87,7 @@ module pbuf_ingress_frame
   // Header size of the TLP that the word belongs to
   assign token_header4 = word_sop ? fmt[0] : header4;
 
-  // Words 0 and 1 of a sop word always hold header DWs
   assign header_error = word_error[0] | word_error[1];
-  assign word_poison = word_sop ? |word_error[3:2] : |word_error;
 
   // Count of a TLP that was already being dropped
   assign malformed_drop = mode != MODE_MPS;
@@ -118,13 +116,11 @@ module pbuf_ingress_frame
     token_close = 1'b0;
     token_store = 1'b0;
     token_return = 1'b0;
-    token_poisoned = 1'b0;
     in_tlp_next = in_tlp;
     halted_next = halted;
     mode_next = mode;
     beats_left_next = beats_left;
     expect_end_next = expect_end;
-    poisoned_next = poisoned;
     events_next = '0;
 
     if (flushing) begin
@@ -176,15 +172,12 @@ module pbuf_ingress_frame
             end else begin
               token_data = 1'b1;
               token_store = 1'b1;
-              token_poisoned = word_poison;
               events_next[EVENT_STORED] = 1'b1;
-              events_next[EVENT_POISONED] = word_poison;
             end
           end else begin
             in_tlp_next = 1'b1;
             beats_left_next = total_beats - 8'd1;
             expect_end_next = last_dw;
-            poisoned_next = word_poison;
             if (oversize) begin
               mode_next = MODE_MPS;
             end else if (total_beats == 8'd1) begin
@@ -230,9 +223,7 @@ module pbuf_ingress_frame
           end else begin
             token_data = 1'b1;
             token_store = 1'b1;
-            token_poisoned = poisoned | word_poison;
             events_next[EVENT_STORED] = 1'b1;
-            events_next[EVENT_POISONED] = poisoned | word_poison;
           end
         end
       end else if (beats_left == 8'd1) begin
@@ -242,9 +233,10 @@ module pbuf_ingress_frame
         token_valid = 1'b1;
         token_data = 1'b1;
         beats_left_next = beats_left - 8'd1;
-        poisoned_next = poisoned | word_poison;
       end
     end
+
+    events_next[EVENT_POISONED] = poisoned_event;
   end
 
   always_ff @(posedge clock) begin
@@ -264,7 +256,6 @@ module pbuf_ingress_frame
   always_ff @(posedge clock) begin
     beats_left <= beats_left_next;
     expect_end <= expect_end_next;
-    poisoned <= poisoned_next;
     if (word_taken)
       header4 <= token_header4;
   end
