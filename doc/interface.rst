@@ -443,6 +443,9 @@ without the events of the two core cycles before that edge.
 the clearing write keeps the bit set. ``cfg_rst_n`` clears ``IRQ_STATUS``; the counters belong
 to the core and keep their counts through it.
 
+Counting at the ingress: a poisoned TLP counts as poisoned a few cycles after it counts as
+stored, so a read in between may see the one without the other.
+
 Counting at the egress: a TLP counts as sent when its eop beat moves, nullified TLPs included, and
 a nullified TLP is never counted as an ECRC error.
 

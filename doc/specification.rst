@@ -115,7 +115,8 @@ from the bank grant to the egress pins is:
    * - G+3
      - read crossbar to the egress landing register beside the egress pins
    * - G+4
-     - selection of the next beat in order and SEC-DED correction from its syndrome
+     - selection of the next beat in order, SEC-DED correction from its syndrome, and the
+       header-insertion controls of the next stage, as one-hot selects per DW
    * - G+5
      - header insertion, realignment, EP merge, ECRC contribution of the beat
    * - G+6
@@ -127,9 +128,10 @@ This gives the three latencies fixed for the block: the grant in one cycle, the 
 one cycle, and seven cycles from grant to pin without contention. The ECRC residue is held during
 bank-conflict stalls and across chunks.
 
-The write path is FIFO read, parity and frame decode, realignment and header capture, SEC-DED
-encode, the write-bus register, the slot register at the bank, the grant, and the SRAM write at
-the end of the next cycle.
+The write path is FIFO read, parity and frame decode, realignment and header capture with the
+payload poison merged from the registered parity results, SEC-DED encode into the write-bus
+register, the slot register at the bank, the grant, and the SRAM write at the end of the next
+cycle.
 
 Cycle budget: 666.7 ps less 20 ps of setup uncertainty and 5% on-chip variation (about 33 ps)
 leaves about 613 ps of logic and wire per stage, and about 330 ps after an SRAM read.
