@@ -465,8 +465,10 @@ ruleset c: channel_t do
     case DROP_ABORT:
       release(c, r.class, r.chunks, ABORT_RETURNS);
     case DROP_CUT:
+      assert block_state[c] != RUNNING "record of a cut TLP after the restart";
       release(c, r.class, r.chunks, false);
     case FLUSH:
+      assert block_state[c] = RELEASED "flush of a channel that is not being flushed";
       outstanding[c] := held[c];
       block_state[c] := RUNNING;
       grant(c);
