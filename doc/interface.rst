@@ -316,7 +316,10 @@ before it, since it has no credits. Allotment registers are read continuously, s
 allotment stops grants until *outstanding* falls below it.
 
 A channel's grants stop within four core cycles after its logic enters reset, and restart as
-above. A halted channel (header parity error or FIFO overflow) discards every beat and grants no
+above. The link layer ignores grants while the channel's reset pin is low. A channel's TLP charges
+count as held from the TLP's sop until its drop record or the end of its reads, and the restart
+follows every record that the channel's ingress sent before it, so a TLP cut by the reset is never
+left in the count. A halted channel (header parity error or FIFO overflow) discards every beat and grants no
 credits until its next ``rx<i>_rst_n`` or ``core_rst_n``.
 
 Storing a TLP
@@ -360,7 +363,9 @@ posted/completion head. So:
 * a non-posted TLP never passes an older posted or completion TLP of the same pair;
 * the order between TLPs of different ingress channels is free.
 
-An egress takes up to four TLPs ahead of its pins. At most two non-posted TLPs that the egress
+An egress takes up to four TLPs ahead of its pins. It sees ``np_stall`` through one register,
+within two core cycles, which is less than the eight cycles from a pop to that TLP's first beat at
+the pins; the limit of two below depends on this. At most two non-posted TLPs that the egress
 had already taken can start at the pins after ``eg<j>_np_stall`` rises. The port must therefore raise ``np_stall`` while it can still take two
 more non-posted TLPs.
 
