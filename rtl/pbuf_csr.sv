@@ -75,6 +75,7 @@ module pbuf_csr
   logic [11:2]                         write_address;
   logic [28:0]                         write_data;
   logic [11:2]                         read_address;
+  logic [31:0]                         read_data_core;
   logic [31:0]                         read_data;
   logic [31:0]                         read_value;
 
@@ -138,7 +139,13 @@ module pbuf_csr
   // a common edge have changed, and a cfg flop would see counts of the wrong cycle.
   always_ff @(posedge core_clock) begin
     if (read_ready && !core_phase)
-      read_data <= read_value;
+      read_data_core <= read_value;
+  end
+
+  // The pins take their data from a cfg_clock flop, so the output budget counts from cfg_clk
+  always_ff @(posedge cfg_clock) begin
+    if (s_axil_arready)
+      read_data <= read_data_core;
   end
 
   // Ready and valid are masked through the whole reset, also in its first cycle, when the flops
