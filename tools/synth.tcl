@@ -1,4 +1,4 @@
-# Synthesis at the slow corner: gatesyn tools/synth.tcl top=T files=LIST sdc=FILE out=DIR threads=N
+# Synthesis at the slow corner: gatesyn tools/synth.tcl top=T files=LIST sdc=FILE out=DIR threads=N gate_bits=N
 
 foreach word $argv {
   set option([lindex [split $word =] 0]) [join [lrange [split $word =] 1 end] =]
@@ -58,6 +58,11 @@ foreach module {pbuf_sync pbuf_reset_sync} {
 }
 close $sync_list
 
+# Inferred clock gates
+# An enable shared by gate_bits register bits or more gets an ICG in place of its multiplexers.
+unset_dont_use ICGx2_ASAP7_75t_R
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits $option(gate_bits)
+
 synthesize -effort high -stages $out/stages
 
 report_results > $out/results.txt
@@ -66,3 +71,4 @@ report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_netlist -flat $out/$option(top).v
 write_register_record $out/registers.tsv
+write_hints $out/hints
