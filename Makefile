@@ -11,37 +11,37 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
-STAMPS := $(BUILD)/flow/stamps
-EARLY_DIR := $(BUILD)/flow/early
+CI_DIR ?= $(BUILD)/ci
+EARLY_DIR ?= $(PLACE_DIR)/early
 
-$(shell mkdir -p $(STAMPS) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR))
+$(shell mkdir -p $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR))
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.tsv
 FLOORPLAN := $(FLOORPLAN_DIR)/floorplan.odb
 PLACED := $(PLACE_DIR)/placed.odb
 
-.PHONY: all synth floorplan place cts route final signoff early check pictures model test clean FORCE
+.PHONY: all synth floorplan place cts route final signoff early check check-faults equivalence \
+	unit function pictures model test clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: check
 
-# Each stage reruns only when the content of its inputs changes. The stamp holds a hash of the
-# inputs and of the stage's command line, and is rewritten only when that hash changes.
+# Each stage reruns only when the content of its inputs changes. The stamp in the stage's folder holds
+# a hash of the inputs and of the stage's command line, and is rewritten only when that hash changes.
 define stamp
-	$(file >$(STAMPS)/$(1).words,$(2))
-	@{ sha256sum $(3); sha256sum < $(STAMPS)/$(1).words; } > $(STAMPS)/$(1).new
-	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; fi
+	$(file >$(1)/inputs.words,$(2))
+	@{ sha256sum $(3); sha256sum < $(1)/inputs.words; } > $(1)/inputs.new
+	@if cmp -s $(1)/inputs.new $(1)/inputs.hash; then rm $(1)/inputs.new; else mv $(1)/inputs.new $(1)/inputs.hash; fi
 endef
 
 # Synthesis
 SYNTH_INPUTS := $(DESIGN_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/setup.tcl
 
-$(STAMPS)/synth.hash: FORCE
-	$(call stamp,synth,$(TOOL_VERSIONS) $(DESIGN_FILES) $(call synthesize,OUT,LIST),$(SYNTH_INPUTS))
+$(SYNTH_DIR)/inputs.hash: FORCE
+	$(call stamp,$(SYNTH_DIR),$(TOOL_VERSIONS) $(DESIGN_FILES) $(call synthesize,OUT,LIST),$(SYNTH_INPUTS))
 
-$(NETLIST): $(STAMPS)/synth.hash
-	@mkdir -p $(SYNTH_DIR)
+$(NETLIST): $(SYNTH_DIR)/inputs.hash
 	$(file >$(SYNTH_DIR)/files.txt,$(subst $(space),$(newline),$(strip $(DESIGN_FILES))))
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.txt)
 	python3 scripts/cell_counts.py $(SYNTH_DIR)/cell_usage.txt > $(SYNTH_DIR)/counts.txt
@@ -51,54 +51,93 @@ synth: $(NETLIST)
 
 # Floorplan: outline, pins, macros, taps, power grid and the scan flops
 FLOORPLAN_INPUTS := $(NETLIST) $(SYNCHRONIZERS) $(CONSTRAINTS) flow/setup.tcl flow/read.tcl \
-	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl scripts/check_floorplan.py
+	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
 
-$(STAMPS)/floorplan.hash: $(NETLIST) FORCE
-	$(call stamp,floorplan,$(TOOL_VERSIONS) $(call layout,flow/floorplan.tcl,IN,OUT),$(FLOORPLAN_INPUTS))
+$(FLOORPLAN_DIR)/inputs.hash: $(NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_DIR),$(TOOL_VERSIONS) $(call layout,flow/floorplan.tcl,IN,OUT),$(FLOORPLAN_INPUTS))
 
-$(FLOORPLAN): $(STAMPS)/floorplan.hash
+$(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.hash
 	$(call layout,flow/floorplan.tcl,$(NETLIST),$(FLOORPLAN_DIR))
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DIR)/floorplan.def --stage floorplan \
-		> $(FLOORPLAN_DIR)/check.txt || { cat $(FLOORPLAN_DIR)/check.txt; exit 1; }
 
 floorplan: $(FLOORPLAN)
 
 # Placement: a first global placement, scan stitching by location, then timing-driven placement
 PLACE_INPUTS := $(FLOORPLAN) $(SYNCHRONIZERS) $(CONSTRAINTS) flow/setup.tcl flow/read.tcl \
-	flow/place.tcl flow/scan_stitch.tcl flow/report.tcl scripts/check_floorplan.py
+	flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
-$(STAMPS)/place.hash: $(FLOORPLAN) FORCE
-	$(call stamp,place,$(TOOL_VERSIONS) $(call layout,flow/place.tcl,IN,OUT),$(PLACE_INPUTS))
+$(PLACE_DIR)/inputs.hash: $(FLOORPLAN) FORCE
+	$(call stamp,$(PLACE_DIR),$(TOOL_VERSIONS) $(call layout,flow/place.tcl,IN,OUT),$(PLACE_INPUTS))
 
-$(PLACED): $(STAMPS)/place.hash
+$(PLACED): $(PLACE_DIR)/inputs.hash
 	$(call layout,flow/place.tcl,$(FLOORPLAN),$(PLACE_DIR))
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --synchronizers $(SYNCHRONIZERS) --scan \
-		> $(PLACE_DIR)/check.txt || { cat $(PLACE_DIR)/check.txt; exit 1; }
 	@cat $(PLACE_DIR)/slack.txt
 
 place: $(PLACED)
 
 # Stages still to come
-cts route final model test:
+cts route final model:
 	@echo "make $@: this stage is not written yet" >&2; exit 1
 
-# Checks and reports
+# Floorplan and scan targets
 check: $(PLACED)
 	python3 scripts/cell_counts.py --check $(SYNTH_DIR)/cell_usage.txt
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DIR)/floorplan.def --stage floorplan
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --synchronizers $(SYNCHRONIZERS) --scan
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DIR)/floorplan.def --stage floorplan \
+		> $(FLOORPLAN_DIR)/check.txt || { cat $(FLOORPLAN_DIR)/check.txt; exit 1; }
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --synchronizers $(SYNCHRONIZERS) --scan \
+		> $(PLACE_DIR)/check.txt || { cat $(PLACE_DIR)/check.txt; exit 1; }
+	@echo "floorplan and scan targets met"
+
+# The same check on a placement with known faults must fail on each of them
+FAULTS := tests/cases/placement_faults
+
+check-faults: $(PLACED)
+	@mkdir -p $(CI_DIR)/faults
+	python3 scripts/def_faults.py $(FAULTS)/faults.txt $(PLACE_DIR)/placed.def $(CI_DIR)/faults/placed.def
+	python3 scripts/check_floorplan.py --def $(CI_DIR)/faults/placed.def --synchronizers $(SYNCHRONIZERS) --scan \
+		> $(CI_DIR)/faults/check.txt; test $$? = 1 || { cat $(CI_DIR)/faults/check.txt; echo "the check did not fail"; exit 1; }
+	@while read -r line; do \
+		grep ^FAIL $(CI_DIR)/faults/check.txt | grep -qF "$$line" || { echo "the check missed: $$line"; exit 1; }; \
+	done < $(FAULTS)/expected.txt
+	@echo "the check found every fault of $(FAULTS)"
+
+# Equivalence of the placed netlist with the RTL, scan taken off both sides
+EQUIVALENCE_DIR ?= $(PLACE_DIR)/equivalence
+
+equivalence: $(PLACED)
+	$(call prove,$(EQUIVALENCE_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/hints,$(SYNTH_DIR)/files.txt)
+
+# Unit benches, each with its own file list
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+
+unit-%:
+	@mkdir -p $(CI_DIR)/unit
+	@test -f tb/unit/$*.f || { echo "tb/unit/$*.f, the bench's file list, is missing"; exit 1; }
+	$(call simulate,tb/unit/$*.f,$*,$(CI_DIR)/unit/$*.log) || { tail -5 $(CI_DIR)/unit/$*.log; exit 1; }
+	@tail -1 $(CI_DIR)/unit/$*.log | grep -Eq '^(BENCH )?PASS' || { tail -5 $(CI_DIR)/unit/$*.log; echo "no PASS line at the end"; exit 1; }
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# The top-level testbench on the RTL, with mutants
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+function:
+	$(signoff_run) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+# Constraints and taps of the placed layout
+early: $(PLACED)
+	$(signoff_run) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
+
+test:
+	BUILD=$(BUILD) CI_DIR=$(CI_DIR) scripts/run_tests.sh $(UNIT_BENCHES)
 
 pictures: $(PLACED)
 	$(call picture,$(PLACE_DIR)/placed.def,$(PLACE_DIR))
-
-early: $(PLACED)
-	$(signoff_run) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
 
 signoff:
 	$(signoff_run)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/flow/stamps
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CI_DIR)
 
 FORCE:
 

@@ -18,9 +18,11 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+global_connect
 
 write_db $out/placed.odb
 write_def $out/placed.def
+write_verilog $out/placed.v
 source flow/report.tcl
 
 # Congestion for the record, by a global route that is not kept

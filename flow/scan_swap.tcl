@@ -1,4 +1,4 @@
-# Scan flops
+# Scan flops and clock gates
 # Every plain flop becomes the scan flop of the same drive, with its scan enable on scan_en. Flops of
 # the reset synchronizers and flops that drive a clock (the cfg_clk divider) stay plain and off the
 # chains, and flops with an asynchronous clear have no scan twin in the kit.
@@ -69,5 +69,27 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Clock gates
+# Synthesis ties the test enable of the gates that it infers low. Each gate takes scan_en instead, so
+# that shifting clocks every flop behind it; the tie cells left without a load go.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set old [$test_enable getNet]
+  if {$old eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] != 1} continue
+  set tie [[lindex [$old getITerms] 0] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old
+  }
+}
+
 global_connect
 puts "scan flops: $swapped swapped, $kept reset synchronizer and clock flops kept plain"
+puts "clock gates: $opened opened by scan_en"

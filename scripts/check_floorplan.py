@@ -66,6 +66,8 @@ def read_lef(paths):
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION":
                 cells[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                cells[name].setdefault("supplies", {})[pin] = words[1]
             elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -345,6 +347,22 @@ def main():
                     supply_in_keepout += 1
     failures.check(supply_in_keepout == 0, f"no supply metal in the keep-out ({supply_in_keepout} shapes there)")
 
+    # Supply pins
+    supply_nets = {"POWER": "VDD", "GROUND": "VSS"}
+    on_supply = set()
+    for words in sections["SPECIALNETS"]:
+        i = 2
+        while i + 3 < len(words) and words[i] == "(":
+            on_supply.add((words[i + 1], words[i + 2], words[1]))
+            i += 4
+    unsupplied = []
+    for name, (master, *_rest) in components.items():
+        for pin, use in lef.get(master, {}).get("supplies", {}).items():
+            net = supply_nets[use]
+            if (name, pin, net) not in on_supply and ("*", pin, net) not in on_supply:
+                unsupplied.append(f"{name}/{pin}")
+    failures.check(not unsupplied, f"every supply pin on VDD or VSS ({len(unsupplied)} are not{': ' + ', '.join(unsupplied[:3]) if unsupplied else ''})")
+
     if args.scan:
         check_scan(failures, components, nets, pins, lef, args.synchronizers)
 
@@ -502,6 +520,11 @@ def check_scan(failures, components, nets, pins, lef, synchronizer_list):
         failures.check(max(core) / min(core) <= CHAIN_BALANCE, f"core chains {min(core)} to {max(core)} flops, within 10%")
     on_reset = [inst for inst in on_chain if any(clean(inst).startswith(p) for p in reset_paths)]
     failures.check(not on_reset, "no reset synchronizer flop on a chain")
+
+    # Clock gates open in shift, so that every gated flop shifts
+    gates = [name for name, (master, *_rest) in components.items() if master.startswith("ICG")]
+    closed = [name for name in gates if port_behind(pin_nets.get((name, "SE"))) != "scan_en"]
+    failures.check(not closed, f"{len(gates)} clock gates opened by scan_en" + (f"; not: {closed[:3]}" if closed else ""))
 
 
 if __name__ == "__main__":

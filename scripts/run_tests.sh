@@ -1,0 +1,98 @@
+#!/bin/bash
+# Usage: BUILD=DIR CI_DIR=DIR scripts/run_tests.sh UNIT_BENCH...
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+ci=${CI_DIR:-$build/ci}
+logs=$ci/logs
+rm -rf "$logs"
+mkdir -p "$logs"
+begin=$SECONDS
+
+# The last line of a failed step's log that says something, make's own lines aside
+reason_of() {
+  grep -v -E '^make(\[[0-9]+\])?: |^\s*$' "$1" | tail -1 | cut -c1-200
+}
+
+# step NAME MAKE_ARGUMENTS...
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  local verdict
+  if make -s --no-print-directory BUILD="$build" CI_DIR="$ci" "$@" > "$logs/$name.log" 2>&1; then
+    verdict="PASS  $name"
+  else
+    verdict="FAIL  $name: $(reason_of "$logs/$name.log")"
+  fi
+  verdict="$verdict ($((SECONDS - start)) s)"
+  echo "$verdict" > "$logs/$name.verdict"
+  echo "$verdict"
+}
+
+# skip NAME REASON
+skip() {
+  echo "FAIL  $1: not run, $2" | tee "$logs/$1.verdict"
+}
+
+# Unit benches, then the testbench with mutants, beside the flow
+(
+  for bench in "$@"; do
+    step "unit-$bench" "unit-$bench"
+  done
+  step function function
+) &
+side=$!
+
+# The flow, then the checks of the placed design
+# Later steps take the placement as it stands (-o), so that parallel makes never rebuild it.
+step synth synth
+if grep -q ^PASS "$logs/synth.verdict"; then
+  step floorplan floorplan
+else
+  skip floorplan "synthesis failed"
+fi
+if grep -q ^PASS "$logs/floorplan.verdict"; then
+  step place place
+else
+  skip place "the floorplan failed"
+fi
+placed=(early check check-faults equivalence)
+if grep -q ^PASS "$logs/place.verdict"; then
+  hold=(-o "$build/place/placed.odb")
+  step early early EARLY_DIR="$ci/early" "${hold[@]}" &
+  early=$!
+  step equivalence equivalence EQUIVALENCE_DIR="$ci/equivalence" "${hold[@]}" &
+  equivalence=$!
+  step check check "${hold[@]}"
+  step check-faults check-faults "${hold[@]}"
+  wait $early $equivalence
+else
+  for name in "${placed[@]}"; do
+    skip "$name" "placement failed"
+  done
+fi
+wait $side
+
+# Summary, in a fixed order
+echo
+passed=0
+failed=0
+for name in $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}"; do
+  if [ ! -f "$logs/$name.verdict" ]; then
+    echo "FAIL  $name: no verdict"
+    failed=$((failed + 1))
+    continue
+  fi
+  cat "$logs/$name.verdict"
+  if grep -q ^PASS "$logs/$name.verdict"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo "total time $((SECONDS - begin)) s; logs in $logs"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
