@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, and again aft
 specification. Each row gives the failing case that was shown, its severity, the fix or the reason
 for none, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg
 (``tb/pbuf_tb.sv``); unit benches are in ``tb/unit``. The last column says where the covering
-test stands; results are those of the runs recorded in runs/.
+test stands, with the commit it ran on.
 
 First review
 ------------
@@ -28,7 +28,7 @@ First review
        crossing on the read path.
      - egress unit bench assertion (every beat at G+7 without contention); placed timing of G+3 and
        G+4
-     - unit bench passes; placed timing open
+     - unit bench passes; placed G+3/G+4 paths met (+18 ps at 06654b6)
    * - R2
      - A chain-walk read and an eop link write met on one link RAM row about once every 700 cycles
        with 512-byte TLPs; the register file returns an undefined row.
@@ -36,33 +36,33 @@ First review
      - The buffer manager holds the read for a cycle.
      - wrapper assertion on every macro; buffer manager unit bench (counts held reads); runs
        ``workload`` and ``mixed``
-     - unit bench passes
+     - unit bench and both runs pass (78148e6)
    * - R3
      - Back-to-back two-beat TLPs on four channels overflow a FIFO after about 190 cycles with 32
        header credits.
      - serious
      - Header allotment of 15 per channel by default (specification, Appendix A).
      - run ``small``, with the bench's no-overflow assertion in every run
-     - open
+     - passes (78148e6)
    * - R4
      - A TLP whose last write waited at a busy bank was queued after a later, shorter TLP of the
        same channel.
      - serious
      - Records are issued in arrival order, each after its own writes were granted.
      - scoreboard order check in every run; run ``banks``
-     - open
+     - passes (78148e6)
    * - R5
      - With one queue per egress, a blocked memory read stops every posted TLP behind it.
      - serious
      - Two queues per egress, ``np_stall``, typed credits.
      - run ``order``
-     - open
+     - passes (78148e6)
    * - R6
      - Header and link RAMs did not fit between the bank rows and the keep-out.
      - serious
      - Buffer manager and its RAMs in the north strip west of the keep-out.
      - floorplan check script; placement run
-     - open
+     - check passes; placed (place-05)
    * - R7
      - One source point per bump gave 2.7% of static drop at 1.6 W/mm².
      - serious
@@ -81,28 +81,28 @@ First review
      - serious
      - The count is chosen among those whose workload run reaches line rate (six banks or more).
      - trial synthesis per bank count and workload run at the chosen count (runs/)
-     - open
+     - eight banks kept (synth-01)
    * - R10
      - With four banks the buffer never fills, so credits never slow the link and the FIFO
        overflows.
      - serious
      - A writer above the FIFO watermark is served ahead of readers.
      - run ``banks`` (full buffer); bank unit bench (urgent priority)
-     - unit bench passes
+     - passes (78148e6)
    * - R11
      - A TLP dropped at sop for MPS returned no chunk credit; a TLP past its Length took chunks it
        was not charged for.
      - serious
      - Every drop returns exactly the charge from the header; allocation stops at the Length.
      - runs ``mps`` and ``errors`` with the credit check at the end
-     - open
+     - passes (78148e6)
    * - R12
      - Credit counts were wrong after ``core_rst_n`` or an ``rx<i>_rst_n`` alone.
      - serious
      - The link layer zeroes the counts; the block grants from the held charges up to the
        allotment.
      - runs ``core_reset`` and ``rx_reset`` with the credit check
-     - open
+     - passes (78148e6)
    * - R13
      - The divider stopped during core reset, so the AXI4-Lite slave was frozen mid-handshake.
      - serious
@@ -110,13 +110,13 @@ First review
        in reset.
      - runs ``core_reset`` and ``cfg_reset``, with an access in mid-reset and in the first cycle
        after
-     - open
+     - passes (78148e6)
    * - R14
      - TLPs stored under a 512-byte MPS left a port whose MPS was then lowered to 256.
      - serious
      - The egress rechecks the stored length against its MPS at pop.
      - run ``mps``; egress unit bench (MPS changes mid-run)
-     - unit bench passes
+     - passes (78148e6)
    * - R15
      - SRAM hold would take about 21,000 buffers.
      - minor
@@ -144,21 +144,21 @@ Second review
      - A dropped or flushed TLP's chunks are freed only after all its deposited writes were
        granted.
      - run ``errors`` (abort behind a held bank write with immediate reuse); ingress unit bench
-     - open
+     - run passes (78148e6)
    * - S2
      - After an ``rx<i>_rst_n`` the block granted the full allotment although stored TLPs still
        held part of it.
      - serious
      - Grants restart from the charges still held.
      - run ``rx_reset`` with egresses held; buffer manager unit bench
-     - unit bench passes
+     - run and unit bench pass (78148e6)
    * - S3
      - An aborted TLP returned its credits and its replay returned them again.
      - serious
      - An aborted TLP frees its space and returns nothing; other drops return at an eop without
        abort.
      - run ``errors``
-     - open
+     - passes (78148e6)
    * - S4
      - ``np_stall`` rose after the egress had already taken a second non-posted TLP, which then
        blocked posted TLPs.
@@ -166,7 +166,7 @@ Second review
      - At most two non-posted TLPs taken and not sent; the port raises ``np_stall`` while it can
        still take two.
      - run ``order``; egress unit bench
-     - unit bench passes
+     - run and unit bench pass (78148e6)
    * - S5
      - An asynchronously asserted reset changed synchronous reset inputs inside their setup
        window.
@@ -174,11 +174,11 @@ Second review
      - Two plain flops after each reset synchronizer, so assertion is timed too.
      - reset synchronizer unit bench; runs ``core_reset``, ``cfg_reset``, ``rx_reset``; timing of
        the reset paths in sign-off
-     - unit bench passes
+     - unit bench and runs pass (78148e6); reset timing not run
    * - S6
      - A TLP with a corrupt or lost header cannot have its charge computed.
      - serious
      - It returns nothing, raises the halt interrupt and the channel discards beats until its
        reset.
      - run ``errors``
-     - open
+     - passes (78148e6)
