@@ -4,9 +4,10 @@
 // that payload DW0 is DW0 of chunk beat 0, given its SEC-DED check bits and deposited into the
 // write slot of its bank. The pop comes from a register, and a word popped while the frame stage
 // is stalled waits in a skid register. The header and metadata wait in a record until the TLP's
-// writes are granted; records leave in arrival order. A channel reset drops the TLP in progress
-// and frees its chunks once its writes are granted, and the unit runs on a clock that is gated
-// while it has nothing to do.
+// writes are granted, and records of stored TLPs leave in arrival order. A dropped TLP's chunks are
+// freed in the background once its writes are granted, so that the records behind it need not
+// wait, and a channel reset drops the TLP in progress in the same way. The unit runs on a clock
+// that is gated while it has nothing to do.
 module pbuf_ingress
   import pbuf_pkg::*;
 #(
@@ -208,6 +209,7 @@ module pbuf_ingress
   logic list_mark_poison;
   logic list_full;
   logic record_room;
+  logic drop_room;
   logic record_idle;
 
   // Stage C: realigned beat on the write bus
@@ -419,7 +421,7 @@ module pbuf_ingress
   assign new_chunk = emit && tlp_beat == 3'd0;
   assign chunk_ready = next_valid || got_chunk;
   assign beat_chunk = !new_chunk ? tlp_chunk : next_valid ? next_id : offer_id;
-  assign close_ready = !chunk_take && (!take_check || new_chunk);
+  assign close_ready = !chunk_take && (!take_check || new_chunk) && (b_store || drop_room);
 
   assign step_ok = (!(emit || close_now) || c_accept) && (!new_chunk || chunk_ready)
                    && (!close_now || close_ready) && (!sop_step || record_room);
@@ -571,12 +573,16 @@ module pbuf_ingress
     .open_room           (record_room),
     .first_valid         (step_ok && new_chunk && tlp_taken == 5'(next_valid)),
     .first_chunk         (beat_chunk),
+    .closing             (close_now),
     .close_valid         (close_now && step_ok),
     .close_store         (b_store),
     .close_return        (b_return),
     .close_poisoned      (b_poisoned),
     .close_digest        (b_data[b_end_dw]),
     .close_entries       (tlp_taken + 5'(got_chunk)),
+    .close_class         (charge_class),
+    .close_chunks        (charge_chunks),
+    .drop_room           (drop_room),
     .bus_close           (bus_close),
     .bus_busy            (busy_after & ~wr_done),
     .bank_done           (wr_done),

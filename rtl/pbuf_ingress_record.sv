@@ -1,15 +1,13 @@
 // TLP records of one ingress channel and the list of chunks that they own
 //
-// A record is opened at its TLP's sop in the youngest free entry of a three-entry queue, whose
-// oldest entry is the record output register, and is closed when the TLP ends at the realignment
-// stage. When the TLP's end passes the write bus, the record notes which bank slots still hold its
-// writes. Every chunk leaves as a link entry as soon as the chunk after it is in the list, so a TLP
-// has only its last link entry left when it ends. A stored TLP's chunks are then released from the
-// list, a dropped TLP's are freed once its writes are granted, and the record is offered when its
-// writes are granted and its link entries and frees were taken. Class, charge and payload length
-// follow from the header, so only the oldest entry holds them, loaded as a record moves into it.
-// The ready inputs cross the outline, so each drives only its valid flop and a flop that notes the
-// transfer for the next cycle.
+// A record is opened at its TLP's sop in a three-entry queue, whose oldest entry is the record
+// output register, and is closed when the TLP ends at the realignment stage. Every chunk leaves as
+// a link entry once the chunk after it is in the list, and a stored TLP's record is offered once
+// its writes are granted and its last link entry was taken. A TLP dropped with chunks moves at its
+// close to a small drop queue, its chunks are freed in the background as the release pointer of
+// the list reaches them, and its drop record follows its last free, so that the records behind it
+// do not wait. The ready inputs cross the outline, so each drives only its valid flop and a flop
+// that notes the transfer for the next cycle.
 module pbuf_ingress_record
   import pbuf_pkg::*;
 #(
@@ -36,12 +34,16 @@ module pbuf_ingress_record
   output logic                                  open_room,
   input  logic                                  first_valid,
   input  logic [CHUNK_W-1:0]                    first_chunk,
+  input  logic                                  closing,
   input  logic                                  close_valid,
   input  logic                                  close_store,
   input  logic                                  close_return,
   input  logic                                  close_poisoned,
   input  logic [31:0]                           close_digest,
   input  logic [4:0]                            close_entries,
+  input  logic [1:0]                            close_class,
+  input  logic [4:0]                            close_chunks,
+  output logic                                  drop_room,
 
   // End of a TLP on the write bus, with the slots busy after that edge
   input  logic                                  bus_close,
@@ -73,7 +75,10 @@ module pbuf_ingress_record
 
   localparam int SLOTS = 3;
   localparam int SLOT_W = $clog2(SLOTS);
+  localparam int DROPS = 2;
+  localparam int DROP_W = $clog2(DROPS);
   localparam int LIST_W = $clog2(MAX_TLP_CHUNKS);
+  localparam int FREE_SLOTS = 3;
 
   typedef struct packed {
     logic                 store;
@@ -86,7 +91,14 @@ module pbuf_ingress_record
     logic [31:0]          digest;
   } record_t;
 
-  // Chunk list, with a wrap bit on each pointer to tell full from empty
+  typedef struct packed {
+    logic                 give_back;
+    logic [1:0]           credit_class;
+    logic [4:0]           charge;
+  } drop_t;
+
+  // Chunk list, with a wrap bit on each pointer to tell full from empty. Entries from the release
+  // pointer to the tail are in use: not yet linked, of the open TLP, or of a drop not yet freed.
   logic [CHUNK_W-1:0] list_chunk [MAX_TLP_CHUNKS];
   logic [MAX_TLP_CHUNKS-1:0] list_poisoned;
   logic [MAX_TLP_CHUNKS-1:0] list_last;
@@ -94,13 +106,36 @@ module pbuf_ingress_record
   logic [LIST_W:0] list_tail;
   logic [LIST_W-1:0] list_youngest;
   logic list_mark_last;
+  logic [LIST_W:0] close_last;
+  logic [LIST_W:0] open_first;
 
   // Link walk, between the release pointer and the tail
   logic [LIST_W:0] link_head;
   logic [LIST_W:0] link_after;
   logic [LIST_W:0] link_done;
-  logic [LIST_W:0] linked;
   logic link_go;
+  logic link_taken;
+  logic link_end;
+
+  // Release of the list
+  logic open_building;
+  logic head_decided;
+  logic head_linked;
+  logic head_dropped;
+  logic head_ready;
+  logic release_store;
+  logic free_push;
+  logic free_taken;
+
+  // Free queue, entry 0 on the free outputs. A chunk of a drop waits here for its transfer, so
+  // that its list entry serves the TLPs behind it at once.
+  logic [CHUNK_W-1:0] free_queue [FREE_SLOTS];
+  logic [FREE_SLOTS-1:0] free_queue_last;
+  logic [FREE_SLOTS-1:0] free_occupied;
+  logic [FREE_SLOTS-1:0] free_occupied_shift;
+  logic [FREE_SLOTS-1:0] free_push_at;
+  logic free_room;
+  logic free_last_taken;
 
   // Record queue, entry 0 oldest
   record_t entry [SLOTS];
@@ -108,8 +143,8 @@ module pbuf_ingress_record
   logic [SLOTS-1:0] building;
   logic [SLOTS-1:0] closed;
   logic [NUM_BANKS-1:0] busy_mask [SLOTS];
-  logic [4:0] emit_left [SLOTS];
-  logic [SLOTS-1:0] last_out;
+  logic [SLOTS-1:0] linking;
+  logic [LIST_W:0] last_entry [SLOTS];
 
   // Fields of the oldest entry that follow from its header
   logic [1:0] head_class;
@@ -121,30 +156,59 @@ module pbuf_ingress_record
   logic [SLOTS-1:0] building_update;
   logic [SLOTS-1:0] closed_update;
   logic [NUM_BANKS-1:0] mask_update [SLOTS];
-  logic [4:0] emit_update [SLOTS];
-  logic [SLOTS-1:0] last_update;
+  logic [SLOTS-1:0] linking_update;
+  logic [LIST_W:0] last_update [SLOTS];
 
   logic accept;
+  logic sending_drop;
+  logic accept_record;
+  logic accept_drop;
   record_t entry_shift [SLOTS];
   logic [SLOTS-1:0] occupied_shift;
+  logic [SLOTS-1:0] closing_shift;
   logic [SLOTS-1:0] building_shift;
   logic [SLOTS-1:0] closed_shift;
   logic [NUM_BANKS-1:0] mask_shift [SLOTS];
-  logic [4:0] emit_shift [SLOTS];
-  logic [SLOTS-1:0] last_shift;
+  logic [SLOTS-1:0] linking_shift;
+  logic [LIST_W:0] last_shift [SLOTS];
   logic [SLOTS-1:0] older_occupied;
   logic [SLOTS-1:0] open_at;
   record_t opened;
 
   logic [SLOT_W-1:0] close_index;
-  logic [SLOT_W-1:0] walk_index;
-  logic walk_last;
-  logic release_store;
-  logic free_go;
-  logic link_taken;
-  logic free_taken;
-  logic [SLOTS-1:0] free_owner;
-  logic present;
+  logic [SLOT_W-1:0] link_owner;
+  logic leave_queue;
+  logic present_record;
+
+  // Drop queue, entry 0 oldest. A drop has passed once its end went over the write bus, is issued
+  // once its last chunk joined the free queue, and is out while that chunk waits there.
+  drop_t drop [DROPS];
+  logic [DROPS-1:0] drop_occupied;
+  logic [DROPS-1:0] drop_passed;
+  logic [DROPS-1:0] drop_issued;
+  logic [DROPS-1:0] drop_out;
+  logic [NUM_BANKS-1:0] drop_mask [DROPS];
+  logic [LIST_W:0] drop_first [DROPS];
+
+  logic [DROPS-1:0] drop_passed_update;
+  logic [DROPS-1:0] drop_issued_update;
+  logic [DROPS-1:0] drop_out_update;
+  logic [NUM_BANKS-1:0] drop_mask_update [DROPS];
+  logic [LIST_W:0] drop_first_update [DROPS];
+
+  drop_t drop_shift [DROPS];
+  logic [DROPS-1:0] drop_occupied_shift;
+  logic [DROPS-1:0] drop_passed_shift;
+  logic [DROPS-1:0] drop_issued_shift;
+  logic [DROPS-1:0] drop_out_shift;
+  logic [NUM_BANKS-1:0] drop_mask_shift [DROPS];
+  logic [LIST_W:0] drop_first_shift [DROPS];
+  logic [DROPS-1:0] drop_next;
+
+  logic [DROP_W-1:0] free_index;
+  logic [DROP_W-1:0] out_owner;
+  logic bus_to_drop;
+  logic present_drop;
 
   function automatic logic [SLOT_W-1:0] first_set(input logic [SLOTS-1:0] bits);
     for (int e = 0; e < SLOTS; e++)
@@ -153,16 +217,28 @@ module pbuf_ingress_record
     return SLOT_W'(SLOTS - 1);
   endfunction
 
+  function automatic logic [DROP_W-1:0] first_drop(input logic [DROPS-1:0] bits);
+    for (int d = 0; d < DROPS; d++)
+      if (bits[d])
+        return DROP_W'(d);
+    return DROP_W'(DROPS - 1);
+  endfunction
+
   // Chunk list. A TLP's last chunk is the one pushed as its record closes, or else the youngest.
   assign list_youngest = list_tail[LIST_W-1:0] - LIST_W'(1);
   assign list_full = list_tail == (list_head ^ {1'b1, LIST_W'(0)});
   assign list_mark_last = close_valid && !list_push && close_entries != '0;
 
+  // The closing TLP's chunks run from where it opened, one entry for each chunk taken
+  assign close_last = open_first + (LIST_W + 1)'(close_entries) - (LIST_W + 1)'(1);
+
+  // The free entry at the tail is written in every cycle, so that the step decision reaches only the
+  // tail. Nothing reads it before it is pushed.
   always_ff @(posedge clock) begin
-    if (list_push) begin
+    if (!list_full) begin
       list_chunk[list_tail[LIST_W-1:0]] <= list_push_chunk;
       list_poisoned[list_tail[LIST_W-1:0]] <= list_push_poison;
-      list_last[list_tail[LIST_W-1:0]] <= close_valid;
+      list_last[list_tail[LIST_W-1:0]] <= closing;
     end
     if (list_mark_poison)
       list_poisoned[list_youngest] <= 1'b1;
@@ -177,11 +253,15 @@ module pbuf_ingress_record
     end else begin
       if (list_push)
         list_tail <= list_tail + (LIST_W + 1)'(1);
-      if (release_store)
-        list_head <= list_head + (LIST_W + 1)'(emit_left[walk_index]);
-      else if (free_go)
+      if (release_store || free_push)
         list_head <= list_head + (LIST_W + 1)'(1);
     end
+  end
+
+  // No chunk is pushed in the sop step, so the open TLP's chunks start at the tail as it opens
+  always_ff @(posedge clock) begin
+    if (open_valid)
+      open_first <= list_tail;
   end
 
   // Link walk. An entry's poison and successor are known once a younger entry follows it or it is
@@ -204,22 +284,21 @@ module pbuf_ingress_record
     end
   end
 
-  // Release of the oldest record with chunks left. A stored TLP's chunks go together once all their
-  // link entries are taken. A dropped TLP's are freed one by one after its grants, each only after
-  // its link entry was taken, so that no late link entry reaches a chunk that is in use again.
-  always_comb begin
-    logic [SLOTS-1:0] left;
-    for (int e = 0; e < SLOTS; e++)
-      left[e] = occupied[e] && emit_left[e] != '0;
-    walk_index = first_set(left);
-  end
-
-  assign linked = link_done + (LIST_W + 1)'(link_taken) - list_head;
-  assign walk_last = emit_left[walk_index] == 5'd1;
-  assign release_store = occupied[walk_index] && emit_left[walk_index] != '0 && entry[walk_index].store
-                         && linked >= (LIST_W + 1)'(emit_left[walk_index]);
-  assign free_go = occupied[walk_index] && emit_left[walk_index] != '0 && !entry[walk_index].store
-                   && closed[walk_index] && busy_mask[walk_index] == '0 && linked != '0 && !free_valid;
+  // Release, one entry a cycle. An entry is released once its link entry was taken and its TLP has
+  // closed: a stored TLP's entry simply leaves, a dropped TLP's is freed once its writes are
+  // granted. The open TLP's entries wait, because it may still be dropped. Each free comes after
+  // its chunk's link entry, so that no late link entry reaches a chunk that is in use again.
+  assign open_building = |building;
+  assign free_index = first_drop(drop_occupied & ~drop_issued);
+  assign out_owner = first_drop(drop_out);
+  assign head_decided = !(open_building && list_head == open_first);
+  assign head_linked = list_head != link_done || link_taken;
+  assign head_dropped = drop_occupied[free_index] && !drop_issued[free_index]
+                        && drop_first[free_index] == list_head;
+  assign head_ready = list_head != list_tail && head_decided && head_linked;
+  assign release_store = head_ready && !head_dropped;
+  assign free_push = head_ready && head_dropped && drop_passed[free_index] && drop_mask[free_index] == '0
+                     && free_room;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -229,7 +308,7 @@ module pbuf_ingress_record
       free_taken <= 1'b0;
     end else begin
       link_valid <= link_valid ? !link_ready : link_go;
-      free_valid <= free_valid ? !free_ready : free_go;
+      free_valid <= free_valid ? !free_ready : free_occupied_shift[0] || free_push_at[0];
       link_taken <= link_valid && link_ready;
       free_taken <= free_valid && free_ready;
     end
@@ -242,17 +321,60 @@ module pbuf_ingress_record
       link_poison <= list_poisoned[link_head[LIST_W-1:0]];
       link_last <= list_last[link_head[LIST_W-1:0]];
     end
-    if (free_go)
-      free_chunk <= list_chunk[list_head[LIST_W-1:0]];
   end
 
-  // One free is in flight at a time, and the next free comes no earlier than the cycle in which the
-  // previous one is noted as taken. So a noted free is the last one of the oldest record whose last
-  // free is out, if there is such a record.
-  assign free_owner = last_out & ~(last_out - SLOTS'(1));
+  // Free queue. The entry taken in the previous cycle leaves, then a released chunk joins.
+  assign free_room = !free_occupied[FREE_SLOTS-1] || free_taken;
+  assign free_last_taken = free_taken && free_queue_last[0];
 
-  // The record whose end passes the write bus: the oldest not yet there. A record still being
-  // built is younger than it.
+  always_comb begin
+    for (int f = 0; f < FREE_SLOTS; f++) begin
+      if (free_taken && f < FREE_SLOTS - 1)
+        free_occupied_shift[f] = free_occupied[f + 1];
+      else
+        free_occupied_shift[f] = free_occupied[f] && !(free_taken && f == FREE_SLOTS - 1);
+    end
+  end
+
+  assign free_push_at = {FREE_SLOTS{free_push}} & ~free_occupied_shift
+                        & {free_occupied_shift[FREE_SLOTS-2:0], 1'b1};
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      free_occupied <= '0;
+    else
+      free_occupied <= free_occupied_shift | free_push_at;
+  end
+
+  always_ff @(posedge clock) begin
+    for (int f = 0; f < FREE_SLOTS; f++) begin
+      if (free_push_at[f]) begin
+        free_queue[f] <= list_chunk[list_head[LIST_W-1:0]];
+        free_queue_last[f] <= list_last[list_head[LIST_W-1:0]];
+      end else if (free_taken && f < FREE_SLOTS - 1) begin
+        free_queue[f] <= free_queue[f + 1];
+        free_queue_last[f] <= free_queue_last[f + 1];
+      end
+    end
+  end
+
+  assign free_chunk = free_queue[0];
+
+  // The link entry noted as taken is still in the link registers, and link_done is its place. A
+  // last one that is not the end of the oldest record still linking belongs to a drop.
+  always_comb begin
+    logic [SLOTS-1:0] waiting;
+    for (int e = 0; e < SLOTS; e++)
+      waiting[e] = occupied[e] && linking[e];
+    link_owner = first_set(waiting);
+  end
+
+  assign link_end = link_taken && link_last && last_entry[link_owner] == link_done;
+
+  // The record whose end passes the write bus: a drop not yet passed, which closed last, or else
+  // the oldest record not yet there. A record still being built is younger than it.
+  assign bus_to_drop = |(drop_occupied & ~drop_passed);
+
   always_comb begin
     logic [SLOTS-1:0] open_records;
     for (int e = 0; e < SLOTS; e++)
@@ -260,36 +382,40 @@ module pbuf_ingress_record
     close_index = first_set(open_records);
   end
 
+  // A TLP dropped with chunks leaves the record queue as it closes
+  assign leave_queue = close_valid && !close_store && close_entries != '0;
+
   always_comb begin
     for (int e = 0; e < SLOTS; e++) begin
       entry_update[e] = entry[e];
       building_update[e] = building[e];
       closed_update[e] = closed[e];
       mask_update[e] = busy_mask[e] & ~bank_done;
-      emit_update[e] = emit_left[e] - 5'(free_go && walk_index == SLOT_W'(e));
-      if (release_store && walk_index == SLOT_W'(e))
-        emit_update[e] = '0;
-      last_update[e] = last_out[e] && !(free_taken && free_owner[e]);
-      if (free_go && walk_last && walk_index == SLOT_W'(e))
-        last_update[e] = 1'b1;
-      if (bus_close && close_index == SLOT_W'(e)) begin
+      linking_update[e] = linking[e] && !(link_end && link_owner == SLOT_W'(e));
+      last_update[e] = last_entry[e];
+      if (bus_close && !bus_to_drop && close_index == SLOT_W'(e)) begin
         closed_update[e] = 1'b1;
         mask_update[e] = bus_busy;
       end
       if (building[e] && first_valid)
         entry_update[e].first_chunk = first_chunk;
-      if (building[e] && close_valid) begin
-        building_update[e] = 1'b0;
+      // The outcome is loaded in every cycle of a record being built and holds from its close
+      if (building[e]) begin
         entry_update[e].store = close_store;
         entry_update[e].give_back = close_return;
         entry_update[e].poisoned = close_poisoned;
         entry_update[e].digest = entry[e].header[DW0_TD] ? close_digest : 32'd0;
-        emit_update[e] = close_entries;
+        last_update[e] = close_last;
+      end
+      if (building[e] && close_valid) begin
+        building_update[e] = 1'b0;
+        linking_update[e] = close_store && close_entries != '0;
       end
     end
   end
 
-  // The head taken in the previous cycle leaves, then a new record opens in the first free entry
+  // The head taken in the previous cycle leaves its queue, then a new record opens in the first
+  // free entry
   always_ff @(posedge clock) begin
     if (reset)
       accept <= 1'b0;
@@ -297,23 +423,28 @@ module pbuf_ingress_record
       accept <= tlp_valid && tlp_ready;
   end
 
+  assign accept_record = accept && !sending_drop;
+  assign accept_drop = accept && sending_drop;
+
   always_comb begin
     for (int e = 0; e < SLOTS; e++) begin
-      if (accept && e < SLOTS - 1) begin
+      if (accept_record && e < SLOTS - 1) begin
         entry_shift[e] = entry_update[e + 1];
         occupied_shift[e] = occupied[e + 1];
+        closing_shift[e] = building[e + 1];
         building_shift[e] = building_update[e + 1];
         closed_shift[e] = closed_update[e + 1];
         mask_shift[e] = mask_update[e + 1];
-        emit_shift[e] = emit_update[e + 1];
+        linking_shift[e] = linking_update[e + 1];
         last_shift[e] = last_update[e + 1];
       end else begin
         entry_shift[e] = entry_update[e];
-        occupied_shift[e] = occupied[e] && !(accept && e == SLOTS - 1);
-        building_shift[e] = building_update[e];
+        occupied_shift[e] = occupied[e] && !(accept_record && e == SLOTS - 1);
+        closing_shift[e] = building[e];
+        building_shift[e] = building_update[e] && occupied_shift[e];
         closed_shift[e] = closed_update[e];
         mask_shift[e] = mask_update[e];
-        emit_shift[e] = emit_update[e];
+        linking_shift[e] = linking_update[e];
         last_shift[e] = last_update[e];
       end
     end
@@ -333,42 +464,115 @@ module pbuf_ingress_record
     digest: '0
   };
 
-  assign open_room = !occupied[SLOTS-1] || accept;
+  assign open_room = !occupied[SLOTS-1] || accept_record;
 
   // A record still open or only now closed has not passed the write bus, so it is never presented
-  assign present = occupied_shift[0] && closed_shift[0] && mask_shift[0] == '0
-                   && emit_shift[0] == '0 && !last_shift[0];
+  assign present_record = occupied_shift[0] && closed_shift[0] && mask_shift[0] == '0 && !linking_shift[0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
       occupied <= '0;
       building <= '0;
       closed <= '0;
-      tlp_valid <= 1'b0;
-      last_out <= '0;
-      for (int e = 0; e < SLOTS; e++) begin
+      linking <= '0;
+      for (int e = 0; e < SLOTS; e++)
         busy_mask[e] <= '0;
-        emit_left[e] <= '0;
-      end
     end else begin
-      occupied <= occupied_shift | open_at;
+      occupied <= (occupied_shift & ~({SLOTS{leave_queue}} & closing_shift)) | open_at;
       building <= building_shift | open_at;
       closed <= closed_shift & ~open_at;
-      tlp_valid <= tlp_valid ? !tlp_ready : present;
-      last_out <= last_shift & ~open_at;
-      for (int e = 0; e < SLOTS; e++) begin
+      linking <= linking_shift & ~open_at;
+      for (int e = 0; e < SLOTS; e++)
         busy_mask[e] <= open_at[e] ? '0 : mask_shift[e];
-        emit_left[e] <= open_at[e] ? '0 : emit_shift[e];
-      end
     end
   end
 
   always_ff @(posedge clock) begin
-    for (int e = 0; e < SLOTS; e++)
+    for (int e = 0; e < SLOTS; e++) begin
       entry[e] <= open_at[e] ? opened : entry_shift[e];
+      last_entry[e] <= last_shift[e];
+    end
   end
 
-  // Derived fields of the oldest entry
+  // Drop queue. A drop closes only with room here, so it never waits for an entry.
+  assign drop_room = !drop_occupied[DROPS-1] || accept_drop;
+
+  always_comb begin
+    for (int d = 0; d < DROPS; d++) begin
+      drop_passed_update[d] = drop_passed[d];
+      drop_mask_update[d] = drop_mask[d] & ~bank_done;
+      drop_first_update[d] = drop_first[d];
+      drop_issued_update[d] = drop_issued[d];
+      drop_out_update[d] = drop_out[d] && !(free_last_taken && out_owner == DROP_W'(d));
+      if (bus_close && drop_occupied[d] && !drop_passed[d]) begin
+        drop_passed_update[d] = 1'b1;
+        drop_mask_update[d] = bus_busy;
+      end
+      if (free_push && free_index == DROP_W'(d)) begin
+        drop_first_update[d] = list_head + (LIST_W + 1)'(1);
+        if (list_last[list_head[LIST_W-1:0]]) begin
+          drop_issued_update[d] = 1'b1;
+          drop_out_update[d] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < DROPS; d++) begin
+      if (accept_drop && d < DROPS - 1) begin
+        drop_shift[d] = drop[d + 1];
+        drop_occupied_shift[d] = drop_occupied[d + 1];
+        drop_passed_shift[d] = drop_passed_update[d + 1];
+        drop_issued_shift[d] = drop_issued_update[d + 1];
+        drop_out_shift[d] = drop_out_update[d + 1];
+        drop_mask_shift[d] = drop_mask_update[d + 1];
+        drop_first_shift[d] = drop_first_update[d + 1];
+      end else begin
+        drop_shift[d] = drop[d];
+        drop_occupied_shift[d] = drop_occupied[d] && !(accept_drop && d == DROPS - 1);
+        drop_passed_shift[d] = drop_passed_update[d];
+        drop_issued_shift[d] = drop_issued_update[d];
+        drop_out_shift[d] = drop_out_update[d];
+        drop_mask_shift[d] = drop_mask_update[d];
+        drop_first_shift[d] = drop_first_update[d];
+      end
+    end
+  end
+
+  assign drop_next = ~drop_occupied_shift & {drop_occupied_shift[DROPS-2:0], 1'b1};
+
+  assign present_drop = drop_occupied_shift[0] && drop_issued_shift[0] && !drop_out_shift[0];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      drop_occupied <= '0;
+      drop_passed <= '0;
+      drop_issued <= '0;
+      drop_out <= '0;
+      for (int d = 0; d < DROPS; d++)
+        drop_mask[d] <= '0;
+    end else begin
+      drop_occupied <= drop_occupied_shift | ({DROPS{leave_queue}} & drop_next);
+      drop_passed <= drop_passed_shift & drop_occupied_shift;
+      drop_issued <= drop_issued_shift & drop_occupied_shift;
+      drop_out <= drop_out_shift & drop_occupied_shift;
+      for (int d = 0; d < DROPS; d++)
+        drop_mask[d] <= drop_occupied_shift[d] ? drop_mask_shift[d] : '0;
+    end
+  end
+
+  // The next free entry is loaded every cycle, so that the step decision reaches only the occupied bit
+  always_ff @(posedge clock) begin
+    for (int d = 0; d < DROPS; d++) begin
+      drop[d] <= drop_next[d] ? '{give_back: close_return, credit_class: close_class, charge: close_chunks}
+                              : drop_shift[d];
+      drop_first[d] <= drop_next[d] ? open_first : drop_first_shift[d];
+    end
+  end
+
+  // Class, charge and payload length follow from the header, so only the oldest entry holds them,
+  // loaded as a record moves into it
   assign next_payload = payload_dws(entry[1].header[DW0_FMT +: 3],
                                     entry[1].header[DW0_LENGTH +: 10]);
 
@@ -377,24 +581,38 @@ module pbuf_ingress_record
       head_class <= open_class;
       head_chunks <= open_chunks;
       head_payload <= open_payload;
-    end else if (accept) begin
+    end else if (accept_record) begin
       head_class <= credit_class(entry[1].header[DW0_FMT +: 3], entry[1].header[DW0_TYPE +: 5]);
       head_chunks <= chunk_charge(next_payload);
       head_payload <= next_payload;
     end
   end
 
-  // Record output
-  assign tlp_store = entry[0].store;
-  assign tlp_return = entry[0].give_back;
-  assign tlp_class = head_class;
-  assign tlp_chunks = head_chunks;
+  // Record output. A drop record goes ahead of a waiting record. Drops wait for their frees, so
+  // they cannot keep the records waiting for long.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tlp_valid <= 1'b0;
+      sending_drop <= 1'b0;
+    end else begin
+      tlp_valid <= tlp_valid ? !tlp_ready : present_drop || present_record;
+      if (!tlp_valid)
+        sending_drop <= present_drop;
+    end
+  end
+
+  // The header, destination and metadata of a drop record carry no meaning
+  assign tlp_store = entry[0].store && !sending_drop;
+  assign tlp_return = sending_drop ? drop[0].give_back : entry[0].give_back;
+  assign tlp_class = sending_drop ? drop[0].credit_class : head_class;
+  assign tlp_chunks = sending_drop ? drop[0].charge : head_chunks;
   assign tlp_dest = entry[0].dest;
   assign tlp_header = entry[0].header;
   assign tlp_meta = {entry[0].digest, 4'd0, entry[0].user, CHANNEL_W'(CHANNEL), entry[0].poisoned,
                      entry[0].header[DW0_TD], entry[0].header[DW0_FMT], head_payload,
                      9'(entry[0].first_chunk)};
 
-  assign idle = !occupied[0] && list_head == list_tail && !link_valid && !free_valid;
+  assign idle = !occupied[0] && !drop_occupied[0] && list_head == list_tail && !link_valid
+                && free_occupied == '0;
 
 endmodule

@@ -547,6 +547,13 @@ module pbuf_ingress_tb;
     return -1;
   endfunction
 
+  function automatic int next_unrecorded(input int from);
+    for (int i = from; i < items.size(); i++)
+      if (items[i].live && items[i].charged && !items[i].recorded)
+        return i;
+    return -1;
+  endfunction
+
   // Stimulus and models, every core cycle
   initial begin
     clock = 1'b0;
@@ -648,16 +655,22 @@ module pbuf_ingress_tb;
       fail("link entry changed before it was taken");
     if (free_held && (!free_valid || free_fields != free_chunk))
       fail("free changed before it was taken");
-    if (tlp_held && (!tlp_valid || tlp_fields != {tlp_store, tlp_return, tlp_class, tlp_chunks, tlp_dest,
-                                                    tlp_header, tlp_meta}))
+    if (tlp_held && (!tlp_valid || tlp_fields != record_fields()))
       fail("TLP record changed before it was taken");
     link_held = link_valid && !link_ready;
     link_fields = {link_chunk, link_next, link_poison, link_last};
     free_held = free_valid && !free_ready;
     free_fields = free_chunk;
     tlp_held = tlp_valid && !tlp_ready;
-    tlp_fields = {tlp_store, tlp_return, tlp_class, tlp_chunks, tlp_dest, tlp_header, tlp_meta};
+    tlp_fields = record_fields();
   endtask
+
+  // Header, destination and metadata mean nothing in a drop record
+  function automatic logic [202:0] record_fields();
+    if (tlp_store)
+      return {tlp_store, tlp_return, tlp_class, tlp_chunks, tlp_dest, tlp_header, tlp_meta};
+    return {tlp_store, tlp_return, tlp_class, tlp_chunks, 194'd0};
+  endfunction
 
   task automatic on_charge();
     int i;
@@ -836,6 +849,15 @@ module pbuf_ingress_tb;
     end
   endtask
 
+  function automatic bit chunk_linked(input int chunk);
+    tlp_item t;
+    t = items[chunk_item[chunk]];
+    for (int k = 0; k < t.links_seen; k++)
+      if (t.chunks[k] == chunk)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic on_free();
     int chunk;
     chunk = int'(free_chunk);
@@ -845,10 +867,9 @@ module pbuf_ingress_tb;
     end
     if (pending_write(chunk))
       fail($sformatf("chunk %0d freed with a write still waiting for its grant", chunk));
-    // A link entry still to come could land on the chunk once it is in use again. One that comes
-    // later is caught as a link entry for a chunk that the ingress does not own.
-    if (link_valid && !link_ready && int'(link_chunk) == chunk)
-      fail($sformatf("chunk %0d freed while its link entry waits", chunk));
+    // A link entry that came after the free could land on the chunk once it is in use again
+    if (!chunk_linked(chunk))
+      fail($sformatf("chunk %0d freed before its link entry was taken", chunk));
     items[chunk_item[chunk]].frees_seen++;
     tally_frees++;
     chunk_state[chunk] = CHUNK_FREE;
@@ -859,7 +880,7 @@ module pbuf_ingress_tb;
     int i;
     tlp_item t;
     bit reset_drop;
-    i = next_charged(record_next);
+    i = record_item();
     records_seen++;
     if (i < 0) begin
       fail("TLP record without a TLP");
@@ -883,8 +904,41 @@ module pbuf_ingress_tb;
     else
       check_dropped(t);
     t.recorded = 1'b1;
-    record_next = i + 1;
+    record_next = next_unrecorded(record_next);
+    if (record_next < 0)
+      record_next = items.size();
   endtask
+
+  // A TLP that may end as a drop with chunks, whose record follows its last free
+  function automatic bit may_lag(input int i);
+    return items[i].chunks.size() > 0 && (!items[i].store || (reset_window && i == reset_candidate));
+  endfunction
+
+  // Records of stored TLPs and of drops without chunks come in arrival order, while a drop with
+  // chunks comes after its last free and may follow younger TLPs. So the record is matched to the
+  // oldest TLP waiting for one that it fits, passing over only those that may lag. Two drops that
+  // both fit look alike, so either may be taken.
+  function automatic int record_item();
+    int i;
+    tlp_item t;
+    bit reset_drop;
+    bit fits;
+    i = next_unrecorded(record_next);
+    while (i >= 0) begin
+      t = items[i];
+      reset_drop = reset_window && i == reset_candidate && !tlp_store && !tlp_return;
+      fits = int'(tlp_class) == t.credit_class && int'(tlp_chunks) == t.charge;
+      if (tlp_store)
+        fits = fits && t.store;
+      else
+        fits = fits && t.frees_seen == t.chunks.size()
+               && (reset_drop || (!t.store && tlp_return == t.give_back));
+      if (fits || !may_lag(i))
+        return i;
+      i = next_unrecorded(i + 1);
+    end
+    return next_unrecorded(record_next);
+  endfunction
 
   task automatic check_dropped(input tlp_item t);
     if (t.chunks.size() > 0)
@@ -1063,7 +1117,7 @@ module pbuf_ingress_tb;
   task automatic wait_quiet(input string phase);
     int limit;
     limit = cycle + 20000;
-    while (cycle < limit && (link_stream.size() > 0 || fifo.size() > 0 || next_charged(record_next) >= 0
+    while (cycle < limit && (link_stream.size() > 0 || fifo.size() > 0 || next_unrecorded(record_next) >= 0
                              || wr_valid || link_valid || free_valid || tlp_valid || any_slot_busy()))
       @(negedge clock);
     wait_cycles(20);
@@ -1476,6 +1530,50 @@ module pbuf_ingress_tb;
       fail($sformatf("long behind: FIFO reached %0d words", fifo_peak));
   endtask
 
+  // An aborted 4 KB TLP, two one-beat TLPs and the next 4 KB TLP at line rate, with the buffer
+  // manager ready in the given share of cycles. The aborted TLP's 16 chunks are freed one by one
+  // after its end. If its record held its queue entry until then, the records behind it would
+  // wait and the second sop would stall while the FIFO fills.
+  task automatic phase_long_after_drop(input int count, input int ready);
+    tlp_item t;
+    settings(67, 0, ready, 0);
+    set_mps(5, 5);
+    fifo_peak = 0;
+    for (int n = 0; n < count; n++) begin
+      t = make_tlp(1, 1024, 1'b0, n % NUM_CHANNELS);
+      t.abort = 1'b1;
+      build_words(t, 0);
+      send(t);
+      for (int m = 0; m < 2; m++) begin
+        t = make_tlp(4, rand_range(1, 4), 1'b0, m);
+        build_words(t, 0);
+        send(t);
+      end
+      t = make_tlp(1, 1024, 1'b0, (n + 1) % NUM_CHANNELS);
+      build_words(t, 0);
+      send(t);
+    end
+    wait_quiet($sformatf("long after drop, ready %0d%%", ready));
+    $display("long after drop, ready %0d%%: FIFO peak %0d", ready, fifo_peak);
+    if (fifo_peak > FIFO_DEPTH / 2)
+      fail($sformatf("long after drop, ready %0d%%: FIFO reached %0d words", ready, fifo_peak));
+  endtask
+
+  // Short aborted TLPs under slow grants and a ready buffer manager, so that a dropped TLP's last
+  // writes may still wait for their grants when its chunks reach the head of the list
+  task automatic phase_slow_grants(input int count);
+    tlp_item t;
+    settings(40, 24, 100, 0);
+    set_mps(5, 5);
+    for (int n = 0; n < count; n++) begin
+      t = make_tlp(n % 2, rand_range(9, 120), chance(30), n % NUM_CHANNELS);
+      t.abort = chance(60);
+      build_words(t, 0);
+      send(t);
+    end
+    wait_quiet("slow grants");
+  endtask
+
   // The clock stops when the unit is idle and runs for a TLP
   task automatic phase_gating();
     tlp_item t;
@@ -1568,6 +1666,10 @@ module pbuf_ingress_tb;
     phase_core_reset(4);
     phase_workload();
     phase_long_behind(6);
+    phase_long_after_drop(6, 100);
+    phase_long_after_drop(6, 50);
+    phase_long_after_drop(6, 25);
+    phase_slow_grants(60);
     phase_gating();
 
     $display("tally: %0d deposits, %0d link entries, %0d frees, %0d drops with chunks, %0d reset drops",
