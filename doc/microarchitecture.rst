@@ -251,9 +251,13 @@ Ingress and buffer manager
      - the channel's reset has ended and it is flushed: set *outstanding* and start grants
 
 A store record comes only after all link entries of the TLP were taken and all its bank writes
-were granted, and records come in arrival order. A drop record comes after all frees of the TLP.
-The chunks of a dropped TLP are freed only once every write it deposited has been granted, so a
-reused chunk is never overwritten by a late write.
+were granted, and store records come in arrival order. A TLP dropped after it took chunks leaves
+the record queue at its end for a drop queue of two entries. Its chunks go back through a free
+queue of three entries in the background, each only once every write that the TLP deposited has
+been granted and the chunk's link entry was taken, so a reused chunk is never overwritten by a late
+write. Its drop record follows its last free and may pass store records of younger TLPs, which
+the buffer manager allows since it treats each record on its own. A dropped 4 KB TLP then no
+longer holds the records behind it while its 16 chunks are freed.
 
 A chunk's link entry leaves as soon as the next chunk of its TLP is in use, and the last one at the
 TLP's end. A long TLP therefore does not hold its record for all its link entries after its end,
