@@ -128,7 +128,11 @@ if {$east_band < $row_room} {
   error "the bank columns leave [expr {double($east_band) / $dbu}] um for the egress band"
 }
 set bottom_margin [on_rows [expr {round(10.8 * $dbu)}]]
-set row_gap [on_rows [expr {round(5.4 * $dbu)}]]
+
+# The two bank rows stand 40.5 um apart. Over a memory M6 is the only horizontal layer, and the
+# reads that go east to the egress band and the writes that go east to the second channel need more
+# tracks than M6 has over a bank; the corridor between the rows carries the rest on M2, M4 and M6.
+set row_gap [on_rows [expr {round(40.5 * $dbu)}]]
 set bank_row_y [list $bottom_margin [on_rows [expr {$bottom_margin + $bank_height + $check_height + $row_gap + $row_step}]]]
 set free_checks $checks
 foreach bank $banks index {0 1 2 3 4 5 6 7} {

@@ -1,8 +1,9 @@
 Placement at RTL a1ad018
 ========================
 
-This is the placement behind the pictures in this folder, with the wider logic channels, on the
-RTL at a1ad018. It ran ``make place pictures`` in 5.5 minutes on eight threads.
+This placement, with the wider logic channels, on the RTL at a1ad018, was the first drawn in the
+pictures of this folder; place-08 has redrawn them. It ran ``make place pictures`` in 5.5 minutes
+on eight threads.
 
 Synthesis gave 164,838 cells: 45,181 flops, 16 clock gates, 29,857 buffers and inverters, 89,740
 other logic cells and the 44 memories, with 26,551 um2 of standard cells. RVT holds 86.5% of the

@@ -4,3 +4,6 @@ place-02,RTL 4988e53,place,-150.2,73.0,204.2,-38595,-7.0,32055,not routed,32006,
 place-03,RTL 441aca1,place,-54.0,119.7,135.3,-5553,-7.3,13205,not routed,31991,260.0 x 416.1,59.96,place-03-logic-channels.rst
 place-04,RTL 441aca1,place,-45.8,117.5,232.8,-3176,-6.9,14534,not routed,32047,260.0 x 416.1,60.01,place-03-logic-channels.rst
 place-05,RTL a1ad018,place,-108.9,60.3,233.2,-14160,-7.2,14757,not routed,31886,259.7 x 415.5,60.02,place-04-current.rst
+place-06,RTL e29cfd5 without inferred clock gates,place,-22.4,104.5,113.0,-246,-8.8,27481,not routed,32642,261.4 x 418.2,59.99,place-06-equivalence.rst
+place-07,RTL 16c28e4 with clock gates on 64 bits,place,-67.2,-41.5,230.6,-5095,-6.8,7877,not routed,27709,251.7 x 402.8,59.44,place-07-clock-gates.rst
+place-08,RTL bbc12f6 with 40.5 um between the bank rows,place,-22.2,286.9,233.3,-651,-6.8,4867,not routed,27725,252.2 x 403.7,59.24,place-08-bank-corridor.rst

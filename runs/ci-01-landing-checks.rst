@@ -1,0 +1,55 @@
+Checks of a landing, timed
+==========================
+
+``make test`` runs every check of a landing as a step of its own and ends with the count of passed
+and failed steps. It was run as CI runs it: ``.ci/run`` in a fresh clone at 5089e5b, with an empty
+home folder, on the shared machine with other work running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - time
+   * - 12 unit benches, one after another
+     - all pass
+     - 1 s or less each
+   * - testbench with mutants (lock, design, bench, mutants)
+     - fail
+     - 836 s
+   * - synthesis
+     - pass
+     - 56 s
+   * - floorplan
+     - pass
+     - 11 s
+   * - placement, with the global route for the record
+     - pass
+     - 218 s
+   * - early sign-off on the placed DEF
+     - pass (SIGNOFF PARTIAL)
+     - 540 s
+   * - floorplan and scan check
+     - pass
+     - 22 s
+   * - the same check on the planted faults, expected to fail on each
+     - pass
+     - 22 s
+   * - equivalence of the placed netlist with the RTL
+     - pass
+     - 75 s
+
+The whole run took 841 s (14 minutes) against the aim of 30. The testbench and its mutants run
+beside the flow, and the early run and the equivalence beside the checks, so the longest chain is
+the flow and the early run (825 s) next to the mutants (836 s).
+
+The one failure is real: the mutants check caught 25 of the 30 mutants drawn over all modules
+(83.3%, at least 85% needed). A new survivor in the register block, the phase condition of the
+interrupt request inverted (``rtl/pbuf_csr.sv``, line 278), joined the four survivors of the run
+before 0968d66, which had passed with 26 of 30. The control-logic draw passed. The survivors are
+for the testbench to answer.
+
+Each step was also seen to fail on a bad input: a unit bench whose file list lacks a module it
+instantiates (the step reports the missing module), a unit bench with a planted ``$error`` (the
+step fails with the error line), and the floorplan and scan check on the planted faults of
+``tests/cases/placement_faults``, which fails on all six as the step expects.
