@@ -15,8 +15,9 @@ layout = STAGE_IN=$(2) STAGE_OUT=$(3) laypnr -threads $(THREADS) -no_splash -exi
 # Pictures and congestion: $(call picture,DEF,OUTDIR)
 picture = QT_QPA_PLATFORM=offscreen STAGE_IN=$(1) STAGE_OUT=$(2) openroad -threads $(THREADS) -no_splash -no_init -exit scripts/pictures.tcl > $(2)/pictures.log 2>&1
 
-# Unit bench: $(call simulate,FILELIST,TOP,LOG)
+# Unit bench: $(call simulate,FILELIST,TOP,LOG), and the first error of its log
 simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads 1 > $(3) 2>&1
+first_error = grep -m1 -E '^(ERROR|FATAL)|error:|BENCH FAIL' $(1)
 
 # Equivalence with the RTL: $(call prove,WORKDIR,NETLIST,HINTS,FILELIST)
 prove = tools/equivalence.sh $(1) $(2) $(3) $(4) $(THREADS)
