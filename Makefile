@@ -113,7 +113,7 @@ unit-%:
 	@mkdir -p $(CI_DIR)/unit
 	@test -f tb/unit/$*.f || { echo "tb/unit/$*.f, the bench's file list, is missing"; exit 1; }
 	$(call simulate,tb/unit/$*.f,$*,$(CI_DIR)/unit/$*.log) \
-		|| { tail -5 $(CI_DIR)/unit/$*.log; grep -m1 -E '^(ERROR|FATAL)|error:|BENCH FAIL' $(CI_DIR)/unit/$*.log; exit 1; }
+		|| { tail -5 $(CI_DIR)/unit/$*.log; $(call first_error,$(CI_DIR)/unit/$*.log); exit 1; }
 	@tail -1 $(CI_DIR)/unit/$*.log | grep -Eq '^(BENCH )?PASS' || { tail -5 $(CI_DIR)/unit/$*.log; echo "no PASS line at the end"; exit 1; }
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))

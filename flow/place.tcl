@@ -18,6 +18,8 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Cells made after the grid, such as the scan-out gates, join the supplies here
 global_connect
 
 write_db $out/placed.odb
