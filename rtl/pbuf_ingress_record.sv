@@ -4,7 +4,7 @@
 // output register, and is closed when the TLP ends at the realignment stage. Every chunk leaves as
 // a link entry once the chunk after it is in the list, and a stored TLP's record is offered once
 // its writes are granted and its last link entry was taken. A TLP dropped with chunks moves at its
-// close to a small drop queue, its chunks are freed in the background as the release pointer of
+// close to a drop queue, its chunks are freed in the background as the release pointer of
 // the list reaches them, and its drop record follows its last free, so that the records behind it
 // do not wait. The ready inputs cross the outline, so each drives only its valid flop and a flop
 // that notes the transfer for the next cycle.
@@ -75,9 +75,15 @@ module pbuf_ingress_record
 
   localparam int SLOTS = 3;
   localparam int SLOT_W = $clog2(SLOTS);
-  localparam int DROPS = 2;
+  // A dropped 4 KB TLP holds its drop entry for up to about 46 cycles after its close (16 frees at
+  // two to three cycles each, then its record). Drops with chunks behind it close at most every
+  // three cycles (two beats at two beats per three cycles), so 15 more can close in that time.
+  localparam int DROPS = 16;
   localparam int DROP_W = $clog2(DROPS);
-  localparam int LIST_W = $clog2(MAX_TLP_CHUNKS);
+  // Two TLPs' worth of list entries, so that the TLP behind a dropped 4 KB TLP never waits for its
+  // frees to get list entries
+  localparam int LIST_DEPTH = 2 * MAX_TLP_CHUNKS;
+  localparam int LIST_W = $clog2(LIST_DEPTH);
   localparam int FREE_SLOTS = 3;
 
   typedef struct packed {
@@ -99,9 +105,9 @@ module pbuf_ingress_record
 
   // Chunk list, with a wrap bit on each pointer to tell full from empty. Entries from the release
   // pointer to the tail are in use: not yet linked, of the open TLP, or of a drop not yet freed.
-  logic [CHUNK_W-1:0] list_chunk [MAX_TLP_CHUNKS];
-  logic [MAX_TLP_CHUNKS-1:0] list_poisoned;
-  logic [MAX_TLP_CHUNKS-1:0] list_last;
+  logic [CHUNK_W-1:0] list_chunk [LIST_DEPTH];
+  logic [LIST_DEPTH-1:0] list_poisoned;
+  logic [LIST_DEPTH-1:0] list_last;
   logic [LIST_W:0] list_head;
   logic [LIST_W:0] list_tail;
   logic [LIST_W-1:0] list_youngest;

@@ -923,7 +923,9 @@ module pbuf_ingress_tb;
     tlp_item t;
     bit reset_drop;
     bit fits;
+    bit passing;
     i = next_unrecorded(record_next);
+    passing = 1'b0;
     while (i >= 0) begin
       t = items[i];
       reset_drop = reset_window && i == reset_candidate && !tlp_store && !tlp_return;
@@ -933,8 +935,15 @@ module pbuf_ingress_tb;
       else
         fits = fits && t.frees_seen == t.chunks.size()
                && (reset_drop || (!t.store && tlp_return == t.give_back));
-      if (fits || !may_lag(i))
+      if (fits && (!passing || may_lag(i)))
         return i;
+
+      // A drop record with chunks goes ahead of an older record still waiting in the record queue
+      if (!may_lag(i)) begin
+        if (tlp_store)
+          return i;
+        passing = 1'b1;
+      end
       i = next_unrecorded(i + 1);
     end
     return next_unrecorded(record_next);
@@ -1559,6 +1568,97 @@ module pbuf_ingress_tb;
       fail($sformatf("long after drop, ready %0d%%: FIFO reached %0d words", ready, fifo_peak));
   endtask
 
+  // After a link error the link replays go-back-N, so every TLP in flight behind the bad one arrives
+  // aborted. Here an aborted 4 KB TLP is followed by two aborted TLPs of three or four beats, two
+  // one-beat TLPs and a 4 KB TLP. The later drops close while the first one's 16 frees are still
+  // going out, and none of them may wait for those frees.
+  task automatic phase_drops_behind_drop(input int count, input int ready);
+    tlp_item t;
+    settings(67, 0, ready, 0);
+    set_mps(5, 5);
+    fifo_peak = 0;
+    for (int n = 0; n < count; n++) begin
+      t = make_tlp(1, 1024, 1'b0, n % NUM_CHANNELS);
+      t.abort = 1'b1;
+      build_words(t, 0);
+      send(t);
+      for (int m = 0; m < 2; m++) begin
+        t = make_tlp(1, rand_range(18, 28), 1'b0, m);
+        t.abort = 1'b1;
+        build_words(t, 0);
+        send(t);
+      end
+      for (int m = 0; m < 2; m++) begin
+        t = make_tlp(4, rand_range(1, 4), 1'b0, m);
+        build_words(t, 0);
+        send(t);
+      end
+      t = make_tlp(1, 1024, 1'b0, (n + 1) % NUM_CHANNELS);
+      build_words(t, 0);
+      send(t);
+    end
+    wait_quiet($sformatf("drops behind a drop, ready %0d%%", ready));
+    $display("drops behind a drop, ready %0d%%: FIFO peak %0d", ready, fifo_peak);
+    if (fifo_peak > FIFO_DEPTH / 2)
+      fail($sformatf("drops behind a drop, ready %0d%%: FIFO reached %0d words", ready, fifo_peak));
+  endtask
+
+  // Replays after link errors. Each round is a go-back-N run of twelve aborted TLPs, within the
+  // fifteen header credits of a channel: an aborted 4 KB TLP, then reads, TLPs of two to four beats,
+  // TLPs of up to 1 KB and now and then another 4 KB TLP, and a stored 4 KB TLP behind them. The
+  // short drops close a few cycles apart while the first one's frees go out. Short stored TLPs are
+  // left out, because at a quarter of the readies their records alone fill the FIFO past half, which
+  // their header credits allow.
+  task automatic phase_abort_run(input int count, input int ready);
+    tlp_item t;
+    int kinds [12];
+    int payloads [12];
+    settings(67, 0, ready, 0);
+    set_mps(5, 5);
+    fifo_peak = 0;
+    for (int n = 0; n < count; n++) begin
+      kinds[0] = 1;
+      payloads[0] = 1024;
+      for (int m = 1; m < 12; m++) begin
+        case (rand_range(0, 9))
+          0: begin
+            kinds[m] = 2 + 5 * rand_range(0, 1);
+            payloads[m] = 0;
+          end
+          1, 2, 3: begin
+            kinds[m] = 0;
+            payloads[m] = rand_range(6, 13);
+          end
+          4, 5, 6: begin
+            kinds[m] = 1;
+            payloads[m] = rand_range(18, 28);
+          end
+          7, 8: begin
+            kinds[m] = 1;
+            payloads[m] = rand_range(29, 256);
+          end
+          default: begin
+            kinds[m] = 1;
+            payloads[m] = 1024;
+          end
+        endcase
+      end
+      for (int m = 0; m < 12; m++) begin
+        t = make_tlp(kinds[m], payloads[m], 1'b0, (n + m) % NUM_CHANNELS);
+        t.abort = 1'b1;
+        build_words(t, 0);
+        send(t);
+      end
+      t = make_tlp(1, 1024, 1'b0, n % NUM_CHANNELS);
+      build_words(t, 0);
+      send(t);
+    end
+    wait_quiet($sformatf("abort run, ready %0d%%", ready));
+    $display("abort run, ready %0d%%: FIFO peak %0d", ready, fifo_peak);
+    if (fifo_peak > FIFO_DEPTH / 2)
+      fail($sformatf("abort run, ready %0d%%: FIFO reached %0d words", ready, fifo_peak));
+  endtask
+
   // Short aborted TLPs under slow grants and a ready buffer manager, so that a dropped TLP's last
   // writes may still wait for their grants when its chunks reach the head of the list
   task automatic phase_slow_grants(input int count);
@@ -1669,6 +1769,12 @@ module pbuf_ingress_tb;
     phase_long_after_drop(6, 100);
     phase_long_after_drop(6, 50);
     phase_long_after_drop(6, 25);
+    phase_drops_behind_drop(6, 100);
+    phase_drops_behind_drop(6, 50);
+    phase_drops_behind_drop(6, 25);
+    phase_abort_run(4, 100);
+    phase_abort_run(4, 50);
+    phase_abort_run(4, 25);
     phase_slow_grants(60);
     phase_gating();
 
