@@ -252,12 +252,19 @@ Ingress and buffer manager
 
 A store record comes only after all link entries of the TLP were taken and all its bank writes
 were granted, and store records come in arrival order. A TLP dropped after it took chunks leaves
-the record queue at its end for a drop queue of two entries. Its chunks go back through a free
+the record queue at its end for a drop queue of sixteen entries, and the chunk list holds 32
+entries, two TLPs' worth. Its chunks go back through a free
 queue of three entries in the background, each only once every write that the TLP deposited has
 been granted and the chunk's link entry was taken, so a reused chunk is never overwritten by a late
-write. Its drop record follows its last free and may pass store records of younger TLPs, which
-the buffer manager allows since it treats each record on its own. A dropped 4 KB TLP then no
-longer holds the records behind it while its 16 chunks are freed.
+write. Its drop record follows its last free and may pass records of other TLPs, older or younger,
+which the buffer manager allows since it treats each record on its own. A dropped 4 KB TLP then
+no longer holds the records behind it while its 16 chunks are freed.
+
+The drop queue is sized from the rates. A dropped 4 KB TLP keeps its entry for up to about 46
+cycles after it closes (16 frees of two to three cycles, then its record). A drop that holds a
+chunk has at least two beats, and beats arrive at two per three core cycles, so at most one more
+drop closes every three cycles: 15 behind the first. A run of aborted TLPs is ordinary traffic,
+since PCIe replays go-back-N after a link error.
 
 A chunk's link entry leaves as soon as the next chunk of its TLP is in use, and the last one at the
 TLP's end. A long TLP therefore does not hold its record for all its link entries after its end,
