@@ -122,3 +122,14 @@ The placed netlist was proved equal to the RTL, and ``make test`` on this RTL pa
 but the mutants (see ci-01). The pictures in this folder are drawn from this placement, the
 corridor plain in ``placed_congestion.png``. The clock tree, hold repair, routing and sign-off
 beyond the early run were not run.
+
+Rerun on the RTL at be6a054
+---------------------------
+
+The ingress's drop queue and longer chunk list (5da5f10) brought the block to 148,527 cells and
+48,119 flops, and the core to 256.2 x 409.9 um. On the same floorplan, core_clk missed by 36.5 ps at
+68 ends (total -0.77 ns, the worst from the buffer manager's record into its chunk credits),
+cfg_clk met by 298.6 ps and rx_fclk by 170.9 ps or more, with hold at -7.7 ps before the tree. The
+global route overflowed by 4,141 tracks (2,178 on M6), 0.3% of the die above capacity, the tightest
+spot 112% at (158.5, 96.9) um beside bank 2's pins. ``make test`` took 889 s; every step passed
+but the mutants, 24 of 30 caught.

@@ -7,3 +7,4 @@ place-05,RTL a1ad018,place,-108.9,60.3,233.2,-14160,-7.2,14757,not routed,31886,
 place-06,RTL e29cfd5 without inferred clock gates,place,-22.4,104.5,113.0,-246,-8.8,27481,not routed,32642,261.4 x 418.2,59.99,place-06-equivalence.rst
 place-07,RTL 16c28e4 with clock gates on 64 bits,place,-67.2,-41.5,230.6,-5095,-6.8,7877,not routed,27709,251.7 x 402.8,59.44,place-07-clock-gates.rst
 place-08,RTL bbc12f6 with 40.5 um between the bank rows,place,-22.2,286.9,233.3,-651,-6.8,4867,not routed,27725,252.2 x 403.7,59.24,place-08-bank-corridor.rst
+place-09,RTL be6a054,place,-36.5,298.6,170.9,-770,-7.7,4141,not routed,29603,256.2 x 409.9,59.35,place-08-bank-corridor.rst
