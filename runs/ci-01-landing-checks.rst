@@ -53,3 +53,17 @@ Each step was also seen to fail on a bad input: a unit bench whose file list lac
 instantiates (the step reports the missing module), a unit bench with a planted ``$error`` (the
 step fails with the error line), and the floorplan and scan check on the planted faults of
 ``tests/cases/placement_faults``, which fails on all six as the step expects.
+
+The early run was seen to fail too. With the output delays of ``cfg_phase`` deleted and a false
+path to a pin that does not exist added to the shared constraints, it ended in SIGNOFF FAIL after
+587 s::
+
+  FAIL  exceptions   2 of 3 items passed, 583 s
+          fail paths: 1 of 11 exceptions match no path in any mode: set_false_path at constraints/common.sdc:120
+  FAIL  constrained  15 of 19 items passed, 585 s
+          fail endpoints/func: 1 endpoints are unconstrained: cfg_phase
+  FAIL  sdc          22 of 24 items passed, 587 s
+          fail read/func: constraints/common.sdc:120: pin 'u_nothing/D' not found
+
+On the RTL at be6a054 the same command took 889 s, again with every step passing but the mutants
+(24 of 30 caught).
