@@ -296,6 +296,13 @@ and the south edge the AXI4-Lite, clock, reset, test and scan pins.
      - each egress unit whole (landing registers, decode, header insertion, realignment, ECRC,
        output registers) beside its pins
 
+Placement and global routing moved two things from this first plan. Over the memories M6 is the
+only free horizontal layer, and the writes and reads that cross the inner bank columns need more
+tracks than it has there, so the two bank rows stand 40.5 um apart as a routing corridor (global
+route overflow fell from 7,877 tracks to 1,281 to 5,877 over three placement seeds). The egress
+units do not fit in a 35 um east band and spill into the east logic channel beside them (runs,
+place-06 to place-08).
+
 Macros keep R0 or MY, with pins on M4 at their west or east edge, lie on the placement grid with
 halos, and leave no row shorter than 14 um beside them. Ingress and egress buses cross the bank
 rows on M5 to M7 over the macros, which block only M1 to M4.
