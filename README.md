@@ -15,15 +15,18 @@ and what is still open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 99.5 | 100.0 | bench `workload`, 78148e6 |
-| testbench on the RTL | every run passes | 12 of 12 | `signoff --only lock,design,bench`, 78148e6 |
-| core_clk setup at SS, placed (5% OCV, 20 ps) | within 33 ps of 0 before routing | -108.9 ps | place-05, a1ad018 |
-| cfg_clk setup at SS, placed | 0 | +60.3 ps | place-05, a1ad018 |
-| rx_fclk setup at SS, placed | 0 | +233.2 ps | place-05, a1ad018 |
+| sustained line rate (`bench_line_rate_pct`) | at least 99.5 | 100.0 | bench `workload`, be6a054 |
+| testbench on the RTL | every run passes | 12 of 12 | ci-01, be6a054 |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30, control draw passes | place-09 / CI, be6a054 |
+| equivalence, placed netlist to RTL | proved | proved | place-09, be6a054 |
+| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | -36.5 ps | place-09, be6a054 |
+| cfg_clk setup at SS, placed | 0 | +298.6 ps | place-09, be6a054 |
+| rx_fclk setup at SS, placed | 0 | +170.9 ps | place-09, be6a054 |
+| global-route overflow at placement | 0 before detailed routing | 4,141 tracks | place-09, be6a054 |
 | hold at FF | 0 | not run (no clock tree yet) | |
-| planned size | about 85,000 cells | 126,491 synthesized with inferred clock gates, 164,838 without | trial n8, 78148e6; place-05 |
-| SLVT share | at most 28% | 3.0% | place-05, a1ad018 |
-| starting utilization | 58% | 57.99% | place-05, a1ad018 |
+| planned size | about 85,000 cells | 148,527 synthesized | place-09, be6a054 |
+| SLVT share | at most 28% | 6.7% of synthesized cells | place-09, be6a054 |
+| starting utilization | 58% | 58% at the floorplan, 59.35% placed | place-09, be6a054 |
 | clock insertion, skew | 380/450 ps, 60 ps | not run | |
 | ingress capture skew | within ±120 ps | not run | |
 | static IR drop | 2% per rail | not run | |
