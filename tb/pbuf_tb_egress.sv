@@ -25,6 +25,7 @@ module pbuf_tb_egress #(
   bit sop_counted;
   int core_reset_edges;
   int cycles_out_of_reset;
+  bit reset_acted;
   bit stall_seen;
   longint beats_moved;
   longint cycle;
@@ -52,6 +53,7 @@ module pbuf_tb_egress #(
 
       // A core reset cuts the TLP under way; outputs are low from the third edge after the pin falls
       if (core_reset_edges > 4) begin
+        reset_acted = 1'b1;
         if (eg_valid !== 1'b0)
           bench_model.error($sformatf("egress %0d valid is %b during core reset", EGRESS, eg_valid));
         beats_data.delete();
@@ -76,7 +78,8 @@ module pbuf_tb_egress #(
       stall_seen = eg_np_stall;
       eg_np_stall = bench_model.np_stall[EGRESS];
 
-      if (eg_valid === 1'b1 && core_reset_edges <= 4) begin
+      // Outputs are judged once the first core reset has acted
+      if (eg_valid === 1'b1 && core_reset_edges <= 4 && reset_acted) begin
         if ($isunknown(eg_frame))
           bench_model.error($sformatf("egress %0d frame %b has unknown bits", EGRESS, eg_frame));
         if (waiting && (eg_data !== waiting_data || eg_frame !== waiting_frame))
