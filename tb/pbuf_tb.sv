@@ -13,6 +13,7 @@ module pbuf_tb;
   localparam int PROFILE_ORDER = 4;
   localparam int PROFILE_MPS = 5;
   localparam int PROFILE_ABORT = 6;
+  localparam int PROFILE_LONG = 7;
 
   localparam realtime WATCHDOG_NS = 150000.0;
 
@@ -520,6 +521,28 @@ module pbuf_tb;
       check_counters();
   endtask
 
+  // Every TLP that the links finished is stored, as IN_COUNT<i>[0] shows
+  task automatic expect_stored(string what);
+    bit [31:0] value;
+    int low;
+    int high;
+    for (int i = 0; i < 4; i++) begin
+      axi_read(REG_IN_COUNT + 12'(32 * i), value);
+      model.counter_range(i, 1'b0, IN_STORED, low, high);
+      if (int'(value) < low || int'(value) > high)
+        model.error($sformatf("%s: IN_COUNT%0d[0] is %0d, %0d to %0d TLPs stored", what, i, value, low, high));
+    end
+  endtask
+
+  function automatic bit [31:0] chunk_allot_value(int posted, int nonposted, int completion);
+    return 32'(posted) | (32'(nonposted) << 10) | (32'(completion) << 20);
+  endfunction
+
+  task automatic set_chunk_allot(int channel, bit [31:0] value);
+    model.set_chunk_allot(channel, value);
+    axi_write(REG_CHUNK_ALLOT + 12'(4 * channel), value);
+  endtask
+
   //------------------------------------------------------------------------
   // Traffic
 
@@ -586,6 +609,14 @@ module pbuf_tb;
         tlp = model.make_tlp(channel, dest, model.random.chance(60) ? KIND_MEMORY_WRITE : KIND_COMPLETION_DATA,
                              model.random.range(1, 2 * limit), 1'b0, model.random.chance(40));
         if (model.random.chance(15))
+          tlp.aborts_left = 1;
+      end
+      PROFILE_LONG: begin
+        dest = pick_dest();
+        limit = int'(mps_dws(model.mps[dest]));
+        tlp = model.make_tlp(channel, dest, model.random.chance(50) ? KIND_MEMORY_WRITE : KIND_COMPLETION_DATA,
+                             model.random.range(limit / 8 + 1, limit), 1'b0, model.random.chance(40));
+        if (model.random.chance(20))
           tlp.aborts_left = 1;
       end
       default: begin
@@ -1239,6 +1270,44 @@ module pbuf_tb;
       drain(3000.0);
       end_checks();
     end
+
+    // core resets among long TLPs, some aborted, leave the whole buffer free
+    phase("core resets among long TLPs, then every chunk in use");
+    share_every_chunk();
+    for (int round = 0; round < 6; round++) begin
+      fork
+        run_feeders(PROFILE_LONG, 1000000);
+        begin
+          #(model.random.range(200, 600) + model.random.range(0, 999) / 1000.0);
+          stop_traffic = 1'b1;
+        end
+      join
+      stop_traffic = 1'b0;
+      core_reset_pulse(10.0 + model.random.range(0, 5999) / 1000.0);
+    end
+    enable_halt_watch();
+    run_feeders(PROFILE_SMALL, 300);
+    drain(5000.0);
+    fill_buffer(2);
+    default_chunk_shares();
+    end_checks();
+  endtask
+
+  // A core reset that cuts traffic at an arbitrary phase; the links lose what they hold
+  task automatic core_reset_pulse(realtime length);
+    core_rst_n = 1'b0;
+    model.now = $realtime;
+    for (int i = 0; i < 4; i++) begin
+      model.link_reset(i);
+      model.link_queue[i].delete();
+    end
+    #(length);
+    core_rst_n = 1'b1;
+    model.now = $realtime;
+    model.core_reset_done();
+    for (int i = 0; i < 4; i++)
+      model.link_in_reset[i] = 1'b0;
+    wait_credits(4'hF, 2000.0, "after a core reset in long TLPs");
   endtask
 
   // cfg reset at an arbitrary phase: traffic goes on with the reset values of the registers
@@ -1555,6 +1624,12 @@ module pbuf_tb;
       model.ready_percent[j] = 100;
     drain(6000.0);
 
+    // every chunk in use, three times
+    phase("every chunk in use: allotments that add up to the whole buffer, egresses held");
+    share_every_chunk();
+    fill_buffer(3);
+    default_chunk_shares();
+
     // nearly full buffer: held completions, large posted writes with aborts on channel 0
     phase("nearly full buffer: held completions, large posted writes with aborts on channel 0");
     for (int j = 0; j < 4; j++)
@@ -1580,6 +1655,105 @@ module pbuf_tb;
     model.ready_percent[1] = 100;
     drain(6000.0);
     end_checks();
+  endtask
+
+  // New chunk allotments on every channel. Credits that the link holds over a lowered allotment
+  // are used up by a few TLPs of each class with data, and are not granted again.
+  task automatic chunk_allot_all(bit [31:0] value);
+    for (int i = 0; i < 4; i++)
+      set_chunk_allot(i, value);
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 2; k++) begin
+        void'(send(i, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 64), 1'b0, 1'b0));
+        void'(send(i, pick_dest(), KIND_IO_WRITE, 1, 1'b0, 1'b0));
+        void'(send(i, pick_dest(), KIND_COMPLETION_DATA, model.random.range(1, 64), 1'b0, 1'b0));
+      end
+    drain(3000.0);
+    model.settle_limits();
+  endtask
+
+  // Allotments that share out every chunk of the buffer: a non-posted header carries at most
+  // one chunk, so the fourth non-posted chunk goes to posted TLPs
+  task automatic share_every_chunk();
+    for (int j = 0; j < 4; j++)
+      if (mps_dws(model.mps[j]) < 11'd1024)
+        set_mps(j, 3'd5);
+    chunk_allot_all(chunk_allot_value(default_chunk_allot(CLASS_POSTED) + 1, 3,
+                                      default_chunk_allot(CLASS_COMPLETION)));
+  endtask
+
+  task automatic default_chunk_shares();
+    chunk_allot_all(chunk_allot_value(default_chunk_allot(CLASS_POSTED), default_chunk_allot(CLASS_NONPOSTED),
+                                      default_chunk_allot(CLASS_COMPLETION)));
+  endtask
+
+  // TLPs whose charges use up a channel's whole share of one class: 16, 8, 4, 2 and 1 chunks
+  function automatic void share_tlps(ref pbuf_tlp tlps[$], input int channel, input int class_id);
+    int left;
+    int chunks;
+    int payload;
+    tlp_kind_t kind;
+    left = model.chunk_allot[channel][class_id];
+    chunks = 16;
+    while (left > 0) begin
+      while (chunks > left)
+        chunks = chunks / 2;
+      payload = 64 * chunks - model.random.range(0, 47);
+      if (class_id == CLASS_NONPOSTED) begin
+        tlps.push_back(model.make_tlp(channel, pick_dest(), KIND_ATOMIC, 8, model.random.chance(50),
+                                      model.random.chance(50)));
+        chunks = 1;
+      end else begin
+        kind = class_id == CLASS_POSTED ? KIND_MEMORY_WRITE : KIND_COMPLETION_DATA;
+        tlps.push_back(model.make_tlp(channel, pick_dest(), kind, payload,
+                                      class_id == CLASS_POSTED && model.random.chance(50), model.random.chance(50)));
+      end
+      left -= chunks;
+    end
+  endfunction
+
+  // Behind held egresses every chunk fills and every TLP sent is stored; the egresses then let
+  // go in a random order. A held egress may read the head of its first TLP, and would free the
+  // space of a short TLP there, so each channel starts with its longest TLP, to its own egress.
+  task automatic fill_buffer(int rounds);
+    pbuf_tlp tlps[$];
+    bit [31:0] value;
+    int order[4];
+    int longest;
+    for (int round = 0; round < rounds; round++) begin
+      for (int j = 0; j < 4; j++)
+        model.ready_percent[j] = 0;
+      for (int i = 0; i < 4; i++) begin
+        tlps.delete();
+        for (int k = 0; k < 3; k++)
+          share_tlps(tlps, i, k);
+        tlps.shuffle();
+        longest = 0;
+        foreach (tlps[n])
+          if (tlps[n].chunks > tlps[longest].chunks)
+            longest = n;
+        tlps[longest].dest = i;
+        model.push(tlps[longest]);
+        foreach (tlps[n])
+          if (n != longest)
+            model.push(tlps[n]);
+      end
+      for (int i = 0; i < 4; i++)
+        wait_sent(i, 3000.0);
+      #400.0;
+      expect_stored($sformatf("every chunk in use, round %0d", round));
+      axi_read(REG_STATUS, value);
+      if (value[3:0] != 0)
+        model.error($sformatf("STATUS %h: a channel halted with every chunk in use", value));
+
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      for (int n = 0; n < 4; n++) begin
+        model.ready_percent[order[n]] = 100;
+        #(model.random.range(0, 300) * 1.0);
+      end
+      drain(5000.0);
+    end
   endtask
 
   task automatic reuse_stream(int channel);
