@@ -400,6 +400,7 @@ package pbuf_model_pkg;
     bit link_rogue[4];
     bit link_lossy[4];
     bit link_pause[4];
+    int link_strays[4];
     int link_gap_percent[4];
     bit link_junk_fields;
     bit link_in_reset[4];
@@ -1221,6 +1222,12 @@ package pbuf_model_pkg;
         low += outcome_low;
         high += outcome_high;
       end
+
+      // counters stop at 0xFFFF
+      if (low > 16'hFFFF)
+        low = 16'hFFFF;
+      if (high > 16'hFFFF)
+        high = 16'hFFFF;
     endfunction
 
     function int outcome_count(pbuf_tlp tlp, outcome_t outcome, bit egress, int index);

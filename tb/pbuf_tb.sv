@@ -15,7 +15,7 @@ module pbuf_tb;
   localparam int PROFILE_ABORT = 6;
   localparam int PROFILE_LONG = 7;
 
-  localparam realtime WATCHDOG_NS = 150000.0;
+  localparam realtime WATCHDOG_NS = 400000.0;
 
   // Pins
   logic core_clk;
@@ -1065,6 +1065,52 @@ module pbuf_tb;
     axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF, "all status bits cleared");
     end_checks();
+
+    phase("corrected beats of egress 0 past 0xFFFF: one single error injected per write");
+    corrected_count_stops();
+  endtask
+
+  // Channel 0 streams long TLPs to egress 0 while ECC_INJECT arms a single error for each next
+  // payload beat. A write that comes before the armed error is applied replaces it, so the first
+  // batch measures how many are applied, and the second takes the count past 0xFFFF with room.
+  task automatic corrected_count_stops();
+    bit [31:0] value;
+    int applied;
+    int more;
+    bit [11:0] address;
+    address = REG_OUT_COUNT + 12'(4 * OUT_CORRECTED);
+    set_mps(0, 3'd5);
+    model.settle_limits();
+    axi_write(address, 32'h0);
+    fork
+      begin
+        axi.write_repeat(REG_ECC_INJECT, 32'h1, 40000);
+        #200.0;
+        axi_read(address, value);
+        applied = int'(value);
+        $display("corrected beats after 40000 injections: %0d", applied);
+        more = 0;
+        if (applied < 20000 || applied > 40000)
+          model.error($sformatf("OUT_COUNT0[2] counts %0d corrected beats after 40000 injected single errors",
+                                applied));
+        else
+          more = int'(real'(16'hFFFF - applied) * 40000.0 / real'(applied) * 1.05) + 500;
+        axi.write_repeat(REG_ECC_INJECT, 32'h1, more);
+        #200.0;
+        stop_traffic = 1'b1;
+      end
+      while (!stop_traffic) begin
+        if (model.queued(0) < 4) begin
+          void'(send(0, 0, KIND_MEMORY_WRITE, 1024, 1'b0, 1'b0));
+          void'(send(0, 0, KIND_COMPLETION_DATA, 1024, 1'b0, 1'b0));
+        end else begin
+          #20.0;
+        end
+      end
+    join
+    drain(5000.0);
+    stop_traffic = 1'b0;
+    expect_register(address, 32'hFFFF, 32'hFFFF_FFFF, "OUT_COUNT0[2] after more than 0xFFFF corrected beats");
   endtask
 
   // Backpressure and np_stall: posted TLPs pass, two non-posted at most after the rise
@@ -1318,9 +1364,9 @@ module pbuf_tb;
     realtime released;
     power_up();
     set_mps(1, 3'd3);
-    axi_write(REG_IRQ_ENABLE, 32'hFFFF);
     set_hdr_allot(2, 4, 3, 5);
     axi_write(REG_ECC_INJECT, 32'h4);
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF);
     for (int k = 0; k < 4; k++) begin
       tlp = model.make_tlp(k, 0, KIND_MEMORY_WRITE, 32, 1'b0, 1'b0);
       void'(model.poison_random(tlp));
@@ -1348,6 +1394,7 @@ module pbuf_tb;
               model.error("a read completed during cfg reset");
             if (value != 32'h2)
               model.error($sformatf("MPS1 reads %h after cfg reset, 2 expected", value));
+            expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after cfg reset, before any write");
           end
           begin
             #(15.0 + model.random.range(0, 9999) / 1000.0);
@@ -1360,7 +1407,7 @@ module pbuf_tb;
       end
     join
     drain(5000.0);
-    expect_register(REG_IRQ_ENABLE, 32'h000F, 32'hFFFF, "IRQ_ENABLE written in the first cycle after cfg reset");
+    expect_register(REG_IRQ_ENABLE, 32'h000F, 32'hFFFF, "IRQ_ENABLE written just after cfg reset");
     expect_register(REG_HDR_ALLOT + 12'h8, 32'h0005_0307, 32'h3F3F3F, "HDR_ALLOT2 after cfg reset");
     expect_register(REG_ECC_INJECT, 32'h0, 32'hF, "ECC_INJECT after cfg reset");
     expect_register(REG_IRQ_STATUS, 32'h0, 32'h0FFF, "IRQ_STATUS after cfg reset");
@@ -1386,6 +1433,57 @@ module pbuf_tb;
           poison_clear = taken;
       end
     end
+  endtask
+
+  // A write with AW and W apart; irq, high before, must stay high at least until the write is taken
+  task automatic write_irq_held(bit [11:0] address, bit [31:0] data, int w_delay, int aw_delay, bit [11:0] idle_address,
+                                bit [31:0] idle_data, string what);
+    realtime taken;
+    bit done;
+    bit reported;
+    fork
+      begin
+        axi.write(address, data, taken, w_delay, aw_delay, idle_address, idle_data);
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(negedge core_clk);
+        if (axi.write_busy && !axi.write_accepted && irq !== 1'b1 && !reported) begin
+          model.now = $realtime;
+          model.error($sformatf("irq fell before the write to %h was taken (%s)", address, what));
+          reported = 1'b1;
+        end
+      end
+    join
+    #10.0;
+    if (irq !== 1'b1)
+      model.error($sformatf("irq low after the write to %h (%s)", address, what));
+  endtask
+
+  // One counter driven past 0xFFFF: stray beats on channel 0, each a malformed drop
+  task automatic counter_stops();
+    bit [31:0] value;
+    axi_write(REG_IN_COUNT + 12'(4 * IN_MALFORMED), 32'h0);
+    model.stray_count[0] = 0;
+    model.link_strays[0] = 16'hFFFF - 3;
+    while (model.link_strays[0] > 0)
+      #100.0;
+    #100.0;
+    expect_register(REG_IN_COUNT + 12'(4 * IN_MALFORMED), 32'hFFFC, 32'hFFFF_FFFF, "IN_COUNT0[2] three below 0xFFFF");
+    model.link_strays[0] = 9;
+    while (model.link_strays[0] > 0)
+      #10.0;
+    #100.0;
+    expect_register(REG_IN_COUNT + 12'(4 * IN_MALFORMED), 32'hFFFF, 32'hFFFF_FFFF,
+                    "IN_COUNT0[2] after 0xFFFF + 6 events");
+    axi_write(REG_IN_COUNT + 12'(4 * IN_MALFORMED), 32'h0);
+    model.stray_count[0] = 0;
+    model.link_strays[0] = 5;
+    while (model.link_strays[0] > 0)
+      #10.0;
+    #100.0;
+    expect_register(REG_IN_COUNT + 12'(4 * IN_MALFORMED), 32'h5, 32'hFFFF_FFFF,
+                    "IN_COUNT0[2] cleared after it stopped");
   endtask
 
   // Register map, reserved bits, same-cycle read and write, counters and W1C under traffic
@@ -1473,6 +1571,20 @@ module pbuf_tb;
     expect_register(REG_IRQ_STATUS, 32'h6000, 32'hFFFF_FFFF, "poison bits of channels 1 and 2");
     if (irq !== 1'b1)
       model.error("irq low with IRQ_STATUS bit 14 set and enabled");
+
+    // IRQ_ENABLE changes only at the handshake of a write to it, whatever the pins show before
+    phase("IRQ_ENABLE changes only at the handshake of a write to it");
+
+    // the slave last took other data
+    axi_write(REG_MPS, 32'h2);
+    write_irq_held(REG_IRQ_ENABLE, 32'h2000, 6, 0, REG_IRQ_ENABLE, 32'h0, "W after AW, data pins at 0 while W waits");
+    expect_register(REG_IRQ_ENABLE, 32'h2000, 32'hFFFF_FFFF, "IRQ_ENABLE written with W after AW");
+    write_irq_held(REG_MPS, 32'h2, 0, 6, REG_IRQ_ENABLE, 32'h0, "MPS0 written with AW after W, IRQ_ENABLE on the address pins while AW waits");
+    expect_register(REG_IRQ_ENABLE, 32'h2000, 32'hFFFF_FFFF, "IRQ_ENABLE after a write to MPS0 with AW after W");
+    write_irq_held(REG_IRQ_ENABLE, 32'h4000, 0, 4, REG_MPS, 32'h0, "AW after W");
+    expect_register(REG_IRQ_ENABLE, 32'h4000, 32'hFFFF_FFFF, "IRQ_ENABLE written with AW after W");
+    expect_register(REG_MPS, 32'h2, 32'hFFFF_FFFF, "MPS0 after the writes with AW and W apart");
+
     axi_write(REG_IRQ_STATUS, 32'h0);
     expect_register(REG_IRQ_STATUS, 32'h6000, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
     axi_write(REG_IRQ_STATUS, 32'h2000);
@@ -1574,6 +1686,9 @@ module pbuf_tb;
     #10.0;
     if (irq !== 1'b0)
       model.error("irq high after every status bit was cleared");
+
+    phase("a counter stops at 0xFFFF and counts again after a clear");
+    counter_stops();
   endtask
 
   // Bank conflicts from aligned channels, a full buffer, and chunk reuse next to aborts

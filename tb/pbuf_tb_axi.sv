@@ -38,6 +38,7 @@ module pbuf_tb_axi (
   int random_ready_percent;
   bit write_busy;
   bit read_busy;
+  bit write_accepted;
 
   initial begin
     awaddr = '0;
@@ -104,9 +105,12 @@ module pbuf_tb_axi (
     return bench_model.random.chance(random_ready_percent);
   endfunction
 
-  // Write: AW and W offered together unless w_delay is set; returns the edge that took the write
+  // Write: AW and W offered together unless w_delay or aw_delay holds one back; while a channel
+  // waits, its address or data pins show idle_address or idle_data. Returns the edge that took
+  // the write.
   task automatic write(input bit [11:0] address, input bit [31:0] data, output realtime taken,
-                       input int w_delay = 0);
+                       input int w_delay = 0, input int aw_delay = 0, input bit [11:0] idle_address = '0,
+                       input bit [31:0] idle_data = '0);
     bit aw_fire;
     bit w_fire;
     bit b_fire;
@@ -117,13 +121,14 @@ module pbuf_tb_axi (
     while (write_busy)
       @(negedge core_clock);
     write_busy = 1'b1;
+    write_accepted = 1'b0;
     wait_drive_slot();
-    awaddr = address;
+    awvalid = aw_delay == 0;
+    awaddr = awvalid ? address : idle_address;
     awprot = 3'(bench_model.random.next());
-    awvalid = 1'b1;
-    wdata = data;
-    wstrb = 4'(bench_model.random.next());
     wvalid = w_delay == 0;
+    wdata = wvalid ? data : idle_data;
+    wstrb = 4'(bench_model.random.next());
     bready = ready_now();
     while (!(aw_done && w_done && b_done)) begin
       wait_cfg_cycle_end();
@@ -135,8 +140,10 @@ module pbuf_tb_axi (
       if (b_fire && bresp !== 2'b00)
         bench_model.error($sformatf("AXI4-Lite write to %h answered %b", address, bresp));
       @(posedge core_clock);
-      if ((aw_fire || aw_done) && (w_fire || w_done) && !(aw_done && w_done))
+      if ((aw_fire || aw_done) && (w_fire || w_done) && !(aw_done && w_done)) begin
         taken = $realtime;
+        write_accepted = 1'b1;
+      end
       @(negedge core_clock);
       if (aw_fire) begin
         aw_done = 1'b1;
@@ -153,13 +160,74 @@ module pbuf_tb_axi (
         bready = ready_now();
       end
       wait_edges++;
-      if (!w_done && !wvalid && wait_edges >= w_delay)
+      if (!w_done && !wvalid && wait_edges >= w_delay) begin
         wvalid = 1'b1;
+        wdata = data;
+      end
+      if (!aw_done && !awvalid && wait_edges >= aw_delay) begin
+        awvalid = 1'b1;
+        awaddr = address;
+      end
       if (wait_edges > 2000) begin
         bench_model.error($sformatf("AXI4-Lite write to %h never completed", address));
         break;
       end
     end
+    write_busy = 1'b0;
+  endtask
+
+  // The same write offered back to back count times, bready held high, for events that need a
+  // write each
+  task automatic write_repeat(input bit [11:0] address, input bit [31:0] data, input int count);
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit aw_done;
+    bit w_done;
+    int issued;
+    int answered;
+    int idle_edges;
+    while (write_busy)
+      @(negedge core_clock);
+    write_busy = 1'b1;
+    wait_drive_slot();
+    awaddr = address;
+    wdata = data;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    bready = 1'b1;
+    issued = 1;
+    while (answered < count) begin
+      wait_cfg_cycle_end();
+      aw_fire = awvalid && awready === 1'b1;
+      w_fire = wvalid && wready === 1'b1;
+      b_fire = bvalid === 1'b1;
+      if (b_fire && bresp !== 2'b00)
+        bench_model.error($sformatf("AXI4-Lite write to %h answered %b", address, bresp));
+      @(posedge core_clock);
+      @(negedge core_clock);
+      aw_done = aw_done || aw_fire;
+      w_done = w_done || w_fire;
+      if (aw_fire)
+        awvalid = 1'b0;
+      if (w_fire)
+        wvalid = 1'b0;
+      if (b_fire)
+        answered++;
+      if (aw_done && w_done && issued < count) begin
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        awvalid = 1'b1;
+        wvalid = 1'b1;
+        issued++;
+      end
+      idle_edges = aw_fire || w_fire || b_fire ? 0 : idle_edges + 1;
+      if (idle_edges > 2000) begin
+        bench_model.error($sformatf("AXI4-Lite writes to %h stopped after %0d of %0d", address, answered, count));
+        break;
+      end
+    end
+    bready = 1'b0;
     write_busy = 1'b0;
   endtask
 

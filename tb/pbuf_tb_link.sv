@@ -70,6 +70,23 @@ module pbuf_tb_link #(
     rx_frame = frame;
   endtask
 
+  // A valid beat outside any TLP, counted as malformed
+  task automatic drive_stray();
+    bit [255:0] data;
+    bit [15:0] frame;
+    data = {8{32'(bench_model.link_strays[CHANNEL]) ^ 32'h5A5A_0000}};
+    frame = '0;
+    frame[IF_VALID] = 1'b1;
+    frame[IF_EOP] = bench_model.link_strays[CHANNEL] % 3 == 0;
+    frame[IF_END_DW +: 3] = 3'(bench_model.link_strays[CHANNEL]);
+    frame[IF_PAR +: 4] = word_parity(data);
+    rx_data = data;
+    rx_frame = frame;
+    bench_model.link_strays[CHANNEL]--;
+    bench_model.stray_count[CHANNEL]++;
+    beats_sent++;
+  endtask
+
   // Beats change in mid-cycle, half a period from each capture edge
   always @(negedge rx_clock) begin
     if (bench_model != null)
@@ -86,6 +103,8 @@ module pbuf_tb_link #(
       if (bench_model != null)
         bench_model.link_busy[CHANNEL] = 1'b0;
       drive_idle(1'b0);
+    end else if (current == null && bench_model.link_strays[CHANNEL] > 0) begin
+      drive_stray();
     end else begin
       if (current == null) begin
         current = bench_model.pick(CHANNEL);
