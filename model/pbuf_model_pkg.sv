@@ -142,6 +142,7 @@ package pbuf_model_pkg;
     int damage_beats;
     bit [3:0] parity_flips[int];
     int aborts_left;
+    int replay_behind;
     int aborts_sent;
     int aborts_sure;
     bit rogue;
@@ -802,8 +803,10 @@ package pbuf_model_pkg;
       tlp.charged = 1'b1;
       tlp.last_sop_time = now;
 
-      // a replay meets the MPS check again
+      // a replay meets the MPS check again; one sent behind younger TLPs takes its place after them
       if (tlp.started) begin
+        if (tlp.replay_behind > 0)
+          pair_list[4 * tlp.channel + tlp.dest].push_back(tlp);
         if (tlp.damage == DAMAGE_NONE && !tlp.header_parity_error && !tlp.allowed[OUTCOME_UNCOUNTED])
           judge_mps(tlp);
         return;
@@ -853,6 +856,12 @@ package pbuf_model_pkg;
       tlp.eop_sent_time = now;
       if (aborted) begin
         tlp.aborts_sent++;
+        if (tlp.replay_behind > 0)
+          for (int n = 0; n < pair_list[4 * tlp.channel + tlp.dest].size(); n++)
+            if (pair_list[4 * tlp.channel + tlp.dest][n] == tlp) begin
+              pair_list[4 * tlp.channel + tlp.dest].delete(n);
+              break;
+            end
 
         // an aborted TLP that also fails the MPS or length check may be counted under either
         if (!tlp.allowed[OUTCOME_INGRESS_MPS] && !tlp.allowed[OUTCOME_MALFORMED])

@@ -754,6 +754,101 @@ module pbuf_tb;
     if (value[3:0] != 0)
       model.error($sformatf("channels %b halted: a FIFO overflowed under legal credits", value[3:0]));
     end_checks();
+
+    phase("aborted 4 KB TLPs, each followed by two one-beat TLPs and a 4 KB TLP, egress ready at 50% and 25%");
+    for (int j = 0; j < 4; j++)
+      if (mps_dws(model.mps[j]) < 11'd1024)
+        set_mps(j, 3'd5);
+    model.settle_limits();
+    for (int round = 0; round < 2; round++) begin
+      long_after_abort(50);
+      long_after_abort(25);
+    end
+    end_checks();
+  endtask
+
+  // Channel 0 sends twelve times an aborted 4 KB write, two one-beat TLPs and a 4 KB completion
+  // back to back, and replays each aborted write behind these three, all within its credits, while
+  // egress 2 takes a beat in ready_percent of the cycles. The other channels send long TLPs, most
+  // of them aborted, and the other egresses drain TLPs stored before. The FIFO must not overflow.
+  // A halt is reported once and cleared by an rx reset, so that the run goes on.
+  task automatic long_after_abort(int ready_percent);
+    pbuf_tlp tlps[$];
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    realtime start;
+    watch_halts = 1'b0;
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+    for (int i = 1; i < 4; i++)
+      for (int k = 0; k < 6; k++)
+        void'(send(i, k % 4, KIND_MEMORY_WRITE, 1024 - k, 1'b0, 1'b0));
+    for (int i = 1; i < 4; i++)
+      wait_link_idle(i, 3000.0);
+    #500.0;
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = j == 2 ? ready_percent : 100;
+    fork
+      aborting_stream(1);
+      aborting_stream(2);
+      aborting_stream(3);
+    join_none
+
+    for (int n = 0; n < 12; n++) begin
+      tlp = model.make_tlp(0, 2, KIND_MEMORY_WRITE, 1024, 1'b1, 1'b1);
+      tlp.aborts_left = 1;
+      tlp.replay_behind = 3;
+      tlps.push_back(tlp);
+      tlps.push_back(model.make_tlp(0, 2, n % 2 ? KIND_MEMORY_READ : KIND_COMPLETION, 0, 1'b0, 1'b0));
+      tlps.push_back(model.make_tlp(0, 2, KIND_MESSAGE, 0, 1'b1, 1'b0));
+      tlps.push_back(model.make_tlp(0, 2, KIND_COMPLETION_DATA, 1024, 1'b0, 1'b1));
+    end
+    foreach (tlps[n])
+      model.push(tlps[n]);
+
+    // a halted channel gets no credits back, so its link stops
+    start = $realtime;
+    while ((model.link_queue[0].size() != 0 || model.link_busy[0]) && irq !== 1'b1 && $realtime - start < 40000.0)
+      #5.0;
+    stop_background = 1'b1;
+    #500.0;
+
+    axi_read(REG_STATUS, value);
+    if (value[0]) begin
+      model.error($sformatf("channel 0 halted: FIFO overflow under legal credits, aborted 4 KB TLPs, egress 2 ready %0d%%",
+                            ready_percent));
+      foreach (tlps[n])
+        if (!tlps[n].arrived)
+          tlps[n].expect_also(OUTCOME_UNCOUNTED);
+      model.halt_low[0]++;
+      model.halt_high[0]++;
+      model.link_queue[0].delete();
+      rx_reset(0, 15.0);
+      wait_credits(4'h1, 2000.0, "after the rx reset that ends the overflow halt");
+      axi_write(REG_IRQ_STATUS, 32'h0000_0001);
+    end else if (model.link_queue[0].size() != 0 || model.link_busy[0]) begin
+      model.error($sformatf("channel 0 still has %0d TLPs to send: %s", model.link_queue[0].size(),
+                            model.credit_text(0)));
+    end
+    drain(5000.0);
+    stop_background = 1'b0;
+    watch_halts = 1'b1;
+  endtask
+
+  // Long writes to every egress, most of them aborted once, until stopped
+  task automatic aborting_stream(int channel);
+    pbuf_tlp tlp;
+    while (!stop_background) begin
+      if (model.queued(channel) < 4) begin
+        tlp = model.make_tlp(channel, model.random.range(0, 3), KIND_MEMORY_WRITE, model.random.range(65, 1024), 1'b0,
+                             1'b0);
+        if (model.random.chance(80))
+          tlp.aborts_left = 1;
+        model.push(tlp);
+      end else begin
+        #4.0;
+      end
+    end
   endtask
 
   // MPS drops at the ingress, at the egress after a change, and changes in flight
@@ -1112,6 +1207,7 @@ module pbuf_tb;
     stop_traffic = 1'b0;
     expect_register(address, 32'hFFFF, 32'hFFFF_FFFF, "OUT_COUNT0[2] after more than 0xFFFF corrected beats");
   endtask
+
 
   // Backpressure and np_stall: posted TLPs pass, two non-posted at most after the rise
   task automatic test_order();

@@ -133,7 +133,15 @@ module pbuf_tb_link #(
 
         if (beat_index == current.beat_data.size()) begin
           bench_model.on_eop(current, aborting);
-          if (aborting) begin
+          if (aborting && current.replay_behind > 0) begin
+            current.aborts_left--;
+            if (bench_model.link_queue[CHANNEL].size() > current.replay_behind)
+              bench_model.link_queue[CHANNEL].insert(current.replay_behind, current);
+            else
+              bench_model.link_queue[CHANNEL].push_back(current);
+            current = null;
+            bench_model.link_busy[CHANNEL] = 1'b0;
+          end else if (aborting) begin
             current.aborts_left--;
             beat_index = 0;
           end else begin
