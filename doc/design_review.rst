@@ -182,3 +182,64 @@ Second review
        reset.
      - run ``errors``
      - passes (78148e6)
+
+Found during verification
+-------------------------
+
+These faults were not in either review. The testbench, the unit benches or a model showed them,
+and each now has its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 24 12 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - V1
+     - A 4 KB TLP held its record until all 15 link entries had left one by one, the next sop waited
+       52 cycles and the FIFO overflowed under legal credits (run ``mps``, seed 16).
+     - serious
+     - Link entries leave as each chunk fills.
+     - run ``mps`` over seeds 1 to 30; ingress unit bench
+     - passes (78148e6)
+   * - V2
+     - An aborted 4 KB TLP held the oldest record entry while its 16 chunks were freed, and a run of
+       aborted TLPs (go-back-N replay) filled the drop queue, so the FIFO overflowed.
+     - serious
+     - Drop records and frees leave the record queue; a drop queue of 16 entries sized from the
+       rates, and a chunk list of 32.
+     - run ``small``; ingress unit bench phases at 100, 50 and 25% readies
+     - passes (5da5f10)
+   * - V3
+     - A taken error injection that fell on a ``cfg_clk`` edge was missed by the register, because in
+       simulation the divided clock rises after the core flops of the same edge.
+     - minor
+     - Core signals to the cfg side change only on core edges between ``cfg_clk`` edges.
+     - run ``ecc``; register unit bench with a divided clock
+     - passes (260a94a)
+   * - V4
+     - AXI4-Lite read data left from a core flop, so its 600 ps budget counted from the core edge
+       between two ``cfg_clk`` edges.
+     - minor
+     - Read data leaves from a ``cfg_clk`` flop.
+     - placed timing of ``cfg_clk``
+     - +298.6 ps (place-09)
+   * - V5
+     - Murphi: a restart that set *outstanding* before a cut TLP's drop record landed would lose
+       its credits for good, and a reset pulse shorter than the core's entry into reset could
+       over-grant.
+     - serious
+     - The restart follows every record sent before it; the link layer ignores grants while the
+       reset pin is low; reset pulses last at least eight cycles.
+     - Murphi message model; run ``rx_reset``
+     - model and run pass
+
+Mutants that survive the testbench and change nothing that the interface bounds: the egress issue
+stage's busy term (it only keeps the clock running), the order of credit returns between egresses,
+a stale value in the ingress record after a core reset, and a beat offered a cycle later under
+backpressure. A free-list bit stuck at 0 (chunk 40 never returned) also survives a test that fills
+all 256 chunks; why is not yet understood.
