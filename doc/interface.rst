@@ -203,7 +203,7 @@ leave corrected. When nullify is set the payload and ecrc_err of that TLP are un
 A beat moves at a rising edge of ``core_clk`` at which ``eg<j>_valid`` and ``eg<j>_ready`` are
 both high. Once ``eg<j>_valid`` is high it stays high, with data and frame unchanged, until the
 beat moves. ``eg<j>_valid`` may go high with ``eg<j>_ready`` low, and ready may change at any
-time.
+time. The block may leave cycles without a beat while ready is high, also inside a TLP.
 
 ECRC
 ~~~~
@@ -249,7 +249,8 @@ credits granted and not yet come back as freed space. It grants a credit, one pe
 cycle, while *outstanding* is below the allotment. The link partner keeps its own counts and
 sends a TLP only when it holds its charge.
 
-When a stored TLP's space is freed, its whole charge comes back: *outstanding* falls by the
+The order of grants between channels, and between credits freed by different egresses, is
+free. When a stored TLP's space is freed, its whole charge comes back: *outstanding* falls by the
 charge and the block grants it again. A TLP's space is freed after the last read of its last
 chunk is granted at the bank, or when the egress drops it (MPS at egress), or when the ingress
 drops it. What a drop returns:
