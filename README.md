@@ -17,7 +17,7 @@ and what is still open.
 |---|---|---|---|
 | sustained line rate (`bench_line_rate_pct`) | at least 99.5 | 100.0 | bench `workload`, be6a054 |
 | testbench on the RTL | every run passes | 12 of 12 | ci-01, be6a054 |
-| mutants caught | 26 of 30, 14 of 20 | 24 of 30, control draw passes | place-09 / CI, be6a054 |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (listed as pending), control draw passes | CI, ae43a40 |
 | equivalence, placed netlist to RTL | proved | proved | place-09, be6a054 |
 | core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | -36.5 ps | place-09, be6a054 |
 | cfg_clk setup at SS, placed | 0 | +298.6 ps | place-09, be6a054 |
