@@ -75,8 +75,13 @@ $(PLACED): $(PLACE_DIR)/inputs.hash
 place: $(PLACED)
 
 # Stages still to come
-cts route final model:
+cts route final:
 	@echo "make $@: this stage is not written yet" >&2; exit 1
+
+# Protocol models, outside CI: every search must finish and every switched-in fault must be found
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	MODEL_BUILD=$(BUILD)/model bash scripts/run_models.sh
 
 # Floorplan and scan targets
 check: $(PLACED)
