@@ -1,0 +1,72 @@
+# Views of the slow and fast corners for the stages from the clock tree on; STAGE_IN is the last stage's database
+
+source flow/setup.tcl
+if {[info exists memory_libs]} {
+  set macro_libs $memory_libs
+}
+
+# Setup is timed at SS and hold at both corners. The memories have one typical view, so the same file
+# serves both corners, with the SDC's wider derates on it.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(STAGE_IN)
+
+set flow_scan_free 1
+read_sdc constraints/func.sdc
+source $rc_script
+set_dont_use $repair_dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out $::env(STAGE_OUT)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires are priced as M5, where the tree is routed, rather than by the platform's average layer.
+set_wire_rc -clock -layer M5
+
+# Worst setup and hold slack of each clock at each corner, the endpoints that miss and their total
+proc corner_slacks {file} {
+  set report [open $file w]
+  puts $report [format "%-10s %-6s %12s %8s %12s %8s" clock corner "setup (ps)" missed "hold (ps)" missed]
+  set totals {}
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach corner {slow fast} {
+      set line [list $clock $corner]
+      foreach delay {max min} {
+        set worst ""
+        set missed 0
+        foreach path [find_timing_paths -path_delay $delay -to [get_clocks $clock] -scenes $corner \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+          set slack [sta::time_sta_ui [$path slack]]
+          incr missed
+          dict set totals "$corner $delay" [expr {[dict exists $totals "$corner $delay"] ? [dict get $totals "$corner $delay"] + $slack : $slack}]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst eq ""} {
+          foreach path [find_timing_paths -path_delay $delay -to [get_clocks $clock] -scenes $corner -group_path_count 1] {
+            set slack [sta::time_sta_ui [$path slack]]
+            if {$worst eq "" || $slack < $worst} {
+              set worst $slack
+            }
+          }
+        }
+        lappend line [expr {$worst eq "" ? "nan" : $worst}] $missed
+      }
+      puts $report [format "%-10s %-6s %12.1f %8d %12.1f %8d" {*}$line]
+    }
+  }
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set total [expr {[dict exists $totals "$corner $delay"] ? [dict get $totals "$corner $delay"] : 0.0}]
+      puts $report [format "total negative slack, %s, %s: %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $total]
+    }
+  }
+  close $report
+}

@@ -1,0 +1,132 @@
+# Clock tree with early bank memories, the divider tap, and timing repair at both corners
+
+source flow/setup.tcl
+
+# Early memory clocks
+# The bank memories should be clocked ahead of their registers by about their 50 ps hold time, so
+# that their 2,600 inputs need few hold buffers. The tree builder places a sink early by the clock
+# tree latency that its Liberty view states, so it reads copies of the bank views that state one.
+# Timing ignores that latency: the copies time exactly as the originals. 70 ps at SS gives about
+# 40 ps at FF; more pushes the rest of the tree past its insertion limit. The other memories are
+# left at the registers' mean: the north ones are the furthest sinks, and the FIFOs' clock pins
+# read or write from the channels' own registers, whose trees must stay shallow.
+set memory_lead {fakeram7_256x256 clk 0.070 fakeram7_256x32 clk 0.070}
+set arc_template {        timing() {
+            timing_type : KIND;
+            timing_sense : positive_unate;
+            cell_rise(scalar) { values ("LATENCY"); }
+            cell_fall(scalar) { values ("LATENCY"); }
+        }
+}
+set memory_libs {}
+foreach master $macro_masters lib $macro_libs {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  foreach {lead_master pin latency} $memory_lead {
+    if {$lead_master ne $master} {
+      continue
+    }
+    set arcs ""
+    foreach kind {max_clock_tree_path min_clock_tree_path} {
+      append arcs [string map [list KIND $kind LATENCY $latency] $arc_template]
+    }
+    set pattern [string map [list PIN $pin] {(pin\(PIN\)\s*\{[^\}]*?clock : true;\n)}]
+    if {![regsub $pattern $text "\\1$arcs" text]} {
+      error "no clock pin $pin in $lib"
+    }
+  }
+  set copy $::env(STAGE_OUT)/[file tail $lib]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  lappend memory_libs $copy
+}
+
+source flow/clock_corners.tcl
+source flow/clock_taps.tcl
+estimate_parasitics -placement
+
+# Clock gates
+# Every gate becomes the SLVT gate of twice the drive, which takes a level of buffers out of the larger
+# groups; together that takes about 30 ps off the insertion at SS.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# Tree
+# The skew bound leaves 10 ps of the specification's 60 to routing and repair.
+clock_tree_synthesis -max_skew 50
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $out/cts.txt
+
+# Divider on an early tap
+# The divider takes its clock, through a buffer of its own, from the trunk net where the cfg_clk
+# registers then land on the core_clk registers' mean at SS, so that the paths between the two
+# domains see no more skew than either domain.
+set cfg_source [get_property [get_clocks cfg_clk] sources]
+set divider ""
+foreach cell [get_fanin -to $cfg_source -startpoints_only -only_cells] {
+  if {[get_full_name $cell] ne ""} {
+    set divider [$block findInst [get_full_name $cell]]
+  }
+}
+if {$divider eq "" || $divider eq "NULL"} {
+  error "no divider flop drives the cfg_clk root"
+}
+set divider_clock [$divider findITerm CLK]
+set delay_buffer BUFx2_ASAP7_75t_SL
+set delay_step 10.0
+set former [$divider_clock getNet]
+set core_mean [register_mean core_clk slow]
+set divider_time [clock_arrival [pin_name $divider_clock] core_clk slow]
+set cfg_depth [expr {[register_mean cfg_clk slow] - $divider_time}]
+set divider_target [expr {$core_mean - $cfg_depth}]
+tap_through_buffer $divider_clock [$block findNet core_clk] core_clk slow $divider_target 150.0 BUFx12f_ASAP7_75t_SL
+remove_idle_buffers $former
+estimate_parasitics -placement
+set divider_target [expr {[clock_arrival [pin_name $divider_clock] core_clk slow] + [register_mean core_clk slow] - [register_mean cfg_clk slow]}]
+set divider_buffers [delay_to $divider_clock core_clk slow $divider_target $delay_buffer $delay_step]
+
+set taps [open $out/taps.txt w]
+puts $taps [format "divider %s: cfg_clk subtree %.1f ps, tap aimed at %.1f ps at SS, delay buffers %d" \
+  [$divider getName] $cfg_depth $divider_target $divider_buffers]
+estimate_parasitics -placement
+puts $taps [format "after the tap: core_clk mean %.1f ps, cfg_clk mean %.1f ps at SS" \
+  [register_mean core_clk slow] [register_mean cfg_clk slow]]
+close $taps
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair at both corners
+repair_design
+repair_timing -setup
+# Hold repair may use the kit's delay cells, which the setup lists keep out for their narrow pins;
+# one of them does the work of several buffers.
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $out/cts.odb
+write_def $out/cts.def
+write_verilog $out/cts.v
+source flow/report.tcl
+corner_slacks $out/corners.txt
+set file [open $out/corners.txt a]
+puts $file "hold buffers $hold_buffers"
+close $file
