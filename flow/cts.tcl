@@ -49,7 +49,7 @@ estimate_parasitics -placement
 
 # Clock gates
 # Every gate becomes the SLVT gate of twice the drive, which takes a level of buffers out of the larger
-# groups; together that takes about 30 ps off the insertion at SS.
+# groups; together that takes about 20 ps off the insertion at SS.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -58,7 +58,8 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# The skew bound leaves 10 ps of the specification's 60 to routing and repair.
+# The bound is on the tree as estimated with clock wires on M5. Routed, the tree has come out about
+# 25 ps later on the mean and 50 ps wider, from leaves whose wires run through crowded channels.
 clock_tree_synthesis -max_skew 50
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -8,3 +8,6 @@ place-06,RTL e29cfd5 without inferred clock gates,place,-22.4,104.5,113.0,-246,-
 place-07,RTL 16c28e4 with clock gates on 64 bits,place,-67.2,-41.5,230.6,-5095,-6.8,7877,not routed,27709,251.7 x 402.8,59.44,place-07-clock-gates.rst
 place-08,RTL bbc12f6 with 40.5 um between the bank rows,place,-22.2,286.9,233.3,-651,-6.8,4867,not routed,27725,252.2 x 403.7,59.24,place-08-bank-corridor.rst
 place-09,RTL be6a054,place,-36.5,298.6,170.9,-770,-7.7,4141,not routed,29603,256.2 x 409.9,59.35,place-08-bank-corridor.rst
+cts-01,RTL be6a054 (place-09 placement),cts,-33.6,140.8,276.0,-1475,5.0,,not routed,31520,256.2 x 409.9,61.30,cts-01-clock-tree.rst
+route-01,RTL be6a054 (tree of cts-01),global route,-48.7,89.9,74.4,-5257,8.1,333,not routed (memory pins off the M4 tracks),,256.2 x 409.9,,route-01-first-route.rst
+route-02,RTL be6a054 with the memories on the M4 track grid (copy),route,-9.4,93.1,220.4,-110,5.3,63,8,32671,256.2 x 409.9,62.47,route-01-first-route.rst

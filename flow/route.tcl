@@ -1,0 +1,107 @@
+# Global routing, repair on its wires, antennas and detailed routing on M1 to M7
+
+source flow/clock_corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Capacity
+# M2 carries the follow-pins and most cell pins and M3 the pin escapes, so global routing leaves them
+# more room than the upper layers. Cuts of 0.5 and 0.3 there overflowed M3 by 2,500 tracks in the
+# logic channels, where 0.3 and 0.15 left 280.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.1
+
+# Overflow in tracks: the sum over the congestion report's gcell edges
+proc route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set overflow 0
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr overflow $tracks
+  }
+  return $overflow
+}
+
+file delete $out/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
+set overflow [route_overflow $out/congestion.rpt]
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+# As after the tree, hold repair may use the kit's delay cells. The margin covers what extraction
+# after detailed routing takes off the global routes' hold slack (about 7 ps in route-01).
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set_dont_use $delay_cells
+detailed_placement
+file delete $out/congestion.rpt
+global_route -end_incremental
+set overflow [route_overflow $out/congestion.rpt]
+estimate_parasitics -global_routing
+
+check_placement -verbose
+global_connect
+write_db $out/global_route.odb
+write_def $out/global_route.def
+corner_slacks $out/global_route_corners.txt
+set file [open $out/global_route_corners.txt a]
+puts $file "hold buffers $hold_buffers"
+puts $file "overflow $overflow"
+close $file
+
+# Detailed routing starts only on a global route without overflow and with setup within 5% of the
+# period, since a crowded or slow design takes hours there and does not close.
+set overflow_limit 0
+set setup_limit -33.0
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$overflow > $overflow_limit || $setup_slack < $setup_limit} {
+  error [format "global route has %d tracks of overflow and %.1f ps of setup slack: detailed routing not started" \
+    $overflow $setup_slack]
+}
+
+# Antennas
+# The kit states no antenna rules and has no diode, so this only confirms that nothing is found.
+set antenna_violations [check_antennas -report_file $out/antennas_global.txt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations nets break the antenna rules on the global routes, and the kit has no diode cell"
+}
+
+# Detailed routing
+set route_layers {-bottom_routing_layer M1 -top_routing_layer M7}
+detailed_route {*}$route_layers -output_drc $out/drc.rpt -verbose 1
+
+# Repair on extracted wires, routed again in each round
+repair_routed_timing -rounds 3 -hold_margin 2 -extract_args [list -ext_model_file $rcx_rules] \
+  -route_args $route_layers
+finish_route
+detailed_route {*}$route_layers -check_only -output_drc $out/drc.rpt
+set file [open $out/drc.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $file]]
+close $file
+set wiring_faults [check_wiring]
+check_antennas -report_file $out/antennas.txt
+
+write_db $out/routed.odb
+write_def $out/routed.def
+write_verilog $out/routed.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+source flow/report.tcl
+corner_slacks $out/routed_corners.txt
+set file [open $out/routed_corners.txt a]
+puts $file "router violations $drc_count"
+puts $file "wiring faults $wiring_faults"
+close $file
