@@ -12,6 +12,10 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl top=$(TOP) files
 layout = STAGE_IN=$(2) STAGE_OUT=$(3) laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(notdir $(basename $(1))).log $(1) > /dev/null \
 	|| { tail -40 $(3)/$(notdir $(basename $(1))).log; exit 1; }
 
+# Clock tables at one corner: $(call measure_clocks,CORNER,DATABASE,OUTDIR,PARASITICS)
+measure_clocks = CORNER=$(1) PARASITICS=$(4) STAGE_IN=$(2) STAGE_OUT=$(3) laypnr -threads $(THREADS) -no_splash -exit \
+	-log $(3)/clock_latency_$(1).log scripts/clock_latency.tcl > /dev/null || { tail -20 $(3)/clock_latency_$(1).log; exit 1; }
+
 # Pictures and congestion: $(call picture,DEF,OUTDIR)
 picture = QT_QPA_PLATFORM=offscreen STAGE_IN=$(1) STAGE_OUT=$(2) openroad -threads $(THREADS) -no_splash -no_init -exit scripts/pictures.tcl > $(2)/pictures.log 2>&1
 
