@@ -67,7 +67,6 @@ foreach row [$block getRows] {
 }
 
 source flow/macros.tcl
-source flow/pins.tcl
 
 # Taps
 # Row pieces under 14 um beside a macro get no tap, so they are cut away.
@@ -75,6 +74,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14.04
 
 source flow/power.tcl
+source flow/pins.tcl
 source flow/scan_swap.tcl
 
 # Record

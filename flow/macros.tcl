@@ -9,6 +9,7 @@ set core_height [expr {round($height * $dbu)}]
 set keepout_x [lindex $keepout_dbu 0]
 set keepout_y [lindex $keepout_dbu 1]
 set short_row [expr {round(14.04 * $dbu)}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
 
 # Room for a row of 14 um between two macros: both halos and an end cap at each end
 set end_cap [[$db findMaster $tap_master] getWidth]
@@ -37,7 +38,10 @@ proc macros_of {master_name} {
 
 # Lower-left corner in database units, on the placement grid, fixed, with a halo
 proc put {inst x y orient} {
-  global dbu halo placements
+  global dbu halo placements m4_pitch
+  # The memory pins are M4 squares that lie on the M4 tracks only when y is a multiple of their pitch;
+  # off it the router finds no access point.
+  set y [expr {$y - $y % $m4_pitch}]
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst $halo $halo $halo $halo

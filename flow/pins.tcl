@@ -57,5 +57,44 @@ for {set k 4} {$k < 32} {incr k} {
     -region [span bottom [expr {($k - 4) * $core_chain_step}] [expr {($k - 3) * $core_chain_step}]]
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -exclude top:* -exclude [span right [expr {$height - $keepout_side}] $height]
+# Supply straps at the edges
+# The M5 straps reach the south edge, and a pin on one shorts to it, so the pin placer skips each
+# strap's span with a spacing on either side. West and east pins go on M4 and clear the M6 straps.
+proc strap_spans {layer_name} {
+  global block dbu width
+  set reach [expr {round(0.5 * $dbu)}]
+  set clearance [expr {round(0.1 * $dbu)}]
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name || [$box yMin] >= $reach} continue
+        lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      }
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  if {![llength $merged]} {
+    error "no $layer_name strap reaches the south edge"
+  }
+  lmap span $merged {
+    span bottom [expr {max(0.0, [lindex $span 0] / double($dbu))}] [expr {min($width, [lindex $span 1] / double($dbu))}]
+  }
+}
+
+set excluded [list top:* [span right [expr {$height - $keepout_side}] $height]]
+lappend excluded {*}[strap_spans M5]
+set exclude_args {}
+foreach region $excluded {
+  lappend exclude_args -exclude $region
+}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$exclude_args
