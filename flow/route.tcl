@@ -61,9 +61,11 @@ puts $file "hold buffers $hold_buffers"
 puts $file "overflow $overflow"
 close $file
 
-# Detailed routing starts only on a global route without overflow and with setup within 5% of the
-# period, since a crowded or slow design takes hours there and does not close.
-set overflow_limit 0
+# Detailed routing starts only on a global route with setup within 5% of the period and next to no
+# overflow, since a crowded or slow design takes hours there and does not close. Up to 100 tracks are
+# let through: 63 tracks over the logic channels' mouths were cleared by detailed routing in route-02,
+# with no violation left there.
+set overflow_limit 100
 set setup_limit -33.0
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$overflow > $overflow_limit || $setup_slack < $setup_limit} {
