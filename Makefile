@@ -22,6 +22,7 @@ FLOORPLAN := $(FLOORPLAN_DIR)/floorplan.odb
 PLACED := $(PLACE_DIR)/placed.odb
 
 .PHONY: all synth floorplan place cts route final signoff early check check-faults equivalence \
+	clocks clock-faults route-check route-faults \
 	unit function pictures model test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -74,8 +75,69 @@ $(PLACED): $(PLACE_DIR)/inputs.hash
 
 place: $(PLACED)
 
+# Clock tree: early bank memories, the divider tap, repair at SS and FF
+CTS_DIR := $(BUILD)/cts
+CLOCKED := $(CTS_DIR)/cts.odb
+CTS_INPUTS := $(PLACED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/clock_taps.tcl \
+	flow/cts.tcl flow/report.tcl
+
+$(CTS_DIR)/inputs.hash: $(PLACED) FORCE
+	@mkdir -p $(CTS_DIR)
+	$(call stamp,$(CTS_DIR),$(TOOL_VERSIONS) $(call layout,flow/cts.tcl,IN,OUT),$(CTS_INPUTS))
+
+$(CLOCKED): $(CTS_DIR)/inputs.hash
+	$(call layout,flow/cts.tcl,$(PLACED),$(CTS_DIR))
+	@cat $(CTS_DIR)/corners.txt
+
+cts: $(CLOCKED)
+
+# Routing: global route, repair on its wires, detailed route on M1 to M7, repair on extracted wires
+ROUTE_DIR := $(BUILD)/route
+ROUTED := $(ROUTE_DIR)/routed.odb
+ROUTE_INPUTS := $(CLOCKED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/route.tcl flow/report.tcl
+
+$(ROUTE_DIR)/inputs.hash: $(CLOCKED) FORCE
+	@mkdir -p $(ROUTE_DIR)
+	$(call stamp,$(ROUTE_DIR),$(TOOL_VERSIONS) $(call layout,flow/route.tcl,IN,OUT),$(ROUTE_INPUTS))
+
+$(ROUTED): $(ROUTE_DIR)/inputs.hash
+	$(call layout,flow/route.tcl,$(CLOCKED),$(ROUTE_DIR))
+	@cat $(ROUTE_DIR)/routed_corners.txt
+
+route: $(ROUTED)
+
+# Clock insertion, skew, ingress windows and SLVT share of the routed layout, one corner a session
+CLOCKS_DIR ?= $(ROUTE_DIR)/clocks
+
+clocks: $(ROUTED)
+	@mkdir -p $(CLOCKS_DIR)
+	$(call measure_clocks,slow,$(ROUTED),$(CLOCKS_DIR),extracted)
+	$(call measure_clocks,fast,$(ROUTED),$(CLOCKS_DIR),extracted)
+	python3 scripts/check_clocks.py $(CLOCKS_DIR)
+
+clock-faults:
+	python3 scripts/check_clocks.py tests/cases/clock_faults > $(CI_DIR)/clock_faults.txt; \
+		test $$? = 1 || { cat $(CI_DIR)/clock_faults.txt; echo "the clock check did not fail"; exit 1; }
+	@while read -r line; do \
+		grep ^FAIL $(CI_DIR)/clock_faults.txt | grep -qF "$$line" || { echo "the clock check missed: $$line"; exit 1; }; \
+	done < tests/cases/clock_faults/expected.txt
+	@echo "the clock check found every fault of tests/cases/clock_faults"
+
+# Router violations and negative slack of the routed layout, unless signoff/pending lists them
+route-check: $(ROUTED)
+	python3 scripts/check_route.py $(ROUTE_DIR)/routed_corners.txt signoff/pending
+
+route-faults:
+	@mkdir -p $(CI_DIR)
+	python3 scripts/check_route.py tests/cases/route_faults/routed_corners.txt tests/cases/route_faults/pending \
+		> $(CI_DIR)/route_faults.txt; test $$? = 1 || { cat $(CI_DIR)/route_faults.txt; echo "the route check did not fail"; exit 1; }
+	@while read -r line; do \
+		grep ^FAIL $(CI_DIR)/route_faults.txt | grep -qF "$$line" || { echo "the route check missed: $$line"; exit 1; }; \
+	done < tests/cases/route_faults/expected.txt
+	@echo "the route check found every fault of tests/cases/route_faults"
+
 # Stages still to come
-cts route final:
+final:
 	@echo "make $@: this stage is not written yet" >&2; exit 1
 
 # Protocol models, outside CI: every search must finish and every switched-in fault must be found
