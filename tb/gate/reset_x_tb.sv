@@ -1,0 +1,185 @@
+// Four-state power-up: no control output may be unknown once the resets have ended
+`timescale 1ns/1ps
+module reset_x_tb;
+
+  localparam real CORE_HALF = 0.33335;
+  localparam real RX_HALF = 0.5;
+  localparam int  RESET_CYCLES = 48;
+  localparam int  SETTLE_CYCLES = 200;
+  localparam int  CHECK_CYCLES = 400;
+
+  `include "pbuf_gate_ports.svh"
+
+  nanded_pbuf dut (.*);
+
+  realtime first_unknown [string];
+  int      unknown_bits [string];
+  int      unknown_while_idle [string];
+  bit      checking;
+  bit      counting;
+  int      header_grants [4];
+  int      chunk_grants [4];
+
+  // Clocks
+  // The rx clocks start at different phases, since they are asynchronous to each other and to core_clk.
+  initial begin
+    core_clk = 1'b0;
+    forever #(CORE_HALF) core_clk = !core_clk;
+  end
+
+  initial begin
+    rx_fclk0 = 1'b0;
+    #0.11;
+    forever #(RX_HALF) rx_fclk0 = !rx_fclk0;
+  end
+
+  initial begin
+    rx_fclk1 = 1'b0;
+    #0.37;
+    forever #(RX_HALF) rx_fclk1 = !rx_fclk1;
+  end
+
+  initial begin
+    rx_fclk2 = 1'b0;
+    #0.59;
+    forever #(RX_HALF) rx_fclk2 = !rx_fclk2;
+  end
+
+  initial begin
+    rx_fclk3 = 1'b0;
+    #0.83;
+    forever #(RX_HALF) rx_fclk3 = !rx_fclk3;
+  end
+
+  // Checks
+  function automatic void must_be_known(string name, logic [255:0] value);
+    if (!$isunknown(value))
+      return;
+    if (!first_unknown.exists(name)) begin
+      first_unknown[name] = $realtime;
+      unknown_bits[name] = 0;
+      for (int i = 0; i < 256; i++)
+        if ($isunknown(value[i]))
+          unknown_bits[name]++;
+    end
+  endfunction
+
+  function automatic void data_while_valid(string name, logic valid, logic [255:0] value);
+    if (valid === 1'b1)
+      must_be_known(name, value);
+    else if ($isunknown(value))
+      unknown_while_idle[name] = unknown_while_idle.exists(name) ? unknown_while_idle[name] + 1 : 1;
+  endfunction
+
+  // sop, eop, nullify and ecrc_err are control in every cycle; end_dw, src, user and par are
+  // data fields, defined only with valid.
+  function automatic void check_outputs();
+    must_be_known("eg0_valid", eg0_valid);
+    must_be_known("eg1_valid", eg1_valid);
+    must_be_known("eg2_valid", eg2_valid);
+    must_be_known("eg3_valid", eg3_valid);
+    must_be_known("eg0_frame[3:0]", eg0_frame[3:0]);
+    must_be_known("eg1_frame[3:0]", eg1_frame[3:0]);
+    must_be_known("eg2_frame[3:0]", eg2_frame[3:0]);
+    must_be_known("eg3_frame[3:0]", eg3_frame[3:0]);
+    must_be_known("fc0_hdr_grant", fc0_hdr_grant);
+    must_be_known("fc1_hdr_grant", fc1_hdr_grant);
+    must_be_known("fc2_hdr_grant", fc2_hdr_grant);
+    must_be_known("fc3_hdr_grant", fc3_hdr_grant);
+    must_be_known("fc0_chunk_grant", fc0_chunk_grant);
+    must_be_known("fc1_chunk_grant", fc1_chunk_grant);
+    must_be_known("fc2_chunk_grant", fc2_chunk_grant);
+    must_be_known("fc3_chunk_grant", fc3_chunk_grant);
+    must_be_known("s_axil_awready", s_axil_awready);
+    must_be_known("s_axil_wready", s_axil_wready);
+    must_be_known("s_axil_bvalid", s_axil_bvalid);
+    must_be_known("s_axil_bresp", s_axil_bresp);
+    must_be_known("s_axil_arready", s_axil_arready);
+    must_be_known("s_axil_rvalid", s_axil_rvalid);
+    must_be_known("s_axil_rresp", s_axil_rresp);
+    must_be_known("irq", irq);
+    must_be_known("cfg_phase", cfg_phase);
+    must_be_known("scan_out", scan_out);
+    data_while_valid("eg0_data", eg0_valid, eg0_data);
+    data_while_valid("eg1_data", eg1_valid, eg1_data);
+    data_while_valid("eg2_data", eg2_valid, eg2_data);
+    data_while_valid("eg3_data", eg3_valid, eg3_data);
+    data_while_valid("eg0_frame[15:4]", eg0_valid, eg0_frame[15:4]);
+    data_while_valid("eg1_frame[15:4]", eg1_valid, eg1_frame[15:4]);
+    data_while_valid("eg2_frame[15:4]", eg2_valid, eg2_frame[15:4]);
+    data_while_valid("eg3_frame[15:4]", eg3_valid, eg3_frame[15:4]);
+    data_while_valid("s_axil_rdata", s_axil_rvalid, s_axil_rdata);
+  endfunction
+
+  // Outputs are sampled between core_clk edges, where every output has settled.
+  always @(negedge core_clk)
+    if (checking)
+      check_outputs();
+
+  // Credits granted once the core is out of reset, which show that the resets have ended
+  always @(posedge core_clk) begin
+    if (counting) begin
+      header_grants[0] += $countones(fc0_hdr_grant);
+      header_grants[1] += $countones(fc1_hdr_grant);
+      header_grants[2] += $countones(fc2_hdr_grant);
+      header_grants[3] += $countones(fc3_hdr_grant);
+      chunk_grants[0] += $countones(fc0_chunk_grant);
+      chunk_grants[1] += $countones(fc1_chunk_grant);
+      chunk_grants[2] += $countones(fc2_chunk_grant);
+      chunk_grants[3] += $countones(fc3_chunk_grant);
+    end
+  end
+
+  // Power-up
+  // Every reset pin falls at once, as at power-up. They rise in the order of the top-level
+  // testbench: cfg_rst_n, core_rst_n, then each channel, at times unrelated to the clocks.
+  initial begin
+    drive_idle();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx0_rst_n = 1'b0;
+    rx1_rst_n = 1'b0;
+    rx2_rst_n = 1'b0;
+    rx3_rst_n = 1'b0;
+    checking = 1'b0;
+    counting = 1'b0;
+
+    repeat (RESET_CYCLES) @(negedge core_clk);
+    check_outputs();
+    foreach (first_unknown[name])
+      $display("NOTE unknown before the resets rise: %s, %0d bits", name, unknown_bits[name]);
+    first_unknown.delete();
+    unknown_bits.delete();
+    unknown_while_idle.delete();
+
+    #0.13 cfg_rst_n = 1'b1;
+    #1.21 core_rst_n = 1'b1;
+    counting = 1'b1;
+    #0.77 rx0_rst_n = 1'b1;
+    #1.43 rx1_rst_n = 1'b1;
+    #0.52 rx2_rst_n = 1'b1;
+    #2.09 rx3_rst_n = 1'b1;
+
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+    checking = 1'b1;
+    repeat (CHECK_CYCLES) @(posedge core_clk);
+    checking = 1'b0;
+
+    // Report
+    $display("checked %0d core cycles from %0d after the last reset release", CHECK_CYCLES, SETTLE_CYCLES);
+    for (int i = 0; i < 4; i++)
+      $display("NOTE channel %0d granted %0d header and %0d chunk credits after core reset", i, header_grants[i], chunk_grants[i]);
+    foreach (unknown_while_idle[name])
+      $display("NOTE unknown while not valid: %s in %0d of %0d samples", name, unknown_while_idle[name], CHECK_CYCLES);
+    foreach (first_unknown[name])
+      $display("UNKNOWN %s: %0d bits, first at %0.3f ns", name, unknown_bits[name], first_unknown[name]);
+    if (first_unknown.num() != 0)
+      $error("RESET X FAIL: %0d control outputs unknown after reset", first_unknown.num());
+    else
+      $display("RESET X PASS");
+    $finish;
+  end
+
+endmodule
