@@ -1,7 +1,8 @@
 // Credit counts and grants per channel, class and kind
 //
 // outstanding counts credits granted and not yet given back, held counts the charges of TLPs that
-// are stored or still being received. A grant is made while outstanding is below the allotment,
+// are stored or still being received. Charges and returns are registered at the port, so each
+// counts a cycle after it is reported. A grant is made while outstanding is below the allotment,
 // and only while the ingress reports its channel flushed and out of reset. When that report
 // rises, outstanding restarts from held, so the channel is granted its allotment less what its
 // stored TLPs still hold. A counter sees at most one charge and one return in a cycle.
@@ -31,6 +32,11 @@ module pbuf_bm_credits
 
   localparam int CLASSES = 3;
 
+  logic return_seen;
+  logic return_granted_seen;
+  logic [CHANNEL_W-1:0] return_channel_seen;
+  logic [1:0] return_class_seen;
+  logic [4:0] return_chunks_seen;
   logic [NUM_CHANNELS-1:0] charge_seen;
   logic [NUM_CHANNELS-1:0][1:0] charge_class_seen;
   logic [NUM_CHANNELS-1:0][4:0] charge_chunks_seen;
@@ -57,19 +63,25 @@ module pbuf_bm_credits
   logic [NUM_CHANNELS-1:0][CLASSES-1:0] hdr_grant_next;
   logic [NUM_CHANNELS-1:0][CLASSES-1:0] chunk_grant_next;
 
-  // Charges and the flush report, registered at the port
+  // Charges, returns and the flush report, registered at the port
   always_ff @(posedge clock) begin
     charge_class_seen <= charge_class;
     charge_chunks_seen <= charge_chunks;
+    return_granted_seen <= return_granted;
+    return_channel_seen <= return_channel;
+    return_class_seen <= return_class;
+    return_chunks_seen <= return_chunks;
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       charge_seen <= '0;
+      return_seen <= 1'b0;
       flush_seen <= '0;
       flush_last <= '0;
     end else begin
       charge_seen <= charge_valid;
+      return_seen <= return_valid;
       flush_seen <= flush_done;
       flush_last <= flush_seen;
     end
@@ -79,15 +91,15 @@ module pbuf_bm_credits
   assign granting = flush_seen & flush_last;
 
   // Counts
-  assign return_negative = -6'(return_chunks);
+  assign return_negative = -6'(return_chunks_seen);
 
   always_comb begin
     for (int i = 0; i < NUM_CHANNELS; i++) begin
-      charge_less_return[i] = 6'(charge_chunks_seen[i]) - 6'(return_chunks);
+      charge_less_return[i] = 6'(charge_chunks_seen[i]) - 6'(return_chunks_seen);
       for (int k = 0; k < CLASSES; k++) begin
         charge_hit[i][k] = charge_seen[i] && charge_class_seen[i] == 2'(k);
-        return_hit[i][k] = return_valid && return_channel == CHANNEL_W'(i) && return_class == 2'(k);
-        return_back[i][k] = return_hit[i][k] && return_granted;
+        return_hit[i][k] = return_seen && return_channel_seen == CHANNEL_W'(i) && return_class_seen == 2'(k);
+        return_back[i][k] = return_hit[i][k] && return_granted_seen;
 
         case ({return_hit[i][k], charge_hit[i][k]})
           2'b01: held_change[i][k] = 6'(charge_chunks_seen[i]);
@@ -108,7 +120,7 @@ module pbuf_bm_credits
         end else begin
           hdr_outstanding_next[i][k] = hdr_outstanding[i][k] + 6'(hdr_grant_next[i][k]) - 6'(return_back[i][k]);
           chunk_outstanding_next[i][k] = chunk_outstanding[i][k] + 9'(chunk_grant_next[i][k])
-                                       - (return_back[i][k] ? 9'(return_chunks) : 9'd0);
+                                       - (return_back[i][k] ? 9'(return_chunks_seen) : 9'd0);
         end
       end
     end
@@ -140,8 +152,8 @@ module pbuf_bm_credits
       for (int k = 0; k < CLASSES; k++) begin
         shortfall[i][k] = (return_hit[i][k] && 7'(hdr_held[i][k]) + 7'(charge_hit[i][k]) == 7'd0)
                        || (return_back[i][k] && 7'(hdr_outstanding[i][k]) + 7'(hdr_grant_next[i][k]) == 7'd0)
-                       || (return_hit[i][k] && 10'(chunk_held[i][k]) + (charge_hit[i][k] ? 10'(charge_chunks_seen[i]) : 10'd0) < 10'(return_chunks))
-                       || (return_back[i][k] && 10'(chunk_outstanding[i][k]) + 10'(chunk_grant_next[i][k]) < 10'(return_chunks));
+                       || (return_hit[i][k] && 10'(chunk_held[i][k]) + (charge_hit[i][k] ? 10'(charge_chunks_seen[i]) : 10'd0) < 10'(return_chunks_seen))
+                       || (return_back[i][k] && 10'(chunk_outstanding[i][k]) + 10'(chunk_grant_next[i][k]) < 10'(return_chunks_seen));
       end
     end
   end
