@@ -19,7 +19,7 @@ RX_CHAINS = 4
 CHAIN_BALANCE = 1.10
 FLAVOUR = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhH][0-9a-fA-FxXzZ]+|[().,{}]")
-BUFFER = re.compile(r"^(BUF|HB)")
+BUFFER = re.compile(r"^(BUF|HB|ASSIGN)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
 
@@ -44,7 +44,12 @@ class Netlist:
                 continue
             head = tokens[0]
             if head == "assign":
-                raise SystemExit("the netlist has an assign statement, which the tracer does not follow")
+                # A netlist writer joins two nets this way; the tracer takes it as a buffer.
+                if len(tokens) != 3:
+                    raise SystemExit(f"an assign statement the tracer cannot follow: {statement.strip()}")
+                self.instance("ASSIGN", f"assign {tokens[1]}", [".", "Y", "(", tokens[1], ")", ".", "A", "(", tokens[2], ")"],
+                              {"ASSIGN": {"Y"}})
+                continue
             if head in ("input", "output", "wire", "endmodule", "module"):
                 continue
             self.instance(head, tokens[1], tokens[2:], outputs)
@@ -447,14 +452,19 @@ def run_reset(args):
     else:
         out, design, _ = prepare(args)
         extra = [out / "flavours.v"]
-    code, seconds, log = simulate(design, ROOT / "tb/gate/reset_x_tb.sv", extra, out / "reset_x.log", args.timeout)
-    print(f"{design}: simulated in {seconds:.0f} s")
-    for line in log.splitlines():
-        if re.match(r"^(NOTE|UNKNOWN|checked|unknown data)", line):
-            print(line)
-    passed = code == 0 and re.search(r"^RESET X PASS", log, re.M)
-    if not passed and not re.search(r"RESET X FAIL", log):
-        print(f"FAIL  the simulation ended with code {code} without its report; see {out / 'reset_x.log'}")
+    passed = True
+    for order, plusargs in (("cfg_rst_n first", []), ("core_rst_n first", ["+core_first"])):
+        log_path = out / f"reset_x_{order.split()[0]}.log"
+        code, seconds, log = simulate(design, ROOT / "tb/gate/reset_x_tb.sv", extra + plusargs, log_path, args.timeout)
+        print(f"{design}, {order}: simulated in {seconds:.0f} s")
+        for line in log.splitlines():
+            if re.match(r"^(NOTE|UNKNOWN|checked)", line):
+                print(f"  {line}")
+        if code == 0 and re.search(r"^RESET X PASS", log, re.M):
+            continue
+        passed = False
+        if not re.search(r"RESET X FAIL", log):
+            print(f"FAIL  the simulation ended with code {code} without its report; see {log_path}")
     print("RESET X " + ("PASS" if passed else "FAIL"))
     return 0 if passed else 1
 

@@ -5,8 +5,8 @@ module reset_x_tb;
   localparam real CORE_HALF = 0.33335;
   localparam real RX_HALF = 0.5;
   localparam int  RESET_CYCLES = 48;
-  localparam int  SETTLE_CYCLES = 200;
-  localparam int  CHECK_CYCLES = 400;
+  localparam int  SETTLE_CYCLES = 8;
+  localparam int  CHECK_CYCLES = 600;
 
   `include "pbuf_gate_ports.svh"
 
@@ -132,7 +132,8 @@ module reset_x_tb;
 
   // Power-up
   // Every reset pin falls at once, as at power-up. They rise in the order of the top-level
-  // testbench: cfg_rst_n, core_rst_n, then each channel, at times unrelated to the clocks.
+  // testbench, cfg_rst_n, core_rst_n, then each channel, at times unrelated to the clocks;
+  // +core_first swaps the first two, since the interface leaves the order open.
   initial begin
     drive_idle();
     test_mode = 1'b0;
@@ -154,9 +155,15 @@ module reset_x_tb;
     unknown_bits.delete();
     unknown_while_idle.delete();
 
-    #0.13 cfg_rst_n = 1'b1;
-    #1.21 core_rst_n = 1'b1;
-    counting = 1'b1;
+    if ($test$plusargs("core_first")) begin
+      #0.13 core_rst_n = 1'b1;
+      counting = 1'b1;
+      #1.21 cfg_rst_n = 1'b1;
+    end else begin
+      #0.13 cfg_rst_n = 1'b1;
+      #1.21 core_rst_n = 1'b1;
+      counting = 1'b1;
+    end
     #0.77 rx0_rst_n = 1'b1;
     #1.43 rx1_rst_n = 1'b1;
     #0.52 rx2_rst_n = 1'b1;
