@@ -458,7 +458,7 @@ def run_reset(args):
         code, seconds, log = simulate(design, ROOT / "tb/gate/reset_x_tb.sv", extra + plusargs, log_path, args.timeout)
         print(f"{design}, {order}: simulated in {seconds:.0f} s")
         for line in log.splitlines():
-            if re.match(r"^(NOTE|UNKNOWN|checked)", line):
+            if re.match(r"^(NOTE|UNKNOWN|NOT HELD|checked)", line):
                 print(f"  {line}")
         if code == 0 and re.search(r"^RESET X PASS", log, re.M):
             continue

@@ -1,10 +1,11 @@
-// Four-state power-up: no control output may be unknown once the resets have ended
+// Four-state power-up: outputs held during reset, and no control output unknown after it
 `timescale 1ns/1ps
 module reset_x_tb;
 
   localparam real CORE_HALF = 0.33335;
   localparam real RX_HALF = 0.5;
   localparam int  RESET_CYCLES = 48;
+  localparam int  HELD_FROM_CYCLE = 8;
   localparam int  SETTLE_CYCLES = 8;
   localparam int  CHECK_CYCLES = 600;
 
@@ -15,6 +16,9 @@ module reset_x_tb;
   realtime first_unknown [string];
   int      unknown_bits [string];
   int      unknown_while_idle [string];
+  realtime first_not_held [string];
+  logic [2:0] value_not_held [string];
+  bit      holding;
   bit      checking;
   bit      counting;
   int      header_grants [4];
@@ -71,6 +75,45 @@ module reset_x_tb;
       unknown_while_idle[name] = unknown_while_idle.exists(name) ? unknown_while_idle[name] + 1 : 1;
   endfunction
 
+  function automatic void must_hold(string name, logic [2:0] value, logic [2:0] expected);
+    if (value === expected || first_not_held.exists(name))
+      return;
+    first_not_held[name] = $realtime;
+    value_not_held[name] = value;
+  endfunction
+
+  // Outputs that the interface holds while a reset pin is low: AXI4-Lite ready and valid and irq
+  // under cfg_rst_n, egress valid and credit grants under core_rst_n, and cfg_phase high while
+  // both are low and the divider is held.
+  function automatic void check_held();
+    if (cfg_rst_n === 1'b0) begin
+      must_hold("s_axil_awready", s_axil_awready, '0);
+      must_hold("s_axil_wready", s_axil_wready, '0);
+      must_hold("s_axil_bvalid", s_axil_bvalid, '0);
+      must_hold("s_axil_arready", s_axil_arready, '0);
+      must_hold("s_axil_rvalid", s_axil_rvalid, '0);
+      must_hold("irq", irq, '0);
+    end
+
+    if (core_rst_n === 1'b0) begin
+      must_hold("eg0_valid", eg0_valid, '0);
+      must_hold("eg1_valid", eg1_valid, '0);
+      must_hold("eg2_valid", eg2_valid, '0);
+      must_hold("eg3_valid", eg3_valid, '0);
+      must_hold("fc0_hdr_grant", fc0_hdr_grant, '0);
+      must_hold("fc1_hdr_grant", fc1_hdr_grant, '0);
+      must_hold("fc2_hdr_grant", fc2_hdr_grant, '0);
+      must_hold("fc3_hdr_grant", fc3_hdr_grant, '0);
+      must_hold("fc0_chunk_grant", fc0_chunk_grant, '0);
+      must_hold("fc1_chunk_grant", fc1_chunk_grant, '0);
+      must_hold("fc2_chunk_grant", fc2_chunk_grant, '0);
+      must_hold("fc3_chunk_grant", fc3_chunk_grant, '0);
+    end
+
+    if (core_rst_n === 1'b0 && cfg_rst_n === 1'b0)
+      must_hold("cfg_phase", cfg_phase, 3'b001);
+  endfunction
+
   // sop, eop, nullify and ecrc_err are control in every cycle; end_dw, src, user and par are
   // data fields, defined only with valid.
   function automatic void check_outputs();
@@ -112,9 +155,12 @@ module reset_x_tb;
   endfunction
 
   // Outputs are sampled between core_clk edges, where every output has settled.
-  always @(negedge core_clk)
+  always @(negedge core_clk) begin
+    if (holding)
+      check_held();
     if (checking)
       check_outputs();
+  end
 
   // Credits granted once the core is out of reset, which show that the resets have ended
   always @(posedge core_clk) begin
@@ -146,8 +192,11 @@ module reset_x_tb;
     rx3_rst_n = 1'b0;
     checking = 1'b0;
     counting = 1'b0;
+    holding = 1'b0;
 
-    repeat (RESET_CYCLES) @(negedge core_clk);
+    repeat (HELD_FROM_CYCLE) @(negedge core_clk);
+    holding = 1'b1;
+    repeat (RESET_CYCLES - HELD_FROM_CYCLE) @(negedge core_clk);
     check_outputs();
     foreach (first_unknown[name])
       $display("NOTE unknown before the resets rise: %s, %0d bits", name, unknown_bits[name]);
@@ -169,21 +218,27 @@ module reset_x_tb;
     #0.52 rx2_rst_n = 1'b1;
     #2.09 rx3_rst_n = 1'b1;
 
+    holding = 1'b0;
+
     repeat (SETTLE_CYCLES) @(posedge core_clk);
     checking = 1'b1;
     repeat (CHECK_CYCLES) @(posedge core_clk);
     checking = 1'b0;
 
     // Report
+    $display("checked held outputs from core cycle %0d of the power-up reset until each pin rose", HELD_FROM_CYCLE);
     $display("checked %0d core cycles from %0d after the last reset release", CHECK_CYCLES, SETTLE_CYCLES);
     for (int i = 0; i < 4; i++)
       $display("NOTE channel %0d granted %0d header and %0d chunk credits after core reset", i, header_grants[i], chunk_grants[i]);
     foreach (unknown_while_idle[name])
       $display("NOTE unknown while not valid: %s in %0d of %0d samples", name, unknown_while_idle[name], CHECK_CYCLES);
+    foreach (first_not_held[name])
+      $display("NOT HELD IN RESET %s: %b, first at %0.3f ns", name, value_not_held[name], first_not_held[name]);
     foreach (first_unknown[name])
       $display("UNKNOWN %s: %0d bits, first at %0.3f ns", name, unknown_bits[name], first_unknown[name]);
-    if (first_unknown.num() != 0)
-      $error("RESET X FAIL: %0d control outputs unknown after reset", first_unknown.num());
+    if (first_not_held.num() != 0 || first_unknown.num() != 0)
+      $error("RESET X FAIL: %0d outputs not held during reset, %0d control outputs unknown after reset",
+             first_not_held.num(), first_unknown.num());
     else
       $display("RESET X PASS");
     $finish;
