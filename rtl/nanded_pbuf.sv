@@ -122,6 +122,7 @@ module nanded_pbuf
   logic cfg_phase_core;
   logic core_reset;
   logic cfg_reset;
+  logic cfg_early_reset;
   logic [NUM_CHANNELS-1:0] rx_reset;
 
   pbuf_clock_div u_clock_div (
@@ -134,16 +135,21 @@ module nanded_pbuf
     .cfg_phase_core (cfg_phase_core)
   );
 
+  // Only the AXI4-Lite pins take an early reset
+  /* verilator lint_off PINCONNECTEMPTY */
   pbuf_reset_sync u_core_reset (
-    .clock   (core_clk),
-    .reset_n (core_rst_n),
-    .reset   (core_reset)
+    .clock       (core_clk),
+    .reset_n     (core_rst_n),
+    .reset       (core_reset),
+    .early_reset ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   pbuf_reset_sync u_cfg_reset (
-    .clock   (cfg_clk),
-    .reset_n (cfg_rst_n),
-    .reset   (cfg_reset)
+    .clock       (cfg_clk),
+    .reset_n     (cfg_rst_n),
+    .reset       (cfg_reset),
+    .early_reset (cfg_early_reset)
   );
 
   // Registers
@@ -158,40 +164,41 @@ module nanded_pbuf
   logic [NUM_CHANNELS-1:0]           accepting;
 
   pbuf_csr u_csr (
-    .cfg_clock      (cfg_clk),
-    .cfg_reset      (cfg_reset),
-    .core_clock     (core_clk),
-    .core_reset     (core_reset),
-    .core_phase     (cfg_phase_core),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awprot  (s_axil_awprot),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arprot  (s_axil_arprot),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .irq            (irq),
-    .mps            (mps),
-    .hdr_allot      (hdr_allot),
-    .chunk_allot    (chunk_allot),
-    .ecc_inject     (ecc_inject),
-    .inject_taken   (|inject_taken),
-    .in_event       (in_event),
-    .out_event      (out_event),
-    .halted         (halted),
-    .accepting      (accepting)
+    .cfg_clock       (cfg_clk),
+    .cfg_reset       (cfg_reset),
+    .cfg_early_reset (cfg_early_reset),
+    .core_clock      (core_clk),
+    .core_reset      (core_reset),
+    .core_phase      (cfg_phase_core),
+    .s_axil_awaddr   (s_axil_awaddr),
+    .s_axil_awprot   (s_axil_awprot),
+    .s_axil_awvalid  (s_axil_awvalid),
+    .s_axil_awready  (s_axil_awready),
+    .s_axil_wdata    (s_axil_wdata),
+    .s_axil_wstrb    (s_axil_wstrb),
+    .s_axil_wvalid   (s_axil_wvalid),
+    .s_axil_wready   (s_axil_wready),
+    .s_axil_bresp    (s_axil_bresp),
+    .s_axil_bvalid   (s_axil_bvalid),
+    .s_axil_bready   (s_axil_bready),
+    .s_axil_araddr   (s_axil_araddr),
+    .s_axil_arprot   (s_axil_arprot),
+    .s_axil_arvalid  (s_axil_arvalid),
+    .s_axil_arready  (s_axil_arready),
+    .s_axil_rdata    (s_axil_rdata),
+    .s_axil_rresp    (s_axil_rresp),
+    .s_axil_rvalid   (s_axil_rvalid),
+    .s_axil_rready   (s_axil_rready),
+    .irq             (irq),
+    .mps             (mps),
+    .hdr_allot       (hdr_allot),
+    .chunk_allot     (chunk_allot),
+    .ecc_inject      (ecc_inject),
+    .inject_taken    (|inject_taken),
+    .in_event        (in_event),
+    .out_event       (out_event),
+    .halted          (halted),
+    .accepting       (accepting)
   );
 
   // Bank request buses
@@ -271,11 +278,14 @@ module nanded_pbuf
     logic               fifo_accepting;
     logic               core_ready;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     pbuf_reset_sync u_rx_reset (
-      .clock   (core_clk),
-      .reset_n (rx_rst_n[channel]),
-      .reset   (rx_reset[channel])
+      .clock       (core_clk),
+      .reset_n     (rx_rst_n[channel]),
+      .reset       (rx_reset[channel]),
+      .early_reset ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     pbuf_rx_fifo u_fifo (
       .rx_clock   (rx_clock[channel]),

@@ -9,6 +9,7 @@ module pbuf_csr
 (
   input  logic                                 cfg_clock,
   input  logic                                 cfg_reset,
+  input  logic                                 cfg_early_reset,
   input  logic                                 core_clock,
   input  logic                                 core_reset,
   input  logic                                 core_phase,
@@ -92,6 +93,7 @@ module pbuf_csr
   logic [15:0]                         irq_clear;
   logic [15:0]                         irq_status;
   logic                                irq_request;
+  logic                                irq_register;
   logic [8:0]                          status;
   logic [NUM_CHANNELS-1:0][7:0][15:0]  in_count;
   logic [NUM_CHANNELS-1:0][7:0][15:0]  out_count;
@@ -149,14 +151,16 @@ module pbuf_csr
   end
 
   // Ready and valid are masked through the whole reset, also in its first cycle, when the flops
-  // still hold their old values.
+  // still hold their old values. At the pins they are also masked from the moment cfg_rst_n
+  // falls, because the flops see no cfg_clock edge while the divider is held at power-up.
+  // The early reset stays off write_taken, which reaches core flops.
   assign write_taken = write_ready && !cfg_reset;
-  assign s_axil_awready = write_taken;
-  assign s_axil_wready = write_taken;
-  assign s_axil_bvalid = write_response && !cfg_reset;
+  assign s_axil_awready = write_taken && !cfg_early_reset;
+  assign s_axil_wready = write_taken && !cfg_early_reset;
+  assign s_axil_bvalid = write_response && !cfg_reset && !cfg_early_reset;
   assign s_axil_bresp = 2'b00;
-  assign s_axil_arready = read_ready && !cfg_reset;
-  assign s_axil_rvalid = read_response && !cfg_reset;
+  assign s_axil_arready = read_ready && !cfg_reset && !cfg_early_reset;
+  assign s_axil_rvalid = read_response && !cfg_reset && !cfg_early_reset;
   assign s_axil_rdata = read_data;
   assign s_axil_rresp = 2'b00;
 
@@ -280,10 +284,12 @@ module pbuf_csr
 
   always_ff @(posedge cfg_clock) begin
     if (cfg_reset)
-      irq <= 1'b0;
+      irq_register <= 1'b0;
     else
-      irq <= irq_request;
+      irq_register <= irq_request;
   end
+
+  assign irq = irq_register && !cfg_early_reset;
 
   // Core status
   always_ff @(posedge core_clock) begin

@@ -2,7 +2,8 @@
 module pbuf_reset_sync (
   input  logic clock,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic early_reset
 );
 
   logic [1:0] release_stage;
@@ -21,5 +22,9 @@ module pbuf_reset_sync (
     assert_stage <= !release_stage[1];
     reset <= assert_stage;
   end
+
+  // Asserted by the pin without a clock edge and released two edges ahead of reset. It may only
+  // mask outputs at the ports, since its assertion has no timed path into any flop.
+  assign early_reset = !release_stage[1];
 
 endmodule

@@ -32,11 +32,14 @@ module pbuf_rx_capture
   // Channel reset, also taken by a core reset
   assign channel_reset_n = rx_rst_n & core_rst_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   pbuf_reset_sync u_reset_sync (
-    .clock   (clock),
-    .reset_n (channel_reset_n),
-    .reset   (reset)
+    .clock       (clock),
+    .reset_n     (channel_reset_n),
+    .reset       (reset),
+    .early_reset ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Capture flops, no reset or enable in front of them
   always_ff @(posedge clock) begin

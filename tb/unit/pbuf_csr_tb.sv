@@ -20,12 +20,14 @@ module pbuf_csr_tb;
   // Clocks, phase and resets
   // cfg_clock is divided from core_clock by a flop, as in the block, so at a common edge it rises
   // after the core flops have changed. Only signals that hold still at cfg_clock edges may cross
-  // from the core flops to the cfg flops.
+  // from the core flops to the cfg flops. At power-up cfg_reset is unknown until the reset
+  // synchronizer has seen two cfg_clock edges, while its early reset follows the pin at once.
   logic core_clock = 1'b0;
   logic cfg_clock = 1'b0;
   logic core_phase = 1'b0;
   logic core_reset = 1'b1;
-  logic cfg_reset = 1'b1;
+  logic cfg_reset = 1'bx;
+  logic cfg_early_reset = 1'b1;
 
   always #(CORE_HALF_PERIOD) core_clock = ~core_clock;
 
@@ -69,6 +71,7 @@ module pbuf_csr_tb;
   pbuf_csr dut (
     .cfg_clock(cfg_clock),
     .cfg_reset(cfg_reset),
+    .cfg_early_reset(cfg_early_reset),
     .core_clock(core_clock),
     .core_reset(core_reset),
     .core_phase(core_phase),
@@ -287,16 +290,20 @@ module pbuf_csr_tb;
             fail($sformatf("chunk_allot[%0d][%0d] %0d, expected %0d", i, k, chunk_allot[i][k], model_chunk_allot[i][k]));
         end
       end
-      if (cfg_edge && irq !== model_irq)
-        fail($sformatf("irq %b, expected %b", irq, model_irq));
+      if (cfg_edge && irq !== (model_irq && !cfg_early_reset))
+        fail($sformatf("irq %b, expected %b", irq, model_irq && !cfg_early_reset));
     end
 
     if (cfg_reset && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("AXI4-Lite ready or valid high during cfg reset");
 
+    // Also at power-up, before any flop of the slave is known
+    if (cfg_early_reset && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== '0)
+      fail("AXI4-Lite ready or valid or irq not 0 during the early reset");
+
     if (cfg_edge) begin
       // Slave protocol
-      if (!cfg_reset) begin
+      if (!cfg_reset && !cfg_early_reset) begin
         if (last_bvalid && !last_bready && (!s_axil_bvalid || s_axil_bresp !== last_bresp))
           fail("write response dropped or changed before bready");
         if (last_rvalid && !last_rready && (!s_axil_rvalid || s_axil_rdata !== last_rdata))
@@ -912,12 +919,21 @@ module pbuf_csr_tb;
     if (!s_axil_bvalid)
       fail("write response missing");
 
-    cfg_reset = 1'b1;
+    // The held response is masked at once, two cfg edges before the slave enters reset
+    cfg_early_reset = 1'b1;
+    #(DRIVE_DELAY);
+    checks++;
+    if (s_axil_bvalid !== 1'b0)
+      fail("write response not masked at once by the early reset");
     s_axil_araddr = ADDRESS_HDR_ALLOT;
     s_axil_arvalid = 1'b1;
+    wait_cfg(2);
+    cfg_reset = 1'b1;
     wait_cfg($urandom_range(12, 4));
     event_percent = 0;
     wait_cfg(1);
+    cfg_early_reset = 1'b0;
+    wait_cfg(2);
 
     // The read held through the reset is taken in the first cycle after it
     cfg_reset = 1'b0;
@@ -951,7 +967,11 @@ module pbuf_csr_tb;
   end
 
   initial begin
-    wait_cfg(10);
+    wait_cfg(2);
+    cfg_reset = 1'b1;
+    wait_cfg(6);
+    cfg_early_reset = 1'b0;
+    wait_cfg(2);
     core_reset = 1'b0;
     cfg_reset = 1'b0;
     wait_cfg(2);

@@ -8,6 +8,8 @@ module pbuf_reset_sync_tb;
   logic clock = 1'b0;
   logic reset_n;
   logic reset;
+  logic early_reset;
+  logic [1:0] early_history;
   logic [3:0] data_in;
   logic [3:0] data_out;
   logic [3:0] history [2];
@@ -18,9 +20,10 @@ module pbuf_reset_sync_tb;
   always #(HALF_PERIOD) clock = !clock;
 
   pbuf_reset_sync dut (
-    .clock   (clock),
-    .reset_n (reset_n),
-    .reset   (reset)
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .reset       (reset),
+    .early_reset (early_reset)
   );
 
   pbuf_sync #(.WIDTH(4)) dut_sync (
@@ -28,6 +31,29 @@ module pbuf_reset_sync_tb;
     .data_in  (data_in),
     .data_out (data_out)
   );
+
+  // Early reset: set by the pin without a clock edge
+  always @(negedge reset_n) begin
+    #1;
+    if (early_reset !== 1'b1) begin
+      $error("early reset not asserted at once by the pin");
+      errors = errors + 1;
+    end
+  end
+
+  // Reset follows the early reset two edges later, in both directions
+  always @(posedge clock) begin
+    #1;
+    if (!$isunknown(early_history[1]) && reset !== early_history[1]) begin
+      $error("reset %b, the early reset of two edges before was %b", reset, early_history[1]);
+      errors = errors + 1;
+    end
+  end
+
+  always @(posedge clock) begin
+    early_history[1] <= early_history[0];
+    early_history[0] <= early_reset;
+  end
 
   // Synchronizer: data out two edges after data in
   always @(posedge clock) begin
@@ -45,6 +71,7 @@ module pbuf_reset_sync_tb;
     pulses = 0;
     history[0] = 'x;
     history[1] = 'x;
+    early_history = 'x;
     reset_n = 1'b0;
     #(3 * HALF_PERIOD + 7);
     reset_n = 1'b1;
