@@ -286,6 +286,20 @@ values from the third edge on, and it leaves reset within five edges after the p
 A reset pin must stay low for at least eight cycles of the slowest clock of the domains it
 resets.
 
+The AXI4-Lite outputs ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid``, and
+``irq``, do not wait for a clock edge. They are 0 from the moment ``cfg_rst_n`` falls until the
+slave leaves reset, also at power-up, while ``cfg_clk`` is held and no configuration flop has seen
+an edge. The AMBA AXI and ACE Protocol Specification (section A3.1.2, Reset) requires ``BVALID``
+and ``RVALID`` low during reset and leaves the ready outputs free. We hold the readies low as well,
+so that no transfer is accepted while the slave is in reset. Outside reset all six are driven from
+``cfg_clk`` flops as usual.
+
+The master must keep its own valid outputs low while ``cfg_rst_n`` is low, as the same section
+requires, and a write that it offered before the pin fell is abandoned. The master then sees no
+handshake for it, since ``awready`` and ``wready`` are already 0, but the slave can still take the
+write at the first or second ``cfg_clk`` edge after the pin falls. Every register that such a
+write can change is cleared by the reset, except a counter, which it may or may not clear.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
@@ -297,11 +311,16 @@ resets.
      - every core-side unit, the buffer, queues, credit counts and counters; every channel's
        capture and FIFO write side
      - all stored TLPs are lost; egress valid and credit grants stay low; ingress beats are
-       ignored; the AXI4-Lite slave keeps answering and core status and counters read 0
+       ignored; the AXI4-Lite slave keeps answering and core status and counters read 0;
+       ``irq`` keeps following the interrupt status, which this reset does not clear
    * - ``cfg_rst_n``
      - AXI4-Lite slave, configuration registers, interrupt status
-     - AXI4-Lite ready and valid outputs stay low; traffic goes on with the registers' reset
-       values
+     - AXI4-Lite ready and valid outputs and ``irq`` are 0 from the fall of the pin (above);
+       traffic goes on with the registers' reset values
+   * - ``core_rst_n`` and ``cfg_rst_n`` together, as at power-up
+     - both of the above
+     - as for each reset alone; ``cfg_clk`` is held low and ``cfg_phase`` high, and the
+       AXI4-Lite ready and valid outputs and ``irq`` are 0 although ``cfg_clk`` has no edges
    * - ``rx<i>_rst_n``
      - channel *i*'s capture flops and FIFO write side; flush of channel *i*'s core side
      - channel *i*'s FIFO is emptied; its TLP in progress is dropped without credit return;

@@ -76,7 +76,8 @@ Units
      -
      -
      - two-flop synchronizer; reset synchronizer (two flops cleared asynchronously, then two
-       plain flops, so that both edges of the reset reach the logic through timed paths)
+       plain flops, so that both edges of the reset reach the logic through timed paths), with
+       ``early_reset`` taken from the second cleared flop
 
 Memory wrappers
 ---------------
@@ -343,6 +344,16 @@ Configuration and events
 signals. Events come from the core as one-cycle pulses on ``core_clk`` and are counted there.
 Clears and W1C writes from the cfg side act once, in the core cycle in which ``cfg_phase`` is
 high.
+
+The AXI4-Lite ready and valid outputs and ``irq`` are forced to 0 by ``cfg_early_reset`` in a
+gate just before the pins. This is the ``early_reset`` of the cfg reset synchronizer, set by
+``cfg_rst_n`` without a clock edge and released two ``cfg_clk`` edges ahead of ``cfg_reset``. We
+need it because the cfg flops are reset only synchronously, and at power-up, with both reset pins
+low, the divider holds ``cfg_clk``, so these flops keep their power-up values until ``cfg_clk``
+runs. The release comes from a ``cfg_clk`` flop, so the outputs keep their ``cfg_clk`` timing. The
+assertion is a path from the pin through the flop's clear to the ports and has no clock. It
+reaches no other logic, in particular not the write strobe into the core counters, so a write
+whose handshake the gate cuts can still clear a counter.
 
 .. list-table::
    :header-rows: 1
