@@ -14,7 +14,7 @@ PLACE_DIR := $(BUILD)/place
 CI_DIR ?= $(BUILD)/ci
 EARLY_DIR ?= $(PLACE_DIR)/early
 
-$(shell mkdir -p $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR))
+$(shell mkdir -p $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/cts $(BUILD)/route)
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.tsv
@@ -22,7 +22,7 @@ FLOORPLAN := $(FLOORPLAN_DIR)/floorplan.odb
 PLACED := $(PLACE_DIR)/placed.odb
 
 .PHONY: all synth floorplan place cts route final signoff early check check-faults equivalence \
-	clocks clock-faults route-check route-faults \
+	clocks clock-faults route-check route-faults scan-flush scan-faults reset-x reset-faults \
 	unit function pictures model test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -64,7 +64,7 @@ floorplan: $(FLOORPLAN)
 
 # Placement: a first global placement, scan stitching by location, then timing-driven placement
 PLACE_INPUTS := $(FLOORPLAN) $(SYNCHRONIZERS) $(CONSTRAINTS) flow/setup.tcl flow/read.tcl \
-	flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+	flow/place.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/report.tcl
 
 $(PLACE_DIR)/inputs.hash: $(FLOORPLAN) FORCE
 	$(call stamp,$(PLACE_DIR),$(TOOL_VERSIONS) $(call layout,flow/place.tcl,IN,OUT),$(PLACE_INPUTS))
@@ -78,8 +78,8 @@ place: $(PLACED)
 # Clock tree: early bank memories, the divider tap, repair at SS and FF
 CTS_DIR := $(BUILD)/cts
 CLOCKED := $(CTS_DIR)/cts.odb
-CTS_INPUTS := $(PLACED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/clock_taps.tcl \
-	flow/cts.tcl flow/report.tcl
+CTS_INPUTS := $(PLACED) $(SYNCHRONIZERS) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/clock_taps.tcl \
+	flow/cts.tcl flow/scan_common.tcl flow/scan_reorder.tcl flow/report.tcl
 
 $(CTS_DIR)/inputs.hash: $(PLACED) FORCE
 	@mkdir -p $(CTS_DIR)
@@ -136,6 +136,44 @@ route-faults:
 	done < tests/cases/route_faults/expected.txt
 	@echo "the route check found every fault of tests/cases/route_faults"
 
+# Gate-level simulations of the routed netlist: scan flush through every chain and the four-state power-up
+GATE_DIR ?= $(BUILD)/gate
+GATE_NETLIST ?= $(ROUTE_DIR)/routed.v
+GATE_CHAINS ?= $(CTS_DIR)/scan_chains.txt
+SCAN_FAULTS := tests/cases/scan_faults
+RESET_FAULTS := tests/cases/reset_faults
+
+scan-flush: $(ROUTED)
+	@mkdir -p $(GATE_DIR)
+	python3 scripts/gate_sim.py scan --netlist $(GATE_NETLIST) --listing $(GATE_CHAINS) --out $(GATE_DIR)/scan \
+		> $(GATE_DIR)/scan.txt || { cat $(GATE_DIR)/scan.txt; exit 1; }
+	@tail -3 $(GATE_DIR)/scan.txt
+
+scan-faults: $(ROUTED)
+	@mkdir -p $(GATE_DIR)
+	python3 scripts/gate_sim.py scan --netlist $(GATE_NETLIST) --listing $(GATE_CHAINS) --faults $(SCAN_FAULTS)/faults.txt \
+		--out $(GATE_DIR)/scan_faults > $(GATE_DIR)/scan_faults.txt; test $$? = 1 || { cat $(GATE_DIR)/scan_faults.txt; echo "the flush did not fail"; exit 1; }
+	@while read -r line; do \
+		grep ^FAIL $(GATE_DIR)/scan_faults.txt | grep -qF "$$line" || { echo "the flush missed: $$line"; exit 1; }; \
+	done < $(SCAN_FAULTS)/expected.txt
+	@echo "the flush found every fault of $(SCAN_FAULTS)"
+
+reset-x: $(ROUTED)
+	@mkdir -p $(GATE_DIR)
+	python3 scripts/gate_sim.py reset --rtl --out $(GATE_DIR)/reset_rtl > $(GATE_DIR)/reset_rtl.txt || { cat $(GATE_DIR)/reset_rtl.txt; exit 1; }
+	python3 scripts/gate_sim.py reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset > $(GATE_DIR)/reset.txt || { cat $(GATE_DIR)/reset.txt; exit 1; }
+	@tail -1 $(GATE_DIR)/reset_rtl.txt
+	@tail -1 $(GATE_DIR)/reset.txt
+
+reset-faults: $(ROUTED)
+	@mkdir -p $(GATE_DIR)
+	python3 scripts/gate_sim.py reset --netlist $(GATE_NETLIST) --faults $(RESET_FAULTS)/faults.txt --out $(GATE_DIR)/reset_faults \
+		> $(GATE_DIR)/reset_faults.txt; test $$? = 1 || { cat $(GATE_DIR)/reset_faults.txt; echo "the reset check did not fail"; exit 1; }
+	@while read -r line; do \
+		grep -qF "$$line" $(GATE_DIR)/reset_faults.txt || { echo "the reset check missed: $$line"; exit 1; }; \
+	done < $(RESET_FAULTS)/expected.txt
+	@echo "the reset check found every fault of $(RESET_FAULTS)"
+
 # Stages still to come
 final:
 	@echo "make $@: this stage is not written yet" >&2; exit 1
@@ -167,11 +205,11 @@ check-faults: $(PLACED)
 	done < $(FAULTS)/expected.txt
 	@echo "the check found every fault of $(FAULTS)"
 
-# Equivalence of the placed netlist with the RTL, scan taken off both sides
-EQUIVALENCE_DIR ?= $(PLACE_DIR)/equivalence
+# Equivalence of the routed netlist with the RTL, scan taken off both sides
+EQUIVALENCE_DIR ?= $(BUILD)/route/equivalence
 
-equivalence: $(PLACED)
-	$(call prove,$(EQUIVALENCE_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/hints,$(SYNTH_DIR)/files.txt)
+equivalence: $(ROUTED)
+	$(call prove,$(EQUIVALENCE_DIR),$(ROUTE_DIR)/routed.v,$(SYNTH_DIR)/hints,$(SYNTH_DIR)/files.txt)
 
 # Unit benches, each with its own file list
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))

@@ -104,6 +104,8 @@ puts $taps [format "after the tap: core_clk mean %.1f ps, cfg_clk mean %.1f ps a
   [register_mean core_clk slow] [register_mean cfg_clk slow]]
 close $taps
 
+source flow/scan_reorder.tcl
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
