@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Usage: check_clocks.py FOLDER, where clock_latency.tcl left its tables; exit 1 on a miss."""
+"""Usage: check_clocks.py FOLDER [PENDING], where clock_latency.tcl left its tables; exit 1 on a miss
+that PENDING does not list as nanded_pbuf:clock_targets:CORNER-CLOCK-insertion or -skew."""
 
 import csv
 import os
@@ -16,6 +17,7 @@ SLVT_SHARE = 28.0
 CLOCK_PIN_SLEW_TYPICAL = 60.0
 
 CORNERS = ("slow", "fast")
+PENDING_KEY = "nanded_pbuf:clock_targets:"
 
 
 def read_table(path):
@@ -34,11 +36,27 @@ def insertion_limit(clock):
     return None
 
 
-def main(folder):
+def pending_items(path):
+    items = set()
+    if path is None:
+        return items
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0].startswith(PENDING_KEY):
+                items.add(fields[0][len(PENDING_KEY):])
+    return items
+
+
+def main(folder, pending_path=None):
     failures = []
     lines = []
+    listed = pending_items(pending_path)
 
-    def judge(passed, text):
+    def judge(passed, text, item=None):
+        if not passed and item in listed:
+            lines.append("LISTED " + text)
+            return
         lines.append(("pass  " if passed else "FAIL  ") + text)
         if not passed:
             failures.append(text)
@@ -77,8 +95,9 @@ def main(folder):
                 continue
             limit = insertion_limit(clock)
             if limit is not None:
-                judge(insertion <= limit, f"{corner} {clock}: insertion {insertion:.1f} ps, limit {limit:.0f}")
-            judge(skew <= SKEW, f"{corner} {clock}: skew {skew:.1f} ps, limit {SKEW:.0f}")
+                judge(insertion <= limit, f"{corner} {clock}: insertion {insertion:.1f} ps, limit {limit:.0f}",
+                      f"{corner}-{clock}-insertion")
+            judge(skew <= SKEW, f"{corner} {clock}: skew {skew:.1f} ps, limit {SKEW:.0f}", f"{corner}-{clock}-skew")
             memories = [row for row in rows if row["clock"] == clock and row["kind"] == "memory"]
             if memories:
                 leads = [mean - (float(row["early_ps"]) + float(row["late_ps"])) / 2
@@ -133,7 +152,7 @@ def main(folder):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
+    if len(sys.argv) not in (2, 3):
         print(__doc__.strip(), file=sys.stderr)
         sys.exit(2)
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(*sys.argv[1:]))

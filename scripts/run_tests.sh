@@ -59,28 +59,52 @@ if grep -q ^PASS "$logs/floorplan.verdict"; then
 else
   skip place "the floorplan failed"
 fi
-placed=(early check check-faults equivalence)
+placed=(early check check-faults)
 if grep -q ^PASS "$logs/place.verdict"; then
   hold=(-o "$build/place/placed.odb")
   step early early EARLY_DIR="$ci/early" "${hold[@]}" &
   early=$!
-  step equivalence equivalence EQUIVALENCE_DIR="$ci/equivalence" "${hold[@]}" &
-  equivalence=$!
   step check check "${hold[@]}"
   step check-faults check-faults "${hold[@]}"
-  wait $early $equivalence
+  step cts cts "${hold[@]}"
 else
   for name in "${placed[@]}"; do
     skip "$name" "placement failed"
   done
+  skip cts "placement failed"
 fi
+if grep -q ^PASS "$logs/cts.verdict"; then
+  step route route -o "$build/place/placed.odb" -o "$build/cts/cts.odb"
+else
+  skip route "the clock tree failed"
+fi
+routed=(route-check clocks equivalence scan-flush scan-faults reset-x reset-faults)
+if grep -q ^PASS "$logs/route.verdict"; then
+  hold=(-o "$build/place/placed.odb" -o "$build/cts/cts.odb" -o "$build/route/routed.odb")
+  step equivalence equivalence EQUIVALENCE_DIR="$ci/equivalence" "${hold[@]}" &
+  equivalence=$!
+  step route-check route-check "${hold[@]}"
+  step clocks clocks CLOCKS_DIR="$ci/clocks" "${hold[@]}"
+  for name in scan-flush scan-faults reset-x reset-faults; do
+    step $name $name GATE_DIR="$ci/gate" "${hold[@]}"
+  done
+  wait $equivalence
+else
+  for name in "${routed[@]}"; do
+    skip "$name" "routing failed"
+  done
+fi
+step clock-faults clock-faults
+step route-faults route-faults
+wait $early
 wait $side
 
 # Summary, in a fixed order
 echo
 passed=0
 failed=0
-for name in $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}"; do
+for name in $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}" cts route "${routed[@]}" \
+    clock-faults route-faults; do
   if [ ! -f "$logs/$name.verdict" ]; then
     echo "FAIL  $name: no verdict"
     failed=$((failed + 1))
