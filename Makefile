@@ -113,7 +113,7 @@ clocks: $(ROUTED)
 	@mkdir -p $(CLOCKS_DIR)
 	$(call measure_clocks,slow,$(ROUTED),$(CLOCKS_DIR),extracted)
 	$(call measure_clocks,fast,$(ROUTED),$(CLOCKS_DIR),extracted)
-	python3 scripts/check_clocks.py $(CLOCKS_DIR)
+	python3 scripts/check_clocks.py $(CLOCKS_DIR) signoff/pending
 
 clock-faults:
 	python3 scripts/check_clocks.py tests/cases/clock_faults > $(CI_DIR)/clock_faults.txt; \
