@@ -14,7 +14,7 @@ PLACE_DIR := $(BUILD)/place
 CI_DIR ?= $(BUILD)/ci
 EARLY_DIR ?= $(PLACE_DIR)/early
 
-$(shell mkdir -p $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/cts $(BUILD)/route)
+$(shell mkdir -p $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/cts $(BUILD)/route $(BUILD)/final)
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.tsv
@@ -174,9 +174,19 @@ reset-faults: $(ROUTED)
 	done < $(RESET_FAULTS)/expected.txt
 	@echo "the reset check found every fault of $(RESET_FAULTS)"
 
-# Stages still to come
-final:
-	@echo "make $@: this stage is not written yet" >&2; exit 1
+# Final layout: fill, supplies, the DEF and netlist that sign-off reads, and the GDS
+FINAL_DIR := $(BUILD)/final
+FINAL := $(FINAL_DIR)/$(TOP).def
+FINAL_INPUTS := $(ROUTED) $(CONSTRAINTS) flow/setup.tcl flow/read.tcl flow/final.tcl scripts/gds_merge.py
+
+$(FINAL_DIR)/inputs.hash: $(ROUTED) FORCE
+	$(call stamp,$(FINAL_DIR),$(TOOL_VERSIONS) $(call layout,flow/final.tcl,IN,OUT),$(FINAL_INPUTS))
+
+$(FINAL): $(FINAL_DIR)/inputs.hash
+	$(call layout,flow/final.tcl,$(ROUTED),$(FINAL_DIR))
+	@cat $(FINAL_DIR)/final.txt
+
+final: $(FINAL)
 
 # Protocol models, outside CI: every search must finish and every switched-in fault must be found
 model:
@@ -239,11 +249,13 @@ test:
 pictures: $(PLACED)
 	$(call picture,$(PLACE_DIR)/placed.def,$(PLACE_DIR))
 
-signoff:
-	$(signoff_run)
+# The whole level: layout to GDS, the sign-off command, then the project's own checks of the layout
+signoff: $(FINAL)
+	status=0; $(signoff_run) || status=1; \
+	$(MAKE) -k --no-print-directory route-check clocks scan-flush reset-x || status=1; exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CI_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CI_DIR)
 
 FORCE:
 

@@ -61,12 +61,12 @@ puts $file "hold buffers $hold_buffers"
 puts $file "overflow $overflow"
 close $file
 
-# Detailed routing starts only on a global route with setup within 5% of the period and next to no
-# overflow, since a crowded or slow design takes hours there and does not close. Up to 100 tracks are
-# let through: 63 tracks over the logic channels' mouths were cleared by detailed routing in route-02,
-# with no violation left there.
-set overflow_limit 100
-set setup_limit -33.0
+# Detailed routing starts only on a global route near its targets, since a crowded or slow design
+# takes hours there and does not close. The global route is pessimistic here: in route-03 one with
+# 254 tracks of overflow, every crowded edge still with free tracks, and core_clk at -43.7 ps routed
+# in three minutes with no violation and met setup at +0.3 ps once extracted.
+set overflow_limit 300
+set setup_limit -50.0
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$overflow > $overflow_limit || $setup_slack < $setup_limit} {
   error [format "global route has %d tracks of overflow and %.1f ps of setup slack: detailed routing not started" \
