@@ -1898,13 +1898,11 @@ module pbuf_tb;
                                       default_chunk_allot(CLASS_COMPLETION)));
   endtask
 
-  // TLPs whose charges use up a channel's whole share of one class: 16, 8, 4, 2 and 1 chunks
-  function automatic void share_tlps(ref pbuf_tlp tlps[$], input int channel, input int class_id);
-    int left;
+  // TLPs whose charges use up a number of chunks of one class: 16, 8, 4, 2 and 1 chunks
+  function automatic void share_tlps(ref pbuf_tlp tlps[$], input int channel, input int class_id, input int left);
     int chunks;
     int payload;
     tlp_kind_t kind;
-    left = model.chunk_allot[channel][class_id];
     chunks = 16;
     while (left > 0) begin
       while (chunks > left)
@@ -1923,35 +1921,65 @@ module pbuf_tb;
     end
   endfunction
 
+  // One-chunk TLPs for the credits that come back while every egress is held, until none comes
+  // back. Each is nine beats long, so that one left without a chunk still has its eop in the FIFO
+  // and is not yet counted as stored.
+  task automatic use_returned_credits();
+    int sent;
+    for (int pass = 0; pass < 8; pass++) begin
+      sent = 0;
+      for (int i = 0; i < 4; i++)
+        for (int k = 0; k < 3; k++)
+          for (int n = 0; n < model.hdr_held[i][k] && n < model.chunk_held[i][k]; n++) begin
+            if (k == CLASS_NONPOSTED)
+              void'(send(i, pick_dest(), KIND_ATOMIC, 8, 1'b0, 1'b0));
+            else
+              void'(send(i, pick_dest(), k == CLASS_POSTED ? KIND_MEMORY_WRITE : KIND_COMPLETION_DATA, 64, 1'b0,
+                         1'b0));
+            sent++;
+          end
+      if (sent == 0)
+        break;
+      for (int i = 0; i < 4; i++)
+        wait_sent(i, 3000.0);
+      #300.0;
+    end
+  endtask
+
   // Behind held egresses every chunk fills and every TLP sent is stored; the egresses then let
-  // go in a random order. A held egress may read the head of its first TLP, and would free the
-  // space of a short TLP there, so each channel starts with its longest TLP, to its own egress.
+  // go in a random order. A held egress reads ahead of its pins, and a chunk that it frees before
+  // the rest of its TLP is read leaves room that no credit stands for, so a missing chunk would go
+  // unseen. Each egress therefore first gets three one-chunk TLPs, more than it reads ahead, and
+  // the credits of the one it reads whole are sent again.
   task automatic fill_buffer(int rounds);
     pbuf_tlp tlps[$];
     bit [31:0] value;
     int order[4];
-    int longest;
     for (int round = 0; round < rounds; round++) begin
       for (int j = 0; j < 4; j++)
         model.ready_percent[j] = 0;
       for (int i = 0; i < 4; i++) begin
+        void'(send(i, i, KIND_MEMORY_WRITE, 64, 1'b0, 1'b0));
+        void'(send(i, i, KIND_COMPLETION_DATA, 64, 1'b0, 1'b0));
+        void'(send(i, i, KIND_MEMORY_WRITE, 64, 1'b0, 1'b0));
+      end
+      for (int i = 0; i < 4; i++)
+        wait_sent(i, 3000.0);
+      #300.0;
+
+      for (int i = 0; i < 4; i++) begin
         tlps.delete();
-        for (int k = 0; k < 3; k++)
-          share_tlps(tlps, i, k);
+        share_tlps(tlps, i, CLASS_POSTED, model.chunk_allot[i][CLASS_POSTED] - 2);
+        share_tlps(tlps, i, CLASS_NONPOSTED, model.chunk_allot[i][CLASS_NONPOSTED]);
+        share_tlps(tlps, i, CLASS_COMPLETION, model.chunk_allot[i][CLASS_COMPLETION] - 1);
         tlps.shuffle();
-        longest = 0;
         foreach (tlps[n])
-          if (tlps[n].chunks > tlps[longest].chunks)
-            longest = n;
-        tlps[longest].dest = i;
-        model.push(tlps[longest]);
-        foreach (tlps[n])
-          if (n != longest)
-            model.push(tlps[n]);
+          model.push(tlps[n]);
       end
       for (int i = 0; i < 4; i++)
         wait_sent(i, 3000.0);
       #400.0;
+      use_returned_credits();
       expect_stored($sformatf("every chunk in use, round %0d", round));
       axi_read(REG_STATUS, value);
       if (value[3:0] != 0)
