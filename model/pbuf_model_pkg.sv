@@ -824,7 +824,13 @@ package pbuf_model_pkg;
       end else if (link_halted[tlp.channel]) begin
         tlp.expect_only(OUTCOME_UNCOUNTED);
       end else if (tlp.damage != DAMAGE_NONE) begin
-        tlp.expect_only(OUTCOME_MALFORMED);
+        // the MPS check comes before the framing checks
+        judge_mps(tlp);
+        tlp.forbid(OUTCOME_EGRESS_MPS);
+        if (tlp.allowed[OUTCOME_SENT]) begin
+          tlp.forbid(OUTCOME_SENT);
+          tlp.expect_also(OUTCOME_MALFORMED);
+        end
       end else begin
         judge_mps(tlp);
       end

@@ -979,6 +979,34 @@ module pbuf_tb;
         model.push(model.make_stray(1));
       void'(send(1, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 40), 1'b0, 1'b0));
     end
+
+    // one-beat framing errors, and TLPs over MPS that are malformed too, which count as MPS drops
+    for (int k = 0; k < 12; k++) begin
+      case (k % 4)
+        0: begin
+          tlp = model.make_tlp(1, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 4), 1'b0, 1'b0);
+          tlp.damage = DAMAGE_END_DW;
+        end
+        1: begin
+          tlp = model.make_tlp(1, pick_dest(), KIND_COMPLETION_DATA, model.random.range(6, 12), 1'b0, 1'b0);
+          tlp.damage = DAMAGE_EARLY_EOP;
+        end
+        2: begin
+          tlp = model.make_tlp(1, pick_dest(), KIND_MEMORY_READ, 0, model.random.chance(50), 1'b0);
+          tlp.damage = DAMAGE_LATE_EOP;
+        end
+        default: begin
+          tlp = model.make_tlp(1, pick_dest(), KIND_MEMORY_WRITE, model.random.range(129, 400), 1'b1,
+                               model.random.chance(50));
+          tlp.damage = k < 4 ? DAMAGE_EARLY_EOP : k < 8 ? DAMAGE_LATE_EOP : DAMAGE_END_DW;
+        end
+      endcase
+      tlp.damage_beats = 1;
+      if (k == 3)
+        tlp.damage_beats = tlp.beat_count() - 1;
+      model.push(tlp);
+      void'(send(1, pick_dest(), KIND_COMPLETION, 0, 1'b0, 1'b0));
+    end
     wait_sent(1, 5000.0);
 
     // payload parity errors on channel 2
@@ -1282,6 +1310,8 @@ module pbuf_tb;
     int order[4];
     int hdr_stuck[3];
     int chunk_stuck[3];
+    bit [31:0] value;
+    realtime taken;
     power_up();
     enable_halt_watch();
 
@@ -1300,6 +1330,39 @@ module pbuf_tb;
           wait_arrival(tlp, 1000.0);
           $display("channel %0d: first TLP after its reset went out %0.2f ns after the first grant", order[n],
                    tlp.sop_sent_time - model.first_grant_time[order[n]]);
+        end
+      end
+    join
+    drain(5000.0);
+    check_counters();
+
+    // A reset that comes again a few nanoseconds after it ended meets the channel while it
+    // restarts, before its first grant
+    phase("each channel reset twice in mid-traffic, the second time before its first grant");
+    order.shuffle();
+    fork
+      run_feeders(PROFILE_MIXED, 80);
+      begin
+        for (int n = 0; n < 4; n++) begin
+          #(model.random.range(100, 300) + model.random.range(0, 999) / 1000.0);
+          rx_reset(order[n], model.random.range(10, 20) + model.random.range(0, 999) / 1000.0);
+          #(1.0 + model.random.range(0, 11999) / 1000.0);
+          fork
+            rx_reset(order[n], 24.0 + model.random.range(0, 999) / 1000.0);
+            begin
+              #6.0;
+              axi.read(REG_STATUS, value, taken);
+              if (rx_rst_n[order[n]] !== 1'b0)
+                model.error("STATUS read during an rx reset ended after the reset");
+              else if (value[4 + order[n]] || value[order[n]])
+                model.error($sformatf("STATUS %h while channel %0d is in reset: accepting or halted", value,
+                                      order[n]));
+            end
+          join
+          tlp = model.make_tlp(order[n], pick_dest(), KIND_MEMORY_WRITE, 4, 1'b0, 1'b0);
+          tlp.build_beats(model.random);
+          model.link_queue[order[n]].push_front(tlp);
+          wait_arrival(tlp, 1000.0);
         end
       end
     join
