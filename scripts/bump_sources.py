@@ -5,8 +5,8 @@ import re
 
 # Bump array of the station
 # Each rail's bumps stand on a 50 um square pitch, and the two rails' arrays are offset by half a pitch
-# in x and y, so that every bump sits a quarter pitch in from the block's edges. The pad footprint is
-# taken as 16 um square.
+# in x and y. The array's place over the block is taken with the first VDD bump a quarter pitch in from
+# the south-west corner. The pad footprint is taken as 16 um square.
 BUMP_PITCH = 50.0
 PAD_SIDE = 16.0
 FIRST_BUMP = {"VDD": (12.5, 12.5), "VSS": (37.5, 37.5)}
