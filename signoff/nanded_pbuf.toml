@@ -1,5 +1,7 @@
 include = "signoff/nanded_pbuf.limits.toml"
 design = "design.json"
+# About 420,000 instances with fill: the routing check alone took 52 minutes at two jobs
+patience = 4
 
 [files]
 synth = "build/synth/nanded_pbuf.v"
