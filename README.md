@@ -6,47 +6,64 @@ stored whole in eight SRAM banks with SEC-DED protection, kept in PCIe order wit
 flow-control credits, and sent on one of four egress channels with its ECRC checked again. It is
 one flat ASAP7 block with 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C.
 
-<img src="runs/placed_small.png" width="240" alt="placement of the block">
+<img src="runs/routed_small.png" width="240" alt="routed layout of the block">
 
-The design is **not signed off**. It is placed, not yet routed; the table says what is measured
-and what is still open.
+The design is **not signed off**. It is routed on M1 to M7 with no router violation, filled and
+streamed to GDS; the table says what is measured and what is still open.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 99.5 | 100.0 | bench `workload`, be6a054 |
-| testbench on the RTL | every run passes | 12 of 12 | ci-01, be6a054 |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (listed as pending), control draw passes | CI, ae43a40 |
-| equivalence, placed netlist to RTL | proved | proved | place-09, be6a054 |
-| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | -36.5 ps | place-09, be6a054 |
-| cfg_clk setup at SS, placed | 0 | +298.6 ps | place-09, be6a054 |
-| rx_fclk setup at SS, placed | 0 | +170.9 ps | place-09, be6a054 |
-| global-route overflow at placement | 0 before detailed routing | 4,141 tracks | place-09, be6a054 |
-| hold at FF | 0 | not run (no clock tree yet) | |
-| planned size | about 85,000 cells | 148,527 synthesized | place-09, be6a054 |
-| SLVT share | at most 28% | 6.7% of synthesized cells | place-09, be6a054 |
-| starting utilization | 58% | 58% at the floorplan, 59.35% placed | place-09, be6a054 |
-| clock insertion, skew | 380/450 ps, 60 ps | not run | |
-| ingress capture skew | within ±120 ps | not run | |
-| static IR drop | 2% per rail | not run | |
-| routing layers | M1 to M7 | not routed | |
+| sustained line rate (`bench_line_rate_pct`) | at least 99.5 | 100.0 | bench `workload`, aa8aaf4 |
+| testbench on the RTL | every run passes | 12 of 12 | bench, aa8aaf4 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench, aa8aaf4 |
+| line and branch coverage | 90% | 99.87% of lines, 99.50% of branches | bench, aa8aaf4 |
+| equivalence, routed netlist to RTL | proved | proved | route, RTL e657282 |
+| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | +12.2 ps | place-10, RTL e657282 |
+| setup and hold, routed, SS and FF (the flow's extraction) | 0 | core_clk +0.9 ps SS, hold +3.5 ps or better FF | route-03 flow, 2f4651f |
+| router violations, M1 to M7 | 0 | 0 | route, 2f4651f |
+| core_clk insertion, SS | 380 ps | 421.9 ps (open) | route, 2f4651f |
+| core_clk skew, SS and FF | 60 ps | 61.0 ps SS (open), 52.4 ps FF | route, 2f4651f |
+| cfg_clk insertion, skew | 450 ps, 60 ps | 356.6 ps, 11.9 ps SS | route-03 |
+| rx_fclk insertion, skew | 380 ps, 60 ps | 82.0 to 117.6 ps, 12.2 ps or less SS | route-03 |
+| ingress capture skew, per bit | within ±120 ps | -103.9 to -28.7 ps, SS and FF | route-03 |
+| SLVT share | at most 28% | 13.0% of 176,686 cells | route, 2f4651f |
+| scan chains | 32, core chains within 10% | 32 flushed; 1,674 to 1,675 flops (1.001) | route, 2f4651f |
+| no control output unknown after reset | none | none, RTL and routed netlist | route, 2f4651f |
+| starting utilization | 58% | 57.99% at the floorplan | place-10, RTL e657282 |
+| planned size | about 85,000 cells | 145,111 synthesized | place-10, RTL e657282 |
+| static IR drop | 2% per rail | 7.8% VDD, 10.2% VSS with bump sources (open) | final stage on route-02's copy |
+| sign-off | SIGNOFF PASS | not reached; see runs/ | |
 
-Figures from a placement are with ideal clocks. Every figure that depends on the SRAMs is an
-estimate, since their views are typical only.
+Figures from routing are the layout tool's own extraction; sign-off extracts again. Every figure
+that depends on the SRAMs is an estimate, since their views are typical only.
+
+## What is open
+
+- core_clk insertion at SS is 42 ps over its 380 ps budget and its skew 1 ps over 60 ps: the
+  routed tree comes out about 30 ps later than the placement estimate, with a tail of registers
+  in the bank and ingress groups (runs/route-03-first-clean-route.rst).
+- The static drop with the bump sources is several times its 2% limit; the grid is being sized.
+- A burst of aborted TLPs on one channel can overflow its ingress FIFO while every credit rule is
+  kept (design review).
+- The RTL is not frozen yet.
 
 ## Building and testing
 
-    make test          # the CI checks: unit benches, the testbench, flow to placement, early sign-off, equivalence
+    make test          # the CI checks: unit benches, the testbench with mutants, the flow through
+                       # detailed routing, early sign-off, equivalence and the layout's own checks
     make               # synthesis, floorplan and placement, each stage redone only when its inputs change
-    make signoff       # the sign-off command on the current build
+    make final         # clock tree, routing, fill and GDS
+    make signoff       # the layout to GDS, the sign-off command, then the project's checks of the layout
 
 `build/` is a scratch folder; every result is rebuilt from the committed files. The tools and the
 step each one runs are listed in the [tool notes](tools/README.rst).
 
 The project needs the `signoff` command installed on the machine: it is the sign-off, and only its
-SIGNOFF PASS counts as signed off. The design is one flat level, so there is no second level for a
-flat timing run to join.
+SIGNOFF PASS counts as signed off. The design is one flat level, so the flat timing across a
+hierarchy that the requirements ask for has no second level to join, and no level below it has a
+sign-off of its own.
 
 ## Documents
 
