@@ -75,7 +75,7 @@ First review
      - serious
      - Divider on an early tap; ``cfg_phase`` from a flop on the balanced tree.
      - insertion and skew script per domain at SS and FF
-     - not run yet
+     - ``cfg_clk`` 356.6 ps and 11.9 ps of skew at SS after routing (route-03)
    * - R9
      - The bank-count rule could pick five banks, which cannot carry line rate.
      - serious
@@ -122,7 +122,8 @@ First review
      - minor
      - SRAM clock pins clocked early; remaining buffers in the logic channels.
      - hold buffer count and fast-corner hold slack in runs/
-     - not run yet
+     - 10,792 hold cells in all, 4,093 after the tree and 6,699 on the global routes, with the
+       scan chains reordered by clock leaf; hold +3.5 ps at FF after routing (route-03)
 
 Second review
 -------------
@@ -238,8 +239,20 @@ and each now has its test.
      - Murphi message model; run ``rx_reset``
      - model and run pass
 
-Mutants that survive the testbench and change nothing that the interface bounds: the egress issue
-stage's busy term (it only keeps the clock running), the order of credit returns between egresses,
-a stale value in the ingress record after a core reset, and a beat offered a cycle later under
-backpressure. A free-list bit stuck at 0 (chunk 40 never returned) also survives a test that fills
-all 256 chunks; why is not yet understood.
+Mutants that survive the testbench (26 of 30 caught at aa8aaf4, 18 of 20 in control logic), each
+compared output by output over all twelve runs with and against the mutant:
+
+- The ingress drop queue's free index bit 1 stuck at 0: it acts only with 14 or 15 drops queued,
+  all freed and their records not yet sent, and then only delays the list release; under abort
+  bursts no run queued more than 3. Outputs identical.
+- The interrupt request updated on ``cfg_clk`` edges: ``irq`` rises one ``cfg_clk`` cycle earlier
+  and skips a one-cycle dip; the interface states no ``irq`` latency.
+- The egress issue stage's busy term stuck at 1: its only load is the egress clock-gate enable,
+  so the gate stays open. Outputs identical.
+- The done arbiter's fairness bit: the order of credit returns between egresses changes, which
+  the interface leaves free; no return is lost or repeated.
+
+The control draw's two survivors add bubbles under backpressure, which the interface allows, and
+need three frees queued on one channel, which no run reaches. The chunk list's free-map bit 40
+stuck at 0 had survived a fill of all 256 chunks because a held egress reads ahead and frees
+chunks before any credit comes back; the fill now leaves no chunk of room and catches it.
