@@ -100,3 +100,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; functional mode holds the test inputs at 0"
+
+# AXI4-Lite pins that the register block never reads or drives (interface, Registers)
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "accesses are 32 bits wide and aligned, wstrb and the protection bits are ignored, and no register has a writable bit above 28"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access is answered OKAY: an address not in the map reads 0 and ignores writes"
