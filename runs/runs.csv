@@ -13,3 +13,4 @@ route-01,RTL be6a054 (tree of cts-01),global route,-48.7,89.9,74.4,-5257,8.1,333
 route-02,RTL be6a054 with the memories on the M4 track grid (copy),route,-9.4,93.1,220.4,-110,5.3,63,8,32671,256.2 x 409.9,62.47,route-01-first-route.rst
 place-10,RTL e657282,place,12.2,195.7,157.7,0,-6.8,4384,not routed,29908,255.9 x 409.3,56.2,place-10-credit-returns.rst
 route-03,RTL e657282 (flow 7c4b7e3),route,0.3,109.5,244.2,0,4.3,254,0,31490,255.9 x 409.3,57,route-03-first-clean-route.rst
+cts-02,RTL e657282 (place-10 placement),cts trials,,,,,,,,,,,cts-02-insertion-trials.rst
