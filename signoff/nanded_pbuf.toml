@@ -111,3 +111,33 @@ reason = "accesses are 32 bits wide and aligned, wstrb and the protection bits a
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every access is answered OKAY: an address not in the map reads 0 and ignores writes"
+
+# Crossings (specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_fifo.read_pointer", "g_channel[*].u_fifo.ready", "g_channel[*].u_fifo.u_capture.cleared", "g_channel[*].u_fifo.u_capture.write_pointer"]
+reason = "the rx FIFO's Gray write and read pointers, and its cleared and ready flags, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n", "core_rst_n"]
+to = ["u_clock_div.u_reset_sync.first_stage"]
+reason = "both reset pins into core_clk for the divider's hold, which stops cfg_clk only while both are asserted"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.release_stage"]
+reason = "cfg_rst_n asserted at once and released through two flops of cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["g_channel[*].u_fifo.u_capture.u_reset_sync.release_stage", "u_core_reset.release_stage"]
+reason = "core_rst_n asserted at once and released through two flops of core_clk, and into each rx domain for the FIFO's write side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx*_rst_n"]
+to = ["g_channel[*].u_fifo.u_capture.u_reset_sync.release_stage", "g_channel[*].u_rx_reset.release_stage"]
+reason = "each channel's reset pin asserted at once and released through two flops of its rx_fclk and of core_clk"
