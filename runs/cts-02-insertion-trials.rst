@@ -26,10 +26,10 @@ and, where it looked no worse, after ``flow/route.tcl``. Four threads each.
      - 384.6 ps, 34.4 ps
      - stopped at global route
      - 2,082 tracks of overflow, core_clk -147.2 ps
-   * - buffers 8, 12f and 16f only
+   * - buffers 8, 12f and 16f only (kept)
      - 377.8 ps, 36.1 ps
-     - not routed
-     - 3,832 hold cells after the tree, against 4,093
+     - 418.2 ps, 56.0 ps (53.8 ps at FF)
+     - 3,832 hold cells after the tree, against 4,093; 0 router violations, core_clk +0.8 ps
    * - sink clusters of 30 within 50 um
      - not measured
      - 427.1 ps, 66.5 ps
@@ -43,7 +43,7 @@ and, where it looked no worse, after ``flow/route.tcl``. Four threads each.
      - 421.9 ps, 61.0 ps
      - the core_clk round was undone (its setup fell to -18.1 ps)
 
-None of them gives the 42 ps the budget asks. The latest path (route-03) spends 221 ps in seven
+The smaller buffer list is kept: it brings the skew within 60 ps at both corners. None of the trials gives the 42 ps the insertion budget asks. The latest path (route-03) spends 221 ps in seven
 trunk levels before the first gate and about 80 ps behind each of the two gates it passes (the
 gate, a BUFx24 that the tree builder puts behind every gate, and a leaf buffer); wires add 5 to 17
 ps a level. What is left to try: a trunk of its own from the pin toward the middle of the block,
