@@ -238,6 +238,21 @@ and each now has its test.
        reset pin is low; reset pulses last at least eight cycles.
      - Murphi message model; run ``rx_reset``
      - model and run pass
+   * - V6
+     - Two-beat TLPs on channel 3, each aborted six times in a row (or twelve replayed go-back-N
+       sixteen times), while channels 0 to 2 sent one- and two-beat TLPs at full rate: the aborted
+       copies reuse their replay's credits, yet each took a record entry and a drop record at the
+       buffer manager's shared record port, the sop step waited for an entry in 89 of 240 cycles,
+       and the FIFO overflowed under legal credits. One- and three-beat aborted TLPs at line rate
+       overflowed even on one channel alone.
+     - serious
+     - An aborted TLP is never charged and sends no record (charges move to the close, for TLPs
+       that are stored or return their credits); one without chunks leaves nothing behind and a
+       one-beat one makes no token; a record-bearing close waits for the next entry, so a sop never
+       waits; a TLP of three beats or more takes its first chunk in its sop step.
+     - run ``small`` (two-beat storm on channel 3; one- to four-beat storm on all channels);
+       ingress unit bench
+     - run fails before the fix (channel 3 halted), passes after; mutants 26 of 30
 
 Mutants that survive the testbench (26 of 30 caught at aa8aaf4, 18 of 20 in control logic), each
 compared output by output over all twelve runs with and against the mutant:

@@ -277,6 +277,11 @@ specification derives them. The allotments of all channels must together stay wi
 128 headers and 32 × ``NUM_BANKS`` chunks, and a channel may be given more than 15 headers only
 if it never carries TLPs of fewer than three beats; otherwise its FIFO can overflow.
 
+Aborted TLPs are not bounded by the credits. Each aborted copy is sent on the credits of its
+replay, and the link partner may replay without limit (a nullified TLP ends with abort). The block
+takes aborted TLPs of any length at line rate on every channel at once, so a run of them does not
+fill a FIFO, and the rule above counts only TLPs sent without abort.
+
 Resets and the credit restart
 -----------------------------
 

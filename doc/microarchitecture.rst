@@ -233,7 +233,8 @@ Ingress and buffer manager
      - the offered chunk is taken; the offer is renewed in a later cycle
    * - ``charge_valid``, ``charge_class[1:0]``, ``charge_chunks[4:0]``
      - I to BM
-     - a TLP of this channel was charged (at its sop; one header and this many chunks)
+     - a TLP of this channel was charged (one header and this many chunks), at the close of a
+       TLP that is stored or returns its credits
    * - ``link_valid``, ``link_chunk``, ``link_next``, ``link_poison``, ``link_last``;
        ``link_ready``
      - I to BM; BM to I
@@ -246,26 +247,47 @@ Ingress and buffer manager
        ``tlp_dest``, ``tlp_header[127:0]``, ``tlp_meta[63:0]``; ``tlp_ready``
      - I to BM; BM to I
      - a TLP record. ``tlp_store``: write the header entry and queue the TLP. Otherwise a drop:
-       return the charge when ``tlp_return``
+       return the charge (``tlp_return`` is set in every drop record)
    * - ``flush_done``
      - I to BM
      - the channel's reset has ended and it is flushed: set *outstanding* and start grants
 
 A store record comes only after all link entries of the TLP were taken and all its bank writes
-were granted, and store records come in arrival order. A TLP dropped after it took chunks leaves
-the record queue at its end for a drop queue of sixteen entries, and the chunk list holds 32
-entries, two TLPs' worth. Its chunks go back through a free
+were granted, and store records come in arrival order. The record queue has four entries, three
+closed records and the one being built. A TLP that leaves a record closes only once the next TLP
+will find an entry, so a sop never waits.
+
+A TLP is charged at its close, and only when it leaves a record: stored, or dropped with its
+credits returned. An aborted TLP returns nothing, so it is never charged and sends no record. This
+matters because the link partner may replay without limit, and every aborted copy is sent on the
+credits of its replay: the credits bound the stored TLPs in a FIFO but not the aborted ones, which
+must therefore pass at line rate whatever their count. A one-beat TLP with abort makes no token at
+all, since stage B would spend two steps on it. A longer one leaves the record queue at its close,
+and, if it holds chunks, moves to the drop queue and leaves that when its last free is taken.
+
+A TLP dropped after it took chunks leaves the record queue at its end for a drop queue of sixteen
+entries, and the chunk list holds 32 entries, two TLPs' worth. Its chunks go back through a free
 queue of three entries in the background, each only once every write that the TLP deposited has
 been granted and the chunk's link entry was taken, so a reused chunk is never overwritten by a late
-write. Its drop record follows its last free and may pass records of other TLPs, older or younger,
-which the buffer manager allows since it treats each record on its own. A dropped 4 KB TLP then
+write. Where the TLP returns its credits, its drop record follows its last free and may pass
+records of other TLPs, older or younger, which the buffer manager allows since it treats each
+record on its own. A dropped 4 KB TLP then
 no longer holds the records behind it while its 16 chunks are freed.
 
 The drop queue is sized from the rates. A dropped 4 KB TLP keeps its entry for up to about 46
-cycles after it closes (16 frees of two to three cycles, then its record). A drop that holds a
+cycles after it closes (16 frees of two to three cycles, then its record if it has one). A drop that holds a
 chunk has at least two beats, and beats arrive at two per three core cycles, so at most one more
 drop closes every three cycles: 15 behind the first. A run of aborted TLPs is ordinary traffic,
 since PCIe replays go-back-N after a link error.
+
+The chunks of aborted TLPs must also leave as fast as they arrive. A TLP of three beats or more
+takes its first chunk in its sop step, because a take one cycle later makes a three-beat TLP
+spend five cycles in stage B against 4.5 on the link. A two-beat TLP takes its chunk a cycle after
+its sop step. When the FIFO holds a backlog, the eop of an aborted two-beat TLP is then already in
+stage B and the TLP takes no chunk. A TLP of *k* beats holds at most ``ceil((8k-3)/64)`` chunks
+(its charge), so an aborted three-beat TLP, one chunk in 4.5 cycles, is the worst case. On four
+channels at once that makes 0.89 link entries and 0.89 frees a cycle, against at most one of each
+that the buffer manager takes.
 
 A chunk's link entry leaves as soon as the next chunk of its TLP is in use, and the last one at the
 TLP's end. A long TLP therefore does not hold its record for all its link entries after its end,

@@ -130,6 +130,7 @@ module pbuf_ingress
   logic token_store;
   logic token_return;
   logic token_header4;
+  logic token_long;
 
   // Stage B: decoded beat
   logic b_valid;
@@ -140,6 +141,7 @@ module pbuf_ingress
   logic b_store;
   logic b_return;
   logic b_header4;
+  logic b_long;
   logic [7:0][31:0] b_data;
   logic [3:0] b_error;
   logic [2:0] b_end_dw;
@@ -180,6 +182,9 @@ module pbuf_ingress
   logic emit;
   logic need_second;
   logic close_now;
+  logic close_record;
+  logic close_chunks;
+  logic close_bus;
   logic new_chunk;
   logic chunk_ready;
   logic [CHUNK_W-1:0] beat_chunk;
@@ -200,6 +205,7 @@ module pbuf_ingress
   logic take_check;
   logic take_decide;
   logic allocation_open;
+  logic sop_allocation;
   logic got_chunk;
   logic next_valid;
   logic [CHUNK_W-1:0] next_id;
@@ -348,6 +354,7 @@ module pbuf_ingress
     .token_store    (token_store),
     .token_return   (token_return),
     .token_header4  (token_header4),
+    .token_long     (token_long),
     .poisoned_event (poisoned_event),
     .halted         (halted),
     .events         (in_event)
@@ -375,6 +382,7 @@ module pbuf_ingress
       b_store <= token_store;
       b_return <= token_return;
       b_header4 <= token_header4;
+      b_long <= token_long;
       b_data <= word_data;
       b_error <= word_error;
       b_end_dw <= word_end_dw;
@@ -421,10 +429,17 @@ module pbuf_ingress
   assign new_chunk = emit && tlp_beat == 3'd0;
   assign chunk_ready = next_valid || got_chunk;
   assign beat_chunk = !new_chunk ? tlp_chunk : next_valid ? next_id : offer_id;
-  assign close_ready = !chunk_take && (!take_check || new_chunk) && (b_store || drop_room);
+  // An aborted TLP is never charged and leaves no record, so without chunks it never waits. A close
+  // that leaves a record waits until the next record has an entry, so that a sop never waits: an
+  // aborted copy of a replay uses its replay's credits, which then no longer bound the FIFO.
+  assign close_record = b_store || b_return;
+  assign close_chunks = !b_store && tlp_taken != '0;
+  assign close_bus = close_record || close_chunks;
+  assign close_ready = !chunk_take && (!take_check || new_chunk)
+                       && (close_chunks ? drop_room : !close_record || record_room);
 
   assign step_ok = (!(emit || close_now) || c_accept) && (!new_chunk || chunk_ready)
-                   && (!close_now || close_ready) && (!sop_step || record_room);
+                   && (!close_now || close_ready);
   assign sop_done = sop_step && step_ok;
   assign b_done = b_valid && step_ok && (b_phase || !need_second);
   assign b_accept = !b_valid || b_done;
@@ -495,12 +510,14 @@ module pbuf_ingress
     end
   end
 
-  // Charge at sop, which also bounds the chunks that the TLP takes
+  // The charge is loaded at sop, where it bounds the chunks that the TLP takes, and reported at the
+  // close of a TLP that leaves a record. The register still holds it then, since the next sop
+  // comes a step later at the earliest.
   always_ff @(posedge gated_clock) begin
     if (reset)
       charge_valid <= 1'b0;
     else
-      charge_valid <= sop_done;
+      charge_valid <= close_now && step_ok && close_record;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -510,11 +527,15 @@ module pbuf_ingress
     end
   end
 
-  // Chunk allocation, from the cycle after the sop step, at most one chunk ahead of use and never
-  // past the charge. The offer is seen through an entry register, so a take is confirmed by the
-  // offer as it stood in the take cycle.
-  assign allocation_open = tlp_storing && !(b_valid && b_close && !b_store);
-  assign take_decide = allocation_open && tlp_taken < charge_chunks && !next_valid
+  // Chunk allocation, from the sop step on, at most one chunk ahead of use and never past the charge.
+  // The offer is seen through an entry register, so a take is confirmed by the offer as it stood in
+  // the take cycle. A TLP of three beats or more makes its first take in the sop step itself,
+  // because one that waited a further cycle for its chunk would fall behind the link, with nothing
+  // to bound the FIFO where it is aborted and replayed. A two-beat TLP waits that cycle, so that its
+  // eop, when aborted, can arrive first and the TLP takes no chunk.
+  assign allocation_open = tlp_storing && !(b_valid && b_close && !b_store) && tlp_taken < charge_chunks;
+  assign sop_allocation = sop_step && b_store_data && b_long;
+  assign take_decide = (allocation_open || sop_allocation) && !next_valid
                        && !chunk_take && !take_check && offer_valid
                        && !list_full;
   assign got_chunk = take_check && offer_valid;
@@ -611,7 +632,8 @@ module pbuf_ingress
   // wr_valid is high, and wr_valid is registered from whether the slot of the beat's bank is free
   // after the edge, so that the stall starts at a flop. A done pulse therefore frees its slot for
   // the write bus a cycle after it is registered here.
-  assign c_load = b_valid && step_ok && (emit || close_now);
+  // A TLP's end goes down the bus only where a record or a drop entry waits for it.
+  assign c_load = b_valid && step_ok && (emit || (close_now && close_bus));
   assign c_go = !c_beat || wr_valid;
   assign c_accept = !c_valid || c_go;
 

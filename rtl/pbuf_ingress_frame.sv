@@ -3,9 +3,9 @@
 // A sop word opens a TLP and its header gives the expected beat count and last DW; the TLP then
 // ends at its eop, at a cut by the next sop, at a halt or at a channel reset. Each decision leaves
 // as a token for the realignment stage (open a TLP, store this beat, end the TLP with its outcome)
-// and as an event pulse. A header parity error or a lost word halts the channel. The parity of the
-// other words is merged into the TLP's poison a stage later, where the results are registered, and
-// the poisoned event comes back from there.
+// and as an event pulse, and a one-beat TLP with abort as its event alone. A header parity error
+// or a lost word halts the channel. The parity of the other words is merged into the TLP's poison
+// a stage later, where the results are registered, and the poisoned event comes back from there.
 module pbuf_ingress_frame
   import pbuf_pkg::*;
 (
@@ -35,6 +35,7 @@ module pbuf_ingress_frame
   output logic                         token_store,
   output logic                         token_return,
   output logic                         token_header4,
+  output logic                         token_long,
 
   input  logic                         poisoned_event,
   output logic                         halted,
@@ -87,6 +88,9 @@ module pbuf_ingress_frame
   // Header size of the TLP that the word belongs to
   assign token_header4 = word_sop ? fmt[0] : header4;
 
+  // A TLP of three beats or more, whose first stored beat comes before its eop
+  assign token_long = total_beats > 8'd2;
+
   assign header_error = word_error[0] | word_error[1];
 
   // Count of a TLP that was already being dropped
@@ -103,6 +107,8 @@ module pbuf_ingress_frame
       word_taken = 1'b1;
     else if (word_lost)
       word_taken = !in_tlp || token_ready;
+    else if (word_sop && word_eop && word_abort)
+      word_taken = !in_tlp;
     else if (word_sop)
       word_taken = !in_tlp && token_ready;
     else
@@ -156,8 +162,10 @@ module pbuf_ingress_frame
           events_next[EVENT_MALFORMED] = !header_error && malformed_drop;
         end
       end else if (word_sop) begin
-        if (token_ready) begin
-          token_valid = 1'b1;
+        // A one-beat TLP with abort returns nothing and stores nothing, so it needs no token and
+        // is taken without waiting for stage B. A run of them then keeps up with the link.
+        if (token_ready || (word_eop && word_abort)) begin
+          token_valid = !(word_eop && word_abort);
           token_sop = 1'b1;
           if (word_eop) begin
             token_close = 1'b1;

@@ -1,13 +1,14 @@
 // TLP records of one ingress channel and the list of chunks that they own
 //
-// A record is opened at its TLP's sop in a three-entry queue, whose oldest entry is the record
+// A record is opened at its TLP's sop in a four-entry queue, whose oldest entry is the record
 // output register, and is closed when the TLP ends at the realignment stage. Every chunk leaves as
 // a link entry once the chunk after it is in the list, and a stored TLP's record is offered once
-// its writes are granted and its last link entry was taken. A TLP dropped with chunks moves at its
-// close to a drop queue, its chunks are freed in the background as the release pointer of
-// the list reaches them, and its drop record follows its last free, so that the records behind it
-// do not wait. The ready inputs cross the outline, so each drives only its valid flop and a flop
-// that notes the transfer for the next cycle.
+// its writes are granted and its last link entry was taken. A dropped TLP leaves the queue at its
+// close, unless it returns its credits and holds no chunk. One with chunks moves to a drop queue,
+// its chunks are freed in the background as the release pointer of the list reaches them, and a
+// drop record follows its last free only where the credits come back, so that neither the records
+// behind it nor an aborted TLP wait. The ready inputs cross the outline, so each drives only its
+// valid flop and a flop that notes the transfer for the next cycle.
 module pbuf_ingress_record
   import pbuf_pkg::*;
 #(
@@ -73,11 +74,13 @@ module pbuf_ingress_record
   output logic                                  idle
 );
 
-  localparam int SLOTS = 3;
+  // Three closed records and the one being built. A record-bearing TLP closes only when an entry
+  // stays free for the next sop, so a sop never waits.
+  localparam int SLOTS = 4;
   localparam int SLOT_W = $clog2(SLOTS);
   // A dropped 4 KB TLP holds its drop entry for up to about 46 cycles after its close (16 frees at
-  // two to three cycles each, then its record). Drops with chunks behind it close at most every
-  // three cycles (two beats at two beats per three cycles), so 15 more can close in that time.
+  // two to three cycles each, then its record if any). Drops with chunks behind it close at most
+  // every three cycles (two beats at two beats per three cycles), so 15 more can close in that time.
   localparam int DROPS = 16;
   localparam int DROP_W = $clog2(DROPS);
   // Two TLPs' worth of list entries, so that the TLP behind a dropped 4 KB TLP never waits for its
@@ -121,7 +124,7 @@ module pbuf_ingress_record
   logic [LIST_W:0] link_done;
   logic link_go;
   logic link_taken;
-  logic link_end;
+  logic [SLOTS-1:0] link_end;
 
   // Release of the list
   logic open_building;
@@ -182,7 +185,6 @@ module pbuf_ingress_record
   record_t opened;
 
   logic [SLOT_W-1:0] close_index;
-  logic [SLOT_W-1:0] link_owner;
   logic leave_queue;
   logic present_record;
 
@@ -214,6 +216,9 @@ module pbuf_ingress_record
   logic [DROP_W-1:0] free_index;
   logic [DROP_W-1:0] out_owner;
   logic bus_to_drop;
+  logic to_drop;
+  logic leave_drop;
+  logic retire_drop;
   logic present_drop;
 
   function automatic logic [SLOT_W-1:0] first_set(input logic [SLOTS-1:0] bits);
@@ -367,15 +372,18 @@ module pbuf_ingress_record
   assign free_chunk = free_queue[0];
 
   // The link entry noted as taken is still in the link registers, and link_done is its place. A
-  // last one that is not the end of the oldest record still linking belongs to a drop.
+  // last one that is not the end of the oldest record still linking belongs to a drop. Every entry
+  // compares its own end, and the oldest one linking is picked after the compare, because a select
+  // ahead of it made this the longest path into the record output.
   always_comb begin
-    logic [SLOTS-1:0] waiting;
-    for (int e = 0; e < SLOTS; e++)
-      waiting[e] = occupied[e] && linking[e];
-    link_owner = first_set(waiting);
+    logic older_linking;
+    older_linking = 1'b0;
+    for (int e = 0; e < SLOTS; e++) begin
+      link_end[e] = link_taken && link_last && occupied[e] && linking[e] && !older_linking
+                    && last_entry[e] == link_done;
+      older_linking = older_linking || (occupied[e] && linking[e]);
+    end
   end
-
-  assign link_end = link_taken && link_last && last_entry[link_owner] == link_done;
 
   // The record whose end passes the write bus: a drop not yet passed, which closed last, or else
   // the oldest record not yet there. A record still being built is younger than it.
@@ -388,8 +396,9 @@ module pbuf_ingress_record
     close_index = first_set(open_records);
   end
 
-  // A TLP dropped with chunks leaves the record queue as it closes
-  assign leave_queue = close_valid && !close_store && close_entries != '0;
+  // A dropped TLP leaves the record queue as it closes, for the drop queue if it holds chunks
+  assign leave_queue = close_valid && !close_store && (!close_return || close_entries != '0);
+  assign to_drop = close_valid && !close_store && close_entries != '0;
 
   always_comb begin
     for (int e = 0; e < SLOTS; e++) begin
@@ -397,7 +406,7 @@ module pbuf_ingress_record
       building_update[e] = building[e];
       closed_update[e] = closed[e];
       mask_update[e] = busy_mask[e] & ~bank_done;
-      linking_update[e] = linking[e] && !(link_end && link_owner == SLOT_W'(e));
+      linking_update[e] = linking[e] && !link_end[e];
       last_update[e] = last_entry[e];
       if (bus_close && !bus_to_drop && close_index == SLOT_W'(e)) begin
         closed_update[e] = 1'b1;
@@ -472,6 +481,10 @@ module pbuf_ingress_record
 
   assign open_room = !occupied[SLOTS-1] || accept_record;
 
+  open_without_room: assert property (@(posedge clock) disable iff (reset !== 1'b0)
+    open_valid |-> open_room)
+    else $error("pbuf_ingress_record: a record opened with the queue full");
+
   // A record still open or only now closed has not passed the write bus, so it is never presented
   assign present_record = occupied_shift[0] && closed_shift[0] && mask_shift[0] == '0 && !linking_shift[0];
 
@@ -501,7 +514,7 @@ module pbuf_ingress_record
   end
 
   // Drop queue. A drop closes only with room here, so it never waits for an entry.
-  assign drop_room = !drop_occupied[DROPS-1] || accept_drop;
+  assign drop_room = !drop_occupied[DROPS-1] || leave_drop;
 
   always_comb begin
     for (int d = 0; d < DROPS; d++) begin
@@ -524,9 +537,13 @@ module pbuf_ingress_record
     end
   end
 
+  // The oldest drop leaves once its record is taken, or, without a record, once it is issued and its
+  // last free was taken
+  assign leave_drop = accept_drop || retire_drop;
+
   always_comb begin
     for (int d = 0; d < DROPS; d++) begin
-      if (accept_drop && d < DROPS - 1) begin
+      if (leave_drop && d < DROPS - 1) begin
         drop_shift[d] = drop[d + 1];
         drop_occupied_shift[d] = drop_occupied[d + 1];
         drop_passed_shift[d] = drop_passed_update[d + 1];
@@ -536,7 +553,7 @@ module pbuf_ingress_record
         drop_first_shift[d] = drop_first_update[d + 1];
       end else begin
         drop_shift[d] = drop[d];
-        drop_occupied_shift[d] = drop_occupied[d] && !(accept_drop && d == DROPS - 1);
+        drop_occupied_shift[d] = drop_occupied[d] && !(leave_drop && d == DROPS - 1);
         drop_passed_shift[d] = drop_passed_update[d];
         drop_issued_shift[d] = drop_issued_update[d];
         drop_out_shift[d] = drop_out_update[d];
@@ -548,7 +565,16 @@ module pbuf_ingress_record
 
   assign drop_next = ~drop_occupied_shift & {drop_occupied_shift[DROPS-2:0], 1'b1};
 
-  assign present_drop = drop_occupied_shift[0] && drop_issued_shift[0] && !drop_out_shift[0];
+  assign present_drop = drop_occupied_shift[0] && drop_issued_shift[0] && !drop_out_shift[0]
+                        && drop_shift[0].give_back;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      retire_drop <= 1'b0;
+    else
+      retire_drop <= drop_occupied_shift[0] && drop_issued_shift[0] && !drop_out_shift[0]
+                     && !drop_shift[0].give_back;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -559,7 +585,7 @@ module pbuf_ingress_record
       for (int d = 0; d < DROPS; d++)
         drop_mask[d] <= '0;
     end else begin
-      drop_occupied <= drop_occupied_shift | ({DROPS{leave_queue}} & drop_next);
+      drop_occupied <= drop_occupied_shift | ({DROPS{to_drop}} & drop_next);
       drop_passed <= drop_passed_shift & drop_occupied_shift;
       drop_issued <= drop_issued_shift & drop_occupied_shift;
       drop_out <= drop_out_shift & drop_occupied_shift;
@@ -606,6 +632,10 @@ module pbuf_ingress_record
         sending_drop <= present_drop;
     end
   end
+
+  drop_record_returns: assert property (@(posedge clock) disable iff (reset !== 1'b0)
+    tlp_valid && !tlp_store |-> tlp_return)
+    else $error("pbuf_ingress_record: a drop record that returns nothing");
 
   // The header, destination and metadata of a drop record carry no meaning
   assign tlp_store = entry[0].store && !sending_drop;

@@ -765,6 +765,81 @@ module pbuf_tb;
       long_after_abort(25);
     end
     end_checks();
+
+    phase("two-beat TLPs on channel 3 aborted six times each, then replayed go-back-N sixteen times, one- and two-beat TLPs on the others");
+    abort_storm(6, 0);
+    abort_storm(16, 20);
+    end_checks();
+
+    phase("one- to four-beat TLPs on every channel at once, replayed go-back-N sixteen times");
+    abort_storm_all(16);
+    end_checks();
+  endtask
+
+  // Every channel sends twelve TLPs of one to four beats, within its credits, and replays them
+  // go-back-N, aborted, a number of times before they are stored. One- and three-beat TLPs are the hardest: a one-beat
+  // TLP takes two steps where it is stored, and a three-beat TLP takes a chunk within 4.5 cycles.
+  task automatic abort_storm_all(int rounds);
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 12; k++) begin
+        tlp = model.make_tlp(i, (i + k) % 4, k < 7 ? KIND_MEMORY_WRITE : KIND_COMPLETION_DATA,
+                             k % 3 == 0 ? model.random.range(1, 5) : model.random.range(14, 29), 1'b0, 1'b0);
+        tlp.aborts_left = rounds;
+        tlp.replay_behind = 20;
+        model.push(tlp);
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      wait_sent(i, 20000.0);
+    drain(5000.0);
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 0)
+      model.error($sformatf("STATUS %h: channels halted under aborted TLPs replayed %0d times on every channel",
+                            value, rounds));
+  endtask
+
+  // Channel 3 sends twelve two-beat TLPs, each aborted a number of times before it is stored, back
+  // to back or, with a window, replayed go-back-N behind the eleven others, while channels 0 to 2
+  // send one- and two-beat TLPs at full rate. An aborted copy is sent on the credits of its replay,
+  // so the credits no longer bound what waits in the FIFO, and it must still not overflow.
+  task automatic abort_storm(int aborts, int window);
+    pbuf_tlp tlps[$];
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    for (int k = 0; k < 12; k++) begin
+      tlp = model.make_tlp(3, k % 4, k < 7 ? KIND_MEMORY_WRITE : KIND_COMPLETION_DATA, model.random.range(6, 13),
+                           1'b0, 1'b0);
+      tlp.aborts_left = aborts;
+      tlp.replay_behind = window;
+      tlps.push_back(tlp);
+    end
+    stop_background = 1'b0;
+    fork
+      small_stream(0);
+      small_stream(1);
+      small_stream(2);
+    join_none
+    foreach (tlps[n])
+      model.push(tlps[n]);
+    wait_sent(3, 20000.0);
+    stop_background = 1'b1;
+    drain(5000.0);
+    stop_background = 1'b0;
+    axi_read(REG_STATUS, value);
+    if (value[3])
+      model.error($sformatf("STATUS %h: channel 3 halted under aborted TLPs sent %0d times, window %0d", value,
+                            aborts, window));
+  endtask
+
+  task automatic small_stream(int channel);
+    while (!stop_background) begin
+      if (model.queued(channel) < 4)
+        model.push(small_tlp(channel, pick_dest()));
+      else
+        #4.0;
+    end
   endtask
 
   // Channel 0 sends twelve times an aborted 4 KB write, two one-beat TLPs and a 4 KB completion
