@@ -52,7 +52,9 @@ module pbuf_ingress_tb;
     bit [3:0] flips[$];
     bit [271:0] words[$];
 
-    // Expected at the ports
+    // Expected at the ports. A TLP opens at its sop step, except a one-beat TLP with abort, and is
+    // charged at its close only when it is stored or returns its credits.
+    bit opened;
     bit charged;
     bit store;
     bit give_back;
@@ -65,6 +67,7 @@ module pbuf_ingress_tb;
     bit counted;
     bit charge_seen;
     bit recorded;
+    bit end_taken;
     int chunks[$];
     int links_seen;
     bit [15:0] link_poison;
@@ -205,6 +208,7 @@ module pbuf_ingress_tb;
   int charge_next;
   int record_next;
   int alloc_item;
+  int open_next;
   int last_sop_item;
   bit reset_window;
   logic [2:0] valid_seen [2];
@@ -228,6 +232,7 @@ module pbuf_ingress_tb;
 
   link_word_t link_stream[$];
   link_word_t fifo[$];
+  link_word_t popped[$];
   int fill_credit;
   int fifo_peak;
   int popped_words;
@@ -490,8 +495,8 @@ module pbuf_ingress_tb;
     t.events = '0;
     t.store = 1'b0;
     t.give_back = 1'b0;
-    t.charged = !(lost_sop || header_error);
-    if (!t.charged) begin
+    t.opened = !(lost_sop || header_error) && !(t.words[0][269] && t.words[0][270]);
+    if (lost_sop || header_error) begin
       t.events[EVENT_HALT] = 1'b1;
     end else if (t.damage == DAMAGE_LOST_BODY) begin
       t.events[EVENT_HALT] = 1'b1;
@@ -508,6 +513,7 @@ module pbuf_ingress_tb;
       t.events[EVENT_STORED] = 1'b1;
       t.events[EVENT_POISONED] = t.poisoned;
     end
+    t.charged = t.opened && (t.store || t.give_back);
   endfunction
 
   function automatic tlp_item make_stray();
@@ -543,6 +549,13 @@ module pbuf_ingress_tb;
   function automatic int next_charged(input int from);
     for (int i = from; i < items.size(); i++)
       if (items[i].live && items[i].charged)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int next_opened(input int from);
+    for (int i = from; i < items.size(); i++)
+      if (items[i].live && items[i].opened)
         return i;
     return -1;
   endfunction
@@ -623,6 +636,8 @@ module pbuf_ingress_tb;
       fail("a control output is unknown");
 
     check_stability();
+    if (dut.sop_done)
+      on_sop();
     if (charge_valid)
       on_charge();
     on_offer();
@@ -635,6 +650,7 @@ module pbuf_ingress_tb;
       on_record();
     on_events();
     on_fifo();
+    on_taken();
     if (arm_request) begin
       inject_armed = 1'b1;
       inject_edge = cycle;
@@ -684,6 +700,17 @@ module pbuf_ingress_tb;
                      charge_class, charge_chunks, items[i].credit_class, items[i].charge));
     items[i].charge_seen = 1'b1;
     charge_next = i + 1;
+  endtask
+
+  // The TLP that takes chunks is the one that last passed the sop step
+  task automatic on_sop();
+    int i;
+    i = next_opened(open_next);
+    if (i < 0) begin
+      fail("sop step without a TLP");
+      return;
+    end
+    open_next = i + 1;
     alloc_item = i;
   endtask
 
@@ -696,7 +723,7 @@ module pbuf_ingress_tb;
       fail("chunk taken with no offer");
     if (chunk_take && chunk_valid) begin
       if (alloc_item < 0) begin
-        fail("chunk taken before any charge");
+        fail("chunk taken before any sop");
       end else begin
         chunk_state[chunk_id] = CHUNK_TAKEN;
         chunk_item[chunk_id] = alloc_item;
@@ -706,7 +733,7 @@ module pbuf_ingress_tb;
         if (items[alloc_item].chunks.size() > items[alloc_item].charge)
           fail($sformatf("TLP %0d took %0d chunks for a charge of %0d", alloc_item,
                          items[alloc_item].chunks.size(), items[alloc_item].charge));
-        if (!items[alloc_item].charged || (!items[alloc_item].store && items[alloc_item].events[EVENT_MPS]))
+        if (!items[alloc_item].opened || (!items[alloc_item].store && items[alloc_item].events[EVENT_MPS]))
           fail($sformatf("TLP %0d took a chunk although it stores nothing", alloc_item));
       end
       chunk_valid <= 1'b0;
@@ -1083,6 +1110,7 @@ module pbuf_ingress_tb;
         fail("pop of an empty FIFO");
       end else begin
         entry = fifo.pop_front();
+        popped.push_back(entry);
         if (popped_words == 0)
           first_pop_cycle = cycle;
         last_pop_cycle = cycle;
@@ -1120,6 +1148,23 @@ module pbuf_ingress_tb;
   task automatic wait_cycles(input int count);
     repeat (count)
       @(negedge clock);
+  endtask
+
+  // Words taken by the frame stage, in pop order. A channel reset discards the FIFO and the skid
+  // register, and with them the popped words not yet taken.
+  task automatic on_taken();
+    link_word_t entry;
+    if (dut.word_valid && dut.word_taken) begin
+      if (popped.size() == 0) begin
+        fail("a word taken that was never popped");
+      end else begin
+        entry = popped.pop_front();
+        if (entry.word[269])
+          items[entry.item].end_taken = 1'b1;
+      end
+    end
+    if (flush)
+      popped.delete();
   endtask
 
   // Wait for the link, the FIFO and every expected record, then settle the books
@@ -1305,9 +1350,11 @@ module pbuf_ingress_tb;
     while (flush_done_count == first && cycle < CYCLE_LIMIT)
       @(negedge clock);
     reset_window = 1'b0;
-    if (reset_candidate >= 0 && items[reset_candidate].charged && !items[reset_candidate].charge_seen) begin
+    // A TLP that the reset cut has no charge and no record, and its events count only if its end
+    // was taken before the reset
+    if (reset_candidate >= 0 && !items[reset_candidate].charge_seen) begin
       items[reset_candidate].live = 1'b0;
-      items[reset_candidate].counted = 1'b0;
+      items[reset_candidate].counted = items[reset_candidate].counted && items[reset_candidate].end_taken;
     end
 
     // The next word enters the FIFO in the first cycle after flush_done
@@ -1434,6 +1481,8 @@ module pbuf_ingress_tb;
     charge_next = 0;
     record_next = 0;
     alloc_item = -1;
+    open_next = 0;
+    popped.delete();
     last_sop_item = -1;
     reset_candidate = -1;
     records_seen = 0;
