@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Usage: check_clocks.py FOLDER [PENDING], where clock_latency.tcl left its tables; exit 1 on a miss
-that PENDING does not list as nanded_pbuf:clock_targets:CORNER-CLOCK-insertion or -skew."""
+that PENDING does not list as layout:clocks:CORNER-CLOCK-insertion or -skew, a key of the project's own."""
 
 import csv
 import os
@@ -17,7 +17,7 @@ SLVT_SHARE = 28.0
 CLOCK_PIN_SLEW_TYPICAL = 60.0
 
 CORNERS = ("slow", "fast")
-PENDING_KEY = "nanded_pbuf:clock_targets:"
+PENDING_KEY = "layout:clocks:"
 
 
 def read_table(path):
