@@ -58,8 +58,8 @@ for {set k 4} {$k < 32} {incr k} {
 }
 
 # Supply straps at the edges
-# The M5 straps reach the south edge, and a pin on one shorts to it, so the pin placer skips each
-# strap's span with a spacing on either side. West and east pins go on M4 and clear the M6 straps.
+# The M5 and M7 straps reach the south edge, and a pin on one shorts to it, so the pin placer skips
+# each strap's span with a spacing on either side. West and east pins go on M4 and clear the M6 straps.
 proc strap_spans {layer_name} {
   global block dbu width
   set reach [expr {round(0.5 * $dbu)}]
@@ -92,6 +92,7 @@ proc strap_spans {layer_name} {
 
 set excluded [list top:* [span right [expr {$height - $keepout_side}] $height]]
 lappend excluded {*}[strap_spans M5]
+lappend excluded {*}[strap_spans M7]
 set exclude_args {}
 foreach region $excluded {
   lappend exclude_args -exclude $region
