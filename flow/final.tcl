@@ -82,42 +82,6 @@ exec $python scripts/gds_merge.py --def $out/$design_top.def --top $design_top \
   --tech $platform_dir/KLayout/asap7.lyt --lef $tech_lef {*}$cell_lefs {*}$macro_lefs \
   --gds {*}$cell_gds --allow-empty [join $macro_masters |] --out $out/$design_top.gds >& $out/gds.log
 
-# Memory views for power
-# Sign-off adds each memory's power from the specification to what its Liberty view states, and the
-# platform's views state their own energy per access and leakage. So sign-off reads copies without
-# them, and each memory draws the specification's figure alone. Timing arcs and pins are unchanged.
-proc without_groups {text group} {
-  set kept ""
-  set start 0
-  while {[regexp -indices -start $start "\\m$group\\s*\\(\[^)\]*\\)\\s*\\x7b" $text found]} {
-    lassign $found first last
-    append kept [string range $text $start [expr {$first - 1}]]
-    set depth 1
-    set index [expr {$last + 1}]
-    while {$depth > 0} {
-      switch -- [string index $text $index] {
-        "\{" { incr depth }
-        "\}" { incr depth -1 }
-      }
-      incr index
-    }
-    set start $index
-  }
-  append kept [string range $text $start end]
-}
-
-file mkdir $out/views
-foreach lib $macro_libs {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set text [without_groups $text internal_power]
-  regsub -all {\mcell_leakage_power\s*:\s*[0-9.eE+-]+\s*;} $text {cell_leakage_power : 0 ;} text
-  set file [open $out/views/[file tail $lib] w]
-  puts -nonewline $file $text
-  close $file
-}
-
 # Summary
 set counts [dict create]
 foreach inst [$block getInsts] {
