@@ -14,3 +14,4 @@ route-02,RTL be6a054 with the memories on the M4 track grid (copy),route,-9.4,93
 place-10,RTL e657282,place,12.2,195.7,157.7,0,-6.8,4384,not routed,29908,255.9 x 409.3,56.2,place-10-credit-returns.rst
 route-03,RTL e657282 (flow 7c4b7e3),route,0.3,109.5,244.2,0,4.3,254,0,31490,255.9 x 409.3,57,route-03-first-clean-route.rst
 cts-02,RTL e657282 (place-10 placement),cts trials,,,,,,,,,,,cts-02-insertion-trials.rst
+signoff-01,RTL e657282 (flow 2f4651f),sign-off,,,,,,,,,,,signoff-01-first-whole-runs.rst
