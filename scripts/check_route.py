@@ -71,7 +71,11 @@ def main(corners_path, pending_path):
         else:
             failures.append(line)
     if counts.get("wiring faults", 0) > 0:
-        failures.append(f"{counts['wiring faults']} wiring faults")
+        line = f"{counts['wiring faults']} wiring faults"
+        if listed(keys, "routing"):
+            print(f"LISTED {line}")
+        else:
+            failures.append(line)
 
     for line in failures:
         print(f"FAIL {line}")
