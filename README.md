@@ -8,8 +8,8 @@ one flat ASAP7 block with 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C
 
 <img src="runs/routed_small.png" width="240" alt="routed layout of the block">
 
-The design is **not signed off**. It is routed on M1 to M7 with no router violation, filled and
-streamed to GDS; the table says what is measured and what is still open.
+The design is **not signed off**. It is routed on M1 to M7, filled and streamed to GDS, with 79
+router violations still open; the table says what is measured and what is still open.
 
 ## Targets and results
 
@@ -19,34 +19,33 @@ streamed to GDS; the table says what is measured and what is still open.
 | testbench on the RTL | every run passes | 12 of 12 | bench, aa8aaf4 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench, aa8aaf4 |
 | line and branch coverage | 90% | 99.87% of lines, 99.50% of branches | bench, aa8aaf4 |
-| equivalence, routed netlist to RTL | proved | proved | route, RTL e657282 |
-| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | +12.2 ps | place-10, RTL e657282 |
-| setup and hold, routed, SS and FF (the flow's extraction) | 0 | core_clk +0.9 ps SS, hold +3.5 ps or better FF | route-03 flow, 2f4651f |
-| router violations, M1 to M7 | 0 | 0 | route, 2f4651f |
-| core_clk insertion, SS | 380 ps | 421.9 ps (open) | route, 2f4651f |
-| core_clk skew, SS and FF | 60 ps | 61.0 ps SS (open), 52.4 ps FF | route, 2f4651f |
-| cfg_clk insertion, skew | 450 ps, 60 ps | 356.6 ps, 11.9 ps SS | route-03 |
+| equivalence, routed netlist to RTL | proved | proved | route, RTL e657282 (CI proves each landing) |
+| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | -15.5 ps | route-04, 86d2050 (+12.2 ps in place-10) |
+| setup and hold, routed, SS and FF (the flow's extraction) | 0 | core_clk +0.4 ps SS, hold +9.5 ps or better FF | route-04, 86d2050 |
+| router violations, M1 to M7 | 0 | 79 and 5 wiring faults (open; 0 on the grid before, route-03) | route-04, 86d2050 |
+| core_clk insertion, SS | 380 ps | 383.4 ps (open) | route-04, 86d2050 |
+| core_clk skew, SS and FF | 60 ps | 46.6 ps SS, 35.8 ps FF | route-04, 86d2050 |
+| cfg_clk insertion, skew | 450 ps, 60 ps | 322.1 ps, 7.0 ps SS | route-04, 86d2050 |
 | rx_fclk insertion, skew | 380 ps, 60 ps | 82.0 to 117.6 ps, 12.2 ps or less SS | route-03 |
-| ingress capture skew, per bit | within ±120 ps | -103.9 to -28.7 ps, SS and FF | route-03 |
-| SLVT share | at most 28% | 13.0% of 176,686 cells | route, 2f4651f |
+| ingress capture skew, per bit | within ±120 ps | -110.6 to -35.8 ps, SS and FF | route-04, 86d2050 |
+| SLVT share | at most 28% | 12.0% of 177,459 cells | route-04, 86d2050 |
 | scan chains | 32, core chains within 10% | 32 flushed; 1,674 to 1,675 flops (1.001) | route, 2f4651f |
 | no control output unknown after reset | none | none, RTL and routed netlist | route, 2f4651f |
 | starting utilization | 58% | 57.99% at the floorplan | place-10, RTL e657282 |
 | planned size | about 85,000 cells | 145,111 synthesized | place-10, RTL e657282 |
-| static IR drop | 2% per rail | 7.8% VDD, 10.2% VSS with bump sources (open) | final stage on route-02's copy |
-| sign-off | SIGNOFF PASS | not reached; see runs/ | |
+| static IR drop | 2% per rail | 0.93% VDD, 1.00% VSS with the bump sources | grid of 9a79fa1, RTL e657282 |
+| sign-off | SIGNOFF PASS | no verdict: both whole runs ended out of memory | signoff-01 |
 
 Figures from routing are the layout tool's own extraction; sign-off extracts again. Every figure
 that depends on the SRAMs is an estimate, since their views are typical only.
 
 ## What is open
 
-- core_clk insertion at SS is 42 ps over its 380 ps budget and its skew 1 ps over 60 ps: the
-  routed tree comes out about 30 ps later than the placement estimate, with a tail of registers
-  in the bank and ingress groups (runs/route-03-first-clean-route.rst).
-- The static drop with the bump sources is several times its 2% limit; the grid is being sized.
-- A burst of aborted TLPs on one channel can overflow its ingress FIFO while every credit rule is
-  kept (design review).
+- 79 router violations and 5 wiring faults: the grid that brought the drop within 2% walls in
+  some cell pins (runs/route-04-dense-grid.rst).
+- core_clk insertion at SS is 3.4 ps over its 380 ps budget.
+- Sign-off has no verdict yet: both whole runs were ended by the out-of-memory killer while other
+  layout runs shared the machine (runs/signoff-01-first-whole-runs.rst).
 - The RTL is not frozen yet.
 
 ## Building and testing
