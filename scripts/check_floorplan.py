@@ -19,6 +19,8 @@ RX_CHAINS = 4
 CHAIN_BALANCE = 1.10
 SITE_UM = 0.054
 ROW_UM = 0.27
+# The memories' M4 pins lie on the M4 tracks only where the memory's y is a multiple of their pitch.
+M4_PITCH_UM = 0.048
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -231,8 +233,8 @@ def main():
     # Memories
     bad_orient = [m[0] for m in macros if m[3] not in ("N", "FN")]
     failures.check(not bad_orient, f"{len(macros)} memories at R0 or MY" + (f"; not: {bad_orient[:3]}" if bad_orient else ""))
-    off_grid = [m[0] for m in macros if (m[2][0] - core[0]) % round(SITE_UM * dbu) or (m[2][1] - core[1]) % round(ROW_UM * dbu)]
-    failures.check(not off_grid, "memories on the placement grid" + (f"; not: {off_grid[:3]}" if off_grid else ""))
+    off_grid = [m[0] for m in macros if (m[2][0] - core[0]) % round(SITE_UM * dbu) or (m[2][1] - core[1]) % round(M4_PITCH_UM * dbu)]
+    failures.check(not off_grid, "memories on the site grid and the M4 track pitch" + (f"; not: {off_grid[:3]}" if off_grid else ""))
     outside = [m[0] for m in macros if not inside(m[2], core)]
     failures.check(not outside, "memories inside the core" + (f"; not: {outside[:3]}" if outside else ""))
     clash = [(a[0], b[0]) for i, a in enumerate(macros) for b in macros[i + 1:] if overlaps(a[2], b[2])]

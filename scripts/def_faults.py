@@ -57,6 +57,15 @@ def main():
                 return body[:found.start()] + edited + body[found.end():]
             text = replace_in(text, "COMPONENTS", change)
 
+        elif kind == "nudge":
+            inst = first_of(components, target)
+            def change(body, inst=inst, step=int(words[2])):
+                found = statement_of(body, inst)
+                edited = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda m: f"( {m.group(1)} {int(m.group(2)) + step} )",
+                                found.group(0), count=1)
+                return body[:found.start()] + edited + body[found.end():]
+            text = replace_in(text, "COMPONENTS", change)
+
         elif kind == "into_keepout":
             inst = first_of(components, target)
             side = round((die[3] - die[1]) * 0.2)
