@@ -96,12 +96,15 @@ run() {
 }
 
 # Parts of the message model
-credit_reset=(RESETS=true ABORTS=true TWO_CHUNK_TLPS=false PORT_STALLS=false STALL_DELAY=false)
-credit_size=(RESETS=false ABORTS=true TWO_CHUNK_TLPS=true PORT_STALLS=false STALL_DELAY=false)
-order_delay=(RESETS=false ABORTS=false TWO_CHUNK_TLPS=false PORT_STALLS=true STALL_DELAY=true)
-order_aborts=(RESETS=false ABORTS=true TWO_CHUNK_TLPS=false PORT_STALLS=true STALL_DELAY=false)
-order_two=(RESETS=false ABORTS=false TWO_CHUNK_TLPS=false PORT_STALLS=true STALL_DELAY=false
+credit_reset=(RESETS=true ABORTS=true TWO_CHUNK_TLPS=false PORT_STALLS=false STALL_DELAY=false CLOSE_RECORDS=true)
+credit_size=(RESETS=false ABORTS=true TWO_CHUNK_TLPS=true PORT_STALLS=false STALL_DELAY=false CLOSE_RECORDS=true)
+order_delay=(RESETS=false ABORTS=false TWO_CHUNK_TLPS=false PORT_STALLS=true STALL_DELAY=true CLOSE_RECORDS=true)
+order_aborts=(RESETS=false ABORTS=true TWO_CHUNK_TLPS=false PORT_STALLS=true STALL_DELAY=false CLOSE_RECORDS=true)
+order_two=(RESETS=false ABORTS=false TWO_CHUNK_TLPS=false PORT_STALLS=true STALL_DELAY=false CLOSE_RECORDS=false
            NP_COMMIT=2 PORT_NP=3 PIPE=3 NP_ALLOTMENT=2 SLOTS=4 HEADER_SPACE=6 QUEUE=7)
+# The faults of order deadlock only deep in the search, which on one thread ends in time only
+# with the records taken at the close
+order_faults=(RESETS=false ABORTS=false TWO_CHUNK_TLPS=false PORT_STALLS=true STALL_DELAY=true CLOSE_RECORDS=false)
 
 # Searches that must complete without error
 run credit-reset pbuf_credit.m pass "${credit_reset[@]}"
@@ -114,7 +117,7 @@ run reuse-three pbuf_chunk_reuse.m pass CHUNKS=3 CHECK_LIVENESS=false
 
 # Faults that each check must find
 run fault-flush-overtakes pbuf_credit.m \
-  'invariant "every outstanding credit is with the partner or held by a TLP" failed' \
+  'invariant "partner never holds more than its allotment" failed' \
   "${credit_reset[@]}" FLUSH_AFTER_RECORDS=false
 run fault-short-reset pbuf_credit.m \
   'invariant "partner never holds more than its allotment" failed' \
@@ -122,15 +125,18 @@ run fault-short-reset pbuf_credit.m \
 run fault-abort-returns pbuf_credit.m \
   'invariant "partner never holds more than its allotment" failed' \
   "${credit_reset[@]}" ABORT_RETURNS=true
-run fault-np-ignores-stall pbuf_credit.m deadlock "${order_delay[@]}" IGNORE_NP_STALL=true
-run fault-np-ignores-limit pbuf_credit.m deadlock "${order_delay[@]}" IGNORE_NP_LIMIT=true
-run fault-long-stall-delay pbuf_credit.m deadlock "${order_delay[@]}" SHORT_STALL_DELAY=false
+run fault-abort-charged pbuf_credit.m \
+  'invariant "the block holds charged exactly its stored TLPs" failed' \
+  "${credit_reset[@]}" CHARGE_ABORTED=true
+run fault-np-ignores-stall pbuf_credit.m deadlock "${order_faults[@]}" IGNORE_NP_STALL=true
+run fault-np-ignores-limit pbuf_credit.m deadlock "${order_faults[@]}" IGNORE_NP_LIMIT=true
+run fault-long-stall-delay pbuf_credit.m deadlock "${order_faults[@]}" SHORT_STALL_DELAY=false
 run fault-np-passes-posted pbuf_credit.m \
   'posted TLP passed by a younger TLP of its pair' \
-  "${order_delay[@]}" NP_IGNORES_AGE=true
+  "${order_faults[@]}" NP_IGNORES_AGE=true
 run fault-port-keeps-stall pbuf_credit.m \
   'liveness property "every TLP leaves and every credit comes back" violated' \
-  "${order_delay[@]}" PORT_KEEPS_STALL=true
+  "${order_faults[@]}" PORT_KEEPS_STALL=true
 run fault-free-at-drop pbuf_chunk_reuse.m \
   'chunk freed while an access to it waits in a bank slot' \
   CHUNKS=2 FREE_AT_DROP=true

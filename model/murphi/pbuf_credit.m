@@ -3,7 +3,10 @@
 -- credits, the link layer may abort a TLP on channel 0 (go-back-N replay on the same credits), the
 -- ingress stores or drops it, and the egress picks between its two queues under np_stall and sends
 -- to a port that holds non-posted TLPs until a posted one gets through. Channel 0 can be reset
--- once, and a header error can halt it until that reset.
+-- once, and a header error or a lost word can halt it until that reset.
+-- A TLP is charged at its close, and only when it is stored or dropped with its credits returned.
+-- An aborted TLP, or one cut by a reset or halt, is never charged and sends a record only to free
+-- the chunks that it holds.
 -- The whole state space is too large to search in one run, so each run switches parts of the
 -- behaviour off (see the parts below).
 
@@ -26,11 +29,14 @@ const
   TWO_CHUNK_TLPS: true;   -- posted TLPs of two chunks, which three chunk credits do not pair
   PORT_STALLS: true;      -- np_stall and a port of limited room, else a port that takes all
   STALL_DELAY: true;      -- the egress sees np_stall late, else at once
+  CLOSE_RECORDS: true;    -- store and returning drop records wait in the record queue, else the
+                          -- buffer manager takes them at the close
 
   -- Rules and assumptions; each one switched the other way is a fault that the model must find
   FLUSH_AFTER_RECORDS: true;    -- the flush reaches the buffer manager behind the channel's records
   RESET_OUTLASTS_ENTRY: true;   -- the reset pin stays low until the core side is in reset
   ABORT_RETURNS: false;         -- an aborted TLP returns no credits
+  CHARGE_ABORTED: false;        -- and is never charged
   IGNORE_NP_STALL: false;       -- the egress takes a non-posted TLP only with np_stall low
   IGNORE_NP_LIMIT: false;       -- and only while fewer than NP_COMMIT are taken and not yet sent
   SHORT_STALL_DELAY: true;      -- it sees np_stall before a TLP taken after the change is sent
@@ -50,6 +56,7 @@ type
   location_t: enum {
     WIRE,          -- sent, in the link or the FIFO
     INGRESS,       -- sop taken, eop not yet
+    CLOSED,        -- stored or dropped with return, its record on its way to the buffer manager
     QUEUED,        -- in an egress queue
     TAKEN,         -- taken by the egress, reads not yet done
     READ,          -- space freed and charge returned, not yet at the port
@@ -64,9 +71,9 @@ type
     location: location_t;
   end;
 
-  -- Records whose order against the flush matters. A store or a returning drop needs no record of
-  -- its own, since the charge it holds is right whether the buffer manager sees it early or late.
-  record_kind_t: enum { DROP_ABORT, DROP_CUT, FLUSH };
+  -- A store record stands for the charge and the store record that follows it. A returning drop
+  -- is charged and returned by one record. An aborted or cut TLP's record only frees its chunks.
+  record_kind_t: enum { STORE, DROP_RETURN, DROP_ABORT, DROP_CUT, FLUSH };
   record_t: record
     kind: record_kind_t;
     class: class_t;
@@ -216,12 +223,29 @@ begin
   record_count[c] := record_count[c] - 1;
 end;
 
-procedure take_space(c: channel_t; class: class_t; chunks: 0..2);
+procedure take_space(chunks: 0..2);
 begin
   free_headers := free_headers - 1;
   free_chunks := free_chunks - chunks;
+end;
+
+procedure free_space(headers: 0..1; chunks: 0..2);
+begin
+  free_headers := free_headers + headers;
+  free_chunks := free_chunks + chunks;
+end;
+
+procedure add_charge(c: channel_t; class: class_t; chunks: 0..2);
+begin
   for kind: kind_t do
     held[c][class][kind] := held[c][class][kind] + charge(class, chunks, kind);
+  end;
+end;
+
+procedure remove_charge(c: channel_t; class: class_t; chunks: 0..2);
+begin
+  for kind: kind_t do
+    held[c][class][kind] := held[c][class][kind] - charge(class, chunks, kind);
   end;
 end;
 
@@ -242,19 +266,62 @@ begin
   end;
 end;
 
--- Space comes back with every drop and after the reads; the charge goes back to the partner only
--- when give_back is set.
-procedure release(c: channel_t; class: class_t; chunks: 0..2; give_back: boolean);
+procedure give_back(c: channel_t; class: class_t; chunks: 0..2);
 begin
-  free_headers := free_headers + 1;
-  free_chunks := free_chunks + chunks;
   for kind: kind_t do
-    held[c][class][kind] := held[c][class][kind] - charge(class, chunks, kind);
-    if give_back then
-      outstanding[c][class][kind] := outstanding[c][class][kind] - charge(class, chunks, kind);
-    end;
+    outstanding[c][class][kind] := outstanding[c][class][kind] - charge(class, chunks, kind);
   end;
   grant(c);
+end;
+
+procedure take_record(c: channel_t; r: record_t);
+var i: 0..SLOTS;
+begin
+  switch r.kind
+  case STORE:
+    i := oldest_at(c, CLOSED);
+    assert i != SLOTS & tlps[c][i].class = r.class & tlps[c][i].chunks = r.chunks "store record of no closed TLP";
+    assert queue_count < QUEUE "egress queue overflow";
+    add_charge(c, r.class, r.chunks);
+    queue[queue_count].channel := c;
+    queue[queue_count].index := i;
+    queue_count := queue_count + 1;
+    tlps[c][i].location := QUEUED;
+  case DROP_RETURN:
+    i := oldest_at(c, CLOSED);
+    assert i != SLOTS & tlps[c][i].class = r.class & tlps[c][i].chunks = r.chunks "drop record of no closed TLP";
+    free_space(1, r.chunks);
+    remove_tlp(c, i);
+    give_back(c, r.class, r.chunks);
+  case DROP_ABORT:
+    free_space(0, r.chunks);
+    if CHARGE_ABORTED then
+      add_charge(c, r.class, r.chunks);
+    end;
+    if ABORT_RETURNS then
+      give_back(c, r.class, r.chunks);
+    end;
+  case DROP_CUT:
+    free_space(0, r.chunks);
+  case FLUSH:
+    assert block_state[c] = RELEASED "flush of a channel that is not being flushed";
+    outstanding[c] := held[c];
+    block_state[c] := RUNNING;
+    grant(c);
+  end;
+end;
+
+procedure close_record(c: channel_t; kind: record_kind_t; i: index_t);
+var r: record_t;
+begin
+  if CLOSE_RECORDS then
+    push_record(c, kind, i);
+  else
+    r.kind := kind;
+    r.class := tlps[c][i].class;
+    r.chunks := tlps[c][i].chunks;
+    take_record(c, r);
+  end;
 end;
 
 -- Egress queue selection
@@ -381,6 +448,8 @@ end;
 
 -- Ingress
 
+-- The sop takes the header and the chunks that the TLP will fill, which the ingress takes from its
+-- sop step on, but charges nothing yet. A sop never waits for a record entry.
 ruleset c: channel_t do
   rule "ingress takes a sop"
     block_state[c] = RUNNING & !halted[c] & oldest_at(c, WIRE) != SLOTS & oldest_at(c, INGRESS) = SLOTS
@@ -390,7 +459,7 @@ ruleset c: channel_t do
   begin
     i := oldest_at(c, WIRE);
     tlps[c][i].location := INGRESS;
-    take_space(c, tlps[c][i].class, tlps[c][i].chunks);
+    take_space(tlps[c][i].chunks);
   end;
 
   rule "ingress halts on a header error"
@@ -402,6 +471,22 @@ ruleset c: channel_t do
     halted[c] := true;
   end;
 
+  -- A lost word cuts the open TLP, which returns nothing
+  rule "ingress halts on a lost word"
+    block_state[c] = RUNNING & !halted[c] & resets_left[c] > 0 & oldest_at(c, INGRESS) != SLOTS
+    & (tlps[c][oldest_at(c, INGRESS)].chunks = 0 | record_count[c] < RECORDS)
+  ==>
+  var i: index_t;
+  begin
+    i := oldest_at(c, INGRESS);
+    free_space(1, 0);
+    if tlps[c][i].chunks != 0 then
+      push_record(c, DROP_CUT, i);
+    end;
+    tlps[c][i].location := LOST;
+    halted[c] := true;
+  end;
+
   rule "halted channel discards a TLP"
     block_state[c] = RUNNING & halted[c] & oldest_at(c, WIRE) != SLOTS
   ==>
@@ -409,37 +494,40 @@ ruleset c: channel_t do
     tlps[c][oldest_at(c, WIRE)].location := LOST;
   end;
 
+  -- A close that leaves a record waits for a free entry
   rule "ingress stores at eop"
-    block_state[c] = RUNNING & oldest_at(c, INGRESS) != SLOTS
+    block_state[c] = RUNNING & oldest_at(c, INGRESS) != SLOTS & (record_count[c] < RECORDS | !CLOSE_RECORDS)
   ==>
   var i: index_t;
   begin
     i := oldest_at(c, INGRESS);
-    assert queue_count < QUEUE "egress queue overflow";
-    queue[queue_count].channel := c;
-    queue[queue_count].index := i;
-    queue_count := queue_count + 1;
-    tlps[c][i].location := QUEUED;
+    tlps[c][i].location := CLOSED;
+    close_record(c, STORE, i);
   end;
 
   rule "ingress drops a malformed TLP at eop"
-    block_state[c] = RUNNING & oldest_at(c, INGRESS) != SLOTS
+    block_state[c] = RUNNING & oldest_at(c, INGRESS) != SLOTS & (record_count[c] < RECORDS | !CLOSE_RECORDS)
   ==>
   var i: index_t;
   begin
     i := oldest_at(c, INGRESS);
-    release(c, tlps[c][i].class, tlps[c][i].chunks, true);
-    remove_tlp(c, i);
+    tlps[c][i].location := CLOSED;
+    close_record(c, DROP_RETURN, i);
   end;
 
-  -- The link layer discards everything behind an aborted TLP and replays it all, in order.
+  -- The link layer discards everything behind an aborted TLP and replays it all, in order. The
+  -- aborted copy frees its header at once and leaves a record only for its chunks.
   rule "ingress drops an aborted TLP at eop"
-    ABORTS & c = RESET_CHANNEL & block_state[c] = RUNNING & oldest_at(c, INGRESS) != SLOTS & record_count[c] < RECORDS
+    ABORTS & c = RESET_CHANNEL & block_state[c] = RUNNING & oldest_at(c, INGRESS) != SLOTS
+    & ((tlps[c][oldest_at(c, INGRESS)].chunks = 0 & !CHARGE_ABORTED) | record_count[c] < RECORDS)
   ==>
   var i: index_t;
   begin
     i := oldest_at(c, INGRESS);
-    push_record(c, DROP_ABORT, i);
+    free_space(1, 0);
+    if tlps[c][i].chunks != 0 | CHARGE_ABORTED then
+      push_record(c, DROP_ABORT, i);
+    end;
     tlps[c][i].location := REPLAY;
     for j := 0 to SLOTS-1 do
       if j < tlp_count[c] then
@@ -461,18 +549,7 @@ ruleset c: channel_t do
   begin
     r := records[c][0];
     pop_record(c, 0);
-    switch r.kind
-    case DROP_ABORT:
-      release(c, r.class, r.chunks, ABORT_RETURNS);
-    case DROP_CUT:
-      assert block_state[c] != RUNNING "record of a cut TLP after the restart";
-      release(c, r.class, r.chunks, false);
-    case FLUSH:
-      assert block_state[c] = RELEASED "flush of a channel that is not being flushed";
-      outstanding[c] := held[c];
-      block_state[c] := RUNNING;
-      grant(c);
-    end;
+    take_record(c, r);
   end;
 
   -- Only with FLUSH_AFTER_RECORDS off: the flush overtakes the records before it.
@@ -523,7 +600,9 @@ begin
   c := pipe[i].channel;
   j := pipe[i].index;
   tlps[c][j].location := READ;
-  release(c, tlps[c][j].class, tlps[c][j].chunks, true);
+  free_space(1, tlps[c][j].chunks);
+  remove_charge(c, tlps[c][j].class, tlps[c][j].chunks);
+  give_back(c, tlps[c][j].class, tlps[c][j].chunks);
 end;
 
 rule "egress sends a TLP to the port"
@@ -623,14 +702,17 @@ ruleset c: channel_t do
   end;
 
   rule "core side enters reset"
-    reset_on_its_way[c] & record_count[c] < RECORDS
-    & (partner_in_reset[c] | !RESET_OUTLASTS_ENTRY)
+    reset_on_its_way[c] & (partner_in_reset[c] | !RESET_OUTLASTS_ENTRY)
+    & (oldest_at(c, INGRESS) = SLOTS | tlps[c][oldest_at(c, INGRESS)].chunks = 0 | record_count[c] < RECORDS)
   ==>
   var cut: 0..SLOTS;
   begin
     cut := oldest_at(c, INGRESS);
     if cut != SLOTS then
-      push_record(c, DROP_CUT, cut);
+      free_space(1, 0);
+      if tlps[c][cut].chunks != 0 then
+        push_record(c, DROP_CUT, cut);
+      end;
       remove_tlp(c, cut);
     end;
     for i := SLOTS-1 to 0 by -1 do
@@ -678,6 +760,44 @@ begin
   return total;
 end;
 
+-- Space of TLPs that are open or whose record is on its way, and chunks of dropped copies
+function space_not_charged(kind: kind_t): 0..16;
+var total: 0..16;
+begin
+  total := 0;
+  for c: channel_t do
+    for i := 0 to SLOTS-1 do
+      if i < tlp_count[c] then
+        if tlps[c][i].location = INGRESS | tlps[c][i].location = CLOSED then
+          total := total + charge(tlps[c][i].class, tlps[c][i].chunks, kind);
+        end;
+      end;
+    end;
+    for i := 0 to RECORDS-1 do
+      if i < record_count[c] & kind = CHUNK then
+        if records[c][i].kind = DROP_ABORT | records[c][i].kind = DROP_CUT then
+          total := total + records[c][i].chunks;
+        end;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+function charged_when_stored(c: channel_t; class: class_t; kind: kind_t): count_t;
+var total: count_t;
+begin
+  total := 0;
+  for i := 0 to SLOTS-1 do
+    if i < tlp_count[c] then
+      if tlps[c][i].class = class & (tlps[c][i].location = QUEUED | tlps[c][i].location = TAKEN) then
+        total := total + charge(class, tlps[c][i].chunks, kind);
+      end;
+    end;
+  end;
+  return total;
+end;
+
 function space_on_its_way_back(): boolean;
 begin
   return exists c: channel_t do exists i: 0..RECORDS-1 do
@@ -706,8 +826,16 @@ invariant "every outstanding credit is with the partner or held by a TLP"
       outstanding[c][class][kind] = partner_credits[c][class][kind] + charged_by_tlps(c, class, kind)
   end end end;
 
-invariant "space in use is what the block holds charged"
-  HEADER_SPACE - free_headers = space_held(HEADER) & CHUNK_SPACE - free_chunks = space_held(CHUNK);
+invariant "the block holds charged exactly its stored TLPs"
+  forall c: channel_t do forall class: class_t do forall kind: kind_t do
+    held[c][class][kind] = charged_when_stored(c, class, kind)
+  end end end;
+
+-- Charges count at the close, so open TLPs, closed ones whose record is on its way and the chunks
+-- of dropped copies use space that is not charged.
+invariant "space in use is what the block holds charged or has not yet charged"
+  HEADER_SPACE - free_headers = space_held(HEADER) + space_not_charged(HEADER)
+  & CHUNK_SPACE - free_chunks = space_held(CHUNK) + space_not_charged(CHUNK);
 
 invariant "space runs short only while a dropped copy is being freed"
   forall c: channel_t do short_of_space(c) -> space_on_its_way_back() end;
