@@ -342,9 +342,10 @@ allotment stops grants until *outstanding* falls below it.
 
 A channel's grants stop within four core cycles after its logic enters reset, and restart as
 above. The link layer ignores grants while the channel's reset pin is low. A channel's TLP charges
-count as held from the TLP's sop until its drop record or the end of its reads, and the restart
-follows every record that the channel's ingress sent before it, so a TLP cut by the reset is never
-left in the count. A halted channel (header parity error or FIFO overflow) discards every beat and grants no
+count as held from the close of a TLP that is stored or returns its credits until its drop record
+or the end of its reads; an aborted TLP, or one cut by a reset or halt, is never charged. The
+restart follows every record that the channel's ingress sent before it, so a TLP cut by the reset
+is never left in the count. A halted channel (header parity error or FIFO overflow) discards every beat and grants no
 credits until its next ``rx<i>_rst_n`` or ``core_rst_n``.
 
 Storing a TLP
