@@ -49,4 +49,12 @@ An attempt to repair on the routed database (the nets of the violations rerouted
 cells moved four sites east and were legalized again) ended with 14,587 violations: the
 legalization moved many more cells than the 15 named, under routed wires. It was not kept.
 
+A trial with the M5 pairs back at 5.4 um and the rest of the grid as committed (RTL 8db0d73, the
+same flow otherwise) placed core_clk at -36.9 ps and routed with 17 violations and no wiring fault:
+8 corner spacings on M1 in the west half and 9 at the east edge of the buffer manager's link
+memory (x 124.2 um, y 389 to 395 um), where signal wires on M4 and M5 meet the ends of the
+memory's M4 supply pins, 48 nm inside its edge and outside its M4 obstruction; 24 pins walled in
+around it. Every clock met at SS and FF on the router's extraction, but core_clk skew came out
+61.0 ps at SS and insertion 386.5 ps, and its drop was not measured, so the committed grid stays.
+
 Final stage: 426,011 instances, 143,921 decap and 91,424 fill cells, no new router violation.
