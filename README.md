@@ -31,7 +31,7 @@ router violations still open; the table says what is measured and what is still 
 | SLVT share | at most 28% | 12.0% of 177,459 cells | route-04, 86d2050 |
 | scan chains | 32, core chains within 10% | 32 flushed; 1,674 to 1,675 flops (1.001) | route, 2f4651f |
 | no control output unknown after reset | none | none, RTL and routed netlist | route, 2f4651f |
-| starting utilization | 58% | 57.99% at the floorplan | route-04, RTL 8db0d73 |
+| starting utilization | 58% | 58.00% at the floorplan, outline 257.0 x 411.2 um | route-04, RTL 8db0d73 |
 | planned size | about 85,000 cells | 148,072 synthesized (the specification corrects the plan) | route-04, RTL 8db0d73 |
 | static IR drop | 2% per rail | 0.93% VDD, 1.00% VSS with the bump sources | grid of 9a79fa1, RTL e657282 |
 | sign-off | SIGNOFF PASS | no verdict: both whole runs ended out of memory | signoff-01 |
