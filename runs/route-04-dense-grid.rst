@@ -1,7 +1,7 @@
 Routing on the grid sized for the drop
 ======================================
 
-RTL 8db0d73 (aborted TLPs absorbed at line rate), flow at 86d2050: the grid of 9a79fa1 (M5 pairs
+RTL 8db0d73 (aborted TLPs absorbed at line rate; outline 257.0 x 411.2 um at 58.00%), flow at 86d2050: the grid of 9a79fa1 (M5 pairs
 every 2.7 um, M7 straps joining M6 to M8, M8 and M9 straps every 5.4 um), sized from the drop
 analysis with the bump sources, and the clock tree of ca4ee86 (SLVT buffers 8, 12f and 16f).
 
