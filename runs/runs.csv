@@ -16,3 +16,4 @@ route-03,RTL e657282 (flow 7c4b7e3),route,0.3,109.5,244.2,0,4.3,254,0,31490,255.
 cts-02,RTL e657282 (place-10 placement),cts trials,,,,,,,,,,,cts-02-insertion-trials.rst
 signoff-01,RTL e657282 (flow 2f4651f),sign-off,,,,,,,,,,,signoff-01-first-whole-runs.rst
 route-04,RTL 8db0d73 (flow 86d2050),route,0.4,111.6,302.3,0,9.5,9,79,,257.0 x 411.2,,route-04-dense-grid.rst
+ci-03,d32ad83,CI through detailed route,0.4,,,0,,,79,,257.0 x 411.2,,ci-03-routed-landing.rst
