@@ -11,6 +11,10 @@ set density 0.62
 global_placement -density $density
 source flow/scan_stitch.tcl
 
+# Port buffers
+# Each port meets the block's logic through a buffer of its own, so that the chip sees one known
+# load or driver at every pin. The clock inputs are left to the tree.
+buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 repair_design
