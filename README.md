@@ -8,7 +8,7 @@ one flat ASAP7 block with 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C
 
 <img src="runs/routed_small.png" width="240" alt="routed layout of the block">
 
-The design is **not signed off**. It is routed on M1 to M7, filled and streamed to GDS, with 79
+The design is **not signed off**. It is routed on M1 to M7, filled and streamed to GDS, with 6
 router violations still open; the table says what is measured and what is still open.
 
 ## Targets and results
@@ -20,15 +20,15 @@ router violations still open; the table says what is measured and what is still 
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench, aa8aaf4 |
 | line and branch coverage | 90% | 99.87% of lines, 99.50% of branches | bench, aa8aaf4 |
 | equivalence, routed netlist to RTL | proved | proved | route, RTL e657282 (CI proves each landing) |
-| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | -15.5 ps | route-04, 86d2050 (+12.2 ps in place-10) |
-| setup and hold, routed, SS and FF (the flow's extraction) | 0 | core_clk +0.4 ps SS, hold +9.5 ps or better FF | route-04, 86d2050 |
-| router violations, M1 to M7 | 0 | 79 and 5 wiring faults (open; 0 on the grid before, route-03) | route-04, 86d2050 |
-| core_clk insertion, SS | 380 ps | 383.4 ps (open) | route-04, 86d2050 |
-| core_clk skew, SS and FF | 60 ps | 46.6 ps SS, 35.8 ps FF | route-04, 86d2050 |
+| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | -36.9 ps (open) | route-05, c2ce383 (-15.5 ps in route-04, +12.2 ps in place-10) |
+| setup and hold, routed, SS and FF (the flow's extraction) | 0 | core_clk +1.1 ps SS, hold +8.6 ps or better FF | route-05, c2ce383 |
+| router violations, M1 to M7 | 0 | 6, no wiring fault (open) | route-05, c2ce383 |
+| core_clk insertion, SS | 380 ps | 394.3 ps (open) | route-05, c2ce383 |
+| core_clk skew, SS and FF | 60 ps | 52.2 ps SS, 35.5 ps FF | route-05, c2ce383 |
 | cfg_clk insertion, skew | 450 ps, 60 ps | 322.1 ps, 7.0 ps SS | route-04, 86d2050 |
 | rx_fclk insertion, skew | 380 ps, 60 ps | 82.0 to 117.6 ps, 12.2 ps or less SS | route-03 |
-| ingress capture skew, per bit | within ±120 ps | -110.6 to -35.8 ps, SS and FF | route-04, 86d2050 |
-| SLVT share | at most 28% | 12.0% of 177,459 cells | route-04, 86d2050 |
+| ingress capture skew, per bit | within ±120 ps | -79.8 to -3.0 ps, SS and FF | route-05, c2ce383 |
+| SLVT share | at most 28% | 12.4% of 181,459 cells | route-05, c2ce383 |
 | scan chains | 32, core chains within 10% | 32 flushed; 1,674 to 1,675 flops (1.001) | route, 2f4651f |
 | no control output unknown after reset | none | none, RTL and routed netlist | route, 2f4651f |
 | starting utilization | 58% | 58.00% at the floorplan, outline 257.0 x 411.2 um | route-04, RTL 8db0d73 |
@@ -41,11 +41,14 @@ that depends on the SRAMs is an estimate, since their views are typical only.
 
 ## What is open
 
-- 79 router violations and 5 wiring faults: the grid that brought the drop within 2% walls in
-  some cell pins (runs/route-04-dense-grid.rst).
-- core_clk insertion at SS is 3.4 ps over its 380 ps budget.
+- 6 router violations, in the east logic channel and beside the second bank row
+  (runs/route-05-port-buffers.rst).
+- core_clk insertion at SS is 14 ps over its 380 ps budget, and the placed core_clk slack of this
+  draw is 3.9 ps short of the 5% target.
 - Sign-off has no verdict yet: both whole runs were ended by the out-of-memory killer while other
-  layout runs shared the machine (runs/signoff-01-first-whole-runs.rst).
+  layout runs shared the machine (runs/signoff-01-first-whole-runs.rst). Its timing on route-04's
+  layout missed setup by 3.1 ps at two ends and shift hold by 1.1 ps at one; the kit's DRC deck
+  marks many via enclosures.
 - The RTL is not frozen yet.
 
 ## Building and testing
