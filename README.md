@@ -25,8 +25,8 @@ router violations still open; the table says what is measured and what is still 
 | router violations, M1 to M7 | 0 | 6, no wiring fault (open) | route-05, c2ce383 |
 | core_clk insertion, SS | 380 ps | 394.3 ps (open) | route-05, c2ce383 |
 | core_clk skew, SS and FF | 60 ps | 52.2 ps SS, 35.5 ps FF | route-05, c2ce383 |
-| cfg_clk insertion, skew | 450 ps, 60 ps | 322.1 ps, 7.0 ps SS | route-04, 86d2050 |
-| rx_fclk insertion, skew | 380 ps, 60 ps | 82.0 to 117.6 ps, 12.2 ps or less SS | route-03 |
+| cfg_clk insertion, skew | 450 ps, 60 ps | 353.9 ps, 9.2 ps SS | route-05, c2ce383 |
+| rx_fclk insertion, skew | 380 ps, 60 ps | 81.6 to 112.0 ps, 6.2 ps or less SS | route-05, c2ce383 |
 | ingress capture skew, per bit | within ±120 ps | -79.8 to -3.0 ps, SS and FF | route-05, c2ce383 |
 | SLVT share | at most 28% | 12.4% of 181,459 cells | route-05, c2ce383 |
 | scan chains | 32, core chains within 10% | 32 flushed; 1,674 to 1,675 flops (1.001) | route, 2f4651f |
