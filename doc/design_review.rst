@@ -69,7 +69,9 @@ First review
      - Sources under each bump's pad footprint on the M9 straps; M8/M9 mesh sized from a drop
        analysis.
      - sign-off ``ir`` with the bump sources
-     - not run yet
+     - 0.93% on VDD and 1.00% on VSS with the grid of 9a79fa1, on a layout of the RTL of e657282
+       (sources written by ``scripts/bump_sources.py``); the committed sign-off configuration does
+       not take those sources yet
    * - R8
      - The divider on the balanced tree put ``cfg_clk`` insertion at about 510 ps against 450.
      - serious
