@@ -22,7 +22,7 @@ FLOORPLAN := $(FLOORPLAN_DIR)/floorplan.odb
 PLACED := $(PLACE_DIR)/placed.odb
 
 .PHONY: all synth floorplan place cts route final signoff early check check-faults equivalence \
-	clocks clock-faults route-check route-faults scan-flush scan-faults reset-x reset-faults \
+	clocks clock-faults route-check route-faults scan-flush scan-faults reset-x reset-faults views \
 	unit function pictures model test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -236,11 +236,19 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 # The top-level testbench on the RTL, with mutants
 FUNCTION_CHECKS := lock,design,bench,mutants
 
-function:
+function: $(VIEW_LIBS)
 	$(signoff_run) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function
 
+# Memory views for sign-off's power, without the platform's energy and leakage
+VIEW_LIBS := $(addprefix $(BUILD)/views/,$(addsuffix .lib,fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46 fakeregfile_128x64))
+
+$(VIEW_LIBS) &: scripts/memory_views.tcl flow/setup.tcl
+	tclsh scripts/memory_views.tcl $(BUILD)/views
+
+views: $(VIEW_LIBS)
+
 # Constraints and taps of the placed layout
-early: $(PLACED)
+early: $(PLACED) $(VIEW_LIBS)
 	$(signoff_run) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
 
 test:
@@ -250,7 +258,7 @@ pictures: $(PLACED)
 	$(call picture,$(PLACE_DIR)/placed.def,$(PLACE_DIR))
 
 # The whole level: layout to GDS, the sign-off command, then the project's own checks of the layout
-signoff: $(FINAL)
+signoff: $(FINAL) $(VIEW_LIBS)
 	status=0; $(signoff_run) || status=1; \
 	$(MAKE) -k --no-print-directory route-check clocks scan-flush reset-x || status=1; exit $$status
 

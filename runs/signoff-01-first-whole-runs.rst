@@ -29,9 +29,12 @@ From the tool folders of checks that had not finished:
   ``scan_in[11]``, ``[17]`` and ``[22]`` into the first flop of their chains, whose func budget is
   the project's 300 ps; every other setup and hold check of func and shift at SS, TT and FF in the
   reports is met, hold by 8.4 ps or more at FF. Slew and capacitance limits met.
-- DRC: 10 of 214 windows had finished, with about 25,000 markers, most of them at the power
-  grid's vias (V5 to M6, V7 to M8 and V6 to M7 enclosure, V6 spacing); the grid was since
-  rebuilt (9a79fa1).
+- DRC: 10 of 214 windows had finished. A layout check of the same grid on another layout
+  (``--only drc,lvs,routing,grid,macros,placement``) found 36,021 V6 spacing and 72 M7 width
+  markers at the grid's M6 to M8 via bars and 4 V0.M1.AUX.3 markers at router M1 over cell pins.
+  With the grid of 9a79fa1, whose M7 straps replace the bars, the same check on a layout of the
+  RTL of e657282 passed grid, placement, lvs, macros and routing, and drc failed only on 2
+  V0.M1.AUX.3 markers.
 
 Not finished: routing, drc, ir, slack, clocks, electrical, sdc, constrained, exceptions, corners,
 parasitics, bench, mutants, gatesim, rtl, macros, goals, record. The first attempt had also passed

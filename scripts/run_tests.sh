@@ -37,6 +37,9 @@ skip() {
   echo "FAIL  $1: not run, $2" | tee "$logs/$1.verdict"
 }
 
+# Memory views that the sign-off configuration names, made once before the steps that read them
+step views views
+
 # Unit benches, then the testbench with mutants, beside the flow
 (
   for bench in "$@"; do
@@ -103,7 +106,7 @@ wait $side
 echo
 passed=0
 failed=0
-for name in $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}" cts route "${routed[@]}" \
+for name in views $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}" cts route "${routed[@]}" \
     clock-faults route-faults; do
   if [ ! -f "$logs/$name.verdict" ]; then
     echo "FAIL  $name: no verdict"

@@ -16,21 +16,28 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Each memory draws the specification's power alone: sign-off adds power.macro_mw to what Liberty
+# states, so it reads copies of the platform's views without their energy and leakage
+# (scripts/memory_views.tcl, make views).
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
+lib = "build/views/fakeram7_256x256.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
+lib = "build/views/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
+lib = "build/views/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+lib = "build/views/fakeregfile_128x64.lib"
 
 # Ports that the locked limits leave out; the specification gives their reasons
 [[timing.port]]
@@ -141,3 +148,86 @@ scheme = "reset"
 from = ["rx*_rst_n"]
 to = ["g_channel[*].u_fifo.u_capture.u_reset_sync.release_stage", "g_channel[*].u_rx_reset.release_stage"]
 reason = "each channel's reset pin asserted at once and released through two flops of its rx_fclk and of core_clk"
+
+# Drop analysis sources: the M9 nodes under each bump's 16 um pad, 50 um pitch per rail, written by
+# scripts/bump_sources.py from the final DEF
+[power]
+sources.VDD = [
+  ["M9", 9.1, 9.1], ["M9", 9.1, 14.5], ["M9", 9.1, 19.9], ["M9", 14.5, 9.1], ["M9", 14.5, 14.5], ["M9", 14.5, 19.9], ["M9", 19.9, 9.1], ["M9", 19.9, 14.5], ["M9", 19.9, 19.9],   # bump at 12.5 12.5
+  ["M9", 57.7, 9.1], ["M9", 57.7, 14.5], ["M9", 57.7, 19.9], ["M9", 63.1, 9.1], ["M9", 63.1, 14.5], ["M9", 63.1, 19.9], ["M9", 68.5, 9.1], ["M9", 68.5, 14.5], ["M9", 68.5, 19.9],   # bump at 62.5 12.5
+  ["M9", 106.3, 9.1], ["M9", 106.3, 14.5], ["M9", 106.3, 19.9], ["M9", 111.7, 9.1], ["M9", 111.7, 14.5], ["M9", 111.7, 19.9], ["M9", 117.1, 9.1], ["M9", 117.1, 14.5], ["M9", 117.1, 19.9],   # bump at 112.5 12.5
+  ["M9", 154.9, 9.1], ["M9", 154.9, 14.5], ["M9", 154.9, 19.9], ["M9", 160.3, 9.1], ["M9", 160.3, 14.5], ["M9", 160.3, 19.9], ["M9", 165.7, 9.1], ["M9", 165.7, 14.5], ["M9", 165.7, 19.9],   # bump at 162.5 12.5
+  ["M9", 208.9, 9.1], ["M9", 208.9, 14.5], ["M9", 208.9, 19.9], ["M9", 214.3, 9.1], ["M9", 214.3, 14.5], ["M9", 214.3, 19.9], ["M9", 219.7, 9.1], ["M9", 219.7, 14.5], ["M9", 219.7, 19.9],   # bump at 212.5 12.5
+  ["M9", 9.1, 57.7], ["M9", 9.1, 63.1], ["M9", 9.1, 68.5], ["M9", 14.5, 57.7], ["M9", 14.5, 63.1], ["M9", 14.5, 68.5], ["M9", 19.9, 57.7], ["M9", 19.9, 63.1], ["M9", 19.9, 68.5],   # bump at 12.5 62.5
+  ["M9", 57.7, 57.7], ["M9", 57.7, 63.1], ["M9", 57.7, 68.5], ["M9", 63.1, 57.7], ["M9", 63.1, 63.1], ["M9", 63.1, 68.5], ["M9", 68.5, 57.7], ["M9", 68.5, 63.1], ["M9", 68.5, 68.5],   # bump at 62.5 62.5
+  ["M9", 106.3, 57.7], ["M9", 106.3, 63.1], ["M9", 106.3, 68.5], ["M9", 111.7, 57.7], ["M9", 111.7, 63.1], ["M9", 111.7, 68.5], ["M9", 117.1, 57.7], ["M9", 117.1, 63.1], ["M9", 117.1, 68.5],   # bump at 112.5 62.5
+  ["M9", 154.9, 57.7], ["M9", 154.9, 63.1], ["M9", 154.9, 68.5], ["M9", 160.3, 57.7], ["M9", 160.3, 63.1], ["M9", 160.3, 68.5], ["M9", 165.7, 57.7], ["M9", 165.7, 63.1], ["M9", 165.7, 68.5],   # bump at 162.5 62.5
+  ["M9", 208.9, 57.7], ["M9", 208.9, 63.1], ["M9", 208.9, 68.5], ["M9", 214.3, 57.7], ["M9", 214.3, 63.1], ["M9", 214.3, 68.5], ["M9", 219.7, 57.7], ["M9", 219.7, 63.1], ["M9", 219.7, 68.5],   # bump at 212.5 62.5
+  ["M9", 9.1, 106.3], ["M9", 9.1, 111.7], ["M9", 9.1, 117.1], ["M9", 14.5, 106.3], ["M9", 14.5, 111.7], ["M9", 14.5, 117.1], ["M9", 19.9, 106.3], ["M9", 19.9, 111.7], ["M9", 19.9, 117.1],   # bump at 12.5 112.5
+  ["M9", 57.7, 106.3], ["M9", 57.7, 111.7], ["M9", 57.7, 117.1], ["M9", 63.1, 106.3], ["M9", 63.1, 111.7], ["M9", 63.1, 117.1], ["M9", 68.5, 106.3], ["M9", 68.5, 111.7], ["M9", 68.5, 117.1],   # bump at 62.5 112.5
+  ["M9", 106.3, 106.3], ["M9", 106.3, 111.7], ["M9", 106.3, 117.1], ["M9", 111.7, 106.3], ["M9", 111.7, 111.7], ["M9", 111.7, 117.1], ["M9", 117.1, 106.3], ["M9", 117.1, 111.7], ["M9", 117.1, 117.1],   # bump at 112.5 112.5
+  ["M9", 154.9, 106.3], ["M9", 154.9, 111.7], ["M9", 154.9, 117.1], ["M9", 160.3, 106.3], ["M9", 160.3, 111.7], ["M9", 160.3, 117.1], ["M9", 165.7, 106.3], ["M9", 165.7, 111.7], ["M9", 165.7, 117.1],   # bump at 162.5 112.5
+  ["M9", 208.9, 106.3], ["M9", 208.9, 111.7], ["M9", 208.9, 117.1], ["M9", 214.3, 106.3], ["M9", 214.3, 111.7], ["M9", 214.3, 117.1], ["M9", 219.7, 106.3], ["M9", 219.7, 111.7], ["M9", 219.7, 117.1],   # bump at 212.5 112.5
+  ["M9", 9.1, 154.9], ["M9", 9.1, 160.3], ["M9", 9.1, 165.7], ["M9", 14.5, 154.9], ["M9", 14.5, 160.3], ["M9", 14.5, 165.7], ["M9", 19.9, 154.9], ["M9", 19.9, 160.3], ["M9", 19.9, 165.7],   # bump at 12.5 162.5
+  ["M9", 57.7, 154.9], ["M9", 57.7, 160.3], ["M9", 57.7, 165.7], ["M9", 63.1, 154.9], ["M9", 63.1, 160.3], ["M9", 63.1, 165.7], ["M9", 68.5, 154.9], ["M9", 68.5, 160.3], ["M9", 68.5, 165.7],   # bump at 62.5 162.5
+  ["M9", 106.3, 154.9], ["M9", 106.3, 160.3], ["M9", 106.3, 165.7], ["M9", 111.7, 154.9], ["M9", 111.7, 160.3], ["M9", 111.7, 165.7], ["M9", 117.1, 154.9], ["M9", 117.1, 160.3], ["M9", 117.1, 165.7],   # bump at 112.5 162.5
+  ["M9", 154.9, 154.9], ["M9", 154.9, 160.3], ["M9", 154.9, 165.7], ["M9", 160.3, 154.9], ["M9", 160.3, 160.3], ["M9", 160.3, 165.7], ["M9", 165.7, 154.9], ["M9", 165.7, 160.3], ["M9", 165.7, 165.7],   # bump at 162.5 162.5
+  ["M9", 208.9, 154.9], ["M9", 208.9, 160.3], ["M9", 208.9, 165.7], ["M9", 214.3, 154.9], ["M9", 214.3, 160.3], ["M9", 214.3, 165.7], ["M9", 219.7, 154.9], ["M9", 219.7, 160.3], ["M9", 219.7, 165.7],   # bump at 212.5 162.5
+  ["M9", 9.1, 208.9], ["M9", 9.1, 214.3], ["M9", 9.1, 219.7], ["M9", 14.5, 208.9], ["M9", 14.5, 214.3], ["M9", 14.5, 219.7], ["M9", 19.9, 208.9], ["M9", 19.9, 214.3], ["M9", 19.9, 219.7],   # bump at 12.5 212.5
+  ["M9", 57.7, 208.9], ["M9", 57.7, 214.3], ["M9", 57.7, 219.7], ["M9", 63.1, 208.9], ["M9", 63.1, 214.3], ["M9", 63.1, 219.7], ["M9", 68.5, 208.9], ["M9", 68.5, 214.3], ["M9", 68.5, 219.7],   # bump at 62.5 212.5
+  ["M9", 106.3, 208.9], ["M9", 106.3, 214.3], ["M9", 106.3, 219.7], ["M9", 111.7, 208.9], ["M9", 111.7, 214.3], ["M9", 111.7, 219.7], ["M9", 117.1, 208.9], ["M9", 117.1, 214.3], ["M9", 117.1, 219.7],   # bump at 112.5 212.5
+  ["M9", 154.9, 208.9], ["M9", 154.9, 214.3], ["M9", 154.9, 219.7], ["M9", 160.3, 208.9], ["M9", 160.3, 214.3], ["M9", 160.3, 219.7], ["M9", 165.7, 208.9], ["M9", 165.7, 214.3], ["M9", 165.7, 219.7],   # bump at 162.5 212.5
+  ["M9", 208.9, 208.9], ["M9", 208.9, 214.3], ["M9", 208.9, 219.7], ["M9", 214.3, 208.9], ["M9", 214.3, 214.3], ["M9", 214.3, 219.7], ["M9", 219.7, 208.9], ["M9", 219.7, 214.3], ["M9", 219.7, 219.7],   # bump at 212.5 212.5
+  ["M9", 9.1, 257.5], ["M9", 9.1, 262.9], ["M9", 9.1, 268.3], ["M9", 14.5, 257.5], ["M9", 14.5, 262.9], ["M9", 14.5, 268.3], ["M9", 19.9, 257.5], ["M9", 19.9, 262.9], ["M9", 19.9, 268.3],   # bump at 12.5 262.5
+  ["M9", 57.7, 257.5], ["M9", 57.7, 262.9], ["M9", 57.7, 268.3], ["M9", 63.1, 257.5], ["M9", 63.1, 262.9], ["M9", 63.1, 268.3], ["M9", 68.5, 257.5], ["M9", 68.5, 262.9], ["M9", 68.5, 268.3],   # bump at 62.5 262.5
+  ["M9", 106.3, 257.5], ["M9", 106.3, 262.9], ["M9", 106.3, 268.3], ["M9", 111.7, 257.5], ["M9", 111.7, 262.9], ["M9", 111.7, 268.3], ["M9", 117.1, 257.5], ["M9", 117.1, 262.9], ["M9", 117.1, 268.3],   # bump at 112.5 262.5
+  ["M9", 154.9, 257.5], ["M9", 154.9, 262.9], ["M9", 154.9, 268.3], ["M9", 160.3, 257.5], ["M9", 160.3, 262.9], ["M9", 160.3, 268.3], ["M9", 165.7, 257.5], ["M9", 165.7, 262.9], ["M9", 165.7, 268.3],   # bump at 162.5 262.5
+  ["M9", 208.9, 257.5], ["M9", 208.9, 262.9], ["M9", 208.9, 268.3], ["M9", 214.3, 257.5], ["M9", 214.3, 262.9], ["M9", 214.3, 268.3], ["M9", 219.7, 257.5], ["M9", 219.7, 262.9], ["M9", 219.7, 268.3],   # bump at 212.5 262.5
+  ["M9", 9.1, 306.1], ["M9", 9.1, 311.5], ["M9", 9.1, 316.9], ["M9", 14.5, 306.1], ["M9", 14.5, 311.5], ["M9", 14.5, 316.9], ["M9", 19.9, 306.1], ["M9", 19.9, 311.5], ["M9", 19.9, 316.9],   # bump at 12.5 312.5
+  ["M9", 57.7, 306.1], ["M9", 57.7, 311.5], ["M9", 57.7, 316.9], ["M9", 63.1, 306.1], ["M9", 63.1, 311.5], ["M9", 63.1, 316.9], ["M9", 68.5, 306.1], ["M9", 68.5, 311.5], ["M9", 68.5, 316.9],   # bump at 62.5 312.5
+  ["M9", 106.3, 306.1], ["M9", 106.3, 311.5], ["M9", 106.3, 316.9], ["M9", 111.7, 306.1], ["M9", 111.7, 311.5], ["M9", 111.7, 316.9], ["M9", 117.1, 306.1], ["M9", 117.1, 311.5], ["M9", 117.1, 316.9],   # bump at 112.5 312.5
+  ["M9", 154.9, 306.1], ["M9", 154.9, 311.5], ["M9", 154.9, 316.9], ["M9", 160.3, 306.1], ["M9", 160.3, 311.5], ["M9", 160.3, 316.9], ["M9", 165.7, 306.1], ["M9", 165.7, 311.5], ["M9", 165.7, 316.9],   # bump at 162.5 312.5
+  ["M9", 208.9, 306.1], ["M9", 208.9, 311.5], ["M9", 208.9, 316.9], ["M9", 214.3, 306.1], ["M9", 214.3, 311.5], ["M9", 214.3, 316.9], ["M9", 219.7, 306.1], ["M9", 219.7, 311.5], ["M9", 219.7, 316.9],   # bump at 212.5 312.5
+  ["M9", 9.1, 354.7], ["M9", 9.1, 360.1], ["M9", 9.1, 365.5], ["M9", 14.5, 354.7], ["M9", 14.5, 360.1], ["M9", 14.5, 365.5], ["M9", 19.9, 354.7], ["M9", 19.9, 360.1], ["M9", 19.9, 365.5],   # bump at 12.5 362.5
+  ["M9", 57.7, 354.7], ["M9", 57.7, 360.1], ["M9", 57.7, 365.5], ["M9", 63.1, 354.7], ["M9", 63.1, 360.1], ["M9", 63.1, 365.5], ["M9", 68.5, 354.7], ["M9", 68.5, 360.1], ["M9", 68.5, 365.5],   # bump at 62.5 362.5
+  ["M9", 106.3, 354.7], ["M9", 106.3, 360.1], ["M9", 106.3, 365.5], ["M9", 111.7, 354.7], ["M9", 111.7, 360.1], ["M9", 111.7, 365.5], ["M9", 117.1, 354.7], ["M9", 117.1, 360.1], ["M9", 117.1, 365.5],   # bump at 112.5 362.5
+  ["M9", 154.9, 354.7], ["M9", 154.9, 360.1], ["M9", 154.9, 365.5], ["M9", 160.3, 354.7], ["M9", 160.3, 360.1], ["M9", 160.3, 365.5], ["M9", 165.7, 354.7], ["M9", 165.7, 360.1], ["M9", 165.7, 365.5],   # bump at 162.5 362.5
+]
+sources.VSS = [
+  ["M9", 33.4, 33.4], ["M9", 33.4, 38.8], ["M9", 33.4, 44.2], ["M9", 38.8, 33.4], ["M9", 38.8, 38.8], ["M9", 38.8, 44.2], ["M9", 44.2, 33.4], ["M9", 44.2, 38.8], ["M9", 44.2, 44.2],   # bump at 37.5 37.5
+  ["M9", 82, 33.4], ["M9", 82, 38.8], ["M9", 82, 44.2], ["M9", 87.4, 33.4], ["M9", 87.4, 38.8], ["M9", 87.4, 44.2], ["M9", 92.8, 33.4], ["M9", 92.8, 38.8], ["M9", 92.8, 44.2],   # bump at 87.5 37.5
+  ["M9", 130.6, 33.4], ["M9", 130.6, 38.8], ["M9", 130.6, 44.2], ["M9", 136, 33.4], ["M9", 136, 38.8], ["M9", 136, 44.2], ["M9", 141.4, 33.4], ["M9", 141.4, 38.8], ["M9", 141.4, 44.2],   # bump at 137.5 37.5
+  ["M9", 184.6, 33.4], ["M9", 184.6, 38.8], ["M9", 184.6, 44.2], ["M9", 190, 33.4], ["M9", 190, 38.8], ["M9", 190, 44.2], ["M9", 195.4, 33.4], ["M9", 195.4, 38.8], ["M9", 195.4, 44.2],   # bump at 187.5 37.5
+  ["M9", 233.2, 33.4], ["M9", 233.2, 38.8], ["M9", 233.2, 44.2], ["M9", 238.6, 33.4], ["M9", 238.6, 38.8], ["M9", 238.6, 44.2], ["M9", 244, 33.4], ["M9", 244, 38.8], ["M9", 244, 44.2],   # bump at 237.5 37.5
+  ["M9", 33.4, 82], ["M9", 33.4, 87.4], ["M9", 33.4, 92.8], ["M9", 38.8, 82], ["M9", 38.8, 87.4], ["M9", 38.8, 92.8], ["M9", 44.2, 82], ["M9", 44.2, 87.4], ["M9", 44.2, 92.8],   # bump at 37.5 87.5
+  ["M9", 82, 82], ["M9", 82, 87.4], ["M9", 82, 92.8], ["M9", 87.4, 82], ["M9", 87.4, 87.4], ["M9", 87.4, 92.8], ["M9", 92.8, 82], ["M9", 92.8, 87.4], ["M9", 92.8, 92.8],   # bump at 87.5 87.5
+  ["M9", 130.6, 82], ["M9", 130.6, 87.4], ["M9", 130.6, 92.8], ["M9", 136, 82], ["M9", 136, 87.4], ["M9", 136, 92.8], ["M9", 141.4, 82], ["M9", 141.4, 87.4], ["M9", 141.4, 92.8],   # bump at 137.5 87.5
+  ["M9", 184.6, 82], ["M9", 184.6, 87.4], ["M9", 184.6, 92.8], ["M9", 190, 82], ["M9", 190, 87.4], ["M9", 190, 92.8], ["M9", 195.4, 82], ["M9", 195.4, 87.4], ["M9", 195.4, 92.8],   # bump at 187.5 87.5
+  ["M9", 233.2, 82], ["M9", 233.2, 87.4], ["M9", 233.2, 92.8], ["M9", 238.6, 82], ["M9", 238.6, 87.4], ["M9", 238.6, 92.8], ["M9", 244, 82], ["M9", 244, 87.4], ["M9", 244, 92.8],   # bump at 237.5 87.5
+  ["M9", 33.4, 130.6], ["M9", 33.4, 136], ["M9", 33.4, 141.4], ["M9", 38.8, 130.6], ["M9", 38.8, 136], ["M9", 38.8, 141.4], ["M9", 44.2, 130.6], ["M9", 44.2, 136], ["M9", 44.2, 141.4],   # bump at 37.5 137.5
+  ["M9", 82, 130.6], ["M9", 82, 136], ["M9", 82, 141.4], ["M9", 87.4, 130.6], ["M9", 87.4, 136], ["M9", 87.4, 141.4], ["M9", 92.8, 130.6], ["M9", 92.8, 136], ["M9", 92.8, 141.4],   # bump at 87.5 137.5
+  ["M9", 130.6, 130.6], ["M9", 130.6, 136], ["M9", 130.6, 141.4], ["M9", 136, 130.6], ["M9", 136, 136], ["M9", 136, 141.4], ["M9", 141.4, 130.6], ["M9", 141.4, 136], ["M9", 141.4, 141.4],   # bump at 137.5 137.5
+  ["M9", 184.6, 130.6], ["M9", 184.6, 136], ["M9", 184.6, 141.4], ["M9", 190, 130.6], ["M9", 190, 136], ["M9", 190, 141.4], ["M9", 195.4, 130.6], ["M9", 195.4, 136], ["M9", 195.4, 141.4],   # bump at 187.5 137.5
+  ["M9", 233.2, 130.6], ["M9", 233.2, 136], ["M9", 233.2, 141.4], ["M9", 238.6, 130.6], ["M9", 238.6, 136], ["M9", 238.6, 141.4], ["M9", 244, 130.6], ["M9", 244, 136], ["M9", 244, 141.4],   # bump at 237.5 137.5
+  ["M9", 33.4, 184.6], ["M9", 33.4, 190], ["M9", 33.4, 195.4], ["M9", 38.8, 184.6], ["M9", 38.8, 190], ["M9", 38.8, 195.4], ["M9", 44.2, 184.6], ["M9", 44.2, 190], ["M9", 44.2, 195.4],   # bump at 37.5 187.5
+  ["M9", 82, 184.6], ["M9", 82, 190], ["M9", 82, 195.4], ["M9", 87.4, 184.6], ["M9", 87.4, 190], ["M9", 87.4, 195.4], ["M9", 92.8, 184.6], ["M9", 92.8, 190], ["M9", 92.8, 195.4],   # bump at 87.5 187.5
+  ["M9", 130.6, 184.6], ["M9", 130.6, 190], ["M9", 130.6, 195.4], ["M9", 136, 184.6], ["M9", 136, 190], ["M9", 136, 195.4], ["M9", 141.4, 184.6], ["M9", 141.4, 190], ["M9", 141.4, 195.4],   # bump at 137.5 187.5
+  ["M9", 184.6, 184.6], ["M9", 184.6, 190], ["M9", 184.6, 195.4], ["M9", 190, 184.6], ["M9", 190, 190], ["M9", 190, 195.4], ["M9", 195.4, 184.6], ["M9", 195.4, 190], ["M9", 195.4, 195.4],   # bump at 187.5 187.5
+  ["M9", 233.2, 184.6], ["M9", 233.2, 190], ["M9", 233.2, 195.4], ["M9", 238.6, 184.6], ["M9", 238.6, 190], ["M9", 238.6, 195.4], ["M9", 244, 184.6], ["M9", 244, 190], ["M9", 244, 195.4],   # bump at 237.5 187.5
+  ["M9", 33.4, 233.2], ["M9", 33.4, 238.6], ["M9", 33.4, 244], ["M9", 38.8, 233.2], ["M9", 38.8, 238.6], ["M9", 38.8, 244], ["M9", 44.2, 233.2], ["M9", 44.2, 238.6], ["M9", 44.2, 244],   # bump at 37.5 237.5
+  ["M9", 82, 233.2], ["M9", 82, 238.6], ["M9", 82, 244], ["M9", 87.4, 233.2], ["M9", 87.4, 238.6], ["M9", 87.4, 244], ["M9", 92.8, 233.2], ["M9", 92.8, 238.6], ["M9", 92.8, 244],   # bump at 87.5 237.5
+  ["M9", 130.6, 233.2], ["M9", 130.6, 238.6], ["M9", 130.6, 244], ["M9", 136, 233.2], ["M9", 136, 238.6], ["M9", 136, 244], ["M9", 141.4, 233.2], ["M9", 141.4, 238.6], ["M9", 141.4, 244],   # bump at 137.5 237.5
+  ["M9", 184.6, 233.2], ["M9", 184.6, 238.6], ["M9", 184.6, 244], ["M9", 190, 233.2], ["M9", 190, 238.6], ["M9", 190, 244], ["M9", 195.4, 233.2], ["M9", 195.4, 238.6], ["M9", 195.4, 244],   # bump at 187.5 237.5
+  ["M9", 233.2, 233.2], ["M9", 233.2, 238.6], ["M9", 233.2, 244], ["M9", 238.6, 233.2], ["M9", 238.6, 238.6], ["M9", 238.6, 244], ["M9", 244, 233.2], ["M9", 244, 238.6], ["M9", 244, 244],   # bump at 237.5 237.5
+  ["M9", 33.4, 281.8], ["M9", 33.4, 287.2], ["M9", 33.4, 292.6], ["M9", 38.8, 281.8], ["M9", 38.8, 287.2], ["M9", 38.8, 292.6], ["M9", 44.2, 281.8], ["M9", 44.2, 287.2], ["M9", 44.2, 292.6],   # bump at 37.5 287.5
+  ["M9", 82, 281.8], ["M9", 82, 287.2], ["M9", 82, 292.6], ["M9", 87.4, 281.8], ["M9", 87.4, 287.2], ["M9", 87.4, 292.6], ["M9", 92.8, 281.8], ["M9", 92.8, 287.2], ["M9", 92.8, 292.6],   # bump at 87.5 287.5
+  ["M9", 130.6, 281.8], ["M9", 130.6, 287.2], ["M9", 130.6, 292.6], ["M9", 136, 281.8], ["M9", 136, 287.2], ["M9", 136, 292.6], ["M9", 141.4, 281.8], ["M9", 141.4, 287.2], ["M9", 141.4, 292.6],   # bump at 137.5 287.5
+  ["M9", 184.6, 281.8], ["M9", 184.6, 287.2], ["M9", 184.6, 292.6], ["M9", 190, 281.8], ["M9", 190, 287.2], ["M9", 190, 292.6], ["M9", 195.4, 281.8], ["M9", 195.4, 287.2], ["M9", 195.4, 292.6],   # bump at 187.5 287.5
+  ["M9", 233.2, 281.8], ["M9", 233.2, 287.2], ["M9", 233.2, 292.6], ["M9", 238.6, 281.8], ["M9", 238.6, 287.2], ["M9", 238.6, 292.6], ["M9", 244, 281.8], ["M9", 244, 287.2], ["M9", 244, 292.6],   # bump at 237.5 287.5
+  ["M9", 33.4, 330.4], ["M9", 33.4, 335.8], ["M9", 33.4, 341.2], ["M9", 38.8, 330.4], ["M9", 38.8, 335.8], ["M9", 38.8, 341.2], ["M9", 44.2, 330.4], ["M9", 44.2, 335.8], ["M9", 44.2, 341.2],   # bump at 37.5 337.5
+  ["M9", 82, 330.4], ["M9", 82, 335.8], ["M9", 82, 341.2], ["M9", 87.4, 330.4], ["M9", 87.4, 335.8], ["M9", 87.4, 341.2], ["M9", 92.8, 330.4], ["M9", 92.8, 335.8], ["M9", 92.8, 341.2],   # bump at 87.5 337.5
+  ["M9", 130.6, 330.4], ["M9", 130.6, 335.8], ["M9", 130.6, 341.2], ["M9", 136, 330.4], ["M9", 136, 335.8], ["M9", 136, 341.2], ["M9", 141.4, 330.4], ["M9", 141.4, 335.8], ["M9", 141.4, 341.2],   # bump at 137.5 337.5
+  ["M9", 33.4, 384.4], ["M9", 33.4, 389.8], ["M9", 33.4, 395.2], ["M9", 38.8, 384.4], ["M9", 38.8, 389.8], ["M9", 38.8, 395.2], ["M9", 44.2, 384.4], ["M9", 44.2, 389.8], ["M9", 44.2, 395.2],   # bump at 37.5 387.5
+  ["M9", 82, 384.4], ["M9", 82, 389.8], ["M9", 82, 395.2], ["M9", 87.4, 384.4], ["M9", 87.4, 389.8], ["M9", 87.4, 395.2], ["M9", 92.8, 384.4], ["M9", 92.8, 389.8], ["M9", 92.8, 395.2],   # bump at 87.5 387.5
+  ["M9", 130.6, 384.4], ["M9", 130.6, 389.8], ["M9", 130.6, 395.2], ["M9", 136, 384.4], ["M9", 136, 389.8], ["M9", 136, 395.2], ["M9", 141.4, 384.4], ["M9", 141.4, 389.8], ["M9", 141.4, 395.2],   # bump at 137.5 387.5
+]

@@ -48,7 +48,7 @@ that depends on the SRAMs is an estimate, since their views are typical only.
 - Sign-off has no verdict yet: both whole runs were ended by the out-of-memory killer while other
   layout runs shared the machine (runs/signoff-01-first-whole-runs.rst). Its timing on route-04's
   layout missed setup by 3.1 ps at two ends and shift hold by 1.1 ps at one; the kit's DRC deck
-  marks many via enclosures.
+  marks 2 shapes where router M1 lies over cell pins.
 - The RTL is not frozen yet.
 
 ## Building and testing
