@@ -19,3 +19,4 @@ route-04,RTL 8db0d73 (flow 86d2050),route,0.4,111.6,302.3,0,9.5,9,79,,257.0 x 41
 ci-03,d32ad83,CI through detailed route,0.4,,,0,,,79,,257.0 x 411.2,,ci-03-routed-landing.rst
 route-05,RTL 8db0d73 (flow c2ce383),route,1.1,121.0,,0,8.6,7,6,,257.0 x 411.2,,route-05-port-buffers.rst
 ir-01,RTL e657282 (flow 294935d),drop,,,,,,,,,,,ir-01-drop-with-bumps.rst
+ci-04,fc3a27b,CI through detailed route,1.1,,,0,,7,6,,257.0 x 411.2,,ci-04-port-buffers-landing.rst
