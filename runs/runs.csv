@@ -20,3 +20,4 @@ ci-03,d32ad83,CI through detailed route,0.4,,,0,,,79,,257.0 x 411.2,,ci-03-route
 route-05,RTL 8db0d73 (flow c2ce383),route,1.1,121.0,,0,8.6,7,6,,257.0 x 411.2,,route-05-port-buffers.rst
 ir-01,RTL e657282 (flow 294935d),drop,,,,,,,,,,,ir-01-drop-with-bumps.rst
 ci-04,fc3a27b,CI through detailed route,1.1,,,0,,7,6,,257.0 x 411.2,,ci-04-port-buffers-landing.rst
+signoff-02,RTL 8db0d73 (flows 86d2050 and c2ce383),sign-off timing,,,,,,,,,,,signoff-02-timing-of-routed-layouts.rst
