@@ -10,7 +10,7 @@ route-04 (flow 86d2050, RTL 8db0d73), about 28 minutes for each check:
   frame register (2 of 102,551 endpoints, -3.3 ps in all); shift hold at FF -1.1 ps, from
   ``scan_in[8]`` into the scan input of a register-block flop (1 endpoint).
 - electrical: 12 of 13 items; 1,180 ports met logic with no buffer or pad between.
-- clocks: had not finished when its run was stopped for the next layout.
+- clocks: still running after 70 minutes when this was written; no result.
 
 route-05 (flow c2ce383, the port buffers), about 27 minutes for each check:
 
