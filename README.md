@@ -34,7 +34,7 @@ router violations still open; the table says what is measured and what is still 
 | starting utilization | 58% | 58.00% at the floorplan, outline 257.0 x 411.2 um | route-04, RTL 8db0d73 |
 | planned size | about 85,000 cells | 148,072 synthesized (the specification corrects the plan) | route-04, RTL 8db0d73 |
 | static IR drop | 2% per rail | 0.93% VDD, 1.00% VSS with the bump sources | grid of 9a79fa1, RTL e657282 |
-| sign-off | SIGNOFF PASS | no verdict: both whole runs ended out of memory | signoff-01 |
+| sign-off | SIGNOFF PASS | no verdict: both whole runs ended out of memory; slack passes, electrical misses 32 scan outputs | signoff-01, signoff-02 |
 
 Figures from routing are the layout tool's own extraction; sign-off extracts again. Every figure
 that depends on the SRAMs is an estimate, since their views are typical only.
@@ -46,9 +46,10 @@ that depends on the SRAMs is an estimate, since their views are typical only.
 - core_clk insertion at SS is 14 ps over its 380 ps budget, and the placed core_clk slack of this
   draw is 3.9 ps short of the 5% target.
 - Sign-off has no verdict yet: both whole runs were ended by the out-of-memory killer while other
-  layout runs shared the machine (runs/signoff-01-first-whole-runs.rst). Its timing on route-04's
-  layout missed setup by 3.1 ps at two ends and shift hold by 1.1 ps at one; the kit's DRC deck
-  marks 2 shapes where router M1 lies over cell pins.
+  layout runs shared the machine (runs/signoff-01-first-whole-runs.rst). On route-05's layout its
+  slack check passes all 42 items and its electrical check misses only the 32 unbuffered scan
+  outputs (runs/signoff-02-timing-of-routed-layouts.rst); on the grid of 9a79fa1 the kit's DRC
+  deck marks 2 shapes where router M1 lies over cell pins.
 - The RTL is not frozen yet.
 
 ## Building and testing
@@ -57,6 +58,7 @@ that depends on the SRAMs is an estimate, since their views are typical only.
                        # detailed routing, early sign-off, equivalence and the layout's own checks
     make               # synthesis, floorplan and placement, each stage redone only when its inputs change
     make final         # clock tree, routing, fill and GDS
+    make views         # the memory views that the sign-off configuration reads
     make signoff       # the layout to GDS, the sign-off command, then the project's checks of the layout
 
 `build/` is a scratch folder; every result is rebuilt from the committed files. The tools and the
