@@ -103,6 +103,7 @@ for {set column 0} {$column < $columns} {incr column} {
 # that it reads 0 in functional mode.
 set test_mode [port_net test_mode]
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx3_ASAP7_75t_R]
 set listing [open $out/scan_chains.txt w]
 foreach {k flops} $chains {
   set net [port_net "scan_in\[$k\]"]
@@ -139,10 +140,19 @@ foreach {k flops} $chains {
   set gate [odb::dbInst_create $block $and_master "scan_chain_${k}_gate"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $out_net
   set pin [[$block findBTerm "scan_out\[$k\]"] getBBox]
   $gate setLocation [$pin xMin] 0
   $gate setPlacementStatus PLACED
+
+  # Port buffer
+  # The port buffering that follows leaves out outputs that test_mode holds constant in func.
+  set gated [odb::dbNet_create $block "scan_chain_${k}_gated"]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_${k}_out_buffer"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation [$pin xMin] 0
+  $buffer setPlacementStatus PLACED
 
   puts $listing [format "chain %2d  %5d flops  %s .. %s" $k [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
