@@ -51,15 +51,18 @@ foreach layer [[$db getTech] getLayers] {
   }
 }
 
-# Rows end at the keep-out
-# The row just below it ends there too, since its upper rail would lie on the keep-out's edge.
+# Rows end a halo's width from the keep-out
+# Its obstruction on every layer walled in the pins of registers placed against it (route-06). The
+# rows whose upper rail lies within that width below it end there too.
+set keepout_margin [expr {round(1.08 * $dbu)}]
+set row_end [expr {[lindex $keepout_dbu 0] - $keepout_margin}]
 set row_step [expr {round($row_height * $dbu)}]
 foreach row [$block getRows] {
   set origin [$row getOrigin]
-  if {[lindex $origin 1] + $row_step < [lindex $keepout_dbu 1]} continue
+  if {[lindex $origin 1] + $row_step + $keepout_margin <= [lindex $keepout_dbu 1]} continue
   set name [$row getName]
   set orient [$row getOrient]
-  set sites [expr {([lindex $keepout_dbu 0] - [lindex $origin 0]) / [$row getSpacing]}]
+  set sites [expr {($row_end - [lindex $origin 0]) / [$row getSpacing]}]
   set row_site [$row getSite]
   set spacing [$row getSpacing]
   odb::dbRow_destroy $row

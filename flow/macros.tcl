@@ -181,29 +181,34 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 set bank_top [expr {[lindex $bank_row_y 1] + $bank_height + $check_height + $row_step}]
 
 # Header and link memories
-# They serve the buffer manager in the north strip west of the keep-out, flush with the top edge, in
-# two pairs whose pins face each other.
+# They serve the buffer manager in the north strip west of the keep-out, near the top edge. The two
+# halves of the header face each other across a gap; the metadata and link memories face east,
+# toward the buffer manager's logic between them and the keep-out.
 lassign [size_of fakeregfile_128x64] table_width table_height
 set tables [macros_of fakeregfile_128x64]
-set table_y [expr {(($core_height - $table_height) / $row_step) * $row_step}]
+# A halo's height below the top edge, so that wires from the pins at the memories' north ends can
+# also turn along the edge on M4: flush with it, 28 of 71 router markers of one route lay at the link
+# memory's north end.
+set table_y [expr {(($core_height - $table_height - $halo) / $row_step) * $row_step}]
 if {$table_y < $bank_top + $halo} {
   error "the header memories do not fit above the banks"
 }
-set table_pin_gap [on_sites $fifo_pin_gap]
+# Two memories that face each other bring about 145 pins each into the gap between them, whose wires
+# can leave it only along the gap on M3 and M5 or over the memories on M6. At the FIFOs' 3.24 um, 53
+# of 93 router markers of one route lay at these pin edges, so the gap is twice that. With the link
+# memory facing the metadata memory even so, 16 and 28 markers of two routes lay at its pin edge.
+set table_pin_gap [on_sites [expr {2 * $fifo_pin_gap}]]
 set table_channel [on_sites $row_room]
+set table_orient {MY R0 MY MY}
+set table_space [list $table_pin_gap $table_channel $table_pin_gap 0]
 set table_group [expr {[llength $tables] * $table_width + 2 * $table_pin_gap + $table_channel}]
 set table_x [on_sites [expr {($west_band + $keepout_x - $table_group) / 2}]]
-foreach inst $tables index {0 1 2 3} {
+foreach inst $tables orient $table_orient space $table_space {
   if {$inst eq ""} break
-  if {$index % 2 == 0} {
-    put $inst $table_x $table_y MY
-    set table_x [on_sites [expr {$table_x + $table_width + $table_pin_gap}]]
-  } else {
-    put $inst $table_x $table_y R0
-    set table_x [on_sites [expr {$table_x + $table_width + $table_channel}]]
-  }
+  put $inst $table_x $table_y $orient
+  set table_x [on_sites [expr {$table_x + $table_width + $space}]]
 }
-if {$table_x - $table_channel > $keepout_x - $halo} {
+if {$table_x > $keepout_x - $halo} {
   error "the header memories reach into the keep-out"
 }
 
