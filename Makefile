@@ -233,8 +233,8 @@ unit-%:
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
-# The top-level testbench on the RTL, with mutants
-FUNCTION_CHECKS := lock,design,bench,mutants
+# The top-level testbench on the RTL, with mutants and coverage
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 function: $(VIEW_LIBS)
 	$(signoff_run) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Usage: check_route.py CORNERS PENDING; exit 1 on a router violation, a wiring fault or a negative
-slack that PENDING does not list."""
+slack that PENDING does not list, under sign-off's key or the flow's own (layout:route:slack)."""
 
 import re
 import sys
@@ -23,8 +23,8 @@ def pending_keys(path):
 
 
 def listed(keys, check):
-    return any(key in (f"{DESIGN}:{check}", f"{DESIGN}:*") or key.startswith(f"{DESIGN}:{check}:")
-               for key in keys)
+    return any(key in (f"{DESIGN}:{check}", f"{DESIGN}:*", f"layout:route:{check}")
+               or key.startswith(f"{DESIGN}:{check}:") for key in keys)
 
 
 def main(corners_path, pending_path):
