@@ -303,9 +303,27 @@ route overflow fell from 7,877 tracks to 1,281 to 5,877 over three placement see
 units do not fit in a 35 um east band and spill into the east logic channel beside them (runs,
 place-06 to place-08).
 
+The header and link memories moved too. The two halves of the header face each other across a
+gap twice the FIFOs' (6.48 um), the metadata and link memories both face east toward the buffer
+manager's logic, and the four stand a halo's height below the top edge. In two pairs facing each
+other across 3.24 um and flush with the edge, most of the router's markers lay at their pin edges,
+since the wires of about 290 pins could leave each gap only along it on M3 and M5 or over the
+memories on M6 (runs, route-06). Cells keep a halo's width from the keep-out, whose obstruction on
+every layer walled in the pins of the registers placed against it.
+
 Macros keep R0 or MY, with pins on M4 at their west or east edge, lie on the placement grid with
 halos, and leave no row shorter than 14 um beside them. Ingress and egress buses cross the bank
 rows on M5 to M7 over the macros, which block only M1 to M4.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8db0d73, its last change. At the freeze synthesis gives 148,072
+standard cells (25,064 um², 48,914 flops and 581 clock gates) and 44 macros (27,846 um²), and 58%
+utilization gives a die of 256.986 × 411.210 um, 105,675 um², with the 82.35 um keep-out square at
+its north-east corner. The flow still derives the outline by script, and gives this one for the
+frozen RTL. A later RTL change needs a reason from a report, a review finding or a failing test,
+and is listed here with that reason.
 
 Power and clock trees
 ---------------------
