@@ -28,7 +28,8 @@ First review
        crossing on the read path.
      - egress unit bench assertion (every beat at G+7 without contention); placed timing of G+3 and
        G+4
-     - unit bench passes; placed G+3/G+4 paths met (+18 ps at 06654b6)
+     - unit bench passes; placed core_clk met at +10.8 ps with every G+3 and G+4 path inside it
+       (route-06d, RTL 8db0d73)
    * - R2
      - A chain-walk read and an eop link write met on one link RAM row about once every 700 cycles
        with 512-byte TLPs; the register file returns an undefined row.
@@ -36,27 +37,27 @@ First review
      - The buffer manager holds the read for a cycle.
      - wrapper assertion on every macro; buffer manager unit bench (counts held reads); runs
        ``workload`` and ``mixed``
-     - unit bench and both runs pass (78148e6)
+     - unit bench and both runs pass (RTL 8db0d73, CI at 84bab01)
    * - R3
      - Back-to-back two-beat TLPs on four channels overflow a FIFO after about 190 cycles with 32
        header credits.
      - serious
      - Header allotment of 15 per channel by default (specification, Appendix A).
      - run ``small``, with the bench's no-overflow assertion in every run
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R4
      - A TLP whose last write waited at a busy bank was queued after a later, shorter TLP of the
        same channel.
      - serious
      - Records are issued in arrival order, each after its own writes were granted.
      - scoreboard order check in every run; run ``banks``
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R5
      - With one queue per egress, a blocked memory read stops every posted TLP behind it.
      - serious
      - Two queues per egress, ``np_stall``, typed credits.
      - run ``order``
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R6
      - Header and link RAMs did not fit between the bank rows and the keep-out.
      - serious
@@ -69,15 +70,16 @@ First review
      - Sources under each bump's pad footprint on the M9 straps; M8/M9 mesh sized from a drop
        analysis.
      - sign-off ``ir`` with the bump sources
-     - 0.93% on VDD and 1.00% on VSS with the grid of 9a79fa1, on a layout of the RTL of e657282
-       (sources written by ``scripts/bump_sources.py``); the committed sign-off configuration does
-       not take those sources yet
+     - sign-off ``ir`` with the bump sources of ``scripts/bump_sources.py`` passes: 1.16% on VDD
+       and 0.86% on VSS on route-05's layout (signoff-03); 0.93% and 1.00% on a layout of the RTL
+       of e657282 (ir-01)
    * - R8
      - The divider on the balanced tree put ``cfg_clk`` insertion at about 510 ps against 450.
      - serious
      - Divider on an early tap; ``cfg_phase`` from a flop on the balanced tree.
      - insertion and skew script per domain at SS and FF
-     - ``cfg_clk`` 356.6 ps and 11.9 ps of skew at SS after routing (route-03)
+     - ``cfg_clk`` 327.8 ps and 9.4 ps of skew at SS, 195.4 ps and 3.8 ps at FF after routing
+       (route-06d, ``make clocks``)
    * - R9
      - The bank-count rule could pick five banks, which cannot carry line rate.
      - serious
@@ -90,21 +92,21 @@ First review
      - serious
      - A writer above the FIFO watermark is served ahead of readers.
      - run ``banks`` (full buffer); bank unit bench (urgent priority)
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R11
      - A TLP dropped at sop for MPS returned no chunk credit; a TLP past its Length took chunks it
        was not charged for.
      - serious
      - Every drop returns exactly the charge from the header; allocation stops at the Length.
      - runs ``mps`` and ``errors`` with the credit check at the end
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R12
      - Credit counts were wrong after ``core_rst_n`` or an ``rx<i>_rst_n`` alone.
      - serious
      - The link layer zeroes the counts; the block grants from the held charges up to the
        allotment.
      - runs ``core_reset`` and ``rx_reset`` with the credit check
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R13
      - The divider stopped during core reset, so the AXI4-Lite slave was frozen mid-handshake.
      - serious
@@ -112,20 +114,21 @@ First review
        in reset.
      - runs ``core_reset`` and ``cfg_reset``, with an access in mid-reset and in the first cycle
        after
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R14
      - TLPs stored under a 512-byte MPS left a port whose MPS was then lowered to 256.
      - serious
      - The egress rechecks the stored length against its MPS at pop.
      - run ``mps``; egress unit bench (MPS changes mid-run)
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - R15
      - SRAM hold would take about 21,000 buffers.
      - minor
      - SRAM clock pins clocked early; remaining buffers in the logic channels.
      - hold buffer count and fast-corner hold slack in runs/
-     - 10,792 hold cells in all, 4,093 after the tree and 6,699 on the global routes, with the
-       scan chains reordered by clock leaf; hold +3.5 ps at FF after routing (route-03)
+     - 10,088 hold cells in all, 3,424 after the tree and 6,664 on the global routes, with the
+       scan chains reordered by clock leaf; hold +7.0 ps or better at FF after routing
+       (route-06d)
 
 Second review
 -------------
@@ -147,21 +150,21 @@ Second review
      - A dropped or flushed TLP's chunks are freed only after all its deposited writes were
        granted.
      - run ``errors`` (abort behind a held bank write with immediate reuse); ingress unit bench
-     - run passes (78148e6)
+     - run passes (RTL 8db0d73, CI at 84bab01)
    * - S2
      - After an ``rx<i>_rst_n`` the block granted the full allotment although stored TLPs still
        held part of it.
      - serious
      - Grants restart from the charges still held.
      - run ``rx_reset`` with egresses held; buffer manager unit bench
-     - run and unit bench pass (78148e6)
+     - run and unit bench pass (RTL 8db0d73, CI at 84bab01)
    * - S3
      - An aborted TLP returned its credits and its replay returned them again.
      - serious
      - An aborted TLP frees its space and returns nothing; other drops return at an eop without
        abort.
      - run ``errors``
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - S4
      - ``np_stall`` rose after the egress had already taken a second non-posted TLP, which then
        blocked posted TLPs.
@@ -169,7 +172,7 @@ Second review
      - At most two non-posted TLPs taken and not sent; the port raises ``np_stall`` while it can
        still take two.
      - run ``order``; egress unit bench
-     - run and unit bench pass (78148e6)
+     - run and unit bench pass (RTL 8db0d73, CI at 84bab01)
    * - S5
      - An asynchronously asserted reset changed synchronous reset inputs inside their setup
        window.
@@ -177,14 +180,15 @@ Second review
      - Two plain flops after each reset synchronizer, so assertion is timed too.
      - reset synchronizer unit bench; runs ``core_reset``, ``cfg_reset``, ``rx_reset``; timing of
        the reset paths in sign-off
-     - unit bench and runs pass (78148e6); reset timing not run
+     - unit bench and runs pass (RTL 8db0d73, CI at 84bab01); the reset paths are timed in
+       sign-off's slack check, which passed on route-05's layout (signoff-02)
    * - S6
      - A TLP with a corrupt or lost header cannot have its charge computed.
      - serious
      - It returns nothing, raises the halt interrupt and the channel discards beats until its
        reset.
      - run ``errors``
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
 
 Found during verification
 -------------------------
@@ -208,7 +212,7 @@ and each now has its test.
      - serious
      - Link entries leave as each chunk fills.
      - run ``mps`` over seeds 1 to 30; ingress unit bench
-     - passes (78148e6)
+     - passes (RTL 8db0d73, CI at 84bab01)
    * - V2
      - An aborted 4 KB TLP held the oldest record entry while its 16 chunks were freed, and a run of
        aborted TLPs (go-back-N replay) filled the drop queue, so the FIFO overflowed.

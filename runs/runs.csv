@@ -21,3 +21,9 @@ route-05,RTL 8db0d73 (flow c2ce383),route,1.1,121.0,,0,8.6,7,6,,257.0 x 411.2,,r
 ir-01,RTL e657282 (flow 294935d),drop,,,,,,,,,,,ir-01-drop-with-bumps.rst
 ci-04,fc3a27b,CI through detailed route,1.1,,,0,,7,6,,257.0 x 411.2,,ci-04-port-buffers-landing.rst
 signoff-02,RTL 8db0d73 (flows 86d2050 and c2ce383),sign-off timing,,,,,,,,,,,signoff-02-timing-of-routed-layouts.rst
+place-11,RTL 8db0d73 (place.tcl price of speed; route-05 floorplan),place,0.9,256.2,187.2,0,21.8,938,not routed,30181,257.0 x 411.2,56.3,place-11-price-of-speed.rst
+route-06a,RTL 8db0d73 (flow 3ee4054 first part),route,4.6,140.5,265.5,0,7.3,93,93,,257.0 x 411.2,,route-06-north-memories.rst
+route-06b,RTL 8db0d73 (header pin gaps 6.48 um),route,8.4,119.4,266.4,0,9.1,,71,,257.0 x 411.2,,route-06-north-memories.rst
+route-06c,RTL 8db0d73 (north memories below the top edge),route,1.7,92.8,,0,6.3,91,26,,257.0 x 411.2,,route-06-north-memories.rst
+route-06d,RTL 8db0d73 (flow 88b6e6b),route,-7.6,126.1,165.5,-7.6,7.0,9,5,,257.0 x 411.2,,route-06-north-memories.rst
+ci-05,84bab01,CI through detailed route,-7.6,,,-7.6,7.0,9,5,,257.0 x 411.2,,ci-05-freeze-landing.rst
