@@ -71,7 +71,7 @@ First review
        analysis.
      - sign-off ``ir`` with the bump sources
      - sign-off ``ir`` with the bump sources of ``scripts/bump_sources.py`` passes: 1.16% on VDD
-       and 0.86% on VSS on route-05's layout (signoff-03); 0.93% and 1.00% on a layout of the RTL
+       and 0.86% on VSS on route-05's layout (signoff-03a); 0.93% and 1.00% on a layout of the RTL
        of e657282 (ir-01)
    * - R8
      - The divider on the balanced tree put ``cfg_clk`` insertion at about 510 ps against 450.

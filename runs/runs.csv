@@ -27,3 +27,5 @@ route-06b,RTL 8db0d73 (header pin gaps 6.48 um),route,8.4,119.4,266.4,0,9.1,,71,
 route-06c,RTL 8db0d73 (north memories below the top edge),route,1.7,92.8,,0,6.3,91,26,,257.0 x 411.2,,route-06-north-memories.rst
 route-06d,RTL 8db0d73 (flow 88b6e6b),route,-7.6,126.1,165.5,-7.6,7.0,9,5,,257.0 x 411.2,,route-06-north-memories.rst
 ci-05,84bab01,CI through detailed route,-7.6,,,-7.6,7.0,9,5,,257.0 x 411.2,,ci-05-freeze-landing.rst
+signoff-03a,RTL 8db0d73 (route-05's layout; flow c2ce383),sign-off (stopped after 76 min),,,,,,,,,,,signoff-03-clean-checkout.rst
+signoff-03b,6c72ecd (make signoff in a fresh clone; route-06d's layout),sign-off (stopped after 3 h; drc unfinished),5.5,,,0,-4.7,9,5,,257.0 x 411.2,,signoff-03-clean-checkout.rst
