@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Usage: check_route.py CORNERS PENDING; exit 1 on a router violation, a wiring fault or a negative
-slack that PENDING does not list, under sign-off's key or the flow's own (layout:route:slack)."""
+slack that PENDING does not list. Router violations and wiring faults are listed under sign-off's
+routing check or its items (nanded_pbuf:routing); negative slack only under the flow's own row
+(layout:route:slack), since sign-off's slack rows name figures of another extraction."""
 
 import re
 import sys
 
 DESIGN = "nanded_pbuf"
 
-ROW = re.compile(r"^(\S+)\s+(slow|fast)\s+(-?[\d.]+|nan)\s+(\d+)\s+(-?[\d.]+|nan)\s+(\d+)$")
-TOTAL = re.compile(r"^total negative slack, (slow|fast), (setup|hold): (-?[\d.]+) ps$")
+ROW = re.compile(r"^(\S+)\s+(slow|fast|shift_slow|shift_fast)\s+(-?[\d.]+|nan)\s+(\d+)\s+(-?[\d.]+|nan)\s+(\d+)$")
+TOTAL = re.compile(r"^total negative slack, (slow|fast|shift_slow|shift_fast), (setup|hold): (-?[\d.]+) ps$")
 COUNT = re.compile(r"^(router violations|wiring faults|hold buffers|overflow) (\d+)$")
 HEADER = re.compile(r"^clock\s+corner\s+setup \(ps\)\s+missed\s+hold \(ps\)\s+missed$")
 
@@ -23,6 +25,8 @@ def pending_keys(path):
 
 
 def listed(keys, check):
+    if check == "slack":
+        return "layout:route:slack" in keys
     return any(key in (f"{DESIGN}:{check}", f"{DESIGN}:*", f"layout:route:{check}")
                or key.startswith(f"{DESIGN}:{check}:") for key in keys)
 
