@@ -270,7 +270,9 @@ which gives about 260 × 416 um with an 83 um keep-out. The outline is recompute
 synthesis until RTL freeze, and the flow derives it by script.
 
 The keep-out holds no cell, pin or metal of the block on any layer, since the chip places its
-process and thermal monitor there. Signals route on M1 to M7, and M8 and M9 carry power. The east
+process and thermal monitor there. Signals route on M2 to M7, M1 carrying only the ways into cell
+pins (router wires on M1 widened the metal over the cells' V0 and walled pins in, route-07), and M8
+and M9 carry power. The east
 edge below the keep-out carries the 1,100 egress pins, the west edge about 1,120 ingress, reset
 and credit pins (each channel's pins grouped around its ``rx_fclk`` pin, channel 0 to the south),
 and the south edge the AXI4-Lite, clock, reset, test and scan pins.

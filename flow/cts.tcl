@@ -107,13 +107,11 @@ close $taps
 
 source flow/scan_reorder.tcl
 
-# Port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+# Port budgets follow the tree; repair from here on takes shift mode too
+time_both_modes
 estimate_parasitics -placement
 
-# Repair at both corners
+# Repair at both corners, in both modes
 repair_design
 repair_timing -setup
 # Hold repair may use the kit's delay cells, which the setup lists keep out for their narrow pins;

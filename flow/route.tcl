@@ -1,9 +1,7 @@
 # Global routing, repair on its wires, antennas and detailed routing on M1 to M7
 
 source flow/clock_corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+time_both_modes
 
 # Capacity
 # M2 carries the follow-pins and most cell pins and M3 the pin escapes, so global routing leaves them
@@ -81,7 +79,12 @@ if {$antenna_violations > 0} {
 }
 
 # Detailed routing
-set route_layers {-bottom_routing_layer M1 -top_routing_layer M7}
+# Signal wires start on M2, as global routing does, and M1 carries only the ways into cell pins. With
+# M1 open to the router, its M1 wires over cell pins widened the M1 over the cells' V0 (2
+# V0.M1.AUX.3 markers in sign-off's deck on route-06d), walled pins in (5 markers left), and the
+# routes after each repair round left 20,000 to 25,000 markers and were undone. From M2 the same
+# clock tree routed with no marker and every repair round was kept (route-07).
+set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
 detailed_route {*}$route_layers -output_drc $out/drc.rpt -verbose 1
 
 # Repair on extracted wires, routed again in each round
