@@ -29,3 +29,6 @@ route-06d,RTL 8db0d73 (flow 88b6e6b),route,-7.6,126.1,165.5,-7.6,7.0,9,5,,257.0 
 ci-05,84bab01,CI through detailed route,-7.6,,,-7.6,7.0,9,5,,257.0 x 411.2,,ci-05-freeze-landing.rst
 signoff-03a,RTL 8db0d73 (route-05's layout; flow c2ce383),sign-off (stopped after 76 min),,,,,,,,,,,signoff-03-clean-checkout.rst
 signoff-03b,6c72ecd (make signoff in a fresh clone; route-06d's layout),sign-off (stopped after 3 h; drc unfinished),5.5,,,0,-4.7,9,5,,257.0 x 411.2,,signoff-03-clean-checkout.rst
+route-07a,RTL 8db0d73 (shift mode in the flow; router from M1),route,-0.1,70.1,174.1,-0.1,0.5,8,52,,257.0 x 411.2,,route-07-router-from-m2.rst
+route-07,RTL 8db0d73 (flow 04c49a0),route,0.7,68.7,178.9,0,6.1,8,0,,257.0 x 411.2,,route-07-router-from-m2.rst
+signoff-04a,f72e465 (route-06d's layout),sign-off drc alone (-j 10),,,,,,,2 deck markers,,257.0 x 411.2,,signoff-04-whole-run.rst
