@@ -59,12 +59,14 @@ foreach inst [$block getInsts] {
 
 # Tree
 # The bound is on the tree as estimated with clock wires on M5. Routed, the tree has come out about
-# 25 ps later on the mean and 50 ps wider, from leaves whose wires run through crowded channels.
+# 25 ps later on the mean and 50 ps wider, from leaves whose wires run through crowded channels. A
+# bound of 50 ps left the estimate at 34 ps and the routed tree at 380.7 ps of insertion and 63.1 ps
+# of skew at SS (route-07); 30 ps gave 373.6 ps and 56.7 ps (cts-03).
 # Tree buffers are of one flavour, SLVT: the stock mix of three tracked the corners apart, and its
 # slower buffers set the insertion at SS. Without the two smallest sizes the routed tree came out
 # 3.7 ps earlier at its latest register and its skew 5 ps narrower (cts-02).
 set tree_buffers [lmap size {8 12f 16f} { string cat BUFx${size}_ASAP7_75t_SL }]
-clock_tree_synthesis -max_skew 50 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
+clock_tree_synthesis -max_skew 30 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out/cts.txt
