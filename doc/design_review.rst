@@ -78,8 +78,8 @@ First review
      - serious
      - Divider on an early tap; ``cfg_phase`` from a flop on the balanced tree.
      - insertion and skew script per domain at SS and FF
-     - ``cfg_clk`` 326.0 ps and 8.9 ps of skew at SS, 193.8 ps and 3.8 ps at FF after routing
-       (route-07, ``make clocks``)
+     - ``cfg_clk`` 328.0 ps and 4.4 ps of skew at SS, 195.5 ps and 3.5 ps at FF after routing
+       (route-08, ``make clocks``)
    * - R9
      - The bank-count rule could pick five banks, which cannot carry line rate.
      - serious
@@ -126,9 +126,9 @@ First review
      - minor
      - SRAM clock pins clocked early; remaining buffers in the logic channels.
      - hold buffer count and fast-corner hold slack in runs/
-     - 9,653 hold cells in all, 3,445 after the tree and 6,208 on the global routes, with the
-       scan chains reordered by clock leaf; hold +6.1 ps or better at FF after routing, in func
-       and shift (route-07)
+     - 10,424 hold cells in all, 3,989 after the tree and 6,435 on the global routes, with the
+       scan chains reordered by clock leaf; hold +9.5 ps or better at FF after routing, in func
+       and shift (route-08)
 
 Second review
 -------------
