@@ -33,3 +33,4 @@ route-07a,RTL 8db0d73 (shift mode in the flow; router from M1),route,-0.1,70.1,1
 route-07,RTL 8db0d73 (flow 04c49a0),route,0.7,68.7,178.9,0,6.1,8,0,,257.0 x 411.2,,route-07-router-from-m2.rst
 signoff-04a,f72e465 (route-06d's layout),sign-off drc alone (-j 10),,,,,,,2 deck markers,,257.0 x 411.2,,signoff-04-whole-run.rst
 route-08,RTL 8db0d73 (flow 137d78d),route,1.1,24.1,256.8,0,9.5,17,0,,257.0 x 411.2,,cts-03-skew-bound.rst
+ci-06,33667c5,CI through detailed route,1.1,24.1,256.8,0,9.5,17,0,,257.0 x 411.2,,ci-06-route-08-landing.rst
