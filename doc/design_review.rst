@@ -70,9 +70,9 @@ First review
      - Sources under each bump's pad footprint on the M9 straps; M8/M9 mesh sized from a drop
        analysis.
      - sign-off ``ir`` with the bump sources
-     - sign-off ``ir`` with the bump sources of ``scripts/bump_sources.py`` passes: 1.16% on VDD
-       and 0.86% on VSS on route-05's layout (signoff-03a); 0.93% and 1.00% on a layout of the RTL
-       of e657282 (ir-01)
+     - sign-off ``ir`` with the bump sources of ``scripts/bump_sources.py`` passes: 0.88% on VDD
+       (6.1 mV worst) and 0.87% on VSS on route-08 (signoff-04c); 1.16% and 0.86% on route-05's
+       layout (signoff-03a)
    * - R8
      - The divider on the balanced tree put ``cfg_clk`` insertion at about 510 ps against 450.
      - serious

@@ -34,3 +34,6 @@ route-07,RTL 8db0d73 (flow 04c49a0),route,0.7,68.7,178.9,0,6.1,8,0,,257.0 x 411.
 signoff-04a,f72e465 (route-06d's layout),sign-off drc alone (-j 10),,,,,,,2 deck markers,,257.0 x 411.2,,signoff-04-whole-run.rst
 route-08,RTL 8db0d73 (flow 137d78d),route,1.1,24.1,256.8,0,9.5,17,0,,257.0 x 411.2,,cts-03-skew-bound.rst
 ci-06,33667c5,CI through detailed route,1.1,24.1,256.8,0,9.5,17,0,,257.0 x 411.2,,ci-06-route-08-landing.rst
+signoff-04b,04c49a0 (route-07's layout),sign-off (stopped after 80 min),0.1,,,0,1.4,8,0,,257.0 x 411.2,,signoff-04-whole-run.rst
+signoff-04c,137d78d (route-08's layout),sign-off (stopped; drc unfinished),0.1,,,0,6.4,17,0,,257.0 x 411.2,,signoff-04-whole-run.rst
+signoff-04d,137d78d (route-08's layout),sign-off drc alone (-j 8),,,,,,,pass,,257.0 x 411.2,,signoff-04-whole-run.rst

@@ -8,14 +8,14 @@ one flat ASAP7 block with 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C
 
 <img src="runs/routed_small.png" width="240" alt="routed layout of the block">
 
-The design is **not signed off**. It is routed on M1 to M7, filled and streamed to GDS, with 5
-router markers still open, and no whole sign-off run has finished; the table says what is
-measured and what is still open. The RTL is frozen at 8db0d73 (specification, section RTL freeze).
+The design is **not signed off**: see the sign-off row below. It is routed on M2 to M7 (M1 only
+for the ways into cell pins) with no router marker, filled and streamed to GDS. The RTL is frozen at
+8db0d73 (specification, section RTL freeze).
 
 ## Targets and results
 
-Layout figures are from route-06d: RTL 8db0d73, flow 88b6e6b, landed at 84bab01 (eight threads;
-CI repeats the flow from committed files).
+Layout figures are from route-08: RTL 8db0d73, flow 137d78d (eight threads; CI repeats the flow
+from committed files). Records are in [runs/](runs/).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -24,39 +24,40 @@ CI repeats the flow from committed files).
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | bench, 8db0d73 |
 | line and branch coverage | 90% | 99.87% of lines, 99.34% of branches | sign-off coverage, 8db0d73 |
 | equivalence, routed netlist to RTL | proved | proved | CI at each landing |
-| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | +10.8 ps, no end missed | route-06d |
-| setup and hold, routed, SS and FF (the flow's extraction) | 0 | core_clk -7.6 ps SS at one end (open), hold +7.0 ps or better FF | route-06d |
-| setup and hold, routed, func and shift at SS, TT, FF (sign-off's extraction) | 0 | func setup +5.5 ps SS, hold +0.7 ps FF; shift hold -4.7 ps FF at one end (open) | signoff-03b, route-06d's layout |
-| router markers, M1 to M7 | 0 | 5, no wiring fault (open) | route-06d |
-| core_clk insertion, SS and FF | 380 ps | 381.8 ps SS (open), 262.0 ps FF | route-06d |
-| core_clk skew, SS and FF | 60 ps | 64.1 ps SS (open), 49.7 ps FF | route-06d |
-| cfg_clk insertion, skew | 450 ps, 60 ps | 327.8 ps, 9.4 ps SS; 195.4 ps, 3.8 ps FF | route-06d |
-| rx_fclk insertion, skew | 380 ps, 60 ps | 83.9 to 99.3 ps, 4.5 ps or less SS | route-06d |
-| ingress capture skew, per bit | within ±120 ps | -66.8 to -6.0 ps SS, -47.5 to -11.3 ps FF | route-06d |
-| SLVT share | at most 28% | 17.2% of 180,190 cells | route-06d |
+| core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | +10.8 ps, no end missed | place-11 |
+| setup and hold, routed, func and shift, SS and FF (the flow's extraction) | 0 | core_clk +1.1 ps SS, cfg_clk +24.1 ps, rx_fclk +256.8 ps; hold +9.5 ps or better FF | route-08 |
+| setup and hold, routed, func and shift at SS, TT, FF (sign-off's extraction) | 0 | 42 of 42 items; func setup +0.1 ps SS, +92.9 ps TT, +131.5 ps FF; hold +24.9 ps SS, +14.9 ps TT, +6.4 ps FF; shift setup +284.7 ps or better, hold as func | signoff-04c, route-08's layout |
+| router markers, M1 to M7 | 0 | 0, no wiring fault, none added by fill | route-08 |
+| core_clk insertion, SS and FF | 380 ps | 373.6 ps SS, 261.4 ps FF | route-08 |
+| core_clk skew, SS and FF | 60 ps | 56.7 ps SS, 47.3 ps FF | route-08 |
+| cfg_clk insertion, skew | 450 ps, 60 ps | 328.0 ps, 4.4 ps SS; 195.5 ps, 3.5 ps FF | route-08 |
+| rx_fclk insertion, skew | 380 ps, 60 ps | 84.9 to 99.3 ps, 4.2 ps or less SS | route-08 |
+| ingress capture skew, per bit | within ±120 ps | -67.6 to -5.2 ps SS, -47.9 to -9.4 ps FF | route-08 |
+| SLVT share | at most 28% | 15.3% of 180,629 cells | route-08 |
 | scan chains | 32, core chains within 10% | 32 flushed on the routed netlist; 1,674 to 1,675 flops (1.001) | CI at each landing |
 | no control output unknown after reset | none | none, RTL and routed netlist | CI at each landing |
 | starting utilization | 58% | 58.00% at the floorplan; die 256.986 x 411.210 um | RTL 8db0d73 (freeze) |
 | planned size | about 85,000 cells | 148,072 synthesized (the specification corrects the plan) | RTL 8db0d73 |
-| static IR drop | 2% per rail | 1.16% VDD, 0.86% VSS (sign-off `ir`, bump sources) | route-05's layout, signoff-03a |
-| sign-off | SIGNOFF PASS | no verdict: stopped after 3 hours with drc at 20 of 219 windows; lvs 1 short (listed), shift hold -4.7 ps at FF at one end (listed), 13 checks passed | signoff-03b, `make signoff` at 6c72ecd |
+| static IR drop | 2% per rail | 0.88% VDD, 0.87% VSS (sign-off `ir`, bump sources) | signoff-04c, route-08's layout |
+| sign-off | SIGNOFF PASS | no verdict: the whole run was stopped with drc and 10 other checks unfinished; 19 checks passed and none failed; drc passed in a run of its own on the same GDS | signoff-04c and 04d at 137d78d |
 
 Figures from routing are the layout tool's own extraction; sign-off extracts again. Every figure
 that depends on the SRAMs is an estimate, since their views are typical only.
 
 ## What is open
 
-Every open item is listed in [signoff/pending](signoff/pending) with its figure:
+`signoff/pending` is empty: route-08 has no listed miss. What is not yet shown:
 
-- The router's 5 markers on route-06d: 3 M1 corner spacings at cell pins and an M5 short with a
-  V5 cut spacing at the pin edge of the header memory's low half. The short is the one LVS short.
-- core_clk at SS after routing: -7.6 ps at one end in the flow's extraction (bank 4's data memory
-  read into its check-bit register).
-- core_clk insertion 381.8 ps and skew 64.1 ps at SS, against 380 and 60.
-- Sign-off's slack: hold in shift at FF misses by 4.7 ps at one end, scan_in[7] into its chain's
-  first flop, in sign-off's own extraction.
-- The kit's DRC deck on the routed layout, and the figures of the whole sign-off run: see
-  [signoff-03](runs/signoff-03-clean-checkout.rst).
+- A whole sign-off verdict. The whole run on route-08 (signoff-04c, four jobs) passed 19 checks and
+  failed none, and was stopped after 2 hours 46 minutes with drc, routing, clocks, sdc,
+  constrained, exceptions, mutants, gatesim, goals, faults and record unfinished: the deck's 219
+  windows wait for the job slots that the other checks hold. The deck alone passed on the same GDS,
+  on the 219 of its 1,092 windows that it draws (signoff-04d). CI runs sdc, constrained and exceptions on the placement and bench, coverage and
+  mutants on the RTL at each landing. See [signoff-04](runs/signoff-04-whole-run.rst).
+- runs/signoff.csv, which the first whole run that finishes writes (`--record`).
+- Sign-off reads func setup at SS met by 0.1 ps (the AXI4-Lite read address, on cfg_clk, into the
+  register read's core_clk data register), so any later change of the layout can turn it into a
+  miss.
 
 The memories have typical views only; their timing at SS and FF is derated from them, so every
 figure that depends on them is an estimate.
