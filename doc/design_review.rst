@@ -71,8 +71,8 @@ First review
        analysis.
      - sign-off ``ir`` with the bump sources
      - sign-off ``ir`` with the bump sources of ``scripts/bump_sources.py`` passes: 0.88% on VDD
-       (6.1 mV worst) and 0.87% on VSS on route-08 (signoff-04c); 1.16% and 0.86% on route-05's
-       layout (signoff-03a)
+       (6.1 mV worst) and 0.87% on VSS on route-08 (signoff-04c, and the same in signoff-05);
+       1.16% and 0.86% on route-05's layout (signoff-03a)
    * - R8
      - The divider on the balanced tree put ``cfg_clk`` insertion at about 510 ps against 450.
      - serious

@@ -37,3 +37,4 @@ ci-06,33667c5,CI through detailed route,1.1,24.1,256.8,0,9.5,17,0,,257.0 x 411.2
 signoff-04b,04c49a0 (route-07's layout),sign-off (stopped after 80 min),0.1,,,0,1.4,8,0,,257.0 x 411.2,,signoff-04-whole-run.rst
 signoff-04c,137d78d (route-08's layout),sign-off (stopped; drc unfinished),0.1,,,0,6.4,17,0,,257.0 x 411.2,,signoff-04-whole-run.rst
 signoff-04d,137d78d (route-08's layout),sign-off drc alone (-j 8),,,,,,,pass,,257.0 x 411.2,,signoff-04-whole-run.rst
+signoff-05,83d4ce1 (route-08's layout),sign-off (whole run: SIGNOFF PASS),0.1,,,0,6.4,17,0,32152,257.0 x 411.2,,signoff-05-whole-run.rst

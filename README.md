@@ -26,7 +26,7 @@ from committed files). Records are in [runs/](runs/).
 | equivalence, routed netlist to RTL | proved | proved | CI at each landing |
 | core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | +10.8 ps, no end missed | place-11 |
 | setup and hold, routed, func and shift, SS and FF (the flow's extraction) | 0 | core_clk +1.1 ps SS, cfg_clk +24.1 ps, rx_fclk +256.8 ps; hold +9.5 ps or better FF | route-08 |
-| setup and hold, routed, func and shift at SS, TT, FF (sign-off's extraction) | 0 | 42 of 42 items; func setup +0.1 ps SS, +92.9 ps TT, +131.5 ps FF; hold +24.9 ps SS, +14.9 ps TT, +6.4 ps FF; shift setup +284.7 ps or better, hold as func | signoff-04c, route-08's layout |
+| setup and hold, routed, func and shift at SS, TT, FF (sign-off's extraction) | 0 | 42 of 42 items; func setup +0.1 ps SS, +92.9 ps TT, +131.5 ps FF; hold +24.9 ps SS, +14.9 ps TT, +6.4 ps FF; shift setup +284.7 ps or better, hold as func | signoff-05 (also 04c), route-08's layout |
 | router markers, M1 to M7 | 0 | 0, no wiring fault, none added by fill | route-08 |
 | core_clk insertion, SS and FF | 380 ps | 373.6 ps SS, 261.4 ps FF | route-08 |
 | core_clk skew, SS and FF | 60 ps | 56.7 ps SS, 47.3 ps FF | route-08 |
@@ -38,23 +38,24 @@ from committed files). Records are in [runs/](runs/).
 | no control output unknown after reset | none | none, RTL and routed netlist | CI at each landing |
 | starting utilization | 58% | 58.00% at the floorplan; die 256.986 x 411.210 um | RTL 8db0d73 (freeze) |
 | planned size | about 85,000 cells | 148,072 synthesized (the specification corrects the plan) | RTL 8db0d73 |
-| static IR drop | 2% per rail | 0.88% VDD, 0.87% VSS (sign-off `ir`, bump sources) | signoff-04c, route-08's layout |
-| sign-off | SIGNOFF PASS | no verdict: the whole run was stopped with drc and 10 other checks unfinished; 19 checks passed and none failed; drc passed in a run of its own on the same GDS | signoff-04c and 04d at 137d78d |
+| static IR drop | 2% per rail | 0.88% VDD, 0.87% VSS (sign-off `ir`, bump sources) | signoff-05, route-08's layout |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; N/A frozen, antenna, rebuilt, levels, faults, record | signoff-05 at 83d4ce1, route-08's layout |
 
 Figures from routing are the layout tool's own extraction; sign-off extracts again. Every figure
 that depends on the SRAMs is an estimate, since their views are typical only.
 
 ## What is open
 
-`signoff/pending` is empty: route-08 has no listed miss. What is not yet shown:
+`signoff/pending` is empty: route-08 has no listed miss, and the whole sign-off run on it
+(signoff-05, five jobs, 4 hours 46 minutes) ended in SIGNOFF PASS and wrote runs/signoff.csv. See
+[signoff-05](runs/signoff-05-whole-run.rst) and [its excerpt](runs/signoff-05-excerpt.txt). What
+stays open:
 
-- A whole sign-off verdict. The whole run on route-08 (signoff-04c, four jobs) passed 19 checks and
-  failed none, and was stopped after 2 hours 46 minutes with drc, routing, clocks, sdc,
-  constrained, exceptions, mutants, gatesim, goals, faults and record unfinished: the deck's 219
-  windows wait for the job slots that the other checks hold. The deck alone passed on the same GDS,
-  on the 219 of its 1,092 windows that it draws (signoff-04d). CI runs sdc, constrained and exceptions on the placement and bench, coverage and
-  mutants on the RTL at each landing. See [signoff-04](runs/signoff-04-whole-run.rst).
-- runs/signoff.csv, which the first whole run that finishes writes (`--record`).
+- Seven mutants survive the testbench (4 of 30 over all modules, 3 of 20 in control logic; the
+  bars pass), and no better test has been written for them yet; they are listed in signoff-05.
+- The configuration plants no `[[fault]]`, so sign-off's `faults` check has nothing to judge
+  (N/A). The project's own checks of the layout (clocks, placement, reset, routing, scan) run on
+  their bad inputs in tests/cases at each CI run.
 - Sign-off reads func setup at SS met by 0.1 ps (the AXI4-Lite read address, on cfg_clk, into the
   register read's core_clk data register), so any later change of the layout can turn it into a
   miss.
