@@ -258,10 +258,11 @@ pictures: $(PLACED)
 	$(call picture,$(PLACE_DIR)/placed.def,$(PLACE_DIR))
 
 # The whole level: layout to GDS, the sign-off command, then the project's own checks of the layout
-# Two checks at a time, since a whole run holds 10 to 20 GB and ran out of memory beside other layout
-# runs (signoff-01); its figures go to runs/signoff.csv.
+# Five checks at a time: the whole run signoff-05 took 4 hours 46 minutes that way, and the machine
+# (47 GB) held at most 39 GB with a second, two-job run beside it; at two checks at a time the deck's
+# windows alone took most of a day (signoff-03b). Its figures go to runs/signoff.csv.
 signoff: $(FINAL) $(VIEW_LIBS)
-	status=0; $(signoff_run) -j 2 --record || status=1; \
+	status=0; $(signoff_run) -j 5 --record || status=1; \
 	$(MAKE) -k --no-print-directory route-check clocks scan-flush reset-x || status=1; exit $$status
 
 clean:
