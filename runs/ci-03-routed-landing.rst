@@ -13,8 +13,8 @@ the README and runs/.
 - The routed layout's checks: the route check (79 router violations and 5 wiring faults, both
   listed in signoff/pending; no negative slack at SS or FF), the clock check (core_clk insertion
   383.4 ps at SS, listed; skew 46.6 ps SS and 35.8 ps FF; every ingress bit within its window;
-  SLVT 12.0%), eqcheck proving the routed netlist equal to the RTL, the scan flush through all 32
-  chains and the four-state power-up, each with its planted faults found.
+  SLVT 12.0%), the equivalence check proving the routed netlist equal to the RTL, the scan flush
+  through all 32 chains and the four-state power-up, each with its planted faults found.
 
 The routed figures equal those of route-04, built from the same commits in another tree: the flow
 repeats exactly at eight threads.

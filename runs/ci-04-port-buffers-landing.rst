@@ -10,5 +10,5 @@ steps that read the sign-off configuration), and the flow with port buffers (rou
 routed layout equals route-05's: 6 router violations and no wiring fault, listed; no negative
 slack at SS or FF on the router's extraction; core_clk insertion 394.3 ps at SS, listed; skew
 52.2 ps. The testbench passed its 12 runs and both mutant draws; early sign-off on the placed DEF
-passed; eqcheck proved the routed netlist equal to the RTL; the scan flush, the four-state
-power-up and every planted-fault case passed.
+passed; the equivalence check proved the routed netlist equal to the RTL; the scan flush, the
+four-state power-up and every planted-fault case passed.
