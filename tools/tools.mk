@@ -8,6 +8,9 @@ THREADS := 8
 CLOCK_GATE_BITS := 64
 synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl top=$(TOP) files=$(2) sdc=constraints/func.sdc out=$(1) threads=$(THREADS) gate_bits=$(CLOCK_GATE_BITS) > $(1)/synth.log 2>&1
 
+# Synthesis with the units kept apart, for their cell counts only: $(call synthesize_units,OUTDIR,FILELIST)
+synthesize_units = gatesyn --run-record $(1)/run.json tools/unit_sizes.tcl top=$(TOP) files=$(2) sdc=constraints/func.sdc out=$(1) threads=$(THREADS) gate_bits=$(CLOCK_GATE_BITS) > $(1)/synth.log 2>&1
+
 # Layout step: $(call layout,SCRIPT,INPUT,OUTDIR)
 layout = STAGE_IN=$(2) STAGE_OUT=$(3) laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(notdir $(basename $(1))).log $(1) > /dev/null \
 	|| { tail -40 $(3)/$(notdir $(basename $(1))).log; exit 1; }
