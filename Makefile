@@ -14,14 +14,14 @@ PLACE_DIR := $(BUILD)/place
 CI_DIR ?= $(BUILD)/ci
 EARLY_DIR ?= $(PLACE_DIR)/early
 
-$(shell mkdir -p $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/cts $(BUILD)/route $(BUILD)/final)
+$(shell mkdir -p $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final)
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.tsv
 FLOORPLAN := $(FLOORPLAN_DIR)/floorplan.odb
 PLACED := $(PLACE_DIR)/placed.odb
 
-.PHONY: all synth floorplan place cts route final signoff early check check-faults equivalence \
+.PHONY: all synth floorplan place cts route eco final signoff early check check-faults equivalence \
 	clocks clock-faults route-check route-faults scan-flush scan-faults reset-x reset-faults views \
 	unit function pictures model test clean FORCE
 .DELETE_ON_ERROR:
@@ -105,6 +105,21 @@ $(ROUTED): $(ROUTE_DIR)/inputs.hash
 	@cat $(ROUTE_DIR)/routed_corners.txt
 
 route: $(ROUTED)
+
+# Timing ECO: repair with margins on extracted wires at SS, TT and FF in both modes, routed again
+ECO_DIR := $(BUILD)/eco
+ECO := $(ECO_DIR)/eco.odb
+ECO_INPUTS := $(ROUTED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/eco.tcl flow/report.tcl
+
+$(ECO_DIR)/inputs.hash: $(ROUTED) FORCE
+	@mkdir -p $(ECO_DIR)
+	$(call stamp,$(ECO_DIR),$(TOOL_VERSIONS) $(call layout,flow/eco.tcl,IN,OUT),$(ECO_INPUTS))
+
+$(ECO): $(ECO_DIR)/inputs.hash
+	$(call layout,flow/eco.tcl,$(ROUTED),$(ECO_DIR))
+	@head -4 $(ECO_DIR)/eco.txt
+
+eco: $(ECO)
 
 # Clock insertion, skew, ingress windows and SLVT share of the routed layout, one corner a session
 CLOCKS_DIR ?= $(ROUTE_DIR)/clocks

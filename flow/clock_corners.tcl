@@ -5,17 +5,20 @@ if {[info exists memory_libs]} {
   set macro_libs $memory_libs
 }
 
-# Setup is timed at SS and hold at both corners. The memories have one typical view, so the same file
-# serves both corners, with the SDC's wider derates on it.
-define_corners slow fast
-foreach corner {slow fast} {
+# Setup is timed at SS and hold at both corners; the ECO stage adds TT. The memories have one typical
+# view, so the same file serves every corner, with the SDC's wider derates on it.
+if {![info exists flow_corners]} {
+  set flow_corners {slow fast}
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
   foreach lib [concat $cell_libs($corner) $macro_libs] {
     read_liberty -corner $corner $lib
   }
 }
 read_db $::env(STAGE_IN)
 
-# The scenes slow and fast time the mode func; time_both_modes adds shift.
+# The scenes of flow_corners time the mode func; time_both_modes adds shift.
 set_mode func
 set flow_scan_free 1
 read_sdc constraints/func.sdc
@@ -44,17 +47,17 @@ proc time_both_modes {} {
     set_propagated_clock [all_clocks]
     set flow_scan_free 0
     read_sdc -mode shift constraints/shift.sdc
-    foreach corner {slow fast} {
+    foreach corner $flow_corners {
       define_scene shift_$corner -mode shift -liberty [concat $cell_libs($corner) $macro_libs]
     }
     set_mode shift
     set_propagated_clock [all_clocks]
     set_mode func
     set flow_scan_free 1
-    set flow_modes {func {slow fast} shift {shift_slow shift_fast}}
+    set flow_modes [list func $flow_corners shift [lmap corner $flow_corners { string cat shift_$corner }]]
   }
 }
-set flow_modes {func {slow fast}}
+set flow_modes [list func $flow_corners]
 
 # Worst setup and hold slack of each clock in each scene, the endpoints that miss and their total
 proc corner_slacks {file} {

@@ -57,6 +57,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Divider branch
+# The RTL draws the divider flop and the cfg_clk root buffer in RVT. From FF to SS their delay grows
+# about twice as much as that of the SLVT tree, so a tap aimed at SS left the cfg_clk registers
+# 64 ps ahead of the core_clk leaves that they talk to at FF, and the hold cells for that sat on
+# setup paths that were critical at SS (route-08). The same cells in SLVT track the tree.
+foreach {name master} {u_clock_div.u_divider DFFHQNx1_ASAP7_75t_SL u_clock_div.u_cfg_clock_root BUFx4_ASAP7_75t_SL
+    u_clock_div.u_cfg_clock_test_mux AO22x2_ASAP7_75t_SL} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name on the cfg_clk branch"
+  }
+  $inst swapMaster [$db findMaster $master]
+}
+
 # Tree
 # The bound is on the tree as estimated with clock wires on M5. Routed, the tree has come out about
 # 25 ps later on the mean and 50 ps wider, from leaves whose wires run through crowded channels. A

@@ -35,12 +35,14 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-# As after the tree, hold repair may use the kit's delay cells. The margin covers what extraction
-# after detailed routing takes off the global routes' hold slack (about 7 ps in route-01).
+# As after the tree, hold repair may use the kit's delay cells. It mends only misses here, with no
+# margin: the global routes price some core_clk leaves up to 31 ps late at FF, so a margin padded
+# paths that met hold by 46 ps once extracted, on the setup-critical side of the cfg_clk to core_clk
+# paths. The margin is kept after detailed routing and in the ECO stage, on extracted wires.
 set delay_cells [get_lib_cells */HB*]
 unset_dont_use $delay_cells
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 set_dont_use $delay_cells
 detailed_placement
