@@ -123,6 +123,36 @@ clock-faults:
 	done < tests/cases/clock_faults/expected.txt
 	@echo "the clock check found every fault of tests/cases/clock_faults"
 
+# Capture skew of every ingress bit at SS and FF, from the ingress tables of the layout, with each
+# bit's capture flop and its clock traced again through the layout's netlist
+LAYOUT ?= $(ROUTED)
+CAPTURE_SKEW_DIR ?= $(dir $(LAYOUT))capture_skew
+CAPTURE_SKEW_RUN ?=
+CAPTURE_SKEW_TABLES := $(CAPTURE_SKEW_DIR)/ingress_slow.tsv $(CAPTURE_SKEW_DIR)/ingress_fast.tsv
+CAPTURE_SKEW_FAULTS := tests/cases/capture_skew_faults
+
+.PHONY: capture-skew capture-skew-faults
+
+$(CAPTURE_SKEW_TABLES) &: $(LAYOUT) $(CONSTRAINTS) flow/setup.tcl scripts/clock_latency.tcl
+	@mkdir -p $(CAPTURE_SKEW_DIR)
+	$(call measure_clocks,slow,$(LAYOUT),$(CAPTURE_SKEW_DIR),extracted)
+	$(call measure_clocks,fast,$(LAYOUT),$(CAPTURE_SKEW_DIR),extracted)
+
+capture-skew: $(CAPTURE_SKEW_TABLES)
+	python3 scripts/capture_skew.py --tables $(CAPTURE_SKEW_DIR) --netlist $(LAYOUT:.odb=.v) --layout $(LAYOUT) \
+		--run "$(CAPTURE_SKEW_RUN)" --out $(CAPTURE_SKEW_DIR)/capture_skew.tsv --summary $(CAPTURE_SKEW_DIR)/summary.txt
+
+# The same check on a small netlist and tables with known faults must fail on each of them
+capture-skew-faults:
+	@mkdir -p $(CI_DIR)
+	python3 scripts/capture_skew.py --tables $(CAPTURE_SKEW_FAULTS) --netlist $(CAPTURE_SKEW_FAULTS)/capture.v \
+		--channels 2 --data-bits 4 --frame-bits 2 --out $(CI_DIR)/capture_skew_faults.tsv > $(CI_DIR)/capture_skew_faults.txt; \
+		test $$? = 1 || { cat $(CI_DIR)/capture_skew_faults.txt; echo "the capture skew check did not fail"; exit 1; }
+	@while read -r line; do \
+		grep -qF "$$line" $(CI_DIR)/capture_skew_faults.txt || { echo "the capture skew check missed: $$line"; exit 1; }; \
+	done < $(CAPTURE_SKEW_FAULTS)/expected.txt
+	@echo "the capture skew check found every fault of $(CAPTURE_SKEW_FAULTS)"
+
 # Router violations and negative slack of the routed layout, unless signoff/pending lists them
 route-check: $(ROUTED)
 	python3 scripts/check_route.py $(ROUTE_DIR)/routed_corners.txt signoff/pending
