@@ -32,7 +32,9 @@ read_rtl -top $option(top) -ignore_assertions {*}$files
 
 # Every module keeps its cells, but logic is still optimised over the borders, so the total stays
 # near the flat netlist's. The synchronizers keep their borders as in the flow.
-set_keep_hierarchy -all -across
+# Modules under 100 gates go into their parents, among them the clock divider, whose buffer the
+# constraints look for among the top's own cells to define cfg_clk.
+set_keep_hierarchy -all -across -min_size 100
 set_keep_hierarchy pbuf_sync pbuf_reset_sync
 
 set_register_policy keep
