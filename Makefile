@@ -23,7 +23,7 @@ PLACED := $(PLACE_DIR)/placed.odb
 
 .PHONY: all synth floorplan place cts route final signoff early check check-faults equivalence \
 	clocks clock-faults route-check route-faults scan-flush scan-faults reset-x reset-faults views \
-	unit function pictures model test clean FORCE
+	unit function pictures model test unit-sizes clean FORCE
 .DELETE_ON_ERROR:
 
 all: check
@@ -49,6 +49,16 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 	@cat $(SYNTH_DIR)/counts.txt
 
 synth: $(NETLIST)
+
+# Cells and flops by unit, from a synthesis for counting only that keeps the units apart
+UNIT_SIZES_DIR ?= $(BUILD)/unit_sizes
+
+unit-sizes:
+	@mkdir -p $(UNIT_SIZES_DIR)
+	printf '%s\n' $(DESIGN_FILES) > $(UNIT_SIZES_DIR)/files.txt
+	$(call synthesize_units,$(UNIT_SIZES_DIR),$(UNIT_SIZES_DIR)/files.txt)
+	python3 scripts/unit_sizes.py $(UNIT_SIZES_DIR)/$(TOP).v $(UNIT_SIZES_DIR)/cell_usage.txt > $(UNIT_SIZES_DIR)/units.txt
+	@cat $(UNIT_SIZES_DIR)/units.txt
 
 # Floorplan: outline, pins, macros, taps, power grid and the scan flops
 FLOORPLAN_INPUTS := $(NETLIST) $(SYNCHRONIZERS) $(CONSTRAINTS) flow/setup.tcl flow/read.tcl \
