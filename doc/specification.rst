@@ -4,10 +4,11 @@ NANDED-PBUF specification
 NANDED-PBUF is the store-and-forward payload buffer of one four-port station of a 128-lane PCIe
 Gen5 switch. It takes TLPs from four ingress channels on their forwarded clocks, stores each TLP
 whole in a buffer of ``NUM_BANKS`` single-port SRAM banks (eight as built), and sends it on one of
-four egress channels once its last beat is stored. It is one flat block in ASAP7 of about 126,000
-synthesized cells and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C, with hold also at
-FF. The plan's 85,000 cells were corrected at the first synthesis, which kept eight banks because
-fewer do not reach line rate (runs, bank count from the first syntheses).
+four egress channels once its last beat is stored. It is one flat block in ASAP7 of 148,072
+synthesized cells at the RTL freeze and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C,
+with hold also at FF. The plan's 85,000 cells were corrected at the first synthesis, which kept
+eight banks because fewer do not reach line rate (runs, bank count from the first syntheses). The
+section Size shows where the cells go.
 
 What the ports and registers do is specified in *NANDED-PBUF interface*, and the units and the
 signals between them in *NANDED-PBUF microarchitecture*. This document gives the structure, the clocking, the
@@ -259,6 +260,148 @@ Clock gates (``pbuf_clock_gate``, the kit's integrated clock gate with its test 
 ``scan_en``) gate each bank, each ingress unit and each egress unit. Enables are registered a cycle
 ahead. Capture flops are never gated.
 
+Size
+----
+
+At the RTL freeze (8db0d73) the flow's synthesis gives 148,072 standard cells of 25,064 um² and
+44 macros. A third of the cells are flops, and they take 57% of the cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - kind
+     - cells
+     - area (um²)
+   * - flops
+     - 48,914
+     - 14,266
+   * - clock gates
+     - 581
+     - 161
+   * - buffers and inverters
+     - 28,828
+     - 1,327
+   * - other logic
+     - 69,749
+     - 9,311
+   * - standard cells
+     - 148,072
+     - 25,064
+
+The plan's 85,000 cells rested on a first estimate of 30,000 flops. The design has 48,914, and
+most of the difference is the two crossbars, which are built from registers. The write crossbar is
+the four write slots at each bank (256 data and 32 check bits each, 1,152 flops a bank), and the
+read crossbar is the landing registers of each egress (256 data and 32 syndrome bits from each of
+the eight banks, 2,304 flops an egress). Together they hold 18,432 flops, 38% of all. Many flops
+also need an inverter, since the kit's scan flop has only an inverted output and synthesis keeps
+each register's polarity (runs, bank count from the first syntheses).
+
+Flops by unit follow from the register names, which synthesis keeps. Cells by unit come from
+``make unit-sizes``, a second synthesis of the same RTL with the same settings that keeps each
+module's cells apart and is used for counting only. It gives 147,679 cells and the same 48,914
+flops, 0.3% fewer cells than the flow's flat netlist. It leaves 7,018 cells, nearly all inverters,
+between the units, and each of those is counted in the unit that drives it.
+
+.. list-table:: Cells and flops by unit at the freeze (``make unit-sizes`` on 8db0d73)
+   :header-rows: 1
+   :widths: 26 8 14 10 12 12 10 8
+
+   * - unit
+     - copies
+     - cells each
+     - flops each
+     - all cells
+     - all flops
+     - area (um²)
+     - macros
+   * - ``g_channel[i].u_fifo``
+     - 4
+     - 798 to 801
+     - 338
+     - 3,200
+     - 1,352
+     - 509
+     - 24
+   * - ``g_channel[i].u_ingress``
+     - 4
+     - 10,752 to 10,881
+     - 2,765
+     - 43,222
+     - 11,060
+     - 6,455
+     -
+   * - ``g_bank[i].u_bank``
+     - 8
+     - 3,370 to 3,518
+     - 1,543
+     - 27,655
+     - 12,344
+     - 5,402
+     - 16
+   * - ``u_buffer_manager``
+     - 1
+     - 12,565
+     - 2,749
+     - 12,565
+     - 2,749
+     - 1,761
+     - 4
+   * - ``g_egress[i].u_egress``
+     - 4
+     - 13,812 to 13,953
+     - 5,075
+     - 55,569
+     - 20,300
+     - 10,212
+     -
+   * - ``u_csr``
+     - 1
+     - 5,351
+     - 1,078
+     - 5,351
+     - 1,078
+     - 710
+     -
+   * - ``u_clock_div``, ``u_core_reset``, ``u_cfg_reset``, ``g_channel[i].u_rx_reset``
+     - 7
+     - 7 to 49
+     - 4 to 7
+     - 117
+     - 31
+     - 20
+     -
+   * - all
+     -
+     -
+     -
+     - 147,679
+     - 48,914
+     - 25,068
+     - 44
+
+The egresses take 38% of the cells and the ingresses 29%. In an egress the landing stage
+(``u_land``, the read crossbar and its selection) has about 5,300 cells and the format stage
+(``u_format``: header insertion, realignment and the ECRC) about 4,000. In an ingress the TLP
+records and the drop queue (``u_record``) have about 6,600 cells, and the framing, realignment and
+SEC-DED encode the rest.
+
+The bank count sets the size through the banks and the landing stages. Each bank brings about
+3,500 cells of its own and about 670 in the landing stage of each of the four egresses, so about
+6,100 in all, and four banks in place of eight would save about 24,500 cells, a sixth of the
+block rather than the two fifths that the plan expected. The first syntheses measured the same
+share (126,491 cells at eight banks and 105,111 at four, runs, bank count from the first
+syntheses).
+
+The outline follows from the cell and macro areas as the floorplan counts them: each flop at the
+size of the scan flop that replaces it (28,627 um² of cells) and each macro by its LEF outline
+(28,728 um²). At 58% the free area is 98,888 um², and a 1.6:1 core of width *W* with a keep-out of
+a fifth of its height has (1.6 − 0.32²) *W*² of free area. So *W* is 256.96 um, 256.986 um on the
+site grid, the height 411.210 um on the row grid and the keep-out 82.35 um (route-08's floorplan).
+
+The sign-off command is known to fit this machine up to about 110,000 synthesized cells in one
+level. At 148,072 it ran whole with five checks at a time in 4 hours 46 minutes (signoff-05).
+
 Floorplan
 ---------
 
@@ -321,9 +464,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 8db0d73, its last change. At the freeze synthesis gives 148,072
-standard cells (25,064 um², 48,914 flops and 581 clock gates) and 44 macros (27,846 um²), and 58%
-utilization gives a die of 256.986 × 411.210 um, 105,675 um², with the 82.35 um keep-out square at
-its north-east corner. The flow still derives the outline by script, and gives this one for the
+standard cells (25,064 um², 48,914 flops and 581 clock gates) and 44 macros (27,846 um² by their
+Liberty areas), and 58% utilization gives a die of 256.986 × 411.210 um, 105,675 um², with the
+82.35 um keep-out square at its north-east corner (section Size). The flow still derives the outline by script, and gives this one for the
 frozen RTL. A later RTL change needs a reason from a report, a review finding or a failing test,
 and is listed here with that reason.
 
