@@ -290,10 +290,10 @@ At the RTL freeze (8db0d73) the flow's synthesis gives 148,072 standard cells of
      - 25,064
 
 The plan's 85,000 cells rested on a first estimate of 30,000 flops. The design has 48,914, and
-most of the difference is the two crossbars, which are built from registers. The write crossbar is
-the four write slots at each bank (256 data and 32 check bits each, 1,152 flops a bank), and the
-read crossbar is the landing registers of each egress (256 data and 32 syndrome bits from each of
-the eight banks, 2,304 flops an egress). Together they hold 18,432 flops, 38% of all. Many flops
+the two crossbars, which are built from registers, hold 18,432 of them (38%). The write crossbar
+is the four write slots among the eight request slots of each bank, with 256 data and 32 check
+bits each (1,152 flops a bank). The read crossbar is the landing registers of each egress, with
+256 data and 32 syndrome bits from each of the eight banks (2,304 flops an egress). Many flops
 also need an inverter, since the kit's scan flop has only an inverted output and synthesis keeps
 each register's polarity (runs, bank count from the first syntheses).
 
