@@ -231,3 +231,114 @@ sources.VSS = [
   ["M9", 82, 384.4], ["M9", 82, 389.8], ["M9", 82, 395.2], ["M9", 87.4, 384.4], ["M9", 87.4, 389.8], ["M9", 87.4, 395.2], ["M9", 92.8, 384.4], ["M9", 92.8, 389.8], ["M9", 92.8, 395.2],   # bump at 87.5 387.5
   ["M9", 130.6, 384.4], ["M9", 130.6, 389.8], ["M9", 130.6, 395.2], ["M9", 136, 384.4], ["M9", 136, 389.8], ["M9", 136, 395.2], ["M9", 141.4, 384.4], ["M9", 141.4, 389.8], ["M9", 141.4, 395.2],   # bump at 137.5 387.5
 ]
+
+# Layout files that the planted faults below damage in their copies of the project and read back:
+# the routed stage's, until a later stage's layout takes its place in the checks
+[vars]
+layout_netlist = "build/route/routed.v"
+layout_def = "build/place/placed.def"
+clock_tables = "build/route/clocks"
+slack_table = "build/route/routed_corners.txt"
+
+# Planted faults of the project's own checks, each written by a file in tests/faults
+[[fault]]
+name = "scan_links_swapped"
+build = "python3 tests/faults/netlist_fault.py tests/faults/scan_links_swapped.txt $layout_netlist"
+command = "python3 scripts/gate_sim.py scan --netlist $layout_netlist --listing build/cts/scan_chains.txt --out build/gate/fault_scan"
+says = "FAIL  chain 9: ends at scan_out[20]"
+needs = ["$layout_netlist"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/netlist_fault.py tests/faults/scan_link_cut.txt $layout_netlist"
+command = "python3 scripts/gate_sim.py scan --netlist $layout_netlist --listing build/cts/scan_chains.txt --out build/gate/fault_scan"
+says = "FAIL  chain 14: dead end after 900 flops"
+needs = ["$layout_netlist"]
+
+# The trace does not look at SE, so only the shift simulation can fail here
+[[fault]]
+name = "scan_enable_open"
+build = "python3 tests/faults/netlist_fault.py tests/faults/scan_enable_open.txt $layout_netlist"
+command = "python3 scripts/gate_sim.py scan --netlist $layout_netlist --listing build/cts/scan_chains.txt --out build/gate/fault_scan"
+says = "FAIL  chain 27:"
+needs = ["$layout_netlist"]
+
+[[fault]]
+name = "reset_count_unset"
+patch = "tests/faults/reset_count_unset.patch"
+command = "python3 scripts/gate_sim.py reset --rtl --out build/gate/fault_reset_rtl"
+says = "UNKNOWN fc0_hdr_grant"
+
+[[fault]]
+name = "reset_grant_held"
+build = "python3 tests/faults/netlist_fault.py tests/faults/reset_grant_held.txt $layout_netlist"
+command = "python3 scripts/gate_sim.py reset --netlist $layout_netlist --out build/gate/fault_reset"
+says = "UNKNOWN fc3_chunk_grant"
+needs = ["$layout_netlist"]
+
+[[fault]]
+name = "clock_ingress_bit_late"
+build = "python3 tests/faults/clock_table.py $clock_tables slow port rx2_data[77] 250"
+command = "python3 scripts/check_clocks.py $clock_tables signoff/pending"
+says = "FAIL  slow channel 2: 1 bits outside"
+needs = ["$clock_tables/clocks_slow.tsv", "$clock_tables/clocks_fast.tsv"]
+
+[[fault]]
+name = "clock_insertion_late"
+build = "python3 tests/faults/clock_table.py $clock_tables fast clock core_clk 150"
+command = "python3 scripts/check_clocks.py $clock_tables signoff/pending"
+says = "FAIL  fast core_clk: insertion"
+needs = ["$clock_tables/clocks_slow.tsv", "$clock_tables/clocks_fast.tsv"]
+
+[[fault]]
+name = "capture_bit_late"
+build = "python3 tests/faults/clock_table.py $clock_tables fast port rx3_frame[6] 250"
+command = "python3 scripts/capture_skew.py --tables $clock_tables --netlist $layout_netlist --out build/fault_capture_skew.tsv"
+says = "FAIL  rx3_frame[6]: FF late skew"
+needs = ["$layout_netlist"]
+
+[[fault]]
+name = "capture_clock_swapped"
+build = "python3 tests/faults/netlist_fault.py tests/faults/capture_clock_swapped.txt $layout_netlist"
+command = "python3 scripts/capture_skew.py --tables $clock_tables --netlist $layout_netlist --out build/fault_capture_skew.tsv"
+says = "FAIL  rx1_data[5]: clocked from rx_fclk0 in place of rx_fclk1"
+needs = ["$layout_netlist"]
+
+[[fault]]
+name = "placement_pin_north"
+build = "python3 scripts/def_faults.py tests/faults/placement_pin_north.txt $layout_def $layout_def"
+command = "python3 scripts/check_floorplan.py --def $layout_def --synchronizers build/synth/synchronizers.tsv --scan"
+says = "pins on their interface's edge; not: ['rx2_data[100] north']"
+needs = ["$layout_def"]
+
+[[fault]]
+name = "placement_memory_off_grid"
+build = "python3 scripts/def_faults.py tests/faults/placement_memory_off_grid.txt $layout_def $layout_def"
+command = "python3 scripts/check_floorplan.py --def $layout_def --synchronizers build/synth/synchronizers.tsv --scan"
+says = "FAIL  memories on the site grid and the M4 track pitch"
+needs = ["$layout_def"]
+
+[[fault]]
+name = "floorplan_memory_turned"
+build = "python3 scripts/def_faults.py tests/faults/floorplan_memory_turned.txt build/floorplan/floorplan.def build/floorplan/floorplan.def"
+command = "python3 scripts/check_floorplan.py --def build/floorplan/floorplan.def --stage floorplan"
+says = "FAIL  44 memories at R0 or MY"
+needs = ["build/floorplan/floorplan.def"]
+
+[[fault]]
+name = "cells_slvt"
+build = "sed -E -i -f tests/faults/cells_slvt.sed build/synth/cell_usage.txt"
+command = "python3 scripts/cell_counts.py --check build/synth/cell_usage.txt"
+says = "FAIL: SLVT is"
+
+[[fault]]
+name = "route_hold_miss"
+build = "sed -E -i -f tests/faults/route_hold_miss.sed $slack_table"
+command = "python3 scripts/check_route.py $slack_table signoff/pending"
+says = "FAIL core_clk fast hold -3.2 ps at 4 ends"
+
+[[fault]]
+name = "route_violations"
+build = "sed -E -i -f tests/faults/route_violations.sed $slack_table"
+command = "python3 scripts/check_route.py $slack_table signoff/pending"
+says = "FAIL 3 router violations"
