@@ -152,11 +152,13 @@ Clocks
 
 ``core_clk`` enters at the middle of the south edge and a balanced trunk carries it north. Every
 port budget of the block counts from the mean clock arrival at the block's registers, not from the
-pin. So the top balances its own interface flops (link layer, egress ports, AXI4-Lite master) to
-the block's ``core_clk`` pin plus that mean arrival, as if the pin were a sink that lies this much
-deeper. The Liberty abstracts are written with the propagated clock trees, so their arcs count
-from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block need
-not match the top's tree, and the difference at FF comes out of the hold margin at the
+pin. So the top balances its own interface flops (link layer, egress ports, AXI4-Lite master) to the
+block's ``core_clk`` pin plus that mean arrival, as if the pin were a sink that lies this much
+deeper. For example, at SS the top's flop that drives ``eg0_ready`` should see its ``core_clk`` edge
+about 342.5 ps after the edge reaches the block's ``core_clk`` pin, and then has 330 ps from that
+edge to the pin. The Liberty abstracts are written with the propagated clock trees, so their arcs
+count from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block
+need not match the top's tree, and the difference at FF comes out of the hold margin at the
 interfaces, so the top must check hold at FF with the abstract.
 
 .. list-table:: Clock arrival at the block's registers (route-08, ``make clocks``, flow's extraction)
