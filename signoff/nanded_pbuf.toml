@@ -326,10 +326,17 @@ says = "FAIL  44 memories at R0 or MY"
 needs = ["build/floorplan/floorplan.def"]
 
 [[fault]]
-name = "cells_slvt"
-build = "sed -E -i -f tests/faults/cells_slvt.sed build/synth/cell_usage.txt"
+name = "synthesis_slvt"
+build = "sed -E -i -f tests/faults/synthesis_slvt.sed build/synth/cell_usage.txt"
 command = "python3 scripts/cell_counts.py --check build/synth/cell_usage.txt"
 says = "FAIL: SLVT is"
+
+[[fault]]
+name = "layout_slvt"
+build = "sed -E -i -f tests/faults/layout_slvt.sed $clock_tables/cells.tsv"
+command = "python3 scripts/check_clocks.py $clock_tables signoff/pending"
+says = "FAIL  SLVT 100000 of"
+needs = ["$clock_tables/clocks_slow.tsv", "$clock_tables/clocks_fast.tsv"]
 
 [[fault]]
 name = "route_hold_miss"
