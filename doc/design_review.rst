@@ -260,20 +260,101 @@ and each now has its test.
        ingress unit bench
      - run fails before the fix (channel 3 halted), passes after; mutants 26 of 30
 
-Mutants that survive the testbench (26 of 30 caught at aa8aaf4, 18 of 20 in control logic), each
-compared output by output over all twelve runs with and against the mutant:
+Surviving mutants
+~~~~~~~~~~~~~~~~~
 
-- The ingress drop queue's free index bit 1 stuck at 0: it acts only with 14 or 15 drops queued,
-  all freed and their records not yet sent, and then only delays the list release; under abort
-  bursts no run queued more than 3. Outputs identical.
-- The interrupt request updated on ``cfg_clk`` edges: ``irq`` rises one ``cfg_clk`` cycle earlier
-  and skips a one-cycle dip; the interface states no ``irq`` latency.
-- The egress issue stage's busy term stuck at 1: its only load is the egress clock-gate enable,
-  so the gate stays open. Outputs identical.
-- The done arbiter's fairness bit: the order of credit returns between egresses changes, which
-  the interface leaves free; no return is lost or repeated.
+Sign-off's mutant check left seven mutants alive in signoff-05 (RTL 8db0d73): 26 of 30 caught over
+all modules and 17 of 20 in control logic, against bars of 26 and 14. The check runs only the
+testbench of the top, so a mutant that a unit bench catches still survives there. Each mutant was
+applied to a copy of the RTL and the twelve runs were repeated with a trace of every output in
+every cycle, started like the check's runs (all flops at one), and compared with the RTL's trace.
+Draws are numbered as in the check's ``mutants.csv``. Where the check placed a mutant in one
+channel or egress, the copy changed the module, so all four had it; the arbiter mutant was kept to
+the done arbiter.
 
-The control draw's two survivors add bubbles under backpressure, which the interface allows, and
-need three frees queued on one channel, which no run reaches. The chunk list's free-map bit 40
-stuck at 0 had survived a fill of all 256 chunks because a held egress reads ahead and frees
-chunks before any credit comes back; the fill now leaves no chunk of room and catches it.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 37 16 22
+
+   * - draw
+     - mutant
+     - at the ports over the twelve runs
+     - test that fails on it
+     - result
+   * - 0
+     - ``pbuf_ingress_record`` line 307, channel 3: bit 1 of ``free_index`` stuck at 0 where it
+       selects ``drop_occupied`` for ``head_dropped``
+     - Identical in all twelve runs. The drop queue fills from entry 0, so the entry read instead
+       is occupied whenever the right one is. The two differ only when no drop has a chunk left
+       to free (index 15) while 14 or 15 drops wait to leave, and then the list head can be held
+       at one entry until a drop leaves, another is queued or a TLP opens. Nothing is freed in
+       that time anyway, and link entries and records go on. We found no legal sequence that
+       makes the hold show at a port, but the check could not prove it harmless either.
+     - none
+     - survives; kept listed as equivalent at the ports, not proved
+   * - 15
+     - ``pbuf_csr`` line 282: the core phase inverted as the enable of ``irq_request``
+     - ``irq`` rises one ``cfg_clk`` cycle earlier after an event (runs ``axi`` from 413 ns and
+       ``ecc`` from 1545 ns); its falls and every other output are identical. The interface gives
+       ``irq`` as a level and states no latency, so the testbench can not fail it.
+     - register unit bench, whose model follows the ``irq`` path cycle by cycle
+     - unit bench fails on it (``irq 1, expected 0`` at 912.087 ns) and passes on the RTL;
+       survives the check
+   * - 20
+     - ``pbuf_egress_issue`` line 220, egress 1: ``busy`` stuck at 1
+     - Identical in all twelve runs. Its only load is the enable of the egress clock gate, so
+       the egress clock never stops. The unit's registers hold while it is idle, so the extra
+       edges change no output, as the traces bear out; the check's proof did not decide it.
+       Power only.
+     - egress unit bench: the gated clock must stop while the unit is idle
+     - unit bench fails on it (``reset: gated clock ran 20 edges while idle``, cycle 33) and
+       passes on the RTL; survives the check, which measures no power
+   * - 26
+     - ``pbuf_bm_ready_arbiter`` line 30, done arbiter: bit 1 of ``~ready_last`` stuck at 1
+     - Egress 1 counts as waiting again right after its ready, so the buffer manager can take
+       its done record ahead of another egress's waiting one. Credit grants then come in another
+       order and cycle in ten runs (``errors`` and ``mps`` identical), and every run passes. The
+       interface leaves free the order of credits freed by different egresses.
+     - ready arbiter unit bench: a sender that holds an item with no ready since goes first
+     - unit bench fails on it (``ready 0010 while sender(s) 0100 held items with no ready
+       since``, cycle 12051) and passes on the RTL; survives the check
+   * - 102
+     - ``pbuf_egress_format`` line 128, egress 1: ``stage_valid`` stuck at 1 in ``!stage_valid``
+       of ``beat_ready``
+     - The format stage takes a beat only while the skid buffer is empty, not also while the
+       stage itself is empty, so after backpressure the egress holds one beat fewer and leaves a
+       cycle without a beat while ready is high (``eg<j>_valid`` differs in runs ``banks``,
+       ``core_reset``, ``mixed``, ``order`` and ``small``). Data, frames and order are unchanged.
+       The interface allows cycles without a beat while ready is high, also inside a TLP.
+     - none; a test would have to ask for more than the interface does
+     - survives; kept listed
+   * - 106
+     - ``pbuf_ingress_record`` line 384, channel 2: ``occupied[e] && linking[e]`` stuck at 0 in
+       ``older_linking`` of ``link_end``
+     - Equivalent. A taken link entry may now end any linking record whose last entry it is,
+       not only the oldest one. Linking records own separate runs of the chunk list, which holds
+       at most 32 of the 64 pointer values, and link entries are taken in list order, so the
+       taken entry is the last one of at most one linking record, and every older record has
+       already ended. ``link_end`` and every output are unchanged, and the traces are identical.
+     - none can fail on it
+     - survives; kept listed as equivalent
+   * - 107
+     - ``pbuf_ingress_record`` line 362, channel 2: ``free_push_at[2]`` stuck at 0 as the load of
+       ``free_queue_last``
+     - Identical in all twelve runs. The third free-queue entry never takes its chunk's last
+       flag and keeps its start value. Started at one, as in the check, every chunk that passes
+       through that entry counts as a drop's last, so a drop record can leave before its last
+       free and return its credits a few cycles early, which the interface allows for a
+       malformed TLP (its charge comes back at its eop). A directed sequence of long malformed
+       and aborted TLPs on all four channels showed the grants six cycles early and passed.
+       Started at zero, the last free is never seen and the drop's credits never come back, and
+       run ``small`` stops with no TLP leaving for 5 us.
+     - ingress unit bench: a drop record follows the drop's last free
+     - unit bench fails on it in four states (``TLP 464 recorded with store 1 return 0,
+       expected 0 1``, cycle 6839) and from random starts (``TLP 507 dropped with 1 of its 2
+       chunks freed``, cycle 7300), and passes on the RTL; survives the check only through its
+       start value
+
+An earlier survivor, the chunk list's free-map bit 40 stuck at 0, had lived through a fill of all
+256 chunks, because a held egress reads ahead and frees chunks before any credit comes back. The
+fill now leaves no chunk of room and catches it.
