@@ -316,8 +316,9 @@ the done arbiter.
        order and cycle in ten runs (``errors`` and ``mps`` identical), and every run passes. The
        interface leaves free the order of credits freed by different egresses.
      - ready arbiter unit bench: a sender that holds an item with no ready since goes first
+       (the mutant is also kept as its fault case, ``tests/cases/arbiter_fault``)
      - unit bench fails on it (``ready 0010 while sender(s) 0100 held items with no ready
-       since``, cycle 12051) and passes on the RTL; survives the check
+       since``, cycle 12007) and passes on the RTL; survives the check
    * - 102
      - ``pbuf_egress_format`` line 128, egress 1: ``stage_valid`` stuck at 1 in ``!stage_valid``
        of ``beat_ready``
