@@ -34,3 +34,14 @@ signoff_run = signoff run -j 4 signoff/$(TOP).toml
 
 # Versions, which count as inputs of each stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
+
+# Hand-off views, one session at a time on at most four threads:
+# $(call handoff_session,SCRIPT,MODE,CORNER,DATABASE,HANDOFFDIR)
+HANDOFF_THREADS := 4
+handoff_session = HANDOFF_MODE=$(2) CORNER=$(3) STAGE_IN=$(4) STAGE_OUT=$(5) laypnr -threads $(HANDOFF_THREADS) -no_splash -exit \
+	-log $(5)/work/$(notdir $(basename $(1)))_$(2)_$(3).log $(1) > /dev/null \
+	|| { tail -20 $(5)/work/$(notdir $(basename $(1)))_$(2)_$(3).log; exit 1; }
+
+# Port timing of the flat layout or of its timing abstract: $(call abstract_timing,SIDE,MODE,CORNER,HANDOFFDIR)
+abstract_timing = ABSTRACT_SIDE=$(1) HANDOFF_MODE=$(2) CORNER=$(3) HANDOFF_DIR=$(4) sta -no_splash -threads $(HANDOFF_THREADS) -exit \
+	scripts/abstract_timing.tcl > $(4)/work/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(4)/work/$(1)_$(2)_$(3).log; exit 1; }
