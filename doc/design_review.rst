@@ -267,12 +267,12 @@ Sign-off's mutant check left seven mutants alive in signoff-05 (RTL 8db0d73): 26
 all modules and 17 of 20 in control logic, against bars of 26 and 14. The check runs the block's
 testbench and no unit bench, so a mutant that only a unit bench catches still survives there. Each
 mutant was applied to a copy of the RTL and the twelve runs were repeated with a trace of every
-output in every cycle, started like the check's runs (all flops at one), and compared with the RTL's
-trace. Draws are numbered as in the check's ``mutants.csv``. Where the check placed a mutant in one
-channel or egress, the copy changed the module, so all four had it; the arbiter mutant was kept to
-the done arbiter. The check alone (``--only mutants``), repeated at 8986269 on the same RTL and
-testbench, drew the same mutants and left the same seven: 26 of 30 and 17 of 20, with draw 94 proved
-equivalent.
+output in every cycle (each egress's data folded to the XOR of its eight DWs), started like the
+check's runs with all flops at one, and compared with the RTL's trace. Draws are numbered as in the
+check's ``mutants.csv``. Where the check placed a mutant in one channel or egress, the copy changed
+the module, so all four had it; the arbiter mutant was kept to the done arbiter. The check alone
+(``--only mutants``), repeated at 8986269 on the same RTL and testbench, drew the same mutants and
+left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
 
 .. list-table::
    :header-rows: 1
