@@ -327,8 +327,9 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
      - The format stage takes a beat only while the skid buffer is empty, not also while the
        stage itself is empty, so after backpressure the egress holds one beat fewer and leaves a
        cycle without a beat while ready is high (``eg<j>_valid`` differs in runs ``banks``,
-       ``core_reset``, ``mixed``, ``order`` and ``small``). Data, frames and order are unchanged.
-       The interface allows cycles without a beat while ready is high, also inside a TLP.
+       ``core_reset``, ``mixed``, ``order`` and ``small``), and every run still passes its
+       checks of data, frames and order. The interface allows cycles without a beat while ready
+       is high, also inside a TLP.
      - none; a test would have to ask for more than the interface does
      - survives; kept listed
    * - 106
