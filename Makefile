@@ -131,13 +131,16 @@ $(ECO): $(ECO_DIR)/inputs.hash
 
 eco: $(ECO)
 
-# Clock insertion, skew, ingress windows and SLVT share of the routed layout, one corner a session
-CLOCKS_DIR ?= $(ROUTE_DIR)/clocks
+# The layout that fill, the project's checks and the hand-off read
+LAYOUT := $(ECO)
 
-clocks: $(ROUTED)
+# Clock insertion, skew, ingress windows and SLVT share of the routed layout, one corner a session
+CLOCKS_DIR ?= $(ECO_DIR)/clocks
+
+clocks: $(LAYOUT)
 	@mkdir -p $(CLOCKS_DIR)
-	$(call measure_clocks,slow,$(ROUTED),$(CLOCKS_DIR),extracted)
-	$(call measure_clocks,fast,$(ROUTED),$(CLOCKS_DIR),extracted)
+	$(call measure_clocks,slow,$(LAYOUT),$(CLOCKS_DIR),extracted)
+	$(call measure_clocks,fast,$(LAYOUT),$(CLOCKS_DIR),extracted)
 	python3 scripts/check_clocks.py $(CLOCKS_DIR) signoff/pending
 
 clock-faults:
@@ -150,7 +153,6 @@ clock-faults:
 
 # Capture skew of every ingress bit at SS and FF, from the ingress tables of the layout, with each
 # bit's capture flop and its clock traced again through the layout's netlist
-LAYOUT ?= $(ROUTED)
 CAPTURE_SKEW_DIR ?= $(dir $(LAYOUT))capture_skew
 CAPTURE_SKEW_RUN ?=
 CAPTURE_SKEW_TABLES := $(CAPTURE_SKEW_DIR)/ingress_slow.tsv $(CAPTURE_SKEW_DIR)/ingress_fast.tsv
@@ -179,8 +181,8 @@ capture-skew-faults:
 	@echo "the capture skew check found every fault of $(CAPTURE_SKEW_FAULTS)"
 
 # Router violations and negative slack of the routed layout, unless signoff/pending lists them
-route-check: $(ROUTED)
-	python3 scripts/check_route.py $(ROUTE_DIR)/routed_corners.txt signoff/pending
+route-check: $(LAYOUT)
+	python3 scripts/check_route.py $(ECO_DIR)/eco_corners.txt signoff/pending
 
 route-faults:
 	@mkdir -p $(CI_DIR)
@@ -193,18 +195,18 @@ route-faults:
 
 # Gate-level simulations of the routed netlist: scan flush through every chain and the four-state power-up
 GATE_DIR ?= $(BUILD)/gate
-GATE_NETLIST ?= $(ROUTE_DIR)/routed.v
+GATE_NETLIST ?= $(ECO_DIR)/eco.v
 GATE_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 SCAN_FAULTS := tests/cases/scan_faults
 RESET_FAULTS := tests/cases/reset_faults
 
-scan-flush: $(ROUTED)
+scan-flush: $(LAYOUT)
 	@mkdir -p $(GATE_DIR)
 	python3 scripts/gate_sim.py scan --netlist $(GATE_NETLIST) --listing $(GATE_CHAINS) --out $(GATE_DIR)/scan \
 		> $(GATE_DIR)/scan.txt || { cat $(GATE_DIR)/scan.txt; exit 1; }
 	@tail -3 $(GATE_DIR)/scan.txt
 
-scan-faults: $(ROUTED)
+scan-faults: $(LAYOUT)
 	@mkdir -p $(GATE_DIR)
 	python3 scripts/gate_sim.py scan --netlist $(GATE_NETLIST) --listing $(GATE_CHAINS) --faults $(SCAN_FAULTS)/faults.txt \
 		--out $(GATE_DIR)/scan_faults > $(GATE_DIR)/scan_faults.txt; test $$? = 1 || { cat $(GATE_DIR)/scan_faults.txt; echo "the flush did not fail"; exit 1; }
@@ -213,14 +215,14 @@ scan-faults: $(ROUTED)
 	done < $(SCAN_FAULTS)/expected.txt
 	@echo "the flush found every fault of $(SCAN_FAULTS)"
 
-reset-x: $(ROUTED)
+reset-x: $(LAYOUT)
 	@mkdir -p $(GATE_DIR)
 	python3 scripts/gate_sim.py reset --rtl --out $(GATE_DIR)/reset_rtl > $(GATE_DIR)/reset_rtl.txt || { cat $(GATE_DIR)/reset_rtl.txt; exit 1; }
 	python3 scripts/gate_sim.py reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset > $(GATE_DIR)/reset.txt || { cat $(GATE_DIR)/reset.txt; exit 1; }
 	@tail -1 $(GATE_DIR)/reset_rtl.txt
 	@tail -1 $(GATE_DIR)/reset.txt
 
-reset-faults: $(ROUTED)
+reset-faults: $(LAYOUT)
 	@mkdir -p $(GATE_DIR)
 	python3 scripts/gate_sim.py reset --netlist $(GATE_NETLIST) --faults $(RESET_FAULTS)/faults.txt --out $(GATE_DIR)/reset_faults \
 		> $(GATE_DIR)/reset_faults.txt; test $$? = 1 || { cat $(GATE_DIR)/reset_faults.txt; echo "the reset check did not fail"; exit 1; }
@@ -232,13 +234,13 @@ reset-faults: $(ROUTED)
 # Final layout: fill, supplies, the DEF and netlist that sign-off reads, and the GDS
 FINAL_DIR := $(BUILD)/final
 FINAL := $(FINAL_DIR)/$(TOP).def
-FINAL_INPUTS := $(ROUTED) $(CONSTRAINTS) flow/setup.tcl flow/read.tcl flow/final.tcl scripts/gds_merge.py
+FINAL_INPUTS := $(LAYOUT) $(CONSTRAINTS) flow/setup.tcl flow/read.tcl flow/final.tcl scripts/gds_merge.py
 
-$(FINAL_DIR)/inputs.hash: $(ROUTED) FORCE
+$(FINAL_DIR)/inputs.hash: $(LAYOUT) FORCE
 	$(call stamp,$(FINAL_DIR),$(TOOL_VERSIONS) $(call layout,flow/final.tcl,IN,OUT),$(FINAL_INPUTS))
 
 $(FINAL): $(FINAL_DIR)/inputs.hash
-	$(call layout,flow/final.tcl,$(ROUTED),$(FINAL_DIR))
+	$(call layout,flow/final.tcl,$(LAYOUT),$(FINAL_DIR))
 	@cat $(FINAL_DIR)/final.txt
 
 final: $(FINAL)
@@ -273,8 +275,8 @@ check-faults: $(PLACED)
 # Equivalence of the routed netlist with the RTL, scan taken off both sides
 EQUIVALENCE_DIR ?= $(BUILD)/route/equivalence
 
-equivalence: $(ROUTED)
-	$(call prove,$(EQUIVALENCE_DIR),$(ROUTE_DIR)/routed.v,$(SYNTH_DIR)/hints,$(SYNTH_DIR)/files.txt)
+equivalence: $(LAYOUT)
+	$(call prove,$(EQUIVALENCE_DIR),$(ECO_DIR)/eco.v,$(SYNTH_DIR)/hints,$(SYNTH_DIR)/files.txt)
 
 # Unit benches, each with its own file list
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
@@ -315,10 +317,12 @@ pictures: $(PLACED)
 # The whole level: layout to GDS, the sign-off command, then the project's own checks of the layout
 # Five checks at a time: the whole run signoff-05 took 4 hours 46 minutes that way, and the machine
 # (47 GB) held at most 39 GB with a second, two-job run beside it; at two checks at a time the deck's
-# windows alone took most of a day (signoff-03b). Its figures go to runs/signoff.csv.
+# windows alone took most of a day (signoff-03b). Its figures go to runs/signoff.csv. The clock tables
+# come first, since the faults check plants its faults in copies of them.
 signoff: $(FINAL) $(VIEW_LIBS)
-	status=0; $(signoff_run) -j 5 --record || status=1; \
-	$(MAKE) -k --no-print-directory route-check clocks scan-flush reset-x || status=1; exit $$status
+	status=0; $(MAKE) -k --no-print-directory clocks capture-skew || status=1; \
+	$(signoff_run) -j 5 --record || status=1; \
+	$(MAKE) -k --no-print-directory route-check scan-flush reset-x || status=1; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CI_DIR)

@@ -9,8 +9,8 @@ import sys
 
 DESIGN = "nanded_pbuf"
 
-ROW = re.compile(r"^(\S+)\s+(slow|fast|shift_slow|shift_fast)\s+(-?[\d.]+|nan)\s+(\d+)\s+(-?[\d.]+|nan)\s+(\d+)$")
-TOTAL = re.compile(r"^total negative slack, (slow|fast|shift_slow|shift_fast), (setup|hold): (-?[\d.]+) ps$")
+ROW = re.compile(r"^(\S+)\s+(slow|typical|fast|shift_slow|shift_typical|shift_fast)\s+(-?[\d.]+|nan)\s+(\d+)\s+(-?[\d.]+|nan)\s+(\d+)$")
+TOTAL = re.compile(r"^total negative slack, (slow|typical|fast|shift_slow|shift_typical|shift_fast), (setup|hold): (-?[\d.]+) ps$")
 COUNT = re.compile(r"^(router violations|wiring faults|hold buffers|overflow) (\d+)$")
 HEADER = re.compile(r"^clock\s+corner\s+setup \(ps\)\s+missed\s+hold \(ps\)\s+missed$")
 

@@ -81,23 +81,30 @@ if grep -q ^PASS "$logs/cts.verdict"; then
 else
   skip route "the clock tree failed"
 fi
-routed=(route-check clocks equivalence scan-flush scan-faults reset-x reset-faults)
 if grep -q ^PASS "$logs/route.verdict"; then
-  hold=(-o "$build/place/placed.odb" -o "$build/cts/cts.odb" -o "$build/route/routed.odb")
+  step eco eco -o "$build/place/placed.odb" -o "$build/cts/cts.odb" -o "$build/route/routed.odb"
+else
+  skip eco "routing failed"
+fi
+routed=(route-check clocks capture-skew equivalence scan-flush scan-faults reset-x reset-faults)
+if grep -q ^PASS "$logs/eco.verdict"; then
+  hold=(-o "$build/place/placed.odb" -o "$build/cts/cts.odb" -o "$build/route/routed.odb" -o "$build/eco/eco.odb")
   step equivalence equivalence EQUIVALENCE_DIR="$ci/equivalence" "${hold[@]}" &
   equivalence=$!
   step route-check route-check "${hold[@]}"
   step clocks clocks CLOCKS_DIR="$ci/clocks" "${hold[@]}"
+  step capture-skew capture-skew CAPTURE_SKEW_DIR="$ci/capture_skew" CAPTURE_SKEW_RUN=ci "${hold[@]}"
   for name in scan-flush scan-faults reset-x reset-faults; do
     step $name $name GATE_DIR="$ci/gate" "${hold[@]}"
   done
   wait $equivalence
 else
   for name in "${routed[@]}"; do
-    skip "$name" "routing failed"
+    skip "$name" "the ECO stage failed"
   done
 fi
 step clock-faults clock-faults
+step capture-skew-faults capture-skew-faults
 step route-faults route-faults
 wait $early
 wait $side
@@ -106,8 +113,8 @@ wait $side
 echo
 passed=0
 failed=0
-for name in views $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}" cts route "${routed[@]}" \
-    clock-faults route-faults; do
+for name in views $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}" cts route eco "${routed[@]}" \
+    clock-faults capture-skew-faults route-faults; do
   if [ ! -f "$logs/$name.verdict" ]; then
     echo "FAIL  $name: no verdict"
     failed=$((failed + 1))

@@ -235,10 +235,10 @@ sources.VSS = [
 # Layout files that the planted faults below damage in their copies of the project and read back:
 # the routed stage's, until a later stage's layout takes its place in the checks
 [vars]
-layout_netlist = "build/route/routed.v"
+layout_netlist = "build/eco/eco.v"
 layout_def = "build/place/placed.def"
-clock_tables = "build/route/clocks"
-slack_table = "build/route/routed_corners.txt"
+clock_tables = "build/eco/clocks"
+slack_table = "build/eco/eco_corners.txt"
 
 # Planted faults of the project's own checks, each written by a file in tests/faults
 [[fault]]
