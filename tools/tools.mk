@@ -45,3 +45,7 @@ handoff_session = HANDOFF_MODE=$(2) CORNER=$(3) STAGE_IN=$(4) STAGE_OUT=$(5) lay
 # Port timing of the flat layout or of its timing abstract: $(call abstract_timing,SIDE,MODE,CORNER,HANDOFFDIR)
 abstract_timing = ABSTRACT_SIDE=$(1) HANDOFF_MODE=$(2) CORNER=$(3) HANDOFF_DIR=$(4) sta -no_splash -threads $(HANDOFF_THREADS) -exit \
 	scripts/abstract_timing.tcl > $(4)/work/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(4)/work/$(1)_$(2)_$(3).log; exit 1; }
+
+# Hand-off SPEF from the layout's DEF, as sign-off extracts it: $(call handoff_spef,DEF,HANDOFFDIR)
+handoff_spef = STAGE_IN=$(1) STAGE_OUT=$(2) openroad -threads $(HANDOFF_THREADS) -no_splash -no_init -exit flow/handoff_spef.tcl \
+	> $(2)/work/handoff_spef.log 2>&1 && test -s $(2)/$(TOP)_ss.spef || { tail -20 $(2)/work/handoff_spef.log; exit 1; }
