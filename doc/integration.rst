@@ -161,7 +161,7 @@ count from the clock pins with the trees inside. The ratio of SS to FF insertion
 need not match the top's tree, and the difference at FF comes out of the hold margin at the
 interfaces, so the top must check hold at FF with the abstract.
 
-.. list-table:: Clock arrival at the block's registers (route-08, ``make clocks``, flow's extraction)
+.. list-table:: Clock arrival at the registers (route-08, ``make clocks``, flow's extraction)
    :header-rows: 1
    :widths: 22 10 18 16 14 20
 
@@ -286,13 +286,13 @@ clock pin.
 AXI4-Lite
 ~~~~~~~~~
 
-The slave runs on ``cfg_clk`` at 750 MHz, a period of 1,333.3 ps. Its budgets leave 600 ps of
-each cycle to the top on each side of the pins. The top's master must bring its outputs to the
-block's inputs within 600 ps of the ``cfg_clk`` edge and must not change them before that edge,
-and it gets the block's outputs 600 ps before the next edge. A master on ``core_clk`` changes its outputs
-and samples the block's only at the core edges that end a cycle with ``cfg_phase`` high. Its paths
-to and from the block then span two core cycles, and the top's constraints give them a multicycle
-of two for setup and one for hold.
+The slave runs on ``cfg_clk`` at 750 MHz, a period of 1,333.3 ps. Its budgets leave 600 ps of each
+cycle to the top on each side of the pins. The top's master must bring its outputs to the block's
+inputs within 600 ps of the ``cfg_clk`` edge and must not change them before that edge, and it gets
+the block's outputs 600 ps before the next edge. A master on ``core_clk`` changes its outputs and
+samples the block's only at the core edges that end a cycle with ``cfg_phase`` high. Its paths to
+and from the block then span two core cycles, and the top's constraints give them a multicycle of
+two for setup and one for hold.
 
 Resets
 ------
@@ -363,42 +363,53 @@ has no constraints of its own and was not timed.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final layout. None of them is
-committed; each is rebuilt from a clean checkout with ``make final`` (synthesis to the filled GDS)
-and then ``make handoff``.
+``make handoff`` writes the views into ``build/handoff/`` from the layout, one session of the
+layout tool at a time, and then checks the abstracts. None of the views is committed. Each is
+rebuilt from a clean checkout by ``make handoff``, which first makes whatever it reads: the layout
+that ``LAYOUT`` names (the ECO stage's database) and the filled GDS of ``make final``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 44
+   :widths: 24 34 42
 
    * - view
      - file
      - corner and mode
-   * - routed database
-     - ``nanded_pbuf.odb``
-     - the final layout
+   * - layout database and DEF
+     - ``nanded_pbuf.odb``, ``nanded_pbuf.def``
+     - the layout, linked
    * - GDS
      - ``nanded_pbuf.gds``
-     - merged with the cells' and memories' layouts, filled
+     - the final stage's GDS, merged with the cells' and memories' layouts and filled, linked
    * - LEF abstract
      - ``nanded_pbuf.lef``
-     - outline, pins on their layers, the M9 supply pins, every layer blocked over the outline
-       and the keep-out
+     - outline, pins on their layers, the M9 supply pins, every layer in use blocked over the
+       outline, the keep-out among them
    * - Liberty abstracts
-     - ``nanded_pbuf_func_ss.lib``, ``_func_tt.lib``, ``_func_ff.lib``; ``nanded_pbuf_shift_ss.lib``,
-       ``_shift_ff.lib``
-     - ``func`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), ``shift`` at SS and
-       FF, each written in a session of the layout tool that loads one corner only
+     - ``nanded_pbuf_func_ss.lib``, ``nanded_pbuf_func_tt.lib``, ``nanded_pbuf_func_ff.lib``,
+       ``nanded_pbuf_shift_ss.lib``, ``nanded_pbuf_shift_ff.lib``
+     - ``func`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and ``shift`` at SS
+       and FF, each written in a session that loads one corner only
    * - netlists
      - ``nanded_pbuf.v``, ``nanded_pbuf_supplies.v``
-     - without and with supply pins; taps, decaps and fill left out
+     - without and with supply pins, with taps, decaps and fill left out
    * - parasitics
-     - ``nanded_pbuf_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - one per corner, all from the kit's single set of extraction rules
+     - ``nanded_pbuf_ss.spef``, ``nanded_pbuf_tt.spef``, ``nanded_pbuf_ff.spef``
+     - one per corner, extracted from the layout's DEF as sign-off extracts it, all from the
+       kit's single set of extraction rules
    * - constraints
-     - SDC for ``func`` and for ``shift``
-     - self-contained: clocks, the generated ``cfg_clk``, case analysis, port budgets and
-       exceptions with their reasons
+     - ``nanded_pbuf_func.sdc``, ``nanded_pbuf_shift.sdc``
+     - each mode in one file with nothing read from outside: clocks, the generated ``cfg_clk``,
+       case analysis, port budgets and exceptions with their reasons, and for each clock the
+       register clock pin nearest its mean arrival, from which the budgets count
+
+The check after the views times sampled ports of every interface twice at each corner and mode,
+on the abstract and on the flat netlist with its SPEF. It fails where the abstract's setup, hold
+or clock-to-output is more than 2 ps optimistic or more than 15 ps pessimistic against the flat
+figure (``ABSTRACT_TOLERANCE`` and ``ABSTRACT_PESSIMISM`` in the Makefile). The pessimism comes
+from the layout tool timing some multi-input cells slower than OpenSTA does. The check also
+holds the port names of every view to the netlist, and the LEF's outline, pins and obstructions to
+the layout.
 
 Each Liberty abstract is written in a session that loads one corner only, since with several
 corners loaded the fast figures took slow values. They are written from constraints without the
