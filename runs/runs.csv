@@ -38,3 +38,6 @@ signoff-04b,04c49a0 (route-07's layout),sign-off (stopped after 80 min),0.1,,,0,
 signoff-04c,137d78d (route-08's layout),sign-off (stopped; drc unfinished),0.1,,,0,6.4,17,0,,257.0 x 411.2,,signoff-04-whole-run.rst
 signoff-04d,137d78d (route-08's layout),sign-off drc alone (-j 8),,,,,,,pass,,257.0 x 411.2,,signoff-04-whole-run.rst
 signoff-05,83d4ce1 (route-08's layout),sign-off (whole run: SIGNOFF PASS),0.1,,,0,6.4,17,0,32152,257.0 x 411.2,,signoff-05-whole-run.rst
+eco-01,adde636 (route-08's placement),ECO (routed and extracted again),5.4,62.7,196.8,0,8.1,8,0,31875,257.0 x 411.2,,eco-01-cfg-branch-and-eco.rst
+signoff-06a,6af238d (eco-01's layout),"sign-off parasitics, slack, electrical",0.9,,,0,7.6,8,,,257.0 x 411.2,,eco-01-cfg-branch-and-eco.rst
+signoff-06b,6af238d (eco-01's layout),"sign-off layout, logic and faults checks (goals partial)",,,,,,,0,31875,257.0 x 411.2,,eco-01-cfg-branch-and-eco.rst
