@@ -362,3 +362,66 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
 An earlier survivor, the chunk list's free-map bit 40 stuck at 0, had lived through a fill of all
 256 chunks, because a held egress reads ahead and frees chunks before any credit comes back. The
 fill now leaves no chunk of room and catches it.
+
+Review of the first full pass
+-----------------------------
+
+A reading of the repository at ab02793, after the first SIGNOFF PASS (signoff-05), found eight
+points. Each has its run or test here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - item
+     - finding
+     - result
+     - run or test
+   * - F1
+     - The README said "not signed off" beside a table row of SIGNOFF PASS, and the passing run
+       had been started by hand on a layout of ``make final``, not through ``make signoff`` from a
+       clean checkout.
+     - The README gives one verdict. The layout has changed since signoff-05 (eco-01), so the design
+       is not signed off until ``make signoff`` passes on it from a clean checkout; that run is
+       still to be made.
+     - open
+   * - F2
+     - No ECO stage; every repair after routing sat in the route stage.
+     - ``flow/eco.tcl`` (``make eco``) repairs the routed database on extracted wires at SS, TT and
+       FF in both modes with margins, routes and extracts again, and lists what it changed. Run on
+       its own output it changes nothing.
+     - eco-01
+   * - F3
+     - The two worst setup paths at SS, cfg_clk into core_clk, carried about 100 ps of hold cells.
+     - The cells came from hold repair with a 10 ps margin on global routes, which priced a core_clk
+       leaf 31 ps late at FF, over an RVT divider branch that left cfg_clk 38 ps ahead of core_clk
+       at FF. The branch is now SLVT and hold repair on global routes mends misses only: 2,167 fewer
+       hold cells, and sign-off reads these paths at +11.1 ps (was +0.1 ps).
+     - eco-01, signoff-06a
+   * - F4
+     - Setup repair stopped at zero slack, so closure rested on two extractions agreeing within 1 ps.
+     - The ECO stage aims at +5 ps setup and +8 ps hold. Measured on eco-01, sign-off reads paths
+       between registers better than the flow and input ports 4.5 ps worse (+0.9 ps on
+       ``eg2_ready``), hold 0.5 ps worse. The setup margin on input ports is still thin.
+     - signoff-06a; open
+   * - F5
+     - Seven mutants survived with no better test.
+     - Unit benches fail on four (15, 20, 26 and 107); sign-off's mutant check runs the block's
+       testbench only, so they count there no more. The other three change nothing that the
+       interface forbids, as the surviving-mutants table argues output by output.
+     - mutants run at 8986269, 26 of 30 and 17 of 20; open
+   * - F6
+     - No planted fault, so sign-off's faults check was not applicable.
+     - Sixteen ``[[fault]]`` entries plant faults for the scan flush, the reset simulation, the
+       clock, capture-skew and SLVT checks, the floorplan and scan check and the route check.
+       A reorder of two flops inside one chain is not caught by the scan flush.
+     - signoff-06b, faults 16 of 16
+   * - F7
+     - The specification still gave about 126,000 cells.
+     - The specification gives 148,072 cells and 48,914 flops at the freeze, with a table by unit
+       from a counting synthesis that keeps the units (``make unit-sizes``, 147,679 cells).
+     - ``make unit-sizes``
+   * - F8
+     - Two run records named the equivalence program.
+     - They speak of the equivalence check.
+     - runs ci-03 and ci-04
