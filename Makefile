@@ -245,6 +245,83 @@ $(FINAL): $(FINAL_DIR)/inputs.hash
 
 final: $(FINAL)
 
+# Hand-off views for the station top: the layout's database, DEF and GDS, LEF and Liberty abstracts,
+# netlists, SPEF and constraints, then the check of the abstracts against the layout
+LAYOUT_DEF ?= $(basename $(LAYOUT)).def
+HANDOFF_GDS ?= $(FINAL_DIR)/$(TOP).gds
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_VIEWS := func:slow func:typical func:fast shift:slow shift:fast
+# Against OpenSTA on the hand-off netlist and SPEF, the views may be 2 ps optimistic and 15 ps
+# pessimistic. The layout tool times some multi-input cells slower than OpenSTA does (an OA332x1 arc
+# at 54.2 ps against 46.1 on route-08), which left the func views of the ECO layout up to 10.4 ps
+# pessimistic, while a driving cell counted into the clock would move every figure by about 25 ps.
+ABSTRACT_TOLERANCE := 2
+ABSTRACT_PESSIMISM := 15
+ABSTRACT_FAULTS := tests/cases/abstract_faults
+
+.PHONY: handoff abstract-check abstract-faults
+
+handoff: $(LAYOUT) $(FINAL)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work
+	ln -s $(abspath $(LAYOUT)) $(HANDOFF_DIR)/$(TOP).odb
+	ln -s $(abspath $(LAYOUT_DEF)) $(HANDOFF_DIR)/$(TOP).def
+	ln -s $(abspath $(HANDOFF_GDS)) $(HANDOFF_DIR)/$(TOP).gds
+	$(call handoff_session,flow/handoff.tcl,func,all,$(LAYOUT),$(HANDOFF_DIR))
+	$(call handoff_session,flow/handoff.tcl,shift,all,$(LAYOUT),$(HANDOFF_DIR))
+	$(call handoff_spef,$(LAYOUT_DEF),$(HANDOFF_DIR))
+	for mode in func shift; do \
+		python3 scripts/handoff_sdc.py --mode $$mode --references $(HANDOFF_DIR)/work/references_$$mode.tsv --layout $(LAYOUT) \
+			--out $(HANDOFF_DIR)/$(TOP)_$$mode.sdc --views $(HANDOFF_DIR)/work/views_$$mode.sdc || exit 1; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
+		$(call handoff_session,flow/handoff_views.tcl,$${view%:*},$${view#*:},$(LAYOUT),$(HANDOFF_DIR)); \
+	done
+	$(MAKE) --no-print-directory abstract-check
+	@ls -lL $(HANDOFF_DIR) | awk 'NR > 1 && $$1 !~ /^d/ { printf "%14s  %s\n", $$5, $$9 }'
+
+# Timing abstracts against flat timing of the hand-off netlist and SPEF, at sampled ports of every
+# interface, and the LEF against the layout
+abstract-check:
+	python3 scripts/check_abstract.py prepare --netlist $(HANDOFF_DIR)/$(TOP).v --cell $(TOP) \
+		--sample $(HANDOFF_DIR)/work/sample.tsv --wrapper $(HANDOFF_DIR)/work/abstract_top.v
+	for view in $(HANDOFF_VIEWS); do \
+		for side in flat abstract; do \
+			$(call abstract_timing,$${side},$${view%:*},$${view#*:},$(HANDOFF_DIR)); \
+		done; \
+	done
+	python3 scripts/check_abstract.py check --netlist $(HANDOFF_DIR)/$(TOP).v --cell $(TOP) \
+		--liberty $(wildcard $(HANDOFF_DIR)/$(TOP)_*.lib) --lef $(HANDOFF_DIR)/$(TOP).lef \
+		--layers $(HANDOFF_DIR)/work/routing_layers.txt --layout-def $(HANDOFF_DIR)/$(TOP).def \
+		--timing $(HANDOFF_DIR)/work $(foreach view,$(HANDOFF_VIEWS),--view $(subst :,_,$(view))) \
+		--tolerance $(ABSTRACT_TOLERANCE) --pessimism $(ABSTRACT_PESSIMISM) > $(HANDOFF_DIR)/check.txt || { grep -v ^PASS $(HANDOFF_DIR)/check.txt; exit 1; }
+	@for view in $(HANDOFF_VIEWS); do \
+		log=$(HANDOFF_DIR)/work/flat_$${view%:*}_$${view#*:}.log; test -s $$log || { echo "$$log is missing"; exit 1; }; \
+		! grep -H 'not found' $$log || { echo "the constraints name objects that the netlist lacks"; exit 1; }; \
+	done
+	@grep -E '^(AGREEMENT|UNTIMED|PASS)' $(HANDOFF_DIR)/check.txt
+
+# The same checks on abstracts and constraints with known faults must fail on each of them
+abstract-faults:
+	@mkdir -p $(CI_DIR)
+	python3 scripts/check_abstract.py check --netlist $(ABSTRACT_FAULTS)/nanded_pbuf.v --cell nanded_pbuf \
+		--liberty $(ABSTRACT_FAULTS)/nanded_pbuf_func_ff.lib --lef $(ABSTRACT_FAULTS)/nanded_pbuf.lef \
+		--layers $(ABSTRACT_FAULTS)/routing_layers.txt --layout-def $(ABSTRACT_FAULTS)/nanded_pbuf.def \
+		--timing $(ABSTRACT_FAULTS) --view func_fast --tolerance $(ABSTRACT_TOLERANCE) --pessimism $(ABSTRACT_PESSIMISM) \
+		> $(CI_DIR)/abstract_faults.txt; \
+		test $$? = 1 || { cat $(CI_DIR)/abstract_faults.txt; echo "the abstract check did not fail"; exit 1; }
+	@while read -r line; do \
+		grep ^FAIL $(CI_DIR)/abstract_faults.txt | grep -qF "$$line" || { echo "the abstract check missed: $$line"; exit 1; }; \
+	done < $(ABSTRACT_FAULTS)/expected.txt
+	python3 scripts/handoff_sdc.py --root $(ABSTRACT_FAULTS) --mode func --references $(ABSTRACT_FAULTS)/references_func.tsv \
+		--layout $(ABSTRACT_FAULTS) --out $(CI_DIR)/abstract_faults.sdc --views $(CI_DIR)/abstract_faults_views.sdc \
+		> $(CI_DIR)/abstract_faults_sdc.txt 2>&1; \
+		test $$? = 1 || { cat $(CI_DIR)/abstract_faults_sdc.txt; echo "the constraints were taken as self-contained"; exit 1; }
+	@while read -r line; do \
+		grep ^FAIL $(CI_DIR)/abstract_faults_sdc.txt | grep -qF "$$line" || { echo "the constraints check missed: $$line"; exit 1; }; \
+	done < $(ABSTRACT_FAULTS)/expected_constraints.txt
+	@echo "the abstract and constraints checks found every fault of $(ABSTRACT_FAULTS)"
+
 # Protocol models, outside CI: every search must finish and every switched-in fault must be found
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
