@@ -407,7 +407,7 @@ points. Each has its run or test here.
    * - F5
      - Seven mutants survived with no better test.
      - Unit benches fail on four (15, 20, 26 and 107); sign-off's mutant check runs the block's
-       testbench only, so they count there no more. The other three change nothing that the
+       testbench, not the unit benches, so its score stays. The other three change nothing that the
        interface forbids, as the surviving-mutants table argues output by output.
      - mutants run at 8986269, 26 of 30 and 17 of 20; open
    * - F6

@@ -81,7 +81,7 @@ slack table.
      - +0.9 ps (``eg2_ready`` into ``eg_frame[8]``)
    * - hold at FF, sign-off, func and shift
      - +6.4 ps, +6.4 ps
-     - +10.2 ps, +7.6 ps
+     - +7.6 ps, +7.6 ps
    * - core_clk insertion and skew, SS and FF
      - 373.6 and 56.7 ps, 261.4 and 47.3 ps
      - 370.9 and 54.9 ps, 258.2 and 43.4 ps
@@ -102,7 +102,7 @@ Setup at SS differs by kind of path. On paths between registers sign-off reads b
 (cfg_clk to core_clk +11.1 ps against +6.4). On input ports it reads worse: ``eg2_ready`` into the
 egress frame registers reads +5.4 ps in the flow and +0.9 ps in sign-off, and the scan inputs into
 the bank 0 output registers +2.4 to +4.0 ps, so the ECO's 5 ps setup margin covered the gap only just.
-Hold at FF differs by 0.5 ps (+8.1 ps in the flow, +7.6 ps in sign-off at shift,
+Hold at FF differs by 0.5 ps (+8.1 ps in the flow, +7.6 ps in sign-off in both modes,
 ``u_buffer_manager.out_free_taken_chunk[1]`` into ``free_chunk[4]`` of egress 1).
 
 Not run here
