@@ -8,8 +8,9 @@ edge. It takes ``core_clk`` and one forwarded ``rx_fclk`` per channel from the t
 ``cfg_clk`` itself, and draws its supply from its M9 straps. What its ports and registers do is in
 *NANDED-PBUF interface*. The budgets and limits quoted here are the specification's.
 
-The figures below come from the layout route-08 (RTL 8db0d73, flow 137d78d) and the sign-off run
-signoff-05 on that layout, and each table names its run. They are kept in the tables so that a
+The figures below come from the layout eco-01 (RTL 8db0d73, flow adde636 with the ECO stage), which
+keeps route-08's outline and pins, and from the partial sign-off runs signoff-06a and 06b on it.
+Each table names its run. They are kept in the tables so that a
 later layout can replace them in one place.
 
 Outline and orientation
@@ -118,7 +119,7 @@ The static IR-drop limit of 2% per rail covers the whole path from the bump to t
 the drops of the levels add, the top must hold its own share, from the bump down to the block's M9
 straps, within what the block leaves:
 
-.. list-table:: Static drop per rail (signoff-05, route-08's layout)
+.. list-table:: Static drop per rail (signoff-06b, eco-01's layout)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -132,18 +133,18 @@ straps, within what the block leaves:
      - specification
    * - drop inside the block
      - 0.875% (6.13 mV)
-     - 0.867% (6.07 mV)
-     - signoff-05, ``ir``
+     - 0.868% (6.08 mV)
+     - signoff-06b, ``ir``
    * - left for the top
      - 1.125%
-     - 1.133%
+     - 1.132%
      - difference
    * - sources
      - 351 points under 39 bumps
      - 324 points under 36 bumps
-     - signoff-05
+     - signoff-06b
 
-The block drew 181.7 mW in that run (sign-off's ``power`` check on the configuration's corner and
+The block drew 181.4 mW in that run (sign-off's ``power`` check on the configuration's corner and
 workload). The memories count at the specification's figures (5 mW per 256x256, 1.5 mW per
 128x64, 1.2 mW per 256x32 and 0.6 mW per 32x46), so the power and the drop are estimates.
 
@@ -155,13 +156,13 @@ port budget of the block counts from the mean clock arrival at the block's regis
 pin. So the top balances its own interface flops (link layer, egress ports, AXI4-Lite master) to the
 block's ``core_clk`` pin plus that mean arrival, as if the pin were a sink that lies this much
 deeper. For example, at SS the top's flop that drives ``eg0_ready`` should see its ``core_clk`` edge
-about 342.5 ps after the edge reaches the block's ``core_clk`` pin, and then has 330 ps from that
+about 341.8 ps after the edge reaches the block's ``core_clk`` pin, and then has 330 ps from that
 edge to the pin. The Liberty abstracts are written with the propagated clock trees, so their arcs
 count from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block
 need not match the top's tree, and the difference at FF comes out of the hold margin at the
 interfaces, so the top must check hold at FF with the abstract.
 
-.. list-table:: Clock arrival at the registers (route-08, ``make clocks``, flow's extraction)
+.. list-table:: Clock arrival at the registers (eco-01, ``make clocks``, flow's extraction)
    :header-rows: 1
    :widths: 22 10 18 16 14 20
 
@@ -173,39 +174,39 @@ interfaces, so the top must check hold at FF with the abstract.
      - limit
    * - ``core_clk``
      - SS
-     - 373.6 ps
-     - 342.5 ps
-     - 56.7 ps
+     - 370.9 ps
+     - 341.8 ps
+     - 54.9 ps
      - insertion 380 ps, skew 60 ps
    * - ``core_clk``
      - FF
-     - 261.4 ps
-     - 232.0 ps
-     - 47.3 ps
+     - 258.2 ps
+     - 231.6 ps
+     - 43.4 ps
      -
    * - ``cfg_clk``
      - SS
-     - 328.0 ps
-     - 325.1 ps
-     - 4.4 ps
+     - 333.3 ps
+     - 329.9 ps
+     - 5.3 ps
      - insertion 450 ps, skew 60 ps
    * - ``cfg_clk``
      - FF
-     - 195.5 ps
-     - 193.9 ps
-     - 3.5 ps
+     - 209.8 ps
+     - 208.0 ps
+     - 3.3 ps
      -
    * - ``rx_fclk0`` to ``rx_fclk3``
      - SS
-     - 84.9 to 99.3 ps
-     - 83.4 to 98.3 ps
-     - 4.2 ps or less
+     - 85.4 to 98.8 ps
+     - 83.8 to 97.4 ps
+     - 4.6 ps or less
      - insertion 380 ps, skew 60 ps
    * - ``rx_fclk0`` to ``rx_fclk3``
      - FF
-     - 54.5 to 63.3 ps
-     - 52.6 to 62.3 ps
-     - 4.9 ps or less
+     - 54.9 to 62.8 ps
+     - 52.7 to 61.4 ps
+     - 6.4 ps or less
      -
 
 Each register's arrival is taken midway between its early and late value. Insertion is the
@@ -214,7 +215,7 @@ latest of these, skew the spread between the latest and the earliest. ``cfg_clk`
 
 ``cfg_clk`` is ``core_clk`` divided by two on the block. The divider flop hangs on an early tap of
 the core tree, so that ``cfg_clk`` reaches its registers close to the core registers' mean
-arrival (17 ps earlier at SS, 38 ps at FF). The top never sees ``cfg_clk`` itself. It gets
+arrival (12 ps earlier at SS, 24 ps at FF). The divider flop, its buffer and the test multiplexer are SLVT cells like the tree's, so that this lead changes little between corners. The top never sees ``cfg_clk`` itself. It gets
 ``cfg_phase``, a ``core_clk`` output that is high in each core cycle that ends on a rising edge of
 ``cfg_clk``, and stays high while the divider is held at power-up. The divider is held only while
 both ``core_rst_n`` and ``cfg_rst_n`` are low, so ``cfg_clk`` runs through either reset alone.
@@ -223,7 +224,7 @@ Each ``rx_fclk<i>`` is forwarded with its channel's data from the PHY and is asy
 other clock. The top must not put it on a balanced tree. It should route it like one more bit of
 its group, to keep the data window at the block's pins:
 
-.. list-table:: Ingress window (specification; route-08)
+.. list-table:: Ingress window (specification; eco-01)
    :header-rows: 1
    :widths: 40 60
 
@@ -342,7 +343,7 @@ pin at 200 MHz (5.0 ns). ``test_mode`` at 1 replaces ``cfg_clk`` by ``core_clk``
 configuration flops shift on ``core_clk``. In mode ``func`` both pins are 0, and every
 ``scan_out`` is 0.
 
-.. list-table:: Scan chains (route-08's stitching)
+.. list-table:: Scan chains (eco-01's stitching)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -435,12 +436,17 @@ What was run
 
    * - check
      - run and result
-   * - layout figures: outline, pins, supply straps, clocks, ingress window, scan chains
-     - route-08 (RTL 8db0d73, flow 137d78d)
-   * - whole sign-off, including drop, power, slack in both modes at SS, TT and FF
-     - signoff-05 on route-08's layout: SIGNOFF PASS; func setup met by 0.1 ps at SS
+   * - outline, pins and supply straps
+     - route-08 (RTL 8db0d73, flow 137d78d); eco-01 keeps its floorplan
+   * - clocks, ingress window, scan chains
+     - eco-01 (flow adde636, checks at 6af238d)
+   * - sign-off on eco-01's layout
+     - partial runs only: signoff-06a (parasitics, slack, electrical: func setup +0.9 ps at SS,
+       hold +7.6 ps at FF) and signoff-06b (layout, logic, drop and power checks); no whole run
+       yet. signoff-05 passed whole on route-08's layout.
    * - per-bit capture skew
-     - ``make capture-skew`` on route-08: all 1,088 bits within ±120 ps
+     - ``make capture-skew`` on eco-01: all 1,088 bits within ±120 ps, -77.9 to +19.1 ps at SS and
+       -52.6 to +6.8 ps at FF (runs/capture-skew-eco-01.tsv)
    * - ``make handoff`` and the check of the abstracts against flat timing
      - not run for these notes
    * - the block inside the station top, with the top's clock tree, drop and timing
