@@ -109,5 +109,6 @@ Not run here
 ------------
 
 drc, clocks, sdc, constrained, exceptions, crossings, the function checks and record were not run on
-this layout; they belong to the whole run of ``make signoff``. In signoff-06b the goals check
-reported ``bench_line_rate_pct`` as unmeasured, since the bench was left out; die_area_um2 passed.
+this layout; they belong to the whole run of ``make signoff``. signoff-06b ended in SIGNOFF FAIL
+because its goals check had no ``bench_line_rate_pct``, the bench being left out of the run; the
+goal on die_area_um2 passed there, and the other 13 checks passed.
