@@ -448,6 +448,13 @@ What was run
      - ``make capture-skew`` on eco-01: all 1,088 bits within ±120 ps, -77.9 to +19.1 ps at SS and
        -52.6 to +6.8 ps at FF (runs/capture-skew-eco-01.tsv)
    * - ``make handoff`` and the check of the abstracts against flat timing
-     - not run for these notes
+     - one whole ``make handoff`` at c52844f on eco-01's layout (37 minutes 48 seconds at eight
+       threads, exit status 0): every view written, 11 view and LEF checks passed, and the
+       abstracts agree with flat timing from -0.79 to +9.88 ps (func SS), -0.40 to +10.43 ps
+       (func TT), -0.23 to +7.73 ps (func FF), -0.95 to +9.73 ps (shift SS) and -0.28 to
+       +7.68 ps (shift FF), positive where the abstract is pessimistic. 18 sampled ports have no
+       timed path on either side (the ``s_axil`` address bits below 4-byte alignment, ``*prot`` and ``wstrb``,
+       which the interface ignores, ``wdata[31]`` above the widest register, the constant OKAY
+       responses, and ``scan_out`` in ``func``)
    * - the block inside the station top, with the top's clock tree, drop and timing
      - not run; these notes give what the top must hold
