@@ -21,7 +21,7 @@ export SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.tsv
 FLOORPLAN := $(FLOORPLAN_DIR)/floorplan.odb
 PLACED := $(PLACE_DIR)/placed.odb
 
-.PHONY: all synth floorplan place cts route eco final signoff early check check-faults equivalence \
+.PHONY: all synth floorplan place cts route eco final signoff release early check check-faults equivalence \
 	clocks clock-faults route-check route-faults scan-flush scan-faults reset-x reset-faults views \
 	unit function pictures model test unit-sizes clean FORCE
 .DELETE_ON_ERROR:
@@ -396,10 +396,20 @@ pictures: $(PLACED)
 # (47 GB) held at most 39 GB with a second, two-job run beside it; at two checks at a time the deck's
 # windows alone took most of a day (signoff-03b). Its figures go to runs/signoff.csv. The clock tables
 # come first, since the faults check plants its faults in copies of them.
+SIGNOFF_BARS := --record
 signoff: $(FINAL) $(VIEW_LIBS)
 	status=0; $(MAKE) -k --no-print-directory clocks capture-skew || status=1; \
-	$(signoff_run) -j 5 --record || status=1; \
+	$(signoff_run) -j 5 $(SIGNOFF_BARS) || status=1; \
 	$(MAKE) -k --no-print-directory route-check scan-flush reset-x || status=1; exit $$status
+
+# A release: the same run with the release bars, which allow nothing open, compared with
+# runs/signoff.csv rather than writing it, and beside it the hand-off views and their check (38
+# minutes, at most 4.4 GB), whose log is printed when both have ended. The views' make holds the
+# layout that this one has brought up to date, so the two never check the stages at once.
+release: $(FINAL) $(VIEW_LIBS)
+	status=0; $(MAKE) --no-print-directory -o $(LAYOUT) -o $(FINAL) handoff > $(BUILD)/handoff.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_BARS=--release signoff || status=1; \
+	wait $$views || { status=1; echo "make handoff failed"; }; cat $(BUILD)/handoff.log; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CI_DIR)

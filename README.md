@@ -73,6 +73,8 @@ skew, scan flush, reset). What stays open:
     make capture-skew  # every ingress bit's capture skew at SS and FF
     make views         # the memory views that the sign-off configuration reads
     make signoff       # the layout to GDS, the sign-off command, then the project's checks of the layout
+    make handoff       # the views for the station top and the check of the timing abstracts
+    make release       # make signoff with the release bars, compared with runs/signoff.csv, and make handoff
 
 `build/` is a scratch folder; every result is rebuilt from the committed files. The tools and the
 step each one runs are listed in the [tool notes](tools/README.rst).
