@@ -23,7 +23,7 @@ PLACED := $(PLACE_DIR)/placed.odb
 
 .PHONY: all synth floorplan place cts route eco final signoff release early check check-faults equivalence \
 	clocks clock-faults route-check route-faults scan-flush scan-faults reset-x reset-faults views \
-	unit function pictures model test unit-sizes clean FORCE
+	unit function pictures layout-pictures model test unit-sizes clean FORCE
 .DELETE_ON_ERROR:
 
 all: check
@@ -390,6 +390,11 @@ test:
 
 pictures: $(PLACED)
 	$(call picture,$(PLACE_DIR)/placed.def,$(PLACE_DIR))
+
+# The same pictures of the layout that the ECO stage writes, in $(ECO_DIR)/pictures as eco*.png
+layout-pictures: $(LAYOUT)
+	mkdir -p $(ECO_DIR)/pictures
+	$(call picture,$(LAYOUT_DEF),$(ECO_DIR)/pictures)
 
 # The whole level: layout to GDS, the sign-off command, then the project's own checks of the layout
 # Five checks at a time: the whole run signoff-05 took 4 hours 46 minutes that way, and the machine
