@@ -381,10 +381,10 @@ points. Each has its run or test here.
      - The README said "not signed off" beside a table row of SIGNOFF PASS, and the passing run
        had been started by hand on a layout of ``make final``, not through ``make signoff`` from a
        clean checkout.
-     - The README gives one verdict. The layout has changed since signoff-05 (eco-01), so the design
-       is not signed off until ``make signoff`` passes on it from a clean checkout; that run is
-       still to be made.
-     - open
+     - The README gives one verdict, from ``make signoff`` in a clean checkout of c52844f on
+       eco-01's layout: SIGNOFF PASS, 29 checks passed, with the die area goal judged; that run
+       wrote runs/signoff.csv.
+     - signoff-07
    * - F2
      - No ECO stage; every repair after routing sat in the route stage.
      - ``flow/eco.tcl`` (``make eco``) repairs the routed database on extracted wires at SS, TT and
@@ -402,8 +402,9 @@ points. Each has its run or test here.
      - Setup repair stopped at zero slack, so closure rested on two extractions agreeing within 1 ps.
      - The ECO stage aims at +5 ps setup and +8 ps hold. Measured on eco-01, sign-off reads paths
        between registers better than the flow and input ports 4.5 ps worse (+0.9 ps on
-       ``eg2_ready``), hold 0.5 ps worse. The setup margin on input ports is still thin.
-     - signoff-06a; open
+       ``eg2_ready``), hold 0.5 ps worse. Sign-off passes, but the setup margin on input ports is
+       still thin.
+     - signoff-06a, signoff-07; open
    * - F5
      - Seven mutants survived with no better test.
      - Unit benches fail on four (15, 20, 26 and 107); sign-off's mutant check runs the block's

@@ -160,7 +160,12 @@ about 341.8 ps after the edge reaches the block's ``core_clk`` pin, and then has
 edge to the pin. The Liberty abstracts are written with the propagated clock trees, so their arcs
 count from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block
 need not match the top's tree, and the difference at FF comes out of the hold margin at the
-interfaces, so the top must check hold at FF with the abstract.
+interfaces, so the top must check hold at FF with the abstract. Inside the block, the least hold
+slack is +7.6 ps at FF in sign-off's extraction (signoff-07, from
+``u_buffer_manager.out_free_taken_chunk[1]`` into ``g_egress[1].u_egress.u_release.free_chunk[4]``).
+A flat run of the top, with its own wires at the block's pins and its own clock arrival at the
+``core_clk`` pin, can read that margin smaller than the block alone, so the top's flat timing at FF
+should include the block's internal hold paths, not only its ports.
 
 .. list-table:: Clock arrival at the registers (eco-01, ``make clocks``, flow's extraction)
    :header-rows: 1
@@ -441,9 +446,8 @@ What was run
    * - clocks, ingress window, scan chains
      - eco-01 (flow adde636, checks at 6af238d)
    * - sign-off on eco-01's layout
-     - partial runs only: signoff-06a (parasitics, slack, electrical: func setup +0.9 ps at SS,
-       hold +7.6 ps at FF) and signoff-06b (layout, logic, drop and power checks); no whole run
-       yet. signoff-05 passed whole on route-08's layout.
+     - signoff-07: ``make signoff`` from a clean checkout of c52844f, SIGNOFF PASS with 29 checks
+       passed (func setup +0.9 ps at SS, hold +7.6 ps at FF; drop 0.875% VDD, 0.868% VSS)
    * - per-bit capture skew
      - ``make capture-skew`` on eco-01: all 1,088 bits within ±120 ps, -77.9 to +19.1 ps at SS and
        -52.6 to +6.8 ps at FF (runs/capture-skew-eco-01.tsv)

@@ -8,12 +8,11 @@ one flat ASAP7 block with 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C
 
 <img src="runs/routed_small.png" width="240" alt="routed layout of the block">
 
-The design is **not signed off**. The layout that the flow now builds (eco-01, with the timing ECO
-stage) has passed sign-off's timing, layout, logic and fault checks in two partial runs, but no
-whole run of `make signoff` from a clean checkout has been made on it yet. The earlier SIGNOFF PASS
-(signoff-05) was for route-08's layout, which the flow no longer builds. The layout is routed on M2
-to M7 (M1 only for the ways into cell pins) with no router marker, filled and streamed to GDS. The
-RTL is frozen at 8db0d73 (specification, section RTL freeze).
+The design is **signed off**: `make signoff` from a clean checkout of c52844f gave SIGNOFF PASS
+on eco-01's layout (run signoff-07, 29 checks passed, none open). The layout is routed on M2 to M7
+(M1 only for the ways into cell pins) with no router marker, repaired on extracted wires by the ECO
+stage, filled and streamed to GDS. The RTL is frozen at 8db0d73 (specification, section RTL
+freeze). Release 1.0 is not made yet (see below).
 
 ## Targets and results
 
@@ -25,13 +24,13 @@ layout from 6af238d (eight threads; CI repeats the flow from committed files). R
 |---|---|---|---|
 | sustained line rate (`bench_line_rate_pct`) | at least 99.5 | 100.0 | bench `workload`, 8db0d73 |
 | testbench on the RTL | every run passes | 12 of 12 | bench, 8db0d73 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; unit benches fail on 4 of the 7 survivors | mutants run at 8986269 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; unit benches fail on 4 of the 7 survivors | signoff-07, c52844f |
 | line and branch coverage | 90% | 99.87% of lines, 99.34% of branches | sign-off coverage, 8db0d73 |
 | equivalence, routed netlist to RTL | proved | proved | CI at each landing |
 | core_clk setup at SS, placed (5% OCV, 20 ps) | -33 ps before routing | +10.8 ps, no end missed | place-11 |
 | setup and hold after the ECO, func and shift, SS, TT and FF (the flow's extraction) | 0 | core_clk +5.4 ps SS, cfg_clk +62.7 ps, rx_fclk +196.8 ps; hold +8.1 ps or better FF | eco-01 |
-| setup and hold, func and shift at SS, TT, FF (sign-off's extraction) | 0 | 42 of 42 items; func setup +0.9 ps SS (input `eg2_ready`), +91.3 ps TT, +130.7 ps FF; hold +23.2 ps SS, +14.0 ps TT, +7.6 ps FF; shift setup +207.4 ps or better, hold as func | signoff-06a, eco-01's layout |
-| router markers, M1 to M7 | 0 | 0, no wiring fault, none added by fill; sign-off routing 0 opens of 184,464 nets, 0 shorts | eco-01, signoff-06b |
+| setup and hold, func and shift at SS, TT, FF (sign-off's extraction) | 0 | 42 of 42 items; func setup +0.9 ps SS (input `eg2_ready`), +91.3 ps TT, +130.7 ps FF; hold +23.1 ps SS, +14.0 ps TT, +7.6 ps FF; shift setup +207.4 ps or better, hold as func | signoff-07, c52844f |
+| router markers, M1 to M7 | 0 | 0, no wiring fault, none added by fill; sign-off routing 0 opens of 184,464 nets, 0 shorts | eco-01, signoff-07 |
 | core_clk insertion, SS and FF | 380 ps | 370.9 ps SS, 258.2 ps FF | eco-01 |
 | core_clk skew, SS and FF | 60 ps | 54.9 ps SS, 43.4 ps FF | eco-01 |
 | cfg_clk insertion, skew | 450 ps, 60 ps | 333.3 ps, 5.3 ps SS; 209.8 ps, 3.3 ps FF | eco-01 |
@@ -42,8 +41,8 @@ layout from 6af238d (eight threads; CI repeats the flow from committed files). R
 | no control output unknown after reset | none | none, RTL and routed netlist | CI at each landing |
 | starting utilization | 58% | 58.00% at the floorplan; die 256.986 x 411.210 um | RTL 8db0d73 (freeze) |
 | planned size | about 85,000 cells | 148,072 synthesized (the specification corrects the plan) | RTL 8db0d73 |
-| static IR drop | 2% per rail | 0.875% VDD, 0.868% VSS (sign-off `ir`, bump sources) | signoff-06b, eco-01's layout |
-| sign-off | SIGNOFF PASS from `make signoff` | not yet run on eco-01's layout; partial runs signoff-06a (3 checks) and 06b (13 checks passed, goals left without the bench's figure); signoff-05 passed on route-08's layout | signoff-06a, 06b at 6af238d |
+| static IR drop | 2% per rail | 0.875% VDD, 0.868% VSS (sign-off `ir`, bump sources) | signoff-07, c52844f |
+| sign-off | SIGNOFF PASS from `make signoff` | SIGNOFF PASS, 29 checks passed, die area goal 105,675 um2 (at most 105,676), faults 16 of 16; not applicable: frozen, antenna, rebuilt, levels, record | signoff-07, c52844f |
 
 Figures from routing are the layout tool's own extraction; sign-off extracts again. Every figure
 that depends on the SRAMs is an estimate, since their views are typical only.
@@ -51,11 +50,11 @@ that depends on the SRAMs is an estimate, since their views are typical only.
 ## What is open
 
 `signoff/pending` is empty, and the flow's own checks pass on eco-01 (route check, clocks, capture
-skew, scan flush, reset). What stays open:
+skew, scan flush, reset) in the same run ([signoff-07](runs/signoff-07-make-signoff.rst)). What
+stays open:
 
-- No whole sign-off run of `make signoff` from a clean checkout has been made on eco-01's layout;
-  drc, clocks, sdc, constrained, exceptions, crossings, the function checks and record were not run
-  on it (see [eco-01](runs/eco-01-cfg-branch-and-eco.rst)).
+- Release 1.0: `make release` (the same run with the release bars, compared with runs/signoff.csv,
+  and `make handoff` beside it) has not been run yet; it takes about five hours.
 - The flow reads input ports about 4.5 ps better than sign-off, so the ECO stage's 5 ps setup margin
   left sign-off's func setup at +0.9 ps on `eg2_ready` and +2.4 ps on a scan input.
 - Seven mutants survive sign-off's mutant check (26 of 30, 17 of 20; the bars pass). Unit benches
@@ -63,6 +62,14 @@ skew, scan flush, reset). What stays open:
   interface forbids (design review, surviving mutants).
 - The scan flush does not catch two flops swapped inside one chain, since the chain listing gives
   only each chain's length and ends.
+
+## Release 1.0
+
+Not made yet. The candidate is the layout signed off by signoff-07 (c52844f); the hand-off views
+built from it by `make handoff` at c52844f pass their checks, and the timing abstracts agree with
+flat timing from -0.95 to +10.43 ps (positive where the abstract is pessimistic; see the
+[integration notes](doc/integration.rst)). The release is made by `make release` from a clean
+checkout of the release commit, which this section will then name.
 
 ## Building and testing
 
