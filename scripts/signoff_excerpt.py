@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Excerpt of a sign-off run for runs/: every line the sign-off command printed, then the worst
-func setup path at SS and the worst func hold path at FF from its timing reports.
+"""Excerpt of a sign-off run for runs/: every line the sign-off command printed, then the func
+setup path of least slack at SS and the func hold path of least slack at FF, over the path groups
+of its timing reports.
 
 Usage: signoff_excerpt.py --log LOG --reports DIR --title TEXT --out FILE
 
@@ -34,16 +35,24 @@ def command_lines(log):
 
 
 def worst_path(report):
+    """The path of least slack among the report's paths (one report holds a path per group)."""
     lines = report.read_text(errors="replace").splitlines()
-    for begin, line in enumerate(lines):
+    paths = []
+    begin = None
+    for i, line in enumerate(lines):
         if line.startswith("Startpoint:"):
-            break
-    else:
-        raise ValueError(f"{report}: no path")
-    for end in range(begin, len(lines)):
-        if re.search(r"\bslack \((MET|VIOLATED)\)", lines[end]):
-            return lines[begin:end + 1]
-    raise ValueError(f"{report}: the first path has no slack line")
+            begin = i
+        match = re.search(r"(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", line)
+        if match:
+            if begin is None:
+                raise ValueError(f"{report}:{i + 1}: a slack line outside a path")
+            paths.append((float(match.group(1)), lines[begin:i + 1]))
+            begin = None
+    if not paths:
+        raise ValueError(f"{report}: no path with a slack line")
+    if begin is not None:
+        raise ValueError(f"{report}: the last path has no slack line")
+    return min(paths, key=lambda path: path[0])[1]
 
 
 def main():
