@@ -448,12 +448,18 @@ What was run
    * - sign-off on eco-01's layout
      - signoff-07: ``make signoff`` from a clean checkout of c52844f, SIGNOFF PASS with 29 checks
        passed (func setup +0.9 ps at SS, hold +7.6 ps at FF; drop 0.875% VDD, 0.868% VSS)
+   * - release 1.0
+     - release-1.0: ``make release`` from a clean checkout of 94e26b6 with an empty build folder.
+       The flow rebuilt the same ECO database as eco-01; the sign-off with the release bars gave
+       SIGNOFF PASS with 30 checks passed and the figures of signoff-07; ``make handoff`` beside
+       it wrote every view with the sizes and agreement given here, and its checks passed
    * - per-bit capture skew
      - ``make capture-skew`` on eco-01: all 1,088 bits within ±120 ps, -77.9 to +19.1 ps at SS and
-       -52.6 to +6.8 ps at FF (runs/capture-skew-eco-01.tsv)
+       -52.6 to +6.8 ps at FF (runs/capture-skew-eco-01.tsv); release-1.0 wrote the same table
    * - ``make handoff`` and the check of the abstracts against flat timing
-     - one whole ``make handoff`` at c52844f on eco-01's layout (37 minutes 48 seconds at eight
-       threads, exit status 0): every view written, 11 view and LEF checks passed, and the
+     - ``make handoff`` at c52844f on eco-01's layout (37 minutes 48 seconds at eight threads,
+       exit status 0), and again in release-1.0 at 94e26b6 (17 minutes, exit status 0) with the
+       same sizes and figures: every view written, 11 view and LEF checks passed, and the
        abstracts agree with flat timing from -0.79 to +9.88 ps (func SS), -0.40 to +10.43 ps
        (func TT), -0.23 to +7.73 ps (func FF), -0.95 to +9.73 ps (shift SS) and -0.28 to
        +7.68 ps (shift FF), positive where the abstract is pessimistic. 18 sampled ports have no

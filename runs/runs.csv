@@ -42,3 +42,4 @@ eco-01,adde636 (route-08's placement),ECO (routed and extracted again),5.4,62.7,
 signoff-06a,6af238d (eco-01's layout),"sign-off parasitics, slack, electrical",0.9,,,0,7.6,8,,,257.0 x 411.2,,eco-01-cfg-branch-and-eco.rst
 signoff-06b,6af238d (eco-01's layout),"sign-off layout, logic and faults checks (goals partial)",,,,,,,0,31875,257.0 x 411.2,,eco-01-cfg-branch-and-eco.rst
 signoff-07,c52844f (eco-01's layout),sign-off (make signoff from a clean checkout: SIGNOFF PASS),0.9,,,0,7.6,8,0,31875,257.0 x 411.2,,signoff-07-make-signoff.rst
+release-1.0,94e26b6 (eco-01's layout rebuilt from nothing),"release: make release from a clean checkout (SIGNOFF PASS with the release bars, make handoff passed)",0.9,,,0,7.6,8,0,31875,257.0 x 411.2,,release-1.0-make-release.rst

@@ -8,11 +8,12 @@ one flat ASAP7 block with 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C
 
 <img src="runs/routed_small.png" width="240" alt="routed layout of the block">
 
-The design is **signed off**: `make signoff` from a clean checkout of c52844f gave SIGNOFF PASS
-on eco-01's layout (run signoff-07, 29 checks passed, none open). The layout is routed on M2 to M7
-(M1 only for the ways into cell pins) with no router marker, repaired on extracted wires by the ECO
-stage, filled and streamed to GDS. The RTL is frozen at 8db0d73 (specification, section RTL
-freeze). Release 1.0 is not made yet (see below).
+The design is **signed off and released as 1.0** at 94e26b6: `make release` from a clean checkout
+of that commit, with an empty build folder, rebuilt eco-01's layout and gave SIGNOFF PASS with the
+release bars (run release-1.0, 30 checks passed, none open), and its hand-off views passed their
+checks. The layout is routed on M2 to M7 (M1 only for the ways into cell pins) with no router
+marker, repaired on extracted wires by the ECO stage, filled and streamed to GDS. The RTL is frozen
+at 8db0d73 (specification, section RTL freeze).
 
 ## Targets and results
 
@@ -43,6 +44,8 @@ layout from 6af238d (eight threads; CI repeats the flow from committed files). R
 | planned size | about 85,000 cells | 148,072 synthesized (the specification corrects the plan) | RTL 8db0d73 |
 | static IR drop | 2% per rail | 0.875% VDD, 0.868% VSS (sign-off `ir`, bump sources) | signoff-07, c52844f |
 | sign-off | SIGNOFF PASS from `make signoff` | SIGNOFF PASS, 29 checks passed, die area goal 105,675 um2 (at most 105,676), faults 16 of 16; not applicable: frozen, antenna, rebuilt, levels, record | signoff-07, c52844f |
+| release sign-off | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS, 30 checks passed, record 16 of 16 figures within their bars of runs/signoff.csv; every figure above from sign-off repeated | release-1.0, 94e26b6 |
+| hand-off abstracts against flat timing | within 2 ps optimistic, 15 ps pessimistic | -0.95 to +10.43 ps over func SS, TT, FF and shift SS, FF | release-1.0, 94e26b6 |
 
 Figures from routing are the layout tool's own extraction; sign-off extracts again. Every figure
 that depends on the SRAMs is an estimate, since their views are typical only.
@@ -50,11 +53,9 @@ that depends on the SRAMs is an estimate, since their views are typical only.
 ## What is open
 
 `signoff/pending` is empty, and the flow's own checks pass on eco-01 (route check, clocks, capture
-skew, scan flush, reset) in the same run ([signoff-07](runs/signoff-07-make-signoff.rst)). What
-stays open:
+skew, scan flush, reset) in the same run ([release-1.0](runs/release-1.0-make-release.rst),
+as before in [signoff-07](runs/signoff-07-make-signoff.rst)). What stays open:
 
-- Release 1.0: `make release` (the same run with the release bars, compared with runs/signoff.csv,
-  and `make handoff` beside it) has not been run yet; it takes about five hours.
 - The flow reads input ports about 4.5 ps better than sign-off, so the ECO stage's 5 ps setup margin
   left sign-off's func setup at +0.9 ps on `eg2_ready` and +2.4 ps on a scan input.
 - Seven mutants survive sign-off's mutant check (26 of 30, 17 of 20; the bars pass). Unit benches
@@ -65,11 +66,23 @@ stays open:
 
 ## Release 1.0
 
-Not made yet. The candidate is the layout signed off by signoff-07 (c52844f); the hand-off views
-built from it by `make handoff` at c52844f pass their checks, and the timing abstracts agree with
-flat timing from -0.95 to +10.43 ps (positive where the abstract is pessimistic; see the
-[integration notes](doc/integration.rst)). The release is made by `make release` from a clean
-checkout of the release commit, which this section will then name.
+Release 1.0 is commit **94e26b6**, signed off. `make release` in a clean checkout of it, beside the
+locked limits and with an empty build folder, ran on 2026-12-23 from 20:46 to 23:34 UTC with exit
+status 0 ([record](runs/release-1.0-make-release.rst), [excerpt](runs/release-1.0-excerpt.txt)):
+
+- The flow rebuilt the layout from the committed files in 12 minutes; the ECO stage's database is
+  the same file as eco-01's, so every eco-01 figure above is the release's.
+- `signoff run -j 5 --release`: **SIGNOFF PASS**, 30 checks passed, nothing open; not applicable:
+  frozen, antenna, rebuilt, levels. Its 16 recorded figures each lie within their bars of
+  runs/signoff.csv.
+- The project's checks in the same run passed: clocks, capture skew of all 1,088 ingress bits,
+  route check, scan flush, reset.
+- `make handoff` beside it wrote every view, passed its 11 view and LEF checks, and found the
+  timing abstracts within -0.95 to +10.43 ps of flat timing (positive where the abstract is
+  pessimistic; see the [integration notes](doc/integration.rst)).
+
+The hand-off views are not committed: `make handoff` rebuilds them into build/handoff/ from a
+clean checkout of 94e26b6, running the flow first (12 and 17 minutes in release-1.0).
 
 ## Building and testing
 
