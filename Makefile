@@ -104,7 +104,7 @@ cts: $(CLOCKED)
 # Routing: global route, repair on its wires, detailed route on M1 to M7, repair on extracted wires
 ROUTE_DIR := $(BUILD)/route
 ROUTED := $(ROUTE_DIR)/routed.odb
-ROUTE_INPUTS := $(CLOCKED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/route.tcl flow/report.tcl
+ROUTE_INPUTS := $(CLOCKED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/route.tcl flow/report.tcl tools/layout.tcl
 
 $(ROUTE_DIR)/inputs.hash: $(CLOCKED) FORCE
 	@mkdir -p $(ROUTE_DIR)
@@ -119,7 +119,7 @@ route: $(ROUTED)
 # Timing ECO: repair with margins on extracted wires at SS, TT and FF in both modes, routed again
 ECO_DIR := $(BUILD)/eco
 ECO := $(ECO_DIR)/eco.odb
-ECO_INPUTS := $(ROUTED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/eco.tcl flow/report.tcl
+ECO_INPUTS := $(ROUTED) $(CONSTRAINTS) flow/setup.tcl flow/clock_corners.tcl flow/eco.tcl flow/report.tcl tools/layout.tcl
 
 $(ECO_DIR)/inputs.hash: $(ROUTED) FORCE
 	@mkdir -p $(ECO_DIR)

@@ -2,6 +2,7 @@
 
 set flow_corners {slow typical fast}
 source flow/clock_corners.tcl
+source tools/layout.tcl
 time_both_modes
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.15
@@ -46,14 +47,13 @@ set limits_before [limit_violations]
 set masters_before [cell_masters]
 
 # Repair on extracted wires, routed and extracted again in each round
-repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args $extraction -route_args $route_layers
-finish_route
+repair_on_extracted_wires 3 $setup_margin $hold_margin $extraction $route_layers
+mend_route_markers
 detailed_route {*}$route_layers -check_only -output_drc $out/drc.rpt
 set file [open $out/drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $file]]
 close $file
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 check_antennas -report_file $out/antennas.txt
 check_placement -verbose
 global_connect

@@ -1,6 +1,7 @@
 # Global routing, repair on its wires, antennas and detailed routing on M1 to M7
 
 source flow/clock_corners.tcl
+source tools/layout.tcl
 time_both_modes
 
 # Capacity
@@ -90,14 +91,13 @@ set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
 detailed_route {*}$route_layers -output_drc $out/drc.rpt -verbose 1
 
 # Repair on extracted wires, routed again in each round
-repair_routed_timing -rounds 3 -hold_margin 2 -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args $route_layers
-finish_route
+repair_on_extracted_wires 3 "" 2 [list -ext_model_file $rcx_rules] $route_layers
+mend_route_markers
 detailed_route {*}$route_layers -check_only -output_drc $out/drc.rpt
 set file [open $out/drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $file]]
 close $file
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 check_antennas -report_file $out/antennas.txt
 
 write_db $out/routed.odb
