@@ -84,6 +84,11 @@ status 0 ([record](runs/release-1.0-make-release.rst), [excerpt](runs/release-1.
 The hand-off views are not committed: `make handoff` rebuilds them into build/handoff/ from a
 clean checkout of 94e26b6, running the flow first (12 and 17 minutes in release-1.0).
 
+Commits after 94e26b6 add the release's records and the excerpt script, and move the layout tool's
+own repair, marker and wiring commands from `flow/` into `tools/layout.tcl`. At 4095061 the flow
+rebuilt from nothing gives the same routed and ECO databases, netlist and DEF as the release (the
+GDS differs only in its date stamps); sign-off has not been run again at that commit.
+
 ## Building and testing
 
     make test          # the CI checks: unit benches, the testbench with mutants, the flow through
