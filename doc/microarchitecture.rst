@@ -367,12 +367,16 @@ signals. Events come from the core as one-cycle pulses on ``core_clk`` and are c
 Clears and W1C writes from the cfg side act once, in the core cycle in which ``cfg_phase`` is
 high.
 
-The AXI4-Lite ready and valid outputs and ``irq`` are forced to 0 by ``cfg_early_reset`` in a
-gate just before the pins. This is the ``early_reset`` of the cfg reset synchronizer, set by
-``cfg_rst_n`` without a clock edge and released two ``cfg_clk`` edges ahead of ``cfg_reset``. We
-need it because the cfg flops are reset only synchronously, and at power-up, with both reset pins
-low, the divider holds ``cfg_clk``, so these flops keep their power-up values until ``cfg_clk``
-runs. The release comes from a ``cfg_clk`` flop, so the outputs keep their ``cfg_clk`` timing. The
+The AXI4-Lite ready and valid outputs and ``irq`` are forced to 0 by ``cfg_early_reset`` and
+``cfg_reset`` in a gate just before the pins. ``cfg_early_reset`` is the ``early_reset`` of the cfg
+reset synchronizer, set by ``cfg_rst_n`` without a clock edge and released two ``cfg_clk`` edges
+ahead of ``cfg_reset``. We need it because the cfg flops are reset only synchronously, and at
+power-up, with both reset pins low, the divider holds ``cfg_clk``, so these flops keep their
+power-up values until ``cfg_clk`` runs. The synchronizer's own plain flops are among them, so
+``cfg_reset`` only becomes reliable at the second edge after the release, just as
+``cfg_early_reset`` falls, and the flops behind the gate may have loaded power-up values by then.
+That is why each output is also masked by ``cfg_reset`` until the slave leaves reset. The release
+comes from a ``cfg_clk`` flop, so the outputs keep their ``cfg_clk`` timing. The
 assertion is a path from the pin through the flop's clear to the ports and has no clock. It
 reaches no other logic, in particular not the write strobe into the core counters, so a write
 whose handshake the gate cuts can still clear a counter.

@@ -289,7 +289,7 @@ module pbuf_csr
       irq_register <= irq_request;
   end
 
-  assign irq = irq_register && !cfg_early_reset;
+  assign irq = irq_register && !cfg_reset && !cfg_early_reset;
 
   // Core status
   always_ff @(posedge core_clock) begin

@@ -8,6 +8,7 @@ module reset_x_tb;
   localparam int  HELD_FROM_CYCLE = 8;
   localparam int  SETTLE_CYCLES = 8;
   localparam int  CHECK_CYCLES = 600;
+  localparam int  EDGES_IN_RESET = 4;
 
   `include "pbuf_gate_ports.svh"
 
@@ -23,6 +24,10 @@ module reset_x_tb;
   bit      counting;
   int      header_grants [4];
   int      chunk_grants [4];
+  int      core_edges_released;
+  int      cfg_edges_released;
+  logic    cfg_phase_last;
+  bit      window_open;
 
   // Clocks
   // The rx clocks start at different phases, since they are asynchronous to each other and to core_clk.
@@ -82,11 +87,17 @@ module reset_x_tb;
     value_not_held[name] = value;
   endfunction
 
-  // Outputs that the interface holds while a reset pin is low: AXI4-Lite ready and valid and irq
+  // Outputs that the interface holds while a domain is in reset: AXI4-Lite ready and valid and irq
   // under cfg_rst_n, egress valid and credit grants under core_rst_n, and cfg_phase high while
-  // both are low and the divider is held.
+  // both pins are low and the divider is held. A domain is in reset from the fall of its pin until
+  // its clock's fourth rising edge after the pin rises, the earliest edge at which its logic may
+  // leave reset.
+  function automatic bit in_reset(logic pin, int edges_released);
+    return pin !== 1'b1 || edges_released < EDGES_IN_RESET;
+  endfunction
+
   function automatic void check_held();
-    if (cfg_rst_n === 1'b0) begin
+    if (in_reset(cfg_rst_n, cfg_edges_released)) begin
       must_hold("s_axil_awready", s_axil_awready, '0);
       must_hold("s_axil_wready", s_axil_wready, '0);
       must_hold("s_axil_bvalid", s_axil_bvalid, '0);
@@ -95,7 +106,7 @@ module reset_x_tb;
       must_hold("irq", irq, '0);
     end
 
-    if (core_rst_n === 1'b0) begin
+    if (in_reset(core_rst_n, core_edges_released)) begin
       must_hold("eg0_valid", eg0_valid, '0);
       must_hold("eg1_valid", eg1_valid, '0);
       must_hold("eg2_valid", eg2_valid, '0);
@@ -162,6 +173,24 @@ module reset_x_tb;
       check_outputs();
   end
 
+  // Edges after each pin's release
+  // A cfg_clk rising edge is the core edge at which cfg_phase falls. While the divider is held,
+  // cfg_phase stays high and no edge is counted.
+  always @(negedge core_clk) begin
+    if (cfg_rst_n !== 1'b1)
+      cfg_edges_released = 0;
+    else if (cfg_phase_last === 1'b1 && cfg_phase === 1'b0)
+      cfg_edges_released++;
+    cfg_phase_last = cfg_phase;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      core_edges_released = 0;
+    else
+      core_edges_released++;
+  end
+
   // Credits granted once the core is out of reset, which show that the resets have ended
   always @(posedge core_clk) begin
     if (counting) begin
@@ -218,15 +247,16 @@ module reset_x_tb;
     #0.52 rx2_rst_n = 1'b1;
     #2.09 rx3_rst_n = 1'b1;
 
-    holding = 1'b0;
-
     repeat (SETTLE_CYCLES) @(posedge core_clk);
+    window_open = in_reset(cfg_rst_n, cfg_edges_released) || in_reset(core_rst_n, core_edges_released);
+    holding = 1'b0;
     checking = 1'b1;
     repeat (CHECK_CYCLES) @(posedge core_clk);
     checking = 1'b0;
 
     // Report
-    $display("checked held outputs from core cycle %0d of the power-up reset until each pin rose", HELD_FROM_CYCLE);
+    $display("checked held outputs from core cycle %0d of the power-up reset until the %0dth edge of each domain after its pin rose",
+             HELD_FROM_CYCLE, EDGES_IN_RESET);
     $display("checked %0d core cycles from %0d after the last reset release", CHECK_CYCLES, SETTLE_CYCLES);
     for (int i = 0; i < 4; i++)
       $display("NOTE channel %0d granted %0d header and %0d chunk credits after core reset", i, header_grants[i], chunk_grants[i]);
@@ -236,7 +266,10 @@ module reset_x_tb;
       $display("NOT HELD IN RESET %s: %b, first at %0.3f ns", name, value_not_held[name], first_not_held[name]);
     foreach (first_unknown[name])
       $display("UNKNOWN %s: %0d bits, first at %0.3f ns", name, unknown_bits[name], first_unknown[name]);
-    if (first_not_held.num() != 0 || first_unknown.num() != 0)
+    if (window_open)
+      $display("RESET WINDOW NOT ENDED: %0d core and %0d cfg edges after the pins rose, when the checks after reset began",
+               core_edges_released, cfg_edges_released);
+    if (first_not_held.num() != 0 || first_unknown.num() != 0 || window_open)
       $error("RESET X FAIL: %0d outputs not held during reset, %0d control outputs unknown after reset",
              first_not_held.num(), first_unknown.num());
     else

@@ -290,12 +290,12 @@ module pbuf_csr_tb;
             fail($sformatf("chunk_allot[%0d][%0d] %0d, expected %0d", i, k, chunk_allot[i][k], model_chunk_allot[i][k]));
         end
       end
-      if (cfg_edge && irq !== (model_irq && !cfg_early_reset))
-        fail($sformatf("irq %b, expected %b", irq, model_irq && !cfg_early_reset));
+      if (cfg_edge && irq !== (model_irq && !cfg_reset && !cfg_early_reset))
+        fail($sformatf("irq %b, expected %b", irq, model_irq && !cfg_reset && !cfg_early_reset));
     end
 
-    if (cfg_reset && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
-      fail("AXI4-Lite ready or valid high during cfg reset");
+    if (cfg_reset && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq))
+      fail("AXI4-Lite ready or valid or irq high during cfg reset");
 
     // Also at power-up, before any flop of the slave is known
     if (cfg_early_reset && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== '0)
@@ -959,6 +959,43 @@ module pbuf_csr_tb;
     settle();
   endtask
 
+  // Release from power-up
+  // While cfg_clk is held at power-up, the synchronizer's plain flops and the interrupt flops keep
+  // their power-up values. We give them an interrupt pending and a synchronizer output of 0, then
+  // drive the synchronizer's outputs as they move after the pin rises: the early reset for two
+  // edges, then the reset for two more.
+  task automatic test_power_up_release();
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0001);
+    wait_core(1);
+    directed_in_event[0][5] = 1'b1;
+    wait_core(1);
+    directed_in_event[0][5] = 1'b0;
+    wait_cfg(3);
+    checks++;
+    if (irq !== 1'b1)
+      fail("irq low with an enabled status bit set");
+
+    cfg_early_reset = 1'b1;
+    wait_cfg(2);
+    cfg_early_reset = 1'b0;
+    cfg_reset = 1'b1;
+    for (int edge_count = 0; edge_count < 2; edge_count++) begin
+      #(DRIVE_DELAY);
+      checks++;
+      if (irq !== 1'b0)
+        fail($sformatf("irq %b in the reset after a release from power-up", irq));
+      @(posedge cfg_clock);
+    end
+    cfg_reset = 1'b0;
+    wait_cfg(2);
+    checks++;
+    if (irq !== 1'b0)
+      fail("irq high after the reset");
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    settle();
+  endtask
+
   // Watchdog
   initial begin
     repeat (WATCHDOG_CORE_CYCLES) @(posedge core_clock);
@@ -996,6 +1033,8 @@ module pbuf_csr_tb;
     test_core_reset();
     $display("%0.3f ns: test_cfg_reset", $realtime);
     test_cfg_reset();
+    $display("%0.3f ns: test_power_up_release", $realtime);
+    test_power_up_release();
     $display("%0.3f ns: test_random_traffic", $realtime);
     test_random_traffic(200, 60);
     $display("%0.3f ns: test_saturation", $realtime);
