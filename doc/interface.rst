@@ -152,6 +152,8 @@ Ingress frame fields
      - par
      - bit *w*: even parity of 64-bit word *w* (the XOR of its 64 bits), in every valid beat
 
+A field marked on sop or on eop is ignored on other beats.
+
 A TLP is 3 or 4 header DWs, then the payload when Fmt[1] is set (Length DWs, 1024 when Length is
 0), then the digest DW when TD is set. It starts at DW0 of its sop beat, its DWs follow without
 gaps, and a beat never holds parts of two TLPs. A TLP of *D* DWs therefore takes ``ceil(D/8)``
@@ -289,7 +291,8 @@ Each reset pin is asserted asynchronously. The logic of its domain enters reset 
 rising edge of the domain's clock after the pin falls, so its registered outputs hold their reset
 values from the third edge on, and it leaves reset within five edges after the pin rises. ``cfg_clk`` keeps running through any one reset, so every domain sees its clock edges.
 A reset pin must stay low for at least eight cycles of the slowest clock of the domains it
-resets.
+resets. ``rx_fclk<i>`` may stop only while ``rx<i>_rst_n`` is low, and must run for eight cycles
+before the pin rises.
 
 The AXI4-Lite outputs ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid``, and
 ``irq``, do not wait for a clock edge. They are 0 from the moment ``cfg_rst_n`` falls until the
@@ -341,7 +344,7 @@ before it, since it has no credits. Allotment registers are read continuously, s
 allotment stops grants until *outstanding* falls below it.
 
 A channel's grants stop within four core cycles after its logic enters reset, and restart as
-above. The link layer ignores grants while the channel's reset pin is low. A channel's TLP charges
+above. The link layer ignores grants while ``core_rst_n`` or the channel's reset pin is low. A channel's TLP charges
 count as held from the close of a TLP that is stored or returns its credits until its drop record
 or the end of its reads; an aborted TLP, or one cut by a reset or halt, is never charged. The
 restart follows every record that the channel's ingress sent before it, so a TLP cut by the reset
@@ -365,7 +368,7 @@ ingress then checks, in this order:
 #. abort on eop drops the TLP.
 #. Payload parity: a parity error in a word that holds no header DW (the digest and the DWs after
    end_dw included) poisons the TLP and every chunk holding a payload DW of that word. A poisoned
-   TLP leaves with EP set.
+   TLP leaves with EP set. Only a stored TLP counts as poisoned and sets its interrupt bit.
 
 A dropped TLP is counted once, under the first check above that drops it, so an aborted TLP that
 is also over MPS or malformed counts as an MPS or malformed drop. Each valid beat without sop
@@ -426,7 +429,7 @@ a write are handled one at a time; when both are offered in one cycle the write 
    * - 0x004
      - ``STATUS``
      - RO
-     - [3:0] channel halted, [7:4] channel accepting beats, [8] core out of reset
+     - [3:0] channel halted, [7:4] channel out of reset and flushed, and not halted, [8] core out of reset
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
@@ -478,7 +481,8 @@ Counting at the ingress: a poisoned TLP counts as poisoned a few cycles after it
 stored, so a read in between may see the one without the other.
 
 Counting at the egress: a TLP counts as sent when its eop beat moves, nullified TLPs included, and
-a nullified TLP is never counted as an ECRC error.
+a nullified TLP is never counted as an ECRC error. A corrected beat, a nullified TLP and an ECRC
+error are counted before the TLP's eop beat moves, at the latest as it moves.
 
 ``ECC_INJECT``: when bit 0 or bit 1 is set, the next payload beat that channel [3:2] writes into
 a bank gets data bit 0 (single) or bits 0 and 1 (double, also when both bits are set) inverted
