@@ -269,6 +269,8 @@ handoff: $(LAYOUT) $(FINAL)
 	ln -s $(abspath $(HANDOFF_GDS)) $(HANDOFF_DIR)/$(TOP).gds
 	$(call handoff_session,flow/handoff.tcl,func,all,$(LAYOUT),$(HANDOFF_DIR))
 	$(call handoff_session,flow/handoff.tcl,shift,all,$(LAYOUT),$(HANDOFF_DIR))
+	python3 scripts/abstract_outline.py --lef $(HANDOFF_DIR)/work/$(TOP).full.lef --keepout $(HANDOFF_DIR)/work/keepout.txt \
+		--out $(HANDOFF_DIR)/$(TOP).lef
 	$(call handoff_spef,$(LAYOUT_DEF),$(HANDOFF_DIR))
 	for mode in func shift; do \
 		python3 scripts/handoff_sdc.py --mode $$mode --references $(HANDOFF_DIR)/work/references_$$mode.tsv --layout $(LAYOUT) \

@@ -46,7 +46,7 @@ Layers
 Signals route on M2 to M7, with M1 only for the ways into cell pins, and clock trees on M4 to M7.
 Power uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8/M9 mesh. Every layer from M1
 to M9 is in use over the whole outline outside the keep-out, so the top has no routing resource
-over the block, and the LEF abstract blocks each layer there.
+over the block, and the LEF abstract blocks each layer there and leaves the keep-out open.
 
 Pins
 ----
@@ -389,8 +389,11 @@ that ``LAYOUT`` names (the ECO stage's database) and the filled GDS of ``make fi
      - the final stage's GDS, merged with the cells' and memories' layouts and filled, linked
    * - LEF abstract
      - ``nanded_pbuf.lef``
-     - outline, pins on their layers, the M9 supply pins, every layer in use blocked over the
-       outline, the keep-out among them
+     - the bounding rectangle as SIZE, pins on their layers, the M9 supply pins, and every layer
+       in use blocked over the outline less the keep-out, which is open on every layer. The
+       L-shaped outline is drawn on the overlap layer (``LAYER OVERLAP``). The kit's technology
+       LEF has that layer commented out, so a top that wants the outline for overlap checks
+       defines an overlap layer; a reader without one skips those shapes with a warning
    * - Liberty abstracts
      - ``nanded_pbuf_func_ss.lib``, ``nanded_pbuf_func_tt.lib``, ``nanded_pbuf_func_ff.lib``,
        ``nanded_pbuf_shift_ss.lib``, ``nanded_pbuf_shift_ff.lib``

@@ -41,7 +41,7 @@ close $references
 
 # LEF and netlists, once, in the func session
 if {$mode eq "func"} {
-  # Routing layers of the kit, which the keep-out must block in the abstract
+  # Routing layers of the kit, which the check of the abstract reads
   set layers [open $out/work/routing_layers.txt w]
   foreach layer [[$db getTech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
@@ -50,10 +50,28 @@ if {$mode eq "func"} {
   }
   close $layers
 
-  # Keep-out
-  # The floorplan obstructs the keep-out on every routing layer. The abstract blocks every layer
-  # in use over the whole outline, and the check of the LEF confirms that the keep-out is among them.
-  write_abstract_lef -bloat_occupied_layers $out/$design_top.lef
+  # Abstract and keep-out
+  # The abstract obstructs every layer in use over the whole outline. The keep-out, the placement
+  # blockage at the north-east corner, must stay open for the chip's monitor, so its corners go to
+  # a file from which the hand-off cuts it out of the obstructions and draws the outline less the
+  # keep-out on the overlap layer.
+  set block [[$db getChip] getBlock]
+  set die [$block getDieArea]
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $keepouts] != 1} {
+    error "expected one placement blockage at the north-east corner, found [llength $keepouts]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set corners_file [open $out/work/keepout.txt w]
+  puts $corners_file [join [lmap value [lindex $keepouts 0] { format %.4f [expr {double($value) / $dbu}] }]]
+  close $corners_file
+  write_abstract_lef -bloat_occupied_layers $out/work/$design_top.full.lef
 
   # Netlists
   # Taps, decaps and fill have no logic and stay out, as in the final stage's netlist.

@@ -248,18 +248,26 @@ def read_def(path):
     return layout
 
 
-def covered(target, rects, tolerance=0.0005):
-    """Whether the union of rects covers the target rectangle."""
+def covered(target, rects, hole=None, tolerance=0.0005):
+    """Whether the union of rects covers the target rectangle, less the hole if one is given."""
     xl, yl, xh, yh = target
-    xs = sorted({xl, xh} | {value for rect in rects for value in (rect[0], rect[2]) if xl < value < xh})
-    ys = sorted({yl, yh} | {value for rect in rects for value in (rect[1], rect[3]) if yl < value < yh})
+    edges = list(rects) + ([hole] if hole else [])
+    xs = sorted({xl, xh} | {value for rect in edges for value in (rect[0], rect[2]) if xl < value < xh})
+    ys = sorted({yl, yh} | {value for rect in edges for value in (rect[1], rect[3]) if yl < value < yh})
     for x0, x1 in zip(xs, xs[1:]):
         for y0, y1 in zip(ys, ys[1:]):
             cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            if hole and hole[0] < cx < hole[2] and hole[1] < cy < hole[3]:
+                continue
             if not any(r[0] - tolerance <= cx <= r[2] + tolerance and r[1] - tolerance <= cy <= r[3] + tolerance
                        for r in rects):
                 return False
     return True
+
+
+def overlaps(rect, other):
+    """Whether two rectangles share area, not only an edge."""
+    return rect[0] < other[2] and rect[2] > other[0] and rect[1] < other[3] and rect[3] > other[1]
 
 
 def expected_side(name):
@@ -344,23 +352,42 @@ def check_lef(report, lef_path, layers_path, def_path, ports):
         return
     keepout = keepouts[0]
     layers = routing_layers(layers_path)
-    missing = [layer for layer in layers if not covered(keepout, macro["obstructions"].get(layer, []))]
-    if missing:
-        report.fail(f"LEF keep-out {keepout} not obstructed on {', '.join(missing)}")
+    outline = (0.0, 0.0, width, height)
+
+    # The keep-out stays open on every layer, the overlap layer included, for the chip's monitor.
+    blocked = sorted(layer for layer, rects in macro["obstructions"].items()
+                     if any(overlaps(rect, keepout) for rect in rects))
+    if blocked:
+        report.fail(f"LEF keep-out {keepout} obstructed on {', '.join(blocked)}")
     else:
-        report.passed(f"LEF keep-out {keepout} obstructed on every routing layer ({', '.join(layers)})")
+        report.passed(f"LEF keep-out {keepout} open on every layer")
     inside = [name for name, pin in macro["pins"].items() for layer, rect in pin["shapes"]
-              if pin["use"] not in ("POWER", "GROUND")
-              and rect[0] < keepout[2] and rect[2] > keepout[0] and rect[1] < keepout[3] and rect[3] > keepout[1]]
+              if overlaps(rect, keepout)]
     if inside:
         report.fail(f"LEF pins inside the keep-out: {', '.join(sorted(inside)[:5])}")
+
+    # The outline less the keep-out, as an overlap obstruction
+    overlap = macro["obstructions"].get("OVERLAP", [])
+    if not overlap:
+        report.fail("LEF has no OVERLAP obstruction for the outline less the keep-out")
+    elif not covered(outline, overlap, keepout):
+        report.fail("LEF OVERLAP obstruction does not cover the outline less the keep-out")
+    else:
+        report.passed(f"LEF OVERLAP obstruction covers the outline less the keep-out ({len(overlap)} rectangles)")
+
+    # Every layer in use is obstructed over the outline less the keep-out
     used = sorted({layer for pin in macro["pins"].values() for layer, _ in pin["shapes"]} & set(layers))
+    obstructed = sorted(set(macro["obstructions"]) & set(layers))
     unobstructed = [layer for layer in used if layer not in macro["obstructions"]]
+    partial = [layer for layer in obstructed
+               if not covered(outline, macro["obstructions"][layer], keepout)]
     if unobstructed:
         report.fail(f"LEF has pins but no obstruction on {', '.join(unobstructed)}")
-    else:
-        report.passed(f"LEF obstructions on every layer with pins ({', '.join(used)}) and on "
-                      f"{len(macro['obstructions'])} layers in all")
+    if partial:
+        report.fail(f"LEF obstructs only part of the outline less the keep-out on {', '.join(partial)}")
+    if not unobstructed and not partial:
+        report.passed(f"LEF obstructions over the outline less the keep-out on every layer with pins "
+                      f"({', '.join(used)}) and on {len(obstructed)} routing layers in all")
 
 
 def check_ports(report, label, netlist, other):

@@ -177,9 +177,11 @@ MACRO nanded_pbuf
     LAYER M7 ;
      RECT  0 0 20 32 ;
     LAYER M8 ;
-     RECT  0 0 20 16 ;
+     RECT  0 0 20 32 ;
     LAYER M9 ;
-     RECT  0 0 20 16 ;
+     RECT  0 0 20 32 ;
+    LAYER OVERLAP ;
+     RECT  0 0 20 32 ;
   END
 END nanded_pbuf
 END LIBRARY
