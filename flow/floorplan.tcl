@@ -3,27 +3,21 @@
 source flow/read.tcl
 set db [ord::get_db]
 
-# Cell and macro area
-# Each flop counts at the size of the scan flop that replaces it at the end of this stage.
-set cell_area 0.0
+# Macro area
 set macro_area 0.0
 foreach inst [$block getInsts] {
-  set name [regsub {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] {SDFHx\1_ASAP7_75t_\2}]
-  set master [$db findMaster $name]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set master [$inst getMaster]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
 
 # Outline
-# Utilization is (cell area + macro area) / (core area - keep-out area). The core is 1.6 times as
-# tall as it is wide, and the keep-out is a square of a fifth of the height, so the free area is
-# (1.6 - 0.32^2) W^2.
-set utilization 0.58
-set aspect 1.6
+# Derived at the RTL freeze from the cell and macro area at 58% utilization, on a 1.6:1 core
+# less a keep-out square of a fifth of the height, on the site and row grid. The station top is
+# planned around it, so it stays fixed and a later RTL change moves the utilization instead.
+set width 256.986
+set height 411.210
 set keepout_share 0.2
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
@@ -32,10 +26,6 @@ foreach lib [$db getLibs] {
     set row_height [expr {double([$found getHeight]) / $dbu}]
   }
 }
-set free_share [expr {$aspect - pow($aspect * $keepout_share, 2)}]
-set width [expr {sqrt(($cell_area + $macro_area) / $utilization / $free_share)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {round($aspect * $width / $row_height) * $row_height}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
 source $track_script
 
