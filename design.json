@@ -4,6 +4,7 @@
     "rtl/pbuf_pkg.sv",
     "rtl/pbuf_bank.sv",
     "rtl/pbuf_bm_chunk_list.sv",
+    "rtl/pbuf_bm_credit_limit.sv",
     "rtl/pbuf_bm_credits.sv",
     "rtl/pbuf_bm_find_first.sv",
     "rtl/pbuf_bm_header_list.sv",

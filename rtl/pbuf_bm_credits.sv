@@ -2,8 +2,9 @@
 //
 // outstanding counts credits granted and not yet given back, held counts the charges of TLPs that
 // are stored or still being received. Charges and returns are registered at the port, so each
-// counts a cycle after it is reported. A grant is made while outstanding is below the allotment,
-// and only while the ingress reports its channel flushed and out of reset. When that report
+// counts a cycle after it is reported. A credit is requested while outstanding is below the
+// allotment, and only while the ingress reports its channel flushed and out of reset, and it is
+// granted while the credits outstanding over all channels stay within the buffer. When that report
 // rises, outstanding restarts from held, so the channel is granted its allotment less what its
 // stored TLPs still hold. A counter sees at most one charge and one return in a cycle.
 module pbuf_bm_credits
@@ -60,6 +61,8 @@ module pbuf_bm_credits
   logic [NUM_CHANNELS-1:0][CLASSES-1:0][8:0] chunk_held;
   logic [NUM_CHANNELS-1:0][CLASSES-1:0][8:0] chunk_outstanding_next;
   logic [NUM_CHANNELS-1:0][CLASSES-1:0][8:0] chunk_held_next;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] hdr_request;
+  logic [NUM_CHANNELS-1:0][CLASSES-1:0] chunk_request;
   logic [NUM_CHANNELS-1:0][CLASSES-1:0] hdr_grant_next;
   logic [NUM_CHANNELS-1:0][CLASSES-1:0] chunk_grant_next;
 
@@ -90,6 +93,40 @@ module pbuf_bm_credits
   assign restart = flush_seen & ~flush_last;
   assign granting = flush_seen & flush_last;
 
+  // Requests against each allotment, grants within the buffer
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      for (int k = 0; k < CLASSES; k++) begin
+        hdr_request[i][k] = granting[i] && hdr_outstanding[i][k] < hdr_allot[i][k];
+        chunk_request[i][k] = granting[i] && chunk_outstanding[i][k] < chunk_allot[i][k];
+      end
+    end
+  end
+
+  pbuf_bm_credit_limit #(
+    .COUNT_W (6),
+    .LIMIT   (NUM_HEADERS)
+  ) u_hdr_limit (
+    .clock       (clock),
+    .reset       (reset),
+    .outstanding (hdr_outstanding),
+    .granted     (hdr_grant),
+    .requests    (hdr_request),
+    .grants      (hdr_grant_next)
+  );
+
+  pbuf_bm_credit_limit #(
+    .COUNT_W (9),
+    .LIMIT   (NUM_CHUNKS)
+  ) u_chunk_limit (
+    .clock       (clock),
+    .reset       (reset),
+    .outstanding (chunk_outstanding),
+    .granted     (chunk_grant),
+    .requests    (chunk_request),
+    .grants      (chunk_grant_next)
+  );
+
   // Counts
   assign return_negative = -6'(return_chunks_seen);
 
@@ -107,9 +144,6 @@ module pbuf_bm_credits
           2'b11: held_change[i][k] = charge_less_return[i];
           default: held_change[i][k] = 6'd0;
         endcase
-
-        hdr_grant_next[i][k] = granting[i] && hdr_outstanding[i][k] < hdr_allot[i][k];
-        chunk_grant_next[i][k] = granting[i] && chunk_outstanding[i][k] < chunk_allot[i][k];
 
         hdr_held_next[i][k] = hdr_held[i][k] + 6'(charge_hit[i][k]) - 6'(return_hit[i][k]);
         chunk_held_next[i][k] = chunk_held[i][k] + {{3{held_change[i][k][5]}}, held_change[i][k]};

@@ -946,12 +946,11 @@ module pbuf_buffer_manager_tb;
       @(negedge clock);
   endtask
 
-  // Every header entry holds a TLP at once: 128 stores with the egresses stopped
+  // Every header entry holds a TLP at once: 128 stores with the egresses stopped. The chunk
+  // allotments keep their defaults, which already share out the whole buffer.
   task automatic fill_headers();
-    for (int i = 0; i < NUM_CHANNELS; i++) begin
+    for (int i = 0; i < NUM_CHANNELS; i++)
       hdr_allot_drive[i] = {6'(NUM_HEADERS / 12), 6'(NUM_HEADERS / 12), 6'(NUM_HEADERS / 4 - 2 * (NUM_HEADERS / 12))};
-      chunk_allot_drive[i] = {9'(4 * NUM_BANKS), 9'(4 * NUM_BANKS), 9'(4 * NUM_BANKS)};
-    end
     for (int j = 0; j < NUM_CHANNELS; j++)
       egress_on[j] = 1'b0;
     small_tlps = 1;
