@@ -236,6 +236,28 @@ module pbuf_buffer_manager_tb;
     end
   end
 
+  // Credits outstanding over all channels never exceed the buffer; each excess is reported once
+  bit over_buffer;
+  always @(negedge clock) begin
+    int headers;
+    int chunks;
+    headers = 0;
+    chunks = 0;
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      for (int k = 0; k < CLASSES; k++) begin
+        headers += outstanding_hdr[i][k];
+        chunks += outstanding_chunk[i][k];
+      end
+    if (!core_in_reset && (headers > NUM_HEADERS || chunks > NUM_CHUNKS)) begin
+      if (!over_buffer)
+        fail($sformatf("%0d header and %0d chunk credits outstanding over all channels, the buffer holds %0d and %0d",
+                       headers, chunks, NUM_HEADERS, NUM_CHUNKS));
+      over_buffer = 1'b1;
+    end else begin
+      over_buffer = 1'b0;
+    end
+  end
+
   // No control output is unknown once the reset has acted
   always @(negedge clock) begin
     if (reset_seen === 1'b0) begin
@@ -980,6 +1002,109 @@ module pbuf_buffer_manager_tb;
       @(negedge clock);
   endtask
 
+  // Posted TLPs of one channel, each sent on credits that the stand-in holds; an aborted TLP is
+  // sent again on the same credits
+  task automatic send_posted(input int i, input int sizes[$], ref int left);
+    foreach (sizes[n]) begin
+      tlp_item item;
+      bit aborted;
+      item = new_tlp(i);
+      item.credit_class = CLASS_POSTED;
+      item.chunks = sizes[n];
+      while (avail_hdr[i][CLASS_POSTED] < 1 || avail_chunk[i][CLASS_POSTED] < item.chunks)
+        @(negedge clock);
+      avail_hdr[i][CLASS_POSTED]--;
+      avail_chunk[i][CLASS_POSTED] -= item.chunks;
+      do begin
+        ingress_tlp(i, item, aborted);
+        gap(4);
+      end while (aborted);
+    end
+    left--;
+  endtask
+
+  // Allotment moved at run time from one channel to the other three. The moved channel holds
+  // nearly all chunks when its allotment is lowered, so the raised channels get only the space
+  // that no channel holds, and the rest as the moved channel's TLPs leave.
+  task automatic allotment_move(input int moved);
+    int moved_chunks;
+    int raised_chunks;
+    int moved_sizes[$];
+    int raised_sizes[$];
+    int left;
+    int waited;
+    int chunks;
+
+    moved_chunks = NUM_CHUNKS - 56;
+    raised_chunks = (NUM_CHUNKS - 19) / 3;
+    for (int n = 0; n < (moved_chunks - 8) / 16; n++)
+      moved_sizes.push_back(16);
+    for (int rest = raised_chunks; rest > 0; rest -= 16)
+      raised_sizes.push_back(rest < 16 ? rest : 16);
+
+    // Allotments set while the channels are in reset
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      ingress_on[i] = 1'b0;
+      egress_on[i] = 1'b0;
+      hdr_allot_drive[i] = {6'd0, 6'd0, i == moved ? 6'd15 : 6'd5};
+      chunk_allot_drive[i] = {9'd0, 9'd0, i == moved ? 9'(moved_chunks) : 9'd18};
+    end
+    core_reset(6);
+    repeat (NUM_CHUNKS + 40)
+      @(negedge clock);
+    expect_allotment_grants("before the allotment move");
+
+    // The move
+    hdr_allot_drive[moved] = {6'd0, 6'd0, 6'd5};
+    chunk_allot_drive[moved] = {9'd0, 9'd0, 9'd18};
+    repeat (2)
+      @(negedge clock);
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      if (i != moved)
+        chunk_allot_drive[i] = {9'd0, 9'd0, 9'(raised_chunks)};
+    repeat (100)
+      @(negedge clock);
+    chunks = 0;
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      chunks += outstanding_chunk[i][CLASS_POSTED];
+    if (chunks != NUM_CHUNKS)
+      fail($sformatf("%0d chunk credits outstanding after the move, every one of the %0d expected", chunks, NUM_CHUNKS));
+
+    // Every channel sends on what it holds, with the egresses stopped and then running
+    left = NUM_CHANNELS;
+    fork
+      send_posted(moved, moved_sizes, left);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        fork
+          automatic int i = n;
+          if (i != moved)
+            send_posted(i, raised_sizes, left);
+          else
+            left--;
+        join_none
+      end
+    join_none
+    repeat (3000)
+      @(negedge clock);
+    for (int j = 0; j < NUM_CHANNELS; j++)
+      egress_on[j] = 1'b1;
+    waited = 0;
+    while (left > 0 && waited < 20000) begin
+      @(negedge clock);
+      waited++;
+    end
+    if (left > 0) begin
+      fail($sformatf("%0d channels still sending after the allotment move", left));
+      return;
+    end
+    drain(20000);
+    expect_allotment_grants("after the allotment move");
+    $display("allotment moved from channel %0d: every TLP sent on granted credits was stored and popped", moved);
+    default_allotments();
+    repeat (10)
+      @(negedge clock);
+  endtask
+
   task automatic traffic(input int cycles, input bit with_extra_reads);
     extra_reads = with_extra_reads;
     for (int i = 0; i < NUM_CHANNELS; i++) begin
@@ -1089,6 +1214,7 @@ module pbuf_buffer_manager_tb;
 
     fill_headers();
     take_all_chunks();
+    allotment_move($urandom_range(NUM_CHANNELS - 1));
     report();
 
     if (np_popped_count == 0 || np_passed_count == 0)
