@@ -408,6 +408,10 @@ package pbuf_model_pkg;
     realtime link_reset_time[4];
     realtime first_grant_time[4];
     int grants_seen[4];
+    int spent_headers;
+    int spent_chunks;
+    int egress_sop_headers;
+    int egress_sop_chunks;
     int next_number[4];
     bit link_halted[4];
     bit link_busy[4];
@@ -739,6 +743,12 @@ package pbuf_model_pkg;
       credits_unchecked[channel] = 1'b0;
     endfunction
 
+    // A TLP's sop at an egress pin, with the charge that its header gives
+    function void egress_sop(bit [31:0] dw0);
+      egress_sop_headers++;
+      egress_sop_chunks += int'(chunk_charge(payload_dws(dw0[31:29], dw0[9:0])));
+    endfunction
+
     function bit credits_full(int channel);
       for (int k = 0; k < 3; k++)
         if (hdr_held[channel][k] != hdr_allot[channel][k] || chunk_held[channel][k] != chunk_allot[channel][k])
@@ -798,6 +808,8 @@ package pbuf_model_pkg;
       if (!tlp.charged && !link_rogue[tlp.channel]) begin
         hdr_held[tlp.channel][tlp.class_id]--;
         chunk_held[tlp.channel][tlp.class_id] -= tlp.chunks;
+        spent_headers++;
+        spent_chunks += tlp.chunks;
       end
       tlp.rogue = link_rogue[tlp.channel];
       tlp.charged = 1'b1;

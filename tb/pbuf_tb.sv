@@ -272,6 +272,39 @@ module pbuf_tb;
     end
   end
 
+  // Credits outstanding over all channels as the bench sees them: those that the links hold, and
+  // the charges of TLPs sent whose sop has not yet left an egress, counted from a time when the
+  // block holds no TLP. A TLP of many chunks gives its charge back only after its last read, well
+  // after its sop leaves, so for such TLPs this count is never above the block's own.
+  bit watch_buffer_credits;
+  int buffer_base_headers;
+  int buffer_base_chunks;
+
+  task automatic start_buffer_credit_watch();
+    buffer_base_headers = model.spent_headers - model.egress_sop_headers;
+    buffer_base_chunks = model.spent_chunks - model.egress_sop_chunks;
+    watch_buffer_credits = 1'b1;
+  endtask
+
+  always @(negedge core_clk) begin
+    int headers;
+    int chunks;
+    if (model != null && watch_buffer_credits) begin
+      headers = model.spent_headers - model.egress_sop_headers - buffer_base_headers;
+      chunks = model.spent_chunks - model.egress_sop_chunks - buffer_base_chunks;
+      for (int i = 0; i < 4; i++)
+        for (int k = 0; k < 3; k++) begin
+          headers += model.hdr_held[i][k];
+          chunks += model.chunk_held[i][k];
+        end
+      if (headers > NUM_HEADERS || chunks > NUM_CHUNKS) begin
+        model.error($sformatf("%0d header and %0d chunk credits outstanding over all channels, the buffer holds %0d and %0d",
+                              headers, chunks, NUM_HEADERS, NUM_CHUNKS));
+        watch_buffer_credits = 1'b0;
+      end
+    end
+  end
+
   //------------------------------------------------------------------------
   // Register access
 
@@ -1925,7 +1958,8 @@ module pbuf_tb;
     counter_stops();
   endtask
 
-  // Bank conflicts from aligned channels, a full buffer, and chunk reuse next to aborts
+  // Bank conflicts from aligned channels, a full buffer, chunk reuse next to aborts, and allotment
+  // moved between channels at run time
   task automatic test_banks();
     bit [31:0] value;
     int sizes[5];
@@ -2003,6 +2037,8 @@ module pbuf_tb;
     model.ready_percent[0] = 100;
     model.ready_percent[1] = 100;
     drain(6000.0);
+
+    allotment_move();
     end_checks();
   endtask
 
@@ -2147,6 +2183,72 @@ module pbuf_tb;
     wait_sent(channel, 5000.0);
   endtask
 
+  // Allotment moved at run time from a channel that holds nearly every chunk to the other three.
+  // The moved channel's TLPs are sent on credits granted before the move, and the raised channels
+  // send on what they are granted; with the egresses held, only space that no channel holds may
+  // be granted.
+  task automatic allotment_move();
+    int moved;
+
+    phase("allotments set while every channel is in reset");
+    moved = model.random.range(0, 3);
+    for (int i = 0; i < 4; i++) begin
+      rx_rst_n[i] = 1'b0;
+      model.link_reset(i);
+    end
+    for (int j = 0; j < 4; j++)
+      set_mps(j, 3'd5);
+    for (int i = 0; i < 4; i++) begin
+      set_hdr_allot(i, i == moved ? 15 : 5, 0, 0);
+      set_chunk_allot(i, chunk_allot_value(i == moved ? 200 : 18, 0, 0));
+    end
+    #20.0;
+    for (int i = 0; i < 4; i++) begin
+      rx_rst_n[i] = 1'b1;
+      model.link_in_reset[i] = 1'b0;
+    end
+    wait_credits(4'hF, 2000.0, "after the allotments were set");
+    model.settle_limits();
+    start_buffer_credit_watch();
+
+    phase($sformatf("egresses held; allotment moved from channel %0d to the others", moved));
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+    set_hdr_allot(moved, 5, 0, 0);
+    set_chunk_allot(moved, chunk_allot_value(18, 0, 0));
+    for (int i = 0; i < 4; i++)
+      if (i != moved)
+        set_chunk_allot(i, chunk_allot_value(79, 0, 0));
+    #100.0;
+
+    phase("the other channels send on what they are granted");
+    for (int i = 0; i < 4; i++) begin
+      if (i == moved)
+        continue;
+      for (int n = 0; n < 5; n++)
+        void'(send(i, (i + n) % 4, KIND_MEMORY_WRITE, n == 4 ? 900 : 1024, model.random.chance(50),
+                   model.random.chance(50)));
+    end
+    #800.0;
+
+    phase($sformatf("channel %0d sends on the credits that it holds", moved));
+    for (int n = 0; n < 12; n++)
+      void'(send(moved, n % 4, KIND_MEMORY_WRITE, 1024, model.random.chance(50), model.random.chance(50)));
+    wait_sent(moved, 2500.0);
+    #200.0;
+
+    phase("egresses ready for 30000 core cycles");
+    drain(20000.0);
+    watch_buffer_credits = 1'b0;
+  endtask
+
+  task automatic test_allot_move();
+    power_up();
+    enable_halt_watch();
+    allotment_move();
+    end_checks();
+  endtask
+
   //------------------------------------------------------------------------
 
   initial begin
@@ -2169,6 +2271,7 @@ module pbuf_tb;
       "cfg_reset": test_cfg_reset();
       "axi": test_axi();
       "banks": test_banks();
+      "allot_move": test_allot_move();
       default: model.error($sformatf("unknown run %s", test_name));
     endcase
     conclude();

@@ -89,6 +89,7 @@ module pbuf_tb_egress #(
         if (eg_frame[EF_SOP] === 1'b1 && !sop_counted) begin
           sop_counted = 1'b1;
           sop_time = $realtime;
+          bench_model.egress_sop(eg_data[31:0]);
           fmt = eg_data[31:29];
           tlp_type = eg_data[28:24];
           if (credit_class(fmt, tlp_type) == 2'(CLASS_NONPOSTED) && stall_seen) begin
