@@ -358,6 +358,44 @@ Queue selection (which queue the BM pops) follows *NANDED-PBUF interface* (Order
 per cycle over all egresses. When a link read and a link write meet on one row of the link RAM in
 one cycle, the read waits a cycle.
 
+Credit grants
+-------------
+
+``pbuf_bm_credits`` keeps *outstanding* and *held* per channel, class and kind. A channel and class
+asks for a credit while its *outstanding* is below its allotment, and ``pbuf_bm_credit_limit`` (one
+for headers, one for chunks) grants only from space that no credit stands for, so the credits
+outstanding over all channels never exceed 128 headers and 32 × ``NUM_BANKS`` chunks. This matters
+when allotment is moved between channels at run time: a lowered allotment cannot take back the
+credits that a link already holds, and without the limit the same space would be granted twice.
+
+The limit adds the counts in two registered steps, first the classes of each channel and then
+the channels together with the grants of the cycle before. That sum bounds the credits
+outstanding in the current cycle from above, since returns and restarts only lower the counts, and
+it keeps the adders out of the path from the counts to the grants. The bound sets the grants of
+the next cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - free space under the bound
+     - grants
+   * - 24 or more (two full sets of twelve requests)
+     - every request
+   * - less, but room for one more after the grants still in flight
+     - one request, the next after the last one picked in rotating order over the twelve
+       channel and class requesters; the pick is registered, from the requests of the cycle before
+   * - none
+     - none
+
+At the default allotments the headers never come near the bound, so header grants are as
+without it. The chunk allotments share out the whole buffer, so under load the chunk count sits
+within a few chunks of the bound and chunks are granted one a cycle. That is three times what
+line rate needs (a chunk every three core cycles over four channels), and a return is granted
+again two cycles later than the allotment alone would allow. The rotation serves every requester
+whose request stays up within twelve picks, so no channel or class is passed over while space
+comes back.
+
 Configuration and events
 ------------------------
 
