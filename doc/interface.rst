@@ -247,8 +247,11 @@ payload.
 
 The block holds, per channel and class, an allotment of header and chunk credits (registers
 ``HDR_ALLOT`` and ``CHUNK_ALLOT``). It keeps a count *outstanding* per channel, class and kind:
-credits granted and not yet come back as freed space. It grants a credit, one per class, kind and
-cycle, while *outstanding* is below the allotment. The link partner keeps its own counts and
+credits granted and not yet come back as freed space. It grants a credit, at most one per class,
+kind and cycle, while *outstanding* is below the allotment and the credits outstanding over all
+channels stay within 128 headers and 32 × ``NUM_BANKS`` chunks. When fewer than 24 credits of a
+kind are free, at most one of that kind is granted a cycle, in turn to each channel and class that
+keeps asking. The link partner keeps its own counts and
 sends a TLP only when it holds its charge.
 
 The order of grants between channels, and between credits freed by different egresses, is
@@ -341,7 +344,9 @@ to the charges of its TLPs that are still stored or waiting to return their char
 from there up to the allotment. After ``core_rst_n`` that is the whole allotment. The channel
 accepts ingress beats from its first grant after the reset on; the link partner sends nothing
 before it, since it has no credits. Allotment registers are read continuously, so a lowered
-allotment stops grants until *outstanding* falls below it.
+allotment stops grants until *outstanding* falls below it. A raised allotment is granted only from
+space that no channel still holds, so allotment moved between channels at run time reaches the
+raised channels as the lowered channel's credits come back.
 
 A channel's grants stop within four core cycles after its logic enters reset, and restart as
 above. The link layer ignores grants while ``core_rst_n`` or the channel's reset pin is low. A channel's TLP charges
