@@ -2147,6 +2147,168 @@ module pbuf_tb;
     wait_sent(channel, 5000.0);
   endtask
 
+  // Aborted copies into a full buffer. Every channel is given 32 posted headers and 64 posted
+  // chunks, so the allotments add up to the whole buffer, and fills them behind held egresses with
+  // TLPs of three beats or more. Each channel that then sends aborted copies holds back one TLP of a
+  // chunk, so that the one chunk free for it is the one that its replay is charged to. Its aborted
+  // three-beat copies come every 4.5 core cycles, and each takes that chunk at its sop.
+  task automatic test_abort_full();
+    int channel;
+    power_up();
+    enable_halt_watch();
+    for (int j = 0; j < 4; j++)
+      set_mps(j, 3'd5);
+    model.settle_limits();
+    allot_in_reset(32, 64);
+
+    channel = model.random.range(0, 3);
+    phase($sformatf("full buffer: channel %0d sends 100 aborted copies of a three-beat TLP back to back, then the TLP", channel));
+    aborts_into_full_buffer(4'b0001 << channel);
+
+    phase("full buffer: every channel sends 100 aborted copies of a three-beat TLP back to back, then the TLP");
+    aborts_into_full_buffer(4'hF);
+
+    phase($sformatf("channel %0d reset amid aborted copies, and stored TLPs between aborted copies, then every chunk in use", channel));
+    kept_chunks_back(channel);
+    end_checks();
+  endtask
+
+  // Chunks kept from aborted copies go back at a channel reset, and where a stored TLP closes with
+  // kept chunks to spare. A chunk lost on the way would leave one TLP of the whole-buffer fill
+  // without space.
+  task automatic kept_chunks_back(int channel);
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    realtime sop;
+    tlp = model.make_tlp(channel, pick_dest(), KIND_MEMORY_WRITE, 100, 1'b1, 1'b0);
+    tlp.aborts_left = 40;
+    model.push(tlp);
+
+    // Each copy reuses the two chunks of the copy before it, the second nine beats after its sop.
+    // With the reset pin falling 3.5 ns after a sop, the channel enters reset while that second
+    // chunk is still kept.
+    while (tlp.aborts_sent < 3)
+      #1.0;
+    sop = tlp.last_sop_time;
+    while (tlp.last_sop_time == sop)
+      #0.5;
+    #3.5;
+    rx_reset(channel, 15.0);
+    wait_credits(4'b0001 << channel, 2000.0, "after the reset amid aborted copies");
+
+    // copies still in the FIFO at the reset are lost uncounted
+    tlp.aborts_sure = tlp.aborts_sent > 3 ? tlp.aborts_sent - 3 : 0;
+
+    for (int k = 0; k < 6; k++) begin
+      tlp = model.make_tlp(channel, pick_dest(), KIND_MEMORY_WRITE, 64 * model.random.range(2, 4), 1'b0, 1'b0);
+      tlp.aborts_left = 3;
+      tlp.replay_behind = 1;
+      model.push(tlp);
+      void'(send(channel, pick_dest(), KIND_MEMORY_WRITE, model.random.range(20, 64), 1'b1, 1'b0));
+    end
+    wait_sent(channel, 3000.0);
+    drain(3000.0);
+
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+    for (int i = 0; i < 4; i++)
+      fill_posted(i, 1'b0);
+    for (int i = 0; i < 4; i++)
+      wait_sent(i, 3000.0);
+    #300.0;
+    expect_stored("every chunk in use after chunks were kept");
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 0)
+      model.error($sformatf("STATUS %h: a channel halted with every chunk in use", value));
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 100;
+    drain(6000.0);
+  endtask
+
+  // New allotments of posted credits alone on every channel, written while the channels are in reset
+  task automatic allot_in_reset(int headers, int chunks);
+    for (int i = 0; i < 4; i++) begin
+      rx_rst_n[i] = 1'b0;
+      model.now = $realtime;
+      model.link_reset(i);
+      model.rx_reset_window(i, 200.0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      set_hdr_allot(i, headers, 0, 0);
+      set_chunk_allot(i, chunk_allot_value(chunks, 0, 0));
+    end
+    #20.0;
+    for (int i = 0; i < 4; i++) begin
+      rx_rst_n[i] = 1'b1;
+      model.link_in_reset[i] = 1'b0;
+    end
+    wait_credits(4'hF, 2000.0, "after the allotments set in reset");
+    model.settle_limits();
+  endtask
+
+  // 32 posted TLPs of three beats or more, 64 chunks, less one TLP of one chunk where asked
+  function automatic void fill_posted(int channel, bit spare);
+    for (int k = 0; k < 2; k++)
+      void'(send(channel, (channel + k) % 4, KIND_MEMORY_WRITE, 1024, model.random.chance(50), model.random.chance(50)));
+    for (int k = 0; k < 2; k++)
+      void'(send(channel, (channel + k + 2) % 4, KIND_MEMORY_WRITE, 100, model.random.chance(50),
+                 model.random.chance(50)));
+    for (int k = 0; k < (spare ? 27 : 28); k++)
+      void'(send(channel, pick_dest(), KIND_MEMORY_WRITE, model.random.range(20, 64), model.random.chance(50),
+                 model.random.chance(50)));
+  endfunction
+
+  task automatic aborts_into_full_buffer(bit [3:0] aborting);
+    pbuf_tlp copies[4];
+    bit [31:0] value;
+    int low;
+    int high;
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+
+    // fill every credit, less one TLP of one chunk on each aborting channel
+    for (int i = 0; i < 4; i++)
+      fill_posted(i, aborting[i]);
+    for (int i = 0; i < 4; i++)
+      wait_sent(i, 3000.0);
+    #300.0;
+    for (int i = 0; i < 4; i++)
+      if (model.hdr_held[i][CLASS_POSTED] != int'(aborting[i]) || model.chunk_held[i][CLASS_POSTED] != int'(aborting[i]))
+        model.error($sformatf("buffer not full before the aborted copies: %s", model.credit_text(i)));
+
+    // 4-DW header and 20 payload DWs: three beats, abort on the eop beat
+    for (int i = 0; i < 4; i++)
+      if (aborting[i]) begin
+        copies[i] = model.make_tlp(i, (i + 1) % 4, KIND_MEMORY_WRITE, 20, 1'b1, 1'b0);
+        copies[i].aborts_left = 100;
+        model.push(copies[i]);
+      end
+    for (int i = 0; i < 4; i++)
+      wait_sent(i, 3000.0);
+    #300.0;
+
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 0)
+      model.error($sformatf("STATUS %h: a channel halted under aborted copies into a full buffer", value));
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[3:0] != 0)
+      model.error($sformatf("IRQ_STATUS %h: halt bits set under aborted copies into a full buffer", value));
+    for (int i = 0; i < 4; i++) begin
+      axi_read(REG_IN_COUNT + 12'(32 * i + 4 * IN_ABORT), value);
+      model.counter_range(i, 1'b0, IN_ABORT, low, high);
+      if (int'(value) < low || int'(value) > high)
+        model.error($sformatf("IN_COUNT%0d aborts %0d, %0d to %0d expected", i, value, low, high));
+    end
+    expect_stored("aborted copies into a full buffer, then their replays");
+
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 100;
+    drain(6000.0);
+    for (int i = 0; i < 4; i++)
+      if (aborting[i] && !copies[i].arrived)
+        model.error($sformatf("%s, replayed after 100 aborted copies, was not sent", copies[i].name()));
+  endtask
+
   //------------------------------------------------------------------------
 
   initial begin
@@ -2169,6 +2331,7 @@ module pbuf_tb;
       "cfg_reset": test_cfg_reset();
       "axi": test_axi();
       "banks": test_banks();
+      "abort_full": test_abort_full();
       default: model.error($sformatf("unknown run %s", test_name));
     endcase
     conclude();
