@@ -242,7 +242,7 @@ Ingress and buffer manager
        ``link_last``)
    * - ``free_valid``, ``free_chunk``; ``free_ready``
      - I to BM; BM to I
-     - a chunk of a dropped TLP goes back to the free list
+     - a chunk of a dropped TLP, or a kept chunk, goes back to the free list
    * - ``tlp_valid``, ``tlp_store``, ``tlp_return``, ``tlp_class``, ``tlp_chunks``,
        ``tlp_dest``, ``tlp_header[127:0]``, ``tlp_meta[63:0]``; ``tlp_ready``
      - I to BM; BM to I
@@ -262,17 +262,17 @@ credits returned. An aborted TLP returns nothing, so it is never charged and sen
 matters because the link partner may replay without limit, and every aborted copy is sent on the
 credits of its replay: the credits bound the stored TLPs in a FIFO but not the aborted ones, which
 must therefore pass at line rate whatever their count. A one-beat TLP with abort makes no token at
-all, since stage B would spend two steps on it. A longer one leaves the record queue at its close,
-and, if it holds chunks, moves to the drop queue and leaves that when its last free is taken.
+all, since stage B would spend two steps on it. A longer one leaves the record queue at its close
+and keeps any chunks it took for the channel's next TLPs, as described below.
 
-A TLP dropped after it took chunks leaves the record queue at its end for a drop queue of sixteen
-entries, and the chunk list holds 32 entries, two TLPs' worth. Its chunks go back through a free
-queue of three entries in the background, each only once every write that the TLP deposited has
-been granted and the chunk's link entry was taken, so a reused chunk is never overwritten by a late
-write. Where the TLP returns its credits, its drop record follows its last free and may pass
-records of other TLPs, older or younger, which the buffer manager allows since it treats each
-record on its own. A dropped 4 KB TLP then
-no longer holds the records behind it while its 16 chunks are freed.
+A TLP dropped after it took chunks, and whose chunks are not kept, leaves the record queue at its
+end for a drop queue of sixteen entries, and the chunk list holds 32 entries, two TLPs' worth. Its
+chunks go back through a free queue of three entries in the background, each only once every write
+that the TLP deposited has been granted and the chunk's link entry was taken, so a reused chunk is
+never overwritten by a late write. Where the TLP returns its credits, its drop record follows its
+last free and may pass records of other TLPs, older or younger, which the buffer manager allows
+since it treats each record on its own. A dropped 4 KB TLP then no longer holds the records behind
+it while its 16 chunks are freed.
 
 The drop queue is sized from the rates. A dropped 4 KB TLP keeps its entry for up to about 46
 cycles after it closes (16 frees of two to three cycles, then its record if it has one). A drop that holds a
@@ -280,14 +280,33 @@ chunk has at least two beats, and beats arrive at two per three core cycles, so 
 drop closes every three cycles: 15 behind the first. A run of aborted TLPs is ordinary traffic,
 since PCIe replays go-back-N after a link error.
 
-The chunks of aborted TLPs must also leave as fast as they arrive. A TLP of three beats or more
-takes its first chunk in its sop step, because a take one cycle later makes a three-beat TLP
-spend five cycles in stage B against 4.5 on the link. A two-beat TLP takes its chunk a cycle after
-its sop step. When the FIFO holds a backlog, the eop of an aborted two-beat TLP is then already in
-stage B and the TLP takes no chunk. A TLP of *k* beats holds at most ``ceil((8k-3)/64)`` chunks
-(its charge), so an aborted three-beat TLP, one chunk in 4.5 cycles, is the worst case. On four
-channels at once that makes 0.89 link entries and 0.89 frees a cycle, against at most one of each
+The chunks of aborted TLPs must also be free again as fast as copies arrive. A TLP of three beats
+or more takes its first chunk in its sop step, because a take one cycle later makes a three-beat
+TLP spend five cycles in stage B against 4.5 on the link. A two-beat TLP takes its chunk a cycle
+after its sop step. When the FIFO holds a backlog, the eop of an aborted two-beat TLP is then
+already in stage B and the TLP takes no chunk. A TLP of *k* beats holds at most
+``ceil((8k-3)/64)`` chunks (its charge), so an aborted three-beat TLP, one chunk in 4.5 cycles, is
+the worst case. On four channels at once that makes 0.89 link entries a cycle, against at most one
 that the buffer manager takes.
+
+A drop that returns no credits (an aborted TLP, or one ended by a halt) keeps its chunks instead of
+freeing them. They stay in the chunk list from the drop's first entry on, and the channel's next
+takes use them ahead of the buffer manager's offer. Such a take needs a cycle, against the 15 or so
+cycles that a chunk spends on its way back through the free queue, the free list and a new offer,
+so the copies of a run reuse the same chunks at line rate. With the buffer full, only the chunks
+charged to the replay are free, and a run that waited for them on the long way would fill the
+FIFO. A kept chunk is taken again without waiting for the drop's writes or link entries, because
+the channel's writes to one bank keep their order in its own write slot, and its new link entry
+for the chunk comes after the old one in the list.
+
+Kept chunks never exceed the credits that the link partner still holds. An aborted copy is sent on
+its replay's credits, and every TLP takes the kept chunks before any offer, so each TLP that uses
+credits also uses up kept chunks. Drops that return their credits still free their chunks, because
+a channel that kept them would hold chunks beyond its credits, which the TLPs of other channels may
+need. The kept chunks go back to the free list when a TLP with chunks closes in another way while
+some are left, so that the entries behind them never wait, and at a channel reset, whose flush ends
+only once they are freed. A drop that closes while kept chunks are being freed takes the drop
+queue.
 
 A chunk's link entry leaves as soon as the next chunk of its TLP is in use, and the last one at the
 TLP's end. A long TLP therefore does not hold its record for all its link entries after its end,

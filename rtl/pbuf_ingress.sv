@@ -6,8 +6,9 @@
 // is stalled waits in a skid register. The header and metadata wait in a record until the TLP's
 // writes are granted, and records of stored TLPs leave in arrival order. A dropped TLP's chunks are
 // freed in the background once its writes are granted, so that the records behind it need not
-// wait, and a channel reset drops the TLP in progress in the same way. The unit runs on a clock
-// that is gated while it has nothing to do.
+// wait, and a channel reset drops the TLP in progress in the same way. A dropped TLP that returns
+// no credits, such as an aborted copy, keeps its chunks for the channel's next takes instead. The
+// unit runs on a clock that is gated while it has nothing to do.
 module pbuf_ingress
   import pbuf_pkg::*;
 #(
@@ -204,6 +205,12 @@ module pbuf_ingress
   // Chunk allocation
   logic take_check;
   logic take_decide;
+  logic take_wanted;
+  logic keep_valid;
+  logic [CHUNK_W-1:0] keep_chunk;
+  logic keep_take;
+  logic keep_room;
+  logic close_keep;
   logic allocation_open;
   logic sop_allocation;
   logic got_chunk;
@@ -429,11 +436,13 @@ module pbuf_ingress
   assign new_chunk = emit && tlp_beat == 3'd0;
   assign chunk_ready = next_valid || got_chunk;
   assign beat_chunk = !new_chunk ? tlp_chunk : next_valid ? next_id : offer_id;
-  // An aborted TLP is never charged and leaves no record, so without chunks it never waits. A close
-  // that leaves a record waits until the next record has an entry, so that a sop never waits: an
-  // aborted copy of a replay uses its replay's credits, which then no longer bound the FIFO.
+  // An aborted TLP is never charged and leaves no record, and it keeps its chunks for the next
+  // takes, so it waits for a drop entry only while kept chunks are being freed. A close that leaves
+  // a record waits until the next record has an entry, so that a sop never waits: an aborted copy
+  // of a replay uses its replay's credits, which then no longer bound the FIFO.
   assign close_record = b_store || b_return;
-  assign close_chunks = !b_store && tlp_taken != '0;
+  assign close_keep = !b_store && !b_return && !flushing && keep_room;
+  assign close_chunks = !b_store && tlp_taken != '0 && !close_keep;
   assign close_bus = close_record || close_chunks;
   assign close_ready = !chunk_take && (!take_check || new_chunk)
                        && (close_chunks ? drop_room : !close_record || record_room);
@@ -533,11 +542,15 @@ module pbuf_ingress
   // because one that waited a further cycle for its chunk would fall behind the link, with nothing
   // to bound the FIFO where it is aborted and replayed. A two-beat TLP waits that cycle, so that its
   // eop, when aborted, can arrive first and the TLP takes no chunk.
+  // A chunk kept from a drop is taken ahead of the offer and is the next one a cycle later. Aborted
+  // copies then reuse their own chunks at line rate, where the round trip through the free list
+  // would let the FIFO fill whenever no other chunk is free.
   assign allocation_open = tlp_storing && !(b_valid && b_close && !b_store) && tlp_taken < charge_chunks;
   assign sop_allocation = sop_step && b_store_data && b_long;
-  assign take_decide = (allocation_open || sop_allocation) && !next_valid
-                       && !chunk_take && !take_check && offer_valid
+  assign take_wanted = (allocation_open || sop_allocation) && !next_valid && !chunk_take && !take_check
                        && !list_full;
+  assign take_decide = take_wanted && offer_valid && !keep_valid;
+  assign keep_take = take_wanted && keep_valid;
   assign got_chunk = take_check && offer_valid;
 
   always_ff @(posedge gated_clock) begin
@@ -550,7 +563,7 @@ module pbuf_ingress
       take_check <= chunk_take;
       if (step_ok && (new_chunk || close_now))
         next_valid <= 1'b0;
-      else if (got_chunk)
+      else if (got_chunk || keep_take)
         next_valid <= 1'b1;
     end
   end
@@ -558,17 +571,24 @@ module pbuf_ingress
   always_ff @(posedge gated_clock) begin
     if (got_chunk)
       next_id <= offer_id;
+    else if (keep_take)
+      next_id <= keep_chunk;
   end
 
   always_ff @(posedge gated_clock) begin
     if (sop_done)
-      tlp_taken <= 5'd0;
-    else if (got_chunk)
+      tlp_taken <= 5'(keep_take);
+    else if (got_chunk || keep_take)
       tlp_taken <= tlp_taken + 5'd1;
   end
 
-  // A dropped TLP hands its spare chunk to the list, to be freed with the others. Every chunk taken
-  // is in the list or held as the next one, so the list holds tlp_taken less next_valid of them.
+  keep_take_at_close: assert property (@(posedge gated_clock) disable iff (reset !== 1'b0)
+    keep_take |-> !(close_now && step_ok))
+    else $error("pbuf_ingress: a kept chunk taken as the TLP closes");
+
+  // A dropped TLP hands its spare chunk to the list, to be freed or kept with the others. Every
+  // chunk taken is in the list or held as the next one, so the list holds tlp_taken less next_valid
+  // of them.
   assign list_push = step_ok && (new_chunk || (close_now && next_valid));
   assign list_push_chunk = new_chunk ? beat_chunk : next_id;
   assign list_push_poison = new_chunk && beat_poison;
@@ -579,11 +599,16 @@ module pbuf_ingress
   ) u_record (
     .clock               (gated_clock),
     .reset               (reset),
+    .flushing            (flushing),
     .list_push           (list_push),
     .list_push_chunk     (list_push_chunk),
     .list_push_poison    (list_push_poison),
     .list_mark_poison    (list_mark_poison),
     .list_full           (list_full),
+    .keep_valid          (keep_valid),
+    .keep_chunk          (keep_chunk),
+    .keep_take           (keep_take),
+    .keep_room           (keep_room),
     .open_valid          (sop_done),
     .open_class          (sop_class),
     .open_chunks         (sop_charge),
@@ -598,6 +623,7 @@ module pbuf_ingress
     .close_valid         (close_now && step_ok),
     .close_store         (b_store),
     .close_return        (b_return),
+    .close_keep          (close_keep),
     .close_poisoned      (b_poisoned),
     .close_digest        (b_data[b_end_dw]),
     .close_entries       (tlp_taken + 5'(got_chunk)),

@@ -7,7 +7,8 @@
 // close, unless it returns its credits and holds no chunk. One with chunks moves to a drop queue,
 // its chunks are freed in the background as the release pointer of the list reaches them, and a
 // drop record follows its last free only where the credits come back, so that neither the records
-// behind it nor an aborted TLP wait. The ready inputs cross the outline, so each drives only its
+// behind it nor an aborted TLP wait. A drop that returns no credits instead keeps its chunks in the
+// list for the channel's next takes. The ready inputs cross the outline, so each drives only its
 // valid flop and a flop that notes the transfer for the next cycle.
 module pbuf_ingress_record
   import pbuf_pkg::*;
@@ -16,6 +17,7 @@ module pbuf_ingress_record
 ) (
   input  logic                                  clock,
   input  logic                                  reset,
+  input  logic                                  flushing,
 
   // Chunk list
   input  logic                                  list_push,
@@ -23,6 +25,12 @@ module pbuf_ingress_record
   input  logic                                  list_push_poison,
   input  logic                                  list_mark_poison,
   output logic                                  list_full,
+
+  // Chunks kept from drops that return no credits
+  output logic                                  keep_valid,
+  output logic [CHUNK_W-1:0]                    keep_chunk,
+  input  logic                                  keep_take,
+  output logic                                  keep_room,
 
   // Record of the TLP at the realignment stage: opened at its sop, closed at its end
   input  logic                                  open_valid,
@@ -39,6 +47,7 @@ module pbuf_ingress_record
   input  logic                                  close_valid,
   input  logic                                  close_store,
   input  logic                                  close_return,
+  input  logic                                  close_keep,
   input  logic                                  close_poisoned,
   input  logic [31:0]                           close_digest,
   input  logic [4:0]                            close_entries,
@@ -135,6 +144,21 @@ module pbuf_ingress_record
   logic release_store;
   logic free_push;
   logic free_taken;
+
+  // Kept chunks, in the entries from keep_head to keep_end. Entries before keep_head that a take
+  // has moved on from leave like those of a stored TLP.
+  logic [LIST_W:0] keep_head;
+  logic [LIST_W:0] keep_end;
+  logic [LIST_W:0] keep_head_next;
+  logic [LIST_W:0] keep_end_next;
+  logic keep_any;
+  logic keep_freeing;
+  logic keep_close;
+  logic keep_dissolve;
+  logic head_kept;
+  logic keep_free;
+  logic queue_push;
+  logic list_settled;
 
   // Free queue, entry 0 on the free outputs. A chunk of a drop waits here for its transfer, so
   // that its list entry serves the TLPs behind it at once.
@@ -264,7 +288,7 @@ module pbuf_ingress_record
     end else begin
       if (list_push)
         list_tail <= list_tail + (LIST_W + 1)'(1);
-      if (release_store || free_push)
+      if (release_store || queue_push)
         list_head <= list_head + (LIST_W + 1)'(1);
     end
   end
@@ -278,7 +302,8 @@ module pbuf_ingress_record
   // Link walk. An entry's poison and successor are known once a younger entry follows it or it is
   // marked last. A long TLP would otherwise hold its record for all its link entries after its end,
   // while the TLPs behind it fill the queue and the FIFO fills at line rate. Entries of a TLP that
-  // is dropped later are linked too, which is harmless because each is freed after its entry.
+  // is dropped later are linked too, which is harmless because each is freed after its entry, or
+  // kept and taken again by this channel, whose new entry for it follows in the list.
   assign link_after = link_head + (LIST_W + 1)'(1);
   assign link_go = link_head != list_tail && (list_last[link_head[LIST_W-1:0]] || link_after != list_tail)
                    && !link_valid;
@@ -297,8 +322,9 @@ module pbuf_ingress_record
 
   // Release, one entry a cycle. An entry is released once its link entry was taken and its TLP has
   // closed: a stored TLP's entry simply leaves, a dropped TLP's is freed once its writes are
-  // granted. The open TLP's entries wait, because it may still be dropped. Each free comes after
-  // its chunk's link entry, so that no late link entry reaches a chunk that is in use again.
+  // granted, and a kept one waits until it is taken again or freed. The open TLP's entries wait,
+  // because it may still be dropped. Each free comes after its chunk's link entry, so that no late
+  // link entry reaches a chunk that is in use again.
   assign open_building = |building;
   assign free_index = first_drop(drop_occupied & ~drop_issued);
   assign out_owner = first_drop(drop_out);
@@ -307,9 +333,54 @@ module pbuf_ingress_record
   assign head_dropped = drop_occupied[free_index] && !drop_issued[free_index]
                         && drop_first[free_index] == list_head;
   assign head_ready = list_head != list_tail && head_decided && head_linked;
-  assign release_store = head_ready && !head_dropped;
+  assign head_kept = keep_any && list_head == keep_head;
+  assign release_store = head_ready && !head_dropped && !head_kept;
   assign free_push = head_ready && head_dropped && drop_passed[free_index] && drop_mask[free_index] == '0
                      && free_room;
+  assign keep_free = head_ready && head_kept && keep_freeing && free_room;
+  assign queue_push = free_push || keep_free;
+
+  // Kept chunks. A drop that returns no credits keeps its chunks where its entries follow the
+  // kept ones, which they do unless a TLP with chunks closed in between. Such a close, or a flush,
+  // frees the rest instead, so that the entries behind never wait for a take. The channel's own
+  // writes to a bank keep their order in its slot there, and its link entries in the list, so a
+  // kept chunk is taken again at once.
+  assign keep_close = close_valid && close_keep && close_entries != '0;
+  assign keep_dissolve = keep_any && (flushing || (close_valid && close_entries != '0 && !close_keep));
+
+  always_comb begin
+    keep_head_next = keep_head;
+    keep_end_next = keep_end;
+    if (keep_take || keep_free)
+      keep_head_next = keep_head + (LIST_W + 1)'(1);
+    if (keep_close) begin
+      if (!keep_any)
+        keep_head_next = open_first;
+      keep_end_next = list_tail + (LIST_W + 1)'(list_push);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      keep_head <= '0;
+      keep_end <= '0;
+      keep_any <= 1'b0;
+      keep_freeing <= 1'b0;
+    end else begin
+      keep_head <= keep_head_next;
+      keep_end <= keep_end_next;
+      keep_any <= keep_head_next != keep_end_next;
+      keep_freeing <= (keep_freeing || keep_dissolve) && keep_head_next != keep_end_next;
+    end
+  end
+
+  assign keep_valid = keep_any && !keep_freeing;
+  assign keep_chunk = list_chunk[keep_head[LIST_W-1:0]];
+  assign keep_room = !keep_freeing;
+
+  keep_apart: assert property (@(posedge clock) disable iff (reset !== 1'b0)
+    keep_close && keep_any |-> keep_end == open_first && !keep_take)
+    else $error("pbuf_ingress_record: kept chunks that do not precede the dropped TLP's own");
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -347,7 +418,7 @@ module pbuf_ingress_record
     end
   end
 
-  assign free_push_at = {FREE_SLOTS{free_push}} & ~free_occupied_shift
+  assign free_push_at = {FREE_SLOTS{queue_push}} & ~free_occupied_shift
                         & {free_occupied_shift[FREE_SLOTS-2:0], 1'b1};
 
   always_ff @(posedge clock) begin
@@ -361,7 +432,7 @@ module pbuf_ingress_record
     for (int f = 0; f < FREE_SLOTS; f++) begin
       if (free_push_at[f]) begin
         free_queue[f] <= list_chunk[list_head[LIST_W-1:0]];
-        free_queue_last[f] <= list_last[list_head[LIST_W-1:0]];
+        free_queue_last[f] <= free_push && list_last[list_head[LIST_W-1:0]];
       end else if (free_taken && f < FREE_SLOTS - 1) begin
         free_queue[f] <= free_queue[f + 1];
         free_queue_last[f] <= free_queue_last[f + 1];
@@ -398,7 +469,7 @@ module pbuf_ingress_record
 
   // A dropped TLP leaves the record queue as it closes, for the drop queue if it holds chunks
   assign leave_queue = close_valid && !close_store && (!close_return || close_entries != '0);
-  assign to_drop = close_valid && !close_store && close_entries != '0;
+  assign to_drop = close_valid && !close_store && close_entries != '0 && !close_keep;
 
   always_comb begin
     for (int e = 0; e < SLOTS; e++) begin
@@ -648,7 +719,10 @@ module pbuf_ingress_record
                      entry[0].header[DW0_TD], entry[0].header[DW0_FMT], head_payload,
                      9'(entry[0].first_chunk)};
 
-  assign idle = !occupied[0] && !drop_occupied[0] && list_head == list_tail && !link_valid
-                && free_occupied == '0;
+  // Kept chunks may stay while the clock is gated, but not through a flush
+  assign list_settled = list_head == list_tail
+                        || (keep_valid && !flushing && list_head == keep_head && keep_end == list_tail
+                            && link_head == list_tail);
+  assign idle = !occupied[0] && !drop_occupied[0] && list_settled && !link_valid && free_occupied == '0;
 
 endmodule
