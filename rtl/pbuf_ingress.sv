@@ -720,8 +720,10 @@ module pbuf_ingress
     wr_data[1:0] <= (c_accept ? beat_bits[1:0] : wr_data[1:0]) ^ inject_bits;
 
   // Reset and flush
-  // A storing TLP, with its spare chunk, its take in flight and its busy slots, owns an open record
-  assign pipeline_idle = !skid_valid && !b_valid && !c_valid && record_idle;
+  // A storing TLP, with its spare chunk, its take in flight and its busy slots, owns an open record.
+  // A drop that keeps its chunks owns none, so its busy slots are waited for here, where a gated
+  // clock would miss their done pulses.
+  assign pipeline_idle = !skid_valid && !b_valid && !c_valid && busy == '0 && record_idle;
 
   // Credits restart only once the write side takes beats again, so that no beat sent on the first
   // grant can meet a write side that is still clearing its pointer.

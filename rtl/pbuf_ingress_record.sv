@@ -153,6 +153,7 @@ module pbuf_ingress_record
   logic [LIST_W:0] keep_end_next;
   logic keep_any;
   logic keep_freeing;
+  logic [NUM_BANKS-1:0] keep_mask;
   logic keep_close;
   logic keep_dissolve;
   logic head_kept;
@@ -337,14 +338,15 @@ module pbuf_ingress_record
   assign release_store = head_ready && !head_dropped && !head_kept;
   assign free_push = head_ready && head_dropped && drop_passed[free_index] && drop_mask[free_index] == '0
                      && free_room;
-  assign keep_free = head_ready && head_kept && keep_freeing && free_room;
+  assign keep_free = head_ready && head_kept && keep_freeing && keep_mask == '0 && free_room;
   assign queue_push = free_push || keep_free;
 
   // Kept chunks. A drop that returns no credits keeps its chunks where its entries follow the
   // kept ones, which they do unless a TLP with chunks closed in between. Such a close, or a flush,
   // frees the rest instead, so that the entries behind never wait for a take. The channel's own
   // writes to a bank keep their order in its slot there, and its link entries in the list, so a
-  // kept chunk is taken again at once.
+  // kept chunk is taken again at once. One that is freed waits, like a drop's, for the writes that
+  // were busy when the freeing began, since every write to it came before that.
   assign keep_close = close_valid && close_keep && close_entries != '0;
   assign keep_dissolve = keep_any && (flushing || (close_valid && close_entries != '0 && !close_keep));
 
@@ -372,6 +374,15 @@ module pbuf_ingress_record
       keep_any <= keep_head_next != keep_end_next;
       keep_freeing <= (keep_freeing || keep_dissolve) && keep_head_next != keep_end_next;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      keep_mask <= '0;
+    else if (keep_dissolve && !keep_freeing)
+      keep_mask <= bus_busy;
+    else
+      keep_mask <= keep_mask & ~bank_done;
   end
 
   assign keep_valid = keep_any && !keep_freeing;
