@@ -253,6 +253,11 @@ module pbuf_ingress_tb;
   int chunk_item [NUM_CHUNKS];
   bit [7:0] chunk_deposited [NUM_CHUNKS];
   bit [7:0] chunk_granted [NUM_CHUNKS];
+  // Each take of a chunk owes a link entry, and a kept chunk can be taken again before the entry of
+  // its last take left. A grant counts for the take whose write it is.
+  int link_owner [NUM_CHUNKS][$];
+  int chunk_takes [NUM_CHUNKS];
+  int slot_take [NUM_BANKS];
   int chunk_release_at [NUM_CHUNKS];
   int free_pool[$];
   int offer_wait;
@@ -278,6 +283,7 @@ module pbuf_ingress_tb;
   int records_seen;
   int tally_links;
   int tally_frees;
+  int tally_kept_takes;
   int tally_reset_drops;
   int tally_drops_with_chunks;
   int tally_urgent;
@@ -641,6 +647,8 @@ module pbuf_ingress_tb;
     if (charge_valid)
       on_charge();
     on_offer();
+    if (dut.keep_take && dut.gate_enable)
+      on_keep_take();
     on_bank();
     if (link_valid && link_ready)
       on_link();
@@ -729,6 +737,8 @@ module pbuf_ingress_tb;
         chunk_item[chunk_id] = alloc_item;
         chunk_deposited[chunk_id] = '0;
         chunk_granted[chunk_id] = '0;
+        chunk_takes[chunk_id]++;
+        link_owner[chunk_id].push_back(alloc_item);
         items[alloc_item].chunks.push_back(int'(chunk_id));
         if (items[alloc_item].chunks.size() > items[alloc_item].charge)
           fail($sformatf("TLP %0d took %0d chunks for a charge of %0d", alloc_item,
@@ -750,6 +760,40 @@ module pbuf_ingress_tb;
       end
     end
   endtask
+
+  // A chunk kept by a drop that returns no credits, taken again ahead of the offer
+  task automatic on_keep_take();
+    int chunk;
+    int owner;
+    chunk = int'(dut.keep_chunk);
+    owner = chunk_item[chunk];
+    if (alloc_item < 0) begin
+      fail("kept chunk taken before any sop");
+      return;
+    end
+    if (chunk_state[chunk] != CHUNK_TAKEN || owner >= alloc_item || items[owner].store || items[owner].give_back)
+      fail($sformatf("chunk %0d taken again as kept, but TLP %0d does not keep it", chunk, owner));
+    chunk_item[chunk] = alloc_item;
+    chunk_deposited[chunk] = '0;
+    chunk_granted[chunk] = '0;
+    chunk_takes[chunk]++;
+    link_owner[chunk].push_back(alloc_item);
+    items[alloc_item].chunks.push_back(chunk);
+    if (items[alloc_item].chunks.size() > items[alloc_item].charge)
+      fail($sformatf("TLP %0d took %0d chunks for a charge of %0d", alloc_item, items[alloc_item].chunks.size(),
+                     items[alloc_item].charge));
+    tally_kept_takes++;
+  endtask
+
+  // Chunks that the ingress holds between TLPs: those of drops that return no credits
+  function automatic int kept_count();
+    int count;
+    count = 0;
+    for (int c = 0; c < NUM_CHUNKS; c++)
+      if (chunk_state[c] == CHUNK_TAKEN && !items[chunk_item[c]].store && !items[chunk_item[c]].give_back)
+        count++;
+    return count;
+  endfunction
 
   // Bank slots: a deposit waits a random time for its grant, then done follows
   task automatic on_bank();
@@ -800,6 +844,7 @@ module pbuf_ingress_tb;
       slot_granted[bank] = 1'b0;
       slot_row[bank] = int'(wr_row);
       slot_data[bank] = data;
+      slot_take[bank] = chunk_takes[chunk];
       slot_grant_at[bank] = cycle + 1 + rand_range(0, grant_delay_max);
     end
 
@@ -809,7 +854,8 @@ module pbuf_ingress_tb;
         slot_granted[b] = 1'b1;
         memory[b][slot_row[b]] = slot_data[b];
         place_to_beat(b, slot_row[b], chunk, beat);
-        chunk_granted[chunk][beat] = 1'b1;
+        if (slot_take[b] == chunk_takes[chunk])
+          chunk_granted[chunk][beat] = 1'b1;
         done_next[b] = 1'b1;
       end
     end
@@ -857,9 +903,13 @@ module pbuf_ingress_tb;
       fail($sformatf("link entry for chunk %0d, which the ingress does not own", chunk));
       return;
     end
+    if (link_owner[chunk].size() == 0) begin
+      fail($sformatf("link entry for chunk %0d, whose takes all had theirs", chunk));
+      return;
+    end
     begin
       tlp_item t;
-      t = items[chunk_item[chunk]];
+      t = items[link_owner[chunk].pop_front()];
       k = t.links_seen;
       if (k >= t.chunks.size() || t.chunks[k] != chunk)
         fail($sformatf("TLP %0d: link entry %0d is for chunk %0d, out of order", t.index, k, chunk));
@@ -877,12 +927,7 @@ module pbuf_ingress_tb;
   endtask
 
   function automatic bit chunk_linked(input int chunk);
-    tlp_item t;
-    t = items[chunk_item[chunk]];
-    for (int k = 0; k < t.links_seen; k++)
-      if (t.chunks[k] == chunk)
-        return 1'b1;
-    return 1'b0;
+    return link_owner[chunk].size() == 0;
   endfunction
 
   task automatic on_free();
@@ -1182,6 +1227,7 @@ module pbuf_ingress_tb;
 
   task automatic check_books(input string phase);
     int expected [6];
+    int kept;
     for (int k = 0; k < 6; k++)
       expected[k] = 0;
     for (int i = 0; i < items.size(); i++) begin
@@ -1195,8 +1241,12 @@ module pbuf_ingress_tb;
       if (event_count[k] != expected[k])
         fail($sformatf("%s: event %0d counted %0d times, expected %0d", phase, k, event_count[k], expected[k]));
     for (int c = 0; c < NUM_CHUNKS; c++)
-      if (chunk_state[c] == CHUNK_TAKEN)
+      if (chunk_state[c] == CHUNK_TAKEN && (items[chunk_item[c]].store || items[chunk_item[c]].give_back))
         fail($sformatf("%s: chunk %0d still held by the ingress", phase, c));
+    kept = dut.u_record.keep_any ? int'(6'(dut.u_record.keep_end - dut.u_record.keep_head)) : 0;
+    if (kept_count() != kept)
+      fail($sformatf("%s: %0d chunks held for drops that return no credits, %0d kept by the unit", phase,
+                     kept_count(), kept));
     if (dut.u_frame.in_tlp || dut.tlp_storing || dut.busy != '0)
       fail($sformatf("%s: the unit is not idle", phase));
     $display("%s: %0d items, %0d records, cycle %0d, FIFO peak %0d", phase, items.size(), records_seen,
@@ -1491,6 +1541,7 @@ module pbuf_ingress_tb;
     free_pool.delete();
     for (int c = 0; c < NUM_CHUNKS; c++) begin
       chunk_state[c] = CHUNK_FREE;
+      link_owner[c].delete();
       free_pool.push_back(c);
     end
   endfunction
@@ -1829,6 +1880,7 @@ module pbuf_ingress_tb;
 
     $display("tally: %0d deposits, %0d link entries, %0d frees, %0d drops with chunks, %0d reset drops",
              tally_deposits, tally_links, tally_frees, tally_drops_with_chunks, tally_reset_drops);
+    $display("tally: %0d kept chunks taken again", tally_kept_takes);
     $display("tally: %0d injected beats, %0d urgent cycles, %0d cycles stalled on a busy slot",
              injected_count, tally_urgent, tally_busy_stalls);
     $display("tally: %0d cycles with a word in the skid register", tally_skid_cycles);
