@@ -306,7 +306,10 @@ a channel that kept them would hold chunks beyond its credits, which the TLPs of
 need. The kept chunks go back to the free list when a TLP with chunks closes in another way while
 some are left, so that the entries behind them never wait, and at a channel reset, whose flush ends
 only once they are freed. A drop that closes while kept chunks are being freed takes the drop
-queue.
+queue. Freed kept chunks wait, as a drop's do, for the writes that were busy when the freeing
+began. A drop that keeps its chunks leaves neither a record nor a drop entry to wait for its
+writes, so the ingress counts as idle, for its clock gate and its flush, only once no write slot is
+busy.
 
 A chunk's link entry leaves as soon as the next chunk of its TLP is in use, and the last one at the
 TLP's end. A long TLP therefore does not hold its record for all its link entries after its end,
