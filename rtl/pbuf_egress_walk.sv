@@ -1,9 +1,10 @@
 // Chunk chain walk of one egress
 //
-// Each TLP's chain is followed through the link RAM, one read at a time since the next chunk is
-// only known from the answer. Every answered chunk becomes an item for the read issue, with its
-// poison bit. A read is sent only when the item queue has room for its answer, because answers
-// cannot be held back.
+// Each TLP's chain is followed through the link RAM. Within a TLP the reads go one at a time, since
+// the next chunk is only known from the answer, but the next TLP starts as soon as the last read of
+// the one before has been sent, so several reads can be in flight. Every read claims its item entry
+// when it is sent, because answers cannot be held back, and the answers, which come in request
+// order, fill those entries in turn. Items leave in TLP order for the read issue.
 module pbuf_egress_walk
   import pbuf_pkg::*;
 (
@@ -43,8 +44,10 @@ module pbuf_egress_walk
   output logic                 busy
 );
 
-  localparam int ITEMS = 2;
+  localparam int ITEMS = 4;
+  localparam int INDEX_W = $clog2(ITEMS);
 
+  // TLP with reads left to send
   logic active;
   logic waiting;
   logic [4:0] remaining;
@@ -59,16 +62,33 @@ module pbuf_egress_walk
   logic answer_poison;
   logic answer_last;
 
-  logic start;
-  logic start_empty;
+  logic room;
+  logic resolved;
+  logic launch_first;
+  logic launch_next;
   logic launch;
+  logic launch_last;
   logic [CHUNK_W-1:0] launch_chunk;
-  logic push;
+  logic start_empty;
+  logic allocate;
 
-  logic [1:0] item_count;
-  logic [1:0] item_count_next;
-  logic item_write;
-  logic item_read;
+  // Request register and its spare
+  logic hold;
+  logic spare_valid;
+  logic [CHUNK_W-1:0] spare_chunk;
+
+  // Reads in flight, as the item entries that their answers fill
+  logic [2:0] outstanding;
+  logic [INDEX_W-1:0] flight_index [ITEMS];
+  logic [INDEX_W-1:0] flight_write;
+  logic [INDEX_W-1:0] flight_read;
+  logic [INDEX_W-1:0] answer_index;
+
+  // Item entries
+  logic [2:0] item_count;
+  logic [INDEX_W-1:0] item_write;
+  logic [INDEX_W-1:0] item_read;
+  logic [ITEMS-1:0] entry_complete;
   logic [CHUNK_W-1:0] entry_chunk [ITEMS];
   logic [ITEMS-1:0] entry_has_chunk;
   logic [ITEMS-1:0] entry_poison;
@@ -92,67 +112,124 @@ module pbuf_egress_walk
     answer_last <= lrd_last;
   end
 
-  // Start of a TLP; one without payload goes straight to an item
-  assign start = !active && walk_valid && (walk_chunks != 5'd0 || item_count < 2'(ITEMS));
-  assign start_empty = start && walk_chunks == 5'd0;
-  assign walk_take = start;
+  // Room is judged without this cycle's take, which keeps the read issue's decision out of the
+  // path to the link read. A waiting TLP's read is the newest in flight, so its answer is the one
+  // that leaves no other read outstanding.
+  assign room = item_count < 3'(ITEMS);
+  assign resolved = waiting && answer_valid && outstanding == 3'd1;
 
-  // Next read, once the last answer is in and its item has room. Room is judged without this
-  // cycle's take, which keeps the read issue's decision out of the path to the link read.
-  assign launch_chunk = answer_valid ? answer_next : next_chunk;
-  assign launch = active && (!waiting || answer_valid) && remaining != 5'd0
-                  && item_count + 2'(answer_valid) < 2'(ITEMS);
+  // Next read: the first chunk of a new TLP, or the next chunk of the current one
+  assign launch_first = !active && walk_valid && walk_chunks != 5'd0 && room && !spare_valid;
+  assign launch_next = active && (!waiting || resolved) && room && !spare_valid;
+  assign launch = launch_first | launch_next;
+  assign launch_last = active ? remaining == 5'd1 : walk_chunks == 5'd1;
+
+  always_comb begin
+    if (!active)
+      launch_chunk = walk_first;
+    else if (waiting)
+      launch_chunk = answer_next;
+    else
+      launch_chunk = next_chunk;
+  end
+
+  // A TLP without payload goes straight to a complete item
+  assign start_empty = !active && walk_valid && walk_chunks == 5'd0 && room;
+  assign walk_take = launch_first | start_empty;
+  assign allocate = launch | start_empty;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       active <= 1'b0;
       waiting <= 1'b0;
-      lrd_valid <= 1'b0;
     end else begin
-      if (start && !start_empty)
-        active <= 1'b1;
-      else if (answer_valid && remaining == 5'd0)
-        active <= 1'b0;
-      if (launch)
-        waiting <= 1'b1;
-      else if (answer_valid)
+      if (launch) begin
+        active <= !launch_last;
+        waiting <= !launch_last;
+      end else if (resolved) begin
         waiting <= 1'b0;
-      lrd_valid <= launch | (lrd_valid & !lrd_ready);
+      end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (start) begin
-      next_chunk <= walk_first;
-      remaining <= walk_chunks;
+    if (launch_first) begin
+      remaining <= walk_chunks - 5'd1;
       tlp_drop <= walk_drop;
       tlp_src <= walk_src;
       tlp_class <= walk_class;
       tlp_charge <= walk_chunks;
-    end else begin
-      if (answer_valid)
-        next_chunk <= answer_next;
-      if (launch)
-        remaining <= remaining - 5'd1;
+    end else if (launch_next) begin
+      remaining <= remaining - 5'd1;
     end
-    if (launch)
-      lrd_chunk <= launch_chunk;
+    if (answer_valid)
+      next_chunk <= answer_next;
   end
 
-  // Items; the chunk of the last read is still in its request register
-  assign push = answer_valid | start_empty;
-  assign item_count_next = item_count + 2'(push) - 2'(item_take);
+  // Link request register with a spare behind it, so that a read can be sent while the one
+  // before still waits for its ready
+  assign hold = lrd_valid && !lrd_ready;
 
   always_ff @(posedge clock) begin
-    if (push) begin
-      entry_chunk[item_write] <= lrd_chunk;
-      entry_has_chunk[item_write] <= answer_valid;
-      entry_poison[item_write] <= answer_poison;
-      entry_last[item_write] <= start_empty || remaining == 5'd0;
-      entry_drop[item_write] <= !start_empty && tlp_drop;
-      entry_src[item_write] <= start_empty ? walk_src : tlp_src;
-      entry_class[item_write] <= start_empty ? walk_class : tlp_class;
-      entry_charge[item_write] <= start_empty ? 5'd0 : tlp_charge;
+    if (reset) begin
+      lrd_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      lrd_valid <= hold | spare_valid | launch;
+      spare_valid <= hold & (spare_valid | launch);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!hold)
+      lrd_chunk <= spare_valid ? spare_chunk : launch_chunk;
+    if (!spare_valid)
+      spare_chunk <= launch_chunk;
+  end
+
+  // Reads in flight
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      outstanding <= '0;
+      flight_write <= '0;
+      flight_read <= '0;
+    end else begin
+      outstanding <= outstanding + 3'(launch) - 3'(answer_valid);
+      flight_write <= flight_write + INDEX_W'(launch);
+      flight_read <= flight_read + INDEX_W'(answer_valid);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (launch)
+      flight_index[flight_write] <= item_write;
+  end
+
+  assign answer_index = flight_index[flight_read];
+
+  // Item entries: claimed in walk order, completed by their answers
+  always_ff @(posedge clock) begin
+    if (allocate) begin
+      entry_chunk[item_write] <= launch_chunk;
+      entry_has_chunk[item_write] <= launch;
+      entry_last[item_write] <= start_empty || launch_last;
+      entry_drop[item_write] <= launch_next ? tlp_drop : launch_first && walk_drop;
+      entry_src[item_write] <= launch_next ? tlp_src : walk_src;
+      entry_class[item_write] <= launch_next ? tlp_class : walk_class;
+      entry_charge[item_write] <= launch_next ? tlp_charge : launch_first ? walk_chunks : 5'd0;
+    end
+    if (answer_valid)
+      entry_poison[answer_index] <= answer_poison;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_complete <= '0;
+    end else begin
+      if (allocate)
+        entry_complete[item_write] <= start_empty;
+      if (answer_valid)
+        entry_complete[answer_index] <= 1'b1;
     end
   end
 
@@ -162,13 +239,13 @@ module pbuf_egress_walk
       item_write <= '0;
       item_read <= '0;
     end else begin
-      item_count <= item_count_next;
-      item_write <= item_write ^ push;
-      item_read <= item_read ^ item_take;
+      item_count <= item_count + 3'(allocate) - 3'(item_take);
+      item_write <= item_write + INDEX_W'(allocate);
+      item_read <= item_read + INDEX_W'(item_take);
     end
   end
 
-  assign item_valid = item_count != 2'd0;
+  assign item_valid = item_count != 3'd0 && entry_complete[item_read];
   assign item_chunk = entry_chunk[item_read];
   assign item_has_chunk = entry_has_chunk[item_read];
   assign item_poison = entry_poison[item_read];
@@ -178,11 +255,13 @@ module pbuf_egress_walk
   assign item_class = entry_class[item_read];
   assign item_charge = entry_charge[item_read];
 
-  assign busy = active | waiting | lrd_valid | answer_valid | (item_count != 2'd0);
+  assign busy = active | (item_count != 3'd0);
 
   // Checks
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) lrd_resp_valid |-> waiting);
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) answer_valid |-> answer_last == (remaining == 5'd0));
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) answer_valid |-> !start_empty);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) lrd_resp_valid |-> outstanding != 3'd0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) answer_valid |-> answer_last == entry_last[answer_index]);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) answer_valid |-> !entry_complete[answer_index]);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) allocate |-> item_count < 3'(ITEMS));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) outstanding <= item_count);
 
 endmodule
