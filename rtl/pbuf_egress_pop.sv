@@ -59,7 +59,8 @@ module pbuf_egress_pop
   output logic                 busy
 );
 
-  localparam int CONTEXTS = 4;
+  localparam int CONTEXTS = 6;
+  localparam int CONTEXT_W = $clog2(CONTEXTS);
   localparam int WALKS = 4;
   localparam int NP_LIMIT = 2;
   localparam int ANSWER_CYCLES = 4;
@@ -91,11 +92,13 @@ module pbuf_egress_pop
   // Contexts
   logic [2:0] context_count;
   logic [2:0] context_count_next;
-  logic [1:0] context_write;
-  logic [1:0] context_fill;
-  logic [1:0] context_issue;
-  logic [1:0] context_format;
-  logic [1:0] format_next;
+  logic [CONTEXT_W-1:0] context_write;
+  logic [CONTEXT_W-1:0] context_fill;
+  logic [CONTEXTS-1:0] issue_select;
+  logic [CONTEXTS-1:0] format_select;
+  logic [CONTEXTS-1:0] format_next;
+  logic [31:0] format_digest_next;
+  logic [10:0] issue_last_dw;
   logic [127:0] context_header [CONTEXTS];
   logic [31:0] context_digest [CONTEXTS];
   logic [CONTEXTS-1:0] context_four_dw;
@@ -127,6 +130,10 @@ module pbuf_egress_pop
   logic [3:0] walks_claimed;
   logic context_room;
   logic walk_room;
+
+  function automatic logic [CONTEXT_W-1:0] following(input logic [CONTEXT_W-1:0] index);
+    return index == CONTEXT_W'(CONTEXTS - 1) ? '0 : index + CONTEXT_W'(1);
+  endfunction
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -162,7 +169,7 @@ module pbuf_egress_pop
 
   // The pop lands in the context after the one the TLP popped a cycle earlier keeps, so the write
   // address waits only for that TLP's MPS check. Request counting keeps the context free.
-  assign context_fill = context_write + 2'(keep);
+  assign context_fill = keep ? following(context_write) : context_write;
 
   always_ff @(posedge clock) begin
     if (pop_valid) begin
@@ -191,41 +198,66 @@ module pbuf_egress_pop
     if (reset) begin
       context_count <= '0;
       context_write <= '0;
-      context_issue <= '0;
-      context_format <= '0;
+      issue_select <= CONTEXTS'(1);
+      format_select <= CONTEXTS'(1);
     end else begin
       context_count <= context_count_next;
-      context_write <= context_write + 2'(keep);
-      context_issue <= context_issue + 2'(issue_done);
-      context_format <= context_format + 2'(format_done);
+      if (keep)
+        context_write <= following(context_write);
+      if (issue_done)
+        issue_select <= {issue_select[CONTEXTS-2:0], issue_select[CONTEXTS-1]};
+      if (format_done)
+        format_select <= {format_select[CONTEXTS-2:0], format_select[CONTEXTS-1]};
     end
   end
 
-  assign issue_final_beat = context_final_beat[context_issue];
-  assign issue_last_beat = context_last_dw[context_issue][10:3];
-  assign issue_end_dw = context_last_dw[context_issue][2:0];
-  assign issue_digest_present = context_digest_present[context_issue];
-  assign issue_last_words = context_last_words[context_issue];
-  assign issue_four_dw = context_four_dw[context_issue];
+  // The contexts at the read issue and at the header insertion are kept one-hot, since their
+  // fields feed the issue's and the insertion's late decisions.
+  always_comb begin
+    issue_final_beat = '0;
+    issue_last_dw = '0;
+    issue_digest_present = 1'b0;
+    issue_last_words = '0;
+    issue_four_dw = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      issue_final_beat = issue_final_beat | ({8{issue_select[k]}} & context_final_beat[k]);
+      issue_last_dw = issue_last_dw | ({11{issue_select[k]}} & context_last_dw[k]);
+      issue_digest_present = issue_digest_present | (issue_select[k] & context_digest_present[k]);
+      issue_last_words = issue_last_words | ({4{issue_select[k]}} & context_last_words[k]);
+      issue_four_dw = issue_four_dw | (issue_select[k] & context_four_dw[k]);
+    end
+  end
+
+  assign issue_last_beat = issue_last_dw[10:3];
+  assign issue_end_dw = issue_last_dw[2:0];
 
   // The header goes to the insertion's tail register and the digest to a register of its own,
   // since both feed the ECRC's XOR tree. They follow their context a cycle after the pop, long
-  // before the TLP's first beat is decoded.
-  assign format_next = format_done ? context_format + 2'd1 : context_format;
+  // before the TLP's first beat is decoded. format_done comes late, so it only picks between two
+  // one-hot selects ahead of the AND-OR.
+  assign format_next = format_done ? {format_select[CONTEXTS-2:0], format_select[CONTEXTS-1]}
+                                   : format_select;
 
   always_comb begin
-    next_header = context_header[format_next];
-    next_header[DW0_EP] = next_header[DW0_EP] | context_poisoned[format_next];
+    next_header = '0;
+    next_four_dw = 1'b0;
+    format_digest_next = '0;
+    format_src = '0;
+    format_user = '0;
+    format_np = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      next_header = next_header | ({128{format_next[k]}} & context_header[k]);
+      next_header[DW0_EP] = next_header[DW0_EP] | (format_next[k] & context_poisoned[k]);
+      next_four_dw = next_four_dw | (format_next[k] & context_four_dw[k]);
+      format_digest_next = format_digest_next | ({32{format_next[k]}} & context_digest[k]);
+      format_src = format_src | ({CHANNEL_W{format_select[k]}} & context_src[k]);
+      format_user = format_user | ({3{format_select[k]}} & context_user[k]);
+      format_np = format_np | (format_select[k] & context_np[k]);
+    end
   end
 
-  assign next_four_dw = context_four_dw[format_next];
-
   always_ff @(posedge gated_clock)
-    format_digest <= context_digest[format_next];
-
-  assign format_src = context_src[context_format];
-  assign format_user = context_user[context_format];
-  assign format_np = context_np[context_format];
+    format_digest <= format_digest_next;
 
   // Walk queue, every popped TLP
   always_ff @(posedge gated_clock) begin
