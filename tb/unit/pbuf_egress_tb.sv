@@ -1218,8 +1218,8 @@ module pbuf_egress_tb;
         fail($sformatf("large TLPs sent at %.3f beats per cycle with no contention", rate));
     end
 
-    // One- and two-beat TLPs back to back: the contexts, not the beats, set the rate. Four contexts
-    // give 0.15 to 0.17 TLPs per cycle over seeds, three about 0.145 and two about 0.1.
+    // One- and two-beat TLPs back to back: the contexts, not the beats, set the rate. Six contexts
+    // give 0.23 to 0.245 TLPs per cycle over seeds.
     size_mode = 2;
     measuring = 1'b1;
     measure_first = -1;
@@ -1232,7 +1232,7 @@ module pbuf_egress_tb;
       rate = real'(tlps_sent - sent_before) / real'(measure_last - measure_first + 1);
       $display("small TLPs: %0d TLPs, %0d beats in %0d cycles, %.3f TLPs per cycle",
                tlps_sent - sent_before, measure_beats, measure_last - measure_first + 1, rate);
-      if (rate < 0.14)
+      if (rate < 0.2)
         fail($sformatf("one- and two-beat TLPs sent at %.3f TLPs per cycle", rate));
     end
     measuring = 1'b0;
