@@ -14,6 +14,9 @@ module pbuf_tb;
   localparam int PROFILE_MPS = 5;
   localparam int PROFILE_ABORT = 6;
   localparam int PROFILE_LONG = 7;
+  localparam int PROFILE_LINE_ROTATE = 8;
+  localparam int PROFILE_LINE_OWN = 9;
+  localparam int PROFILE_LINE_ONE = 10;
 
   localparam realtime WATCHDOG_NS = 400000.0;
 
@@ -618,6 +621,15 @@ module pbuf_tb;
                              model.random.range(limit / 8 + 1, limit), 1'b0, model.random.chance(40));
         if (model.random.chance(20))
           tlp.aborts_left = 1;
+      end
+      PROFILE_LINE_ROTATE, PROFILE_LINE_OWN, PROFILE_LINE_ONE: begin
+        if (profile == PROFILE_LINE_ROTATE)
+          dest = (channel + index) % 4;
+        else if (profile == PROFILE_LINE_OWN)
+          dest = channel;
+        else
+          dest = 0;
+        tlp = model.make_tlp(channel, dest, KIND_MEMORY_WRITE, int'(mps_dws(model.mps[dest])), 1'b1, 1'b1);
       end
       default: begin
         dest = pick_dest();
@@ -2147,6 +2159,179 @@ module pbuf_tb;
     wait_sent(channel, 5000.0);
   endtask
 
+  // Link beats over link cycles, in percent, in a window of sustained traffic after a warm-up
+  task automatic measure_line_rate(int profile, realtime window, output real percent);
+    model.beats_measured = 0;
+    model.cycles_measured = 0;
+    fork
+      run_feeders(profile, 1000000);
+      begin
+        #500.0;
+        model.measuring = 1'b1;
+        #(window);
+        model.measuring = 1'b0;
+        stop_traffic = 1'b1;
+      end
+    join
+    percent = 100.0 * real'(model.beats_measured) / real'(model.cycles_measured);
+    drain(5000.0);
+  endtask
+
+  // MPS-sized posted writes with 4-DW headers and digests at MPS 128: five-beat TLPs, each to the
+  // next egress in turn, so that every egress needs a TLP every 7.5 core cycles
+  task automatic five_beat_line_rate();
+    real percent;
+    for (int j = 0; j < 4; j++)
+      set_mps(j, 3'd0);
+    #200.0;
+    model.settle_limits();
+
+    phase("five-beat TLPs on four channels, default allotments");
+    measure_line_rate(PROFILE_LINE_ROTATE, 4000.0, percent);
+    $display("line rate of five-beat TLPs with the default allotments: %0.2f%%", percent);
+
+    // The non-posted and completion header credits that the links hold are used up by TLPs
+    // without data and are not granted again.
+    phase("five-beat TLPs on four channels, 15 posted headers a channel");
+    for (int i = 0; i < 4; i++)
+      set_hdr_allot(i, 15, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++)
+        void'(send(i, pick_dest(), KIND_MEMORY_READ, 0, 1'b0, 1'b0));
+      for (int k = 0; k < 5; k++)
+        void'(send(i, pick_dest(), KIND_COMPLETION, 0, 1'b0, 1'b0));
+    end
+    drain(3000.0);
+    model.settle_limits();
+    measure_line_rate(PROFILE_LINE_ROTATE, 4000.0, percent);
+    $display("line rate of five-beat TLPs with 15 posted headers: %0.2f%%", percent);
+    if (percent < 99.5)
+      model.error($sformatf("five-beat TLPs reach %0.2f%% of line rate, under 99.5%%", percent));
+  endtask
+
+  task automatic test_line_rate();
+    power_up();
+    enable_halt_watch();
+    five_beat_line_rate();
+    end_checks();
+  endtask
+
+  // Beats that an egress has moved and core cycles that it has seen, from its monitor
+  function automatic longint egress_beats(int egress);
+    case (egress)
+      0: return gen_port[0].egress.beats_moved;
+      1: return gen_port[1].egress.beats_moved;
+      2: return gen_port[2].egress.beats_moved;
+      default: return gen_port[3].egress.beats_moved;
+    endcase
+  endfunction
+
+  function automatic longint core_cycles();
+    return gen_port[0].egress.cycle;
+  endfunction
+
+  // Headers 7/3/0 and chunks 60/4/0 on every channel. The completion credits that the links hold
+  // are used up first by five completions of six chunks each, so that the chunks granted never
+  // exceed the buffer.
+  task automatic sixty_posted_chunks();
+    for (int j = 0; j < 4; j++)
+      set_mps(j, 3'd5);
+    #200.0;
+    for (int i = 0; i < 4; i++) begin
+      set_hdr_allot(i, 7, 3, 0);
+      set_chunk_allot(i, chunk_allot_value(default_chunk_allot(CLASS_POSTED), 4, 0));
+    end
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 5; k++)
+        void'(send(i, pick_dest(), KIND_COMPLETION_DATA, 384, 1'b0, 1'b0));
+    drain(5000.0);
+    model.settle_limits();
+    for (int i = 0; i < 4; i++)
+      set_chunk_allot(i, chunk_allot_value(60, 4, 0));
+    wait_credits(4'hF, 2000.0, "after raising the posted chunk allotment");
+    model.settle_limits();
+  endtask
+
+  // Beats per core cycle of egresses that hold more stored TLPs than they can send. The measured
+  // egresses are held while the links fill the buffer, egress 0 alone from every channel or each
+  // egress from its own channel, and are then let go together. With the links stopped first, the
+  // egresses send only what is stored, apart from the four TLPs that each link still had queued.
+  task automatic egress_rate(bit [2:0] mps, bit alone, bit links_on, realtime window);
+    longint beats[4];
+    longint cycles;
+    int measured;
+    measured = alone ? 1 : 4;
+    for (int j = 0; j < 4; j++)
+      set_mps(j, mps);
+    #200.0;
+    for (int j = 0; j < measured; j++)
+      model.ready_percent[j] = 0;
+    fork
+      run_feeders(alone ? PROFILE_LINE_ONE : PROFILE_LINE_OWN, 1000000);
+      begin
+        #2000.0;
+        if (!links_on) begin
+          stop_traffic = 1'b1;
+          #200.0;
+        end
+        for (int j = 0; j < 4; j++) begin
+          model.ready_percent[j] = 100;
+          beats[j] = egress_beats(j);
+        end
+        cycles = core_cycles();
+        #(window);
+        for (int j = 0; j < 4; j++)
+          beats[j] = egress_beats(j) - beats[j];
+        cycles = core_cycles() - cycles;
+        stop_traffic = 1'b1;
+      end
+    join
+    $display("RATE %s, links %s, MPS %0d B: egress 0 %0d beats in %0d core cycles, %0.2f%% of one beat per cycle%s",
+             alone ? "egress 0 alone" : "all four egresses", links_on ? "sending" : "stopped", 128 << mps, beats[0],
+             cycles, 100.0 * real'(beats[0]) / real'(cycles),
+             alone ? "" : $sformatf(", all four %0.2f%%", 25.0 * real'(beats[0] + beats[1] + beats[2] + beats[3])
+                                                          / real'(cycles)));
+    drain(20000.0);
+  endtask
+
+  // Throughput figures: one egress with more stored TLPs than it can send, and the line rate of
+  // MPS-sized posted writes, each channel to its own egress, at every MPS. This run checks no
+  // figure and is not among the sign-off runs; it is started by hand with +test=rates.
+  task automatic test_rates();
+    real percent;
+    power_up();
+    enable_halt_watch();
+
+    phase("line rate, each channel to its own egress, default allotments");
+    for (int m = 0; m < 6; m++) begin
+      for (int j = 0; j < 4; j++)
+        set_mps(j, 3'(m));
+      #200.0;
+      model.settle_limits();
+      measure_line_rate(PROFILE_LINE_OWN, 4000.0, percent);
+      $display("RATE line rate at MPS %0d B, default allotments: %0.2f%%", 128 << m, percent);
+    end
+
+    phase("line rate at MPS 4096, 60 posted chunks a channel");
+    sixty_posted_chunks();
+    measure_line_rate(PROFILE_LINE_OWN, 4000.0, percent);
+    $display("RATE line rate at MPS 4096 B, headers 7/3/0 and chunks 60/4/0: %0.2f%%", percent);
+
+    // 29 posted headers hold 29 TLPs of 512 bytes in 58 chunks, and 60 chunks three of 4 KB
+    phase("egresses with more stored TLPs than they can send");
+    for (int i = 0; i < 4; i++)
+      set_hdr_allot(i, 29, 3, 0);
+    wait_credits(4'hF, 2000.0, "after raising the posted header allotment");
+    model.settle_limits();
+    for (int m = 2; m <= 5; m += 3) begin
+      egress_rate(3'(m), 1'b1, 1'b1, 2000.0);
+      egress_rate(3'(m), 1'b1, 1'b0, 600.0);
+      egress_rate(3'(m), 1'b0, 1'b1, 1000.0);
+      egress_rate(3'(m), 1'b0, 1'b0, m == 2 ? 350.0 : 250.0);
+    end
+    end_checks();
+  endtask
+
   //------------------------------------------------------------------------
 
   initial begin
@@ -2169,6 +2354,8 @@ module pbuf_tb;
       "cfg_reset": test_cfg_reset();
       "axi": test_axi();
       "banks": test_banks();
+      "line_rate": test_line_rate();
+      "rates": test_rates();
       default: model.error($sformatf("unknown run %s", test_name));
     endcase
     conclude();
