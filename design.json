@@ -83,7 +83,8 @@
       "+test=core_reset +seed=9",
       "+test=cfg_reset +seed=10",
       "+test=axi +seed=11",
-      "+test=banks +seed=12"
+      "+test=banks +seed=12",
+      "+test=line_rate +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
