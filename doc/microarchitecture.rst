@@ -358,6 +358,23 @@ Queue selection (which queue the BM pops) follows *NANDED-PBUF interface* (Order
 per cycle over all egresses. When a link read and a link write meet on one row of the link RAM in
 one cycle, the read waits a cycle.
 
+An egress keeps every TLP that it pops in one of six contexts (header, digest, sizes and
+sideband) from its pop request until its last beat is formatted. The request claims the context,
+because the BM answers four cycles later or not at all. Without contention a TLP of five beats
+holds its context for about 27 core cycles, while at line rate such TLPs reach an egress every
+7.5 cycles, so four contexts cannot keep up and five reach only about 98% of line rate once bank
+conflicts add their delays. The
+contexts at the read issue and at the header insertion are selected one-hot, because those
+selects feed late decisions.
+
+The chain walk sends the reads of one TLP one at a time, since the next chunk only comes with the
+answer, but it starts the next TLP as soon as the last read of the one before has gone out. So a
+stream of one-chunk TLPs keeps several link reads in flight, and one link read per cycle is
+possible. Answers cannot be held back, so each read claims its entry in the four-entry item queue
+when it is sent, and the answers fill their entries in request order. A TLP without payload also
+takes an entry, complete at once, so items leave in TLP order. The request register has a spare
+behind it, which lets a read go out while the one before still waits for ``lrd_ready``.
+
 Configuration and events
 ------------------------
 
