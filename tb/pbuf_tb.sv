@@ -17,6 +17,7 @@ module pbuf_tb;
   localparam int PROFILE_LINE_ROTATE = 8;
   localparam int PROFILE_LINE_OWN = 9;
   localparam int PROFILE_LINE_ONE = 10;
+  localparam int PROFILE_LINE_SIZE = 11;
 
   localparam realtime WATCHDOG_NS = 400000.0;
 
@@ -67,6 +68,7 @@ module pbuf_tb;
   bit stop_traffic;
   bit stop_background;
   int chunk_limit_per_tlp;
+  int line_payload;
 
   function automatic bit [63:0] plusarg_seed();
     bit [63:0] value;
@@ -630,6 +632,9 @@ module pbuf_tb;
         else
           dest = 0;
         tlp = model.make_tlp(channel, dest, KIND_MEMORY_WRITE, int'(mps_dws(model.mps[dest])), 1'b1, 1'b1);
+      end
+      PROFILE_LINE_SIZE: begin
+        tlp = model.make_tlp(channel, channel, KIND_MEMORY_WRITE, line_payload, 1'b1, 1'b1);
       end
       default: begin
         dest = pick_dest();
@@ -2299,6 +2304,8 @@ module pbuf_tb;
   // figure and is not among the sign-off runs; it is started by hand with +test=rates.
   task automatic test_rates();
     real percent;
+    int sizes[6];
+    sizes = '{3, 11, 19, 27, 32, 43};
     power_up();
     enable_halt_watch();
 
@@ -2316,6 +2323,20 @@ module pbuf_tb;
     sixty_posted_chunks();
     measure_line_rate(PROFILE_LINE_OWN, 4000.0, percent);
     $display("RATE line rate at MPS 4096 B, headers 7/3/0 and chunks 60/4/0: %0.2f%%", percent);
+
+    // Payloads of 3, 11, 19, 27, 32 and 43 DWs behind a 4-DW header and with a digest make TLPs
+    // of one to six beats
+    phase("line rate of one- to six-beat TLPs, each channel to its own egress, 15 posted headers");
+    for (int i = 0; i < 4; i++)
+      set_hdr_allot(i, 15, 3, 0);
+    wait_credits(4'hF, 2000.0, "after raising the posted header allotment");
+    model.settle_limits();
+    foreach (sizes[n]) begin
+      line_payload = sizes[n];
+      measure_line_rate(PROFILE_LINE_SIZE, 4000.0, percent);
+      $display("RATE line rate of %0d-beat TLPs (%0d payload DWs), 15 posted headers: %0.2f%%", n + 1, sizes[n],
+               percent);
+    end
 
     // 29 posted headers hold 29 TLPs of 512 bytes in 58 chunks, and 60 chunks three of 4 KB
     phase("egresses with more stored TLPs than they can send");
