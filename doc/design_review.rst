@@ -161,8 +161,8 @@ Second review
    * - S3
      - An aborted TLP returned its credits and its replay returned them again.
      - serious
-     - An aborted TLP frees its space and returns nothing; other drops return at an eop without
-       abort.
+     - An aborted TLP returns nothing and its chunks stay with its channel; other drops return at
+       an eop without abort.
      - run ``errors``
      - passes (RTL 8db0d73, CI at 84bab01)
    * - S4
@@ -259,6 +259,50 @@ and each now has its test.
      - run ``small`` (two-beat storm on channel 3; one- to four-beat storm on all channels);
        ingress unit bench
      - run fails before the fix (channel 3 halted), passes after; mutants 26 of 30
+   * - V7
+     - ``cfg_rst_n`` released at power-up with or before ``core_rst_n``: the cfg reset synchronizer's
+       plain flops kept their power-up values while the divider held ``cfg_clk``, ``irq_register``
+       loaded a power-up interrupt request, and ``irq`` was high for one ``cfg_clk`` period inside
+       the slave's reset.
+     - minor
+     - ``irq`` is masked by ``cfg_reset`` as well as by the early reset, as the AXI4-Lite ready and
+       valid outputs are.
+     - CSR unit bench (release from power-up); four-state power-up, which judges held outputs until
+       the fourth edge of each domain after its pin rises
+     - both fail before the fix, pass after
+   * - V8
+     - With the buffer full but for one chunk, 100 aborted three-beat copies at line rate: each took
+       that chunk, which came back by the drop and free queues about 15 cycles later, and the
+       channel halted on a FIFO overflow after 25 copies.
+     - serious
+     - A drop that returns no credits keeps its chunks for its channel's next TLPs.
+     - run ``small`` (aborted copies into a full buffer, one channel and all four); ingress unit bench
+     - run fails before the fix (channel halted after 25 copies), passes after
+   * - V9
+     - Allotment moved at run time from one channel to the other three: each channel was granted
+       against its own allotment only, the lowered channel still held 200 chunks, the same space
+       was granted again and the lowered channel's FIFO overflowed without a halt.
+     - serious
+     - ``pbuf_bm_credit_limit`` keeps the credits outstanding over all channels within 128 headers
+       and 32 × ``NUM_BANKS`` chunks.
+     - run ``banks`` (allotment moved); buffer manager unit bench
+     - both fail before the fix (257 chunks outstanding over all channels), pass after
+   * - V10
+     - Four channels of five-beat writes at MPS 128: the chain walk took one TLP at a time with one
+       link read in flight, about nine cycles a one-chunk TLP, and the links reached 82% of line rate.
+     - serious
+     - The walk starts the next TLP once the last read of the one before has gone out, with several
+       reads in flight; the pop keeps six TLP contexts in place of four.
+     - run ``workload`` (five-beat TLPs, 15 posted headers); egress unit bench
+     - run fails before the fix (81.8%), reaches 100.0% after
+   * - V11
+     - The hand-off LEF obstructed every layer over the whole outline, the keep-out for the chip's
+       monitor included.
+     - serious
+     - The abstract leaves the keep-out open on every layer and gives the outline less the keep-out
+       on the overlap layer.
+     - ``make handoff`` (LEF check); ``make abstract-faults``
+     - check fails on the old abstract, passes on the new
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

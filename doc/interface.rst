@@ -397,7 +397,7 @@ posted/completion head. So:
 * a non-posted TLP never passes an older posted or completion TLP of the same pair;
 * the order between TLPs of different ingress channels is free.
 
-An egress takes up to four TLPs ahead of its pins. It sees ``np_stall`` through one register,
+An egress takes up to six TLPs ahead of its pins. It sees ``np_stall`` through one register,
 within two core cycles, which is less than the eight cycles from a pop to that TLP's first beat at
 the pins; the limit of two below depends on this. At most two non-posted TLPs that the egress
 had already taken can start at the pins after ``eg<j>_np_stall`` rises. The port must therefore raise ``np_stall`` while it can still take two

@@ -144,13 +144,15 @@ The following rules settle cases that the first plan left open. Each is also sta
 behaviour is seen, in *NANDED-PBUF interface*, and has its test in the design review table.
 
 * A dropped or flushed TLP's chunks return to the free list only after every write that it
-  deposited has been granted at its bank. A reused chunk is therefore never overwritten by an old
-  write still waiting in a slot.
+  deposited has been granted at its bank. A drop that returns no credits instead keeps its chunks
+  for its channel's next TLPs, which reuse them at once. A channel's writes to one bank keep
+  their order in its own slot, so no old write lands on a reused chunk either way.
 * After a channel reset the block grants the allotment less the charges that the channel's stored
   TLPs still hold, and grants those back as they are freed, so the channel never holds more than its
   allotment.
-* An aborted TLP frees its space and returns no credits, since PCIe replays it without new credits
-  and its stored replay returns them. A drop for MPS or a malformed length returns its charge only
+* An aborted TLP returns no credits, since PCIe replays it without new credits and its stored
+  replay returns them. Its chunks stay with its channel for the next TLPs, so a run of aborted
+  copies needs no chunk beyond its replay's credits. A drop for MPS or a malformed length returns its charge only
   at an eop without abort.
 * The egress takes a non-posted TLP only while fewer than two non-posted TLPs are taken and not yet
   sent, and only with ``np_stall`` low. So at most two non-posted TLPs start after ``np_stall``
