@@ -408,8 +408,14 @@ over it is dropped there (counted, its space freed and its charge returned). Wit
 at the banks, the first beat of a TLP reaches the pins at most seven core cycles after its first
 bank grant.
 
-Throughput: each egress can send one beat per core cycle, and the buffer as a whole can take four
-ingress channels at full rate with MPS-sized TLPs while every egress is ready.
+Throughput: an egress that holds stored TLPs and sees ready high moves a beat in about 75% of core
+cycles (68% while all four egresses are busy), above its line rate of two beats in three cycles.
+It keeps one read in flight per bank for seven cycles and starts each chunk at the bank of its
+chunk number, so at a chunk boundary it may wait for a bank read within the last seven cycles. The
+buffer as a whole takes four ingress channels at full rate with MPS-sized TLPs while every egress
+is ready, at the default allotments from 256 to 2048 bytes, at 128 bytes with 15 posted headers a
+channel and none of the other classes, and at 4096 bytes with 60 posted chunks a channel (headers
+7/3/0, chunks 60/4/0).
 
 Registers
 ---------

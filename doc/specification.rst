@@ -86,8 +86,11 @@ Throughput
 
 Each bank moves one 32-byte beat per core cycle, 48 GB/s. At line rate the station writes
 4 × 32 GB/s and reads as much, which is 4 × 2 × (1.0 GHz / 1.5 GHz) = 5.33 beat accesses per core
-cycle against eight available, a bank load of 67%. Each ingress and each egress moves at most one
-beat per core cycle, 1.5 times its line rate, which leaves room to catch up after bank conflicts.
+cycle against eight available, a bank load of 67%. Each ingress moves at most one beat per core
+cycle, 1.5 times its line rate. An egress with stored TLPs and ready high moves a beat in about
+75% of core cycles, 68% while all four egresses are busy (run ``rates`` of the testbench), above
+its line rate of 67%, because it keeps one read in flight per bank for seven cycles and a chunk
+that starts at a bank read within the last seven cycles waits for it.
 
 The header RAM has one write and one read port, so the station stores and sends at most one TLP
 per core cycle in each direction. This matters only for very short TLPs and sets the header
@@ -581,13 +584,17 @@ the next TLP's record for 52 cycles and overflowed the FIFO under legal credits.
 The default split is 7 posted, 3 non-posted and 5 completion headers per channel, 60 of the 128
 entries in all. Seven posted headers of 512-byte TLPs cover 7 × 17 = 119 beats, about 119 ns of
 link time, against an estimated loop of about 45 ns from the first beat at the pin through
-storing, sending and the credit grant.
+storing, sending and the credit grant. At MPS 128 seven posted headers cover only 35 beats, so
+such traffic reaches 87% of line rate at the defaults and needs 15 posted headers a channel, with
+the other classes at 0, for full rate (run ``rates`` of the testbench).
 
 Chunks. Each channel gets 8 × ``NUM_BANKS`` chunks, so that the allotments share the buffer exactly
 (64 each at eight banks). Non-posted TLPs carry at most one chunk of data (I/O and configuration
 writes, AtomicOps), so 4 chunks serve three non-posted headers with one to spare. The rest is
 split evenly between posted and completion TLPs (30 and 30 at eight banks), which covers seven
-posted 512-byte TLPs (14 chunks) twice over.
+posted 512-byte TLPs (14 chunks) twice over. At MPS 4096, 30 chunks hold one 16-chunk TLP, so
+such traffic reaches 47% of line rate at the defaults and needs 60 posted chunks a channel
+(headers 7/3/0, chunks 60/4/0).
 
 Verification
 ------------
