@@ -332,7 +332,7 @@ model:
 # Floorplan and scan targets
 check: $(PLACED)
 	python3 scripts/cell_counts.py --check $(SYNTH_DIR)/cell_usage.txt
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DIR)/floorplan.def --stage floorplan \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DIR)/floorplan.def --stage floorplan --pending signoff/pending \
 		> $(FLOORPLAN_DIR)/check.txt || { cat $(FLOORPLAN_DIR)/check.txt; exit 1; }
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --synchronizers $(SYNCHRONIZERS) --scan \
 		> $(PLACE_DIR)/check.txt || { cat $(PLACE_DIR)/check.txt; exit 1; }

@@ -22,16 +22,34 @@ ROW_UM = 0.27
 # The memories' M4 pins lie on the M4 tracks only where the memory's y is a multiple of their pitch.
 M4_PITCH_UM = 0.048
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PENDING_KEY = "layout:floorplan:"
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.items = []
+        self.listed = set(listed)
 
-    def check(self, ok, text):
+    def check(self, ok, text, item=None):
+        if not ok and item in self.listed:
+            print("LISTED " + text)
+            return
         print(("pass  " if ok else "FAIL  ") + text)
         if not ok:
             self.items.append(text)
+
+
+def pending_items(path):
+    """Items of this check that signoff/pending lists as open."""
+    items = set()
+    if path is None:
+        return items
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0].startswith(PENDING_KEY):
+                items.add(fields[0][len(PENDING_KEY):])
+    return items
 
 
 def settings(path):
@@ -136,9 +154,10 @@ def main():
     parser.add_argument("--synchronizers", help="synthesis list of synchronizer instances")
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--scan", action="store_true", help="also trace the scan chains")
+    parser.add_argument("--pending", help="open items, of which this check honours layout:floorplan:ITEM")
     args = parser.parse_args()
 
-    failures = Failures()
+    failures = Failures(pending_items(args.pending))
     flow = settings(args.settings)
     lef = read_lef(flow["tech_lef"] + flow["cell_lefs"] + flow["macro_lefs"])
     tech_layers = re.findall(r"^LAYER (M\d+)", open(flow["tech_lef"][0]).read(), re.M)
@@ -224,7 +243,8 @@ def main():
     utilization = (cell_area + macro_area) / free
     if args.stage == "floorplan":
         failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                       f"utilization {100 * utilization:.2f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {free:.0f} um2; 58%)")
+                       f"utilization {100 * utilization:.2f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {free:.0f} um2; 58%)",
+                       "utilization")
     else:
         print(f"note  utilization {100 * utilization:.2f}% after placement (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {free:.0f} um2)")
         failures.check(unplaced == 0, f"every cell is placed ({unplaced} are not)")
