@@ -4,8 +4,8 @@ NANDED-PBUF specification
 NANDED-PBUF is the store-and-forward payload buffer of one four-port station of a 128-lane PCIe
 Gen5 switch. It takes TLPs from four ingress channels on their forwarded clocks, stores each TLP
 whole in a buffer of ``NUM_BANKS`` single-port SRAM banks (eight as built), and sends it on one of
-four egress channels once its last beat is stored. It is one flat block in ASAP7 of 148,072
-synthesized cells at the RTL freeze and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C,
+four egress channels once its last beat is stored. It is one flat block in ASAP7 of 154,347
+synthesized cells and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C,
 with hold also at FF. The plan's 85,000 cells were corrected at the first synthesis, which kept
 eight banks because fewer do not reach line rate (runs, bank count from the first syntheses). The
 section Size shows where the cells go.
@@ -268,8 +268,8 @@ ahead. Capture flops are never gated.
 Size
 ----
 
-At the RTL freeze (8db0d73) the flow's synthesis gives 148,072 standard cells of 25,064 um² and
-44 macros. A third of the cells are flops, and they take 57% of the cell area:
+The flow's synthesis of the RTL at 2be3b10 gives 154,347 standard cells of 26,172 um² and 44
+macros. A third of the cells are flops, and they take 57% of the cell area:
 
 .. list-table::
    :header-rows: 1
@@ -279,23 +279,23 @@ At the RTL freeze (8db0d73) the flow's synthesis gives 148,072 standard cells of
      - cells
      - area (um²)
    * - flops
-     - 48,914
-     - 14,266
+     - 51,022
+     - 14,881
    * - clock gates
-     - 581
-     - 161
+     - 615
+     - 170
    * - buffers and inverters
-     - 28,828
-     - 1,327
+     - 29,789
+     - 1,375
    * - other logic
-     - 69,749
-     - 9,311
+     - 72,921
+     - 9,746
    * - standard cells
-     - 148,072
-     - 25,064
+     - 154,347
+     - 26,172
 
-The plan's 85,000 cells rested on a first estimate of 30,000 flops. The design has 48,914, and
-the two crossbars, which are built from registers, hold 18,432 of them (38%). The write crossbar
+The plan's 85,000 cells rested on a first estimate of 30,000 flops. The design has 51,022, and
+the two crossbars, which are built from registers, hold 18,432 of them (36%). The write crossbar
 is the four write slots among the eight request slots of each bank, with 256 data and 32 check
 bits each (1,152 flops a bank). The read crossbar is the landing registers of each egress, with
 256 data and 32 syndrome bits from each of the eight banks (2,304 flops an egress). Many flops
@@ -304,11 +304,11 @@ each register's polarity (runs, bank count from the first syntheses).
 
 Flops by unit follow from the register names, which synthesis keeps. Cells by unit come from
 ``make unit-sizes``, a second synthesis of the same RTL with the same settings that keeps each
-module's cells apart and is used for counting only. It gives 147,679 cells and the same 48,914
-flops, 0.3% fewer cells than the flow's flat netlist. It leaves 7,018 cells, nearly all inverters,
+module's cells apart and is used for counting only. It gives 154,184 cells and the same 51,022
+flops, 0.1% fewer cells than the flow's flat netlist. It leaves 7,364 cells, nearly all inverters,
 between the units, and each of those is counted in the unit that drives it.
 
-.. list-table:: Cells and flops by unit at the freeze (``make unit-sizes`` on 8db0d73)
+.. list-table:: Cells and flops by unit (``make unit-sizes`` on 2be3b10)
    :header-rows: 1
    :widths: 26 8 14 10 12 12 10 8
 
@@ -322,73 +322,73 @@ between the units, and each of those is counted in the unit that drives it.
      - macros
    * - ``g_channel[i].u_fifo``
      - 4
-     - 798 to 801
+     - 799 to 803
      - 338
-     - 3,200
+     - 3,202
      - 1,352
-     - 509
+     - 508
      - 24
    * - ``g_channel[i].u_ingress``
      - 4
-     - 10,752 to 10,881
-     - 2,765
-     - 43,222
-     - 11,060
-     - 6,455
+     - 11,012 to 11,161
+     - 2,787
+     - 44,359
+     - 11,148
+     - 6,617
      -
    * - ``g_bank[i].u_bank``
      - 8
-     - 3,370 to 3,518
+     - 3,445 to 3,539
      - 1,543
-     - 27,655
+     - 28,069
      - 12,344
-     - 5,402
+     - 5,434
      - 16
    * - ``u_buffer_manager``
      - 1
-     - 12,565
-     - 2,749
-     - 12,565
-     - 2,749
-     - 1,761
+     - 13,554
+     - 2,905
+     - 13,554
+     - 2,905
+     - 1,903
      - 4
    * - ``g_egress[i].u_egress``
      - 4
-     - 13,812 to 13,953
-     - 5,075
-     - 55,569
-     - 20,300
-     - 10,212
+     - 14,809 to 14,914
+     - 5,541
+     - 59,532
+     - 22,164
+     - 11,019
      -
    * - ``u_csr``
      - 1
-     - 5,351
+     - 5,342
      - 1,078
-     - 5,351
+     - 5,342
      - 1,078
-     - 710
+     - 706
      -
    * - ``u_clock_div``, ``u_core_reset``, ``u_cfg_reset``, ``g_channel[i].u_rx_reset``
      - 7
-     - 7 to 49
+     - 7 to 60
      - 4 to 7
-     - 117
+     - 126
      - 31
-     - 20
+     - 21
      -
    * - all
      -
      -
      -
-     - 147,679
-     - 48,914
-     - 25,068
+     - 154,184
+     - 51,022
+     - 26,208
      - 44
 
 The egresses take 38% of the cells and the ingresses 29%. In an egress the landing stage
-(``u_land``, the read crossbar and its selection) has about 5,300 cells and the format stage
-(``u_format``: header insertion, realignment and the ECRC) about 4,000. In an ingress the TLP
-records and the drop queue (``u_record``) have about 6,600 cells, and the framing, realignment and
+(``u_land``, the read crossbar and its selection) has about 5,400 cells and the format stage
+(``u_format``: header insertion, realignment and the ECRC) about 4,200. In an ingress the TLP
+records and the drop queue (``u_record``) have about 6,700 cells, and the framing, realignment and
 SEC-DED encode the rest.
 
 The bank count sets the size through the banks and the landing stages. Each bank brings about
@@ -398,11 +398,12 @@ block rather than the two fifths that the plan expected. The first syntheses mea
 share (126,491 cells at eight banks and 105,111 at four, runs, bank count from the first
 syntheses).
 
-The outline follows from the cell and macro areas as the floorplan counts them: each flop at the
-size of the scan flop that replaces it (28,627 um² of cells) and each macro by its LEF outline
+The outline followed at the RTL freeze from the cell and macro areas as the floorplan counted them:
+each flop at the size of the scan flop that replaces it (28,627 um² of cells) and each macro by its LEF outline
 (28,728 um²). At 58% the free area is 98,888 um², and a 1.6:1 core of width *W* with a keep-out of
 a fifth of its height has (1.6 − 0.32²) *W*² of free area. So *W* is 256.96 um, 256.986 um on the
 site grid, the height 411.210 um on the row grid and the keep-out 82.35 um (route-08's floorplan).
+The outline has stayed fixed since (section RTL freeze).
 
 The sign-off command is known to fit this machine up to about 110,000 synthesized cells in one
 level. At 148,072 it ran whole with five checks at a time in 4 hours 46 minutes (signoff-05).
@@ -415,7 +416,7 @@ floorplan on the synthesized netlist, and starts at 58%. The first estimate was 
 cells and 28,700 um² of macros, so a core of about 228 × 364 um (1.6:1) with a keep-out of about
 73 × 73 um at the north-east corner. The first synthesized netlist has about 26,500 um² of cells,
 which gives about 260 × 416 um with an 83 um keep-out. The outline is recomputed from each
-synthesis until RTL freeze, and the flow derives it by script.
+synthesis until RTL freeze, and fixed from then on.
 
 The keep-out holds no cell, pin or metal of the block on any layer, since the chip places its
 process and thermal monitor there. Signals route on M2 to M7, M1 carrying only the ways into cell
@@ -468,12 +469,32 @@ rows on M5 to M7 over the macros, which block only M1 to M4.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8db0d73, its last change. At the freeze synthesis gives 148,072
-standard cells (25,064 um², 48,914 flops and 581 clock gates) and 44 macros (27,846 um² by their
-Liberty areas), and 58% utilization gives a die of 256.986 × 411.210 um, 105,675 um², with the
-82.35 um keep-out square at its north-east corner (section Size). The flow still derives the outline by script, and gives this one for the
-frozen RTL. A later RTL change needs a reason from a report, a review finding or a failing test,
-and is listed here with that reason.
+The RTL was frozen at commit 8db0d73. Synthesis then gave 148,072 standard cells (25,064 um²,
+48,914 flops and 581 clock gates) and 44 macros (27,846 um² by their Liberty areas), and 58%
+utilization gave a die of 256.986 × 411.210 um, 105,675 um², with the 82.35 um keep-out square at
+its north-east corner (section Size). The outline stays fixed from the freeze, since the station
+top is planned around it. A later RTL change needs a reason from a report, a review finding or a
+failing test, and is listed here with that reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - commit
+     - change and reason
+   * - 5e43351
+     - ``irq`` is masked by ``cfg_reset`` as well as by the early reset (design review, V7).
+   * - 2db2d3f
+     - The credits outstanding over all channels stay within the buffer (design review, V9).
+   * - 71b2f4a
+     - A drop that returns no credits keeps its chunks for its channel's next TLPs (design review,
+       V8).
+   * - 2be3b10
+     - The chain walk keeps several link reads in flight, and an egress has six TLP contexts in
+       place of four (design review, V10).
+
+With these changes synthesis gives 154,347 cells (section Size) and the fixed outline starts at
+59.27% utilization, which signoff/pending lists against the 58% target.
 
 Power and clock trees
 ---------------------
