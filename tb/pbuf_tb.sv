@@ -2062,6 +2062,9 @@ module pbuf_tb;
 
     allotment_move();
     end_checks();
+
+    header_move();
+    end_checks();
   endtask
 
   // New chunk allotments on every channel. Credits that the link holds over a lowered allotment
@@ -2262,6 +2265,65 @@ module pbuf_tb;
     phase("egresses ready for 30000 core cycles");
     drain(20000.0);
     watch_buffer_credits = 1'b0;
+  endtask
+
+  // Header allotment moved near the buffer's 128 headers. The links hold 116 header credits, one
+  // channel's allotment is lowered below what it holds and the others are raised to 128 in all, so
+  // only the twelve free headers may be granted while the requests of the raised channels stay up.
+  // The credits over all channels are judged before any TLP is sent, since the count from the pins
+  // is exact only then.
+  task automatic header_move();
+    int moved;
+    int held;
+
+    phase("header allotments of 116 in all, set while every channel is in reset");
+    moved = model.random.range(0, 3);
+    for (int i = 0; i < 4; i++) begin
+      rx_rst_n[i] = 1'b0;
+      model.link_reset(i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      set_hdr_allot(i, i == moved ? 32 : 28, 0, 0);
+      set_chunk_allot(i, chunk_allot_value(64, 0, 0));
+    end
+    #20.0;
+    for (int i = 0; i < 4; i++) begin
+      rx_rst_n[i] = 1'b1;
+      model.link_in_reset[i] = 1'b0;
+    end
+    wait_credits(4'hF, 2000.0, "after the header allotments were set");
+    model.settle_limits();
+    start_buffer_credit_watch();
+
+    phase($sformatf("egresses held; header allotment moved from channel %0d to the others", moved));
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+    set_hdr_allot(moved, 20, 0, 0);
+    for (int i = 0; i < 4; i++)
+      if (i != moved)
+        set_hdr_allot(i, 36, 0, 0);
+    #200.0;
+    watch_buffer_credits = 1'b0;
+
+    phase("every channel sends a one-chunk TLP on each header credit that it holds");
+    for (int i = 0; i < 4; i++) begin
+      held = model.hdr_held[i][CLASS_POSTED];
+      for (int n = 0; n < held; n++)
+        void'(send(i, (i + n) % 4, KIND_MEMORY_WRITE, model.random.range(1, 64), 1'b0, 1'b0));
+    end
+    for (int i = 0; i < 4; i++)
+      wait_link_idle(i, 3000.0);
+    #200.0;
+
+    phase("egresses ready");
+    drain(8000.0);
+  endtask
+
+  task automatic test_header_move();
+    power_up();
+    enable_halt_watch();
+    header_move();
+    end_checks();
   endtask
 
   task automatic test_allot_move();
@@ -2649,6 +2711,7 @@ module pbuf_tb;
       "axi": test_axi();
       "banks": test_banks();
       "allot_move": test_allot_move();
+      "header_move": test_header_move();
       "abort_full": test_abort_full();
       "line_rate": test_line_rate();
       "rates": test_rates();
