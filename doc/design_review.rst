@@ -307,16 +307,16 @@ and each now has its test.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check left seven mutants alive in signoff-05 (RTL 8db0d73): 26 of 30 caught over
-all modules and 17 of 20 in control logic, against bars of 26 and 14. The check runs the block's
-testbench and no unit bench, so a mutant that only a unit bench catches still survives there. Each
-mutant was applied to a copy of the RTL and the twelve runs were repeated with a trace of every
-output in every cycle (each egress's data folded to the XOR of its eight DWs), started like the
-check's runs with all flops at one, and compared with the RTL's trace. Draws are numbered as in the
-check's ``mutants.csv``. Where the check placed a mutant in one channel or egress, the copy changed
-the module, so all four had it; the arbiter mutant was kept to the done arbiter. The check alone
-(``--only mutants``), repeated at 8986269 on the same RTL and testbench, drew the same mutants and
-left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
+Sign-off's mutant check (``--only mutants``, run mutants-08 at 1880e27) leaves eight mutants alive on
+the mended RTL: 26 of 30 caught over all modules and 16 of 20 in control logic, against bars of 26
+and 14. The check runs the block's testbench and no unit bench, so a mutant that only a unit bench
+catches still survives there. Draws are numbered as in the check's ``mutants.csv``. The traces
+below (each mutant in a copy of the RTL, the twelve runs repeated with a trace of every output in
+every cycle, started like the check's runs with all flops at one) were taken at signoff-05 on RTL
+8db0d73, where the same mutants were drawn under other numbers; they were not repeated on the
+mended RTL, whose ingress record also keeps the chunks of drops now. Draw 107 is new and has not
+been traced. Draw 11 of this RTL, the header limit's sum with bit 4 stuck at 0, survived signoff-08
+and is caught by the header allotment move at the end of run ``banks`` since.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
      - test that fails on it
      - result
    * - 0
-     - ``pbuf_ingress_record`` line 307, channel 3: bit 1 of ``free_index`` stuck at 0 where it
+     - ``pbuf_ingress_record`` line 334, channel 3: bit 1 of ``free_index`` stuck at 0 where it
        selects ``drop_occupied`` for ``head_dropped``
      - Identical in all twelve runs. The drop queue fills from entry 0, so the entry read instead
        is occupied whenever the right one is. The two differ only when no drop has a chunk left
@@ -346,7 +346,7 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
      - register unit bench, whose model follows the ``irq`` path cycle by cycle
      - unit bench fails on it (``irq 1, expected 0`` at 912.087 ns) and passes on the RTL;
        survives the check
-   * - 20
+   * - 21
      - ``pbuf_egress_issue`` line 220, egress 1: ``busy`` stuck at 1
      - Identical in all twelve runs. Its only load is the enable of the egress clock gate, so
        the egress clock never stops. The unit's registers hold while it is idle, so the extra
@@ -355,7 +355,7 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
      - egress unit bench: the gated clock must stop while the unit is idle
      - unit bench fails on it (``reset: gated clock ran 20 edges while idle``, cycle 33) and
        passes on the RTL; survives the check, which measures no power
-   * - 26
+   * - 27
      - ``pbuf_bm_ready_arbiter`` line 30, done arbiter: bit 1 of ``~ready_last`` stuck at 1
      - Egress 1 counts as waiting again right after its ready, so the buffer manager can take
        its done record ahead of another egress's waiting one. Credit grants then come in another
@@ -365,7 +365,7 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
        (the mutant is also kept as its fault case, ``tests/cases/arbiter_fault``)
      - unit bench fails on it (``ready 0010 while sender(s) 0100 held items with no ready
        since``, cycle 12007) and passes on the RTL; survives the check
-   * - 102
+   * - 101
      - ``pbuf_egress_format`` line 128, egress 1: ``stage_valid`` stuck at 1 in ``!stage_valid``
        of ``beat_ready``
      - The format stage takes a beat only while the skid buffer is empty, not also while the
@@ -376,8 +376,8 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
        is high, also inside a TLP.
      - none; a test would have to ask for more than the interface does
      - survives; kept listed
-   * - 106
-     - ``pbuf_ingress_record`` line 384, channel 2: ``occupied[e] && linking[e]`` stuck at 0 in
+   * - 105
+     - ``pbuf_ingress_record`` line 466, channel 2: ``occupied[e] && linking[e]`` stuck at 0 in
        ``older_linking`` of ``link_end``
      - Equivalent. A taken link entry may now end any linking record whose last entry it is,
        not only the oldest one. Linking records own separate runs of the chunk list, which holds
@@ -386,8 +386,8 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
        already ended. ``link_end`` and every output are unchanged, and the traces are identical.
      - none can fail on it
      - survives; kept listed as equivalent
-   * - 107
-     - ``pbuf_ingress_record`` line 362, channel 2: ``free_push_at[2]`` stuck at 0 as the load of
+   * - 106
+     - ``pbuf_ingress_record`` line 444, channel 2: ``free_push_at[2]`` stuck at 0 as the load of
        ``free_queue_last``
      - Identical in all twelve runs. The third free-queue entry never takes its chunk's last
        flag and keeps its start value. Started at one, as in the check, every chunk that passes
@@ -402,6 +402,13 @@ left the same seven: 26 of 30 and 17 of 20, with draw 94 proved equivalent.
        expected 0 1``, cycle 6839) and from random starts (``TLP 507 dropped with 1 of its 2
        chunks freed``, cycle 7300), and passes on the RTL; survives the check only through its
        start value
+
+   * - 107
+     - ``pbuf_ingress_record`` line 341, channel 1: ``head_ready && head_kept`` stuck at 1 in
+       ``keep_free``
+     - not traced
+     - none yet
+     - survives; open
 
 An earlier survivor, the chunk list's free-map bit 40 stuck at 0, had lived through a fill of all
 256 chunks, because a held egress reads ahead and frees chunks before any credit comes back. The

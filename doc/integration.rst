@@ -8,8 +8,8 @@ edge. It takes ``core_clk`` and one forwarded ``rx_fclk`` per channel from the t
 ``cfg_clk`` itself, and draws its supply from its M9 straps. What its ports and registers do is in
 *NANDED-PBUF interface*. The budgets and limits quoted here are the specification's.
 
-The figures below come from the layout eco-01 (RTL 8db0d73, flow adde636 with the ECO stage), which
-keeps route-08's outline and pins, and from the partial sign-off runs signoff-06a and 06b on it.
+The figures below come from the layout of signoff-08 (RTL and flow at 8d3b4cb, the ECO stage's
+database), which keeps route-08's outline and pins, and from the sign-off run signoff-08 on it.
 Each table names its run. They are kept in the tables so that a
 later layout can replace them in one place.
 
@@ -38,7 +38,8 @@ monitor stands.
    * - memories inside
      - 44 (24 fakeregfile_32x46, 8 fakeram7_256x256, 8 fakeram7_256x32, 4 fakeregfile_128x64)
    * - standard cells
-     - 180,629 after layout (148,072 synthesized), with 139,258 decap and 89,487 filler cells
+     - 186,117 after layout (154,347 synthesized), with 13,121 taps, 137,702 decap and 94,239
+       filler cells
 
 Layers
 ~~~~~~
@@ -167,7 +168,7 @@ A flat run of the top, with its own wires at the block's pins and its own clock 
 ``core_clk`` pin, can read that margin smaller than the block alone, so the top's flat timing at FF
 should include the block's internal hold paths, not only its ports.
 
-.. list-table:: Clock arrival at the registers (eco-01, ``make clocks``, flow's extraction)
+.. list-table:: Clock arrival at the registers (signoff-08, ``make clocks``, flow's extraction)
    :header-rows: 1
    :widths: 22 10 18 16 14 20
 
@@ -179,39 +180,39 @@ should include the block's internal hold paths, not only its ports.
      - limit
    * - ``core_clk``
      - SS
-     - 370.9 ps
-     - 341.8 ps
-     - 54.9 ps
+     - 384.9 ps (over the limit, listed in signoff/pending)
+     - 355.8 ps
+     - 53.8 ps
      - insertion 380 ps, skew 60 ps
    * - ``core_clk``
      - FF
-     - 258.2 ps
-     - 231.6 ps
-     - 43.4 ps
+     - 266.1 ps
+     - 241.4 ps
+     - 39.4 ps
      -
    * - ``cfg_clk``
      - SS
-     - 333.3 ps
-     - 329.9 ps
-     - 5.3 ps
+     - 348.9 ps
+     - 347.0 ps
+     - 3.7 ps
      - insertion 450 ps, skew 60 ps
    * - ``cfg_clk``
      - FF
-     - 209.8 ps
-     - 208.0 ps
-     - 3.3 ps
+     - 220.8 ps
+     - 218.6 ps
+     - 6.1 ps
      -
    * - ``rx_fclk0`` to ``rx_fclk3``
      - SS
-     - 85.4 to 98.8 ps
-     - 83.8 to 97.4 ps
-     - 4.6 ps or less
+     - 91.5 to 103.6 ps
+     - 90.1 to 98.8 ps
+     - 8.1 ps or less
      - insertion 380 ps, skew 60 ps
    * - ``rx_fclk0`` to ``rx_fclk3``
      - FF
-     - 54.9 to 62.8 ps
-     - 52.7 to 61.4 ps
-     - 6.4 ps or less
+     - 58.9 to 70.9 ps
+     - 56.6 to 62.7 ps
+     - 10.1 ps or less
      -
 
 Each register's arrival is taken midway between its early and late value. Insertion is the
@@ -220,7 +221,7 @@ latest of these, skew the spread between the latest and the earliest. ``cfg_clk`
 
 ``cfg_clk`` is ``core_clk`` divided by two on the block. The divider flop hangs on an early tap of
 the core tree, so that ``cfg_clk`` reaches its registers close to the core registers' mean
-arrival (12 ps earlier at SS, 24 ps at FF). The divider flop, its buffer and the test multiplexer are SLVT cells like the tree's, so that this lead changes little between corners. The top never sees ``cfg_clk`` itself. It gets
+arrival (9 ps earlier at SS, 23 ps at FF). The divider flop, its buffer and the test multiplexer are SLVT cells like the tree's, so that this lead changes little between corners. The top never sees ``cfg_clk`` itself. It gets
 ``cfg_phase``, a ``core_clk`` output that is high in each core cycle that ends on a rising edge of
 ``cfg_clk``, and stays high while the divider is held at power-up. The divider is held only while
 both ``core_rst_n`` and ``cfg_rst_n`` are low, so ``cfg_clk`` runs through either reset alone.
@@ -229,7 +230,7 @@ Each ``rx_fclk<i>`` is forwarded with its channel's data from the PHY and is asy
 other clock. The top must not put it on a balanced tree. It should route it like one more bit of
 its group, to keep the data window at the block's pins:
 
-.. list-table:: Ingress window (specification; eco-01)
+.. list-table:: Ingress window (specification; signoff-08)
    :header-rows: 1
    :widths: 40 60
 
@@ -240,9 +241,9 @@ its group, to keep the data window at the block's pins:
    * - each bit's pin-to-capture delay against its clock's, SS and FF
      - within ±120 ps
    * - measured midway (``make clocks``)
-     - −67.6 to −5.2 ps at SS, −47.9 to −9.4 ps at FF
+     - −68.1 to −12.1 ps at SS, −49.5 to −12.0 ps at FF
    * - measured, early data on late clock and late data on early clock (``make capture-skew``)
-     - −79.0 to +7.5 ps at SS, −53.7 to −1.6 ps at FF
+     - −78.9 to +0.5 ps at SS, −55.1 to −3.8 ps at FF
 
 The window is counted at the block's pins, so the skew that the top's routes add between a bit
 and its clock comes out of the PHY's window, not the block's.
@@ -348,7 +349,7 @@ pin at 200 MHz (5.0 ns). ``test_mode`` at 1 replaces ``cfg_clk`` by ``core_clk``
 configuration flops shift on ``core_clk``. In mode ``func`` both pins are 0, and every
 ``scan_out`` is 0.
 
-.. list-table:: Scan chains (eco-01's stitching)
+.. list-table:: Scan chains (signoff-08's stitching)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -360,7 +361,7 @@ configuration flops shift on ``core_clk``. In mode ``func`` both pins are 0, and
      - 301
    * - 4 to 31
      - ``core_clk``
-     - 1,702 or 1,703
+     - 1,777 or 1,778
 
 Reset synchronizer flops are on no chain, and no chain ends on a synchronizer's first stage. Only
 shift is constrained and signed off. A capture mode with ``scan_en`` low and ``test_mode`` high
