@@ -8,12 +8,18 @@ one flat ASAP7 block with 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C
 
 <img src="runs/routed_small.png" width="240" alt="routed layout of the block">
 
-The design is **signed off and released as 1.0** at 94e26b6: `make release` from a clean checkout
-of that commit, with an empty build folder, rebuilt eco-01's layout and gave SIGNOFF PASS with the
-release bars (run release-1.0, 30 checks passed, none open), and its hand-off views passed their
-checks. The layout is routed on M2 to M7 (M1 only for the ways into cell pins) with no router
-marker, repaired on extracted wires by the ECO stage, filled and streamed to GDS. The RTL is frozen
-at 8db0d73 (specification, section RTL freeze).
+The design is **not signed off** at this commit. Release 1.0 (94e26b6) was signed off, and five
+of its defects are mended since: `irq` masked through the cfg reset, the credits outstanding over
+all channels held within the buffer, the chunks of drops that return no credits kept for the
+channel's next TLPs, a chain walk with several link reads in flight and six pop contexts (128-byte
+TLPs at line rate), and a hand-off LEF that leaves the keep-out open. `make signoff` from a clean
+checkout of 8d3b4cb (run signoff-08, 08:24 to 11:43 UTC on 2026-12-24) gave SIGNOFF FAIL: 27
+checks passed, slack 42 of 42 items, IR, DRC, LVS, routing and goals among them; mutants failed
+(25 of 30 at that commit; a test added after it gives 26 of 30 in a mutants-only run at 1880e27)
+and faults failed; make clocks missed core_clk insertion (384.9 ps at SS against 380, listed in
+signoff/pending). The outline stays that of the RTL freeze, so utilization starts at 59.27%
+(listed). The figures in the table below are still those of release 1.0 unless a row says
+otherwise; a whole sign-off at this commit is the next run.
 
 ## Targets and results
 
