@@ -321,7 +321,7 @@ needs = ["$layout_def"]
 [[fault]]
 name = "floorplan_memory_turned"
 build = "python3 scripts/def_faults.py tests/faults/floorplan_memory_turned.txt build/floorplan/floorplan.def build/floorplan/floorplan.def"
-command = "python3 scripts/check_floorplan.py --def build/floorplan/floorplan.def --stage floorplan"
+command = "python3 scripts/check_floorplan.py --def build/floorplan/floorplan.def --stage floorplan --pending signoff/pending"
 says = "FAIL  44 memories at R0 or MY"
 needs = ["build/floorplan/floorplan.def"]
 
