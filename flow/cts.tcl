@@ -78,8 +78,11 @@ foreach {name master} {u_clock_div.u_divider DFFHQNx1_ASAP7_75t_SL u_clock_div.u
 # of skew at SS (route-07); 30 ps gave 373.6 ps and 56.7 ps (cts-03).
 # Tree buffers are of one flavour, SLVT: the stock mix of three tracked the corners apart, and its
 # slower buffers set the insertion at SS. Without the two smallest sizes the routed tree came out
-# 3.7 ps earlier at its latest register and its skew 5 ps narrower (cts-02).
-set tree_buffers [lmap size {8 12f 16f} { string cat BUFx${size}_ASAP7_75t_SL }]
+# 3.7 ps earlier at its latest register and its skew 5 ps narrower (cts-02). Without BUFx8 as well,
+# the banks' gated subtrees, whose registers spread along their memories, lost a level: on the
+# mended RTL the latest register at SS went from 384.9 ps (signoff-08) to 375.2 ps and the mean
+# from 355.8 to 343.7 ps, routed and extracted (cts-04).
+set tree_buffers [lmap size {12f 16f} { string cat BUFx${size}_ASAP7_75t_SL }]
 clock_tree_synthesis -max_skew 30 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
