@@ -3,12 +3,18 @@
 set flow_corners {slow typical fast}
 source flow/clock_corners.tcl
 source tools/layout.tcl
+set extraction [list -ext_model_file $rcx_rules]
+
+# Port budgets count from the register nearest the mean clock arrival, which the constraints pick as
+# they are read. Read on extracted wires, as sign-off reads them, rather than on none: picked without
+# wires, the reference left the path from eg3_ready into egress 3's frame register at +6.3 ps here
+# and at -4.3 ps in sign-off; picked on extracted wires, the same layout read -6.9 ps (cts-04).
+extract_parasitics {*}$extraction -for_timing
 time_both_modes
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.1
 set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
-set extraction [list -ext_model_file $rcx_rules]
 
 # Margins
 # Sign-off extracts the same wires with its own settings and times one corner a session. On route-08
