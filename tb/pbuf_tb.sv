@@ -2352,7 +2352,7 @@ module pbuf_tb;
     phase("full buffer: every channel sends 100 aborted copies of a three-beat TLP back to back, then the TLP");
     aborts_into_full_buffer(4'hF);
 
-    phase($sformatf("channel %0d reset amid aborted copies, and stored TLPs between aborted copies, then every chunk in use", channel));
+    phase($sformatf("channel %0d reset amid aborted copies, stored TLPs between aborted copies, each channel reset amid aborted copies behind a long stored TLP, then every chunk in use", channel));
     kept_chunks_back(channel);
     end_checks();
   endtask
@@ -2399,6 +2399,9 @@ module pbuf_tb;
     wait_sent(channel, 3000.0);
     drain(3000.0);
 
+    for (int i = 0; i < 4; i++)
+      kept_behind_stored(i);
+
     for (int j = 0; j < 4; j++)
       model.ready_percent[j] = 0;
     for (int i = 0; i < 4; i++)
@@ -2413,6 +2416,35 @@ module pbuf_tb;
     for (int j = 0; j < 4; j++)
       model.ready_percent[j] = 100;
     drain(6000.0);
+  endtask
+
+  // Chunks kept from aborted copies that follow a long stored TLP, given back by a channel reset
+  // while the stored TLP's entries still leave the chunk list, one a cycle. Only the kept chunks
+  // may go back: the stored TLP keeps its own until it is sent. A chunk freed early or twice would
+  // show as corrupted or lost data here, or in the fill of every chunk that follows.
+  task automatic kept_behind_stored(int channel);
+    pbuf_tlp tlp;
+    for (int round = 0; round < 16; round++) begin
+      for (int j = 0; j < 4; j++)
+        model.ready_percent[j] = 0;
+      void'(send(channel, pick_dest(), KIND_MEMORY_WRITE, 4096 - 64 * (round % 4), 1'b1, 1'b0));
+      tlp = model.make_tlp(channel, pick_dest(), KIND_MEMORY_WRITE, 100, 1'b1, 1'b0);
+      tlp.aborts_left = 40;
+      model.push(tlp);
+      while (tlp.aborts_sent < 1)
+        #0.5;
+      #(0.5 * round);
+      rx_reset(channel, 15.0);
+      wait_credits(4'b0001 << channel, 2000.0, "after the reset behind a stored TLP");
+      tlp.aborts_sure = tlp.aborts_sent > 3 ? tlp.aborts_sent - 3 : 0;
+      for (int k = 0; k < 4; k++)
+        void'(send(channel, pick_dest(), KIND_MEMORY_WRITE, model.random.range(64, 512), 1'b1, 1'b0));
+      wait_sent(channel, 3000.0);
+      #200.0;
+      for (int j = 0; j < 4; j++)
+        model.ready_percent[j] = 100;
+      drain(3000.0);
+    end
   endtask
 
   // New allotments of posted credits alone on every channel, written while the channels are in reset
