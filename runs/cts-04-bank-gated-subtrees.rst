@@ -157,3 +157,8 @@ database that extracted first read this path at -6.9 ps, one that extracted afte
 database started from -6.9 ps and ended at +5.8 ps (core_clk setup at SS; 19 cells resized and 809
 added, against 8 and 809 in the first run; hold +10.2 ps at FF, router violations 0). ``make clocks`` repeated the
 figures above on it.
+
+``signoff run --only slack,electrical`` on the second ECO's layout (after ``make final``, own output
+folder): 42 of 42 slack items and 13 of 13 electrical items passed; setup slack +8.1 ps and hold
+slack +9.6 ps over all modes and corners. signoff-09 runs on this layout: its clean checkout's build
+folder is a copy of this one, and make found every stage up to date.

@@ -45,3 +45,4 @@ signoff-07,c52844f (eco-01's layout),sign-off (make signoff from a clean checkou
 release-1.0,94e26b6 (eco-01's layout rebuilt from nothing),"release: make release from a clean checkout (SIGNOFF PASS with the release bars, make handoff passed)",0.9,,,0,7.6,8,0,31875,257.0 x 411.2,,release-1.0-make-release.rst
 signoff-08,8d3b4cb (mended RTL; layout rebuilt from nothing),"sign-off (make signoff from a clean checkout: SIGNOFF FAIL, mutants and faults)",6.6,,,0,3.0,,0,33350,257.0 x 411.2,,signoff-08-make-signoff.rst
 cts-04,RTL 8d3b4cb (signoff-08's placement; tree without BUFx8; ECO reading port budgets on extracted wires),ECO (routed and extracted again),5.8,19.1,159.6,0,10.2,,0,,257.0 x 411.2,,cts-04-bank-gated-subtrees.rst
+signoff-09,1bd4685 (cts-04's layout),sign-off (make signoff from a clean checkout: SIGNOFF PASS),8.1,,,0,9.6,,0,33509,257.0 x 411.2,,signoff-09-make-signoff.rst
