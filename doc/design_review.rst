@@ -307,16 +307,17 @@ and each now has its test.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check (``--only mutants``, run mutants-08 at 1880e27) leaves eight mutants alive on
-the mended RTL: 26 of 30 caught over all modules and 16 of 20 in control logic, against bars of 26
-and 14. The check runs the block's testbench and no unit bench, so a mutant that only a unit bench
-catches still survives there. Draws are numbered as in the check's ``mutants.csv``. The traces
-below (each mutant in a copy of the RTL, the twelve runs repeated with a trace of every output in
-every cycle, started like the check's runs with all flops at one) were taken at signoff-05 on RTL
-8db0d73, where the same mutants were drawn under other numbers; they were not repeated on the
-mended RTL, whose ingress record also keeps the chunks of drops now. Draw 107 is new and has not
-been traced. Draw 11 of this RTL, the header limit's sum with bit 4 stuck at 0, survived signoff-08
-and is caught by the header allotment move at the end of run ``banks`` since.
+Sign-off's mutant check in signoff-09 (1bd4685) leaves eight mutants alive on the mended RTL: 26
+of 30 caught over all modules and 16 of 20 in control logic, against bars of 85% and 70%. The check
+runs the block's testbench and no unit bench, so a mutant that only a unit bench catches still
+survives there. Draws are numbered as in the check's ``mutants.csv``. The traces below (each mutant
+in a copy of the RTL, the twelve runs repeated with a trace of every output in every cycle, started
+like the check's runs with all flops at one) were taken at signoff-05 on RTL 8db0d73, where the
+same mutants were drawn under other numbers; they were not repeated on the mended RTL, whose
+ingress record also keeps the chunks of drops now. Draw 107 is new; the case that catches it came
+after signoff-09, so the check has not counted it. Draw 11 of this RTL, the header limit's sum with
+bit 4 stuck at 0, survived signoff-08 and is caught by the header allotment move at the end of run
+``banks`` since.
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +407,18 @@ and is caught by the header allotment move at the end of run ``banks`` since.
    * - 107
      - ``pbuf_ingress_record`` line 341, channel 1: ``head_ready && head_kept`` stuck at 1 in
        ``keep_free``
-     - not traced
-     - none yet
-     - survives; open
+     - Read from the RTL, then shown with a probe in a copy of it. ``keep_free`` then fires
+       whenever the channel frees its kept chunks (``keep_freeing``), no write to them is busy
+       and the free queue has room, also while the list head is not the kept entry or is not yet
+       linked. The free queue takes the chunk of the list head, so a stored TLP's chunk can go to
+       the free list while its data still waits to leave, and a later TLP writes over it or the
+       chunk is freed twice. Before 3911270 the testbench kept chunks only in cases where the
+       kept entries were linked and at the head when they were freed.
+     - run ``small``: each channel reset amid aborted copies that follow a long stored TLP, at 16
+       reset times 0.5 ns apart (3911270)
+     - run ``small`` fails on a copy of the RTL with the mutant (``every chunk in use after chunks
+       were kept: IN_COUNT0[0] is 1523, 1524 to 1524 TLPs stored``) and passes on the RTL;
+       sign-off's mutant check has not been run with this case
 
 An earlier survivor, the chunk list's free-map bit 40 stuck at 0, had lived through a fill of all
 256 chunks, because a held egress reads ahead and frees chunks before any credit comes back. The
@@ -452,11 +462,14 @@ points. Each has its run or test here.
      - eco-01, signoff-06a
    * - F4
      - Setup repair stopped at zero slack, so closure rested on two extractions agreeing within 1 ps.
-     - The ECO stage aims at +5 ps setup and +8 ps hold. Measured on eco-01, sign-off reads paths
-       between registers better than the flow and input ports 4.5 ps worse (+0.9 ps on
-       ``eg2_ready``), hold 0.5 ps worse. Sign-off passes, but the setup margin on input ports is
-       still thin.
-     - signoff-06a, signoff-07; open
+     - The ECO stage aims at +5 ps setup and +8 ps hold. It read the constraints, which pick the
+       register that port budgets count from, before it extracted the wires, where sign-off picks
+       that register on extracted wires. So sign-off read input ports worse than the flow: 4.5 ps
+       on eco-01 (+0.9 ps on ``eg2_ready``), 10.4 ps on cts-04's first ECO (-4.3 ps on
+       ``eg3_ready``). The stage now extracts before it reads the constraints; on cts-04's second
+       ECO the flow saw that path at -6.9 ps, repaired it to +5.8 ps, and sign-off's slack check
+       read setup +8.1 ps and hold +9.6 ps over all modes and corners.
+     - signoff-06a, signoff-07, cts-04
    * - F5
      - Seven mutants survived with no better test.
      - Unit benches fail on four (15, 20, 26 and 107); sign-off's mutant check runs the block's

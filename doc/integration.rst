@@ -8,8 +8,8 @@ edge. It takes ``core_clk`` and one forwarded ``rx_fclk`` per channel from the t
 ``cfg_clk`` itself, and draws its supply from its M9 straps. What its ports and registers do is in
 *NANDED-PBUF interface*. The budgets and limits quoted here are the specification's.
 
-The figures below come from the layout of signoff-08 (RTL and flow at 8d3b4cb, the ECO stage's
-database), which keeps route-08's outline and pins, and from the sign-off run signoff-08 on it.
+The figures below come from the layout of signoff-09 (RTL 2be3b10, flow 1bd4685, the ECO stage's
+database), which keeps route-08's outline and pins, and from the sign-off run signoff-09 on it.
 Each table names its run. They are kept in the tables so that a
 later layout can replace them in one place.
 
@@ -120,7 +120,7 @@ The static IR-drop limit of 2% per rail covers the whole path from the bump to t
 the drops of the levels add, the top must hold its own share, from the bump down to the block's M9
 straps, within what the block leaves:
 
-.. list-table:: Static drop per rail (signoff-06b, eco-01's layout)
+.. list-table:: Static drop per rail (signoff-09)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -133,19 +133,19 @@ straps, within what the block leaves:
      - 2%
      - specification
    * - drop inside the block
-     - 0.875% (6.13 mV)
-     - 0.868% (6.08 mV)
-     - signoff-06b, ``ir``
+     - 0.917% (6.42 mV)
+     - 0.956% (6.69 mV)
+     - signoff-09, ``ir``
    * - left for the top
-     - 1.125%
-     - 1.132%
+     - 1.083%
+     - 1.044%
      - difference
    * - sources
      - 351 points under 39 bumps
      - 324 points under 36 bumps
-     - signoff-06b
+     - signoff-09
 
-The block drew 181.4 mW in that run (sign-off's ``power`` check on the configuration's corner and
+The block drew 206.7 mW in that run (sign-off's ``power`` check on the configuration's corner and
 workload). The memories count at the specification's figures (5 mW per 256x256, 1.5 mW per
 128x64, 1.2 mW per 256x32 and 0.6 mW per 32x46), so the power and the drop are estimates.
 
@@ -157,18 +157,18 @@ port budget of the block counts from the mean clock arrival at the block's regis
 pin. So the top balances its own interface flops (link layer, egress ports, AXI4-Lite master) to the
 block's ``core_clk`` pin plus that mean arrival, as if the pin were a sink that lies this much
 deeper. For example, at SS the top's flop that drives ``eg0_ready`` should see its ``core_clk`` edge
-about 341.8 ps after the edge reaches the block's ``core_clk`` pin, and then has 330 ps from that
+about 343.4 ps after the edge reaches the block's ``core_clk`` pin, and then has 330 ps from that
 edge to the pin. The Liberty abstracts are written with the propagated clock trees, so their arcs
 count from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block
 need not match the top's tree, and the difference at FF comes out of the hold margin at the
 interfaces, so the top must check hold at FF with the abstract. Inside the block, the least hold
-slack is +7.6 ps at FF in sign-off's extraction (signoff-07, from
-``u_buffer_manager.out_free_taken_chunk[1]`` into ``g_egress[1].u_egress.u_release.free_chunk[4]``).
+slack is +9.6 ps at FF in sign-off's extraction (signoff-09, from
+``g_egress[0].u_egress.u_land.beat_tail_four[4]`` into ``g_egress[0].u_egress.u_land.beat_digest_dws[15]``).
 A flat run of the top, with its own wires at the block's pins and its own clock arrival at the
 ``core_clk`` pin, can read that margin smaller than the block alone, so the top's flat timing at FF
 should include the block's internal hold paths, not only its ports.
 
-.. list-table:: Clock arrival at the registers (signoff-08, ``make clocks``, flow's extraction)
+.. list-table:: Clock arrival at the registers (signoff-09, ``make clocks``, flow's extraction)
    :header-rows: 1
    :widths: 22 10 18 16 14 20
 
@@ -180,39 +180,39 @@ should include the block's internal hold paths, not only its ports.
      - limit
    * - ``core_clk``
      - SS
-     - 384.9 ps (over the limit, listed in signoff/pending)
-     - 355.8 ps
-     - 53.8 ps
+     - 375.2 ps
+     - 343.7 ps
+     - 52.1 ps
      - insertion 380 ps, skew 60 ps
    * - ``core_clk``
      - FF
-     - 266.1 ps
-     - 241.4 ps
-     - 39.4 ps
+     - 259.5 ps
+     - 232.6 ps
+     - 40.9 ps
      -
    * - ``cfg_clk``
      - SS
-     - 348.9 ps
-     - 347.0 ps
-     - 3.7 ps
+     - 329.0 ps
+     - 327.2 ps
+     - 8.0 ps
      - insertion 450 ps, skew 60 ps
    * - ``cfg_clk``
      - FF
-     - 220.8 ps
-     - 218.6 ps
-     - 6.1 ps
+     - 211.3 ps
+     - 209.4 ps
+     - 8.4 ps
      -
    * - ``rx_fclk0`` to ``rx_fclk3``
      - SS
-     - 91.5 to 103.6 ps
-     - 90.1 to 98.8 ps
-     - 8.1 ps or less
+     - 91.8 to 104.7 ps
+     - 88.8 to 94.5 ps
+     - 11.7 ps or less
      - insertion 380 ps, skew 60 ps
    * - ``rx_fclk0`` to ``rx_fclk3``
      - FF
-     - 58.9 to 70.9 ps
-     - 56.6 to 62.7 ps
-     - 10.1 ps or less
+     - 59.5 to 71.6 ps
+     - 57.0 to 60.4 ps
+     - 13.2 ps or less
      -
 
 Each register's arrival is taken midway between its early and late value. Insertion is the
@@ -221,7 +221,7 @@ latest of these, skew the spread between the latest and the earliest. ``cfg_clk`
 
 ``cfg_clk`` is ``core_clk`` divided by two on the block. The divider flop hangs on an early tap of
 the core tree, so that ``cfg_clk`` reaches its registers close to the core registers' mean
-arrival (9 ps earlier at SS, 23 ps at FF). The divider flop, its buffer and the test multiplexer are SLVT cells like the tree's, so that this lead changes little between corners. The top never sees ``cfg_clk`` itself. It gets
+arrival (16 ps earlier at SS, 23 ps at FF). The divider flop, its buffer and the test multiplexer are SLVT cells like the tree's, so that this lead changes little between corners. The top never sees ``cfg_clk`` itself. It gets
 ``cfg_phase``, a ``core_clk`` output that is high in each core cycle that ends on a rising edge of
 ``cfg_clk``, and stays high while the divider is held at power-up. The divider is held only while
 both ``core_rst_n`` and ``cfg_rst_n`` are low, so ``cfg_clk`` runs through either reset alone.
@@ -230,7 +230,7 @@ Each ``rx_fclk<i>`` is forwarded with its channel's data from the PHY and is asy
 other clock. The top must not put it on a balanced tree. It should route it like one more bit of
 its group, to keep the data window at the block's pins:
 
-.. list-table:: Ingress window (specification; signoff-08)
+.. list-table:: Ingress window (specification; signoff-09)
    :header-rows: 1
    :widths: 40 60
 
@@ -241,9 +241,9 @@ its group, to keep the data window at the block's pins:
    * - each bit's pin-to-capture delay against its clock's, SS and FF
      - within ±120 ps
    * - measured midway (``make clocks``)
-     - −68.1 to −12.1 ps at SS, −49.5 to −12.0 ps at FF
+     - −64.1 to −9.5 ps at SS, −46.9 to −14.6 ps at FF
    * - measured, early data on late clock and late data on early clock (``make capture-skew``)
-     - −78.9 to +0.5 ps at SS, −55.1 to −3.8 ps at FF
+     - −75.1 to +3.5 ps at SS, −53.1 to −7.1 ps at FF
 
 The window is counted at the block's pins, so the skew that the top's routes add between a bit
 and its clock comes out of the PHY's window, not the block's.
@@ -349,7 +349,7 @@ pin at 200 MHz (5.0 ns). ``test_mode`` at 1 replaces ``cfg_clk`` by ``core_clk``
 configuration flops shift on ``core_clk``. In mode ``func`` both pins are 0, and every
 ``scan_out`` is 0.
 
-.. list-table:: Scan chains (signoff-08's stitching)
+.. list-table:: Scan chains (signoff-09's stitching)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -446,29 +446,28 @@ What was run
    * - check
      - run and result
    * - outline, pins and supply straps
-     - route-08 (RTL 8db0d73, flow 137d78d); eco-01 keeps its floorplan
+     - route-08 (RTL 8db0d73, flow 137d78d); every layout since keeps its floorplan
    * - clocks, ingress window, scan chains
-     - eco-01 (flow adde636, checks at 6af238d)
-   * - sign-off on eco-01's layout
-     - signoff-07: ``make signoff`` from a clean checkout of c52844f, SIGNOFF PASS with 29 checks
-       passed (func setup +0.9 ps at SS, hold +7.6 ps at FF; drop 0.875% VDD, 0.868% VSS)
+     - signoff-09's layout (RTL 2be3b10, flow 1bd4685): ``make clocks`` and ``make scan-flush`` in
+       that run; cts-04 gave the same clock figures on the same database
+   * - sign-off
+     - signoff-09: ``make signoff`` from a clean checkout of 1bd4685, SIGNOFF PASS with 29 checks passed
+       (func setup +8.1 ps at SS, hold +9.6 ps at FF; drop 0.917% VDD, 0.956% VSS)
    * - release 1.0
-     - release-1.0: ``make release`` from a clean checkout of 94e26b6 with an empty build folder.
-       The flow rebuilt the same ECO database as eco-01; the sign-off with the release bars gave
-       SIGNOFF PASS with 30 checks passed and the figures of signoff-07; ``make handoff`` beside
-       it wrote every view with the sizes and agreement given here, and its checks passed
+     - release-1.0: ``make release`` from a clean checkout of 94e26b6, SIGNOFF PASS with the release
+       bars and ``make handoff`` passed, on release 1.0's own layout. ``make release`` has not
+       been run on the mended design
    * - per-bit capture skew
-     - ``make capture-skew`` on eco-01: all 1,088 bits within ±120 ps, -77.9 to +19.1 ps at SS and
-       -52.6 to +6.8 ps at FF (runs/capture-skew-eco-01.tsv); release-1.0 wrote the same table
+     - ``make capture-skew`` in signoff-09: all 1,088 bits within ±120 ps, -75.1 to +3.5 ps at SS
+       and -53.1 to -7.1 ps at FF (runs/capture-skew-signoff-09.tsv)
    * - ``make handoff`` and the check of the abstracts against flat timing
-     - ``make handoff`` at c52844f on eco-01's layout (37 minutes 48 seconds at eight threads,
-       exit status 0), and again in release-1.0 at 94e26b6 (17 minutes, exit status 0) with the
-       same sizes and figures: every view written, 11 view and LEF checks passed, and the
-       abstracts agree with flat timing from -0.79 to +9.88 ps (func SS), -0.40 to +10.43 ps
-       (func TT), -0.23 to +7.73 ps (func FF), -0.95 to +9.73 ps (shift SS) and -0.28 to
-       +7.68 ps (shift FF), positive where the abstract is pessimistic. 18 sampled ports have no
-       timed path on either side (the ``s_axil`` address bits below 4-byte alignment, ``*prot`` and ``wstrb``,
-       which the interface ignores, ``wdata[31]`` above the widest register, the constant OKAY
-       responses, and ``scan_out`` in ``func``)
+     - ``make handoff`` at 1bd4685 on signoff-09's layout (23 minutes at eight threads, beside
+       another run; exit status 0): every view written, 12 view and LEF checks passed, and the
+       abstracts agree with flat timing from -0.76 to +8.84 ps (func SS), -0.49 to +7.74 ps
+       (func TT), -0.29 to +5.10 ps (func FF), -1.22 to +8.84 ps (shift SS) and -0.29 to
+       +5.10 ps (shift FF), positive where the abstract is pessimistic. 18 sampled ports have no
+       timed path on either side in ``func`` and 14 in ``shift`` (the ``s_axil`` address bits
+       below 4-byte alignment, ``*prot`` and ``wstrb``, which the interface ignores, ``wdata[31]``
+       above the widest register, the constant OKAY responses, and ``scan_out`` in ``func``)
    * - the block inside the station top, with the top's clock tree, drop and timing
      - not run; these notes give what the top must hold
