@@ -145,6 +145,10 @@ package pbuf_model_pkg;
     int replay_behind;
     int aborts_sent;
     int aborts_sure;
+    // Frames sent in place of the aborted copies, first to last: failed LCRCs that left any header
+    int copy_beats[$];
+    bit [255:0] copy_data[$];
+    bit [15:0] copy_frame[$];
     bit rogue;
     bit junk_fields;
     bit [255:0] beat_data[$];
@@ -608,6 +612,34 @@ package pbuf_model_pkg;
       return tlp;
     endfunction
 
+    // Aborted copies of a TLP as frames whose LCRC failed: any Fmt, Type and Length, and any length
+    // from first to last beats, sent back to back ahead of the TLP itself
+    function void add_damaged_copies(pbuf_tlp tlp, int count, int first, int last);
+      bit [255:0] data;
+      bit [15:0] frame;
+      int beats;
+      tlp.aborts_left = count;
+      tlp.replay_behind = 0;
+      for (int c = 0; c < count; c++) begin
+        beats = random.range(first, last);
+        tlp.copy_beats.push_back(beats);
+        for (int b = 0; b < beats; b++) begin
+          for (int k = 0; k < 8; k++)
+            data[32 * k +: 32] = random.next();
+          frame = '0;
+          frame[IF_VALID] = 1'b1;
+          frame[IF_SOP] = b == 0;
+          frame[IF_EOP] = b == beats - 1;
+          frame[IF_END_DW +: 3] = 3'(random.next());
+          frame[IF_DEST +: 2] = 2'(tlp.dest);
+          frame[IF_USER +: 3] = tlp.user;
+          frame[IF_PAR +: 4] = word_parity(data);
+          tlp.copy_data.push_back(data);
+          tlp.copy_frame.push_back(frame);
+        end
+      end
+    endfunction
+
     // A valid beat with no TLP: counted as malformed, never stored
     function pbuf_tlp make_stray(int channel);
       pbuf_tlp tlp;
@@ -881,8 +913,9 @@ package pbuf_model_pkg;
               break;
             end
 
-        // an aborted TLP that also fails the MPS or length check may be counted under either
-        if (!tlp.allowed[OUTCOME_INGRESS_MPS] && !tlp.allowed[OUTCOME_MALFORMED])
+        // an aborted TLP that also fails the MPS or length check may be counted under either, and so
+        // may a copy whose header the link damaged
+        if (!tlp.allowed[OUTCOME_INGRESS_MPS] && !tlp.allowed[OUTCOME_MALFORMED] && tlp.copy_beats.size() == 0)
           tlp.aborts_sure++;
       end
       else

@@ -2354,6 +2354,12 @@ module pbuf_tb;
 
     phase($sformatf("channel %0d reset amid aborted copies, stored TLPs between aborted copies, each channel reset amid aborted copies behind a long stored TLP, then every chunk in use", channel));
     kept_chunks_back(channel);
+
+    phase("eight chunk credits left on every link: every channel sends 30 aborted copies of 3 to 130 beats with damaged headers back to back, then the three-beat TLP");
+    damaged_copies(1'b0);
+
+    phase("one chunk credit left on every link: every channel sends 30 aborted copies of 3 to 130 beats with damaged headers back to back, then the three-beat TLP");
+    damaged_copies(1'b1);
     end_checks();
   endtask
 
@@ -2529,6 +2535,76 @@ module pbuf_tb;
     for (int i = 0; i < 4; i++)
       if (aborting[i] && !copies[i].arrived)
         model.error($sformatf("%s, replayed after 100 aborted copies, was not sent", copies[i].name()));
+  endtask
+
+  // Aborted copies whose LCRC failed, so that their headers hold any Fmt, Type and Length and their
+  // frames any length, on the credits of a three-beat replay. The buffer holds 24 posted TLPs of
+  // 56 chunks a channel, so that each link keeps 8 chunk credits and 32 chunks are free, or with
+  // full set 31 TLPs of 63 chunks, so that each link keeps one. Copies longer than their replay's
+  // credits must not take the chunks that the other links' credits stand for.
+  task automatic damaged_copies(bit full);
+    pbuf_tlp replays[4];
+    bit [31:0] value;
+    int dropped[4];
+    int left;
+    left = full ? 1 : 8;
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (full) begin
+        fill_posted(i, 1'b1);
+      end else begin
+        for (int k = 0; k < 2; k++)
+          void'(send(i, (i + k) % 4, KIND_MEMORY_WRITE, 1024, model.random.chance(50), model.random.chance(50)));
+        for (int k = 0; k < 2; k++)
+          void'(send(i, (i + k + 2) % 4, KIND_MEMORY_WRITE, 100, model.random.chance(50), model.random.chance(50)));
+        for (int k = 0; k < 20; k++)
+          void'(send(i, pick_dest(), KIND_MEMORY_WRITE, model.random.range(20, 64), model.random.chance(50),
+                     model.random.chance(50)));
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      wait_sent(i, 3000.0);
+    #300.0;
+    for (int i = 0; i < 4; i++) begin
+      if (model.chunk_held[i][CLASS_POSTED] != left)
+        model.error($sformatf("buffer not filled as planned before the damaged copies: %s", model.credit_text(i)));
+      dropped[i] = 0;
+      for (int n = IN_MALFORMED; n <= IN_ABORT; n++) begin
+        axi_read(REG_IN_COUNT + 12'(32 * i + 4 * n), value);
+        dropped[i] -= int'(value);
+      end
+    end
+
+    // 3-DW header and 20 payload DWs: three beats
+    for (int i = 0; i < 4; i++) begin
+      replays[i] = model.make_tlp(i, (i + 1) % 4, KIND_MEMORY_WRITE, 20, 1'b0, 1'b0);
+      model.add_damaged_copies(replays[i], 30, 3, 130);
+      model.push(replays[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      wait_sent(i, 20000.0);
+    #300.0;
+
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 0)
+      model.error($sformatf("STATUS %h: a channel halted under damaged aborted copies", value));
+    for (int i = 0; i < 4; i++) begin
+      for (int n = IN_MALFORMED; n <= IN_ABORT; n++) begin
+        axi_read(REG_IN_COUNT + 12'(32 * i + 4 * n), value);
+        dropped[i] += int'(value);
+      end
+      if (dropped[i] != 30)
+        model.error($sformatf("channel %0d: %0d malformed and aborted drops counted for 30 damaged copies", i, dropped[i]));
+    end
+    expect_stored("damaged aborted copies, then their replays");
+
+    for (int j = 0; j < 4; j++)
+      model.ready_percent[j] = 100;
+    drain(6000.0);
+    for (int i = 0; i < 4; i++)
+      if (!replays[i].arrived)
+        model.error($sformatf("%s, replayed after 30 damaged aborted copies, was not sent", replays[i].name()));
   endtask
 
   // Link beats over link cycles, in percent, in a window of sustained traffic after a warm-up

@@ -20,6 +20,7 @@ module pbuf_tb_link #(
   pbuf_tlp current;
   int beat_index;
   bit aborting;
+  int copy_length;
   int core_reset_edges;
   longint beats_sent;
 
@@ -121,9 +122,15 @@ module pbuf_tb_link #(
         if (beat_index == 0) begin
           bench_model.on_sop(current);
           aborting = current.aborts_left > 0;
+          copy_length = aborting && current.copy_beats.size() > 0 ? current.copy_beats[0] : 0;
         end
-        rx_data = current.beat_data[beat_index];
-        rx_frame = current.beat_frame[beat_index];
+        if (copy_length > 0) begin
+          rx_data = current.copy_data[beat_index];
+          rx_frame = current.copy_frame[beat_index];
+        end else begin
+          rx_data = current.beat_data[beat_index];
+          rx_frame = current.beat_frame[beat_index];
+        end
         if (aborting && rx_frame[IF_EOP])
           rx_frame[IF_ABORT] = 1'b1;
         beats_sent++;
@@ -131,8 +138,16 @@ module pbuf_tb_link #(
           bench_model.beats_measured++;
         beat_index++;
 
-        if (beat_index == current.beat_data.size()) begin
+        if (beat_index == (copy_length > 0 ? copy_length : current.beat_data.size())) begin
           bench_model.on_eop(current, aborting);
+          if (copy_length > 0) begin
+            void'(current.copy_beats.pop_front());
+            repeat (copy_length) begin
+              void'(current.copy_data.pop_front());
+              void'(current.copy_frame.pop_front());
+            end
+            copy_length = 0;
+          end
           if (aborting && current.replay_behind > 0) begin
             current.aborts_left--;
             if (bench_model.link_queue[CHANNEL].size() > current.replay_behind)
