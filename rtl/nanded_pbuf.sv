@@ -97,6 +97,7 @@ module nanded_pbuf
   logic [NUM_CHANNELS-1:0][FRAME_W-1:0] rx_frame;
   logic [NUM_CHANNELS-1:0][2:0]         hdr_grant;
   logic [NUM_CHANNELS-1:0][2:0]         chunk_grant;
+  logic [NUM_CHANNELS-1:0][5:0]         chunk_room;
   logic [NUM_CHANNELS-1:0][DATA_W-1:0]  eg_data;
   logic [NUM_CHANNELS-1:0][FRAME_W-1:0] eg_frame;
   logic [NUM_CHANNELS-1:0]              eg_valid;
@@ -341,6 +342,7 @@ module nanded_pbuf
       .free_valid     (in_free_valid[channel]),
       .free_chunk     (in_free_chunk[channel]),
       .free_ready     (in_free_ready[channel]),
+      .chunk_room     (chunk_room[channel]),
       .tlp_valid      (tlp_valid[channel]),
       .tlp_store      (tlp_store[channel]),
       .tlp_return     (tlp_return[channel]),
@@ -439,7 +441,8 @@ module nanded_pbuf
     .hdr_allot      (hdr_allot),
     .chunk_allot    (chunk_allot),
     .hdr_grant      (hdr_grant),
-    .chunk_grant    (chunk_grant)
+    .chunk_grant    (chunk_grant),
+    .chunk_room     (chunk_room)
   );
 
   // Egress channels

@@ -6,7 +6,9 @@
 // allotment, and only while the ingress reports its channel flushed and out of reset, and it is
 // granted while the credits outstanding over all channels stay within the buffer. When that report
 // rises, outstanding restarts from held, so the channel is granted its allotment less what its
-// stored TLPs still hold. A counter sees at most one charge and one return in a cycle.
+// stored TLPs still hold. A counter sees at most one charge and one return in a cycle. The chunk
+// credits that each channel's link holds, outstanding less held over the classes, go back to the
+// ingress registered, so a charge counts there from the second cycle after it is reported.
 module pbuf_bm_credits
   import pbuf_pkg::*;
 (
@@ -28,7 +30,8 @@ module pbuf_bm_credits
   input  logic [NUM_CHANNELS-1:0][2:0][5:0]      hdr_allot,
   input  logic [NUM_CHANNELS-1:0][2:0][8:0]      chunk_allot,
   output logic [NUM_CHANNELS-1:0][2:0]           hdr_grant,
-  output logic [NUM_CHANNELS-1:0][2:0]           chunk_grant
+  output logic [NUM_CHANNELS-1:0][2:0]           chunk_grant,
+  output logic [NUM_CHANNELS-1:0][5:0]           chunk_room
 );
 
   localparam int CLASSES = 3;
@@ -175,6 +178,27 @@ module pbuf_bm_credits
       chunk_held <= chunk_held_next;
       hdr_grant <= hdr_grant_next;
       chunk_grant <= chunk_grant_next;
+    end
+  end
+
+  // Chunk credits held by each link, at most 63; a TLP is charged at most 16 chunks
+  logic [NUM_CHANNELS-1:0][11:0] room_count;
+
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      room_count[i] = 12'd0;
+      for (int k = 0; k < CLASSES; k++)
+        room_count[i] = room_count[i] + 12'(chunk_outstanding[i][k]) - 12'(chunk_held[i][k]);
+      room_count[i] = room_count[i] - (charge_seen[i] ? 12'(charge_chunks_seen[i]) : 12'd0);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      chunk_room <= '0;
+    end else begin
+      for (int i = 0; i < NUM_CHANNELS; i++)
+        chunk_room[i] <= room_count[i][11] ? 6'd0 : room_count[i] > 12'd63 ? 6'd63 : room_count[i][5:0];
     end
   end
 

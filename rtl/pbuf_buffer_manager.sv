@@ -82,7 +82,8 @@ module pbuf_buffer_manager
   input  logic [NUM_CHANNELS-1:0][2:0][5:0]       hdr_allot,
   input  logic [NUM_CHANNELS-1:0][2:0][8:0]       chunk_allot,
   output logic [NUM_CHANNELS-1:0][2:0]            hdr_grant,
-  output logic [NUM_CHANNELS-1:0][2:0]            chunk_grant
+  output logic [NUM_CHANNELS-1:0][2:0]            chunk_grant,
+  output logic [NUM_CHANNELS-1:0][5:0]            chunk_room
 );
 
   function automatic logic [CHANNEL_W-1:0] port_index(input logic [NUM_CHANNELS-1:0] one_hot);
@@ -479,7 +480,8 @@ module pbuf_buffer_manager
     .hdr_allot      (hdr_allot),
     .chunk_allot    (chunk_allot),
     .hdr_grant      (hdr_grant),
-    .chunk_grant    (chunk_grant)
+    .chunk_grant    (chunk_grant),
+    .chunk_room     (chunk_room)
   );
 
 endmodule

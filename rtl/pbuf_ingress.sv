@@ -7,8 +7,10 @@
 // writes are granted, and records of stored TLPs leave in arrival order. A dropped TLP's chunks are
 // freed in the background once its writes are granted, so that the records behind it need not
 // wait, and a channel reset drops the TLP in progress in the same way. A dropped TLP that returns
-// no credits, such as an aborted copy, keeps its chunks for the channel's next takes instead. The
-// unit runs on a clock that is gated while it has nothing to do.
+// no credits, such as an aborted copy, keeps its chunks for the channel's next takes instead. A TLP
+// whose charge is more than the chunk credits that its link holds takes no chunk and stores
+// nothing: it can only be an aborted copy or malformed, and one that arrives whole halts the
+// channel. The unit runs on a clock that is gated while it has nothing to do.
 module pbuf_ingress
   import pbuf_pkg::*;
 #(
@@ -58,6 +60,7 @@ module pbuf_ingress
   output logic                         free_valid,
   output logic [CHUNK_W-1:0]           free_chunk,
   input  logic                         free_ready,
+  input  logic [5:0]                   chunk_room,
   output logic                         tlp_valid,
   output logic                         tlp_store,
   output logic                         tlp_return,
@@ -164,9 +167,18 @@ module pbuf_ingress
   logic [7:0] sop_last_mask;
   logic [4:0] sop_charge;
   logic [1:0] sop_class;
+  logic sop_over;
+  logic charge_last_valid;
+  logic [4:0] charge_last_chunks;
+  logic [5:0] room_left;
+  logic [6:0] room_left_next;
 
   // TLP at realignment
   logic tlp_storing;
+  logic tlp_over;
+  logic b_store_ok;
+  logic stored_event;
+  logic over_halt;
   logic [7:0] tlp_remaining;
   logic remaining_one;
   logic remaining_two;
@@ -363,6 +375,8 @@ module pbuf_ingress
     .token_header4  (token_header4),
     .token_long     (token_long),
     .poisoned_event (poisoned_event),
+    .stored_event   (stored_event),
+    .over_halt      (over_halt),
     .halted         (halted),
     .events         (in_event)
   );
@@ -403,7 +417,7 @@ module pbuf_ingress
   // in the frame stage, to keep the FIFO's late outputs off its OR, and the frame stage counts it
   // when the TLP closes.
   assign b_word_poison = |(b_error & (b_sop ? 4'b1100 : 4'b1111));
-  assign b_poisoned = b_store && ((tlp_poisoned && !b_sop) || b_word_poison);
+  assign b_poisoned = b_store_ok && ((tlp_poisoned && !b_sop) || b_word_poison);
 
   always_ff @(posedge gated_clock) begin
     if (b_done)
@@ -411,6 +425,8 @@ module pbuf_ingress
   end
 
   assign poisoned_event = close_now && step_ok && b_poisoned;
+  assign stored_event = close_now && step_ok && b_store_ok;
+  assign over_halt = close_now && step_ok && b_store && tlp_over;
 
   // Header of the sop beat
   assign sop_fmt = b_data[0][DW0_FMT +: 3];
@@ -418,6 +434,37 @@ module pbuf_ingress
   assign sop_beats = 8'((sop_payload + 11'd7) >> 3);
   assign sop_charge = chunk_charge(sop_payload);
   assign sop_class = credit_class(sop_fmt, b_data[0][DW0_TYPE +: 5]);
+
+  // The chunk credits that the link holds. The buffer manager's count includes a charge from the
+  // second cycle after the one in which charge_valid reports it, so the charges reported in the
+  // two cycles before are taken off here and registered, and the one reported in this cycle at
+  // the sop. Two TLPs cannot close in
+  // successive cycles, since a sop step lies between them, so one charge of the two is taken off.
+  // A TLP whose charge is larger was sent on no credits of its own, so it is an aborted copy,
+  // malformed, or beyond the link's credits, and it takes no chunk. The chunks that a channel holds
+  // uncharged, those of the TLP in progress and those kept from drops, then stay within its link's
+  // credits, and the credits of the other links stay free. These registers run on the free clock,
+  // since the gated clock may stop while a charge is a cycle old.
+  always_ff @(posedge clock) begin
+    if (reset)
+      charge_last_valid <= 1'b0;
+    else
+      charge_last_valid <= charge_valid;
+    charge_last_chunks <= charge_chunks;
+  end
+
+  assign room_left_next = 7'(chunk_room) - (charge_valid ? 7'(charge_chunks)
+                                            : charge_last_valid ? 7'(charge_last_chunks) : 7'd0);
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      room_left <= '0;
+    else
+      room_left <= room_left_next[6] ? 6'd0 : room_left_next[5:0];
+  end
+
+  assign sop_over = sop_charge != '0
+                    && 7'(sop_charge) + (charge_valid ? 7'(charge_chunks) : 7'd0) > 7'(room_left);
 
   always_comb begin
     for (int k = 0; k < 8; k++)
@@ -427,10 +474,10 @@ module pbuf_ingress
   // One step of the realignment stage. A token takes a second step when its TLP opens and ends in
   // the same beat, or when its eop beat still holds a whole stored beat after the first step.
   assign sop_step = b_valid && b_sop && !b_phase;
-  assign emit_body = b_valid && !b_phase && b_store_data && !b_sop && remaining_one;
-  assign emit_drain = b_valid && b_phase && b_store && remaining_one;
+  assign emit_body = b_valid && !b_phase && b_store_data && !tlp_over && !b_sop && remaining_one;
+  assign emit_drain = b_valid && b_phase && b_store_ok && remaining_one;
   assign emit = emit_body || emit_drain;
-  assign need_second = b_close && (b_sop || (b_store && (emit_body ? remaining_two : remaining_one)));
+  assign need_second = b_close && (b_sop || (b_store_ok && (emit_body ? remaining_two : remaining_one)));
   assign close_now = b_valid && b_close && (b_phase || !need_second);
 
   assign new_chunk = emit && tlp_beat == 3'd0;
@@ -440,9 +487,9 @@ module pbuf_ingress
   // takes, so it waits for a drop entry only while kept chunks are being freed. A close that leaves
   // a record waits until the next record has an entry, so that a sop never waits: an aborted copy
   // of a replay uses its replay's credits, which then no longer bound the FIFO.
-  assign close_record = b_store || b_return;
-  assign close_keep = !b_store && !b_return && !flushing && keep_room;
-  assign close_chunks = !b_store && tlp_taken != '0 && !close_keep;
+  assign close_record = b_store_ok || b_return;
+  assign close_keep = !b_store_ok && !b_return && !flushing && keep_room;
+  assign close_chunks = !b_store_ok && tlp_taken != '0 && !close_keep;
   assign close_bus = close_record || close_chunks;
   assign close_ready = !chunk_take && (!take_check || new_chunk)
                        && (close_chunks ? drop_room : !close_record || record_room);
@@ -484,16 +531,25 @@ module pbuf_ingress
   assign beat_poison = |(beat_error & beat_mask);
   assign {beat_bank, beat_row} = beat_place(beat_chunk, tlp_beat);
 
-  // TLP state
+  // TLP state. The stage keeps a TLP that the frame stage stores unless its charge was over the
+  // link's credits; the frame stage then halts the channel. Where a sop token also closes, the
+  // flag is read only in its second step.
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       tlp_storing <= 1'b0;
     end else if (sop_done) begin
-      tlp_storing <= b_store_data;
+      tlp_storing <= b_store_data && !sop_over;
     end else if (close_now && step_ok) begin
       tlp_storing <= 1'b0;
     end
   end
+
+  always_ff @(posedge gated_clock) begin
+    if (sop_done)
+      tlp_over <= sop_over;
+  end
+
+  assign b_store_ok = b_store && !tlp_over;
 
   always_ff @(posedge gated_clock) begin
     if (sop_done)
@@ -546,7 +602,7 @@ module pbuf_ingress
   // copies then reuse their own chunks at line rate, where the round trip through the free list
   // would let the FIFO fill whenever no other chunk is free.
   assign allocation_open = tlp_storing && !(b_valid && b_close && !b_store) && tlp_taken < charge_chunks;
-  assign sop_allocation = sop_step && b_store_data && b_long;
+  assign sop_allocation = sop_step && b_store_data && b_long && !sop_over;
   assign take_wanted = (allocation_open || sop_allocation) && !next_valid && !chunk_take && !take_check
                        && !list_full;
   assign take_decide = take_wanted && offer_valid && !keep_valid;
@@ -621,7 +677,7 @@ module pbuf_ingress
     .first_chunk         (beat_chunk),
     .closing             (close_now),
     .close_valid         (close_now && step_ok),
-    .close_store         (b_store),
+    .close_store         (b_store_ok),
     .close_return        (b_return),
     .close_keep          (close_keep),
     .close_poisoned      (b_poisoned),

@@ -6,6 +6,8 @@
 // and as an event pulse, and a one-beat TLP with abort as its event alone. A header parity error
 // or a lost word halts the channel. The parity of the other words is merged into the TLP's poison
 // a stage later, where the results are registered, and the poisoned event comes back from there.
+// The stored event comes back from there too, since that stage stores a TLP only within the chunk
+// credits that its link holds; a TLP that arrives whole beyond them halts the channel.
 module pbuf_ingress_frame
   import pbuf_pkg::*;
 (
@@ -38,6 +40,8 @@ module pbuf_ingress_frame
   output logic                         token_long,
 
   input  logic                         poisoned_event,
+  input  logic                         stored_event,
+  input  logic                         over_halt,
   output logic                         halted,
   output logic [5:0]                   events
 );
@@ -75,6 +79,7 @@ module pbuf_ingress_frame
   logic header4;
   logic in_tlp_next;
   logic halted_next;
+  logic halt_pending;
   logic [5:0] events_next;
 
   // Header of a sop word
@@ -105,6 +110,8 @@ module pbuf_ingress_frame
       word_taken = 1'b0;
     else if (halted)
       word_taken = 1'b1;
+    else if (halt_pending)
+      word_taken = 1'b0;
     else if (word_lost)
       word_taken = !in_tlp || token_ready;
     else if (word_sop && word_eop && word_abort)
@@ -138,6 +145,16 @@ module pbuf_ingress_frame
         token_valid = 1'b1;
         token_close = 1'b1;
         in_tlp_next = 1'b0;
+      end
+    end else if (halt_pending) begin
+      // A TLP that arrived whole beyond its link's chunk credits: the TLP in progress ends without
+      // credit return, as at a lost word
+      if (!in_tlp || token_ready) begin
+        token_valid = in_tlp;
+        token_close = in_tlp;
+        in_tlp_next = 1'b0;
+        halted_next = 1'b1;
+        events_next[EVENT_HALT] = 1'b1;
       end
     end else if (word_valid && !halted) begin
       if (word_lost) begin
@@ -180,7 +197,6 @@ module pbuf_ingress_frame
             end else begin
               token_data = 1'b1;
               token_store = 1'b1;
-              events_next[EVENT_STORED] = 1'b1;
             end
           end else begin
             in_tlp_next = 1'b1;
@@ -231,7 +247,6 @@ module pbuf_ingress_frame
           end else begin
             token_data = 1'b1;
             token_store = 1'b1;
-            events_next[EVENT_STORED] = 1'b1;
           end
         end
       end else if (beats_left == 8'd1) begin
@@ -244,6 +259,7 @@ module pbuf_ingress_frame
       end
     end
 
+    events_next[EVENT_STORED] = stored_event;
     events_next[EVENT_POISONED] = poisoned_event;
   end
 
@@ -251,11 +267,13 @@ module pbuf_ingress_frame
     if (reset) begin
       in_tlp <= 1'b0;
       halted <= 1'b0;
+      halt_pending <= 1'b0;
       mode <= MODE_STORE;
       events <= '0;
     end else begin
       in_tlp <= in_tlp_next;
       halted <= halted_next;
+      halt_pending <= (halt_pending || over_halt) && !flushing && !halted_next;
       mode <= mode_next;
       events <= events_next;
     end

@@ -166,6 +166,7 @@ module pbuf_ingress_tb;
     .free_valid     (free_valid),
     .free_chunk     (free_chunk),
     .free_ready     (free_ready),
+    .chunk_room     (6'd63),
     .tlp_valid      (tlp_valid),
     .tlp_store      (tlp_store),
     .tlp_return     (tlp_return),
