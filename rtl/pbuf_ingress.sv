@@ -179,6 +179,7 @@ module pbuf_ingress
   logic b_store_ok;
   logic stored_event;
   logic over_halt;
+  logic halt_pending;
   logic [7:0] tlp_remaining;
   logic remaining_one;
   logic remaining_two;
@@ -378,6 +379,7 @@ module pbuf_ingress
     .stored_event   (stored_event),
     .over_halt      (over_halt),
     .halted         (halted),
+    .halt_pending   (halt_pending),
     .events         (in_event)
   );
 
@@ -822,7 +824,8 @@ module pbuf_ingress
   assign accepting = core_ready && !halted;
 
   // A TLP waiting for its next beat needs no clock: the beat wakes the unit. An applied error waits
-  // here until the register block has cleared it, however long that takes.
-  assign working = !pipeline_idle || inject_wait || state != STATE_RUN;
+  // here until the register block has cleared it, however long that takes, and a halt for a TLP
+  // beyond the credits until the frame stage has taken it.
+  assign working = !pipeline_idle || inject_wait || halt_pending || state != STATE_RUN;
 
 endmodule

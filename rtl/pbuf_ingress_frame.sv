@@ -43,6 +43,7 @@ module pbuf_ingress_frame
   input  logic                         stored_event,
   input  logic                         over_halt,
   output logic                         halted,
+  output logic                         halt_pending,
   output logic [5:0]                   events
 );
 
@@ -79,7 +80,6 @@ module pbuf_ingress_frame
   logic header4;
   logic in_tlp_next;
   logic halted_next;
-  logic halt_pending;
   logic [5:0] events_next;
 
   // Header of a sop word
