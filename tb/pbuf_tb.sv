@@ -1249,7 +1249,70 @@ module pbuf_tb;
     for (int k = 0; k < 8; k++)
       void'(send(0, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 128), 1'b1, 1'b0));
     drain(3000.0);
+
+    beyond_credits();
     end_checks();
+  endtask
+
+  // A link that breaks flow control: channel 1's link holds one chunk credit, over all classes,
+  // and sends a whole 400-byte posted write (two chunks) without abort. The TLP takes no chunk, is
+  // not stored, and the channel halts; the other channels go on.
+  task automatic beyond_credits();
+    pbuf_tlp tlp;
+    bit [31:0] value;
+    phase("a whole TLP sent beyond its link's chunk credits halts its channel");
+    set_mps(2, 3'd2);
+    rx_rst_n[1] = 1'b0;
+    model.now = $realtime;
+    model.link_reset(1);
+    model.rx_reset_window(1, 200.0);
+    set_chunk_allot(1, chunk_allot_value(1, 0, 0));
+    #20.0;
+    rx_rst_n[1] = 1'b1;
+    model.link_in_reset[1] = 1'b0;
+    wait_credits(4'h2, 2000.0, "after one chunk credit was allotted");
+    model.settle_limits();
+    #300.0;
+
+    tlp = model.make_tlp(1, 2, KIND_MEMORY_WRITE, 100, 1'b0, 1'b0);
+    model.link_rogue[1] = 1'b1;
+    model.push(tlp);
+    wait_sent(1, 1000.0);
+    model.link_rogue[1] = 1'b0;
+    tlp.expect_only(OUTCOME_UNCOUNTED);
+    for (int k = 0; k < 8; k++)
+      void'(send(k % 2 == 0 ? 0 : 3, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 128), 1'b0, 1'b0));
+    #300.0;
+    axi_read(REG_STATUS, value);
+    if (value[1] != 1'b1 || value[5] != 1'b0)
+      model.error($sformatf("STATUS %h: channel 1 not halted after a TLP beyond its link's credits", value));
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[1] != 1'b1)
+      model.error($sformatf("IRQ_STATUS %h: channel 1 halt bit not set after a TLP beyond its link's credits", value));
+    model.halt_low[1]++;
+    model.halt_high[1]++;
+    model.link_halted[1] = 1'b1;
+    model.check_no_grants[1] = 1'b1;
+    drain(3000.0);
+    if (tlp.arrived)
+      model.error($sformatf("%s, sent beyond its link's credits, was stored and sent", tlp.name()));
+
+    rx_rst_n[1] = 1'b0;
+    model.now = $realtime;
+    model.link_reset(1);
+    model.rx_reset_window(1, 200.0);
+    set_chunk_allot(1, chunk_allot_value(default_chunk_allot(CLASS_POSTED), default_chunk_allot(CLASS_NONPOSTED),
+                                         default_chunk_allot(CLASS_COMPLETION)));
+    #20.0;
+    rx_rst_n[1] = 1'b1;
+    model.link_in_reset[1] = 1'b0;
+    wait_credits(4'h2, 2000.0, "after the rx reset that ends the halt");
+    model.settle_limits();
+    axi_write(REG_IRQ_STATUS, 32'h0000_0002);
+    expect_register(REG_STATUS, 32'h1F0, 32'h1FF, "status after the halt beyond the credits and the rx reset");
+    for (int k = 0; k < 8; k++)
+      void'(send(1, pick_dest(), KIND_MEMORY_WRITE, model.random.range(1, 128), 1'b1, 1'b0));
+    drain(3000.0);
   endtask
 
   // Injected single and double errors, and ECRC errors
