@@ -146,17 +146,7 @@ module pbuf_ingress_frame
         token_close = 1'b1;
         in_tlp_next = 1'b0;
       end
-    end else if (halt_pending) begin
-      // A TLP that arrived whole beyond its link's chunk credits: the TLP in progress ends without
-      // credit return, as at a lost word
-      if (!in_tlp || token_ready) begin
-        token_valid = in_tlp;
-        token_close = in_tlp;
-        in_tlp_next = 1'b0;
-        halted_next = 1'b1;
-        events_next[EVENT_HALT] = 1'b1;
-      end
-    end else if (word_valid && !halted) begin
+    end else if (word_valid && !halted && !halt_pending) begin
       if (word_lost) begin
         // Halt: the TLP in progress ends without credit return, this word has no charge
         if (!in_tlp || token_ready) begin
@@ -256,6 +246,16 @@ module pbuf_ingress_frame
         token_valid = 1'b1;
         token_data = 1'b1;
         beats_left_next = beats_left - 8'd1;
+      end
+    end else if (halt_pending) begin
+      // A TLP that arrived whole beyond its link's chunk credits: the TLP in progress ends without
+      // credit return, as at a lost word
+      if (!in_tlp || token_ready) begin
+        token_valid = in_tlp;
+        token_close = in_tlp;
+        in_tlp_next = 1'b0;
+        halted_next = 1'b1;
+        events_next[EVENT_HALT] = 1'b1;
       end
     end
 
