@@ -7,8 +7,11 @@
 // granted while the credits outstanding over all channels stay within the buffer. When that report
 // rises, outstanding restarts from held, so the channel is granted its allotment less what its
 // stored TLPs still hold. A counter sees at most one charge and one return in a cycle. The chunk
-// credits that each channel's link holds, outstanding less held over the classes, go back to the
-// ingress registered, so a charge counts there from the second cycle after it is reported.
+// credits that each channel's link holds, outstanding less held over the classes, are kept in a
+// count of their own for the ingress, which follows the same charges and returns in the same
+// cycles, so a charge counts there from the second cycle after it is reported; it takes grants a
+// cycle later, from the grant outputs, so that no sum over the classes or the grant decision meets
+// its adder.
 module pbuf_bm_credits
   import pbuf_pkg::*;
 (
@@ -181,26 +184,51 @@ module pbuf_bm_credits
     end
   end
 
-  // Chunk credits held by each link, at most 63; a TLP is charged at most 16 chunks
-  logic [NUM_CHANNELS-1:0][11:0] room_count;
+  // Chunk credits held by each link: outstanding less held over the classes, less the grants of the
+  // cycle before. A return lowers both alike, except that of a drop record that gives nothing back
+  // (the ingress sends none), which lowers held alone; a restart sets outstanding to held, so the
+  // count to zero. The ingress sees at most 63, and a TLP is charged at most 16 chunks.
+  logic [NUM_CHANNELS-1:0][11:0] room;
+  logic [NUM_CHANNELS-1:0][11:0] room_next;
+  logic [NUM_CHANNELS-1:0] return_kept;
 
   always_comb begin
     for (int i = 0; i < NUM_CHANNELS; i++) begin
-      room_count[i] = 12'd0;
-      for (int k = 0; k < CLASSES; k++)
-        room_count[i] = room_count[i] + 12'(chunk_outstanding[i][k]) - 12'(chunk_held[i][k]);
-      room_count[i] = room_count[i] - (charge_seen[i] ? 12'(charge_chunks_seen[i]) : 12'd0);
+      return_kept[i] = return_seen && return_channel_seen == CHANNEL_W'(i) && !return_granted_seen;
+      room_next[i] = room[i] + 12'(chunk_grant[i][0]) + 12'(chunk_grant[i][1]) + 12'(chunk_grant[i][2])
+                     - (charge_seen[i] ? 12'(charge_chunks_seen[i]) : 12'd0)
+                     + (return_kept[i] ? 12'(return_chunks_seen) : 12'd0);
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      chunk_room <= '0;
+      room <= '0;
     end else begin
       for (int i = 0; i < NUM_CHANNELS; i++)
-        chunk_room[i] <= room_count[i][11] ? 6'd0 : room_count[i] > 12'd63 ? 6'd63 : room_count[i][5:0];
+        room[i] <= restart[i] ? 12'd0 : room_next[i];
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      chunk_room[i] = room[i][11] ? 6'd0 : room[i] > 12'd63 ? 6'd63 : room[i][5:0];
+  end
+
+  // The count against the counters it follows
+  logic [NUM_CHANNELS-1:0][11:0] room_check;
+
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      room_check[i] = 12'd0;
+      for (int k = 0; k < CLASSES; k++)
+        room_check[i] = room_check[i] + 12'(chunk_outstanding[i][k]) - 12'(chunk_held[i][k])
+                        - 12'(chunk_grant[i][k]);
+    end
+  end
+
+  room_follows_counts: assert property (@(posedge clock) disable iff (reset !== 1'b0) room == room_check)
+    else $error("pbuf_bm_credits: a link's chunk credits differ from outstanding less held");
 
   // Returns beyond what was charged or granted
   logic [NUM_CHANNELS-1:0][CLASSES-1:0] shortfall;

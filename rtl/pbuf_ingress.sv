@@ -825,7 +825,7 @@ module pbuf_ingress
 
   // A TLP waiting for its next beat needs no clock: the beat wakes the unit. An applied error waits
   // here until the register block has cleared it, however long that takes, and a halt for a TLP
-  // beyond the credits until the frame stage has taken it.
+  // beyond the credits until the frame stage has applied it.
   assign working = !pipeline_idle || inject_wait || halt_pending || state != STATE_RUN;
 
 endmodule

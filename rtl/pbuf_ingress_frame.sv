@@ -7,7 +7,8 @@
 // or a lost word halts the channel. The parity of the other words is merged into the TLP's poison
 // a stage later, where the results are registered, and the poisoned event comes back from there.
 // The stored event comes back from there too, since that stage stores a TLP only within the chunk
-// credits that its link holds; a TLP that arrives whole beyond them halts the channel.
+// credits that its link holds. A TLP that arrives whole beyond them halts the channel two edges
+// after that stage closes it; the TLP then in progress stays open until the channel's reset.
 module pbuf_ingress_frame
   import pbuf_pkg::*;
 (
@@ -110,8 +111,6 @@ module pbuf_ingress_frame
       word_taken = 1'b0;
     else if (halted)
       word_taken = 1'b1;
-    else if (halt_pending)
-      word_taken = 1'b0;
     else if (word_lost)
       word_taken = !in_tlp || token_ready;
     else if (word_sop && word_eop && word_abort)
@@ -146,7 +145,7 @@ module pbuf_ingress_frame
         token_close = 1'b1;
         in_tlp_next = 1'b0;
       end
-    end else if (word_valid && !halted && !halt_pending) begin
+    end else if (word_valid && !halted) begin
       if (word_lost) begin
         // Halt: the TLP in progress ends without credit return, this word has no charge
         if (!in_tlp || token_ready) begin
@@ -247,16 +246,6 @@ module pbuf_ingress_frame
         token_data = 1'b1;
         beats_left_next = beats_left - 8'd1;
       end
-    end else if (halt_pending) begin
-      // A TLP that arrived whole beyond its link's chunk credits: the TLP in progress ends without
-      // credit return, as at a lost word
-      if (!in_tlp || token_ready) begin
-        token_valid = in_tlp;
-        token_close = in_tlp;
-        in_tlp_next = 1'b0;
-        halted_next = 1'b1;
-        events_next[EVENT_HALT] = 1'b1;
-      end
     end
 
     events_next[EVENT_STORED] = stored_event;
@@ -272,10 +261,12 @@ module pbuf_ingress_frame
       events <= '0;
     end else begin
       in_tlp <= in_tlp_next;
-      halted <= halted_next;
-      halt_pending <= (halt_pending || over_halt) && !flushing && !halted_next;
+      // A halt for a TLP beyond the credits is applied here, behind the late terms of the word
+      // decisions; a halt that the word decisions raise in the same cycle is the same halt.
+      halted <= halted_next || (halt_pending && !flushing);
+      halt_pending <= over_halt && !flushing && !halted;
       mode <= mode_next;
-      events <= events_next;
+      events <= events_next | (6'(halt_pending && !flushing && !halted) << EVENT_HALT);
     end
   end
 
