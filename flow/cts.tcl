@@ -6,11 +6,13 @@ source flow/setup.tcl
 # The bank memories should be clocked ahead of their registers by about their 50 ps hold time, so
 # that their 2,600 inputs need few hold buffers. The tree builder places a sink early by the clock
 # tree latency that its Liberty view states, so it reads copies of the bank views that state one.
-# Timing ignores that latency: the copies time exactly as the originals. 70 ps at SS gives about
-# 40 ps at FF; more pushes the rest of the tree past its insertion limit. The other memories are
+# Timing ignores that latency: the copies time exactly as the originals. 65 ps at SS gives about
+# 35 ps at FF; more pushes the rest of the tree past its insertion limit, since the tree builder
+# delays the registers to the memories' lead: 70 ps left the latest register at 380.1 ps on the RTL
+# of d05587b and 65 ps at 375.0 ps (cts-05). The other memories are
 # left at the registers' mean: the north ones are the furthest sinks, and the FIFOs' clock pins
 # read or write from the channels' own registers, whose trees must stay shallow.
-set memory_lead {fakeram7_256x256 clk 0.070 fakeram7_256x32 clk 0.070}
+set memory_lead {fakeram7_256x256 clk 0.065 fakeram7_256x32 clk 0.065}
 set arc_template {        timing() {
             timing_type : KIND;
             timing_sense : positive_unate;
