@@ -303,6 +303,19 @@ and each now has its test.
        on the overlap layer.
      - ``make handoff`` (LEF check); ``make abstract-faults``
      - check fails on the old abstract, passes on the new
+   * - V12
+     - Every link left with 8 chunk credits (32 chunks free), then 30 aborted copies on each channel
+       whose failed LCRC left any Fmt, Type and Length, 3 to 130 beats long, ahead of a three-beat
+       replay: each copy took chunks up to its header's charge, and kept them for the next, so the
+       channels held every free chunk between them, each waited in mid-copy for a chunk, and one
+       to four replays were lost with no halt. With one credit left on each link, all four hung.
+     - serious
+     - A TLP whose charge is more than the chunk credits that its link holds, over all classes,
+       takes no chunk; one that ends whole and without abort halts the channel.
+     - run ``small`` (damaged copies with 8 and with 1 credit left); run ``errors`` (a whole TLP
+       beyond the credits)
+     - both fail before the fix (replays lost, 5 to 29 of 30 copies counted; the TLP beyond the
+       credits stored), pass after
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -270,7 +270,7 @@ drops it. What a drop returns:
      - its charge, at its eop beat when abort is 0 (a cut TLP at once)
    * - abort on eop
      - none: its replay is charged to the same credits, and returns them once stored and sent
-   * - header parity error, FIFO overflow
+   * - header parity error, FIFO overflow, a whole TLP beyond the link's chunk credits
      - none; the channel halts (below)
    * - rx reset of the channel (TLP in progress)
      - none
@@ -285,7 +285,9 @@ if it never carries TLPs of fewer than three beats; otherwise its FIFO can overf
 Aborted TLPs are not bounded by the credits. Each aborted copy is sent on the credits of its
 replay, and the link partner may replay without limit (a nullified TLP ends with abort). The block
 takes aborted TLPs of any length at line rate on every channel at once, so a run of them does not
-fill a FIFO, and the rule above counts only TLPs sent without abort.
+fill a FIFO, and the rule above counts only TLPs sent without abort. A copy whose LCRC failed may
+carry any header; check 5 under Storing a TLP keeps the space that such copies take within their
+link's credits.
 
 Resets and the credit restart
 -----------------------------
@@ -353,7 +355,8 @@ above. The link layer ignores grants while ``core_rst_n`` or the channel's reset
 count as held from the close of a TLP that is stored or returns its credits until its drop record
 or the end of its reads; an aborted TLP, or one cut by a reset or halt, is never charged. The
 restart follows every record that the channel's ingress sent before it, so a TLP cut by the reset
-is never left in the count. A halted channel (header parity error or FIFO overflow) discards every beat and grants no
+is never left in the count. A halted channel (header parity error, FIFO overflow, or a whole TLP beyond the link's
+credits) discards every beat and grants no
 credits until its next ``rx<i>_rst_n`` or ``core_rst_n``.
 
 Storing a TLP
@@ -371,12 +374,17 @@ ingress then checks, in this order:
    TLP is cut and the new sop starts a TLP). A valid beat without sop outside a TLP is discarded
    and counted as malformed.
 #. abort on eop drops the TLP.
+#. Credits: a TLP whose chunk charge is more than the chunk credits that its channel's link holds
+   over all classes (what the block has granted less the charges that it holds) takes no buffer
+   space. One that passes the checks above was sent against the flow-control rules: it is not
+   stored, and the channel halts as at a FIFO overflow.
 #. Payload parity: a parity error in a word that holds no header DW (the digest and the DWs after
    end_dw included) poisons the TLP and every chunk holding a payload DW of that word. A poisoned
    TLP leaves with EP set. Only a stored TLP counts as poisoned and sets its interrupt bit.
 
 A dropped TLP is counted once, under the first check above that drops it, so an aborted TLP that
-is also over MPS or malformed counts as an MPS or malformed drop. Each valid beat without sop
+is also over MPS or malformed counts as an MPS or malformed drop, and a TLP beyond the credits as
+the halt that it causes. Each valid beat without sop
 outside a TLP counts as one malformed drop. A FIFO overflow is seen, and the channel halts, when
 the ingress reads the first word written after the lost beats.
 

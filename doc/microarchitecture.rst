@@ -251,6 +251,10 @@ Ingress and buffer manager
    * - ``flush_done``
      - I to BM
      - the channel's reset has ended and it is flushed: set *outstanding* and start grants
+   * - ``chunk_room[5:0]``
+     - BM to I
+     - the chunk credits that the channel's link holds, over all classes (*outstanding* less the
+       charges held), at most 63, from a counter
 
 A store record comes only after all link entries of the TLP were taken and all its bank writes
 were granted, and store records come in arrival order. The record queue has four entries, three
@@ -299,11 +303,29 @@ FIFO. A kept chunk is taken again without waiting for the drop's writes or link 
 the channel's writes to one bank keep their order in its own write slot, and its new link entry
 for the chunk comes after the old one in the list.
 
-Kept chunks never exceed the credits that the link partner still holds. An aborted copy is sent on
-its replay's credits, and every TLP takes the kept chunks before any offer, so each TLP that uses
-credits also uses up kept chunks. Drops that return their credits still free their chunks, because
-a channel that kept them would hold chunks beyond its credits, which the TLPs of other channels may
-need. The kept chunks go back to the free list when a TLP with chunks closes in another way while
+The chunks that a channel holds uncharged, those of its open TLP and those kept, never exceed the
+chunk credits that its link holds, so they never take the chunks that another link's credits stand
+for. Every TLP takes the kept chunks before any offer, and a TLP takes chunks only up to its charge,
+which its header gives, so a copy whose damaged header gives a large charge would take many. At the
+sop step, stage B therefore compares the TLP's charge with ``chunk_room``, the chunk credits that
+the link holds over all classes. The buffer manager keeps that count in a counter of its own, which
+takes each charge and return in the same cycle as *outstanding* and the charges held, and each
+grant from the registered grant outputs; an assertion holds it to those counts. It includes a
+charge from the second cycle after ``charge_valid`` reports it, so the ingress takes off the
+charges reported in the two cycles before, in a register on the free-running clock, and the one
+reported in the sop cycle itself. Two charged closes never come in successive cycles, since a sop
+step lies between them. A TLP sent on credits has a charge within what the link holds, so a TLP
+with a larger charge is an aborted copy, malformed, or sent against the flow-control rules: it
+takes no chunk and writes no beat, and the frame checks decide its drop. If it ends whole and
+without abort, the link broke the rules: stage B does not keep it, and the frame stage's halted
+flop and halt event take it two edges after the close, behind the late terms of the word
+decisions, while a flag of one cycle holds the clock gate open. The TLP then in progress stays
+open until the channel's reset closes it. The stored count comes from stage B at the close of a
+TLP that it keeps, as the poisoned count does. A grant reaches the ingress's count two cycles
+after the pins, far sooner than a TLP sent on it can reach stage B through the FIFO.
+
+Drops that return their credits still free their chunks, because a channel that kept them would
+hold chunks beyond its credits, which the TLPs of other channels may need. The kept chunks go back to the free list when a TLP with chunks closes in another way while
 some are left, so that the entries behind them never wait, and at a channel reset, whose flush ends
 only once they are freed. A drop that closes while kept chunks are being freed takes the drop
 queue. Freed kept chunks wait, as a drop's do, for the writes that were busy when the freeing

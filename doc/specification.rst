@@ -154,9 +154,11 @@ behaviour is seen, in *NANDED-PBUF interface*, and has its test in the design re
   TLPs still hold, and grants those back as they are freed, so the channel never holds more than its
   allotment.
 * An aborted TLP returns no credits, since PCIe replays it without new credits and its stored
-  replay returns them. Its chunks stay with its channel for the next TLPs, so a run of aborted
-  copies needs no chunk beyond its replay's credits. A drop for MPS or a malformed length returns its charge only
-  at an eop without abort.
+  replay returns them. Its chunks stay with its channel for the next TLPs. A TLP whose charge is
+  more than the chunk credits that its channel's link holds over all classes takes no chunk, and
+  halts the channel if it ends whole and without abort, so the chunks of a channel's open TLP and
+  aborted copies stay within its link's credits, whatever the copies' headers and lengths. A drop
+  for MPS or a malformed length returns its charge only at an eop without abort.
 * The egress takes a non-posted TLP only while fewer than two non-posted TLPs are taken and not yet
   sent, and only with ``np_stall`` low. So at most two non-posted TLPs start after ``np_stall``
   rises, and the port raises it while it can still take two.
@@ -492,6 +494,9 @@ failing test, and is listed here with that reason:
    * - 2be3b10
      - The chain walk keeps several link reads in flight, and an egress has six TLP contexts in
        place of four (design review, V10).
+   * - 6c31e9d, c3f9e04
+     - A TLP whose charge is more than the chunk credits that its link holds takes no chunk, and
+       one that ends whole and without abort halts the channel (design review, V12).
 
 With these changes synthesis gives 154,347 cells (section Size) and the fixed outline starts at
 59.27% utilization, which signoff/pending lists against the 58% target.
