@@ -4,7 +4,7 @@ NANDED-PBUF specification
 NANDED-PBUF is the store-and-forward payload buffer of one four-port station of a 128-lane PCIe
 Gen5 switch. It takes TLPs from four ingress channels on their forwarded clocks, stores each TLP
 whole in a buffer of ``NUM_BANKS`` single-port SRAM banks (eight as built), and sends it on one of
-four egress channels once its last beat is stored. It is one flat block in ASAP7 of 154,347
+four egress channels once its last beat is stored. It is one flat block in ASAP7 of 155,532
 synthesized cells and 44 SRAM macros, closed at 1.5 GHz at SS, 0.63 V, 100 C,
 with hold also at FF. The plan's 85,000 cells were corrected at the first synthesis, which kept
 eight banks because fewer do not reach line rate (runs, bank count from the first syntheses). The
@@ -270,7 +270,7 @@ ahead. Capture flops are never gated.
 Size
 ----
 
-The flow's synthesis of the RTL at 2be3b10 gives 154,347 standard cells of 26,172 um² and 44
+The flow's synthesis of the RTL at d05587b gives 155,532 standard cells of 26,288 um² and 44
 macros. A third of the cells are flops, and they take 57% of the cell area:
 
 .. list-table::
@@ -281,22 +281,22 @@ macros. A third of the cells are flops, and they take 57% of the cell area:
      - cells
      - area (um²)
    * - flops
-     - 51,022
-     - 14,881
+     - 51,126
+     - 14,911
    * - clock gates
-     - 615
-     - 170
+     - 610
+     - 169
    * - buffers and inverters
-     - 29,789
-     - 1,375
+     - 30,210
+     - 1,395
    * - other logic
-     - 72,921
-     - 9,746
+     - 73,586
+     - 9,814
    * - standard cells
-     - 154,347
-     - 26,172
+     - 155,532
+     - 26,288
 
-The plan's 85,000 cells rested on a first estimate of 30,000 flops. The design has 51,022, and
+The plan's 85,000 cells rested on a first estimate of 30,000 flops. The design has 51,126, and
 the two crossbars, which are built from registers, hold 18,432 of them (36%). The write crossbar
 is the four write slots among the eight request slots of each bank, with 256 data and 32 check
 bits each (1,152 flops a bank). The read crossbar is the landing registers of each egress, with
@@ -306,11 +306,11 @@ each register's polarity (runs, bank count from the first syntheses).
 
 Flops by unit follow from the register names, which synthesis keeps. Cells by unit come from
 ``make unit-sizes``, a second synthesis of the same RTL with the same settings that keeps each
-module's cells apart and is used for counting only. It gives 154,184 cells and the same 51,022
-flops, 0.1% fewer cells than the flow's flat netlist. It leaves 7,364 cells, nearly all inverters,
+module's cells apart and is used for counting only. It gives 155,165 cells and the same 51,126
+flops, 0.2% fewer cells than the flow's flat netlist. It leaves 7,238 cells, nearly all inverters,
 between the units, and each of those is counted in the unit that drives it.
 
-.. list-table:: Cells and flops by unit (``make unit-sizes`` on 2be3b10)
+.. list-table:: Cells and flops by unit (``make unit-sizes`` on d05587b)
    :header-rows: 1
    :widths: 26 8 14 10 12 12 10 8
 
@@ -324,73 +324,73 @@ between the units, and each of those is counted in the unit that drives it.
      - macros
    * - ``g_channel[i].u_fifo``
      - 4
-     - 799 to 803
+     - 798 to 803
      - 338
-     - 3,202
+     - 3,201
      - 1,352
      - 508
      - 24
    * - ``g_channel[i].u_ingress``
      - 4
-     - 11,012 to 11,161
-     - 2,787
-     - 44,359
-     - 11,148
-     - 6,617
+     - 11,182 to 11,298
+     - 2,801
+     - 44,946
+     - 11,204
+     - 6,668
      -
    * - ``g_bank[i].u_bank``
      - 8
-     - 3,445 to 3,539
+     - 3,465 to 3,545
      - 1,543
-     - 28,069
+     - 28,129
      - 12,344
-     - 5,434
+     - 5,439
      - 16
    * - ``u_buffer_manager``
      - 1
-     - 13,554
-     - 2,905
-     - 13,554
-     - 2,905
-     - 1,903
+     - 14,086
+     - 2,953
+     - 14,086
+     - 2,953
+     - 1,953
      - 4
    * - ``g_egress[i].u_egress``
      - 4
-     - 14,809 to 14,914
+     - 14,720 to 14,932
      - 5,541
-     - 59,532
+     - 59,388
      - 22,164
-     - 11,019
+     - 11,007
      -
    * - ``u_csr``
      - 1
-     - 5,342
+     - 5,294
      - 1,078
-     - 5,342
+     - 5,294
      - 1,078
-     - 706
+     - 707
      -
    * - ``u_clock_div``, ``u_core_reset``, ``u_cfg_reset``, ``g_channel[i].u_rx_reset``
      - 7
-     - 7 to 60
+     - 7 to 62
      - 4 to 7
-     - 126
+     - 121
      - 31
-     - 21
+     - 20
      -
    * - all
      -
      -
      -
-     - 154,184
-     - 51,022
-     - 26,208
+     - 155,165
+     - 51,126
+     - 26,303
      - 44
 
 The egresses take 38% of the cells and the ingresses 29%. In an egress the landing stage
 (``u_land``, the read crossbar and its selection) has about 5,400 cells and the format stage
 (``u_format``: header insertion, realignment and the ECRC) about 4,200. In an ingress the TLP
-records and the drop queue (``u_record``) have about 6,700 cells, and the framing, realignment and
+records and the drop queue (``u_record``) have about 6,500 cells, and the framing, realignment and
 SEC-DED encode the rest.
 
 The bank count sets the size through the banks and the landing stages. Each bank brings about
@@ -498,8 +498,8 @@ failing test, and is listed here with that reason:
      - A TLP whose charge is more than the chunk credits that its link holds takes no chunk, and
        one that ends whole and without abort halts the channel (design review, V12).
 
-With these changes synthesis gives 154,347 cells (section Size) and the fixed outline starts at
-59.27% utilization, which signoff/pending lists against the 58% target.
+With these changes synthesis gives 155,532 cells (section Size) and the fixed outline starts at
+59.40% utilization, which signoff/pending lists against the 58% target.
 
 Power and clock trees
 ---------------------
