@@ -320,17 +320,19 @@ and each now has its test.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check in signoff-09 (1bd4685) leaves eight mutants alive on the mended RTL: 26
-of 30 caught over all modules and 16 of 20 in control logic, against bars of 85% and 70%. The check
-runs the block's testbench and no unit bench, so a mutant that only a unit bench catches still
-survives there. Draws are numbered as in the check's ``mutants.csv``. The traces below (each mutant
-in a copy of the RTL, the twelve runs repeated with a trace of every output in every cycle, started
-like the check's runs with all flops at one) were taken at signoff-05 on RTL 8db0d73, where the
-same mutants were drawn under other numbers; they were not repeated on the mended RTL, whose
-ingress record also keeps the chunks of drops now. Draw 107 is new; the case that catches it came
-after signoff-09, so the check has not counted it. Draw 11 of this RTL, the header limit's sum with
-bit 4 stuck at 0, survived signoff-08 and is caught by the header allotment move at the end of run
-``banks`` since.
+Sign-off's mutant check in signoff-10 (07e9b3d, RTL d05587b) leaves seven mutants alive: 26 of 30
+caught over all modules and 17 of 20 in control logic (one of them proved equivalent), against bars
+of 85% and 70%. The check runs the block's testbench and no unit bench, so a mutant that only a
+unit bench catches still survives there. Draws are numbered as in the check's ``mutants.csv``. The
+traces below (each mutant in a copy of the RTL, the twelve runs repeated with a trace of every
+output in every cycle, started like the check's runs with all flops at one) were taken at
+signoff-05 on RTL 8db0d73, where the same mutants were drawn under other numbers; they were not
+repeated on the later RTL, whose ingress record also keeps the chunks of drops. The unit bench
+results of 103, 107 and 108 are from copies of the RTL of d05587b with each mutant. Draw 109,
+``head_ready && head_kept`` stuck at 1 in ``keep_free``, is caught by run ``small`` (the case of
+3911270, each channel reset amid aborted copies that follow a long stored TLP). Draw 11 of an
+earlier RTL, the header limit's sum with bit 4 stuck at 0, survived signoff-08 and is caught by the
+header allotment move at the end of run ``banks`` since.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +381,7 @@ bit 4 stuck at 0, survived signoff-08 and is caught by the header allotment move
        (the mutant is also kept as its fault case, ``tests/cases/arbiter_fault``)
      - unit bench fails on it (``ready 0010 while sender(s) 0100 held items with no ready
        since``, cycle 12007) and passes on the RTL; survives the check
-   * - 101
+   * - 103
      - ``pbuf_egress_format`` line 128, egress 1: ``stage_valid`` stuck at 1 in ``!stage_valid``
        of ``beat_ready``
      - The format stage takes a beat only while the skid buffer is empty, not also while the
@@ -390,7 +392,7 @@ bit 4 stuck at 0, survived signoff-08 and is caught by the header allotment move
        is high, also inside a TLP.
      - none; a test would have to ask for more than the interface does
      - survives; kept listed
-   * - 105
+   * - 107
      - ``pbuf_ingress_record`` line 466, channel 2: ``occupied[e] && linking[e]`` stuck at 0 in
        ``older_linking`` of ``link_end``
      - Equivalent. A taken link entry may now end any linking record whose last entry it is,
@@ -400,7 +402,7 @@ bit 4 stuck at 0, survived signoff-08 and is caught by the header allotment move
        already ended. ``link_end`` and every output are unchanged, and the traces are identical.
      - none can fail on it
      - survives; kept listed as equivalent
-   * - 106
+   * - 108
      - ``pbuf_ingress_record`` line 444, channel 2: ``free_push_at[2]`` stuck at 0 as the load of
        ``free_queue_last``
      - Identical in all twelve runs. The third free-queue entry never takes its chunk's last
@@ -412,26 +414,9 @@ bit 4 stuck at 0, survived signoff-08 and is caught by the header allotment move
        Started at zero, the last free is never seen and the drop's credits never come back, and
        run ``small`` stops with no TLP leaving for 5 us.
      - ingress unit bench: a drop record follows the drop's last free
-     - unit bench fails on it in four states (``TLP 464 recorded with store 1 return 0,
-       expected 0 1``, cycle 6839) and from random starts (``TLP 507 dropped with 1 of its 2
-       chunks freed``, cycle 7300), and passes on the RTL; survives the check only through its
-       start value
-
-   * - 107
-     - ``pbuf_ingress_record`` line 341, channel 1: ``head_ready && head_kept`` stuck at 1 in
-       ``keep_free``
-     - Read from the RTL, then shown with a probe in a copy of it. ``keep_free`` then fires
-       whenever the channel frees its kept chunks (``keep_freeing``), no write to them is busy
-       and the free queue has room, also while the list head is not the kept entry or is not yet
-       linked. The free queue takes the chunk of the list head, so a stored TLP's chunk can go to
-       the free list while its data still waits to leave, and a later TLP writes over it or the
-       chunk is freed twice. Before 3911270 the testbench kept chunks only in cases where the
-       kept entries were linked and at the head when they were freed.
-     - run ``small``: each channel reset amid aborted copies that follow a long stored TLP, at 16
-       reset times 0.5 ns apart (3911270)
-     - run ``small`` fails on a copy of the RTL with the mutant (``every chunk in use after chunks
-       were kept: IN_COUNT0[0] is 1523, 1524 to 1524 TLPs stored``) and passes on the RTL;
-       sign-off's mutant check has not been run with this case
+     - unit bench fails on it (``free of chunk 0, which the ingress does not own``, cycle 6257,
+       on a copy of d05587b) and passes on the RTL; survives the check only through its start
+       value
 
 An earlier survivor, the chunk list's free-map bit 40 stuck at 0, had lived through a fill of all
 256 chunks, because a held egress reads ahead and frees chunks before any credit comes back. The

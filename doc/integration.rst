@@ -8,8 +8,8 @@ edge. It takes ``core_clk`` and one forwarded ``rx_fclk`` per channel from the t
 ``cfg_clk`` itself, and draws its supply from its M9 straps. What its ports and registers do is in
 *NANDED-PBUF interface*. The budgets and limits quoted here are the specification's.
 
-The figures below come from the layout of signoff-09 (RTL 2be3b10, flow 1bd4685, the ECO stage's
-database), which keeps route-08's outline and pins, and from the sign-off run signoff-09 on it.
+The figures below come from the layout of signoff-10 (RTL d05587b, flow 07e9b3d, the ECO stage's
+database), which keeps route-08's outline and pins, and from the sign-off run signoff-10 on it.
 Each table names its run. They are kept in the tables so that a
 later layout can replace them in one place.
 
@@ -38,7 +38,7 @@ monitor stands.
    * - memories inside
      - 44 (24 fakeregfile_32x46, 8 fakeram7_256x256, 8 fakeram7_256x32, 4 fakeregfile_128x64)
    * - standard cells
-     - 186,117 after layout (154,347 synthesized), with 13,121 taps, 137,702 decap and 94,239
+     - 187,720 after layout (155,532 synthesized), with 13,121 taps, 138,022 decap and 94,585
        filler cells
 
 Layers
@@ -157,7 +157,7 @@ port budget of the block counts from the mean clock arrival at the block's regis
 pin. So the top balances its own interface flops (link layer, egress ports, AXI4-Lite master) to the
 block's ``core_clk`` pin plus that mean arrival, as if the pin were a sink that lies this much
 deeper. For example, at SS the top's flop that drives ``eg0_ready`` should see its ``core_clk`` edge
-about 343.4 ps after the edge reaches the block's ``core_clk`` pin, and then has 330 ps from that
+about 341.9 ps after the edge reaches the block's ``core_clk`` pin, and then has 330 ps from that
 edge to the pin. The Liberty abstracts are written with the propagated clock trees, so their arcs
 count from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block
 need not match the top's tree, and the difference at FF comes out of the hold margin at the
@@ -168,7 +168,7 @@ A flat run of the top, with its own wires at the block's pins and its own clock 
 ``core_clk`` pin, can read that margin smaller than the block alone, so the top's flat timing at FF
 should include the block's internal hold paths, not only its ports.
 
-.. list-table:: Clock arrival at the registers (signoff-09, ``make clocks``, flow's extraction)
+.. list-table:: Clock arrival at the registers (signoff-10, ``make clocks``, flow's extraction)
    :header-rows: 1
    :widths: 22 10 18 16 14 20
 
@@ -180,39 +180,39 @@ should include the block's internal hold paths, not only its ports.
      - limit
    * - ``core_clk``
      - SS
-     - 375.2 ps
-     - 343.7 ps
-     - 52.1 ps
+     - 375.0 ps
+     - 341.9 ps
+     - 52.7 ps
      - insertion 380 ps, skew 60 ps
    * - ``core_clk``
      - FF
-     - 259.5 ps
-     - 232.6 ps
-     - 40.9 ps
+     - 263.5 ps
+     - 231.4 ps
+     - 47.2 ps
      -
    * - ``cfg_clk``
      - SS
-     - 329.0 ps
-     - 327.2 ps
-     - 8.0 ps
+     - 325.2 ps
+     - 322.5 ps
+     - 10.3 ps
      - insertion 450 ps, skew 60 ps
    * - ``cfg_clk``
      - FF
-     - 211.3 ps
-     - 209.4 ps
-     - 8.4 ps
+     - 208.1 ps
+     - 205.1 ps
+     - 10.6 ps
      -
    * - ``rx_fclk0`` to ``rx_fclk3``
      - SS
-     - 91.8 to 104.7 ps
-     - 88.8 to 94.5 ps
-     - 11.7 ps or less
+     - 80.8 to 95.6 ps
+     - 80.0 to 94.1 ps
+     - 4.3 ps or less
      - insertion 380 ps, skew 60 ps
    * - ``rx_fclk0`` to ``rx_fclk3``
      - FF
-     - 59.5 to 71.6 ps
-     - 57.0 to 60.4 ps
-     - 13.2 ps or less
+     - 52.1 to 61.8 ps
+     - 51.2 to 60.2 ps
+     - 5.2 ps or less
      -
 
 Each register's arrival is taken midway between its early and late value. Insertion is the
@@ -221,7 +221,7 @@ latest of these, skew the spread between the latest and the earliest. ``cfg_clk`
 
 ``cfg_clk`` is ``core_clk`` divided by two on the block. The divider flop hangs on an early tap of
 the core tree, so that ``cfg_clk`` reaches its registers close to the core registers' mean
-arrival (16 ps earlier at SS, 23 ps at FF). The divider flop, its buffer and the test multiplexer are SLVT cells like the tree's, so that this lead changes little between corners. The top never sees ``cfg_clk`` itself. It gets
+arrival (19 ps earlier at SS, 26 ps at FF). The divider flop, its buffer and the test multiplexer are SLVT cells like the tree's, so that this lead changes little between corners. The top never sees ``cfg_clk`` itself. It gets
 ``cfg_phase``, a ``core_clk`` output that is high in each core cycle that ends on a rising edge of
 ``cfg_clk``, and stays high while the divider is held at power-up. The divider is held only while
 both ``core_rst_n`` and ``cfg_rst_n`` are low, so ``cfg_clk`` runs through either reset alone.
@@ -230,7 +230,7 @@ Each ``rx_fclk<i>`` is forwarded with its channel's data from the PHY and is asy
 other clock. The top must not put it on a balanced tree. It should route it like one more bit of
 its group, to keep the data window at the block's pins:
 
-.. list-table:: Ingress window (specification; signoff-09)
+.. list-table:: Ingress window (specification; signoff-10)
    :header-rows: 1
    :widths: 40 60
 
@@ -241,9 +241,9 @@ its group, to keep the data window at the block's pins:
    * - each bit's pin-to-capture delay against its clock's, SS and FF
      - within ±120 ps
    * - measured midway (``make clocks``)
-     - −64.1 to −9.5 ps at SS, −46.9 to −14.6 ps at FF
+     - −64.2 to −6.8 ps at SS, −45.9 to −13.1 ps at FF
    * - measured, early data on late clock and late data on early clock (``make capture-skew``)
-     - −75.1 to +3.5 ps at SS, −53.1 to −7.1 ps at FF
+     - −75.4 to +5.2 ps at SS, −51.5 to −5.8 ps at FF
 
 The window is counted at the block's pins, so the skew that the top's routes add between a bit
 and its clock comes out of the PHY's window, not the block's.
