@@ -441,10 +441,10 @@ points. Each has its run or test here.
        had been started by hand on a layout of ``make final``, not through ``make signoff`` from a
        clean checkout.
      - The README gives one verdict, from ``make signoff`` in a clean checkout: on the mended
-       RTL, 1bd4685, SIGNOFF PASS with 29 checks passed and the die area goal judged; that run
+       RTL, 07e9b3d, SIGNOFF PASS with 29 checks passed and the die area goal judged; that run
        wrote runs/signoff.csv. Release 1.0 had passed the same way (signoff-07) and with the
        release bars from a clean checkout of 94e26b6 and an empty build folder.
-     - signoff-09; signoff-07, release-1.0
+     - signoff-10; signoff-07, release-1.0
    * - F2
      - No ECO stage; every repair after routing sat in the route stage.
      - ``flow/eco.tcl`` (``make eco``) repairs the routed database on extracted wires at SS, TT and

@@ -120,7 +120,7 @@ The static IR-drop limit of 2% per rail covers the whole path from the bump to t
 the drops of the levels add, the top must hold its own share, from the bump down to the block's M9
 straps, within what the block leaves:
 
-.. list-table:: Static drop per rail (signoff-09)
+.. list-table:: Static drop per rail (signoff-10)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -133,19 +133,19 @@ straps, within what the block leaves:
      - 2%
      - specification
    * - drop inside the block
-     - 0.917% (6.42 mV)
-     - 0.956% (6.69 mV)
-     - signoff-09, ``ir``
+     - 0.966% (6.76 mV)
+     - 1.045% (7.32 mV)
+     - signoff-10, ``ir``
    * - left for the top
-     - 1.083%
-     - 1.044%
+     - 1.034%
+     - 0.955%
      - difference
    * - sources
      - 351 points under 39 bumps
      - 324 points under 36 bumps
-     - signoff-09
+     - signoff-10
 
-The block drew 206.7 mW in that run (sign-off's ``power`` check on the configuration's corner and
+The block drew 206.5 mW in that run (sign-off's ``power`` check on the configuration's corner and
 workload). The memories count at the specification's figures (5 mW per 256x256, 1.5 mW per
 128x64, 1.2 mW per 256x32 and 0.6 mW per 32x46), so the power and the drop are estimates.
 
@@ -162,8 +162,8 @@ edge to the pin. The Liberty abstracts are written with the propagated clock tre
 count from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block
 need not match the top's tree, and the difference at FF comes out of the hold margin at the
 interfaces, so the top must check hold at FF with the abstract. Inside the block, the least hold
-slack is +9.6 ps at FF in sign-off's extraction (signoff-09, from
-``g_egress[0].u_egress.u_land.beat_tail_four[4]`` into ``g_egress[0].u_egress.u_land.beat_digest_dws[15]``).
+slack is +5.3 ps at FF in sign-off's extraction (signoff-10, from
+``g_bank[4].u_bank.last_grant[3]`` into ``g_bank[0].u_bank.done[3]``).
 A flat run of the top, with its own wires at the block's pins and its own clock arrival at the
 ``core_clk`` pin, can read that margin smaller than the block alone, so the top's flat timing at FF
 should include the block's internal hold paths, not only its ports.
@@ -349,7 +349,7 @@ pin at 200 MHz (5.0 ns). ``test_mode`` at 1 replaces ``cfg_clk`` by ``core_clk``
 configuration flops shift on ``core_clk``. In mode ``func`` both pins are 0, and every
 ``scan_out`` is 0.
 
-.. list-table:: Scan chains (signoff-09's stitching)
+.. list-table:: Scan chains (signoff-10's stitching)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -361,7 +361,7 @@ configuration flops shift on ``core_clk``. In mode ``func`` both pins are 0, and
      - 301
    * - 4 to 31
      - ``core_clk``
-     - 1,777 or 1,778
+     - 1,781 or 1,782
 
 Reset synchronizer flops are on no chain, and no chain ends on a synchronizer's first stage. Only
 shift is constrained and signed off. A capture mode with ``scan_en`` low and ``test_mode`` high
@@ -448,26 +448,31 @@ What was run
    * - outline, pins and supply straps
      - route-08 (RTL 8db0d73, flow 137d78d); every layout since keeps its floorplan
    * - clocks, ingress window, scan chains
-     - signoff-09's layout (RTL 2be3b10, flow 1bd4685): ``make clocks`` and ``make scan-flush`` in
-       that run; cts-04 gave the same clock figures on the same database
+     - signoff-10's layout (RTL d05587b, flow 07e9b3d): ``make clocks`` and ``make scan-flush`` in
+       that run; cts-05 gave the same clock figures on the same database
    * - sign-off
-     - signoff-09: ``make signoff`` from a clean checkout of 1bd4685, SIGNOFF PASS with 29 checks passed
-       (func setup +8.1 ps at SS, hold +9.6 ps at FF; drop 0.917% VDD, 0.956% VSS)
+     - signoff-10: ``make signoff`` from a clean checkout of 07e9b3d, SIGNOFF PASS with 29 checks passed
+       (func setup +8.5 ps at SS, hold +5.3 ps at FF; drop 0.966% VDD, 1.045% VSS)
    * - release 1.0
      - release-1.0: ``make release`` from a clean checkout of 94e26b6, SIGNOFF PASS with the release
        bars and ``make handoff`` passed, on release 1.0's own layout. ``make release`` has not
        been run on the mended design
    * - per-bit capture skew
-     - ``make capture-skew`` in signoff-09: all 1,088 bits within ±120 ps, -75.1 to +3.5 ps at SS
-       and -53.1 to -7.1 ps at FF (runs/capture-skew-signoff-09.tsv)
+     - ``make capture-skew`` in signoff-10: all 1,088 bits within ±120 ps, -75.4 to +5.2 ps at SS
+       and -51.5 to -5.8 ps at FF (runs/capture-skew-signoff-10.tsv)
    * - ``make handoff`` and the check of the abstracts against flat timing
-     - ``make handoff`` at 1bd4685 on signoff-09's layout (23 minutes at eight threads, beside
-       another run; exit status 0): every view written, 12 view and LEF checks passed, and the
-       abstracts agree with flat timing from -0.76 to +8.84 ps (func SS), -0.49 to +7.74 ps
-       (func TT), -0.29 to +5.10 ps (func FF), -1.22 to +8.84 ps (shift SS) and -0.29 to
-       +5.10 ps (shift FF), positive where the abstract is pessimistic. 18 sampled ports have no
-       timed path on either side in ``func`` and 14 in ``shift`` (the ``s_axil`` address bits
-       below 4-byte alignment, ``*prot`` and ``wstrb``, which the interface ignores, ``wdata[31]``
-       above the widest register, the constant OKAY responses, and ``scan_out`` in ``func``)
+     - ``make handoff`` at 07e9b3d on signoff-10's layout (beside that run; exit status 2): every
+       view written and the 12 view and LEF checks passed, but the abstracts missed their bounds on
+       7 of 1,216 figures. The hold of ``s_axil_wdata[0]``, ``[1]`` and ``[21]`` at SS reads 15.08
+       to 16.26 ps pessimistic in func and shift (15 allowed), and ``scan_out[7]``'s clock to
+       output in shift at SS 3.23 ps optimistic (2 allowed). Over the views the agreement runs
+       from -0.41 to +16.26 ps (func SS), -0.20 to +11.35 ps (func TT), -0.15 to +8.41 ps (func
+       FF), -3.23 to +16.18 ps (shift SS) and -0.91 to +8.35 ps (shift FF), positive where the
+       abstract is pessimistic. 18 sampled ports have no timed path on either side in ``func``
+       and 14 in ``shift`` (the ``s_axil`` address bits below 4-byte alignment, ``*prot`` and
+       ``wstrb``, which the interface ignores, ``wdata[31]`` above the widest register, the
+       constant OKAY responses, and ``scan_out`` in ``func``). A top that reads the ``s_axil``
+       hold from the SS abstracts is up to 1.3 ps more pessimistic than the bound, and one that
+       reads ``scan_out[7]`` in shift at SS up to 1.3 ps more optimistic
    * - the block inside the station top, with the top's clock tree, drop and timing
      - not run; these notes give what the top must hold

@@ -47,3 +47,4 @@ signoff-08,8d3b4cb (mended RTL; layout rebuilt from nothing),"sign-off (make sig
 cts-04,RTL 8d3b4cb (signoff-08's placement; tree without BUFx8; ECO reading port budgets on extracted wires),ECO (routed and extracted again),5.8,19.1,159.6,0,10.2,,0,,257.0 x 411.2,,cts-04-bank-gated-subtrees.rst
 signoff-09,1bd4685 (cts-04's layout),sign-off (make signoff from a clean checkout: SIGNOFF PASS),8.1,,,0,9.6,,0,33509,257.0 x 411.2,,signoff-09-make-signoff.rst
 cts-05,RTL d05587b (one placement; bank memories 65 ps ahead; trials of the lead and the tree bound),ECO (routed and extracted again),5.4,43.2,147.0,0,8.2,,0,,257.0 x 411.2,,cts-05-memory-lead.rst
+signoff-10,07e9b3d (cts-05's flow; RTL d05587b),sign-off (make signoff from a clean checkout: SIGNOFF PASS),8.5,,,0,5.3,,0,33448,257.0 x 411.2,,signoff-10-make-signoff.rst
