@@ -18,10 +18,10 @@ check, scan flush, reset ([record](runs/signoff-10-make-signoff.rst),
 Release 1.0 (94e26b6) had five defects, mended since: `irq` masked through the cfg reset, the
 credits outstanding over all channels held within the buffer, the chunks of drops that return no
 credits kept for the channel's next TLPs, a chain walk with several link reads in flight and six
-pop contexts (128-byte TLPs at line rate), and a hand-off LEF that leaves the keep-out open. The
-kept chunks let aborted copies longer than their replay's credits hold the chunks that other links'
-credits stood for, so a TLP whose charge exceeds the chunk credits that its link holds now takes no
-chunk, and one that ends whole and without abort halts its channel (d05587b). Each RTL mend has a
+pop contexts (128-byte TLPs at line rate), and a hand-off LEF that leaves the keep-out open. A TLP
+whose charge exceeds the chunk credits that its link holds takes no chunk, and one that ends whole
+and without abort halts its channel (d05587b), so aborted copies of any header and length stay
+within their link's credits. Each RTL mend has a
 test in the testbench or a unit bench that failed before it and passes after it
 ([design review](doc/design_review.rst), second review and V12). The layout of 07e9b3d was built
 anew by the flow; its only ECO is the flow's own stage (`flow/eco.tcl`, `make eco`), which every
