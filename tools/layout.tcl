@@ -23,3 +23,9 @@ proc mend_route_markers {} {
 proc wiring_fault_count {} {
   return [check_wiring]
 }
+
+# Time the inputs of a gate that carry one signal one at a time, each by its own arc, as OpenSTA
+# does, rather than as switching together, as the layout tool does by default
+proc time_shared_inputs_apart {} {
+  set_joint_inputs 0
+}
