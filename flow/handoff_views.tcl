@@ -2,6 +2,7 @@
 # the layout, STAGE_OUT the hand-off folder with its SPEF and the mode's constraints
 
 source flow/setup.tcl
+source tools/layout.tcl
 set mode $::env(HANDOFF_MODE)
 set corner $::env(CORNER)
 set out $::env(STAGE_OUT)
@@ -21,6 +22,10 @@ set_propagated_clock [all_clocks]
 # Parasitics of the hand-off, which the views must match
 read_spef $out/${design_top}_$code.spef
 report_parasitic_annotation
+
+# Inputs of a gate that carry one signal are timed one at a time, each by its own arc, as the station
+# top's flat timing and sign-off time them.
+time_shared_inputs_apart
 
 write_timing_model -library_name ${design_top}_${mode}_$code -cell_name $design_top \
   $out/${design_top}_${mode}_$code.lib

@@ -46,6 +46,61 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 set_dont_use $delay_cells
+
+# Held inputs
+# An input that a mode's case analysis holds has no timed path, so repair leaves its edge as slow as
+# the slew limit allows: test_mode reached the scan-out gates and the cfg_clk test multiplexer with
+# up to 300 ps at SS. OpenSTA counts a held input's edge into the slew at its cell's output, where
+# the layout tool counts only the inputs that switch, so timing after such a cell parted between
+# the two by up to 3.5 ps (scan_out[7] in shift mode). A buffer beside each held input gives it an
+# edge no slower than those of the inputs that switch there, so that both read the same slew.
+proc held_inputs {} {
+  set held {}
+  foreach {mode scenes} $::flow_modes {
+    set_mode $mode
+    set ports {}
+    foreach port [all_inputs] {
+      if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
+        lappend ports $port
+      }
+    }
+    if {![llength $ports]} {
+      continue
+    }
+    foreach pin [get_fanout -from $ports -flat -trace_arcs all] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"
+          || [sta::pin_sim_logic_value $pin] ni {0 1} || ![llength [get_timing_edges -from $pin]]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set switching [lmap other [get_pins -of_objects $cell] {
+        expr {[sta::pin_sim_logic_value $other] in {0 1} ? [continue] : [get_property $other direction]}
+      }]
+      if {"input" in $switching && "output" in $switching} {
+        lappend held [get_full_name $pin]
+      }
+    }
+  }
+  set_mode func
+  return [lsort -unique $held]
+}
+
+set held_buffers {}
+foreach name [held_inputs] {
+  set box [[[$block findITerm $name] getInst] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $name] -location $location \
+    -buffer_name held_buffer -net_name held_net]
+  set_dont_touch $buffer
+  lappend held_buffers "$name [$buffer getName]"
+}
+if {![llength $held_buffers]} {
+  error "no held input found: the modes' case analysis holds test_mode at the scan-out gates"
+}
+set file [open $out/held_inputs.txt w]
+puts $file [join $held_buffers \n]
+close $file
+
 detailed_placement
 file delete $out/congestion.rpt
 global_route -end_incremental
@@ -59,6 +114,7 @@ write_def $out/global_route.def
 corner_slacks $out/global_route_corners.txt
 set file [open $out/global_route_corners.txt a]
 puts $file "hold buffers $hold_buffers"
+puts $file "held inputs buffered [llength $held_buffers]"
 puts $file "overflow $overflow"
 close $file
 
