@@ -259,7 +259,7 @@ ABSTRACT_TOLERANCE := 2
 ABSTRACT_PESSIMISM := 15
 ABSTRACT_FAULTS := tests/cases/abstract_faults
 
-.PHONY: handoff abstract-check abstract-faults
+.PHONY: handoff abstract-check abstract-faults abstract-views
 
 handoff: $(LAYOUT) $(FINAL)
 	rm -rf $(HANDOFF_DIR)
@@ -323,6 +323,27 @@ abstract-faults:
 		grep ^FAIL $(CI_DIR)/abstract_faults_sdc.txt | grep -qF "$$line" || { echo "the constraints check missed: $$line"; exit 1; }; \
 	done < $(ABSTRACT_FAULTS)/expected_constraints.txt
 	@echo "the abstract and constraints checks found every fault of $(ABSTRACT_FAULTS)"
+
+# The view script on a stand-in whose gates take one net at several inputs: its SS func abstract
+# must agree with flat timing within the same bounds
+ABSTRACT_VIEWS := tests/cases/abstract_views
+ABSTRACT_VIEWS_DIR := $(CI_DIR)/abstract_views
+
+abstract-views:
+	rm -rf $(ABSTRACT_VIEWS_DIR)
+	mkdir -p $(ABSTRACT_VIEWS_DIR)/work
+	cp $(ABSTRACT_VIEWS)/$(TOP).v $(ABSTRACT_VIEWS)/$(TOP)_ss.spef $(ABSTRACT_VIEWS_DIR)
+	cp $(ABSTRACT_VIEWS)/views_func.sdc $(ABSTRACT_VIEWS_DIR)/work
+	$(call layout,$(ABSTRACT_VIEWS)/database.tcl,$(ABSTRACT_VIEWS)/$(TOP).v,$(ABSTRACT_VIEWS_DIR))
+	$(call handoff_session,flow/handoff_views.tcl,func,slow,$(ABSTRACT_VIEWS_DIR)/$(TOP).odb,$(ABSTRACT_VIEWS_DIR))
+	python3 scripts/check_abstract.py prepare --netlist $(ABSTRACT_VIEWS_DIR)/$(TOP).v --cell $(TOP) \
+		--sample $(ABSTRACT_VIEWS_DIR)/work/sample.tsv --wrapper $(ABSTRACT_VIEWS_DIR)/work/abstract_top.v
+	for side in flat abstract; do \
+		$(call abstract_timing,$${side},func,slow,$(ABSTRACT_VIEWS_DIR)); \
+	done
+	python3 scripts/check_abstract.py check --netlist $(ABSTRACT_VIEWS_DIR)/$(TOP).v --cell $(TOP) \
+		--liberty $(ABSTRACT_VIEWS_DIR)/$(TOP)_func_ss.lib --timing $(ABSTRACT_VIEWS_DIR)/work --view func_slow \
+		--tolerance $(ABSTRACT_TOLERANCE) --pessimism $(ABSTRACT_PESSIMISM)
 
 # Protocol models, outside CI: every search must finish and every switched-in fault must be found
 model:

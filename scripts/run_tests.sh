@@ -107,6 +107,7 @@ step clock-faults clock-faults
 step capture-skew-faults capture-skew-faults
 step route-faults route-faults
 step abstract-faults abstract-faults
+step abstract-views abstract-views
 wait $early
 wait $side
 
@@ -115,7 +116,7 @@ echo
 passed=0
 failed=0
 for name in views $(printf 'unit-%s\n' "$@") function synth floorplan place "${placed[@]}" cts route eco "${routed[@]}" \
-    clock-faults capture-skew-faults route-faults abstract-faults; do
+    clock-faults capture-skew-faults route-faults abstract-faults abstract-views; do
   if [ ! -f "$logs/$name.verdict" ]; then
     echo "FAIL  $name: no verdict"
     failed=$((failed + 1))
