@@ -252,9 +252,9 @@ HANDOFF_GDS ?= $(FINAL_DIR)/$(TOP).gds
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_VIEWS := func:slow func:typical func:fast shift:slow shift:fast
 # Against OpenSTA on the hand-off netlist and SPEF, the views may be 2 ps optimistic and 15 ps
-# pessimistic. The layout tool times some multi-input cells slower than OpenSTA does (an OA332x1 arc
-# at 54.2 ps against 46.1 on route-08), which left the func views of the ECO layout up to 10.4 ps
-# pessimistic, while a driving cell counted into the clock would move every figure by about 25 ps.
+# pessimistic. With a gate's inputs on one net timed apart in the views and a buffer at each held
+# input in the layout, they agreed from -0.33 to +0.90 ps on route-09's layout; a driving cell
+# counted into the clock would move every figure by about 25 ps.
 ABSTRACT_TOLERANCE := 2
 ABSTRACT_PESSIMISM := 15
 ABSTRACT_FAULTS := tests/cases/abstract_faults

@@ -416,14 +416,22 @@ that ``LAYOUT`` names (the ECO stage's database) and the filled GDS of ``make fi
 The check after the views times sampled ports of every interface twice at each corner and mode,
 on the abstract and on the flat netlist with its SPEF. It fails where the abstract's setup, hold
 or clock-to-output is more than 2 ps optimistic or more than 15 ps pessimistic against the flat
-figure (``ABSTRACT_TOLERANCE`` and ``ABSTRACT_PESSIMISM`` in the Makefile). The pessimism comes
-from the layout tool timing some multi-input cells slower than OpenSTA does. The check also
+figure (``ABSTRACT_TOLERANCE`` and ``ABSTRACT_PESSIMISM`` in the Makefile). The check also
 holds the port names of every view to the netlist, and the LEF's outline, pins and obstructions to
-the layout.
+the layout. ``make abstract-views`` in CI writes the view of a small stand-in whose gates take one
+net at several inputs with the same script, and checks it the same way.
 
 Each Liberty abstract is written in a session that loads one corner only, since with several
 corners loaded the fast figures took slow values. They are written from constraints without the
-driving cells, so that the top's own drivers count.
+driving cells, so that the top's own drivers count, and with the inputs of a gate that share a net
+timed one at a time, each by its own arc, as OpenSTA and sign-off time them; the layout tool's
+default times them as switching together, which read such an AO32x1 16 ps faster at SS.
+
+Every input that a mode holds by case analysis and that enters a cell still switching in that mode
+has a buffer of its own beside it: ``test_mode`` at B of the 32 scan-out gates and at A2 and B2 of
+the cfg_clk test multiplexer. OpenSTA counts a held input's slew into its cell's output slew, and
+``test_mode``, which no mode times, reached those cells with up to 300 ps of slew at SS before the
+buffers; a timer that leaves held inputs out read the scan outputs up to 3.2 ps earlier.
 
 What rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~
