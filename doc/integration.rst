@@ -424,8 +424,8 @@ net at several inputs with the same script, and checks it the same way.
 Each Liberty abstract is written in a session that loads one corner only, since with several
 corners loaded the fast figures took slow values. They are written from constraints without the
 driving cells, so that the top's own drivers count, and with the inputs of a gate that share a net
-timed one at a time, each by its own arc, as OpenSTA and sign-off time them; the layout tool's
-default times them as switching together, which read such an AO32x1 16 ps faster at SS.
+timed one at a time, each by its own arc, as OpenSTA and sign-off time them (the layout tool's
+default differs; tool notes, ECO stage).
 
 Every input that a mode holds by case analysis and that enters a cell still switching in that mode
 has a buffer of its own beside it: ``test_mode`` at B of the 32 scan-out gates and at A2 and B2 of

@@ -34,18 +34,6 @@ set overflow [route_overflow $out/congestion.rpt]
 # Repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup
-# As after the tree, hold repair may use the kit's delay cells. It mends only misses here, with no
-# margin: the global routes price some core_clk leaves up to 31 ps late at FF, so a margin padded
-# paths that met hold by 46 ps once extracted, on the setup-critical side of the cfg_clk to core_clk
-# paths. The margin is kept after detailed routing and in the ECO stage, on extracted wires.
-set delay_cells [get_lib_cells */HB*]
-unset_dont_use $delay_cells
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-set_dont_use $delay_cells
 
 # Held inputs
 # An input that a mode's case analysis holds has no timed path, so repair leaves its edge as slow as
@@ -101,6 +89,22 @@ set file [open $out/held_inputs.txt w]
 puts $file [join $held_buffers \n]
 close $file
 
+# Repair keeps a tenth of each slew limit in hand. The nets that feed held inputs are timed by no
+# path, so only this repair prices their edges: with none in hand, test_mode's branch to eight of
+# the held buffers ended within the flow's limit of 320 ps and 1.9 ps over it in sign-off's
+# extraction (signoff-11).
+repair_design -slew_margin 10
+repair_timing -setup
+# As after the tree, hold repair may use the kit's delay cells. It mends only misses here, with no
+# margin: the global routes price some core_clk leaves up to 31 ps late at FF, so a margin padded
+# paths that met hold by 46 ps once extracted, on the setup-critical side of the cfg_clk to core_clk
+# paths. The margin is kept after detailed routing and in the ECO stage, on extracted wires.
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set_dont_use $delay_cells
 detailed_placement
 file delete $out/congestion.rpt
 global_route -end_incremental
