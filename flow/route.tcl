@@ -36,25 +36,39 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 
 # Held inputs
-# An input that a mode's case analysis holds has no timed path, so repair leaves its edge as slow as
-# the slew limit allows: test_mode reached the scan-out gates and the cfg_clk test multiplexer with
-# up to 300 ps at SS. OpenSTA counts a held input's edge into the slew at its cell's output, where
+# An input that a mode's case analysis holds has no timed path, so no timing repair sharpens its
+# edge: test_mode reached the scan-out gates and the cfg_clk test multiplexer with up to 300 ps at
+# SS. OpenSTA counts a held input's edge into the slew at its cell's output, where
 # the layout tool counts only the inputs that switch, so timing after such a cell parted between
 # the two by up to 3.5 ps (scan_out[7] in shift mode). A buffer beside each held input gives it an
 # edge no slower than those of the inputs that switch there, so that both read the same slew.
-proc held_inputs {} {
+
+# Ports that each mode holds by case analysis, as {mode {port value ...} ...}
+proc held_ports {} {
   set held {}
   foreach {mode scenes} $::flow_modes {
     set_mode $mode
-    set ports {}
+    set values {}
     foreach port [all_inputs] {
-      if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
-        lappend ports $port
+      set value [sta::pin_sim_logic_value [sta::get_port_pin_error port $port]]
+      if {$value in {0 1}} {
+        lappend values [get_name $port] $value
       }
     }
-    if {![llength $ports]} {
+    lappend held $mode $values
+  }
+  set_mode func
+  return $held
+}
+
+proc held_inputs {} {
+  set held {}
+  foreach {mode values} [held_ports] {
+    if {![dict size $values]} {
       continue
     }
+    set_mode $mode
+    set ports [get_ports [dict keys $values]]
     foreach pin [get_fanout -from $ports -flat -trace_arcs all] {
       if {[get_property $pin is_port] || [get_property $pin direction] ne "input"
           || [sta::pin_sim_logic_value $pin] ni {0 1} || ![llength [get_timing_edges -from $pin]]} {
@@ -89,11 +103,27 @@ set file [open $out/held_inputs.txt w]
 puts $file [join $held_buffers \n]
 close $file
 
-# Repair keeps a tenth of each slew limit in hand. The nets that feed held inputs are timed by no
-# path, so only this repair prices their edges: with none in hand, test_mode's branch to eight of
-# the held buffers ended within the flow's limit of 320 ps and 1.9 ps over it in sign-off's
-# extraction (signoff-11).
+# The layout tool gives a net that a mode holds no slew of its own, so no repair saw test_mode's
+# branch to eight held buffers, a repair's INVx1 into 21 fF, at the 318 to 322 ps that sign-off
+# reads there (signoff-11: 1.9 ps over the limit of 320). The repair of slew and load therefore runs
+# with the held ports free in every mode, and keeps a tenth of each limit in hand for the routes;
+# the case analysis is set again after it.
+set held_ports [held_ports]
+foreach {mode values} $held_ports {
+  if {[dict size $values]} {
+    set_mode $mode
+    unset_case_analysis [get_ports [dict keys $values]]
+  }
+}
+set_mode func
 repair_design -slew_margin 10
+foreach {mode values} $held_ports {
+  set_mode $mode
+  dict for {port value} $values {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+set_mode func
 repair_timing -setup
 # As after the tree, hold repair may use the kit's delay cells. It mends only misses here, with no
 # margin: the global routes price some core_clk leaves up to 31 ps late at FF, so a margin padded
