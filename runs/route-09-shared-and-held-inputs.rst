@@ -110,4 +110,5 @@ within their bounds.
      - -0.17 to +0.40
 
 The sampled ports without a timed path on either side are the same 18 in func and 14 in shift as
-before (integration notes, What was run). Sign-off of this layout: signoff-11.
+before (integration notes, What was run). Sign-off of this layout: signoff-11, stopped after its
+electrical check failed on the held buffers' input slew (route-10 mends it).
