@@ -469,18 +469,13 @@ What was run
      - ``make capture-skew`` in signoff-10: all 1,088 bits within ±120 ps, -75.4 to +5.2 ps at SS
        and -51.5 to -5.8 ps at FF (runs/capture-skew-signoff-10.tsv)
    * - ``make handoff`` and the check of the abstracts against flat timing
-     - ``make handoff`` at 07e9b3d on signoff-10's layout (beside that run; exit status 2): every
-       view written and the 12 view and LEF checks passed, but the abstracts missed their bounds on
-       7 of 1,216 figures. The hold of ``s_axil_wdata[0]``, ``[1]`` and ``[21]`` at SS reads 15.08
-       to 16.26 ps pessimistic in func and shift (15 allowed), and ``scan_out[7]``'s clock to
-       output in shift at SS 3.23 ps optimistic (2 allowed). Over the views the agreement runs
-       from -0.41 to +16.26 ps (func SS), -0.20 to +11.35 ps (func TT), -0.15 to +8.41 ps (func
-       FF), -3.23 to +16.18 ps (shift SS) and -0.91 to +8.35 ps (shift FF), positive where the
-       abstract is pessimistic. 18 sampled ports have no timed path on either side in ``func``
-       and 14 in ``shift`` (the ``s_axil`` address bits below 4-byte alignment, ``*prot`` and
-       ``wstrb``, which the interface ignores, ``wdata[31]`` above the widest register, the
-       constant OKAY responses, and ``scan_out`` in ``func``). A top that reads the ``s_axil``
-       hold from the SS abstracts is up to 1.3 ps more pessimistic than the bound, and one that
-       reads ``scan_out[7]`` in shift at SS up to 1.3 ps more optimistic
+     - ``make handoff`` at bc8c6ef on route-10's layout, the layout of signoff-13 (exit status 0):
+       every view written, the 12 view and LEF checks passed, and all 1,216 timing figures within
+       their bounds. The agreement runs from -0.19 to +0.83 ps (func SS), -0.14 to +0.87 ps (func
+       TT), -0.15 to +0.38 ps (func FF), -0.35 to +0.75 ps (shift SS) and -0.21 to +0.40 ps (shift
+       FF), positive where the abstract is pessimistic. 18 sampled ports have no timed path on
+       either side in ``func`` and 14 in ``shift`` (the ``s_axil`` address bits below 4-byte
+       alignment, ``*prot`` and ``wstrb``, which the interface ignores, ``wdata[31]`` above the
+       widest register, the constant OKAY responses, and ``scan_out`` in ``func``)
    * - the block inside the station top, with the top's clock tree, drop and timing
      - not run; these notes give what the top must hold
