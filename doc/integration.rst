@@ -162,7 +162,7 @@ edge to the pin. The Liberty abstracts are written with the propagated clock tre
 count from the clock pins with the trees inside. The ratio of SS to FF insertion inside the block
 need not match the top's tree, and the difference at FF comes out of the hold margin at the
 interfaces, so the top must check hold at FF with the abstract. Inside the block, the least hold
-slack is +5.3 ps at FF in sign-off's extraction (signoff-10, from
+slack is +3.6 ps at FF in sign-off's extraction (signoff-13, from
 ``g_bank[4].u_bank.last_grant[3]`` into ``g_bank[0].u_bank.done[3]``).
 A flat run of the top, with its own wires at the block's pins and its own clock arrival at the
 ``core_clk`` pin, can read that margin smaller than the block alone, so the top's flat timing at FF
@@ -459,8 +459,10 @@ What was run
      - signoff-10's layout (RTL d05587b, flow 07e9b3d): ``make clocks`` and ``make scan-flush`` in
        that run; cts-05 gave the same clock figures on the same database
    * - sign-off
-     - signoff-10: ``make signoff`` from a clean checkout of 07e9b3d, SIGNOFF PASS with 29 checks passed
-       (func setup +8.5 ps at SS, hold +5.3 ps at FF; drop 0.966% VDD, 1.045% VSS)
+     - signoff-13: ``make signoff`` from a clean checkout of bc8c6ef (route-10's layout), SIGNOFF
+       PASS with 29 checks passed (func setup +8.0 ps at SS, hold +3.6 ps at FF; drop 0.94% VDD,
+       1.05% VSS). The clock, drop, ingress and scan tables above are signoff-10's, on the same
+       clock tree (cts-05); signoff-13 read core_clk 375.4 ps SS and 262.8 ps FF
    * - release 1.0
      - release-1.0: ``make release`` from a clean checkout of 94e26b6, SIGNOFF PASS with the release
        bars and ``make handoff`` passed, on release 1.0's own layout. ``make release`` has not

@@ -48,3 +48,7 @@ cts-04,RTL 8d3b4cb (signoff-08's placement; tree without BUFx8; ECO reading port
 signoff-09,1bd4685 (cts-04's layout),sign-off (make signoff from a clean checkout: SIGNOFF PASS),8.1,,,0,9.6,,0,33509,257.0 x 411.2,,signoff-09-make-signoff.rst
 cts-05,RTL d05587b (one placement; bank memories 65 ps ahead; trials of the lead and the tree bound),ECO (routed and extracted again),5.4,43.2,147.0,0,8.2,,0,,257.0 x 411.2,,cts-05-memory-lead.rst
 signoff-10,07e9b3d (cts-05's flow; RTL d05587b),sign-off (make signoff from a clean checkout: SIGNOFF PASS),8.5,,,0,5.3,,0,33448,257.0 x 411.2,,signoff-10-make-signoff.rst
+route-09,d8ae6fd (cts-05's tree; held inputs buffered; views time shared inputs apart),ECO (routed and extracted again),5.6,45.0,143.6,0,8.1,109,0,,257.0 x 411.2,,route-09-shared-and-held-inputs.rst
+signoff-11,d8ae6fd (route-09's layout),sign-off (make signoff from a clean checkout: stopped after electrical failed),,,,,,,,,257.0 x 411.2,,signoff-11-make-signoff.rst
+route-10,bc8c6ef (route-09 with the held ports free in the repair of the global routes),ECO (routed and extracted again),5.5,47.9,248.4,0,8.2,71,0,,257.0 x 411.2,,route-10-held-net-slew.rst
+signoff-13,bc8c6ef (route-10's layout),sign-off (make signoff from a clean checkout: SIGNOFF PASS),8.0,,,0,3.6,,0,33474,257.0 x 411.2,,signoff-13-make-signoff.rst
